@@ -1,0 +1,58 @@
+# ============================================================================
+# setup.tcl : libraries, level settings and shared procedures
+# ============================================================================
+
+set level     $::env(LEVEL)
+set top       $::env(TOP)
+set build_dir $::env(LEVEL_BUILD)
+
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+
+source flow/$level/settings.tcl
+
+# ----------------------------------------------------------------------------
+# Shared procedures
+# ----------------------------------------------------------------------------
+
+proc save_stage {name} {
+  write_db  $::build_dir/$name.odb
+  write_def $::build_dir/$name.def
+}
+
+proc stage_failed {message} {
+  puts "FLOW-ERROR $message"
+  exit 1
+}
+
+# Reads the constraints and fails on any query in them that matches nothing,
+# because a silently empty object list drops the constraint without an error.
+proc read_constraints {sdc} {
+  set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  set ::unmatched_queries {}
+  foreach query $queries {
+    rename ::$query ::checked_$query
+    proc ::$query {args} [string map [list QUERY $query] {
+      set found [::checked_QUERY {*}$args]
+      if {[llength $found] == 0 && "-quiet" ni $args} {
+        lappend ::unmatched_queries "QUERY $args"
+      }
+      return $found
+    }]
+  }
+  set status [catch {read_sdc $sdc} result]
+  foreach query $queries {
+    rename ::$query {}
+    rename ::checked_$query ::$query
+  }
+  if {$status} {
+    stage_failed "constraints $sdc: $result"
+  }
+  foreach line $::unmatched_queries {
+    puts "FLOW-ERROR constraint matches nothing: $line"
+  }
+  if {[llength $::unmatched_queries] > 0} {
+    stage_failed "[llength $::unmatched_queries] constraint queries match nothing in $sdc"
+  }
+}

@@ -1,0 +1,51 @@
+# ============================================================================
+# settings.tcl : rap_group values shared by the stages
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Cells
+# ----------------------------------------------------------------------------
+
+# Each flip-flop of synthesis and its muxed-scan twin
+set scan_twins {
+  sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+
+set layout_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set signal_layers  Metal1-Metal5
+set pin_layers     {Metal2 Metal4}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_chains        4
+set scan_chain_limit   600
+set scan_enable_port   scan_en
+set scan_in_port       scan_in
+set scan_out_port      scan_out
+
+# First stages of synchronizers, which must never drive a scan output.
+set synchronizer_first_stages {*stage1_q*}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set placement_density 0.62
+
+# ----------------------------------------------------------------------------
+# Cell kinds for the counts
+# ----------------------------------------------------------------------------
+
+set buffer_cells     {sg13g2_buf_* sg13g2_dlygate*}
+set tie_cells        {sg13g2_tiehi sg13g2_tielo}
+set clock_gate_cells {sg13g2_slgcp_1 sg13g2_lgcp_1}
