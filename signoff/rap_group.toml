@@ -1,0 +1,105 @@
+# ============================================================================
+# rap_group.toml : sign-off of the beam-group partition
+# ============================================================================
+
+include  = "signoff/rap_group.limits.toml"
+design   = "designs/rap_group.json"
+patience = 2
+
+[files]
+synth = "build/rap_group/synth.v"
+def   = "build/rap_group/final.def"
+gds   = "build/rap_group/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/rap_group/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rap_group/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# SRAMs
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Port budgets, derived from the top floorplan
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name    = "*"
+driver  = "sg13g2_buf_4"
+load_ff = 10.0
+
+[[timing.port]]
+name     = ["bc_*", "cfg_*"]
+input_ns = [-0.1, 1.2]
+
+[[timing.port]]
+name     = ["pw_ready"]
+input_ns = [0.0, 1.6]
+
+[[timing.port]]
+name      = ["pw_valid", "pw_data"]
+output_ns = [0.0, 1.6]
+
+[[timing.port]]
+name     = ["rst_n"]
+modes    = ["func"]
+input_ns = [-0.1, 1.2]
+
+[[timing.port]]
+name     = ["rst_n"]
+modes    = ["shift"]
+input_ns = [0.0, 14.6]
+
+[[timing.port]]
+name     = ["scan_in"]
+modes    = ["func"]
+input_ns = [0.0, 5.3]
+
+[[timing.port]]
+name      = ["scan_out"]
+modes     = ["func"]
+output_ns = [0.0, 5.3]
+
+[[timing.port]]
+name     = ["scan_in"]
+modes    = ["shift"]
+input_ns = [0.0, 13.3]
+
+[[timing.port]]
+name      = ["scan_out"]
+modes     = ["shift"]
+output_ns = [0.0, 13.3]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched by location after global placement"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
