@@ -1,0 +1,73 @@
+.. ===========================================================================
+.. design_review.rst : review findings, fixes and covering tests
+.. ===========================================================================
+
+=======================
+Design review findings
+=======================
+
+The implementation plan was reviewed before design work by reviewers who had
+no part in it and worked concrete cases through it. A second review of the
+plan and the requirements followed. Every finding that showed a fault is
+listed below with its fix and the test or run that covers it. Test names are
+runs of the top-level testbench (``+test=NAME``).
+
+1. First review
+===============
+
+The findings of the first review are listed below.
+
+====  ==============================================  ========  ==============================================  ==========================================
+Case  Failing case                                    Severity  Fix                                             Covered by
+====  ==============================================  ========  ==============================================  ==========================================
+R1    Window at gates 0 to 63, edge at gate 40: the   high      The last pulse's pass writes its sums back,     ``+test=edges``: edges at gates 0 to 2,
+      edge search ran only after the window and                 and a read-only dump sends the window's gates   before, inside and after the window, and
+      reported gate 64                                          first and gates 0 to 255 after                  no edge
+R2    Scan shift clears the partitions through the    high      With test_mode high the reset root of each      Scan shift simulation through every chain;
+      top's reset registers, both scan flops                    level is the raw reset pin or port, and the     sign-off crossings with a test-mode entry
+                                                                top bypasses its reset registers to each
+                                                                partition
+R3    The access acts on a request that dropped, or   high      Address and data taken on the synchronized      ``+test=regport`` (withdrawn request,
+      a core reset lets a stale request through                 request; the access is made only if it is       minimum spacing), ``+test=reset`` (reset
+                                                                still high two edges later; a reset forgets     during a handshake, access in the first
+                                                                the access                                      cycle after it)
+R4    A straddling weight torn by a swap, or lost     medium    Whole write held in the partition; reg_ack      ``+test=weights`` (straddling and
+      when a second write follows                               after the store; no swap during a store;        back-to-back writes in a saturated stream,
+                                                                writes to the active bank refused               swap racing a write, active-bank write)
+R5    Gate 0 of a new step formed with the old        medium    The bank marker leads the data by one vector    ``+test=weights``: distinct banks, gate 0
+      step's weights                                                                                            of the first pulse of every step checked
+R6    LANES = 1 overruns every partition              medium    LANES in the shared package; beat spacing,      Trial synthesis and a bench run at both
+                                                                pulse length and weight reads follow it         settings (runs/); CI runs LANES = 2
+R7    Map outputs timed from the clk port miss the    rejected  Budgets count from the mean arrival at the      Sign-off slack, sdc and clocks checks in
+      4.3 ns budget                                             top's registers; port registers kept within     func at both corners
+                                                                300 ps of that mean
+R8    SRAM clock pins 0.4 ns early consume the        medium    SRAM clock pins scheduled with their flops;     Flat skew and insertion script from clk;
+      0.7 ns skew limit                                         skew limit shared out in the plan; SRAM input   sign-off hold at both corners
+                                                                hold met with delay cells
+====  ==============================================  ========  ==============================================  ==========================================
+
+2. Second review
+================
+
+The second review's cases are listed below. Each held for the plan as it
+then stood.
+
+====  ==============================================  ========  ==============================================  ==========================================
+Case  Failing case                                    Severity  Fix                                             Covered by
+====  ==============================================  ========  ==============================================  ==========================================
+S1    A setting written after a dwell's last beat     high      Every setting is sampled at a dwell's first     ``+test=settings``
+      changes the dwell still in its pass; a window             beat and kept, in two sets by dwell parity at
+      changed during a dump shifts the map                      both levels; the window is a partition
+                                                                setting
+S2    A reset or disable in mid-vector misaligns      high      A disable takes effect at a dwell's end; the    ``+test=disable``, ``+test=reset``
+      every later vector                                        specification requires the source to restart
+                                                                at element 0 of gate 0 after a reset
+S3    A write to the old bank is accepted while its   medium    Both banks refused inside the swap window,      ``+test=swap``
+      last vector still reads it                                which lasts until 16 cycles after the last
+                                                                beat of the step's last vector
+S4    The acknowledge of a withdrawn weight write     medium    A request that drops while its access is in     ``+test=regport``
+      answers the next request                                  progress gets no acknowledge; the next
+                                                                request is served from its beginning
+S5    Scan flops in the top drive the partitions'     high      A test_mode multiplexer after the last reset    Scan shift simulation with the reset pin
+      reset during shift                                        register of each partition                      high; four-state simulation
+====  ==============================================  ========  ==============================================  ==========================================

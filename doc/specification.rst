@@ -1,0 +1,270 @@
+.. ===========================================================================
+.. specification.rst : design, floorplan and clocking of Rakaposhi-RAP
+.. ===========================================================================
+
+=============================
+Rakaposhi-RAP specification
+=============================
+
+1. Design
+=========
+
+Rakaposhi-RAP is the range-azimuth processor of an HF backscatter sounder's
+receiver. It takes array-element samples from the downconverter, forms 16
+azimuth beams over 256 range gates, compresses each pulse against a binary
+phase code, integrates power over a dwell, and sends the host DMA a
+log-power map with one clutter leading edge per beam. It is built in IHP
+SG13G2 as a top level ``rap_top`` holding its own logic and four copies of one
+hardened partition ``rap_group``, each serving a beam group of 4 beams. One
+clock ``clk`` runs at 117.5 MHz (8.51 ns) in function and at 25 MHz in scan
+shift. The ports, registers and number formats are specified in the
+Rakaposhi-RAP ports, registers and formats document; this document gives the
+structure, the rates, the floorplan, the clocking and the budgets.
+
+The fixed names are listed below.
+
+=================================  ==============================================
+Item                               Name
+=================================  ==============================================
+Top level, module and sign-off     ``rap_top``
+Partition, module and sign-off     ``rap_group``, instances ``u_group0`` to
+                                   ``u_group3``, beams 4p to 4p+3
+Clock port and SDC clock           ``clk`` at both levels
+Timing modes                       ``func`` (117.5 MHz), ``shift`` (25 MHz,
+                                   scan_en = 1, test_mode = 1)
+Sizing parameter                   ``LANES`` in ``rap_pkg``, 2
+=================================  ==============================================
+
+2. Data flow and rates
+======================
+
+Each accepted beat is registered in the top and broadcast with the
+sequencer's markers to all four partitions. Each partition multiplies every
+element by 4 complex weights and accumulates one sample per beam per vector,
+collects a pulse in its corner-turn buffer, and one pulse later reads it back
+one beam at a time for the pulse compressor, the power stage and the
+integrator. After a dwell's last pulse a dump pass sends each beam's sums to
+the top, the floor window first, and the top converts them to log power,
+finds the floor and the edge, and sends the map.
+
+The rates follow from two MAC lanes per partition and are listed below.
+
+=====================================  ===========================================
+Quantity                               Value
+=====================================  ===========================================
+Beats accepted                         at most one every 2 cycles (4/LANES)
+Vector interval                        32 cycles (64 products on 2 lanes)
+Pulse repetition                       8,192 cycles (69.7 us)
+Pass of a pulse                        4 beams x (256 + 15) samples, under 1,200
+                                       cycles
+Dump after a dwell's last pulse        4 x (2^WLOG + 256) gate steps, one every
+                                       2 cycles, at most 3,072 cycles
+Map per dwell                          2,048 log-power beats and 8 edge beats
+=====================================  ===========================================
+
+A pass and a dump together take at most 4,272 cycles, about half a pulse
+repetition, so the engine never delays the input while the map is taken at
+full rate.
+
+3. Partition
+============
+
+The partition holds the units listed below.
+
+=================  ==============================================================
+Unit               Function
+=================  ==============================================================
+Input register     registers every broadcast and configuration pin; reset root
+Weight store       holds one host write whole; packed reads and masked writes of
+                   the weight memory
+Beamformer         LANES complex MAC lanes, four beam accumulators, rounding and
+                   symmetric saturation
+Corner turn        two 512x64 buffers in ping-pong by pulse
+Pulse compressor   16-tap binary code correlator, 20-bit I/Q
+Power stage        squarer, scaling and saturation to 24 bits
+Integrator         read-add-write of the 32-bit sums and the dump pass
+Settings           the dwell's code, code length, scale and window, two sets by
+                   dwell parity
+Pass control       serializes passes and dumps
+=================  ==============================================================
+
+The corner turn writes the sample of beam ``b``, gate ``g`` at word
+``128b + g/2``, half ``g mod 2``, with the bit mask. The integrator keeps beams
+0 and 1 in one two-port macro and beams 2 and 3 in the other, at address
+``256(b mod 2) + g``. It reads a word on port A, registers it at the macro's
+pins, adds, and writes the sum on port B two cycles later. A pass walks the
+addresses once in order, so no two updates in flight share an address and no
+forwarding path is needed. An assertion checks that no cycle reads and writes
+one address. The first pulse of a dwell writes without reading.
+
+4. Memories
+===========
+
+Each partition holds five macros, 20 in all, listed below. The access times
+are the slow-corner values of the macros' Liberty views.
+
+=============  ================================  =====  ===========  ==========================
+Use            Macro                             Count  Access (ns)  Size (um)
+=============  ================================  =====  ===========  ==========================
+Weights        RM_IHPSG13_1P_64x64_c2_bm_bist    1      5.15         784.48 x 64.36
+Corner turn    RM_IHPSG13_1P_512x64_c2_bm_bist   2      6.42         784.48 x 191.34
+Integrator     RM_IHPSG13_2P_512x32_c2_bm_bist   2      6.56         685.49 x 219.77
+=============  ================================  =====  ===========  ==========================
+
+With 5% derate an access takes up to 6.9 ns of the 8.51 ns cycle. Less the
+250 ps uncertainty and the capture register's setup, about 1.2 ns remains for
+wire and skew, so every data output goes straight into a register with no
+logic in between. Each macro sits behind a wrapper that ties the BIST pins
+inactive and A_DLY and B_DLY to 1.
+
+The weights are packed: the eight 24-bit weights of an element pair fill
+three 64-bit words, a bank takes 24 words (bank 0 at words 0 to 23, bank 1 at
+32 to 55), and the beamformer reads three words in every four cycles. In the
+192-bit concatenation of the three words, weight ``i = 4(e mod 2) + b`` takes
+bits ``24i`` to ``24i + 23``. Weights 2 and 5 of each pair straddle two words.
+
+5. Top
+======
+
+The top holds the units listed below.
+
+=================  ==============================================================
+Unit               Function
+=================  ==============================================================
+Sample port        input register, a beat every second cycle at most
+Broadcast          one register copy per partition at its pin mouth; 4 cycles
+                   from the sample handshake to each beamformer's operand
+                   register, equal for all four
+Sequencer          counts beats, vectors, pulses, dwells and steps; markers; swap
+                   window; a conservative model of the partitions' engine
+Register port      synchronizer, four-phase handshake, access qualification
+Registers          control, settings in two dwell sets, status, weight writes
+Profile collector  takes the four dump streams in lockstep
+Log converter      32-bit sum to 16-bit log2, pipelined
+Floor and edge     per beam floor over the window and leading-edge search
+Map port           map beats and edge beats, valid/ready
+Reset              synchronizer with test-mode bypass, one register per
+                   partition, test-mode multiplexer after it
+=================  ==============================================================
+
+6. Clocking, reset and test
+===========================
+
+The clock enters at the south end of the west edge. The top's tree runs a
+trunk up the west margin and along the spine to a root at the die centre,
+then an H to the four partition clock pins, each at the middle of its pin
+edge. The top's own registers hang off the trunk and are delayed to the
+partitions' mean arrival. The insertion delay from ``clk`` to any flop or SRAM
+clock pin is at most 5.1 ns: about 2 ns of top tree to a partition pin, about
+2 ns inside the partition, and the rest margin.
+
+The 0.7 ns skew limit across all sinks of both levels is shared out as listed
+below.
+
+====================================================  ========
+Share                                                 Skew
+====================================================  ========
+Between the arms of the H                             0.10 ns
+Across the sinks of one partition                     0.35 ns
+Between the top's registers and the partitions' mean  0.15 ns
+Between an SRAM clock pin and its flops               0.10 ns
+====================================================  ========
+
+The SRAM clock pins are scheduled with their flops, since the read paths keep
+about 1.2 ns without an offset. Their input hold, up to about 1.2 ns at the
+slow corner, is met with delay cells. Each two-port macro has two clock pins,
+so each partition has 7 SRAM clock sinks.
+
+Clock gates (``sg13g2_slgcp_1`` behind a wrapper, test enable from
+``scan_en``) stop the beamformer without input, the compressor, power stage
+and integrator outside a pass, and the collector, converter and edge logic
+outside a dump.
+
+``rst_n`` is synchronized in the top and sent to each partition through a
+register, after which a test-mode multiplexer selects the pin. Inside the
+partition a second synchronizer releases the reset 2 cycles after the port,
+and is bypassed in test mode. Scan uses muxed-D flops stitched by location
+after a first global placement, in chains of at most 600 flops, four per
+partition and four in the top. The SRAMs are not scanned.
+
+7. Floorplan
+============
+
+7.1 Partition
+-------------
+
+The partition's outline follows from its first synthesis at the start
+utilization of 52%, where utilization is the standard cells' area over the
+core less the macros and 28 um halos. The synthesized cell area of 266,419
+um2 needs a placeable core of 517,201 um2. With the two macro columns, whose
+widths are fixed by the macros, this gives the outline listed below.
+
+=========================  =================================
+Quantity                   Value
+=========================  =================================
+Die                        1,539.84 x 876.96 um (1.76:1)
+Core                       1,530.24 x 869.40 um
+Placeable core             517,201 um2
+Start utilization          51.5%
+Pins                       125, all on the north edge
+=========================  =================================
+
+The SRAMs are strips with their pins on one long edge, blocking Metal1 to
+Metal4, so they stand in two columns whose pin edges face shared logic bands.
+The west column holds, from the south, corner-turn buffer 0 mirrored to face
+north, the middle band, corner-turn buffer 1 facing south, and the weight
+memory mirrored to face north into the band along the pin edge. The east
+column holds the two integrator macros facing the middle band from either
+side. The band along the pin edge holds the input register, the weight store
+and the beamformer; the middle band holds the corner-turn control, the
+compressor, the power stage and the integrator. During global placement each
+unit is held to its band, so that no datapath crosses a macro stack. Over the
+macros only Metal5 is free for signals.
+
+7.2 Top
+-------
+
+The partitions stand in two rows of two. A spine of top logic runs east-west
+between the rows, and every partition's pin edge faces it: the south row in
+R0 with its pin edge north, the north row mirrored (MX). Mirroring keeps
+every pin at the same x, so one pin set serves all four copies. The channel
+between the west and east partitions is 40 um wide and carries the map and
+register signals from the spine to their pins on the north edge. The west
+margin of 40 um carries the clock trunk. Only power crosses a partition.
+
+8. Power grid
+=============
+
+In a partition the grid uses Metal1 rails, Metal5 straps across the SRAMs'
+Metal4 supply pins, and TopMetal1 straps, which are the partition's supply
+pins. The top's grid uses TopMetal2 for power only, joined to the
+partitions' TopMetal1 pins, and TopMetal1 straps over the spine and margins.
+The static drop limit of 3% (36 mV at 1.2 V) per rail across both levels is
+shared as 1.5% for the partition and 1.5% for the top, because the drops of
+the two levels add.
+
+9. Timing budgets
+=================
+
+The slow corner is 1.08 V and 125 C with 5% derate on cells and nets. Hold
+is checked at the fast corner too. The stage budgets are listed below.
+
+===================================  ============================================
+Path                                 Budget
+===================================  ============================================
+Period                               8.51 ns, uncertainty 0.25 ns setup and
+                                     0.05 ns hold
+Register to register                 about 7.2 ns of logic and wire after derate,
+                                     clock-to-output and setup
+SRAM read to capture register        about 1.2 ns of wire and skew, no logic
+Sample port                          3.4 ns outside, registered at the spine's
+                                     west end
+Map port                             4.3 ns outside, registered near the north
+                                     end of the channel
+Broadcast                            4 cycles, equal for the four copies
+===================================  ============================================
+
+The port budgets count from the mean clock arrival at the top's own
+registers, because the neighbours are clocked from the same tree; the port
+registers stay within 300 ps of that mean. The partition's port budgets are
+derived from the top floorplan in the partition budgets document.
