@@ -1,0 +1,11 @@
+rtl/rap_pkg.sv
+rtl/rap_clock_gate.sv
+rtl/rap_reset_sync.sv
+rtl/rap_sram_64x64.sv
+rtl/rap_group_input.sv
+rtl/rap_weight_store.sv
+rtl/rap_beamformer.sv
+tests/unit/sg13g2_slgcp_1.sv
+$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v
+$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+tests/unit/rap_front_tb.sv
