@@ -33,7 +33,12 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top $top -ignore_assertions {*}$env(RTL_FILES)
+# Hardened blocks stay instances, timed by the Liberty views read above.
+set rtl_options {}
+foreach box $env(SYNTH_BLACKBOXES) {
+  lappend rtl_options -blackbox $box
+}
+read_rtl -top $top -ignore_assertions {*}$rtl_options {*}$env(RTL_FILES)
 link_design $top
 
 # ----------------------------------------------------------------------------
