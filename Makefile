@@ -4,8 +4,13 @@
 
 SHELL   := /bin/bash
 BUILD   := build
-LEVELS  := rap_group
 THREADS ?= 6
+
+# Levels in build order. A level's hardened blocks are built first and
+# enter it through their views.
+PARTITIONS     := rap_group
+LEVELS         := $(PARTITIONS) rap_top
+BLOCKS_rap_top := rap_group
 
 .DEFAULT_GOAL := all
 
@@ -24,9 +29,19 @@ KIT_SRAM  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAMS     := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 sram_view  = $(firstword $(wildcard $(PLATFORM)/$(2)/$(1)$(3)) $(KIT_SRAM)/$(2)/$(1)$(3))
 
+# Library corners. The SRAMs' fast view is characterized at -55 C.
+CORNERS          := slow typ fast
+CELL_CORNER_slow := slow_1p08V_125C
+CELL_CORNER_typ  := typ_1p20V_25C
+CELL_CORNER_fast := fast_1p32V_m40C
+SRAM_CORNER_slow := slow_1p08V_125C
+SRAM_CORNER_typ  := typ_1p20V_25C
+SRAM_CORNER_fast := fast_1p32V_m55C
+
 # The standard cells come first, since the first library sets the units.
-LIB_FILES := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-             $(foreach sram,$(SRAMS),$(call sram_view,$(sram),lib,_slow_1p08V_125C.lib))
+corner_libs = $(PLATFORM)/lib/sg13g2_stdcell_$(CELL_CORNER_$(1)).lib \
+              $(foreach sram,$(SRAMS),$(call sram_view,$(sram),lib,_$(SRAM_CORNER_$(1)).lib))
+LIB_FILES := $(call corner_libs,slow)
 TECH_LEF  := $(PLATFORM)/lef/sg13g2_tech.lef
 CELL_LEFS := $(PLATFORM)/lef/sg13g2_stdcell.lef \
              $(foreach sram,$(SRAMS),$(call sram_view,$(sram),lef,.lef))
@@ -46,9 +61,17 @@ RTL_FILES := rtl/rap_pkg.sv $(filter-out rtl/rap_pkg.sv,$(sort $(wildcard rtl/*.
 sdc_of         = $(or $(SDC_$(1)),constraints/$(1)/func.sdc)
 sdc_inputs     = $(call sdc_of,$(1)) $(wildcard constraints/$(1)/*.tcl constraints/common/*)
 
+# Views of the hardened blocks that a level instantiates: the abstract and
+# the slow corner's timing, which synthesis and layout of the level read.
+block_lefs  = $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/$(block).lef)
+block_libs  = $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/$(block)_slow.lib)
+block_views = $(call block_lefs,$(1)) $(call block_libs,$(1))
+
 level_env = LEVEL=$(1) TOP=$(1) LEVEL_BUILD=$(BUILD)/$(1) SYNTH_NETLIST=$(BUILD)/$(1)/synth.v \
             SDC=$(call sdc_of,$(1)) SYNTH_SDC=$(call sdc_of,$(1)) SDC_HELPER_DIR=/opt/signoff \
-            RTL_FILES="$(RTL_FILES)"
+            RTL_FILES="$(RTL_FILES)" SYNTH_BLACKBOXES="$(BLOCKS_$(1))" \
+            LIB_FILES="$(strip $(LIB_FILES) $(call block_libs,$(1)))" \
+            CELL_LEFS="$(strip $(CELL_LEFS) $(call block_lefs,$(1)))"
 
 # Runs a step with its log in the level's folder and shows the log's end
 # when it fails.
@@ -60,20 +83,28 @@ include tools/tools.mk
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: all ci-flow clean FORCE
-.PHONY: $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) equivalence-$(level))
+.PHONY: all ci-flow pictures clean FORCE
+.PHONY: $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) equivalence-$(level) early-$(level))
+.PHONY: $(foreach partition,$(PARTITIONS),views-$(partition))
 .SECONDARY:
 .DELETE_ON_ERROR:
+.SECONDEXPANSION:
 
-all: place-rap_group
+all: $(foreach level,$(LEVELS),place-$(level))
 
 define level_targets
 synth-$(1): $(BUILD)/$(1)/synth.v $(BUILD)/$(1)/synth_counts.txt
 floorplan-$(1): $(BUILD)/$(1)/2_floorplan.odb
 place-$(1): $(BUILD)/$(1)/3_place.odb
 equivalence-$(1): $(BUILD)/$(1)/equivalence.pass
+early-$(1): $(BUILD)/$(1)/early.pass
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_targets,$(level))))
+
+define partition_targets
+views-$(1): $(BUILD)/$(1)/$(1).lef $(foreach corner,$(CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib)
+endef
+$(foreach partition,$(PARTITIONS),$(eval $(call partition_targets,$(partition))))
 
 # The flow through placement, its checks, and the proof of its netlist
 ci-flow: place-rap_group equivalence-rap_group
@@ -85,16 +116,16 @@ clean:
 # Synthesis
 # ----------------------------------------------------------------------------
 
-$(BUILD)/%/synth.stamp: FORCE
+$(BUILD)/%/synth.stamp: $$(call block_views,$$*) FORCE
 	@mkdir -p $(@D)
-	@scripts/stamp.sh $@ "$(TOOL_VERSIONS) $(LIB_FILES) $(DONT_USE_CELLS)" \
-	  $(RTL_FILES) tools/synth.tcl $(call sdc_inputs,$*)
+	@scripts/stamp.sh $@ "$(TOOL_VERSIONS) $(LIB_FILES) $(DONT_USE_CELLS) $(BLOCKS_$*)" \
+	  $(RTL_FILES) tools/synth.tcl $(call sdc_inputs,$*) $(call block_views,$*)
 
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
 	$(call run_logged,$*/synth,$(call level_env,$*) $(SYNTHESIZE))
 
 $(BUILD)/%/counts.stamp: $(BUILD)/%/synth.v FORCE
-	@scripts/stamp.sh $@ "$(TOOL_VERSIONS) $(CELL_LEFS)" $(BUILD)/$*/synth.v \
+	@scripts/stamp.sh $@ "$(TOOL_VERSIONS) $(CELL_LEFS)" $(BUILD)/$*/synth.v $(call block_views,$*) \
 	  flow/common/setup.tcl flow/common/synth_counts.tcl flow/common/cell_counts.tcl flow/$*/settings.tcl
 
 $(BUILD)/%/synth_counts.txt: $(BUILD)/%/counts.stamp
@@ -107,9 +138,9 @@ $(BUILD)/%/synth_counts.txt: $(BUILD)/%/counts.stamp
 
 $(BUILD)/%/floorplan.stamp: $(BUILD)/%/synth.v $(BUILD)/%/synth_counts.txt FORCE
 	@scripts/stamp.sh $@ "$(TOOL_VERSIONS) $(CELL_LEFS)" $(BUILD)/$*/synth.v $(call sdc_inputs,$*) \
-	  flow/common/setup.tcl flow/common/checks.tcl flow/common/floorplan.tcl flow/common/tracks.tcl \
-	  flow/common/scan_swap.tcl flow/common/regions.tcl flow/$*/settings.tcl flow/$*/floorplan.tcl \
-	  flow/$*/pins.tcl flow/$*/pdn.tcl
+	  $(call block_views,$*) flow/common/setup.tcl flow/common/checks.tcl flow/common/floorplan.tcl \
+	  flow/common/tracks.tcl flow/common/scan_swap.tcl flow/common/regions.tcl flow/$*/settings.tcl \
+	  flow/$*/floorplan.tcl flow/$*/pins.tcl flow/$*/pdn.tcl
 
 $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/floorplan.stamp
 	$(call run_logged,$*/floorplan,$(call level_env,$*) $(RUN_LAYOUT) flow/common/floorplan.tcl)
@@ -121,9 +152,63 @@ $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/floorplan.stamp
 
 $(BUILD)/%/place.stamp: $(BUILD)/%/2_floorplan.odb FORCE
 	@scripts/stamp.sh $@ "$(TOOL_VERSIONS) $(PLATFORM_RC)" $(BUILD)/$*/2_floorplan.odb $(call sdc_inputs,$*) \
-	  flow/common/setup.tcl flow/common/checks.tcl flow/common/place.tcl flow/common/scan_stitch.tcl \
-	  flow/common/regions.tcl flow/common/timing_report.tcl flow/common/cell_counts.tcl flow/$*/settings.tcl
+	  $(call block_views,$*) flow/common/setup.tcl flow/common/checks.tcl flow/common/place.tcl \
+	  flow/common/scan_stitch.tcl flow/common/regions.tcl flow/common/timing_report.tcl \
+	  flow/common/cell_counts.tcl flow/$*/settings.tcl
 
 $(BUILD)/%/3_place.odb: $(BUILD)/%/place.stamp
 	$(call run_logged,$*/place,$(call level_env,$*) $(RUN_LAYOUT) flow/common/place.tcl)
 	@head -3 $(BUILD)/$*/place_timing.txt
+
+# ----------------------------------------------------------------------------
+# Partition views
+# ----------------------------------------------------------------------------
+
+# Views come from the partition's latest stage, each corner in a session of
+# its own. The slow session also writes the abstract.
+VIEW_STAGE := 3_place
+
+$(BUILD)/%/views.stamp: $(BUILD)/%/$(VIEW_STAGE).odb FORCE
+	@scripts/stamp.sh $@ "$(TOOL_VERSIONS) $(PLATFORM_RC) $(VIEW_STAGE) $(foreach corner,$(CORNERS),$(call corner_libs,$(corner)))" \
+	  $(BUILD)/$*/$(VIEW_STAGE).odb $(call sdc_inputs,$*) flow/common/setup.tcl flow/common/views.tcl \
+	  flow/$*/settings.tcl
+
+view_env = $(call level_env,$(1)) LIB_FILES="$(call corner_libs,$(2))" VIEW_STAGE=$(VIEW_STAGE) VIEW_CORNER=$(2)
+
+define partition_views
+$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib &: $(BUILD)/$(1)/views.stamp
+	$$(call run_logged,$(1)/views_slow,$$(call view_env,$(1),slow) $$(RUN_LAYOUT) flow/common/views.tcl)
+
+$(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/views.stamp
+	$$(call run_logged,$(1)/views_$$*,$$(call view_env,$(1),$$*) $$(RUN_LAYOUT) flow/common/views.tcl)
+endef
+$(foreach partition,$(PARTITIONS),$(eval $(call partition_views,$(partition))))
+
+# ----------------------------------------------------------------------------
+# Early sign-off on the placed design
+# ----------------------------------------------------------------------------
+
+$(BUILD)/%/early.pass: $(BUILD)/%/3_place.odb FORCE
+	@rm -f $@
+	signoff run signoff/$*.toml --early $(BUILD)/$*/3_place.def --out $(BUILD)/signoff_early_$* \
+	  > $(BUILD)/$*/early.log 2>&1 || { tail -30 $(BUILD)/$*/early.log; exit 1; }
+	@tail -3 $(BUILD)/$*/early.log
+	@touch $@
+
+# ----------------------------------------------------------------------------
+# Layout pictures
+# ----------------------------------------------------------------------------
+
+# A cell must span a pixel to be drawn, so the top needs the wider picture.
+PICTURE_WIDTH         := 600
+PICTURE_WIDTH_rap_top := 900
+
+pictures: $(foreach level,$(LEVELS),doc/images/$(level)_placed.png)
+
+doc/images/%_placed.png: $(BUILD)/%/3_place.odb flow/common/picture.tcl
+	@mkdir -p $(@D)
+	LEVEL=$* TECH_LEF=$(TECH_LEF) CELL_LEFS="$(strip $(CELL_LEFS) $(call block_lefs,$*))" \
+	  PICTURE_DEF=$(BUILD)/$*/3_place.def PICTURE=$@ PICTURE_WIDTH=$(or $(PICTURE_WIDTH_$*),$(PICTURE_WIDTH)) \
+	  QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/common/picture.tcl > $(BUILD)/$*/picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/$*/picture.log; exit 1; }

@@ -115,6 +115,12 @@ proc remove_dead_drivers {net} {
 # Stitch
 # ----------------------------------------------------------------------------
 
+# A level whose lower scan ports serve its partitions starts its own chains
+# higher up.
+if {![info exists scan_first_port]} {
+  set scan_first_port 0
+}
+
 set scan_flops [lsort -integer -index 1 $scan_flops]
 set chain_report [open $build_dir/scan_chains.txt w]
 
@@ -123,24 +129,25 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set last  [expr {min($flop_count, $first + $chain_length) - 1}]
   set flops [chain_order [lrange $scan_flops $first $last]]
 
-  set scan_in  [$block findBTerm "$scan_in_port\[$chain\]"]
-  set scan_out [$block findBTerm "$scan_out_port\[$chain\]"]
+  set port     [expr {$scan_first_port + $chain}]
+  set scan_in  [$block findBTerm "$scan_in_port\[$port\]"]
+  set scan_out [$block findBTerm "$scan_out_port\[$port\]"]
   set previous [$scan_in getNet]
   if {$previous eq "NULL"} {
-    set previous [odb::dbNet_create $block "$scan_in_port\[$chain\]"]
+    set previous [odb::dbNet_create $block "$scan_in_port\[$port\]"]
     $scan_in connect $previous
   }
   foreach flop $flops {
     set inst [lindex $flop 0]
     [$inst findITerm SCD] connect $previous
     set previous [output_net $inst]
-    puts $chain_report "$chain [$inst getName]"
+    puts $chain_report "$port [$inst getName]"
   }
 
   set tied [$scan_out getNet]
   $scan_out disconnect
   $scan_out connect $previous
   remove_dead_drivers $tied
-  puts "scan: chain $chain holds [llength $flops] flops, ends on [[lindex $flops end 0] getName]"
+  puts "scan: chain $port holds [llength $flops] flops, ends on [[lindex $flops end 0] getName]"
 }
 close $chain_report
