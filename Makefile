@@ -109,6 +109,46 @@ $(foreach partition,$(PARTITIONS),$(eval $(call partition_targets,$(partition)))
 # The flow through placement, its checks, and the proof of its netlist
 ci-flow: place-rap_group equivalence-rap_group
 
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# Sign-off's checks of the bench and its mutants at each level, the flow
+# through placement with its proof, the early sign-off of both placed
+# levels, and the floorplan rules with the case that they must refuse.
+.PHONY: ci ci-function ci-early ci-floorplan
+.PHONY: $(foreach level,$(LEVELS),function-$(level) check-floorplan-$(level)) test-floorplan-check
+
+FUNCTION_CHECKS := lock,design,bench,mutants
+
+ci: ci-function ci-flow ci-early ci-floorplan
+
+ci-function: $(foreach level,$(LEVELS),function-$(level))
+
+ci-early: $(foreach level,$(LEVELS),early-$(level))
+
+ci-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level)) test-floorplan-check
+
+# Phony targets get no pattern rules, so each level's are written out.
+define ci_targets
+function-$(1):
+	@mkdir -p $(BUILD)/ci
+	signoff run signoff/$(1).toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff_function_$(1) \
+	  > $(BUILD)/ci/function_$(1).log 2>&1 || { tail -40 $(BUILD)/ci/function_$(1).log; exit 1; }
+	@tail -2 $(BUILD)/ci/function_$(1).log
+
+check-floorplan-$(1): $(BUILD)/$(1)/3_place.odb
+	LEVEL=$(1) DEF=$(BUILD)/$(1)/3_place.def SYNTH_NETLIST=$(BUILD)/$(1)/synth.v \
+	  CELL_LEFS="$(strip $(CELL_LEFS) $(call block_lefs,$(1)))" \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/$(1)/check_floorplan.log 2>&1 \
+	  || { cat $(BUILD)/$(1)/check_floorplan.log; exit 1; }
+	@tail -1 $(BUILD)/$(1)/check_floorplan.log
+endef
+$(foreach level,$(LEVELS),$(eval $(call ci_targets,$(level))))
+
+test-floorplan-check: $(BUILD)/rap_group/3_place.odb
+	tests/floorplan_check_fails.sh
+
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
 

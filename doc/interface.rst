@@ -154,7 +154,8 @@ Setting CONTROL.enable starts the sequencer. The next accepted beat is
 element 0 of gate 0 of the first pulse of a new dwell and of a new frequency
 step, in the bank that STATUS.bank shows. Clearing CONTROL.enable takes effect
 at the end of the current dwell, after its last beat, so every dwell that
-starts is finished and mapped. After a reset of the core the source must
+starts is finished and mapped. Cleared between dwells, before the next
+dwell's first beat is accepted, it stops the sequencer at once. After a reset of the core the source must
 restart at element 0 of gate 0 before the host sets CONTROL.enable again.
 
 4.4 When settings take effect
