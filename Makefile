@@ -252,3 +252,4 @@ doc/images/%_placed.png: $(BUILD)/%/3_place.odb flow/common/picture.tcl
 	  QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/common/picture.tcl > $(BUILD)/$*/picture.log 2>&1 \
 	  || { tail -20 $(BUILD)/$*/picture.log; exit 1; }
+include flow/backend.mk

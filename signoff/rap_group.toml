@@ -8,7 +8,7 @@ patience = 2
 
 [files]
 synth = "build/rap_group/synth.v"
-def   = "build/rap_group/final.def"
+def   = "build/rap_group/6_final.def"
 gds   = "build/rap_group/final.gds"
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,128 @@
+# ============================================================================
+# cts.tcl : clock tree, post-tree constraints and timing repair
+# ============================================================================
+
+source flow/common/corners.tcl
+source flow/common/checks.tcl
+source flow/common/cell_counts.tcl
+source flow/common/clock_report.tcl
+source flow/common/stage_report.tcl
+source flow/$level/cts.tcl
+
+read_db $build_dir/3_place.odb
+read_constraints $::env(SDC)
+source $::env(PLATFORM_RC)
+
+set_dont_use $layout_dont_use
+set_routing_layers -signal $signal_layers
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Every port that switches gets a buffer of its own, so that its load and
+# drive are the buffer's wherever the top places the partition. Constant
+# ports and the clock are left out.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The bounds on skew and slew are options of the router's own, which the
+# tools folder turns into its command line.
+source tools/clock_tree.tcl
+clock_tree_synthesis \
+  -buf_list $cts_buffers \
+  -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter \
+  {*}$cts_tool_options
+
+# ----------------------------------------------------------------------------
+# Constraints after the tree
+# ----------------------------------------------------------------------------
+
+# The port budgets count from the mean arrival at the registers, which the
+# constraints look up once the tree is marked as built.
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins
+# ----------------------------------------------------------------------------
+
+# The tree clocks the SRAM pins up to 0.16 ns ahead of the registers that
+# they talk to, more than their 0.1 ns share of the skew, and an early SRAM
+# clock also eats into its input hold. A pin that is early by more than half
+# the delay of a small buffer at the slow corner gets such a buffer in front.
+set delayed 0
+foreach row [sram_clock_offsets [dict get [clock_sinks] srams] slow] {
+  lassign $row pin time own offset count
+  if {$count > 0 && $offset < -$sram_early_limit} {
+    set buffer [insert_buffer -buffer_cell $sram_delay_cell -load_pins $pin \
+      -buffer_name sram_clock_delay -net_name sram_clock_delay]
+    set_dont_touch $buffer
+    incr delayed
+    puts [format "clock: %s was %.3f ns early, delayed by a %s" [get_full_name $pin] [expr {-$offset}] $sram_delay_cell]
+  }
+}
+if {$delayed > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+report_stage_timing 4_cts_before_repair $build_dir/cts_timing_before_repair.txt
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+repair_design
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+
+detailed_placement
+check_placement -verbose
+
+global_connect
+check_supplies
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set clock_figures [report_clock_arrivals $build_dir/cts_clock.txt]
+report_stage_timing 4_cts $build_dir/cts_timing.txt
+report_cell_counts $build_dir/cts_counts.txt
+file delete $build_dir/cts_trees.txt
+report_buffer_tree clk $build_dir/cts_trees.txt
+report_buffer_tree $scan_enable_port $build_dir/cts_trees.txt
+
+foreach corner $timing_corners {
+  dict with clock_figures $corner {
+    puts [format "clock %s: skew %.3f ns, insertion %.3f ns, SRAM offset %+.3f ns" $corner $skew $latency $sram_offset]
+  }
+}
+
+save_stage 4_cts
+
+# ----------------------------------------------------------------------------
+# Clock limits
+# ----------------------------------------------------------------------------
+
+foreach corner $timing_corners {
+  dict with clock_figures $corner {
+    if {$skew > $clock_skew_limit} {
+      stage_failed [format "clock skew %.3f ns at %s exceeds %.2f ns" $skew $corner $clock_skew_limit]
+    }
+    if {$latency > $clock_latency_limit} {
+      stage_failed [format "insertion delay %.3f ns at %s exceeds %.2f ns" $latency $corner $clock_latency_limit]
+    }
+    if {abs($sram_offset) > $sram_offset_limit} {
+      stage_failed [format "SRAM clock pin %+.3f ns from its registers at %s, limit %.2f ns" $sram_offset $corner $sram_offset_limit]
+    }
+  }
+}

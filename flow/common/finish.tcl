@@ -1,0 +1,76 @@
+# ============================================================================
+# finish.tcl : fill, final checks, database and routed timing
+# ============================================================================
+
+source flow/common/corners.tcl
+source flow/common/checks.tcl
+source flow/common/cell_counts.tcl
+source flow/common/clock_report.tcl
+source flow/common/stage_report.tcl
+source flow/$level/route.tcl
+
+read_db $build_dir/5_route.odb
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_RC)
+
+# ----------------------------------------------------------------------------
+# Fill and supplies
+# ----------------------------------------------------------------------------
+
+report_cell_counts $build_dir/final_counts.txt
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_supplies
+
+# ----------------------------------------------------------------------------
+# Final checks
+# ----------------------------------------------------------------------------
+
+set drc_file $build_dir/final_drc.rpt
+drt::check_drc -output_file $drc_file
+set channel [open $drc_file]
+set markers [regexp -all {violation type:} [read $channel]]
+close $channel
+
+set antenna_nets [check_antennas -report_file $build_dir/final_antennas.txt]
+puts "final: $markers router violations, $antenna_nets antenna violations"
+
+# ----------------------------------------------------------------------------
+# Database
+# ----------------------------------------------------------------------------
+
+# Written before extraction, which drops the router's patches.
+save_stage 6_final
+write_verilog $build_dir/6_final.v
+
+if {$markers > 0} {
+  stage_failed "$markers router violations in the final layout, see $drc_file"
+}
+if {$antenna_nets > 0} {
+  stage_failed "$antenna_nets antenna violations in the final layout"
+}
+
+# ----------------------------------------------------------------------------
+# Routed timing
+# ----------------------------------------------------------------------------
+
+# Nominal rules serve both corners here. Sign-off extracts the slow corner
+# with maximum RC, which reads about 0.2 ns less setup slack on this block.
+extract_parasitics -ext_model_file $::env(RC_RULES)
+write_spef $build_dir/6_final.spef
+read_spef $build_dir/6_final.spef
+
+report_stage_timing 6_final $build_dir/final_timing.txt
+file delete $build_dir/final_trees.txt
+report_buffer_tree clk $build_dir/final_trees.txt
+report_buffer_tree $scan_enable_port $build_dir/final_trees.txt
+set clock_figures [report_clock_arrivals $build_dir/final_clock.txt]
+foreach corner $timing_corners {
+  dict with clock_figures $corner {
+    puts [format "clock %s: skew %.3f ns, insertion %.3f ns, SRAM offset %+.3f ns" $corner $skew $latency $sram_offset]
+  }
+}

@@ -1,0 +1,158 @@
+# ============================================================================
+# global_route.tcl : global route, repair and antennas
+# ============================================================================
+
+source flow/common/corners.tcl
+source flow/common/checks.tcl
+source flow/common/cell_counts.tcl
+source flow/common/clock_report.tcl
+source flow/common/stage_report.tcl
+source flow/$level/cts.tcl
+source flow/$level/route.tcl
+
+read_db $build_dir/4_cts.odb
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_RC)
+
+set_dont_use $layout_dont_use
+set_routing_layers -signal $signal_layers
+
+# ----------------------------------------------------------------------------
+# Routing capacity
+# ----------------------------------------------------------------------------
+
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Rows of equal extent that stack are merged into boxes, in microns.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set spans [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend spans [list [$box xMin] [$box xMax]] [list [$box yMin] [$box yMax]]
+}
+set row_boxes {}
+dict for {span stack} $spans {
+  lassign $span x1 x2
+  set stack [lsort -integer -index 0 $stack]
+  lassign [lindex $stack 0] bottom top
+  foreach row [lrange $stack 1 end] {
+    if {[lindex $row 0] != $top} {
+      lappend row_boxes [list $x1 $bottom $x2 $top]
+      set bottom [lindex $row 0]
+    }
+    set top [lindex $row 1]
+  }
+  lappend row_boxes [list $x1 $bottom $x2 $top]
+}
+
+# A region's cut applies to what the layer's own cut leaves, so the share
+# over rows is reached by the remainder.
+foreach {layer adjustment} $route_row_adjustments {
+  set layer_share [dict get $route_layer_adjustments $layer]
+  set region_share [expr {1.0 - (1.0 - $adjustment) / (1.0 - $layer_share)}]
+  foreach box $row_boxes {
+    set microns [lmap value $box {expr {$value / double($dbu)}}]
+    set_global_routing_region_adjustment $microns -layer $layer -adjustment $region_share
+  }
+}
+puts "routing: [llength $row_boxes] row boxes keep Metal2 and Metal3 tracks for pin access"
+
+# Tracks by which gcell edges exceed their adjusted capacity, summed over
+# the congestion report, which gives "congestion:N" for each edge
+proc reserve_overflow {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set tracks 0
+  foreach {match count} [regexp -all -inline {congestion:(\d+)} $text] {
+    incr tracks $count
+  }
+  return $tracks
+}
+
+# A fresh global route. It is accepted with edges over their adjusted
+# capacity, and the stage judges the congestion report itself.
+set congestion_file $build_dir/grt_congestion.rpt
+proc route_globally {} {
+  file delete $::congestion_file
+  global_route -congestion_report_file $::congestion_file -allow_congestion -verbose
+  set tracks [reserve_overflow $::congestion_file]
+  puts "routing: $tracks tracks over the adjusted capacity"
+  return $tracks
+}
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+route_globally
+estimate_parasitics -global_routing
+report_stage_timing 5_1_global_before_repair $build_dir/grt_timing_before_repair.txt
+
+# ----------------------------------------------------------------------------
+# Repair on global routes
+# ----------------------------------------------------------------------------
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+
+# Setup repair moves and resizes enough cells that a fresh route beats an
+# incremental one. Hold is repaired on that route, and the few nets that
+# its delay cells touch are routed incrementally.
+route_globally
+estimate_parasitics -global_routing
+
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_file
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+check_placement -verbose
+set antenna_nets [check_antennas -report_file $build_dir/grt_antennas.txt]
+puts "antennas: $antenna_nets violations after repair on global routes"
+
+global_connect
+check_supplies
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+set figures [report_stage_timing 5_1_global $build_dir/grt_timing.txt]
+set clock_figures [report_clock_arrivals $build_dir/grt_clock.txt]
+report_cell_counts $build_dir/grt_counts.txt
+foreach corner $timing_corners {
+  dict with clock_figures $corner {
+    puts [format "clock %s: skew %.3f ns, insertion %.3f ns, SRAM offset %+.3f ns" $corner $skew $latency $sram_offset]
+  }
+}
+
+set reserve_tracks [reserve_overflow $congestion_file]
+puts "routing: $reserve_tracks tracks over the adjusted capacity after repair and antennas"
+
+save_stage 5_1_global
+
+if {$reserve_tracks > $route_reserve_overflow_limit} {
+  stage_failed "global route is $reserve_tracks tracks over the adjusted capacity, limit $route_reserve_overflow_limit, see $congestion_file"
+}
+
+set setup_slack [lindex [dict get $figures slow setup] 0]
+if {$setup_slack < $route_min_setup_slack} {
+  stage_failed [format "setup slack %.3f ns on global routes is below %.2f ns, so detailed routing would not close" \
+    $setup_slack $route_min_setup_slack]
+}

@@ -1,0 +1,43 @@
+# ============================================================================
+# cts.tcl : rap_group clock tree and repair settings
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Ports
+# ----------------------------------------------------------------------------
+
+set port_buffer_cell     sg13g2_buf_4
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The kit's Liberty limits every output to a fanout of 8, clock nets too.
+set cts_cluster_size     8
+set cts_cluster_diameter 60
+set cts_buffers          {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# The partition's share of the skew limit is 0.35 ns. The tree is built to
+# 0.15 ns so that routing and the fast corner keep the rest.
+set cts_max_skew         0.15
+set cts_max_slew         0.20
+
+# An SRAM clock pin that arrives this much before its own registers at the
+# slow corner gets a delay buffer, which adds about twice as much.
+set sram_early_limit     0.05
+set sram_delay_cell      sg13g2_buf_1
+
+# Arrival limits checked after the tree, at both corners
+set clock_skew_limit     0.35
+set clock_latency_limit  2.0
+set sram_offset_limit    0.10
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Hold into the SRAM inputs needs about 0.1 ns more than the tables show.
+# Sign-off times the slow corner with maximum RC, which reads about 0.2 ns
+# worse than the nominal extraction of the flow, so setup keeps 0.15 ns.
+set hold_margin          0.10
+set setup_margin         0.15
