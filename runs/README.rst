@@ -9,7 +9,8 @@ Runs
 Each run that decided something has a record in this folder. The table
 below gives the stage each run reached and its figures at the slow corner
 (setup) and the fast corner (hold). A dash means the stage did not measure
-the figure.
+the figure. Until the kit's deck has run, the DRC column gives the
+router's own violations.
 
 ===  =========  ====================  =========  =========  ========  ========  =====  ==============
 Run  Level      Stage reached         WNS (ns)   TNS (ns)   Hold      Overflow  DRC    Cell area
@@ -20,4 +21,7 @@ Run  Level      Stage reached         WNS (ns)   TNS (ns)   Hold      Overflow  
 02   rap_group  placement, no bands   -2.875     -          -         -         -      -
 02   rap_group  placement, bands      +0.510     0.000      -         -         -      318,429
 03   rap_top    placement             +1.960     0.000      -         -         -      173,678
+04   rap_group  clock tree            +0.174     0.000      +0.101    -         -      -
+04   rap_group  global route          +0.576     0.000      +0.101    8         -      -
+04   rap_group  route, sign-off       +0.089     0.000      +0.034    -         0      -
 ===  =========  ====================  =========  =========  ========  ========  =====  ==============
