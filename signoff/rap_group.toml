@@ -103,3 +103,12 @@ reason = "flops are swapped for scan flops after the floorplan and stitched by l
 
 [power]
 workload = "test=workload"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_data[24]", "cfg_data[25]", "cfg_data[26]", "cfg_data[27]", "cfg_data[28]", "cfg_data[29]", "cfg_data[30]", "cfg_data[31]"]
+reason = "the configuration bus is one 32-bit register word; no setting or weight uses bits 31 to 24"
