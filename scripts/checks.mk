@@ -1,0 +1,249 @@
+# ============================================================================
+# checks.mk : scan shift, four-state, flat timing and clock tree checks
+# ============================================================================
+
+# Included by the Makefile after its level settings and tools/tools.mk.
+
+include tools/checks.mk
+
+CHECKS           := $(BUILD)/checks
+CHECK_THREADS    ?= 3
+CHECK_TIME_LIMIT := 3600
+
+INSTANCES_rap_group := u_group0 u_group1 u_group2 u_group3
+
+# ----------------------------------------------------------------------------
+# Stages read
+# ----------------------------------------------------------------------------
+
+# The checks read each level at CHECK_STAGE (3_place, 4_cts, 5_route or
+# 6_final); CHECK_STAGE_<level> overrides it for one level.
+CHECK_STAGE ?= 6_final
+check_stage  = $(or $(CHECK_STAGE_$(1)),$(CHECK_STAGE))
+
+# The flow writes a netlist at placement and at the end. The other stages'
+# netlists are written from their databases, beside estimated parasitics.
+FLOW_NETLIST_STAGES := 3_place 6_final
+check_netlist = $(if $(filter $(call check_stage,$(1)),$(FLOW_NETLIST_STAGES)),$(BUILD)/$(1)/$(call check_stage,$(1)).v,$(CHECKS)/layout/$(1)/$(call check_stage,$(1)).v)
+
+# Parasitics of a level at a corner: extracted at the end, estimated from
+# placement before. SPEF_<level>_<corner> names another file, such as
+# sign-off's extraction at that corner.
+check_spef = $(or $(SPEF_$(1)_$(2)),$(if $(filter 6_final,$(call check_stage,$(1))),$(BUILD)/$(1)/6_final.spef,$(CHECKS)/layout/$(1)/$(call check_stage,$(1)).spef))
+
+# The checks read what the flow has left in the build folder and never run
+# the flow. Their stamps hash those files, so a check reruns when one changes
+# and fails when one is missing, and make sees only the files of the checks.
+own_files = $(filter $(CHECKS)/%,$(1))
+
+# Clocks are propagated once every level read has its tree.
+level_tree   = $(if $(filter 2_% 3_%,$(call check_stage,$(1))),0,1)
+design_tree  = $(if $(filter 0,$(foreach level,$(1) $(BLOCKS_$(1)),$(call level_tree,$(level)))),0,1)
+design_files = $(foreach level,$(1) $(BLOCKS_$(1)),$(call check_netlist,$(level)))
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+.PHONY: checks test-checks scan-shift four-state flat-timing clock-tree-report
+.PHONY: $(foreach level,$(LEVELS),scan-shift-$(level)) four-state-rtl four-state-netlist
+.PHONY: test-scan-shift test-four-state
+
+TIMING_CORNERS := slow fast
+
+checks: scan-shift four-state flat-timing clock-tree-report
+
+test-checks: test-scan-shift test-four-state
+
+scan-shift: $(foreach level,$(LEVELS),scan-shift-$(level))
+$(foreach level,$(LEVELS),$(eval scan-shift-$(level): $(CHECKS)/scan_shift/$(level)/pass))
+
+four-state: four-state-rtl four-state-netlist
+four-state-rtl: $(CHECKS)/four_state/rtl/pass
+four-state-netlist: $(CHECKS)/four_state/netlist/pass
+
+flat-timing: $(foreach corner,$(TIMING_CORNERS),$(CHECKS)/flat_timing/$(corner).pass)
+
+# rap_top reads both levels flat; rap_group measures the partition alone.
+CLOCK_TREE_LEVEL ?= rap_top
+clock-tree-report: $(foreach corner,$(TIMING_CORNERS),$(CHECKS)/clock_tree/$(corner).pass)
+
+# ----------------------------------------------------------------------------
+# Netlists and parasitics of stages without their own
+# ----------------------------------------------------------------------------
+
+$(CHECKS)/layout/%.stamp: FORCE
+	@mkdir -p $(@D)
+	@scripts/stamp.sh $@ "$(PLATFORM_RC)" $(BUILD)/$*.odb scripts/layout_parasitics.tcl tools/checks.mk
+
+$(CHECKS)/layout/%.spef $(CHECKS)/layout/%.v: $(CHECKS)/layout/%.stamp
+	@$(call run_logged,checks/layout/$*,LIB_FILES="$(strip $(LIB_FILES) $(call block_libs,$(firstword $(subst /, ,$*))))" \
+	  LAYOUT_DB=$(BUILD)/$*.odb PLATFORM_RC=$(PLATFORM_RC) LAYOUT_SPEF=$(CHECKS)/layout/$*.spef \
+	  LAYOUT_NETLIST=$(CHECKS)/layout/$*.v timeout $(CHECK_TIME_LIMIT) $(RUN_CHECK_LAYOUT) scripts/layout_parasitics.tcl)
+	@tail -1 $(CHECKS)/layout/$*.log
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+
+SCAN_BENCH := scripts/scan_shift/scan_chains.py scripts/scan_shift/scan_shift_tb.sv
+
+scan_chain_lists = $(foreach level,$(1) $(BLOCKS_$(1)),$(BUILD)/$(level)/scan_chains.txt)
+
+# scan_shift(level, level netlist, block netlist, folder): shifts every chain
+# of the level, the block's chains through it included.
+scan_shift = mkdir -p $(4) && \
+  python3 scripts/scan_shift/scan_chains.py --top $(1) --netlist $(2) --chains $(BUILD)/$(1)/scan_chains.txt \
+    $(foreach block,$(BLOCKS_$(1)),--block $(block) --block-netlist $(3) \
+      --block-chains $(BUILD)/$(block)/scan_chains.txt --block-instances $(INSTANCES_$(block))) \
+    --out $(4) && \
+  timeout $(CHECK_TIME_LIMIT) $(call simulate,$(2) $(3) $(4)/scan_shift_dut.sv scripts/scan_shift/scan_shift_tb.sv,scan_shift_tb,$(4),$(4)/simulation.log) && \
+  grep -q '^SCAN PASS' $(4)/simulation.log
+
+$(CHECKS)/scan_shift/%/inputs.stamp: $$(call own_files,$$(call design_files,$$*)) FORCE
+	@mkdir -p $(@D)
+	@scripts/stamp.sh $@ "$(foreach level,$* $(BLOCKS_$*),$(level)=$(call check_stage,$(level)))" \
+	  $(call design_files,$*) $(call scan_chain_lists,$*) $(SCAN_BENCH) tools/checks.mk tb/kit_models.f
+
+$(CHECKS)/scan_shift/%/pass: $(CHECKS)/scan_shift/%/inputs.stamp
+	@rm -f $@
+	@$(call scan_shift,$*,$(call check_netlist,$*),$(foreach block,$(BLOCKS_$*),$(call check_netlist,$(block))),$(@D)) \
+	  || { echo "scan shift $*: failed, see $(@D)/simulation.log"; tail -12 $(@D)/simulation.log 2>/dev/null; exit 1; }
+	@echo "scan shift $*: $$(grep -h "^SCAN PASS" $(@D)/simulation.log)"
+	@touch $@
+
+# Each faulty copy must be refused, and for its own fault: a chain cut in the
+# partition, the partition's reset bypass held off, and the top's bypass for
+# one partition held off (the partition then resets from a scan flop).
+SCAN_FAULTS := $(CHECKS)/scan_faults
+
+test-scan-shift: $(CHECKS)/scan_shift/rap_group/pass $(CHECKS)/scan_shift/rap_top/pass
+	@rm -rf $(SCAN_FAULTS)
+	@echo "scan shift: a cut chain in rap_group, see $(SCAN_FAULTS)/cut_link"
+	@python3 tests/cases/scan_netlist_fault.py cut-link $(call check_netlist,rap_group) \
+	  $(SCAN_FAULTS)/cut_link/rap_group.v --chains $(BUILD)/rap_group/scan_chains.txt --chain 1
+	@! ( $(call scan_shift,rap_group,$(SCAN_FAULTS)/cut_link/rap_group.v,,$(SCAN_FAULTS)/cut_link) )
+	@grep -q 'SCAN FAIL' $(SCAN_FAULTS)/cut_link/simulation.log
+	@grep -q 'chain 1 (' $(SCAN_FAULTS)/cut_link/simulation.log
+	@! grep -q 'chain [02-9] (' $(SCAN_FAULTS)/cut_link/simulation.log
+	@echo "scan shift: the reset bypass of rap_group held off, see $(SCAN_FAULTS)/group_bypass"
+	@python3 tests/cases/scan_netlist_fault.py bypass-off $(call check_netlist,rap_group) \
+	  $(SCAN_FAULTS)/group_bypass/rap_group.v --synchronizer u_input.u_reset_sync.stage2_q
+	@! ( $(call scan_shift,rap_group,$(SCAN_FAULTS)/group_bypass/rap_group.v,,$(SCAN_FAULTS)/group_bypass) )
+	@grep -Eq 'SCAN FAIL.* [1-9][0-9]* reset net checks failed' $(SCAN_FAULTS)/group_bypass/simulation.log
+	@echo "scan shift: the reset bypass of u_group1 held off in rap_top, see $(SCAN_FAULTS)/top_bypass"
+	@python3 tests/cases/scan_netlist_fault.py bypass-off $(call check_netlist,rap_top) \
+	  $(SCAN_FAULTS)/top_bypass/rap_top.v --synchronizer 'group_reset_q[1]'
+	@! ( $(call scan_shift,rap_top,$(SCAN_FAULTS)/top_bypass/rap_top.v,$(call check_netlist,rap_group),$(SCAN_FAULTS)/top_bypass) )
+	@grep -Eq 'SCAN FAIL.* [1-9][0-9]* reset net checks failed' $(SCAN_FAULTS)/top_bypass/simulation.log
+	@grep -q 'u_group1\.' $(SCAN_FAULTS)/top_bypass/simulation.log
+	@! grep -q 'u_group[023]\.' $(SCAN_FAULTS)/top_bypass/simulation.log
+	@echo "scan shift: refused the cut chain and both reset bypass faults"
+
+# ----------------------------------------------------------------------------
+# Four-state
+# ----------------------------------------------------------------------------
+
+FOUR_STATE_BENCH := scripts/four_state/four_state_tb.sv
+
+# The synthesized netlists by default; FOUR_STATE_STAGE=3_place or 6_final
+# reads a layout's.
+FOUR_STATE_STAGE ?= synth
+four_state_netlists = $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(FOUR_STATE_STAGE).v)
+
+# four_state(files, folder)
+four_state = mkdir -p $(2) && \
+  timeout $(CHECK_TIME_LIMIT) $(call simulate,$(1) $(FOUR_STATE_BENCH),four_state_tb,,$(2)/simulation.log) && \
+  grep -q '^FOUR-STATE PASS' $(2)/simulation.log
+
+$(CHECKS)/four_state/rtl/inputs.stamp: $(RTL_FILES) FORCE
+	@mkdir -p $(@D)
+	@scripts/stamp.sh $@ "rtl" $(RTL_FILES) $(FOUR_STATE_BENCH) tools/checks.mk tb/kit_models.f
+
+$(CHECKS)/four_state/netlist/inputs.stamp: FORCE
+	@mkdir -p $(@D)
+	@scripts/stamp.sh $@ "$(FOUR_STATE_STAGE)" $(four_state_netlists) $(FOUR_STATE_BENCH) tools/checks.mk tb/kit_models.f
+
+$(CHECKS)/four_state/rtl/pass: $(CHECKS)/four_state/rtl/inputs.stamp
+	@rm -f $@
+	@$(call four_state,$(RTL_FILES),$(@D)) \
+	  || { echo "four-state rtl: failed, see $(@D)/simulation.log"; grep -v '^ *Time:' $(@D)/simulation.log | tail -12; exit 1; }
+	@echo "four-state rtl: $$(grep -h "^FOUR-STATE PASS" $(@D)/simulation.log)"
+	@touch $@
+
+$(CHECKS)/four_state/netlist/pass: $(CHECKS)/four_state/netlist/inputs.stamp
+	@rm -f $@
+	@$(call four_state,$(four_state_netlists),$(@D)) \
+	  || { echo "four-state netlist: failed, see $(@D)/simulation.log"; grep -v '^ *Time:' $(@D)/simulation.log | tail -12; exit 1; }
+	@echo "four-state $(FOUR_STATE_STAGE) netlist: $$(grep -h "^FOUR-STATE PASS" $(@D)/simulation.log)"
+	@touch $@
+
+# The map port's output valid without its reset value must be refused, and
+# named.
+FOUR_STATE_FAULT := $(CHECKS)/four_state_fault
+
+test-four-state: $(CHECKS)/four_state/rtl/pass
+	@rm -rf $(FOUR_STATE_FAULT)
+	@echo "four-state: the map port without its valid reset, see $(FOUR_STATE_FAULT)"
+	@python3 tests/cases/four_state_unreset.py rtl/rap_map_port.sv out_valid_q $(FOUR_STATE_FAULT)/rap_map_port.sv
+	@! ( $(call four_state,$(filter-out rtl/rap_map_port.sv,$(RTL_FILES)) $(FOUR_STATE_FAULT)/rap_map_port.sv,$(FOUR_STATE_FAULT)) )
+	@grep -q 'FOUR-STATE FAIL' $(FOUR_STATE_FAULT)/simulation.log
+	@grep -q 'map_valid is x' $(FOUR_STATE_FAULT)/simulation.log
+	@echo "four-state: refused the map port without its valid reset"
+
+# ----------------------------------------------------------------------------
+# Flat timing and clock tree
+# ----------------------------------------------------------------------------
+
+TIMING_SCRIPTS := scripts/timing_design.tcl scripts/flat_timing.tcl scripts/clock_tree_report.tcl
+
+# The requirements' clock targets, from the clk port to every flop and SRAM
+# clock pin of both levels
+CLOCK_INSERTION_LIMIT_NS := 5.1
+CLOCK_SKEW_LIMIT_NS      := 0.7
+
+design_spefs = $(foreach level,$(1) $(BLOCKS_$(1)),$(call check_spef,$(level),$(2)))
+
+# timing_env(level, corner, report): the level read with its blocks' netlists
+timing_env = TIMING_TOP=$(1) TIMING_BLOCK="$(BLOCKS_$(1))" \
+  TIMING_INSTANCES="$(foreach block,$(BLOCKS_$(1)),$(INSTANCES_$(block)))" \
+  TIMING_CORNER=$(2) TIMING_REPORT=$(3) LIB_FILES="$(call corner_libs,$(2))" \
+  TIMING_TOP_NETLIST=$(call check_netlist,$(1)) TIMING_TOP_SPEF=$(call check_spef,$(1),$(2)) \
+  TIMING_BLOCK_NETLIST="$(foreach block,$(BLOCKS_$(1)),$(call check_netlist,$(block)))" \
+  TIMING_BLOCK_SPEF="$(foreach block,$(BLOCKS_$(1)),$(call check_spef,$(block),$(2)))" \
+  TIMING_PROPAGATED=$(call design_tree,$(1)) TIMING_SDC=$(call sdc_of,$(1))
+
+timing_stamp_settings = $(foreach level,$(1) $(BLOCKS_$(1)),$(level)=$(call check_stage,$(level))) $(2) \
+  $(call corner_libs,$(2))
+
+# Flat timing: the top with its partitions, one session a corner
+FLAT_TOP := rap_top
+
+$(CHECKS)/flat_timing/%.stamp: $$(call own_files,$$(call design_files,$(FLAT_TOP)) $$(call design_spefs,$(FLAT_TOP),$$*)) FORCE
+	@mkdir -p $(@D)
+	@scripts/stamp.sh $@ "$(call timing_stamp_settings,$(FLAT_TOP),$*)" $(call design_files,$(FLAT_TOP)) \
+	  $(call design_spefs,$(FLAT_TOP),$*) $(call sdc_inputs,$(FLAT_TOP)) $(TIMING_SCRIPTS) tools/checks.mk
+
+$(CHECKS)/flat_timing/%.pass: $(CHECKS)/flat_timing/%.stamp
+	@rm -f $@
+	@$(call timing_env,$(FLAT_TOP),$*,$(@D)/$*.txt) timeout $(CHECK_TIME_LIMIT) $(RUN_CHECK_LAYOUT) \
+	  scripts/flat_timing.tcl > $(@D)/$*.log 2>&1 \
+	  || { grep -E 'FAIL|ERROR' $(@D)/$*.log | tail -5; echo "flat timing $*: see $(@D)/$*.txt and $*.log"; exit 1; }
+	@grep '^FLAT TIMING PASS' $(@D)/$*.log
+	@touch $@
+
+# Clock tree: CLOCK_TREE_LEVEL with its blocks, one session a corner
+$(CHECKS)/clock_tree/%.stamp: $$(call own_files,$$(call design_files,$(CLOCK_TREE_LEVEL)) $$(call design_spefs,$(CLOCK_TREE_LEVEL),$$*)) FORCE
+	@mkdir -p $(@D)
+	@scripts/stamp.sh $@ "$(call timing_stamp_settings,$(CLOCK_TREE_LEVEL),$*) $(CLOCK_INSERTION_LIMIT_NS) $(CLOCK_SKEW_LIMIT_NS)" \
+	  $(call design_files,$(CLOCK_TREE_LEVEL)) $(call design_spefs,$(CLOCK_TREE_LEVEL),$*) \
+	  $(call sdc_inputs,$(CLOCK_TREE_LEVEL)) $(TIMING_SCRIPTS) tools/checks.mk
+
+$(CHECKS)/clock_tree/%.pass: $(CHECKS)/clock_tree/%.stamp
+	@rm -f $@
+	@$(call timing_env,$(CLOCK_TREE_LEVEL),$*,$(@D)/$*.txt) CLOCK_PORT=clk \
+	  CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT_NS) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT_NS) \
+	  timeout $(CHECK_TIME_LIMIT) $(RUN_CHECK_LAYOUT) scripts/clock_tree_report.tcl > $(@D)/$*.log 2>&1 \
+	  || { grep -E 'FAIL|ERROR' $(@D)/$*.log | tail -5; echo "clock tree $*: see $(@D)/$*.txt and $*.log"; exit 1; }
+	@grep '^CLOCK TREE PASS' $(@D)/$*.log
+	@touch $@
