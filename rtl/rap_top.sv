@@ -451,6 +451,9 @@ module rap_top
   // ===========================================================================
 
   broadcast_equal : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1) (bc_valid == {GROUPS{$past(accept, 2)}}) && (cfg_valid == $past(stage_cfg_valid)));
-  no_beat_in_reset : assert property (@(posedge clk) (sample_ready || map_valid || reg_ack) |-> core_rst_n);
+  // Judged from the second edge of a reset: a simulation that starts with the
+  // reset already low gives the asynchronous clear no edge, and the registers
+  // then clear on the first clock edge instead.
+  no_beat_in_reset : assert property (@(posedge clk) (!core_rst_n && $past(!core_rst_n)) |-> !(sample_ready || map_valid || reg_ack));
 
 endmodule
