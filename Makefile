@@ -1,5 +1,5 @@
 # ============================================================================
-# Makefile : synthesis, floorplan and placement of Rakaposhi-RAP
+# Makefile : build of Rakaposhi-RAP from RTL to GDS
 # ============================================================================
 
 SHELL   := /bin/bash
@@ -23,11 +23,16 @@ comma := ,
 # ----------------------------------------------------------------------------
 
 # The flow reads the kit through the same platform files as sign-off. The
-# platform lacks the two-port SRAM, which comes from the kit itself.
+# platform lacks the two-port SRAM, which comes from the kit itself. The
+# platform's Liberty of the single-port SRAMs gives A_DOUT a max_capacitance
+# of "6.4e-14" pF, which reads as zero and flags every read data pin, so
+# every SRAM's Liberty comes from the kit, whose copies say 0.064 pF and
+# differ in nothing else. Layouts and abstracts stay the platform's.
 PLATFORM  := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_SRAM  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAMS     := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 sram_view  = $(firstword $(wildcard $(PLATFORM)/$(2)/$(1)$(3)) $(KIT_SRAM)/$(2)/$(1)$(3))
+sram_lib   = $(KIT_SRAM)/lib/$(1)$(2)
 
 # Library corners. The SRAMs' fast view is characterized at -55 C.
 CORNERS          := slow typ fast
@@ -40,7 +45,7 @@ SRAM_CORNER_fast := fast_1p32V_m55C
 
 # The standard cells come first, since the first library sets the units.
 corner_libs = $(PLATFORM)/lib/sg13g2_stdcell_$(CELL_CORNER_$(1)).lib \
-              $(foreach sram,$(SRAMS),$(call sram_view,$(sram),lib,_$(SRAM_CORNER_$(1)).lib))
+              $(foreach sram,$(SRAMS),$(call sram_lib,$(sram),_$(SRAM_CORNER_$(1)).lib))
 LIB_FILES := $(call corner_libs,slow)
 TECH_LEF  := $(PLATFORM)/lef/sg13g2_tech.lef
 CELL_LEFS := $(PLATFORM)/lef/sg13g2_stdcell.lef \
@@ -204,14 +209,14 @@ $(BUILD)/%/3_place.odb: $(BUILD)/%/place.stamp
 # Partition views
 # ----------------------------------------------------------------------------
 
-# Views come from the partition's latest stage, each corner in a session of
-# its own. The slow session also writes the abstract.
-VIEW_STAGE := 3_place
+# Views come from the routed partition with its extracted parasitics, each
+# corner in a session of its own. The slow session also writes the abstract.
+VIEW_STAGE := 6_final
 
 $(BUILD)/%/views.stamp: $(BUILD)/%/$(VIEW_STAGE).odb FORCE
 	@scripts/stamp.sh $@ "$(TOOL_VERSIONS) $(PLATFORM_RC) $(VIEW_STAGE) $(foreach corner,$(CORNERS),$(call corner_libs,$(corner)))" \
-	  $(BUILD)/$*/$(VIEW_STAGE).odb $(call sdc_inputs,$*) flow/common/setup.tcl flow/common/views.tcl \
-	  flow/$*/settings.tcl
+	  $(BUILD)/$*/$(VIEW_STAGE).odb $(wildcard $(BUILD)/$*/$(VIEW_STAGE).spef) $(call sdc_inputs,$*) \
+	  flow/common/setup.tcl flow/common/views.tcl flow/$*/settings.tcl
 
 view_env = $(call level_env,$(1)) LIB_FILES="$(call corner_libs,$(2))" VIEW_STAGE=$(VIEW_STAGE) VIEW_CORNER=$(2)
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# backend.mk : clock tree, routing and finishing of the partitions
+# backend.mk : clock tree, routing and finishing of every level
 # ============================================================================
 
 # Included by the Makefile after its level settings and tools/tools.mk.
@@ -11,7 +11,8 @@
 # From the clock tree on, every stage times the slow and the fast corner,
 # SRAM views included. Each stage reads both lists itself, so the shared
 # single-corner list is left empty.
-backend_libs = $(call corner_libs,$(2)) $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/$(block)_$(2).lib)
+block_corner_libs = $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/$(block)_$(2).lib)
+backend_libs = $(call corner_libs,$(2)) $(call block_corner_libs,$(1),$(2))
 backend_env  = $(call level_env,$(1)) LIB_FILES= \
                SLOW_LIB_FILES="$(strip $(call backend_libs,$(1),slow))" \
                FAST_LIB_FILES="$(strip $(call backend_libs,$(1),fast))" \
@@ -19,36 +20,45 @@ backend_env  = $(call level_env,$(1)) LIB_FILES= \
 
 BACKEND_COMMON := flow/common/setup.tcl flow/common/corners.tcl flow/common/checks.tcl \
                   flow/common/cell_counts.tcl flow/common/clock_report.tcl flow/common/stage_report.tcl
-backend_settings = flow/$(1)/settings.tcl flow/$(1)/cts.tcl flow/$(1)/route.tcl
+
+# A level's own settings, its own clock structure if it has one, and the
+# views of its partitions at both corners
+backend_settings = flow/$(1)/settings.tcl flow/$(1)/cts.tcl flow/$(1)/route.tcl $(wildcard flow/$(1)/clock_tree.tcl)
+backend_views    = $(call block_corner_libs,$(1),slow) $(call block_corner_libs,$(1),fast) $(call block_lefs,$(1))
 backend_stamp    = "$(TOOL_VERSIONS) $(PLATFORM_RC) $(call backend_libs,$(1),slow) $(call backend_libs,$(1),fast)"
 
 # Lines that each stage prints as its result
 BACKEND_SUMMARY := -E '^(timing|clock|routing|antennas|final|gds)[ :]'
 
-# The kit's drawn cells and SRAMs, and the layer map for streaming
-KIT_GDS   := $(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach sram,$(SRAMS),$(call sram_view,$(sram),gds,.gds))
-LAYER_MAP := $(PLATFORM)/sg13g2.map
+# The kit's drawn cells and SRAMs, the layer map for streaming, and the
+# layouts of a level's partitions, each a copy of its merged GDS under the
+# partition's name
+KIT_GDS    := $(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach sram,$(SRAMS),$(call sram_view,$(sram),gds,.gds))
+LAYER_MAP  := $(PLATFORM)/sg13g2.map
+block_gds   = $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/$(block).gds)
 
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: $(foreach partition,$(PARTITIONS),cts-$(partition) route-$(partition) final-$(partition))
+.PHONY: $(foreach level,$(LEVELS),cts-$(level) global-route-$(level) route-$(level) final-$(level))
 
 define backend_targets
 cts-$(1): $(BUILD)/$(1)/4_cts.odb
+global-route-$(1): $(BUILD)/$(1)/5_1_global.odb
 route-$(1): $(BUILD)/$(1)/5_route.odb
 final-$(1): $(BUILD)/$(1)/final.gds
 endef
-$(foreach partition,$(PARTITIONS),$(eval $(call backend_targets,$(partition))))
+$(foreach level,$(LEVELS),$(eval $(call backend_targets,$(level))))
 
 # ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------
 
-$(BUILD)/%/cts.stamp: $(BUILD)/%/3_place.odb FORCE
+$(BUILD)/%/cts.stamp: $(BUILD)/%/3_place.odb $$(call backend_views,$$*) FORCE
 	@scripts/stamp.sh $@ $(call backend_stamp,$*) $(BUILD)/$*/3_place.odb $(call sdc_inputs,$*) \
-	  $(BACKEND_COMMON) flow/common/cts.tcl tools/clock_tree.tcl $(call backend_settings,$*)
+	  $(BACKEND_COMMON) flow/common/cts.tcl tools/clock_tree.tcl $(call backend_settings,$*) \
+	  $(call backend_views,$*)
 
 $(BUILD)/%/4_cts.odb: $(BUILD)/%/cts.stamp
 	$(call run_logged,$*/cts,$(call backend_env,$*) $(RUN_LAYOUT) flow/common/cts.tcl)
@@ -60,7 +70,8 @@ $(BUILD)/%/4_cts.odb: $(BUILD)/%/cts.stamp
 
 $(BUILD)/%/global_route.stamp: $(BUILD)/%/4_cts.odb FORCE
 	@scripts/stamp.sh $@ $(call backend_stamp,$*) $(BUILD)/$*/4_cts.odb $(call sdc_inputs,$*) \
-	  $(BACKEND_COMMON) flow/common/global_route.tcl $(call backend_settings,$*)
+	  $(BACKEND_COMMON) flow/common/global_route.tcl flow/common/partition_diodes.tcl \
+	  $(call backend_settings,$*) $(call backend_views,$*)
 
 $(BUILD)/%/5_1_global.odb: $(BUILD)/%/global_route.stamp
 	$(call run_logged,$*/global_route,$(call backend_env,$*) $(RUN_LAYOUT) flow/common/global_route.tcl)
@@ -72,7 +83,7 @@ $(BUILD)/%/5_1_global.odb: $(BUILD)/%/global_route.stamp
 
 $(BUILD)/%/route.stamp: $(BUILD)/%/5_1_global.odb FORCE
 	@scripts/stamp.sh $@ $(call backend_stamp,$*) $(BUILD)/$*/5_1_global.odb $(call sdc_inputs,$*) \
-	  $(BACKEND_COMMON) flow/common/route.tcl $(call backend_settings,$*)
+	  $(BACKEND_COMMON) flow/common/route.tcl $(call backend_settings,$*) $(call backend_views,$*)
 
 $(BUILD)/%/5_route.odb: $(BUILD)/%/route.stamp
 	$(call run_logged,$*/route,$(call backend_env,$*) $(RUN_LAYOUT) flow/common/route.tcl)
@@ -84,14 +95,25 @@ $(BUILD)/%/5_route.odb: $(BUILD)/%/route.stamp
 
 $(BUILD)/%/finish.stamp: $(BUILD)/%/5_route.odb FORCE
 	@scripts/stamp.sh $@ $(call backend_stamp,$*) $(BUILD)/$*/5_route.odb $(call sdc_inputs,$*) \
-	  $(BACKEND_COMMON) flow/common/finish.tcl $(call backend_settings,$*)
+	  $(BACKEND_COMMON) flow/common/finish.tcl $(call backend_settings,$*) $(call backend_views,$*)
 
-$(BUILD)/%/6_final.odb $(BUILD)/%/6_final.def: $(BUILD)/%/finish.stamp
+$(BUILD)/%/6_final.odb $(BUILD)/%/6_final.def $(BUILD)/%/6_final.spef: $(BUILD)/%/finish.stamp
 	$(call run_logged,$*/finish,$(call backend_env,$*) $(RUN_LAYOUT) flow/common/finish.tcl)
 	@grep -h $(BACKEND_SUMMARY) $(BUILD)/$*/finish.log
 
-$(BUILD)/%/final.gds: $(BUILD)/%/6_final.def flow/common/gds_merge.py
+# The merge reads the DEF, which the finishing stage writes with the
+# database. Every rule names the database alone, since make remakes a
+# group of targets when it reaches a second member of it. The reader takes
+# relative LEF paths from the DEF's folder, so every path is made absolute.
+$(BUILD)/%/final.gds: $(BUILD)/%/6_final.odb flow/common/gds_merge.py $$(call block_gds,$$*)
 	$(call run_logged,$*/gds_merge,klayout -zz -r flow/common/gds_merge.py \
-	  -rd def_file=$(BUILD)/$*/6_final.def -rd lef_files="$(TECH_LEF) $(CELL_LEFS)" \
-	  -rd gds_files="$(KIT_GDS)" -rd layer_map=$(LAYER_MAP) -rd gds_out=$@)
+	  -rd def_file=$(BUILD)/$*/6_final.def -rd lef_files="$(abspath $(TECH_LEF) $(CELL_LEFS) $(call block_lefs,$*))" \
+	  -rd gds_files="$(strip $(KIT_GDS) $(call block_gds,$*))" -rd layer_map=$(LAYER_MAP) -rd gds_out=$@)
 	@grep -h $(BACKEND_SUMMARY) $(BUILD)/$*/gds_merge.log
+
+# The layout that a parent level places, and that its sign-off names
+define partition_gds
+$(BUILD)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds
+	cp $$< $$@
+endef
+$(foreach partition,$(PARTITIONS),$(eval $(call partition_gds,$(partition))))

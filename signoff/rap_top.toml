@@ -8,7 +8,7 @@ patience = 3
 
 [files]
 synth = "build/rap_top/synth.v"
-def   = "build/rap_top/final.def"
+def   = "build/rap_top/6_final.def"
 gds   = "build/rap_top/final.gds"
 
 # ----------------------------------------------------------------------------
@@ -124,8 +124,122 @@ reason = "flops are swapped for scan flops after the floorplan and stitched by l
 # Power
 # ----------------------------------------------------------------------------
 
-# The feed points are the chip grid's vias onto the TopMetal2 straps of VDD
-# and VSS. They are named here once the top's grid is built, one entry per
-# strap end, for example sources.VDD = [["TopMetal2", X, Y], ...].
+# The chip's grid lands on both ends of every full-width TopMetal2 strap of
+# VDD and VSS, so each strap end is a feed point. The floorplan writes the
+# list (feed_points.toml in the level's build folder).
 [power]
 workload = "test=workload"
+sources.VDD = [
+  ["TopMetal2", 5.48, 1881.95],
+  ["TopMetal2", 3159.64, 1881.95],
+  ["TopMetal2", 5.48, 1811.95],
+  ["TopMetal2", 3159.64, 1811.95],
+  ["TopMetal2", 5.48, 1741.95],
+  ["TopMetal2", 3159.64, 1741.95],
+  ["TopMetal2", 5.48, 1671.95],
+  ["TopMetal2", 3159.64, 1671.95],
+  ["TopMetal2", 5.48, 1601.95],
+  ["TopMetal2", 3159.64, 1601.95],
+  ["TopMetal2", 5.48, 1531.95],
+  ["TopMetal2", 3159.64, 1531.95],
+  ["TopMetal2", 5.48, 1461.95],
+  ["TopMetal2", 3159.64, 1461.95],
+  ["TopMetal2", 5.48, 1391.95],
+  ["TopMetal2", 3159.64, 1391.95],
+  ["TopMetal2", 5.48, 1321.95],
+  ["TopMetal2", 3159.64, 1321.95],
+  ["TopMetal2", 5.48, 1251.95],
+  ["TopMetal2", 3159.64, 1251.95],
+  ["TopMetal2", 5.48, 1181.95],
+  ["TopMetal2", 3159.64, 1181.95],
+  ["TopMetal2", 5.48, 1111.95],
+  ["TopMetal2", 3159.64, 1111.95],
+  ["TopMetal2", 5.48, 1041.95],
+  ["TopMetal2", 3159.64, 1041.95],
+  ["TopMetal2", 5.48, 971.95],
+  ["TopMetal2", 3159.64, 971.95],
+  ["TopMetal2", 5.48, 901.95],
+  ["TopMetal2", 3159.64, 901.95],
+  ["TopMetal2", 5.48, 831.95],
+  ["TopMetal2", 3159.64, 831.95],
+  ["TopMetal2", 5.48, 761.95],
+  ["TopMetal2", 3159.64, 761.95],
+  ["TopMetal2", 5.48, 691.95],
+  ["TopMetal2", 3159.64, 691.95],
+  ["TopMetal2", 5.48, 621.95],
+  ["TopMetal2", 3159.64, 621.95],
+  ["TopMetal2", 5.48, 551.95],
+  ["TopMetal2", 3159.64, 551.95],
+  ["TopMetal2", 5.48, 481.95],
+  ["TopMetal2", 3159.64, 481.95],
+  ["TopMetal2", 5.48, 411.95],
+  ["TopMetal2", 3159.64, 411.95],
+  ["TopMetal2", 5.48, 341.95],
+  ["TopMetal2", 3159.64, 341.95],
+  ["TopMetal2", 5.48, 271.95],
+  ["TopMetal2", 3159.64, 271.95],
+  ["TopMetal2", 5.48, 201.95],
+  ["TopMetal2", 3159.64, 201.95],
+  ["TopMetal2", 5.48, 131.95],
+  ["TopMetal2", 3159.64, 131.95],
+  ["TopMetal2", 5.48, 61.95],
+  ["TopMetal2", 3159.64, 61.95],
+]
+sources.VSS = [
+  ["TopMetal2", 5.48, 1916.95],
+  ["TopMetal2", 3159.64, 1916.95],
+  ["TopMetal2", 5.48, 1846.95],
+  ["TopMetal2", 3159.64, 1846.95],
+  ["TopMetal2", 5.48, 1776.95],
+  ["TopMetal2", 3159.64, 1776.95],
+  ["TopMetal2", 5.48, 1706.95],
+  ["TopMetal2", 3159.64, 1706.95],
+  ["TopMetal2", 5.48, 1636.95],
+  ["TopMetal2", 3159.64, 1636.95],
+  ["TopMetal2", 5.48, 1566.95],
+  ["TopMetal2", 3159.64, 1566.95],
+  ["TopMetal2", 5.48, 1496.95],
+  ["TopMetal2", 3159.64, 1496.95],
+  ["TopMetal2", 5.48, 1426.95],
+  ["TopMetal2", 3159.64, 1426.95],
+  ["TopMetal2", 5.48, 1356.95],
+  ["TopMetal2", 3159.64, 1356.95],
+  ["TopMetal2", 5.48, 1286.95],
+  ["TopMetal2", 3159.64, 1286.95],
+  ["TopMetal2", 5.48, 1216.95],
+  ["TopMetal2", 3159.64, 1216.95],
+  ["TopMetal2", 5.48, 1146.95],
+  ["TopMetal2", 3159.64, 1146.95],
+  ["TopMetal2", 5.48, 1076.95],
+  ["TopMetal2", 3159.64, 1076.95],
+  ["TopMetal2", 5.48, 1006.95],
+  ["TopMetal2", 3159.64, 1006.95],
+  ["TopMetal2", 5.48, 936.95],
+  ["TopMetal2", 3159.64, 936.95],
+  ["TopMetal2", 5.48, 866.95],
+  ["TopMetal2", 3159.64, 866.95],
+  ["TopMetal2", 5.48, 796.95],
+  ["TopMetal2", 3159.64, 796.95],
+  ["TopMetal2", 5.48, 726.95],
+  ["TopMetal2", 3159.64, 726.95],
+  ["TopMetal2", 5.48, 656.95],
+  ["TopMetal2", 3159.64, 656.95],
+  ["TopMetal2", 5.48, 586.95],
+  ["TopMetal2", 3159.64, 586.95],
+  ["TopMetal2", 5.48, 516.95],
+  ["TopMetal2", 3159.64, 516.95],
+  ["TopMetal2", 5.48, 446.95],
+  ["TopMetal2", 3159.64, 446.95],
+  ["TopMetal2", 5.48, 376.95],
+  ["TopMetal2", 3159.64, 376.95],
+  ["TopMetal2", 5.48, 306.95],
+  ["TopMetal2", 3159.64, 306.95],
+  ["TopMetal2", 5.48, 236.95],
+  ["TopMetal2", 3159.64, 236.95],
+  ["TopMetal2", 5.48, 166.95],
+  ["TopMetal2", 3159.64, 166.95],
+  ["TopMetal2", 5.48, 96.95],
+  ["TopMetal2", 3159.64, 96.95],
+  ["TopMetal2", 5.48, 26.95],
+  ["TopMetal2", 3159.64, 26.95],
+]

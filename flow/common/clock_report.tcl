@@ -15,10 +15,11 @@ proc clock_arrival {pin corner} {
   return [expr {($early + $late) / 2.0}]
 }
 
-# Clock pins by class: flip-flops, SRAM clock pins and clock gates. The BIST
-# clocks of the SRAMs are tied off and belong to no class.
+# Clock pins by class: flip-flops, SRAM clock pins, clock gates and the clock
+# pins of hardened partitions. The BIST clocks of the SRAMs are tied off and
+# belong to no class.
 proc clock_sinks {} {
-  set sinks [dict create flops {} srams {} gates {}]
+  set sinks [dict create flops {} srams {} gates {} partitions {}]
   set macros [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -30,9 +31,13 @@ proc clock_sinks {} {
       dict lappend sinks flops $pin
     }
   }
+  set partition_cells [expr {[info exists ::partition_cells] ? $::partition_cells : {}}]
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock]} {
+    if {[$master getName] in $partition_cells} {
+      set class partitions
+      set pattern "^$::partition_clock_pin\$"
+    } elseif {[$master isBlock]} {
       set class srams
       set pattern {^[AB]_CLK$}
     } elseif {[matches_any [$master getName] $::clock_gate_cells]} {
@@ -94,6 +99,87 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
+# ----------------------------------------------------------------------------
+# Partition latency from its timing view
+# ----------------------------------------------------------------------------
+
+# A partition's view gives the latency from its clock pin to its earliest and
+# latest sink (min_ and max_clock_tree_path), as a table over the slew at the
+# pin. Returns {min {slews delays} max {slews delays}} for the rising edge.
+proc view_clock_tables {lib_file pin_name} {
+  set channel [open $lib_file]
+  set text [read $channel]
+  close $channel
+
+  set templates [dict create]
+  foreach {match name index} [regexp -all -inline {lu_table_template\((\w+)\)\s*\{[^\}]*?index_1\("([^"]*)"\)} $text] {
+    dict set templates $name [split $index ,]
+  }
+  set start [string first "pin(\"$pin_name\")" $text]
+  if {$start < 0} {
+    stage_failed "no pin $pin_name in $lib_file"
+  }
+  set end [string first "pin(" $text [expr {$start + 1}]]
+  set pin_text [string range $text $start [expr {$end < 0 ? "end" : $end - 1}]]
+
+  set tables [dict create]
+  foreach side {min max} {
+    set pattern "timing_type : ${side}_clock_tree_path;\\s*cell_rise\\((\\w+)\\)\\s*.\\s*values\\(\"(\[^\"\]*)\"\\)"
+    if {![regexp $pattern $pin_text match template values]} {
+      stage_failed "no ${side}_clock_tree_path at $pin_name in $lib_file"
+    }
+    set delays [split $values ,]
+    if {$template eq "scalar"} {
+      set slews {0}
+    } else {
+      set slews [dict get $templates $template]
+    }
+    dict set tables $side [list $slews $delays]
+  }
+  return $tables
+}
+
+# Linear interpolation in one table, held flat beyond its ends
+proc table_value {table slew} {
+  lassign $table slews delays
+  if {[llength $slews] == 1 || $slew <= [lindex $slews 0]} {
+    return [lindex $delays 0]
+  }
+  for {set i 1} {$i < [llength $slews]} {incr i} {
+    set high [lindex $slews $i]
+    if {$slew <= $high} {
+      set low [lindex $slews [expr {$i - 1}]]
+      set fraction [expr {($slew - $low) / ($high - $low)}]
+      set first [lindex $delays [expr {$i - 1}]]
+      return [expr {$first + $fraction * ([lindex $delays $i] - $first)}]
+    }
+  }
+  return [lindex $delays end]
+}
+
+# Earliest and latest sink behind a partition's clock pin in one corner, in
+# ns after the pin. The view of each corner is that corner's Liberty file of
+# the partition among the stage's libraries. The pin's slew is the late one
+# at the slow corner and the early one at the fast corner.
+proc partition_latency {pin corner} {
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  if {![info exists ::view_tables($master,$corner)]} {
+    set found {}
+    foreach lib $::env([string toupper $corner]_LIB_FILES) {
+      if {[string match "${master}_*.lib" [file tail $lib]]} {
+        set found $lib
+      }
+    }
+    if {$found eq ""} {
+      stage_failed "no $corner view of $master among the libraries"
+    }
+    set ::view_tables($master,$corner) [view_clock_tables $found [get_property $pin name]]
+  }
+  set slew [get_property $pin [expr {$corner eq "fast" ? "slew_min_rise" : "slew_max_rise"}]]
+  set tables $::view_tables($master,$corner)
+  return [list [table_value [dict get $tables min] $slew] [table_value [dict get $tables max] $slew]]
+}
+
 # Each SRAM clock pin in one corner: its arrival, the mean arrival of its
 # own registers, the offset between them and the register count.
 proc sram_clock_offsets {sram_pins corner} {
@@ -111,10 +197,13 @@ proc sram_clock_offsets {sram_pins corner} {
   return $rows
 }
 
-# Writes arrivals by class and corner, the skew over flops and SRAM pins
-# together, and each SRAM clock pin against its own registers. Returns a
-# dict of the figures that the stage checks: per corner skew, latency and
-# the largest SRAM offset.
+# Writes arrivals by class and corner, the skew over flops, SRAM pins and the
+# sinks inside partitions together, and each SRAM clock pin against its own
+# registers. A partition's sinks are its pin's arrival plus the latency range
+# of its view. Returns a dict of the figures that the stage checks, per
+# corner: skew, latency, the largest SRAM offset, the spread of arrivals over
+# the partition pins, and the mean of the level's own flops less the mean of
+# the partitions' sinks.
 proc report_clock_arrivals {file} {
   set sinks [clock_sinks]
   set report [open $file w]
@@ -125,42 +214,90 @@ proc report_clock_arrivals {file} {
     dict for {class pins} $sinks {
       dict set arrivals $class [lmap pin $pins {clock_arrival $pin $corner}]
     }
+    set early {}
+    set middle {}
+    set late {}
+    foreach pin [dict get $sinks partitions] time [dict get $arrivals partitions] {
+      lassign [partition_latency $pin $corner] inside_min inside_max
+      lappend early  [expr {$time + $inside_min}]
+      lappend middle [expr {$time + ($inside_min + $inside_max) / 2.0}]
+      lappend late   [expr {$time + $inside_max}]
+    }
 
     puts $report "Corner $corner"
-    puts $report [format "  %-10s %6s %9s %9s %9s %9s" class sinks "min ns" "mean ns" "max ns" "span ns"]
+    puts $report [format "  %-18s %6s %9s %9s %9s %9s" class sinks "min ns" "mean ns" "max ns" "span ns"]
     dict for {class times} $arrivals {
       if {[llength $times] == 0} {
         continue
       }
       set low  [tcl::mathfunc::min {*}$times]
       set high [tcl::mathfunc::max {*}$times]
-      puts $report [format "  %-10s %6d %9.3f %9.3f %9.3f %9.3f" $class [llength $times] $low [mean $times] $high [expr {$high - $low}]]
+      puts $report [format "  %-18s %6d %9.3f %9.3f %9.3f %9.3f" $class [llength $times] $low [mean $times] $high [expr {$high - $low}]]
     }
-    set all [concat [dict get $arrivals flops] [dict get $arrivals srams]]
+    if {[llength $middle] > 0} {
+      set low  [tcl::mathfunc::min {*}$early]
+      set high [tcl::mathfunc::max {*}$late]
+      puts $report [format "  %-18s %6d %9.3f %9.3f %9.3f %9.3f" "partition sinks" [llength $middle] $low [mean $middle] $high [expr {$high - $low}]]
+    }
+
+    set all [concat [dict get $arrivals flops] [dict get $arrivals srams] $early $late]
     set skew    [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]
     set latency [tcl::mathfunc::max {*}$all]
-    puts $report [format "  %-28s %9.3f ns" "skew, flops and SRAM pins" $skew]
-    puts $report [format "  %-28s %9.3f ns" "insertion delay, largest" $latency]
-    puts $report ""
-    puts $report [format "  %-34s %9s %9s %9s" "SRAM clock pin" "pin ns" "regs ns" "offset"]
-
-    set worst_offset 0.0
-    foreach row [sram_clock_offsets [dict get $sinks srams] $corner] {
-      lassign $row pin time own offset count
-      if {$count == 0} {
-        puts $report [format "  %-34s %9.3f %9s" [get_full_name $pin] $time "none"]
-        continue
+    set arm_spread 0.0
+    set partition_offset 0.0
+    puts $report [format "  %-34s %9.3f ns" "skew, all sinks of all levels" $skew]
+    puts $report [format "  %-34s %9.3f ns" "insertion delay, largest" $latency]
+    if {[llength $middle] > 0} {
+      set pins [dict get $arrivals partitions]
+      set arm_spread [expr {[tcl::mathfunc::max {*}$pins] - [tcl::mathfunc::min {*}$pins]}]
+      set partition_offset [expr {[mean [dict get $arrivals flops]] - [mean $middle]}]
+      puts $report [format "  %-34s %9.3f ns" "spread over partition pins" $arm_spread]
+      puts $report [format "  %-34s %+9.3f ns" "own flops less partition sinks" $partition_offset]
+      puts $report ""
+      puts $report [format "  %-34s %9s %9s %9s" "partition clock pin" "pin ns" "first ns" "last ns"]
+      foreach pin [dict get $sinks partitions] time $pins first $early last $late {
+        puts $report [format "  %-34s %9.3f %9.3f %9.3f" [get_full_name $pin] $time $first $last]
       }
-      if {abs($offset) > abs($worst_offset)} {
-        set worst_offset $offset
-      }
-      puts $report [format "  %-34s %9.3f %9.3f %+9.3f  (%d registers)" [get_full_name $pin] $time $own $offset $count]
     }
     puts $report ""
-    dict set figures $corner [dict create skew $skew latency $latency sram_offset $worst_offset]
+
+    set worst_offset 0.0
+    if {[llength [dict get $sinks srams]] > 0} {
+      puts $report [format "  %-34s %9s %9s %9s" "SRAM clock pin" "pin ns" "regs ns" "offset"]
+      foreach row [sram_clock_offsets [dict get $sinks srams] $corner] {
+        lassign $row pin time own offset count
+        if {$count == 0} {
+          puts $report [format "  %-34s %9.3f %9s" [get_full_name $pin] $time "none"]
+          continue
+        }
+        if {abs($offset) > abs($worst_offset)} {
+          set worst_offset $offset
+        }
+        puts $report [format "  %-34s %9.3f %9.3f %+9.3f  (%d registers)" [get_full_name $pin] $time $own $offset $count]
+      }
+      puts $report ""
+    }
+    dict set figures $corner [dict create skew $skew latency $latency sram_offset $worst_offset \
+      arm_spread $arm_spread partition_offset $partition_offset]
   }
   close $report
   return $figures
+}
+
+# One line of clock figures for each corner, for the stage's log
+proc print_clock_figures {figures} {
+  foreach corner $::timing_corners {
+    dict with figures $corner {
+      set line [format "clock %s: skew %.3f ns, insertion %.3f ns" $corner $skew $latency]
+      if {[llength [dict get [clock_sinks] srams]] > 0} {
+        append line [format ", SRAM offset %+.3f ns" $sram_offset]
+      }
+      if {[llength [dict get [clock_sinks] partitions]] > 0} {
+        append line [format ", partition pins spread %.3f ns, own registers %+.3f ns from partitions" $arm_spread $partition_offset]
+      }
+      puts $line
+    }
+  }
 }
 
 # The buffer tree that a port drives: buffers on it, depth, largest fanout

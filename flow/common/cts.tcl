@@ -26,18 +26,45 @@ set_routing_layers -signal $signal_layers
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
 detailed_placement
 
+# Setup repair at the top took out the buffers of 42 inputs whose paths
+# had slack to spare. A level that keeps its port buffers fixes every
+# buffer that a port drives or that drives a port.
+if {$keep_port_buffers} {
+  set kept 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[matches_any [[$inst getMaster] getName] $buffer_cells]} {
+        set_dont_touch [get_cells [$inst getName]]
+        incr kept
+      }
+    }
+  }
+  puts "ports: $kept port buffers kept through repair"
+}
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# The bounds on skew and slew are options of the router's own, which the
-# tools folder turns into its command line.
-source tools/clock_tree.tcl
-clock_tree_synthesis \
-  -buf_list $cts_buffers \
-  -sink_clustering_size $cts_cluster_size \
-  -sink_clustering_max_diameter $cts_cluster_diameter \
-  {*}$cts_tool_options
+# A level with its own clock structure builds it in its clock_tree.tcl,
+# which also runs the tree builder on the nets that it leaves to it. The
+# bounds on skew and slew are options of the router's own, which the tools
+# folder turns into its command line.
+if {[file exists flow/$level/clock_tree.tcl]} {
+  source flow/$level/clock_tree.tcl
+} else {
+  source tools/clock_tree.tcl
+  clock_tree_synthesis \
+    -buf_list $cts_buffers \
+    -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter \
+    {*}$cts_tool_options
+}
 
 # ----------------------------------------------------------------------------
 # Constraints after the tree
@@ -80,7 +107,13 @@ report_stage_timing 4_cts_before_repair $build_dir/cts_timing_before_repair.txt
 # Timing repair
 # ----------------------------------------------------------------------------
 
-repair_design
+foreach {port value} $free_test_controls {
+  unset_case_analysis [get_ports $port]
+}
+repair_design {*}$repair_design_options
+foreach {port value} $free_test_controls {
+  set_case_analysis $value [get_ports $port]
+}
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 
 detailed_placement
@@ -101,11 +134,7 @@ file delete $build_dir/cts_trees.txt
 report_buffer_tree clk $build_dir/cts_trees.txt
 report_buffer_tree $scan_enable_port $build_dir/cts_trees.txt
 
-foreach corner $timing_corners {
-  dict with clock_figures $corner {
-    puts [format "clock %s: skew %.3f ns, insertion %.3f ns, SRAM offset %+.3f ns" $corner $skew $latency $sram_offset]
-  }
-}
+print_clock_figures $clock_figures
 
 save_stage 4_cts
 
@@ -123,6 +152,13 @@ foreach corner $timing_corners {
     }
     if {abs($sram_offset) > $sram_offset_limit} {
       stage_failed [format "SRAM clock pin %+.3f ns from its registers at %s, limit %.2f ns" $sram_offset $corner $sram_offset_limit]
+    }
+    if {[info exists arm_spread_limit] && $arm_spread > $arm_spread_limit} {
+      stage_failed [format "partition clock pins spread over %.3f ns at %s, limit %.2f ns" $arm_spread $corner $arm_spread_limit]
+    }
+    if {[info exists partition_offset_limit] && abs($partition_offset) > $partition_offset_limit} {
+      stage_failed [format "own registers %+.3f ns from the partitions' mean at %s, limit %.2f ns" \
+        $partition_offset $corner $partition_offset_limit]
     }
   }
 }

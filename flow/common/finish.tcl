@@ -69,8 +69,4 @@ file delete $build_dir/final_trees.txt
 report_buffer_tree clk $build_dir/final_trees.txt
 report_buffer_tree $scan_enable_port $build_dir/final_trees.txt
 set clock_figures [report_clock_arrivals $build_dir/final_clock.txt]
-foreach corner $timing_corners {
-  dict with clock_figures $corner {
-    puts [format "clock %s: skew %.3f ns, insertion %.3f ns, SRAM offset %+.3f ns" $corner $skew $latency $sram_offset]
-  }
-}
+print_clock_figures $clock_figures

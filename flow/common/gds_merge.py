@@ -90,15 +90,16 @@ with open(def_file) as text:
         elif in_pins and "+ USE SIGNAL" in line:
             signal_ports += 1
 
-# IHP layer numbers: Via1 19/0, Via4 66/0, pins of Metal2 and Metal4 10/2
-# and 50/2, which the layer map gives the ports.
+# IHP layer numbers: Via1 19/0, Via4 66/0, and the pin purpose (datatype 2)
+# of Metal1 to TopMetal1, which the layer map gives the ports.
+PIN_LAYERS = (8, 10, 30, 50, 67, 126)
 via1 = shape_count(19, 0)
 via4 = shape_count(66, 0)
-pins = own_shape_count(10, 2) + own_shape_count(50, 2)
+pins = sum(own_shape_count(layer, 2) for layer in PIN_LAYERS)
 if via1 == 0 or via4 == 0:
     fail(f"vias lost in streaming: {via1} on Via1, {via4} on Via4")
 if pins < signal_ports:
-    fail(f"{pins} port shapes on Metal2 and Metal4 for {signal_ports} signal ports")
+    fail(f"{pins} port shapes for {signal_ports} signal ports")
 
 merged.write(gds_out)
 print(f"gds: {top.name} with {len(placed)} distinct cells placed, {via1} Via1 and {via4} Via4 cuts, "

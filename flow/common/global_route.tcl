@@ -60,7 +60,9 @@ foreach {layer adjustment} $route_row_adjustments {
     set_global_routing_region_adjustment $microns -layer $layer -adjustment $region_share
   }
 }
-puts "routing: [llength $row_boxes] row boxes keep Metal2 and Metal3 tracks for pin access"
+if {[llength $route_row_adjustments] > 0} {
+  puts "routing: [llength $row_boxes] row boxes keep more tracks back for pin access"
+}
 
 # Tracks by which gcell edges exceed their adjusted capacity, summed over
 # the congestion report, which gives "congestion:N" for each edge
@@ -90,6 +92,14 @@ proc route_globally {} {
 }
 
 # ----------------------------------------------------------------------------
+# Partition pins
+# ----------------------------------------------------------------------------
+
+if {[info exists partition_cells]} {
+  source flow/common/partition_diodes.tcl
+}
+
+# ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 
@@ -101,7 +111,13 @@ report_stage_timing 5_1_global_before_repair $build_dir/grt_timing_before_repair
 # Repair on global routes
 # ----------------------------------------------------------------------------
 
-repair_design
+foreach {port value} $free_test_controls {
+  unset_case_analysis [get_ports $port]
+}
+repair_design {*}$repair_design_options
+foreach {port value} $free_test_controls {
+  set_case_analysis $value [get_ports $port]
+}
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 
@@ -136,11 +152,7 @@ estimate_parasitics -global_routing
 set figures [report_stage_timing 5_1_global $build_dir/grt_timing.txt]
 set clock_figures [report_clock_arrivals $build_dir/grt_clock.txt]
 report_cell_counts $build_dir/grt_counts.txt
-foreach corner $timing_corners {
-  dict with clock_figures $corner {
-    puts [format "clock %s: skew %.3f ns, insertion %.3f ns, SRAM offset %+.3f ns" $corner $skew $latency $sram_offset]
-  }
-}
+print_clock_figures $clock_figures
 
 set reserve_tracks [reserve_overflow $congestion_file]
 puts "routing: $reserve_tracks tracks over the adjusted capacity after repair and antennas"

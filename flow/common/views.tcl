@@ -42,14 +42,27 @@ foreach source [glob constraints/$level/*.sdc] {
   close $channel
 }
 
+# Stages before the clock tree (2_*, 3_*) are timed with ideal clocks. From
+# the tree on, the constraints take the port budgets from the mean arrival.
+set clock_tree_stage [expr {![regexp {^[23]_} $stage]}]
+set ::clock_tree_built $clock_tree_stage
+
 read_constraints $view_sdc_dir/[file tail $::env(SDC)]
 source $::env(PLATFORM_RC)
 
-# Stages before the clock tree (2_*, 3_*) are timed with ideal clocks.
-if {![regexp {^[23]_} $stage]} {
+if {$clock_tree_stage} {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+
+# A routed stage brings its extracted parasitics, so the clock tree and port
+# paths of the view are those of the wires.
+set spef $build_dir/$stage.spef
+if {[file exists $spef]} {
+  read_spef $spef
+  puts "views: parasitics from $spef"
+} else {
+  estimate_parasitics -placement
+}
 
 # ----------------------------------------------------------------------------
 # Timing view

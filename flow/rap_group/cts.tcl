@@ -8,6 +8,8 @@
 
 set port_buffer_cell     sg13g2_buf_4
 
+set keep_port_buffers    0
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
@@ -35,6 +37,13 @@ set sram_offset_limit    0.10
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+
+# Sign-off times the slow corner with maximum RC, about 11% over the flow's
+# nominal extraction, so a fifth of each slew and load limit is kept in
+# hand. Without it a corner-turn read register drove 330 fF against its
+# limit of 300 at sign-off.
+set repair_design_options {-slew_margin 20 -cap_margin 20}
+set free_test_controls    {}
 
 # Hold into the SRAM inputs needs about 0.1 ns more than the tables show.
 # Sign-off times the slow corner with maximum RC, which reads about 0.2 ns

@@ -62,13 +62,14 @@ set core_margin_y $row_height
 set halo_x        [expr {10 * $site_width}]
 set halo_y        $row_height
 
-# The west margin carries the clock trunk. The north margin takes the map
-# and register wires from the channel's mouth sideways to their pins. The
-# south and east edges have no pins, so their margins hold no rows.
+# The west margin carries the clock trunk. The north margin holds the map
+# port's registers at the channel's mouth and takes the map and register
+# wires sideways to their pins. The south and east edges have no pins, so
+# their margins hold no rows.
 set west_margin  [snap_up 40.0 $site_width]
 set channel      [snap_down 40.0 $site_width]
 set spine        [snap_down 140.0 $row_height]
-set north_margin [expr {6 * $row_height}]
+set north_margin [expr {12 * $row_height}]
 set south_margin [expr {$core_margin_y + $halo_y}]
 set east_margin  [expr {$core_margin_x + $halo_x}]
 
@@ -108,8 +109,49 @@ foreach {name row column orient} $placements {
   $inst setPlacementStatus FIRM
 }
 
-# Rows stay only in the spine, the channel and the margins.
+# Rows stay only in the spine, the south channel and the margins.
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
+
+# The channel between the north partitions carries the map and register
+# wires and nothing else. Rows there would draw logic into it and bring the
+# grid's via stacks down to Metal1, and either would take the vertical
+# tracks that those wires need.
+set channel_x1 [expr {$west_x + $partition_width}]
+set channel_x2 $east_x
+set channel_y1 [expr {$north_y - $halo_y}]
+set channel_y2 [expr {$north_y + $partition_height + $halo_y}]
+set channel_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[microns [$box xMin]] >= $channel_x1 - 1e-3 && [microns [$box xMax]] <= $channel_x2 + 1e-3
+      && [microns [$box yMin]] >= $channel_y1 - 1e-3 && [microns [$box yMax]] <= $channel_y2 + 1e-3} {
+    odb::dbRow_destroy $row
+    incr channel_rows
+  }
+}
+if {$channel_rows == 0} {
+  stage_failed "no rows found in the north channel"
+}
+
+# Rows in the north margin stay only about the channel's mouth, where the
+# map port's registers and the port buffers of the north pins stand. Logic
+# placed anywhere else up there would pull more wires through the channel.
+set channel_mid    [expr {($channel_x1 + $channel_x2) / 2.0}]
+set north_margin_y [expr {$north_y + $partition_height + $halo_y}]
+set mouth_width    300.0
+set mouth_x1 [expr {$core_x1 + [snap_down [expr {$channel_mid - $mouth_width / 2.0 - $core_x1}] $site_width]}]
+set mouth_sites [expr {round($mouth_width / $site_width)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[microns [$box yMin]] < $north_margin_y - 1e-3} {
+    continue
+  }
+  set name   [$row getName]
+  set orient [$row getOrient]
+  set y      [$box yMin]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site [to_dbu $mouth_x1] $y $orient HORIZONTAL $mouth_sites [$site getWidth]
+}
 
 # ----------------------------------------------------------------------------
 # Regions
@@ -185,14 +227,8 @@ set sample_box [list $core_x1 [expr {$spine_y + $halo_y}] [expr {$west_x + 60.0}
 set labels [label_by_pattern $labels sample {u_sample_port.*}]
 
 # The map output and skid registers stand at the north end of the channel,
-# beside the map pins.
-set channel_x1   [expr {$west_x + $partition_width + $halo_x}]
-set channel_x2   [expr {$east_x - $halo_x}]
-set channel_mid  [expr {($west_x + $partition_width + $east_x) / 2.0}]
-set north_margin_y [expr {$north_y + $partition_height + $halo_y}]
-set map_boxes [list \
-  [list $channel_x1 [expr {$north_margin_y - 200.0}] $channel_x2 $north_margin_y] \
-  [list [expr {$channel_mid - 60.0}] $north_margin_y [expr {$channel_mid + 60.0}] $core_y2]]
+# in the north margin beside the map pins.
+set map_boxes [list [list $mouth_x1 $north_margin_y [expr {$mouth_x1 + $mouth_width}] $core_y2]]
 set labels [label_by_pattern $labels map {u_map_port.out_* u_map_port.skid_*}]
 
 dict for {region box} $mouth_boxes {
