@@ -39,10 +39,11 @@ set sram_offset_limit    0.10
 # ----------------------------------------------------------------------------
 
 # Sign-off times the slow corner with maximum RC, about 11% over the flow's
-# nominal extraction, so a fifth of each slew and load limit is kept in
-# hand. Without it a corner-turn read register drove 330 fF against its
-# limit of 300 at sign-off.
-set repair_design_options {-slew_margin 20 -cap_margin 20}
+# nominal extraction, and detailed routes run longer than global ones, so
+# 30% of each slew and load limit is kept in hand. With 20% a beamformer
+# output register still drove 309 fF against its limit of 300 at sign-off
+# (without any margin a corner-turn read register drove 330 fF).
+set repair_design_options {-slew_margin 30 -cap_margin 30}
 set free_test_controls    {}
 
 # Hold into the SRAM inputs needs about 0.1 ns more than the tables show.

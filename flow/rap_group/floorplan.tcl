@@ -56,13 +56,14 @@ proc macro_height {inst} {
 # Cell area by band
 # ----------------------------------------------------------------------------
 
-# The band along the pin edge holds the input, weight store, beamformer and
-# settings. The middle band holds the corner turn, compressor, power stage
-# and integrator.
+# The band along the pin edge holds the input, weight store and
+# beamformer. The middle band holds the corner turn, compressor, power stage
+# and integrator, and the settings, whose dwell sets the pass selects and
+# whose outputs feed only the middle band's units.
 set band_units {
-  pin_edge_band {u_input u_weight_store u_weight_ram u_beamformer u_settings}
+  pin_edge_band {u_input u_weight_store u_weight_ram u_beamformer}
   middle_band   {u_pass_control u_pass_clock_gate u_corner_turn u_turn_ram0 u_turn_ram1
-                 u_compressor u_power_stage u_integrator u_power_ram0 u_power_ram1}
+                 u_compressor u_power_stage u_integrator u_power_ram0 u_power_ram1 u_settings}
 }
 
 source flow/common/regions.tcl
@@ -187,6 +188,32 @@ foreach {inst x y orient} [macro_boxes $core_height $top_band] {
 # Rows under the macros and their halos go. Slivers left in the channel
 # between the columns would only hold stray cells, so short rows go too.
 cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 40
+
+# Metal1 keep-out ring around each SRAM. The macros' drawn Metal1 reaches
+# their edges and is wide enough for the 0.22 um wide-metal spacing, while
+# their abstracts give only a plain obstruction, so the router kept the
+# narrow spacing along the weight memory's edge. The halos hold no rows, so
+# the ring costs no routing.
+set keep_out_ring 0.30
+set metal1 [[ord::get_db_tech] findLayer Metal1]
+foreach {inst x y orient} [macro_boxes $core_height $top_band] {
+  set x1 [expr {$margin_x + $x}]
+  set y1 [expr {$margin_y + $y}]
+  set x2 [expr {$x1 + [macro_width $inst]}]
+  set y2 [expr {$y1 + [macro_height $inst]}]
+  set ring_x1 [expr {$x1 - $keep_out_ring}]
+  set ring_y1 [expr {$y1 - $keep_out_ring}]
+  set ring_x2 [expr {$x2 + $keep_out_ring}]
+  set ring_y2 [expr {$y2 + $keep_out_ring}]
+  foreach box [list \
+      [list $ring_x1 $y2 $ring_x2 $ring_y2] \
+      [list $ring_x1 $ring_y1 $ring_x2 $y1] \
+      [list $ring_x1 $y1 $x1 $y2] \
+      [list $x2 $y1 $ring_x2 $y2]] {
+    lassign $box box_x1 box_y1 box_x2 box_y2
+    odb::dbObstruction_create $block $metal1 [to_dbu $box_x1] [to_dbu $box_y1] [to_dbu $box_x2] [to_dbu $box_y2]
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Band regions

@@ -7,7 +7,7 @@
 
 set pin_pitch  1.92
 set group_gap  9.60
-set pin_size   {0.30 0.90}
+set pin_size   {0.30 1.50}
 set edge_y     [microns [[$block getDieArea] yMax]]
 set edge_width [microns [[$block getDieArea] xMax]]
 
