@@ -258,3 +258,4 @@ doc/images/%_placed.png: $(BUILD)/%/3_place.odb flow/common/picture.tcl
 	  openroad -no_init -exit flow/common/picture.tcl > $(BUILD)/$*/picture.log 2>&1 \
 	  || { tail -20 $(BUILD)/$*/picture.log; exit 1; }
 include flow/backend.mk
+include scripts/checks.mk

@@ -224,6 +224,22 @@ macros only Metal5 is free for signals.
 7.2 Top
 -------
 
+The top's outline is sized from the partition's and is listed below.
+
+=========================  =================================
+Quantity                   Value
+=========================  =================================
+Die                        3,165.12 x 1,946.70 um (1.63:1)
+West margin                40.32 um (clock trunk)
+Channel between columns    39.84 um
+Spine                      139.86 um
+North margin               45.36 um (map registers, pins)
+South, east margins        7.56 um, 5.28 um (no signals)
+Partition origins          (40.32, 7.56) and (1,620.00, 7.56) in R0;
+                           (40.32, 1,024.38) and (1,620.00, 1,024.38)
+                           in MX
+=========================  =================================
+
 The partitions stand in two rows of two. A spine of top logic runs east-west
 between the rows, and every partition's pin edge faces it: the south row in
 R0 with its pin edge north, the north row mirrored (MX). Mirroring keeps
@@ -231,6 +247,13 @@ every pin at the same x, so one pin set serves all four copies. The channel
 between the west and east partitions is 40 um wide and carries the map and
 register signals from the spine to their pins on the north edge. The west
 margin of 40 um carries the clock trunk. Only power crosses a partition.
+The sample pins enter the west edge at the spine, the map and register pins
+leave the north edge about the channel's mouth, and ``clk`` enters the west
+edge 17.6 um above the south edge. Each partition's broadcast register copy
+is placed in that partition's pin mouth, and the sample register at the
+spine's west end. The channel holds no rows, so that its tracks serve the
+124 nets that cross it; the map output registers stand in a 300 um band of
+rows in the north margin at the channel's mouth.
 
 8. Power grid
 =============

@@ -24,4 +24,6 @@ Run  Level      Stage reached         WNS (ns)   TNS (ns)   Hold      Overflow  
 04   rap_group  clock tree            +0.174     0.000      +0.101    -         -      -
 04   rap_group  global route          +0.576     0.000      +0.101    8         -      -
 04   rap_group  route, sign-off       +0.089     0.000      +0.034    -         0      -
+05   rap_top    route, sign-off       +0.821     0.000      +0.086    0         0      183,035
+06   rap_group  route, sign-off       +0.323     0.000      +0.026    0         0      -
 ===  =========  ====================  =========  =========  ========  ========  =====  ==============
