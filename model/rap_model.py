@@ -282,6 +282,7 @@ def make_patterns():
     patterns.add("sparse", pack_sparse(rng))
     patterns.add("edges_a", edges_a(rng))
     patterns.add("edges_b", edges_b(rng))
+    patterns.add("extremes", extremes())
     return patterns
 
 
@@ -291,6 +292,18 @@ def pack_sparse(rng):
     field_[60:, :] += 3000 * steering(-25)[None, :] * np.exp(2j * np.pi * rng.random(GATES - 60))[:, None]
     field_[:, 4:] = 0
     return pack(field_.real, field_.imag).reshape(-1)
+
+
+def extremes():
+    """Gates 0 to 127 hold -32768 on every element, so that the extreme beams stay
+    saturated and the compressed values reach -524,272. From gate 128 one element
+    a gate holds (0, -32768), which a weight of -2048 turns into an accumulator
+    of -2^26 that rounds to -32768 and is clamped to -32767."""
+    words = np.zeros((GATES, ELEMENTS), dtype=np.uint32)
+    words[:128, :] = pack(-32768, -32768)[()]
+    for gate in range(128, GATES):
+        words[gate, gate % ELEMENTS] = pack(0, -32768)[()]
+    return words.reshape(-1)
 
 
 # Threshold used with edges_a, and its exact-level element.
@@ -409,6 +422,8 @@ OP_MEASURE = 0x13
 OP_FIGURE = 0x14
 OP_WATCHDOG = 0x15
 OP_END = 0x16
+OP_WITHDRAW_READ = 0x17
+OP_TEST_MODE = 0x18
 
 NO_HOLD = 0xFFFFFFFF
 
@@ -421,6 +436,12 @@ REQUEST_BEATS = 3
 DUMP_LEAD_BEATS = 16
 # The swap window closes 16 cycles after the last beat of the step's last vector.
 WINDOW_TAIL_BEATS = 12
+# A request held this many cycles is dropped before its access: the synchronized
+# request is low again two edges after the capture.
+WITHDRAW_DROPPED = 2
+# Held up to this many cycles, the access may be made with the bus captured before
+# the drop, but the acknowledge is never reached.
+WITHDRAW_UNACKNOWLEDGED = 4
 
 
 class Ambiguous(Exception):
@@ -485,6 +506,7 @@ class Case:
         self.bank_base = 0
         self.toggles = []
         self.open = []
+        self.read_data = 0
         self.maps_waited = len([d for d in self.dwells if d.map_index >= 0])
         self._waited = []
 
@@ -650,22 +672,26 @@ class Case:
         value |= STATUS_REFUSED if self.refused else 0
         return value, mask | 0xFFFFFEF8
 
+    def _read_value(self, address, lo, hi):
+        """The value a read returns while lo to hi beats are accepted, and the bits the model knows."""
+        if address == ID:
+            return ID_VALUE, 0xFFFFFFFF
+        if address == STATUS:
+            return self.expected_status(lo, hi)
+        if address in RW_MASKS:
+            return self.registers[address], 0xFFFFFFFF
+        return 0, 0xFFFFFFFF
+
     def read(self, address, expect=None, mask=None, note="", dump_busy=None):
         if self.pending:
             self.fail("a read while another request is held")
         lo, hi = self.lo, min(self.hi + ACCESS_BEATS, self.cap())
         self.advance(lo)
-        if address == ID:
-            value, full = ID_VALUE, 0xFFFFFFFF
-        elif address == STATUS:
-            value, full = self.expected_status(lo, hi)
-            if dump_busy is not None:
-                full |= STATUS_DUMP_BUSY
-                value |= STATUS_DUMP_BUSY if dump_busy else 0
-        elif address in RW_MASKS:
-            value, full = self.registers[address], 0xFFFFFFFF
-        else:
-            value, full = 0, 0xFFFFFFFF
+        value, full = self._read_value(address, lo, hi)
+        if address == STATUS and dump_busy is not None:
+            full |= STATUS_DUMP_BUSY
+            value |= STATUS_DUMP_BUSY if dump_busy else 0
+        self.read_data = value if full == 0xFFFFFFFF else None
         if mask is not None:
             if mask & ~full:
                 self.fail(f"read of 0x{address:x} checks bits the model leaves open")
@@ -698,9 +724,21 @@ class Case:
         self.cycles += 40
         self.emit(OP_FINISH, 0, 0, 0, note or "finish the held request")
 
+    def _harmless_write(self, address, data):
+        """Whether making this write or dropping it leaves the same state."""
+        if address == CONTROL:
+            return (data & 1) == self.registers[CONTROL]
+        if address == STATUS:
+            return not (data & STATUS_REFUSED and self.refused)
+        if address in RW_MASKS:
+            return (data & RW_MASKS[address]) == self.registers[address]
+        return not WEIGHT <= address < WEIGHT + 0x200
+
     def withdraw(self, address, data, hold, note=""):
         """A write request dropped after `hold` cycles, before any acknowledge."""
-        if hold <= 1:
+        if hold <= WITHDRAW_DROPPED:
+            pass
+        elif hold <= WITHDRAW_UNACKNOWLEDGED and self._harmless_write(address, data):
             pass
         elif WEIGHT <= address < WEIGHT + 0x200 and 6 <= hold <= 12:
             lo = self.lo
@@ -711,6 +749,22 @@ class Case:
         self.hi = min(self.hi + hold // 2 + 4, self.cap())
         self.cycles += hold + 10
         self.emit(OP_WITHDRAW, address, data, hold, note or f"withdraw after {hold} cycles: " + self._describe(address, data))
+
+    def withdraw_read(self, address, hold, note=""):
+        """A read request dropped after `hold` cycles. A read that may have been made must
+        leave reg_rdata as it was, so it names the value that the last read returned."""
+        if hold > WITHDRAW_UNACKNOWLEDGED:
+            self.fail("a read withdrawn after its acknowledge may rise")
+        if hold > WITHDRAW_DROPPED:
+            value, full = self._read_value(address, self.lo, min(self.hi + ACCESS_BEATS, self.cap()))
+            if full != 0xFFFFFFFF or value != self.read_data:
+                self.fail("a withdrawn read that may change reg_rdata")
+        self.hi = min(self.hi + hold // 2 + 4, self.cap())
+        self.cycles += hold + 10
+        self.emit(OP_WITHDRAW_READ, address, 0, hold, note or f"withdraw a read of 0x{address:04x} after {hold} cycles")
+
+    def test_mode(self, on):
+        self.emit(OP_TEST_MODE, int(on), 0, 0, "test_mode high" if on else "test_mode low")
 
     def write_bank(self, bank, weights, beams=range(BEAMS), elements=range(ELEMENTS)):
         for beam in beams:
@@ -864,7 +918,8 @@ class Case:
         count = sum(1 for d in self.dwells if d.map_index >= 0)
         self.cycles += 8000
         self.emit(OP_END, count, 0, 0, f"wait for all {count} maps and pass")
-        limit = int(self.cycles * 1.5) + 40000
+        # The estimate counts 8,192 cycles a pulse; one lane takes twice that.
+        limit = int(self.cycles * 2.5) + 40000
         self.program.insert(0, Command(OP_WATCHDOG, limit, 0, 0, f"fail after {limit} cycles"))
 
     # outputs ---------------------------------------------------------------
@@ -984,6 +1039,14 @@ def case_weights(patterns):
     case.pulse("scene_b")
     case.pulse("scene_d")
     case.pulse("scene_c")
+
+    # a step of three dwells, then the swap
+    case.wait_sent()
+    case.settings(step=2)
+    case.pulse("scene_a")
+    case.pulse("scene_d")
+    case.pulse("scene_b")
+    case.pulse("scene_c")
     case.end()
     return case
 
@@ -1031,6 +1094,23 @@ def case_regport(patterns):
     case.read(DWELL, expect=0)
     case.read(CONTROL, expect=0)
 
+    # dropped at each check of the synchronized request; the access uses the
+    # bus captured before the drop, never the enable shown after it
+    case.withdraw(DWELL, 0x55, 2)
+    case.write(STEP, 0x3C)
+    case.withdraw(STEP, 0x3C, 3)
+    case.withdraw(STEP, 0x3C, 4)
+    case.read(CONTROL, expect=0)
+    case.read(STEP, expect=0x3C)
+    case.read(DWELL, expect=0)
+
+    # reads dropped before and after their access keep reg_rdata
+    case.withdraw_read(ID, 1)
+    case.withdraw_read(ID, 2)
+    case.withdraw_read(DWELL, 3)
+    case.withdraw_read(DWELL, 4)
+    case.read(CONTROL, expect=0)
+
     # weight writes withdrawn at once and after their access
     case.withdraw(weight_address(0, 5, 3), weight_word(77, -77), 1)
     case.read(STATUS, expect=0)
@@ -1076,6 +1156,14 @@ def case_reset(patterns):
     case.finish()
     case.read(CODE, expect=0x1234)
 
+    # reset while reg_ack is high: the write is served again after it
+    case.start_write(THRESHOLD, 0x0ABC)
+    case.wait_cycles(14)
+    case.reset(4)
+    case.finish()
+    case.read(THRESHOLD, expect=0x0ABC)
+    case.read(CODE, expect=0)
+
     case.settings(dwell=0, step=0, code=0xBEEF, code_length=15, scale=14, window=(6 << 8) | 30,
                   threshold=700)
     case.write(CONTROL, 1)
@@ -1085,9 +1173,21 @@ def case_reset(patterns):
     case.read(STATUS, expect=0, note="first access after a reset in a dump")
     case.read(SCALE, expect=0)
 
+    # In test mode the pin resets both levels directly, without the
+    # synchronizer: a reset in mid-pulse, then a whole dwell in test mode
+    case.settings(dwell=0, code=0x1, code_length=0, scale=5, window=(1 << 8) | 7, threshold=300)
+    case.write(CONTROL, 1)
+    case.pulse("sparse", 2)
+    case.wait_beat(PULSE_BEATS + 2000 + 5)
+    case.test_mode(True)
+    case.reset(2)
+    case.read(STATUS, expect=0, note="first access after a reset in test mode")
+
     case.settings(dwell=0, code=0x1, code_length=0, scale=5, window=(1 << 8) | 7, threshold=300)
     case.write(CONTROL, 1)
     case.pulse("sparse")
+    case.wait_maps()
+    case.test_mode(False)
     case.end()
     return case
 
@@ -1098,6 +1198,9 @@ def case_settings(patterns):
     standard_setup(case, rng)
     case.settings(dwell=0, step=255, code=0x00B7, code_length=7, scale=11, window=(4 << 8) | 40,
                   threshold=2500)
+    # Register accesses take an even number of cycles, so one more cycle moves
+    # this run's dwell starts to the other phase of sample_ready.
+    case.wait_cycles(1)
     case.write(CONTROL, 1)
     case.pulse("scene_a")
     case.pulse("scene_b")
@@ -1186,9 +1289,11 @@ def case_registers(patterns):
         case.read(address, note="reset value")
     for address in (0x000A, 0x00FF, 0x0800, 0x1000, 0x11FF, 0x1200, 0x8002, 0xFFFF):
         case.read(address, expect=0, note="reads 0")
+    # Each register gets its own value, so that a write that lands in another
+    # register shows. Bit 0 stays clear, which keeps CONTROL.enable off.
     for value in (0xFFFFFFFE, 0xA5A5A5A4, 0x5A5A5A5A, 0x00000000):
         for address in (DWELL, STEP, CODE, CODE_LENGTH, SCALE, WINDOW, THRESHOLD, CONTROL):
-            case.write(address, value)
+            case.write(address, value ^ ((0x22222222 * address) & 0xFFFFFFFF))
         for address in (DWELL, STEP, CODE, CODE_LENGTH, SCALE, WINDOW, THRESHOLD, CONTROL):
             case.read(address)
     case.write(ID, 0)
@@ -1234,13 +1339,16 @@ def case_codes(patterns):
     weights[:, :, :] = np.where(rng.random((BEAMS, ELEMENTS, 1)) < 0.5, -2048, 2047)
     weights[3] = random_weights(rng)[3]
     case.write_bank(0, weights)
+    # Chips at and above the code length are set in some codes; they must
+    # be ignored.
     plans = [
-        ("scene_a", 0x0000, 0, 0),
+        ("scene_a", 0x5A5A, 0, 0),
         ("scene_b", 0x0001, 0, 12),
         ("full_scale", 0xA5C3, 15, 0),
         ("full_scale", 0x1F35, 12, 31),
         ("scene_c", 0x8001, 15, 20),
-        ("scene_d", 0x0002, 1, 16),
+        ("scene_d", 0xFFFA, 1, 16),
+        ("extremes", 0x0000, 15, 17),
     ]
     case.settings(dwell=0, step=255, window=(3 << 8) | 8, threshold=2048)
     for index, (name, code, length, scale) in enumerate(plans):
@@ -1249,6 +1357,12 @@ def case_codes(patterns):
             case.write(CONTROL, 1)
         case.pulse(name)
         case.wait_sent()
+
+    # A dwell of 36 pulses, most gates saturated in most of them, so that
+    # sums pass 2^29. Sums near 2^32 would take 256 such pulses.
+    case.settings(dwell=35, code=0x0000, code_length=0, scale=0, window=(2 << 8) | 100, threshold=0)
+    for index in range(36):
+        case.pulse({5: "scene_a", 17: "zero", 30: "scene_d"}.get(index, "full_scale"))
     case.end()
     return case
 

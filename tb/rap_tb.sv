@@ -43,13 +43,16 @@ module rap_tb;
   localparam int OP_FIGURE = 'h14;
   localparam int OP_WATCHDOG = 'h15;
   localparam int OP_END = 'h16;
+  localparam int OP_WITHDRAW_READ = 'h17;
+  localparam int OP_TEST_MODE = 'h18;
 
   localparam logic [31:0] NO_HOLD = 32'hFFFF_FFFF;
   localparam logic [15:0] CONTROL_ADDRESS = 16'h0001;
 
-  // Limits of single waits, in cycles
+  // Limits of single waits, in cycles. The longest wait is for the map of a
+  // dwell of 36 pulses queued at once.
   localparam int ACK_TIMEOUT = 400;
-  localparam int WAIT_TIMEOUT = 200000;
+  localparam int WAIT_TIMEOUT = 48 * PULSE_CYCLES;
   // A vector start may wait this long after register traffic (swap against a store).
   localparam longint STORE_HOLDOFF = 48;
   localparam longint SPACING = longint'(BEAT_SPACING);
@@ -459,10 +462,10 @@ module rap_tb;
       fail($sformatf("read 0x%04x gave 0x%08x, expected 0x%08x under mask 0x%08x", address, data, expected, mask));
   endtask
 
-  // A write dropped before any acknowledge; the bus then shows an enable,
+  // A request dropped before any acknowledge; the bus then shows an enable,
   // which must not be taken for the dropped request.
-  task automatic withdraw(input logic [15:0] address, input logic [31:0] data, input int hold);
-    raise_request(1'b1, address, data);
+  task automatic withdraw(input logic write, input logic [15:0] address, input logic [31:0] data, input int hold);
+    raise_request(write, address, data);
     repeat (hold) begin
       host_cycle();
       if (reg_ack === 1'b1)
@@ -606,7 +609,8 @@ module rap_tb;
                             await_ack(ignored);
                             drop_request();
                           end
-        OP_WITHDRAW:      withdraw(a[15:0], b, c);
+        OP_WITHDRAW:      withdraw(1'b1, a[15:0], b, c);
+        OP_WITHDRAW_READ: withdraw(1'b0, a[15:0], '0, c);
         OP_MAP_STALL:     stall_percent = a;
         OP_MAP_HOLD:      map_hold_until = cycle + longint'(a);
         OP_SOURCE_GAPS:   gap_percent = a;
@@ -617,6 +621,7 @@ module rap_tb;
         OP_FIGURE:        report_figure();
         OP_WATCHDOG:      watchdog_limit = longint'(a);
         OP_END:           finish_run(a);
+        OP_TEST_MODE:     test_mode = a[0];
         default:          fail($sformatf("unknown command 0x%08x", op));
       endcase
       command_index++;
@@ -647,10 +652,11 @@ module rap_tb;
     if (map_total > MAX_MAPS)
       fail("too many maps for the bench's memory");
 
-    // Power-on reset. The reset pin starts high so that the synchronized
-    // resets settle high and then fall: flops on gated clocks, which do not
-    // tick in reset, are cleared only by that falling edge in simulation.
-    repeat (6) host_cycle();
+    // Power-on reset. The reset pin starts high and falls before the first
+    // clock edge: the falling edge clears flops on gated clocks, which do not
+    // tick in reset, and no clock edge meets the random start state of a
+    // gate-level run before the reset has acted.
+    #1;
     rst_n = 1'b0;
     reset_asserted = cycle;
     judging = 1'b1;
