@@ -257,5 +257,28 @@ doc/images/%_placed.png: $(BUILD)/%/3_place.odb flow/common/picture.tcl
 	  QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/common/picture.tcl > $(BUILD)/$*/picture.log 2>&1 \
 	  || { tail -20 $(BUILD)/$*/picture.log; exit 1; }
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Every level from RTL to GDS, the sign-off of the partition and then of the
+# top (whose levels check reads the partition's run), and the project's own
+# checks. Each run's verdict is kept, so that the top is judged even when the
+# partition fails; the target fails if any run or check did.
+.PHONY: signoff $(foreach level,$(LEVELS),signoff-$(level))
+
+signoff: $(foreach level,$(LEVELS),signoff-$(level))
+	$(MAKE) checks
+	@for level in $(LEVELS); do tail -1 $(BUILD)/signoff_$$level.log; done
+	@for level in $(LEVELS); do [ "$$(cat $(BUILD)/signoff_$$level.status)" = 0 ] || exit 1; done
+
+signoff-rap_group: final-rap_group
+signoff-rap_top: signoff-rap_group final-rap_top
+
+$(foreach level,$(LEVELS),signoff-$(level)):
+	signoff run signoff/$(@:signoff-%=%).toml > $(BUILD)/signoff_$(@:signoff-%=%).log 2>&1; \
+	  echo $$? > $(BUILD)/signoff_$(@:signoff-%=%).status
+	@tail -1 $(BUILD)/signoff_$(@:signoff-%=%).log
+
 include flow/backend.mk
 include scripts/checks.mk
