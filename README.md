@@ -11,30 +11,37 @@ pulse against a binary phase code of up to 16 chips, integrates power over
 dwells of up to 256 pulses and sends the host DMA a 16-bit log-power map
 with one clutter leading edge per beam. It is built in IHP SG13G2 at
 117.5 MHz as a top level `rap_top` and four copies of the hardened partition
-`rap_group`, with 20 SRAM macros.
+`rap_group`, with 20 SRAM macros. The RTL is not frozen yet.
 
 ![rap_top after placement](doc/images/rap_top_placed.png)
 
-**Status: not signed off.** Both levels are placed; the partition is routed
-to GDS; the top's clock tree and routing and the whole sign-off runs are
-still to come. Open items stand in `signoff/pending`.
+**Status: not signed off.** Both levels are routed to GDS. The
+partition's first whole sign-off run failed only gate simulation (a bench
+reset fault, since fixed), one structure allowance (since added), two
+Metal1 spacing markers (since cleared by a keep-out ring, run 06) and the
+record; no whole run of the top has been made yet. Open items stand in
+`signoff/pending`.
 
 ## Targets and results
 
 Each figure names the run (see `runs/`) and the commit of its sources.
+"Sign-off" figures come from the sign-off command's slack, electrical,
+clocks, routing and antenna checks on the routed layouts; "flat" figures
+from the project's own flat timing and clock tree scripts (`make checks`),
+which read the flow's nominal extraction at both corners.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C, 5% OCV) | 8.51 ns, WNS >= 0 | rap_group routed: setup +0.089 ns (sign-off slack check); rap_top placed: +1.960 ns, ideal clocks | 04, 37df4b3; 03, e581f1a |
-| Hold, fast corner | >= 0 | rap_group routed: +0.034 ns (sign-off slack check) | 04, 37df4b3 |
-| Throughput | one vector every 32 cycles | 32.0 cycles per vector (bench workload) | bench, 00e9a14 |
-| Broadcast latency | at most 4 cycles, equal for the four partitions | 4 cycles to each beamformer's operand register; equality at the partition pins asserted in every run | bench, 00e9a14 |
-| Clock insertion from clk | at most 5.1 ns | partition alone: 1.25 ns; top tree not built | 04 |
-| Clock skew, both levels | at most 0.7 ns | partition alone: 0.22 ns; top tree not built | 04 |
-| Sample / map port budgets | 3.4 ns / 4.3 ns from the mean arrival | constrained; met at placement | 03 |
-| Partition start utilization | 52% | 51.5% | 02, 830fc3d |
-| Channel between partitions | at most 40 um | 39.84 um | 03, 264748d |
-| Static IR drop per rail | 3% across both levels (1.5% each) | not yet run | - |
+| Core clock, slow corner (1.08 V, 125 C, 5% OCV) | 8.51 ns, setup slack >= 0 | rap_group +0.323 ns, rap_top +1.335 ns (sign-off); flat across both levels +0.397 ns | 06, 45c7af6; 12e0616 |
+| Hold, fast corner | >= 0 | rap_group +0.026 ns, rap_top +0.091 ns (sign-off); flat +0.052 ns | 06, 45c7af6; 12e0616 |
+| Throughput | one vector every 32 cycles | 32 cycles per vector (bench workload) | bench, 12e0616 |
+| Broadcast latency | at most 4 cycles, equal for the four partitions | 4 cycles to each beamformer's operand register; equality at the partition pins asserted in every run | bench |
+| Clock insertion from clk | at most 5.1 ns | 3.027 ns slow, 1.309 ns fast, deepest of 10,333 sinks (flat) | 05, 12e0616 |
+| Clock skew, both levels | at most 0.7 ns | 0.155 ns slow, 0.063 ns fast (flat) | 05, 12e0616 |
+| Sample / map port budgets | 3.4 ns / 4.3 ns from the mean arrival | met (sign-off slack, both modes) | 05 |
+| Partition start utilization | 52% | 51.5% | 02 |
+| Channel between partitions | at most 40 um | 39.84 um | 03 |
+| Static IR drop per rail | 3% across both levels (1.5% each) | rap_group 0.06% (first whole run, before run 06); rap_top 0.19% with each partition at 17.7 mW | 05 |
 | Cells | 18,500 per partition, 12,000 top (estimates) | 18,119 and 7,620 logic cells at synthesis | 01 |
 
 ## Layout
@@ -57,7 +64,9 @@ generated file.
 |---|---|
 | `make ci` | The test command: sign-off's lock, design, bench and mutant checks at both levels, the partition's flow through placement with its equivalence proof, the early sign-off of both placed levels, and the floorplan and scan rules |
 | `make place-rap_group place-rap_top` | Synthesis, floorplan, power grid, scan and placement of each level |
-| `make final-rap_group` | Clock tree, routing, fill and GDS of the partition |
+| `make final-rap_group final-rap_top` | Clock tree, routing, fill and GDS of each level |
+| `make checks` | Scan shift, four-state, flat timing and clock tree checks (`make test-checks` feeds them bad inputs) |
+| `make signoff` | Every level to GDS, the sign-off of both levels and the own checks |
 | `make pictures` | The layout pictures in `doc/images/` |
 | `signoff run signoff/rap_group.toml` | The sign-off of a level (`rap_top.toml` for the top) |
 
