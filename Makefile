@@ -224,8 +224,15 @@ define partition_views
 $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib &: $(BUILD)/$(1)/views.stamp
 	$$(call run_logged,$(1)/views_slow,$$(call view_env,$(1),slow) $$(RUN_LAYOUT) flow/common/views.tcl)
 
-$(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/views.stamp
-	$$(call run_logged,$(1)/views_$$*,$$(call view_env,$(1),$$*) $$(RUN_LAYOUT) flow/common/views.tcl)
+$(foreach corner,$(filter-out slow,$(CORNERS)),$(call partition_view,$(1),$(corner)))
+endef
+
+# Each corner's view has an explicit rule, so that make builds it inside
+# another level's chain of pattern rules.
+define partition_view
+$(BUILD)/$(1)/$(1)_$(2).lib: $(BUILD)/$(1)/views.stamp
+	$$(call run_logged,$(1)/views_$(2),$$(call view_env,$(1),$(2)) $$(RUN_LAYOUT) flow/common/views.tcl)
+
 endef
 $(foreach partition,$(PARTITIONS),$(eval $(call partition_views,$(partition))))
 
@@ -233,7 +240,11 @@ $(foreach partition,$(PARTITIONS),$(eval $(call partition_views,$(partition))))
 # Early sign-off on the placed design
 # ----------------------------------------------------------------------------
 
-$(BUILD)/%/early.pass: $(BUILD)/%/3_place.odb FORCE
+# Sign-off times the placed level at every corner, so it reads each corner's
+# view of the level's hardened blocks.
+block_all_libs = $(foreach corner,$(CORNERS),$(call block_corner_libs,$(1),$(corner)))
+
+$(BUILD)/%/early.pass: $(BUILD)/%/3_place.odb $$(call block_all_libs,$$*) FORCE
 	@rm -f $@
 	signoff run signoff/$*.toml --early $(BUILD)/$*/3_place.def --out $(BUILD)/signoff_early_$* \
 	  > $(BUILD)/$*/early.log 2>&1 || { tail -30 $(BUILD)/$*/early.log; exit 1; }
