@@ -100,12 +100,16 @@ The port is four-phase and asynchronous to ``clk``. The host sets
 holds all four until it sees ``reg_ack`` high. It then drops ``reg_req`` and
 keeps it low for at least 3 cycles of ``clk`` before the next request.
 
-``reg_req`` passes a two-flop synchronizer. On the first cycle that the
-synchronized request is high, address, data and direction are captured. The
-access is made only if the synchronized request is still high two edges
-later; otherwise it is dropped. For a read, ``reg_rdata`` is loaded at least
-one cycle before ``reg_ack`` rises and holds its value until the next read is
-answered. ``reg_ack`` falls in the cycle after the synchronized request is
+``reg_req`` passes a two-flop synchronizer. On the first edge at which the
+synchronized request is high (the capture edge), address, data and direction
+are captured. The access is made on the third edge after the capture edge,
+and only if the synchronized request as loaded by the second edge after the
+capture edge is still high; otherwise it is dropped. A read loads
+``reg_rdata`` on the edge that makes the access, at least one cycle before
+``reg_ack`` rises, and ``reg_rdata`` then holds its value until the next read
+access is made. ``reg_rdata`` is valid while ``reg_ack`` is high: a read
+withdrawn after its access was made loads ``reg_rdata`` and is not
+acknowledged. ``reg_ack`` falls in the cycle after the synchronized request is
 seen low. No register clears on read.
 
 A request withdrawn while its access is in progress (a weight write waits for

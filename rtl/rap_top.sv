@@ -450,7 +450,12 @@ module rap_top
   // Assertions
   // ===========================================================================
 
-  broadcast_equal : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1) (bc_valid == {GROUPS{$past(accept, 2)}}) && (cfg_valid == $past(stage_cfg_valid)));
+  // Every partition receives each accepted beat and each setting on the same
+  // edge. Each check spans one edge from the cycle it starts in, so a reset
+  // anywhere inside that edge's cycle, even a pulse shorter than a period
+  // with test_mode high, disables it.
+  beat_follows_accept : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1) 1'b1 |=> (beat_valid == $past(accept)));
+  broadcast_equal : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1) 1'b1 |=> ((bc_valid == {GROUPS{$past(beat_valid)}}) && (cfg_valid == $past(stage_cfg_valid))));
   // Judged from the second edge of a reset: a simulation that starts with the
   // reset already low gives the asynchronous clear no edge, and the registers
   // then clear on the first clock edge instead.
