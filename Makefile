@@ -259,15 +259,23 @@ $(BUILD)/%/early.pass: $(BUILD)/%/3_place.odb $$(call block_all_libs,$$*) FORCE
 PICTURE_WIDTH         := 600
 PICTURE_WIDTH_rap_top := 900
 
-pictures: $(foreach level,$(LEVELS),doc/images/$(level)_placed.png)
+pictures: $(foreach level,$(LEVELS),doc/images/$(level)_placed.png doc/images/$(level)_routed.png)
+
+# picture(level, def, image)
+define picture
+	@mkdir -p $(dir $(3))
+	LEVEL=$(1) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(strip $(CELL_LEFS) $(call block_lefs,$(1)))" \
+	  PICTURE_DEF=$(2) PICTURE=$(3) PICTURE_WIDTH=$(or $(PICTURE_WIDTH_$(1)),$(PICTURE_WIDTH)) \
+	  QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/common/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/picture.log; exit 1; }
+endef
 
 doc/images/%_placed.png: $(BUILD)/%/3_place.odb flow/common/picture.tcl
-	@mkdir -p $(@D)
-	LEVEL=$* TECH_LEF=$(TECH_LEF) CELL_LEFS="$(strip $(CELL_LEFS) $(call block_lefs,$*))" \
-	  PICTURE_DEF=$(BUILD)/$*/3_place.def PICTURE=$@ PICTURE_WIDTH=$(or $(PICTURE_WIDTH_$*),$(PICTURE_WIDTH)) \
-	  QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -exit flow/common/picture.tcl > $(BUILD)/$*/picture.log 2>&1 \
-	  || { tail -20 $(BUILD)/$*/picture.log; exit 1; }
+	$(call picture,$*,$(BUILD)/$*/3_place.def,$@)
+
+doc/images/%_routed.png: $(BUILD)/%/6_final.odb flow/common/picture.tcl
+	$(call picture,$*,$(BUILD)/$*/6_final.def,$@)
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------

@@ -1,5 +1,5 @@
 # ============================================================================
-# picture.tcl : layout picture of a placed level
+# picture.tcl : layout picture of a placed or routed level
 # ============================================================================
 
 read_lef $::env(TECH_LEF)
