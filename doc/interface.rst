@@ -121,7 +121,8 @@ then served from its beginning once the withdrawn access has finished.
 
 The registers are listed below. Addresses are word addresses. Unlisted
 addresses read 0 and ignore writes. Read-write registers read back the value
-written, with unused bits 0.
+written, with unused bits 0. No register or weight holds more than 24 bits,
+so every write ignores bits 31 to 24 of ``reg_wdata``.
 
 ===============  ===========  ============================================  =====  ======
 Address          Name         Bits                                          Reset  Access
