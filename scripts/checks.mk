@@ -45,15 +45,15 @@ design_files = $(foreach level,$(1) $(BLOCKS_$(1)),$(call check_netlist,$(level)
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: checks test-checks scan-shift four-state flat-timing clock-tree-report
+.PHONY: checks test-checks scan-shift four-state flat-timing clock-tree-report antenna-strict test-antenna-strict
 .PHONY: $(foreach level,$(LEVELS),scan-shift-$(level)) four-state-rtl four-state-netlist
 .PHONY: test-scan-shift test-four-state
 
 TIMING_CORNERS := slow fast
 
-checks: scan-shift four-state flat-timing clock-tree-report
+checks: scan-shift four-state flat-timing clock-tree-report antenna-strict
 
-test-checks: test-scan-shift test-four-state
+test-checks: test-scan-shift test-four-state test-antenna-strict
 
 scan-shift: $(foreach level,$(LEVELS),scan-shift-$(level))
 $(foreach level,$(LEVELS),$(eval scan-shift-$(level): $(CHECKS)/scan_shift/$(level)/pass))
@@ -247,3 +247,65 @@ $(CHECKS)/clock_tree/%.pass: $(CHECKS)/clock_tree/%.stamp
 	  || { grep -E 'FAIL|ERROR' $(@D)/$*.log | tail -5; echo "clock tree $*: see $(@D)/$*.txt and $*.log"; exit 1; }
 	@grep '^CLOCK TREE PASS' $(@D)/$*.log
 	@touch $@
+
+# ----------------------------------------------------------------------------
+# Antennas across the partition edge
+# ----------------------------------------------------------------------------
+
+# The partition's abstract carries no antenna areas, so sign-off's antenna
+# check leaves the nets into the partitions out, and the kit's deck passes a
+# gate whose driver only a higher metal joins. The deck is therefore run on
+# the top's merged GDS in a stricter form, made from the kit's own deck at
+# run time: a net counts as protected only if a diode joins it at or below
+# the layer judged. The check passes only on a readable report with no marker.
+KIT_DRC_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA       := $(CHECKS)/antenna
+ANTENNA_LEVEL := rap_top
+
+$(ANTENNA)/strict.drc: $(KIT_DRC_DECKS)/antenna.drc
+	@mkdir -p $(@D)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(KIT_DRC_DECKS)'|" $< > $@
+	@grep -q '"d" => diode, var =>' $@ || { echo "antenna: the kit's deck no longer has the expected form"; exit 1; }
+
+# antenna_run(gds, top cell, folder)
+antenna_run = mkdir -p $(3) && timeout $(CHECK_TIME_LIMIT) klayout -b -r $(ANTENNA)/strict.drc -rd input=$(1) \
+  -rd topcell=$(2) -rd report=$(abspath $(3))/antenna.lyrdb -rd threads=$(CHECK_THREADS) > $(3)/antenna.log 2>&1 && \
+  python3 scripts/antenna/count_markers.py $(3)/antenna.lyrdb $(2) > $(3)/verdict.txt
+
+$(ANTENNA)/$(ANTENNA_LEVEL)/inputs.stamp: $(ANTENNA)/strict.drc FORCE
+	@mkdir -p $(@D)
+	@scripts/stamp.sh $@ "$(ANTENNA_LEVEL)" $(BUILD)/$(ANTENNA_LEVEL)/final.gds $(ANTENNA)/strict.drc scripts/antenna/count_markers.py
+
+$(ANTENNA)/$(ANTENNA_LEVEL)/pass: $(ANTENNA)/$(ANTENNA_LEVEL)/inputs.stamp
+	@rm -f $@
+	@$(call antenna_run,$(BUILD)/$(ANTENNA_LEVEL)/final.gds,$(ANTENNA_LEVEL),$(@D)) \
+	  || { cat $(@D)/verdict.txt 2>/dev/null; tail -5 $(@D)/antenna.log; exit 1; }
+	@tail -1 $(@D)/verdict.txt
+	@touch $@
+
+antenna-strict: $(ANTENNA)/$(ANTENNA_LEVEL)/pass
+
+# One gate on 200 um2 of Metal1 without a diode must be refused.
+test-antenna-strict: $(ANTENNA)/strict.drc
+	@rm -rf $(ANTENNA)/bad_gate && mkdir -p $(ANTENNA)/bad_gate
+	@klayout -b -r scripts/antenna/bad_gate.py -rd gds=$(ANTENNA)/bad_gate/bad_gate.gds
+	@! ( $(call antenna_run,$(ANTENNA)/bad_gate/bad_gate.gds,bad_gate,$(ANTENNA)/bad_gate) )
+	@grep -q '^ANTENNA FAIL bad_gate' $(ANTENNA)/bad_gate/verdict.txt
+	@grep -q 'Ant.b_Metal1' $(ANTENNA)/bad_gate/verdict.txt
+	@echo "antenna: refused a gate on 200 um2 of Metal1 without a diode"
+
+# ----------------------------------------------------------------------------
+# Flat timing and clock tree on sign-off's parasitics
+# ----------------------------------------------------------------------------
+
+# The same two checks on the parasitics that sign-off extracted in each
+# level's whole run, in a folder of their own. They fail if a level has no
+# such run.
+SIGNOFF_SPEF_slow := slow_1p08V_125C
+SIGNOFF_SPEF_fast := fast_1p32V_m40C
+
+.PHONY: checks-signoff-rc
+checks-signoff-rc:
+	$(MAKE) flat-timing clock-tree-report CHECKS=$(BUILD)/checks_signoff_rc \
+	  $(foreach level,$(LEVELS),$(foreach corner,$(TIMING_CORNERS),SPEF_$(level)_$(corner)=$(BUILD)/signoff/$(level)/parasitics/$(SIGNOFF_SPEF_$(corner)).spef))
