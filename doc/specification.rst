@@ -35,6 +35,18 @@ Timing modes                       ``func`` (117.5 MHz), ``shift`` (25 MHz,
 Sizing parameter                   ``LANES`` in ``rap_pkg``, 2
 =================================  ==============================================
 
+1.1 RTL freeze
+--------------
+
+The RTL is frozen at commit 8bb51f9. The last changes before the freeze were
+the broadcast assertions of ``rap_top``, which now hold across a reset
+shorter than a clock period, and the wording of the register port's
+handshake in the ports, registers and formats document (section 4.1). Both
+came from the coverage probes; neither changed the logic. Both levels were
+signed off in full on this RTL. A later change to ``rtl/`` needs a failing
+test, a sign-off report or a review finding that asks for it, and reopens
+the sign-off of every level that it touches.
+
 2. Data flow and rates
 ======================
 
