@@ -37,6 +37,29 @@ Clock skew, all 10,333 sinks, slow     0.155 ns                    0.182 ns
 Clock skew, fast                       0.063 ns                    0.102 ns
 =====================================  ==========================  ==========================
 
+The report at the slow corner on sign-off's extraction begins as follows
+(``build/checks_signoff_rc/flat_timing/slow.txt``).
+
+.. code-block:: text
+
+   Flat timing of rap_top with 4 copies of rap_group, corner slow
+
+     rap_top netlist      build/rap_top/6_final.v
+     rap_top parasitics   build/signoff/rap_top/parasitics/slow_1p08V_125C.spef
+     rap_group netlist    build/rap_group/6_final.v
+     rap_group parasitics build/signoff/rap_group/parasitics/slow_1p08V_125C.spef
+     clocks              propagated
+
+   setup worst slack (ns)                  0.322
+   setup total negative (ns)               0.000
+   setup failing endpoints                     0
+   hold worst slack (ns)                   0.251
+   hold total negative (ns)                0.000
+   hold failing endpoints                      0
+   boundary setup worst (ns)               1.626
+   boundary hold worst (ns)                0.430
+   drivers without parasitics                  0
+
 The requirements allow an insertion delay of 5.1 ns and a skew of 0.7 ns.
 The clock tree report of the flow's extraction gives the spread of each
 class of sinks at the slow corner, as follows.
