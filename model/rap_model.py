@@ -436,12 +436,20 @@ REQUEST_BEATS = 3
 DUMP_LEAD_BEATS = 16
 # The swap window closes 16 cycles after the last beat of the step's last vector.
 WINDOW_TAIL_BEATS = 12
-# A request held this many cycles is dropped before its access: the synchronized
-# request is low again two edges after the capture.
-WITHDRAW_DROPPED = 2
-# Held up to this many cycles, the access may be made with the bus captured before
+# A request held this many cycles is dropped before its access. The host raises
+# it a tenth of a period after a falling edge, so the capture edge is the third
+# rising edge after the rise, and the access depends on the request that the
+# fourth edge saw.
+WITHDRAW_DROPPED = 3
+# Held exactly this many cycles, the access is made with the bus captured before
 # the drop, but the acknowledge is never reached.
 WITHDRAW_UNACKNOWLEDGED = 4
+# Rising edge of a held request's access, counted from the host's raise.
+ACCESS_EDGE = 6
+# A weight passes the top's register at the partition's pin mouth and the
+# partition's input register before the weight memory, so it is still being
+# stored on the edge after its access.
+STORE_EDGES = 1
 
 
 class Ambiguous(Exception):
@@ -525,6 +533,8 @@ class Case:
             limit = min(limit, self.lo)
         elif self.stop_at is not None:
             limit = min(limit, self.stop_at)
+        if self.pending and self.pending["swap"] is not None and self.pending["cycles"] < ACCESS_EDGE + STORE_EDGES:
+            limit = min(limit, self.pending["swap"])
         return max(limit, self.lo)
 
     def saturated_after(self, position):
@@ -707,7 +717,8 @@ class Case:
         if self.pending:
             self.fail("two requests held at once")
         self.pending = dict(address=address, data=data, lo=self.lo,
-                            access_hi=min(self.hi + REQUEST_BEATS, self.cap()), cycles=0, reset=False)
+                            access_hi=min(self.hi + REQUEST_BEATS, self.cap()), cycles=0, reset=False,
+                            swap=None)
         self.emit(OP_START_WRITE, address, data, 0, note or "start " + self._describe(address, data))
 
     def finish(self, note=""):
@@ -740,6 +751,10 @@ class Case:
             pass
         elif hold <= WITHDRAW_UNACKNOWLEDGED and self._harmless_write(address, data):
             pass
+        elif hold == WITHDRAW_UNACKNOWLEDGED and address in RW_MASKS and address != CONTROL:
+            lo = self.lo
+            access_hi = min(self.hi + REQUEST_BEATS, self.cap())
+            self._apply_write(address, data, lo, access_hi, access_hi)
         elif WEIGHT <= address < WEIGHT + 0x200 and 6 <= hold <= 12:
             lo = self.lo
             self.advance(lo)
@@ -751,8 +766,8 @@ class Case:
         self.emit(OP_WITHDRAW, address, data, hold, note or f"withdraw after {hold} cycles: " + self._describe(address, data))
 
     def withdraw_read(self, address, hold, note=""):
-        """A read request dropped after `hold` cycles. A read that may have been made must
-        leave reg_rdata as it was, so it names the value that the last read returned."""
+        """A read request dropped after `hold` cycles. A read that is made after the drop
+        must leave reg_rdata as it was, so it names the value that the last read returned."""
         if hold > WITHDRAW_UNACKNOWLEDGED:
             self.fail("a read withdrawn after its acknowledge may rise")
         if hold > WITHDRAW_DROPPED:
@@ -800,8 +815,17 @@ class Case:
         self.emit(OP_HOLD, position, 0, 0, f"hold the source before beat {position}")
 
     def release(self):
-        if self.pending and self.pending["cycles"] < 8:
+        """Let the source go on. A released beat is accepted on the third edge after
+        the release at the earliest, so a request raised four cycles before it has
+        made its access first. A weight write held at a swap then keeps the step's
+        last vector waiting while the weight is stored."""
+        pending = self.pending
+        if pending and pending["cycles"] < ACCESS_EDGE - 2:
             self.fail("release while a held request may not have reached its access")
+        if pending and self.hold_at in self.toggles and WEIGHT <= pending["address"] < WEIGHT + 0x200:
+            bank = (pending["address"] >> 8) & 1
+            if not self._weight_refused(bank, pending["lo"], pending["access_hi"]):
+                pending["swap"] = self.hold_at
         self.hold_at = None
         self.emit(OP_HOLD, NO_HOLD, 0, 0, "release the source")
 
@@ -858,9 +882,9 @@ class Case:
         self.emit(OP_WAIT_MAP_BEAT, beat, 0, 0, f"wait until {beat} words of map {target.map_index} are taken")
 
     def wait_cycles(self, count):
-        self.hi = min(self.hi + count // 2 + 1, self.cap())
         if self.pending:
             self.pending["cycles"] += count
+        self.hi = min(self.hi + count // 2 + 1, self.cap())
         self.cycles += count
         self.emit(OP_WAIT_CYCLES, count, 0, 0, f"wait {count} cycles")
 
@@ -995,6 +1019,21 @@ def case_workload(patterns):
     return case
 
 
+def race_swap(case, position, address, data):
+    """A weight write to the new bank held at the first beat of a step's last
+    vector. The source is released just before the access, so the vector must
+    then wait while the weight is stored."""
+    case.hold(position)
+    case.wait_beat(position)
+    case.start_write(address, data, note="racing the swap")
+    case.wait_cycles(ACCESS_EDGE - 2)
+    case.release()
+    case.wait_cycles(STORE_EDGES + 1)
+    case.check_beats(position)
+    case.finish()
+    case.read(STATUS, note="the racing write was not refused")
+
+
 def case_weights(patterns):
     case = Case("weights", "weight writes in a saturated stream; distinct banks at every step", patterns)
     rng = np.random.default_rng(2)
@@ -1023,14 +1062,7 @@ def case_weights(patterns):
     fresh = random_weights(rng)
     case.write_bank(0, fresh, beams=range(4, 8))
     case.write_bank(0, fresh, beams=range(12, 13))
-    race = PULSE_BEATS * 4 - ELEMENTS
-    case.hold(race)
-    case.wait_beat(race)
-    case.start_write(weight_address(0, 13, 0), weight_word(-2048, 2047), note="racing the swap")
-    case.wait_cycles(10)
-    case.release()
-    case.finish()
-    case.read(STATUS, note="the racing write was not refused")
+    race_swap(case, PULSE_BEATS * 4 - ELEMENTS, weight_address(0, 13, 0), weight_word(-2048, 2047))
     case.wait_sent()
     case.read(STATUS)
 
@@ -1039,6 +1071,10 @@ def case_weights(patterns):
     case.pulse("scene_b")
     case.pulse("scene_d")
     case.pulse("scene_c")
+
+    # Weight 2 of element pair 0 straddles the first two words that the new
+    # step's first vector reads.
+    race_swap(case, PULSE_BEATS * 7 - ELEMENTS, weight_address(0, 14, 0), weight_word(2047, -1365))
 
     # a step of three dwells, then the swap
     case.wait_sent()
@@ -1094,21 +1130,35 @@ def case_regport(patterns):
     case.read(DWELL, expect=0)
     case.read(CONTROL, expect=0)
 
-    # dropped at each check of the synchronized request; the access uses the
-    # bus captured before the drop, never the enable shown after it
+    # dropped at the checks of the synchronized request, with values that
+    # would change the registers
+    case.write(SCALE, 0x0B)
+    case.write(THRESHOLD, 0x0123)
     case.withdraw(DWELL, 0x55, 2)
+    case.withdraw(SCALE, 0x15, 2)
+    case.read(SCALE, expect=0x0B)
+    case.withdraw(THRESHOLD, 0x0F0F, 3)
+    case.read(THRESHOLD, expect=0x0123)
+    case.withdraw(SCALE, 0x15, 3)
+    case.read(SCALE, expect=0x0B)
+    case.read(DWELL, expect=0)
+
+    # held for 4 cycles: made with the bus captured before the drop, never
+    # with the enable shown after it, and not acknowledged
     case.write(STEP, 0x3C)
     case.withdraw(STEP, 0x3C, 3)
     case.withdraw(STEP, 0x3C, 4)
+    case.withdraw(THRESHOLD, 0x0F0F, 4)
     case.read(CONTROL, expect=0)
     case.read(STEP, expect=0x3C)
-    case.read(DWELL, expect=0)
+    case.read(THRESHOLD, expect=0x0F0F)
 
-    # reads dropped before and after their access keep reg_rdata
+    # reads dropped before their access keep reg_rdata, and one made after
+    # the drop names the value that reg_rdata holds
     case.withdraw_read(ID, 1)
     case.withdraw_read(ID, 2)
-    case.withdraw_read(DWELL, 3)
-    case.withdraw_read(DWELL, 4)
+    case.withdraw_read(ID, 3)
+    case.withdraw_read(THRESHOLD, 4)
     case.read(CONTROL, expect=0)
 
     # weight writes withdrawn at once and after their access
