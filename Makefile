@@ -118,13 +118,13 @@ ci-flow: place-rap_group equivalence-rap_group
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# Sign-off's checks of the bench, its coverage and its mutants at each level, the flow
+# Sign-off's checks of the bench, its coverage, mutants and planted faults at each level, the flow
 # through placement with its proof, the early sign-off of both placed
 # levels, and the floorplan rules with the case that they must refuse.
 .PHONY: ci ci-function ci-early ci-floorplan
 .PHONY: $(foreach level,$(LEVELS),function-$(level) check-floorplan-$(level)) test-floorplan-check
 
-FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants,faults
 
 ci: ci-function ci-flow ci-early ci-floorplan
 

@@ -71,3 +71,26 @@ S4    The acknowledge of a withdrawn weight write     medium    A request that d
 S5    Scan flops in the top drive the partitions'     high      A test_mode multiplexer after the last reset    Scan shift simulation with the reset pin
       reset during shift                                        register of each partition                      high; four-state simulation
 ====  ==============================================  ========  ==============================================  ==========================================
+
+3. Planted faults
+=================
+
+The top's sign-off plants six faults, each undoing one fix in a copy of the
+project, and requires the testbench to fail on every one. The faults and the
+runs that catch them are listed below.
+
+==========================  ====  ==============================================  ==========================
+Fault                       Case  Change                                          Caught by
+==========================  ====  ==============================================  ==========================
+``dropped_request_acts``    R3    The access is made after the request dropped    ``+test=regport``
+``swap_during_store``       R4    A swap is accepted while a weight write is      ``+test=weights``
+                                  checked or stored
+``marker_not_leading``      R5    The bank marker no longer leads the data by     ``+test=weights``,
+                                  one vector                                      ``+test=workload``
+``live_floor_window``       S1    The edge search takes the floor window as       ``+test=settings``,
+                                  written, not as sampled for its dwell           ``+test=edges``
+``swap_window_open``        S3    Old-bank writes are accepted inside the swap    ``+test=swap``
+                                  window
+``withdrawn_write_acked``   S4    A weight write withdrawn while it is stored is  ``+test=regport``
+                                  still acknowledged
+==========================  ====  ==============================================  ==========================

@@ -252,3 +252,34 @@ sources.VSS = [
 what   = "unread_input"
 names  = ["reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "the register port carries 32-bit words, but no register or weight holds more than 24 bits, and bits 31 to 24 of a write are ignored"
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+
+# Each review finding fixed in the RTL, undone in a copy of the project,
+# must fail the bench.
+
+[[fault]]
+patch = "tests/faults/dropped_request_acts.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/swap_during_store.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/marker_not_leading.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/live_floor_window.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/swap_window_open.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/withdrawn_write_acked.patch"
+fails = "bench"
