@@ -29,10 +29,12 @@ Run  Level      Stage reached         WNS (ns)   TNS (ns)   Hold      Overflow  
 07   rap_group  whole sign-off, PASS  +0.323     0.000      +0.026    6         0      332,589
 08   rap_top    whole sign-off, PASS  +1.335     0.000      +0.091    0         0      181,730
 09   both       flat, sign-off RC     +0.322     0.000      +0.026    -         -      -
+10   rap_group  whole sign-off, PASS  +0.323     0.000      +0.026    6         0      332,589
+10   rap_top    whole sign-off, PASS  +1.335     0.000      +0.091    0         0      181,730
 ===  =========  ====================  =========  =========  ========  ========  =====  ==============
 
 ``signoff.csv`` in this folder is generated: ``signoff run
-signoff/rap_group.toml --record`` (run 07) and ``signoff run
-signoff/rap_top.toml --record`` (run 08) wrote it, and each later whole run
+signoff/rap_group.toml --record`` and ``signoff run signoff/rap_top.toml
+--record`` (runs 07, 08 and 10) wrote it, and each later whole run
 holds its main figures to within 2% of it. It is rewritten only by another
 recorded run.
