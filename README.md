@@ -20,9 +20,8 @@ sign-off command in full, every mode and corner: `SIGNOFF PASS rap_group`
 (28 checks) and `SIGNOFF PASS rap_top` (31 checks, its `levels` check
 reading the partition's run, its `faults` check catching six planted review
 faults). The runs were first made at commits 4f483fe and 4f479d9 (runs 07
-and 08) and
-again at 94db463 with the planted faults (run 10), on the RTL of commit
-8bb51f9 and the layouts built from it. Nothing is pending. The project's
+and 08) and again at 94db463 with the planted faults (run 10), on the RTL
+of commit 8bb51f9 and the layouts built from it. Nothing is pending. The project's
 own checks (flat timing, clock tree, scan shift, four-state, and a stricter
 antenna deck on the merged GDS) pass on the same layouts (run 09).
 
