@@ -41,3 +41,7 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_cycles_per_vector"
 max = 32
+
+[[goal]]
+figure = "die_area_um2"
+max = 6161600
