@@ -64,7 +64,7 @@ RTL_FILES := rtl/rap_pkg.sv $(filter-out rtl/rap_pkg.sv,$(sort $(wildcard rtl/*.
 
 # Functional-mode constraints of a level; SDC_<level> overrides them.
 sdc_of         = $(or $(SDC_$(1)),constraints/$(1)/func.sdc)
-sdc_inputs     = $(call sdc_of,$(1)) $(wildcard constraints/$(1)/*.tcl constraints/common/*)
+sdc_inputs     = $(sort $(call sdc_of,$(1)) $(wildcard constraints/$(1)/*.sdc constraints/$(1)/*.tcl constraints/common/*))
 
 # Views of the hardened blocks that a level instantiates: the abstract and
 # the slow corner's timing, which synthesis and layout of the level read.

@@ -28,7 +28,7 @@ backend_views    = $(call block_corner_libs,$(1),slow) $(call block_corner_libs,
 backend_stamp    = "$(TOOL_VERSIONS) $(PLATFORM_RC) $(call backend_libs,$(1),slow) $(call backend_libs,$(1),fast)"
 
 # Lines that each stage prints as its result
-BACKEND_SUMMARY := -E '^(timing|clock|routing|antennas|final|gds)[ :]'
+BACKEND_SUMMARY := -E '^(timing|clock|routing|antennas|eco|final|gds)[ :]'
 
 # The kit's drawn cells and SRAMs, the layer map for streaming, and the
 # layouts of a level's partitions, each a copy of its merged GDS under the
@@ -41,12 +41,13 @@ block_gds   = $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/$(block).gds)
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: $(foreach level,$(LEVELS),cts-$(level) global-route-$(level) route-$(level) final-$(level))
+.PHONY: $(foreach level,$(LEVELS),cts-$(level) global-route-$(level) route-$(level) eco-$(level) final-$(level))
 
 define backend_targets
 cts-$(1): $(BUILD)/$(1)/4_cts.odb
 global-route-$(1): $(BUILD)/$(1)/5_1_global.odb
 route-$(1): $(BUILD)/$(1)/5_route.odb
+eco-$(1): $(BUILD)/$(1)/5_2_eco.odb
 final-$(1): $(BUILD)/$(1)/final.gds
 endef
 $(foreach level,$(LEVELS),$(eval $(call backend_targets,$(level))))
@@ -90,11 +91,25 @@ $(BUILD)/%/5_route.odb: $(BUILD)/%/route.stamp
 	@grep -h $(BACKEND_SUMMARY) $(BUILD)/$*/route.log
 
 # ----------------------------------------------------------------------------
+# Post-route repair
+# ----------------------------------------------------------------------------
+
+# Both modes at both corners on the extracted layout. The stage writes
+# 5_2_eco.odb in every case, and eco_report.txt says what it changed.
+$(BUILD)/%/eco.stamp: $(BUILD)/%/5_route.odb FORCE
+	@scripts/stamp.sh $@ $(call backend_stamp,$*) $(BUILD)/$*/5_route.odb $(call sdc_inputs,$*) \
+	  $(BACKEND_COMMON) flow/common/eco.tcl $(call backend_settings,$*) $(call backend_views,$*)
+
+$(BUILD)/%/5_2_eco.odb: $(BUILD)/%/eco.stamp
+	$(call run_logged,$*/eco,$(call backend_env,$*) $(RUN_LAYOUT) flow/common/eco.tcl)
+	@grep -h $(BACKEND_SUMMARY) $(BUILD)/$*/eco.log
+
+# ----------------------------------------------------------------------------
 # Fill, final checks and GDS
 # ----------------------------------------------------------------------------
 
-$(BUILD)/%/finish.stamp: $(BUILD)/%/5_route.odb FORCE
-	@scripts/stamp.sh $@ $(call backend_stamp,$*) $(BUILD)/$*/5_route.odb $(call sdc_inputs,$*) \
+$(BUILD)/%/finish.stamp: $(BUILD)/%/5_2_eco.odb FORCE
+	@scripts/stamp.sh $@ $(call backend_stamp,$*) $(BUILD)/$*/5_2_eco.odb $(call sdc_inputs,$*) \
 	  $(BACKEND_COMMON) flow/common/finish.tcl $(call backend_settings,$*) $(call backend_views,$*)
 
 $(BUILD)/%/6_final.odb $(BUILD)/%/6_final.def $(BUILD)/%/6_final.spef: $(BUILD)/%/finish.stamp

@@ -9,7 +9,7 @@ source flow/common/clock_report.tcl
 source flow/common/stage_report.tcl
 source flow/$level/route.tcl
 
-read_db $build_dir/5_route.odb
+read_db $build_dir/5_2_eco.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]

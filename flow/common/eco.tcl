@@ -1,0 +1,300 @@
+# ============================================================================
+# eco.tcl : post-route repair on extracted parasitics
+# ============================================================================
+
+source flow/common/corners.tcl
+source flow/common/checks.tcl
+source flow/common/cell_counts.tcl
+source flow/common/stage_report.tcl
+source flow/$level/cts.tcl
+source flow/$level/route.tcl
+
+read_db $build_dir/5_route.odb
+set ::clock_tree_built 1
+
+# ----------------------------------------------------------------------------
+# Modes and scenes
+# ----------------------------------------------------------------------------
+
+# The corners' own scenes time the functional mode. Shift gets a scene at
+# each corner from the same libraries.
+set_mode func
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+
+set_mode shift
+read_constraints constraints/$level/shift.sdc
+set_propagated_clock [all_clocks]
+set_mode func
+
+define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
+define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
+set eco_scenes {slow fast shift_slow shift_fast}
+
+source $::env(PLATFORM_RC)
+set_dont_use $layout_dont_use
+set_routing_layers -signal $signal_layers
+
+# ----------------------------------------------------------------------------
+# Repair limits
+# ----------------------------------------------------------------------------
+
+# Sign-off extracts the slow corner at maximum RC. On the same layouts it
+# read 0.075 ns less setup slack and 0.026 ns less hold slack than the
+# flow's nominal extraction (flat timing, run 09), so an end is repaired
+# when it has less than these margins here.
+set eco_setup_limit 0.10
+set eco_hold_limit  0.03
+
+# ----------------------------------------------------------------------------
+# Timing on extracted parasitics
+# ----------------------------------------------------------------------------
+
+proc extract_layout {name} {
+  extract_parasitics -ext_model_file $::env(RC_RULES)
+  write_spef $::build_dir/$name.spef
+  read_spef $::build_dir/$name.spef
+}
+
+# Worst slack, total negative slack and ends under each limit, by scene,
+# and the limit violations, as a dict
+proc eco_figures {} {
+  set figures [dict create]
+  foreach scene $::eco_scenes {
+    foreach {side limit name} [list max $::eco_setup_limit setup min $::eco_hold_limit hold] {
+      lassign [corner_slack $side $scene] worst total failing
+      set under [llength [find_timing_paths -path_delay $side -scenes $scene -group_path_count 100000 \
+                            -endpoint_path_count 1 -slack_max [expr {$limit - 1e-6}]]]
+      dict set figures $scene $name [list $worst $total $failing $under]
+    }
+  }
+  dict set figures limits slew        [sta::max_slew_violation_count]
+  dict set figures limits capacitance [sta::max_capacitance_violation_count]
+  dict set figures limits fanout      [sta::max_fanout_violation_count]
+  return $figures
+}
+
+proc print_figures {label figures channel} {
+  puts $channel "$label"
+  puts $channel [format "  %-11s %-6s %10s %10s %8s %12s" scene side "worst ns" "tns ns" failing "under limit"]
+  foreach scene $::eco_scenes {
+    foreach side {setup hold} {
+      lassign [dict get $figures $scene $side] worst total failing under
+      puts $channel [format "  %-11s %-6s %10.3f %10.3f %8d %12d" $scene $side $worst $total $failing $under]
+    }
+  }
+  dict for {kind count} [dict get $figures limits] {
+    puts $channel [format "  %-24s %6d" "$kind violations" $count]
+  }
+}
+
+# Setup is judged at the slow corner and hold at both, in both modes.
+proc repairs_needed {figures} {
+  set needed {}
+  foreach scene {slow shift_slow} {
+    if {[lindex [dict get $figures $scene setup] 3] > 0} {
+      lappend needed setup
+    }
+  }
+  foreach scene $::eco_scenes {
+    if {[lindex [dict get $figures $scene hold] 3] > 0} {
+      lappend needed hold
+    }
+  }
+  dict for {kind count} [dict get $figures limits] {
+    if {$count > 0} {
+      lappend needed design
+    }
+  }
+  return [lsort -unique $needed]
+}
+
+extract_layout 5_route
+set before [eco_figures]
+
+set report_file $build_dir/eco_report.txt
+set report [open $report_file w]
+print_figures "before, on 5_route" $before $report
+print_figures "eco before:" $before stdout
+
+# ----------------------------------------------------------------------------
+# Cell record
+# ----------------------------------------------------------------------------
+
+# Master, place and nets of every cell, to find what a repair touched
+proc cell_record {} {
+  set record [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend nets [$net getName]
+      }
+    }
+    dict set record [$inst getName] [list [[$inst getMaster] getName] [$inst getOrigin] [$inst getOrient] $nets]
+  }
+  return $record
+}
+
+proc changed_cells {old new} {
+  set changed [dict create added {} resized {} moved {} removed {}]
+  dict for {name entry} $new {
+    if {![dict exists $old $name]} {
+      dict lappend changed added $name
+      continue
+    }
+    lassign [dict get $old $name] master origin orient
+    lassign $entry new_master new_origin new_orient
+    if {$master ne $new_master} {
+      dict lappend changed resized $name
+    } elseif {$origin ne $new_origin || $orient ne $new_orient} {
+      dict lappend changed moved $name
+    }
+  }
+  dict for {name entry} $old {
+    if {![dict exists $new $name]} {
+      dict lappend changed removed $name
+    }
+  }
+  return $changed
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+set needed [repairs_needed $before]
+set changes [dict create added {} resized {} moved {} removed {}]
+set rerouted {}
+
+if {[llength $needed] > 0} {
+  puts "eco: repairing [join $needed {, }]"
+  set old_cells [cell_record]
+
+  global_route -start_incremental
+  if {"design" in $needed} {
+    repair_design {*}$repair_design_options
+  }
+  if {"setup" in $needed} {
+    repair_timing -setup -setup_margin $eco_setup_limit
+  }
+  if {"hold" in $needed} {
+    repair_timing -hold -hold_margin $eco_hold_limit
+  }
+
+  # Cells that the repair left alone are locked while the new and resized
+  # ones are legalized, so that only those move.
+  set touched [changed_cells $old_cells [cell_record]]
+  set free [concat [dict get $touched added] [dict get $touched resized] [dict get $touched moved]]
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $free} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Every net on a cell that was added, resized, moved or removed loses its
+  # wires and is routed again.
+  set new_cells [cell_record]
+  set changes [changed_cells $old_cells $new_cells]
+  set nets {}
+  foreach kind {added resized moved} {
+    foreach name [dict get $changes $kind] {
+      lappend nets {*}[lindex [dict get $new_cells $name] 3]
+    }
+  }
+  foreach name [dict get $changes removed] {
+    lappend nets {*}[lindex [dict get $old_cells $name] 3]
+  }
+  set block [ord::get_db_block]
+  foreach name [lsort -unique $nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend rerouted $name
+  }
+  global_route -end_incremental
+
+  lassign [split $signal_layers -] bottom_layer top_layer
+  set drc_file $build_dir/eco_drc.rpt
+  file delete $drc_file
+  detailed_route \
+    -bottom_routing_layer $bottom_layer \
+    -top_routing_layer $top_layer \
+    -output_drc $drc_file \
+    -verbose 1
+
+  set antenna_nets [check_antennas -report_file $build_dir/eco_antennas.txt]
+  if {$antenna_nets > 0} {
+    repair_antennas $antenna_diode -ratio_margin $antenna_margin
+    file delete $drc_file
+    detailed_route \
+      -bottom_routing_layer $bottom_layer \
+      -top_routing_layer $top_layer \
+      -output_drc $drc_file \
+      -verbose 1
+  }
+  global_connect
+  check_supplies
+} else {
+  puts "eco: every scene meets its limits, the routed layout is kept"
+}
+
+# ----------------------------------------------------------------------------
+# Result
+# ----------------------------------------------------------------------------
+
+set markers 0
+if {[info exists drc_file] && [file exists $drc_file]} {
+  set channel [open $drc_file]
+  set markers [regexp -all {violation type:} [read $channel]]
+  close $channel
+}
+set antenna_nets [check_antennas -report_file $build_dir/eco_antennas.txt]
+
+# A layout that needed nothing is handed on as routed, byte for byte.
+if {[llength $needed] > 0} {
+  save_stage 5_2_eco
+  extract_layout 5_2_eco
+} else {
+  foreach extension {odb def} {
+    file copy -force $build_dir/5_route.$extension $build_dir/5_2_eco.$extension
+    file mtime $build_dir/5_2_eco.$extension [clock seconds]
+  }
+}
+set after [eco_figures]
+
+puts $report ""
+print_figures "after, on 5_2_eco" $after $report
+puts $report ""
+puts $report "repairs: [expr {[llength $needed] ? [join $needed {, }] : {none}}]"
+foreach kind {added resized moved removed} {
+  puts $report [format "cells %-8s %6d  %s" $kind [llength [dict get $changes $kind]] \
+    [join [lrange [dict get $changes $kind] 0 19] { }]]
+}
+puts $report [format "nets rerouted  %6d" [llength $rerouted]]
+puts $report [format "router violations %3d, antenna violations %3d" $markers $antenna_nets]
+close $report
+
+print_figures "eco after:" $after stdout
+puts [format "eco: %d cells added, %d resized, %d moved, %d removed, %d nets rerouted, %d router violations, %d antenna violations" \
+  [llength [dict get $changes added]] [llength [dict get $changes resized]] [llength [dict get $changes moved]] \
+  [llength [dict get $changes removed]] [llength $rerouted] $markers $antenna_nets]
+
+if {$markers > 0} {
+  stage_failed "$markers router violations after the repair, see $drc_file"
+}
+if {$antenna_nets > 0} {
+  stage_failed "$antenna_nets antenna violations after the repair"
+}
