@@ -56,6 +56,8 @@ DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_sighold
 
 export LIB_FILES TECH_LEF CELL_LEFS PLATFORM_RC DONT_USE_CELLS THREADS
 
+STAGE_TIMES = $(BUILD)/stage_times.txt
+
 # ----------------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------------
@@ -80,7 +82,7 @@ level_env = LEVEL=$(1) TOP=$(1) LEVEL_BUILD=$(BUILD)/$(1) SYNTH_NETLIST=$(BUILD)
 
 # Runs a step with its log in the level's folder and shows the log's end
 # when it fails.
-run_logged = $(2) > $(BUILD)/$(1).log 2>&1 || { tail -30 $(BUILD)/$(1).log; exit 1; }
+run_logged = scripts/timed.sh $(STAGE_TIMES) $(1) sh -c '$(subst ','\'',$(2)) > $(BUILD)/$(1).log 2>&1' || { tail -30 $(BUILD)/$(1).log; exit 1; }
 
 include tools/tools.mk
 
@@ -282,22 +284,41 @@ doc/images/%_routed.png: $(BUILD)/%/6_final.odb flow/common/picture.tcl
 
 # Every level from RTL to GDS, the sign-off of the partition and then of the
 # top (whose levels check reads the partition's run), and the project's own
-# checks. Each run's verdict is kept, so that the top is judged even when the
-# partition fails; the target fails if any run or check did.
-.PHONY: signoff $(foreach level,$(LEVELS),signoff-$(level))
+# checks. Each run's verdict and each check's result are kept, so that every
+# one is judged even when another fails; the target fails if any did.
+# Every stage, run and check logs its wall time in stage_times.txt.
+.PHONY: signoff own-checks own-checks-signoff-rc $(foreach level,$(LEVELS),signoff-$(level))
 
-signoff: $(foreach level,$(LEVELS),signoff-$(level))
-	$(MAKE) checks
+OWN_CHECKS := scan-shift four-state flat-timing clock-tree-report antenna-strict test-checks \
+              $(foreach level,$(LEVELS),check-floorplan-$(level)) test-floorplan-check
+OWN_RESULTS := $(BUILD)/own_checks.txt
+
+signoff: $(foreach level,$(LEVELS),signoff-$(level)) own-checks own-checks-signoff-rc
 	@for level in $(LEVELS); do tail -1 $(BUILD)/signoff_$$level.log; done
+	@cat $(OWN_RESULTS)
 	@for level in $(LEVELS); do [ "$$(cat $(BUILD)/signoff_$$level.status)" = 0 ] || exit 1; done
+	@! grep -q FAIL $(OWN_RESULTS)
 
 signoff-rap_group: final-rap_group
 signoff-rap_top: signoff-rap_group final-rap_top
 
 $(foreach level,$(LEVELS),signoff-$(level)):
-	signoff run signoff/$(@:signoff-%=%).toml > $(BUILD)/signoff_$(@:signoff-%=%).log 2>&1; \
+	scripts/timed.sh $(STAGE_TIMES) $@ sh -c 'signoff run signoff/$(@:signoff-%=%).toml > $(BUILD)/signoff_$(@:signoff-%=%).log 2>&1'; \
 	  echo $$? > $(BUILD)/signoff_$(@:signoff-%=%).status
 	@tail -1 $(BUILD)/signoff_$(@:signoff-%=%).log
+
+# The own checks on the flow's extraction run beside the sign-off runs; the
+# same timing and clock checks on sign-off's extraction follow them.
+own-checks: $(foreach level,$(LEVELS),final-$(level))
+	@rm -f $(OWN_RESULTS)
+	@for check in $(OWN_CHECKS); do \
+	  if scripts/timed.sh $(STAGE_TIMES) $$check $(MAKE) --no-print-directory $$check > $(BUILD)/own_$$check.log 2>&1; \
+	  then echo "PASS $$check" >> $(OWN_RESULTS); else echo "FAIL $$check (see $(BUILD)/own_$$check.log)" >> $(OWN_RESULTS); fi; \
+	done
+
+own-checks-signoff-rc: $(foreach level,$(LEVELS),signoff-$(level)) own-checks
+	@if scripts/timed.sh $(STAGE_TIMES) checks-signoff-rc $(MAKE) --no-print-directory checks-signoff-rc > $(BUILD)/own_checks-signoff-rc.log 2>&1; \
+	then echo "PASS checks-signoff-rc" >> $(OWN_RESULTS); else echo "FAIL checks-signoff-rc (see $(BUILD)/own_checks-signoff-rc.log)" >> $(OWN_RESULTS); fi
 
 include flow/backend.mk
 include scripts/checks.mk
