@@ -31,6 +31,8 @@ Run  Level      Stage reached         WNS (ns)   TNS (ns)   Hold      Overflow  
 09   both       flat, sign-off RC     +0.322     0.000      +0.026    -         -      -
 10   rap_group  whole sign-off, PASS  +0.323     0.000      +0.026    6         0      332,589
 10   rap_top    whole sign-off, PASS  +1.335     0.000      +0.091    0         0      181,730
+11   rap_group  post-route repair     +0.397     0.000      +0.033    -         0      -
+11   rap_top    post-route repair     +1.443     0.000      +0.105    -         0      -
 ===  =========  ====================  =========  =========  ========  ========  =====  ==============
 
 ``signoff.csv`` in this folder is generated: ``signoff run
