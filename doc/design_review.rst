@@ -42,8 +42,9 @@ R7    Map outputs timed from the clk port miss the    rejected  Budgets count fr
       4.3 ns budget                                             top's registers; port registers kept within     func at both corners
                                                                 300 ps of that mean
 R8    SRAM clock pins 0.4 ns early consume the        medium    SRAM clock pins scheduled with their flops;     Flat skew and insertion script from clk;
-      0.7 ns skew limit                                         skew limit shared out in the plan; SRAM input   sign-off hold at both corners
-                                                                hold met with delay cells
+      0.7 ns skew limit                                         skew limit shared out as in the Rakaposhi-RAP   sign-off hold at both corners
+                                                                specification, section 6; SRAM input hold met
+                                                                with delay cells
 ====  ==============================================  ========  ==============================================  ==========================================
 
 2. Second review

@@ -1,0 +1,99 @@
+# ============================================================================
+# budgets.mk : partition port budgets measured on the routed top
+# ============================================================================
+
+# Included by the Makefile after scripts/checks.mk, whose timer command,
+# instances and sign-off corner names it uses.
+
+BUDGETS        := $(BUILD)/budgets
+BUDGET_LEVEL   := rap_top
+BUDGET_BLOCK   := rap_group
+BUDGET_MODES   := func shift
+BUDGET_CORNERS := slow fast
+BUDGET_STAGE   := 6_final
+
+# Constraints of both levels, by level and mode
+BUDGET_CONSTRAINTS := constraints
+
+# The parasitics that sign-off extracted in each level's last whole run;
+# BUDGET_SPEF_<level>_<corner> names another file.
+budget_spef = $(or $(BUDGET_SPEF_$(1)_$(2)),$(BUILD)/signoff/$(1)/parasitics/$(SIGNOFF_SPEF_$(2)).spef)
+
+budget_levels  = $(BUDGET_LEVEL) $(BUDGET_BLOCK)
+budget_sdcs    = $(foreach level,$(budget_levels),$(wildcard $(BUDGET_CONSTRAINTS)/$(level)/*.sdc))
+budget_inputs  = $(BUILD)/$(BUDGET_LEVEL)/$(BUDGET_STAGE).odb \
+                 $(foreach level,$(budget_levels),$(BUILD)/$(level)/$(BUDGET_STAGE).v) \
+                 $(foreach level,$(budget_levels),$(foreach corner,$(BUDGET_CORNERS),$(call budget_spef,$(level),$(corner)))) \
+                 $(foreach corner,$(BUDGET_CORNERS),$(call corner_libs,$(corner))) \
+                 $(budget_sdcs) /opt/signoff/sdc.tcl scripts/budgets.tcl scripts/budgets.mk scripts/timing_design.tcl
+
+# budget_env(level, corner, mode): the level read with its blocks, flat
+budget_env = TIMING_TOP=$(1) TIMING_BLOCK="$(BLOCKS_$(1))" \
+  TIMING_INSTANCES="$(foreach block,$(BLOCKS_$(1)),$(INSTANCES_$(block)))" \
+  TIMING_CORNER=$(2) LIB_FILES="$(call corner_libs,$(2))" \
+  TIMING_TOP_NETLIST=$(BUILD)/$(1)/$(BUDGET_STAGE).v TIMING_TOP_SPEF=$(call budget_spef,$(1),$(2)) \
+  TIMING_BLOCK_NETLIST="$(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/$(BUDGET_STAGE).v)" \
+  TIMING_BLOCK_SPEF="$(foreach block,$(BLOCKS_$(1)),$(call budget_spef,$(block),$(2)))" \
+  TIMING_PROPAGATED=1 TIMING_SDC=$(BUDGET_CONSTRAINTS)/$(1)/$(3).sdc BUDGET_MODE=$(3)
+
+budget_mode   = $(word 1,$(subst _, ,$(1)))
+budget_corner = $(word 2,$(subst _, ,$(1)))
+
+# budget_run(step, log, settings): one session of the timer; a failure shows
+# the script's verdict and the timer's errors
+budget_run = BUDGET_STEP=$(1) $(3) timeout $(CHECK_TIME_LIMIT) $(RUN_CHECK_LAYOUT) scripts/budgets.tcl > $(2) 2>&1 \
+  || { grep -E 'BUDGETS FAIL|ERROR|Error' $(2) | tail -5; echo "budgets: $(1) failed, see $(2)"; exit 1; }
+
+BUDGET_DATA := $(BUDGETS)/layout.txt \
+  $(foreach mode,$(BUDGET_MODES),$(foreach corner,$(BUDGET_CORNERS),$(BUDGETS)/top_$(mode)_$(corner).txt \
+    $(BUDGETS)/partition_$(mode)_$(corner).txt))
+
+.PHONY: budgets
+
+budgets: $(BUDGETS)/budgets.txt $(BUDGETS)/budgets.csv
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+# Every input must be there, and a change of content reruns every session.
+$(BUDGETS)/inputs.stamp: FORCE
+	@mkdir -p $(@D)
+	@missing=0; for file in $(budget_inputs); do \
+	  [ -s $$file ] || { echo "budgets: missing input $$file"; missing=1; }; done; [ $$missing = 0 ]
+	@scripts/stamp.sh $@ "$(BUDGET_MODES) $(BUDGET_CORNERS) $(BUDGET_STAGE)" $(budget_inputs)
+
+# ----------------------------------------------------------------------------
+# Sessions
+# ----------------------------------------------------------------------------
+
+$(BUDGETS)/layout.txt: $(BUDGETS)/inputs.stamp
+	@rm -f $@
+	@$(call budget_run,layout,$(BUDGETS)/layout.log,BUDGET_TOP_DB=$(BUILD)/$(BUDGET_LEVEL)/$(BUDGET_STAGE).odb BUDGET_DATA=$@)
+	@tail -1 $(BUDGETS)/layout.log
+
+$(BUDGETS)/top_%.txt: $(BUDGETS)/inputs.stamp
+	@rm -f $@
+	@$(call budget_run,top,$(BUDGETS)/top_$*.log,$(call budget_env,$(BUDGET_LEVEL),$(call budget_corner,$*),$(call budget_mode,$*)) BUDGET_DATA=$@)
+	@tail -1 $(BUDGETS)/top_$*.log
+
+$(BUDGETS)/partition_%.txt: $(BUDGETS)/inputs.stamp
+	@rm -f $@
+	@$(call budget_run,partition,$(BUDGETS)/partition_$*.log,$(call budget_env,$(BUDGET_BLOCK),$(call budget_corner,$*),$(call budget_mode,$*)) BUDGET_DATA=$@)
+	@tail -1 $(BUDGETS)/partition_$*.log
+
+# ----------------------------------------------------------------------------
+# Table
+# ----------------------------------------------------------------------------
+
+# The run is named by the commit of the sources, marked when the scripts or
+# constraints differ from it.
+$(BUDGETS)/budgets.txt $(BUDGETS)/budgets.csv &: $(BUDGET_DATA)
+	@rm -f $(BUDGETS)/budgets.txt $(BUDGETS)/budgets.csv
+	@run="make budgets, commit $$(git rev-parse --short HEAD)"; \
+	  [ -z "$$(git status --porcelain -- scripts constraints)" ] || run="$$run with local changes to scripts or constraints"; \
+	  inputs="$$(tail -n +2 $(BUDGETS)/inputs.stamp | sed -e 's/^\([0-9a-f]\{12\}\)[0-9a-f]* */\1 /')"; \
+	  $(call budget_run,table,$(BUDGETS)/table.log,BUDGET_FOLDER=$(BUDGETS) BUDGET_MODES="$(BUDGET_MODES)" \
+	    BUDGET_CORNERS="$(BUDGET_CORNERS)" BUDGET_TEXT=$(BUDGETS)/budgets.txt BUDGET_CSV=$(BUDGETS)/budgets.csv \
+	    BUDGET_RUN="$$run" BUDGET_INPUTS="$$inputs")
+	@tail -3 $(BUDGETS)/table.log
