@@ -101,6 +101,10 @@ if via1 == 0 or via4 == 0:
 if pins < signal_ports:
     fail(f"{pins} port shapes for {signal_ports} signal ports")
 
-merged.write(gds_out)
+# Without time stamps the same layout gives the same bytes, so sign-off's
+# record of its inputs still matches after a merge is redone.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+merged.write(gds_out, options)
 print(f"gds: {top.name} with {len(placed)} distinct cells placed, {via1} Via1 and {via4} Via4 cuts, "
       f"{pins} port shapes for {signal_ports} signal ports, written to {gds_out}")
