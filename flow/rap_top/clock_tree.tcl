@@ -191,6 +191,28 @@ foreach iterm $register_pins {
   }
 }
 
+# A clock gate is moved to the centre of the registers that it gates, so
+# that their tree spans half their spread. Placement puts it beside its
+# enable logic, which left it up to 600 um to one side of the converter's
+# registers, and the tree then came out 0.5 ns deeper than the free one.
+foreach iterm $gate_pins {
+  set inst   [$iterm getInst]
+  set xs {}
+  set ys {}
+  foreach sink [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$sink getIoType] eq "INPUT"} {
+      lassign [box_centre [[$sink getInst] getBBox]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  set master [$inst getMaster]
+  $inst setLocation [to_dbu [expr {[mean $xs] - [microns [$master getWidth]] / 2.0}]] \
+                    [to_dbu [expr {[mean $ys] - [microns [$master getHeight]] / 2.0}]]
+  puts [format "clock: %s moved to the centre of its %d registers at %.1f %.1f" \
+    [$inst getName] [llength $xs] [mean $xs] [mean $ys]]
+}
+
 set free_net [clock_buffer clock_tap $tap_buffer_cell $root_x $tap_y $root_net]
 foreach iterm $free_pins {
   $iterm connect $free_net
