@@ -322,3 +322,5 @@ own-checks-signoff-rc: $(foreach level,$(LEVELS),signoff-$(level)) own-checks
 
 include flow/backend.mk
 include scripts/checks.mk
+include scripts/budgets.mk
+include scripts/handoff.mk
