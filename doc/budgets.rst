@@ -222,7 +222,10 @@ four copies plus 0.5 ns, rounded up to 0.1 ns, so that a later top layout may
 move by that much. A new minimum is the smallest measured hold delay of
 section 3, rounded down to 0.1 ns. By this rule ``pw_valid`` needs a maximum
 of 5.2 ns (4.700 ns measured) and ``pw_ready`` one of 2.3 ns (1.752 ns
-measured). Every other budget stands.
+measured), and both were changed. Every other budget stands. The
+partition's outputs are also loaded as the routed top loads them (section
+3): 0.150 pF on ``pw_valid``, 0.100 pF on ``pw_data`` and 0.180 pF on
+``scan_out``, in place of 0.010 pF.
 
 5. Partition budgets
 ====================
@@ -237,8 +240,9 @@ Ports                  Mode   Dir   Max, ns  Min, ns  Left
 =====================  =====  ====  =======  =======  ======
 bc_*, cfg_*            both   in    1.2      -0.1     7.06
 rst_n                  func   in    1.2      -0.1     7.06
-pw_ready               both   in    1.6      0.0      6.66
-pw_valid, pw_data      both   out   1.6      0.0      6.66
+pw_ready               both   in    2.3      0.0      5.96
+pw_valid               both   out   5.2      0.0      3.06
+pw_data                both   out   1.6      0.0      6.66
 scan_in, scan_out      func   both  5.3      0.0      2.96
 scan_in, scan_out      shift  both  13.3     0.0      26.45
 rst_n                  shift  in    14.6     0.0      25.15
@@ -306,10 +310,11 @@ in setup: ``pw_valid`` by 3.100 ns at the slow corner and 0.072 ns at the
 fast one, and ``pw_ready`` by 0.152 ns at the slow corner. The partition's
 own slack on these groups, at least 5.104 ns, covers both, and the flat paths
 through the pins keep +1.626 ns (``pw_valid``) and +4.937 ns (``pw_ready``)
-at the slow corner. The budgets no longer describe the top there. The values
-of section 4 (5.2 ns and 2.3 ns) would leave the partition +1.504 ns and
-+4.435 ns of its own slack at the slow corner. The constraints still hold
-1.6 ns for both. ``scan_in`` meets its budget with 0.002 ns to spare in both
+at the slow corner. The budgets no longer described the top there, so they
+were changed to the values of section 4 (5.2 ns and 2.3 ns), which would
+have left that partition +1.504 ns and +4.435 ns of its own slack at the
+slow corner. The tables of this section were measured against the earlier
+budgets of 1.6 ns. ``scan_in`` meets its budget with 0.002 ns to spare in both
 modes, so any weaker repeater on the scan wires to the east copies breaks it.
 
 The two sides' slacks add up to the flat slack only roughly. The flat check

@@ -37,7 +37,7 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 # ----------------------------------------------------------------------------
-# Port budgets, derived from the top floorplan
+# Port budgets, derived from the routed top
 # ----------------------------------------------------------------------------
 
 [[timing.port]]
@@ -51,11 +51,21 @@ input_ns = [-0.1, 1.2]
 
 [[timing.port]]
 name     = ["pw_ready"]
-input_ns = [0.0, 1.6]
+input_ns = [0.0, 2.3]
 
 [[timing.port]]
-name      = ["pw_valid", "pw_data"]
+name      = ["pw_data"]
 output_ns = [0.0, 1.6]
+load_ff   = 100.0
+
+[[timing.port]]
+name      = ["pw_valid"]
+output_ns = [0.0, 5.2]
+load_ff   = 150.0
+
+[[timing.port]]
+name    = ["scan_out"]
+load_ff = 180.0
 
 [[timing.port]]
 name     = ["rst_n"]
