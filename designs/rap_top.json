@@ -63,7 +63,7 @@
       "+test=registers",
       "+test=codes",
       "+test=backpressure +seed=3",
-      "+test=backpressure +seed=4"
+      "+test=limits"
     ]
   },
   "spec": "doc/interface.rst",

@@ -283,6 +283,7 @@ def make_patterns():
     patterns.add("edges_a", edges_a(rng))
     patterns.add("edges_b", edges_b(rng))
     patterns.add("extremes", extremes())
+    patterns.add("ramp", ramp(rng))
     return patterns
 
 
@@ -304,6 +305,16 @@ def extremes():
     for gate in range(128, GATES):
         words[gate, gate % ELEMENTS] = pack(0, -32768)[()]
     return words.reshape(-1)
+
+
+def ramp(rng):
+    """Random phases on every element, with an amplitude that doubles every 16
+    gates up to full scale at gate 255. With full-scale weights the power
+    saturates at most gates from about gate 130 and stays below 1% of full
+    scale up to about gate 80."""
+    amplitude = 32767 * 2.0 ** ((np.arange(GATES) - (GATES - 1)) / 16)
+    field_ = amplitude[:, None] * np.exp(2j * np.pi * rng.random((GATES, ELEMENTS)))
+    return pack(field_.real, field_.imag).reshape(-1)
 
 
 # Threshold used with edges_a, and its exact-level element.
@@ -424,6 +435,8 @@ OP_WATCHDOG = 0x15
 OP_END = 0x16
 OP_WITHDRAW_READ = 0x17
 OP_TEST_MODE = 0x18
+OP_MAP_AS = 0x19
+OP_EXPONENTS = 0x1A
 
 NO_HOLD = 0xFFFFFFFF
 
@@ -491,6 +504,8 @@ class Case:
         self.gaps = 0
         self.map_stall = 0
         self.pending = None
+        self.exponent_checks = []
+        self.shared_maps = False
         self.weights = np.zeros((2, BEAMS, ELEMENTS, 2), dtype=np.int64)
         self.known = np.zeros((2, BEAMS, ELEMENTS), dtype=bool)
         self._reset_state()
@@ -911,6 +926,14 @@ class Case:
 
     def figure(self):
         self.emit(OP_FIGURE, 0, 0, 0, "print cycles per vector")
+
+    def expect_exponents(self, map_index, high, low):
+        """The bench counts the log values of a map with exponents high and low
+        and compares them with the model's counts, which must not be 0. The
+        bench holds one such check a run."""
+        if self.exponent_checks:
+            self.fail("a second exponent check")
+        self.exponent_checks.append((map_index, high, low))
 
     def reset(self, cycles):
         lo, hi = self.lo, self.hi
@@ -1417,6 +1440,43 @@ def case_codes(patterns):
     return case
 
 
+def case_limits(patterns):
+    case = Case("limits", "a saturated dwell of 256 pulses and a step of 129 dwells at the full rate",
+                patterns)
+    case.shared_maps = True
+    rng = np.random.default_rng(10)
+    full_scale = np.where(rng.random((BEAMS, ELEMENTS, 2)) < 0.5, -2048, 2047)
+    case.write_bank(0, full_scale)
+    case.write_bank(1, random_weights(rng))
+
+    # A quarter of the pulses saturate the power at nearly every gate and the
+    # rest from about gate 130, so that nearly every sum lies between 2^30 and
+    # 256 (2^24 - 1).
+    case.settings(dwell=255, step=128, code=0x5A3C, code_length=15, scale=0, window=(6 << 8) | 0,
+                  threshold=0x0400)
+    case.write(CONTROL, 1)
+    for index in range(256):
+        case.pulse("full_scale" if index % 4 == 0 or index == 255 else "ramp")
+
+    # Dwells 1 to 128 of one pulse end the step in bank 0; 129 and 130 use bank 1.
+    for index in range(130):
+        case.pulse("scene_a" if index % 2 == 0 else "scene_c")
+    total = case.queued
+    case.measure(0, total - 1)
+    case.wait_beat(PULSE_BEATS)
+    case.settings(dwell=0, code=0x0013, code_length=4, scale=10, window=(5 << 8) | 224, threshold=3000)
+
+    # Each wait of the bench is shorter than 48 pulses.
+    for position in range(32 * PULSE_BEATS, total, 32 * PULSE_BEATS):
+        case.wait_beat(position)
+    case.wait_sent()
+    case.figure()
+    case.read(STATUS, note="running in bank 1")
+    case.expect_exponents(0, 31, 30)
+    case.end()
+    return case
+
+
 def case_backpressure(patterns):
     case = Case("backpressure", "map back-pressure and an irregular source", patterns)
     rng = np.random.default_rng(9)
@@ -1437,11 +1497,15 @@ def case_backpressure(patterns):
 
 
 CASES = [case_workload, case_weights, case_swap, case_regport, case_reset, case_settings,
-         case_disable, case_edges, case_registers, case_codes, case_backpressure]
+         case_disable, case_edges, case_registers, case_codes, case_backpressure, case_limits]
 
-RUNS = ["+test=workload", "+test=weights", "+test=swap", "+test=regport", "+test=reset +seed=2",
-        "+test=settings", "+test=disable", "+test=edges", "+test=registers", "+test=codes",
-        "+test=backpressure +seed=3", "+test=backpressure +seed=4"]
+# Runs of each level's bench. The top takes the limits run in place of the
+# second backpressure seed, since a bench has twelve runs at most.
+COMMON_RUNS = ["+test=workload", "+test=weights", "+test=swap", "+test=regport", "+test=reset +seed=2",
+               "+test=settings", "+test=disable", "+test=edges", "+test=registers", "+test=codes",
+               "+test=backpressure +seed=3"]
+RUNS = {"rap_top": COMMON_RUNS + ["+test=limits"],
+        "rap_group": COMMON_RUNS + ["+test=backpressure +seed=4"]}
 
 
 # ----------------------------------------------------------------------------
@@ -1460,21 +1524,94 @@ def write_patterns(folder, patterns):
     (folder / "pulses.hex").write_text("".join(lines))
 
 
+def exponent_counts(words):
+    """Log values of a map by exponent, which is the position of the sum's leading one."""
+    counts = {}
+    for word in words[:LOG_BEATS]:
+        for value in (word & 0xFFFF, word >> 16):
+            counts[value >> 11] = counts.get(value >> 11, 0) + 1
+    return dict(sorted(counts.items(), reverse=True))
+
+
+def describe_counts(counts):
+    return ", ".join(f"{exponent}: {count}" for exponent, count in counts.items())
+
+
+def describe_indices(indices):
+    if len(indices) > 2 and len(set(b - a for a, b in zip(indices, indices[1:]))) == 1:
+        step = indices[1] - indices[0]
+        return f"{indices[0]} to {indices[-1]}" + (f" step {step}" if step > 1 else "")
+    return ", ".join(str(i) for i in indices)
+
+
+def share_maps(case, maps):
+    """Where the case allows it, store each distinct map once. A map that
+    repeats an earlier one gets a command that names its stored map, and a map
+    with an exponent check gets one with the model's counts. Both go ahead of
+    the program, after the watchdog."""
+    stored, store_of, index = [], {}, {}
+    for dwell, words, edges in maps:
+        key = tuple(words) if case.shared_maps else dwell.map_index
+        if key not in index:
+            index[key] = len(stored)
+            stored.append((dwell, words, edges, []))
+        stored[index[key]][3].append(dwell.map_index)
+        store_of[dwell.map_index] = index[key]
+
+    commands = []
+    order = sorted(store_of)
+    start = 0
+    while start < len(order):
+        end = start
+        while end + 1 < len(order) and store_of[order[end + 1]] == store_of[order[start]]:
+            end += 1
+        first, count, slot = order[start], end - start + 1, store_of[order[start]]
+        if count > 1 or slot != first:
+            last = first + count - 1
+            commands.append(Command(OP_MAP_AS, first, count, slot,
+                                    f"maps {first} to {last} equal stored map {slot}" if count > 1
+                                    else f"map {first} equals stored map {slot}"))
+        start = end + 1
+
+    summaries = []
+    for map_index, high, low in case.exponent_checks:
+        counts = exponent_counts(stored[store_of[map_index]][1])
+        if not counts.get(high) or not counts.get(low):
+            case.fail(f"map {map_index} reaches no log value with exponent {high} or {low}")
+        commands.append(Command(OP_EXPONENTS, map_index, (high << 16) | counts[high], (low << 16) | counts[low],
+                                f"map {map_index}: {counts[high]} log values with exponent {high}, "
+                                f"{counts[low]} with exponent {low}"))
+        summaries.append(f"map {map_index} by exponent {describe_counts(counts)}")
+
+    at = 1 if case.program and case.program[0].op == OP_WATCHDOG else 0
+    case.program[at:at] = commands
+    return stored, summaries
+
+
 def write_case(folder, case):
+    stored, summaries = share_maps(case, case.maps())
+
     lines = [header(f"program of +test={case.name}: {case.purpose}")]
     for command in case.program:
         lines.append(f"{command.op:08x} {command.a:08x} {command.b:08x} {command.c:08x}  // {command.note}\n")
     (folder / f"{case.name}_program.hex").write_text("".join(lines))
 
     lines = [header(f"expected maps of +test={case.name}")]
-    for dwell, words, edges in case.maps():
+    for slot, (dwell, words, edges, users) in enumerate(stored):
         s = dwell.settings
-        lines.append(f"// map {dwell.map_index}: beats {dwell.start} to {dwell.end - 1}, bank {dwell.bank}, "
-                     f"dwell {s.dwell}, code 0x{s.code:04x}/{s.code_length + 1}, scale {s.scale}, "
-                     f"window 0x{s.window:03x}, threshold {s.threshold}\n")
+        if users == [slot]:
+            lines.append(f"// map {dwell.map_index}: beats {dwell.start} to {dwell.end - 1}, ")
+        else:
+            lines.append(f"// stored map {slot}, for map{'s' if len(users) > 1 else ''} {describe_indices(users)}: "
+                         f"first at beats {dwell.start} to {dwell.end - 1}, ")
+        lines.append(f"bank {dwell.bank}, dwell {s.dwell}, code 0x{s.code:04x}/{s.code_length + 1}, "
+                     f"scale {s.scale}, window 0x{s.window:03x}, threshold {s.threshold}\n")
+        if any(users[0] == check[0] for check in case.exponent_checks):
+            lines.append(f"// log values by exponent {describe_counts(exponent_counts(words))}\n")
         lines.append(f"// edges {' '.join(f'{e:04x}' for e in edges)}\n")
         lines.extend(f"{w:08x}\n" for w in words)
     (folder / f"{case.name}_maps.hex").write_text("".join(lines))
+    return summaries
 
 
 def main():
@@ -1491,7 +1628,8 @@ def main():
         for make in CASES:
             case = make(patterns)
             print(f"{case.name:14s} {case.purpose}")
-        print("runs:", ", ".join(RUNS))
+        for level, runs in RUNS.items():
+            print(f"runs of {level}:", ", ".join(runs))
         return 0
 
     args.out.mkdir(parents=True, exist_ok=True)
@@ -1500,9 +1638,11 @@ def main():
         case = make(patterns)
         if args.only and case.name not in args.only:
             continue
-        write_case(args.out, case)
+        summaries = write_case(args.out, case)
         maps = sum(1 for d in case.dwells if d.map_index >= 0)
-        print(f"{case.name:14s} {len(case.program):4d} commands, {maps:2d} maps, about {case.cycles:7.0f} cycles")
+        print(f"{case.name:14s} {len(case.program):4d} commands, {maps:3d} maps, about {case.cycles:7.0f} cycles")
+        for summary in summaries:
+            print(f"{'':14s} {summary}")
     return 0
 
 

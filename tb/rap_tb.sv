@@ -18,6 +18,7 @@ module rap_tb;
   localparam int MAX_PATTERNS = 16;
   localparam int MAX_COMMANDS = 2048;
   localparam int MAX_MAPS = 16;
+  localparam int MAX_RUN_MAPS = 256;
   localparam string CASE_FOLDER = "tests/cases/";
 
   // Command codes, as the case generator writes them
@@ -45,12 +46,14 @@ module rap_tb;
   localparam int OP_END = 'h16;
   localparam int OP_WITHDRAW_READ = 'h17;
   localparam int OP_TEST_MODE = 'h18;
+  localparam int OP_MAP_AS = 'h19;
+  localparam int OP_EXPONENTS = 'h1A;
 
   localparam logic [31:0] NO_HOLD = 32'hFFFF_FFFF;
   localparam logic [15:0] CONTROL_ADDRESS = 16'h0001;
 
   // Limits of single waits, in cycles. The longest wait is for the map of a
-  // dwell of 36 pulses queued at once.
+  // dwell of 36 pulses queued at once; longer dwells are waited for in parts.
   localparam int ACK_TIMEOUT = 400;
   localparam int WAIT_TIMEOUT = 48 * PULSE_CYCLES;
   // A vector start may wait this long after register traffic (swap against a store).
@@ -138,6 +141,7 @@ module rap_tb;
   longint      measure_last_cycle = -1;
 
   // map sink
+  int          map_store [MAX_RUN_MAPS];
   int          map_pointer = 0;
   int          map_beat = 0;
   int          stall_percent = 0;
@@ -146,6 +150,15 @@ module rap_tb;
   logic        map_waiting = 1'b0;
   logic [31:0] waiting_data = '0;
   logic        waiting_last = 1'b0;
+
+  // log exponents counted in one map
+  int          exponent_map = -1;
+  int          exponent_high = 0;
+  int          exponent_low = 0;
+  int          expected_high_count = 0;
+  int          expected_low_count = 0;
+  int          high_count = 0;
+  int          low_count = 0;
 
   // register port and reset
   longint      request_fell = -100;
@@ -359,7 +372,7 @@ module rap_tb;
     if (map_valid === 1'b1 && map_ready && rst_n) begin
       if (map_pointer >= map_total)
         fail($sformatf("map beat 0x%08x with no map expected", map_data));
-      expected = map_words[map_pointer * MAP_WORDS + map_beat];
+      expected = map_words[map_store[map_pointer] * MAP_WORDS + map_beat];
       expected_last = map_beat == MAP_WORDS - 1;
       if (map_data !== expected || map_last !== expected_last) begin
         mismatches++;
@@ -368,10 +381,18 @@ module rap_tb;
         if (mismatches >= 10)
           fail("map mismatches");
       end
+      if (map_beat == 0) begin
+        high_count = 0;
+        low_count = 0;
+      end
+      if (map_pointer == exponent_map && map_beat < LOG_WORDS)
+        count_exponents(map_data);
       map_beat++;
       if (map_beat == MAP_WORDS) begin
         if (mismatches != 0)
           fail($sformatf("%0d map mismatches in map %0d", mismatches, map_pointer));
+        if (map_pointer == exponent_map)
+          check_exponents();
         map_pointer++;
         map_beat = 0;
       end
@@ -387,6 +408,22 @@ module rap_tb;
       take_ready = 1'b1;
     else
       take_ready = next_random(map_random) % 100 >= stall_percent;
+  endtask
+
+  task automatic count_exponents(input logic [31:0] data);
+    for (int half = 0; half < 2; half++) begin
+      if (int'(data[16 * half + 11 +: 5]) == exponent_high)
+        high_count++;
+      if (int'(data[16 * half + 11 +: 5]) == exponent_low)
+        low_count++;
+    end
+  endtask
+
+  task automatic check_exponents();
+    $display("map %0d, cycle %0d: %0d log values with exponent %0d and %0d with exponent %0d, the model counts %0d and %0d",
+             map_pointer, cycle, high_count, exponent_high, low_count, exponent_low, expected_high_count, expected_low_count);
+    if (high_count != expected_high_count || low_count != expected_low_count)
+      fail($sformatf("map %0d has other exponent counts than the model", map_pointer));
   endtask
 
   // --------------------------------------------------------------------------
@@ -622,6 +659,8 @@ module rap_tb;
         OP_WATCHDOG:      watchdog_limit = longint'(a);
         OP_END:           finish_run(a);
         OP_TEST_MODE:     test_mode = a[0];
+        OP_MAP_AS,
+        OP_EXPONENTS:     ;
         default:          fail($sformatf("unknown command 0x%08x", op));
       endcase
       command_index++;
@@ -635,6 +674,34 @@ module rap_tb;
     return 0;
   endfunction
 
+  // A map that repeats an earlier one is stored once, and the program names
+  // its stored map. The table and the exponent check are read before the run.
+  task automatic read_map_table();
+    logic [31:0] a;
+    logic [31:0] b;
+    logic [31:0] c;
+    foreach (map_store[index])
+      map_store[index] = index;
+    for (int index = 0; index < MAX_COMMANDS; index++) begin
+      a = program_words[4 * index + 1];
+      b = program_words[4 * index + 2];
+      c = program_words[4 * index + 3];
+      case (program_words[4 * index])
+        OP_MAP_AS:    for (longint map = a; map < longint'(a) + b; map++)
+                        if (map < MAX_RUN_MAPS)
+                          map_store[map] = c;
+        OP_EXPONENTS: begin
+                        exponent_map = a;
+                        exponent_high = b[31:16];
+                        expected_high_count = b[15:0];
+                        exponent_low = c[31:16];
+                        expected_low_count = c[15:0];
+                      end
+        default:      ;
+      endcase
+    end
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -647,10 +714,14 @@ module rap_tb;
     $readmemh({CASE_FOLDER, test_name, "_program.hex"}, program_words);
     $readmemh({CASE_FOLDER, test_name, "_maps.hex"}, map_words);
     map_total = count_maps();
+    read_map_table();
     if (program_words[0] == 0)
       fail($sformatf("no program for test %s", test_name));
-    if (map_total > MAX_MAPS)
+    if (map_total > MAX_RUN_MAPS)
       fail("too many maps for the bench's memory");
+    for (int map = 0; map < map_total; map++)
+      if (map_store[map] >= MAX_MAPS)
+        fail($sformatf("map %0d has no place in the bench's memory", map));
 
     // Power-on reset. The reset pin starts high and falls before the first
     // clock edge: the falling edge clears flops on gated clocks, which do not
