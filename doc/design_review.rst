@@ -76,9 +76,10 @@ S5    Scan flops in the top drive the partitions'     high      A test_mode mult
 3. Planted faults
 =================
 
-The top's sign-off plants six faults, each undoing one fix in a copy of the
-project, and requires the testbench to fail on every one. The faults and the
-runs that catch them are listed below.
+The top's sign-off plants eight faults in a copy of the project and
+requires the testbench to fail on every one. Six undo a review fix, and two
+break the datapath at its limits, which only the run at the limits reaches.
+The faults and the runs that catch them are listed below.
 
 ==========================  ====  ==============================================  ==========================
 Fault                       Case  Change                                          Caught by
@@ -94,4 +95,7 @@ Fault                       Case  Change                                        
                                   window
 ``withdrawn_write_acked``   S4    A weight write withdrawn while it is stored is  ``+test=regport``
                                   still acknowledged
+``long_step_cut_short``     none  Bit 7 of the dwell counter stuck at 0, so a     ``+test=limits``
+                                  step of more than 128 dwells never ends
+``sum_bit31_lost``          none  Bit 31 of the integrator's new sum stuck at 0   ``+test=limits``
 ==========================  ====  ==============================================  ==========================

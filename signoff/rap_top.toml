@@ -283,3 +283,13 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/withdrawn_write_acked.patch"
 fails = "bench"
+
+# Two faults at the datapath's limits, which only +test=limits reaches: a
+# frequency step of more than 128 dwells, and power sums above 2^31.
+[[fault]]
+patch = "tests/faults/long_step_cut_short.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/sum_bit31_lost.patch"
+fails = "bench"
