@@ -11,7 +11,7 @@ source flow/$level/cts.tcl
 
 read_db $build_dir/3_place.odb
 read_constraints $::env(SDC)
-source $::env(PLATFORM_RC)
+read_wire_values
 
 set_dont_use $layout_dont_use
 set_routing_layers -signal $signal_layers

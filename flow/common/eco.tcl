@@ -31,7 +31,7 @@ define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
 define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
 set eco_scenes {slow fast shift_slow shift_fast}
 
-source $::env(PLATFORM_RC)
+read_wire_values
 set_dont_use $layout_dont_use
 set_routing_layers -signal $signal_layers
 
@@ -39,12 +39,13 @@ set_routing_layers -signal $signal_layers
 # Repair limits
 # ----------------------------------------------------------------------------
 
-# Sign-off extracts the slow corner at maximum RC. On the same layouts it
-# read 0.075 ns less setup slack and 0.026 ns less hold slack than the
-# flow's nominal extraction (flat timing, run 09), so an end is repaired
-# when it has less than these margins here.
+# Sign-off's extraction reads up to 7% more capacitance on a net than the
+# flow's, and its corners move the delays a little further, so an end is
+# repaired when it has less than these margins here, and a net when it
+# comes within 10% of a slew or capacitance limit.
 set eco_setup_limit 0.10
 set eco_hold_limit  0.03
+set eco_design_options {-slew_margin 10 -cap_margin 10}
 
 # ----------------------------------------------------------------------------
 # Timing on extracted parasitics
@@ -168,24 +169,36 @@ set needed [repairs_needed $before]
 set changes [dict create added {} resized {} moved {} removed {}]
 set rerouted {}
 
-if {[llength $needed] > 0} {
-  puts "eco: repairing [join $needed {, }]"
-  set old_cells [cell_record]
+# The limits' margin is checked by the repair itself, which changes
+# nothing where every net keeps it.
+proc change_count {old new} {
+  return [llength [concat {*}[dict values [changed_cells $old $new]]]]
+}
 
-  global_route -start_incremental
-  if {"design" in $needed} {
-    repair_design {*}$repair_design_options
-  }
-  if {"setup" in $needed} {
-    repair_timing -setup -setup_margin $eco_setup_limit
-  }
-  if {"hold" in $needed} {
-    repair_timing -hold -hold_margin $eco_hold_limit
-  }
+set old_cells [cell_record]
+global_route -start_incremental
+repair_design {*}$eco_design_options
+set design_cells [cell_record]
+if {[change_count $old_cells $design_cells] > 0 && "design" ni $needed} {
+  lappend needed design
+}
+if {"setup" in $needed} {
+  repair_timing -setup -setup_margin $eco_setup_limit
+}
+if {"hold" in $needed} {
+  repair_timing -hold -hold_margin $eco_hold_limit
+}
+set touched [changed_cells $old_cells [cell_record]]
+
+if {[change_count $old_cells [cell_record]] == 0} {
+  global_route -end_incremental
+  set needed {}
+  puts "eco: every scene meets its limits, the routed layout is kept"
+} else {
+  puts "eco: repairing [join $needed {, }]"
 
   # Cells that the repair left alone are locked while the new and resized
   # ones are legalized, so that only those move.
-  set touched [changed_cells $old_cells [cell_record]]
   set free [concat [dict get $touched added] [dict get $touched resized] [dict get $touched moved]]
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -247,8 +260,6 @@ if {[llength $needed] > 0} {
   }
   global_connect
   check_supplies
-} else {
-  puts "eco: every scene meets its limits, the routed layout is kept"
 }
 
 # ----------------------------------------------------------------------------

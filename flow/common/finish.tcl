@@ -13,7 +13,7 @@ read_db $build_dir/5_2_eco.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_RC)
+read_wire_values
 
 # ----------------------------------------------------------------------------
 # Fill and supplies

@@ -14,7 +14,7 @@ read_db $build_dir/4_cts.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_RC)
+read_wire_values
 
 set_dont_use $layout_dont_use
 set_routing_layers -signal $signal_layers

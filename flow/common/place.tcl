@@ -7,7 +7,7 @@ source flow/common/checks.tcl
 
 read_db $build_dir/2_floorplan.odb
 read_constraints $::env(SDC)
-source $::env(PLATFORM_RC)
+read_wire_values
 
 set_dont_use $layout_dont_use
 set_routing_layers -signal $signal_layers

@@ -26,6 +26,30 @@ proc stage_failed {message} {
   exit 1
 }
 
+# The platform's wire values also set every via's resistance, in units that
+# leave Via1 to TopVia2 at a thousandth of an ohm, so the flow extracted its
+# layouts with free vias. The kit's technology LEF gives 20 ohms a cut on
+# Via1 to Via4, and sign-off extracts with those. The cut layers take the
+# LEF's values again after the platform's.
+proc read_wire_values {} {
+  source $::env(PLATFORM_RC)
+  set tech    [[ord::get_db] getTech]
+  set channel [open $::env(TECH_LEF)]
+  set text    [read $channel]
+  close $channel
+  set found 0
+  foreach {all name body} [regexp -all -inline {\nLAYER\s+(\S+)(.*?)\nEND\s+\1\M} $text] {
+    regsub -all -line {#.*$} $body {} body
+    if {[regexp {\mTYPE\s+CUT\s*;} $body] && [regexp {\mRESISTANCE\s+([0-9.eE+-]+)\s*;} $body -> ohms]} {
+      [$tech findLayer $name] setResistance $ohms
+      incr found
+    }
+  }
+  if {$found == 0} {
+    stage_failed "no cut layer resistance found in $::env(TECH_LEF)"
+  }
+}
+
 # Reads the constraints and fails on any query in them that matches nothing,
 # because a silently empty object list drops the constraint without an error.
 proc read_constraints {sdc} {

@@ -48,7 +48,7 @@ set clock_tree_stage [expr {![regexp {^[23]_} $stage]}]
 set ::clock_tree_built $clock_tree_stage
 
 read_constraints $view_sdc_dir/[file tail $::env(SDC)]
-source $::env(PLATFORM_RC)
+read_wire_values
 
 if {$clock_tree_stage} {
   set_propagated_clock [all_clocks]
