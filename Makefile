@@ -300,7 +300,7 @@ signoff: $(foreach level,$(LEVELS),signoff-$(level)) own-checks own-checks-signo
 	@! grep -q FAIL $(OWN_RESULTS)
 
 signoff-rap_group: final-rap_group
-signoff-rap_top: signoff-rap_group final-rap_top
+signoff-rap_top: signoff-rap_group final-rap_top $(foreach partition,$(PARTITIONS),views-$(partition))
 
 $(foreach level,$(LEVELS),signoff-$(level)):
 	scripts/timed.sh $(STAGE_TIMES) $@ sh -c 'signoff run signoff/$(@:signoff-%=%).toml > $(BUILD)/signoff_$(@:signoff-%=%).log 2>&1'; \

@@ -51,8 +51,23 @@ def cut_link(text, options):
 # The reset root's test-mode multiplexer held on its synchronizer, which is
 # made of scan flops: the fault that the second flop of that synchronizer
 # resets the whole level while shifting.
+# Repair may put buffers between the synchronizer and the multiplexer, so
+# the nets behind any chain of buffers count as the synchronizer's.
+def buffered_nets(text, net):
+    buffers = {}
+    for match in re.finditer(r"^\s*sg13g2_buf_\d+\s+\S+\s*\((.*?)\);", text, re.M | re.S):
+        pins = dict(re.findall(r"\.(\w+)\((\\\S+ |[^()\s]*)\s*\)", match.group(1)))
+        if "A" in pins and "X" in pins:
+            buffers.setdefault(pins["A"].strip(), []).append(pins["X"].strip())
+    nets = [net]
+    for current in nets:
+        nets.extend(output for output in buffers.get(current, []) if output not in nets)
+    return nets
+
+
 def bypass_off(text, options):
-    net = re.escape(escaped(options.synchronizer))
+    sources = buffered_nets(text, escaped(options.synchronizer).strip())
+    net = "(?:" + "|".join(re.escape(name) + r"\s*" for name in sources) + ")"
     matches = list(re.finditer(r"^\s*sg13g2_mux2_\d+\s+\S+\s*\((?:(?!\);).)*?\.A0\(" + net + r"\).*?\);",
                                text, re.M | re.S))
     if len(matches) != 1:
