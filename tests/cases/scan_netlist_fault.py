@@ -65,15 +65,19 @@ def buffered_nets(text, net):
     return nets
 
 
+# Synthesis may put the synchronizer on either data input, with the select
+# inverted to match, so the select is held on whichever input takes it.
 def bypass_off(text, options):
     sources = buffered_nets(text, escaped(options.synchronizer).strip())
     net = "(?:" + "|".join(re.escape(name) + r"\s*" for name in sources) + ")"
-    matches = list(re.finditer(r"^\s*sg13g2_mux2_\d+\s+\S+\s*\((?:(?!\);).)*?\.A0\(" + net + r"\).*?\);",
-                               text, re.M | re.S))
+    matches = [(match, pin) for pin in ("A0", "A1")
+               for match in re.finditer(r"^\s*sg13g2_mux2_\d+\s+\S+\s*\((?:(?!\);).)*?\." + pin + r"\(" + net
+                                        + r"\).*?\);", text, re.M | re.S)]
     if len(matches) != 1:
-        fail(f"{len(matches)} multiplexers take {options.synchronizer} on A0")
-    print(f"scan fault: reset bypass after {options.synchronizer} held off")
-    return replace_pin(text, matches[0].start(), matches[0].end(), "S", "1'b0")
+        fail(f"{len(matches)} multiplexers take {options.synchronizer} on a data input")
+    match, pin = matches[0]
+    print(f"scan fault: reset bypass after {options.synchronizer} held off, select held on {pin}")
+    return replace_pin(text, match.start(), match.end(), "S", "1'b0" if pin == "A0" else "1'b1")
 
 
 def main():
