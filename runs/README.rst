@@ -33,10 +33,15 @@ Run  Level      Stage reached         WNS (ns)   TNS (ns)   Hold      Overflow  
 10   rap_top    whole sign-off, PASS  +1.335     0.000      +0.091    0         0      181,730
 11   rap_group  post-route repair     +0.397     0.000      +0.033    -         0      -
 11   rap_top    post-route repair     +1.443     0.000      +0.105    -         0      -
+12   rap_group  clean sign-off, FAIL  +0.284     0.000      -0.022    -         0      331,300
+12   rap_top    clean sign-off, FAIL  -          -          -         -         0      181,130
+13   rap_group  clean sign-off, PASS  +0.402     0.000      +0.077    -         0      331,921
+13   rap_top    clean sign-off, FAIL  +1.136     0.000      +0.096    -         0      180,458
+14   both       recorded again        +0.402     0.000      +0.077    -         0      -
 ===  =========  ====================  =========  =========  ========  ========  =====  ==============
 
 ``signoff.csv`` in this folder is generated: ``signoff run
 signoff/rap_group.toml --record`` and ``signoff run signoff/rap_top.toml
---record`` (runs 07, 08 and 10) wrote it, and each later whole run
+--record`` wrote it, last in run 14, and each later whole run
 holds its main figures to within 2% of it. It is rewritten only by another
 recorded run.
