@@ -13,8 +13,9 @@ top register and a partition register. The port budget of a path is the time
 that the top spends on it outside the partition's pins. The partition is
 constrained by these budgets at its own level, the top is to keep within them
 on its side, and flat timing checks the two together. The budgets were set
-before the top was laid out. They are checked here against the routed top of
-3,165.12 x 1,946.70 um.
+before the top was laid out, and two of them were widened after the first
+routed top was measured (section 4). They are checked here against the routed
+top of 3,165.12 x 1,946.70 um (``make budgets`` in run 15, commit 4dc230c).
 
 1. Convention
 =============
@@ -33,20 +34,22 @@ once, by the partition's own timing. The top's share in section 3 leaves them
 out. The partition's own timing refers the budget to the clock pin of the
 register nearest its mean, at that pin's early or late arrival, whichever is
 the worse for the check. With 5% derate on its mean insertion delay of
-1.216 ns at the slow corner, this costs the partition about 0.06 ns against
-the mean (``make budgets``, commit b236093).
+1.281 ns at the slow corner, this costs the partition about 0.06 ns against
+the mean (``make budgets`` in run 15, commit 4dc230c).
 
 2. Positions in the routed top
 ==============================
 
-Every measured figure in sections 2 to 6 comes from ``make budgets`` on the
-sources of commit b236093 with the budget scripts added. It reads the routed
-layouts of runs 07 and 08 (RTL of commit 8bb51f9) with the parasitics that
-sign-off extracted from them at the slow and fast corners, for the top in run
-10 and for the partition in its whole run on the sources of commit b236093.
-Its report lists a hash of every input.
+Every measured figure in sections 1 to 7 comes from ``make budgets`` in run
+15, the clean ``make signoff`` and ``make handoff`` of commit 4dc230c, which
+rebuilt both levels from the RTL of commit 8bb51f9. It reads the routed
+layouts of that run with the parasitics that sign-off extracted from them at
+the slow and fast corners, and the constraints of commit 4dc230c. Its report
+lists a hash of every input. Section 4 also quotes the earlier measurement of
+commit b236093, from which two budgets were changed.
 
-The partitions are placed as listed below (``make budgets``, commit b236093).
+The partitions are placed as listed below (``make budgets`` in run 15,
+commit 4dc230c).
 
 ==========  =====================  ===========  ====================
 Instance    Origin (um)            Orientation  Pin edge at y (um)
@@ -60,7 +63,7 @@ u_group3    (1,620.00, 1,024.38)   MX           1,024.38
 The spine runs between y = 884.52 and 1,024.38 um. Mirroring keeps every
 pin's x, so the west copies share one set of pin positions and the east
 copies another, 1,579.68 um further east. The pin groups lie along the edge as
-listed below (``make budgets``, commit b236093).
+listed below (``make budgets`` in run 15, commit 4dc230c).
 
 =====================  =====================  =====================
 Pins                   x, west copies (um)    x, east copies (um)
@@ -76,27 +79,29 @@ scan_out               904.32 to 910.08       2,484.00 to 2,489.76
 =====================  =====================  =====================
 
 Each copy's 70 broadcast and configuration registers stand in the spine over
-that copy's configuration and broadcast pins, within 55 um of its pin edge.
+that copy's configuration and broadcast pins, within 59 um of its pin edge.
 Its reset register and the test multiplexer (sg13g2_mux2_1) after it stand
-beside them. The four ``ready_q`` registers of the profile collector stand
-together at x = 1,771 to 1,797 um on the south side of the spine, and the 128
-registers that take the dump data are spread along the spine from x = 476 to
-2,601 um. The centres of each copy's stage cells are listed below (``make
-budgets``, commit b236093).
+among them, at the west end in the west copies and next to the ``rst_n`` pin
+in the east copies. The profile collector's 17 registers stand between
+x = 989 and 1,488 um, with its four ``ready_q`` registers together at
+x = 1,413 to 1,425 um and y = 928 to 958 um, and its lockstep handshake gates
+at x = 1,409 to 1,454 um. The 128 registers that take the dump data are
+spread along the spine from x = 442 to 2,572 um. The centres of each copy's
+stage cells are listed below (``make budgets`` in run 15, commit 4dc230c).
 
 ==========  =================================  ================================
 Copy        Broadcast and configuration (um)   Reset register, multiplexer (um)
 ==========  =================================  ================================
-u_group0    x 622 to 769, y 890 to 939         (694, 924), (697, 951)
-u_group1    x 2,203 to 2,393, y 890 to 939     (2,392, 913), (2,402, 905)
-u_group2    x 619 to 777, y 970 to 1,019       (688, 970), (696, 958)
-u_group3    x 2,203 to 2,392, y 970 to 1,007   (2,393, 973), (2,397, 966)
+u_group0    x 620 to 795, y 890 to 939         (623, 936), (630, 947)
+u_group1    x 2,203 to 2,396, y 898 to 939     (2,352, 939), (2,379, 951)
+u_group2    x 622 to 790, y 970 to 1,019       (621, 989), (632, 958)
+u_group3    x 2,200 to 2,392, y 966 to 1,011   (2,391, 977), (2,399, 973)
 ==========  =================================  ================================
 
-The wires of each path group are listed below (``make budgets``, commit
-b236093). The longest wire is the longest routed net of the top at a pin of
-the group, over the four copies, and ends at the last top cell before the
-pin. The worst path is the group's worst setup path on the top's side, in
+The wires of each path group are listed below (``make budgets`` in run 15,
+commit 4dc230c). The longest wire is the longest routed net of the top at a
+pin of the group, over the four copies, and ends at the last top cell before
+the pin. The worst path is the group's worst setup path on the top's side, in
 function at the slow corner. Its far end is a top register or port, with its
 Manhattan distance from the pin and the top cells between.
 
@@ -105,15 +110,16 @@ Group       Longest   Worst     Far end of the worst path,        Top cells betw
             wire      path      distance (um)
             (um)      copy
 ==========  ========  ========  ================================  =====================================
-bc_*        167       u_group2  broadcast register, 129           none
-cfg_*       130       u_group1  configuration register, 77        none
-rst_n       171       u_group0  reset register, 147               the test multiplexer
-pw_ready    711       u_group2  collector ``ready_q``, 1,077      one sg13g2_buf_1
-pw_valid    677       u_group3  converter ``sum_q[1]``, 1,861     the collector's handshake and the
-                                                                  converter's enable, 8 cells
-pw_data     473       u_group0  converter ``sum_q[1]``, 295       an and-or-invert gate, an inverter
-scan_in     1,171     u_group3  port ``scan_in[14]``, 2,566       three sg13g2_buf_1, one sg13g2_buf_2
-scan_out    746       u_group1  port ``scan_out[7]``, 2,533       four sg13g2_buf_2, one sg13g2_buf_4
+bc_*        133       u_group2  broadcast register, 93            none
+cfg_*       130       u_group0  configuration register, 70        none
+rst_n       233       u_group0  reset register, 229               the test multiplexer
+pw_ready    739       u_group3  collector ``ready_q``, 1,052      one sg13g2_buf_1
+pw_valid    1,062     u_group3  converter ``sum_q[110]``, 180     the collector's handshake and the
+                                                                  converter's enable, 17 cells
+pw_data     488       u_group3  converter ``sum_q[110]``, 149     one sg13g2_nor2b_1, one sg13g2_a21o_1
+scan_in     1,175     u_group1  port ``scan_in[6]``, 2,541        two sg13g2_buf_1, two sg13g2_buf_2
+scan_out    950       u_group3  port ``scan_out[13]``, 2,588      one sg13g2_buf_1, one sg13g2_buf_2,
+                                                                  one sg13g2_buf_4
 ==========  ========  ========  ================================  =====================================
 
 3. Top-side delays
@@ -131,78 +137,101 @@ setup. For hold it is the copy's mean plus the hold uncertainty, less the
 earliest time required. The time required includes the clock reconvergence
 credit of the path, and an arrival includes none.
 
-The mean clock arrivals are listed below (``make budgets``, commit b236093).
-The partition alone counts from its own ``clk`` pin.
+The mean clock arrivals are listed below (``make budgets`` in run 15, commit
+4dc230c). The partition alone counts from its own ``clk`` pin, and the flat
+design from the ``clk`` port. The top's column is the mean over its own 1,613
+flops.
 
-================  =========  =========  ==========  ==========
-Corner            Partition  Top flops  West        East
-                  alone                 copies      copies
-================  =========  =========  ==========  ==========
-Slow, 1.08 V      1.216 ns   2.916 ns   2.945 ns    2.949 ns
-Fast, 1.32 V      0.503 ns   1.255 ns   1.279 ns    1.283 ns
-================  =========  =========  ==========  ==========
+================  =========  =========  =========  =========  =========  =========
+Corner            Partition  Top        u_group0   u_group1   u_group2   u_group3
+                  alone      flops
+================  =========  =========  =========  =========  =========  =========
+Slow, 1.08 V      1.281 ns   2.932 ns   2.997 ns   2.994 ns   2.999 ns   2.994 ns
+Fast, 1.32 V      0.522 ns   1.257 ns   1.297 ns   1.298 ns   1.299 ns   1.298 ns
+================  =========  =========  =========  =========  =========  =========
 
-The registers at the far end of each group's worst path are clocked between
-0.060 ns before and 0.007 ns after their copy's mean, well inside the 0.20 ns
-of section 1.
+The four copies' means lie within 0.005 ns of each other. The top's own
+flops are 0.062 to 0.067 ns ahead of them at the slow corner and 0.040 to
+0.042 ns at the fast corner. The registers at the far end of each group's
+worst path are clocked between 0.002 and 0.119 ns before their copy's mean,
+inside the 0.20 ns of section 1.
 
 The top's delays are listed below in ns, each the worst of the four copies
-(``make budgets``, commit b236093). The broadcast, configuration and dump
-groups take the same figures in shift as in function, within 0.001 ns.
+(``make budgets`` in run 15, commit 4dc230c). The broadcast, configuration
+and dump groups take the same figures in shift as in function, within
+0.001 ns.
 
 =================  ========  ========  ========  ========  ==========================
 Group, mode        Setup,    Setup,    Hold,     Hold,     Estimate before layout
                    slow      fast      slow      fast
 =================  ========  ========  ========  ========  ==========================
-bc_*               0.661     0.274     0.155     0.066     0.70
-cfg_*              0.644     0.257     0.146     0.061     0.70
-rst_n, func        0.912     0.368     0.441     0.164     0.70
-pw_ready           1.752     0.581     0.475     0.125     1.03
-pw_valid           4.700     1.672     0.796     0.364     1.03
-pw_data            1.135     0.426     0.385     0.191     1.03
-scan_in, func      5.298     3.127     0.160     0.048     4.17
-scan_out, func     4.292     2.820     0.647     0.210     4.17
-rst_n, shift       12.419    10.942    0.494     0.182     13.05
-scan_in, shift     13.298    11.127    0.160     0.048     12.17
-scan_out, shift    12.292    10.820    0.647     0.210     12.17
+bc_*               0.606     0.256     0.130     0.028     0.70
+cfg_*              0.620     0.262     0.155     0.029     0.70
+rst_n, func        0.987     0.398     0.408     0.128     0.70
+pw_ready           1.554     0.520     0.458     0.130     1.03
+pw_valid           4.483     1.850     0.753     0.339     1.03
+pw_data            0.984     0.376     0.452     0.200     1.03
+scan_in, func      4.506     2.880     0.164     0.049     4.17
+scan_out, func     4.096     2.777     0.506     0.185     4.17
+rst_n, shift       12.741    11.026    0.544     0.197     13.05
+scan_in, shift     12.506    10.880    0.164     0.049     12.17
+scan_out, shift    12.096    10.777    0.506     0.185     12.17
 =================  ========  ========  ========  ========  ==========================
 
-Three groups take far longer than their estimates:
+Four groups take longer than their estimates at the slow corner:
 
 * ``pw_valid`` of every copy feeds the collector's lockstep handshake, whose
-  result enables the 141 sum and tag registers of the log converter. The
-  worst path passes 8 top cells to a register 1,861 um from the pin, where
-  the estimate counted one buffer and 1,000 um. The logic is set by the RTL,
-  which is frozen.
+  result enables the 141 sum and tag registers of the log converter. No copy
+  has a top buffer at its ``pw_valid`` pin, so the partition's own output
+  buffer drives 691 to 1,062 um of top wire to the handshake gates. The worst
+  path, from u_group3, passes 17 top cells (four gates and 13 buffers) and
+  ends at a sum register 180 um from the pin, after the round trip to the
+  collector. The estimate counted one buffer and 1,000 um.
+  The logic is set by the RTL, which is frozen.
 * ``pw_ready`` leaves the collector's ``ready_q`` register, which also drives
-  the collector's own logic, through one sg13g2_buf_1 over 1,077 um to the
-  north-west copy.
-* ``scan_in`` of the east copies crosses the die from the west edge, 2,566 um,
-  through three sg13g2_buf_1 and one sg13g2_buf_2. With the top's nominal
-  2.0 ns outside, counted from the top's own reference register, it takes
-  5.298 ns, against 4.17 ns estimated for sg13g2_buf_4 repeaters.
+  the collector's own logic, through one sg13g2_buf_1 over 1,052 um to the
+  north-east copy.
+* ``scan_in`` of the east copies crosses the die from the west edge, 2,541 um,
+  through two sg13g2_buf_1 and two sg13g2_buf_2. With the top's nominal
+  2.0 ns outside, counted from the mean clock arrival at the top's own
+  registers, it takes 4.506 ns, against 4.17 ns estimated for sg13g2_buf_4
+  repeaters.
+* ``rst_n`` of the west copies leaves a reset register and multiplexer that
+  stand at the west end of the stage cells, so the multiplexer drives
+  231 and 233 um of wire to the pin. It takes 0.987 ns, against 0.70 ns
+  estimated.
 
 The partition's constraints stand in for the top with an sg13g2_buf_4
-driving each input and 0.010 pF on each output. The conditions at the pins of
-the routed top are harsher, as listed below for function at the slow corner
-(``make budgets``, commit b236093). The partition's own timing does not see
-them.
+driving each input, with 0.150 pF on ``pw_valid``, 0.100 pF on ``pw_data``
+and 0.180 pF on ``scan_out``, and with 0.010 pF on every other output. The
+conditions at the pins are listed below, for the partition alone with these
+constraints and for the worst pin of the routed top, in function (``make
+budgets`` in run 15, commit 4dc230c). A load is the whole net's capacitance,
+the partition's own wire to the pin included.
 
-==========  ============================  ============================
-Group       Partition alone               Worst pin in the top
-==========  ============================  ============================
-bc_*        slew 0.038 ns                 slew 0.277 ns
-cfg_*       slew 0.035 ns                 slew 0.236 ns
-rst_n       slew 0.055 ns                 slew 0.305 ns
-pw_ready    slew 0.034 ns                 slew 0.639 ns
-pw_valid    load 0.012 pF                 load 0.144 pF
-pw_data     load 0.012 pF                 load 0.096 pF
-scan_in     slew 0.033 ns                 slew 0.790 ns
-scan_out    load 0.011 pF                 load 0.170 pF
-==========  ============================  ============================
+==========  =========  =========  =========  =========  =========
+Group       Measure    Alone,     Top,       Alone,     Top,
+                       slow       slow       fast       fast
+==========  =========  =========  =========  =========  =========
+bc_*        slew, ns   0.036      0.235      0.015      0.086
+cfg_*       slew, ns   0.037      0.233      0.015      0.086
+rst_n       slew, ns   0.052      0.420      0.020      0.142
+pw_ready    slew, ns   0.033      0.690      0.014      0.239
+pw_valid    load, pF   0.151      0.211      0.151      0.168
+pw_data     load, pF   0.102      0.109      0.102      0.087
+scan_in     slew, ns   0.033      0.736      0.014      0.273
+scan_out    load, pF   0.181      0.223      0.181      0.176
+==========  =========  =========  =========  =========  =========
 
-``pw_valid`` of u_group1 has no top buffer at its pin, so the partition's
-output buffer drives 677 um of top wire to the collector.
+The partition now carries loads on its outputs close to the top's, but its
+input slews are still not modelled, and the top's are 6 to 22 times slower
+at the slow corner. The routed top of run 15 also loads some outputs beyond
+the constraints at the slow corner: ``pw_valid`` of three copies (up to
+0.211 pF in u_group3, 0.060 pF over), ``scan_out[1]`` of u_group3
+(0.223 pF, 0.042 pF over) and two ``pw_data`` pins of u_group2 (0.109 pF,
+0.007 pF over). At the fast corner only ``pw_valid`` of u_group3 is over,
+at 0.168 pF. The partition's own timing sees neither these loads nor the
+slews, and only flat timing covers them.
 
 4. Budget rule
 ==============
@@ -220,20 +249,23 @@ With the top routed, a budget changes only where the top's measured delay
 misses it at either corner. A new maximum is the worst measured delay of the
 four copies plus 0.5 ns, rounded up to 0.1 ns, so that a later top layout may
 move by that much. A new minimum is the smallest measured hold delay of
-section 3, rounded down to 0.1 ns. By this rule ``pw_valid`` needs a maximum
-of 5.2 ns (4.700 ns measured) and ``pw_ready`` one of 2.3 ns (1.752 ns
-measured), and both were changed. Every other budget stands. The
-partition's outputs are also loaded as the routed top loads them (section
-3): 0.150 pF on ``pw_valid``, 0.100 pF on ``pw_data`` and 0.180 pF on
-``scan_out``, in place of 0.010 pF.
+section 3, rounded down to 0.1 ns. The first routed top, measured with
+``make budgets`` on commit b236093, took 4.700 ns after ``pw_valid`` and
+1.752 ns before ``pw_ready`` against 1.6 ns each, so by this rule their
+maxima were raised to 5.2 ns and 2.3 ns, and every other budget stands. The
+same measurement found up to 0.144, 0.096 and 0.170 pF on the ``pw_valid``,
+``pw_data`` and ``scan_out`` pins, and the partition's constraints now load
+them with 0.150, 0.100 and 0.180 pF in place of 0.010 pF. The top of run 15
+meets every budget, so the rule changes none of them.
 
 5. Partition budgets
 ====================
 
 The budgets below are the partition's own limits, as its constraints hold
 them. The last column is the time left to the partition after the budget and
-the setup uncertainty (8.26 ns in function, 39.75 ns in shift). The
-broadcast, configuration and dump budgets hold in both modes.
+the setup uncertainty (8.26 ns in function, 39.75 ns in shift), given for
+function where the budget holds in both modes. The broadcast, configuration
+and dump budgets hold in both modes.
 
 =====================  =====  ====  =======  =======  ======
 Ports                  Mode   Dir   Max, ns  Min, ns  Left
@@ -249,80 +281,82 @@ rst_n                  shift  in    14.6     0.0      25.15
 =====================  =====  ====  =======  =======  ======
 
 Both sides' slack against these budgets is listed below, in ns, for every
-path group, mode and corner (``make budgets``, commit b236093). The top's
-slack is the budget less its delay of section 3 for setup, and its delay less
-the budget for hold. The partition's slack is the partition's own routed
-timing against the same budget, with its constraints and sign-off's
+path group, mode and corner (``make budgets`` in run 15, commit 4dc230c).
+The top's slack is the budget less its delay of section 3 for setup, and its
+delay less the budget for hold. The partition's slack is the partition's own
+routed timing against the same budget, with its constraints and sign-off's
 parasitics.
 
 ==========  =====  ======  ======  =======  =======  =========  ======  ======  =======  =========
 Group       Mode   Corner  Max     Top      Top      Partition  Min     Top     Top      Partition
                            budget  delay    slack    slack      budget  delay   slack    slack
 ==========  =====  ======  ======  =======  =======  =========  ======  ======  =======  =========
-bc_*        func   slow    1.2     0.661    +0.539   +5.935     -0.1    0.155   +0.255   +0.273
-bc_*        func   fast    1.2     0.274    +0.926   +6.574     -0.1    0.066   +0.166   +0.044
-cfg_*       func   slow    1.2     0.644    +0.556   +5.791     -0.1    0.146   +0.246   +0.340
-cfg_*       func   fast    1.2     0.257    +0.943   +6.524     -0.1    0.061   +0.161   +0.083
-rst_n       func   slow    1.2     0.912    +0.288   +6.104     -0.1    0.441   +0.541   +0.474
-rst_n       func   fast    1.2     0.368    +0.832   +6.649     -0.1    0.164   +0.264   +0.127
-pw_ready    func   slow    1.6     1.752    -0.152   +5.135     0.0     0.475   +0.475   +0.981
-pw_ready    func   fast    1.6     0.581    +1.019   +6.102     0.0     0.125   +0.125   +0.324
-pw_valid    func   slow    1.6     4.700    -3.100   +5.104     0.0     0.796   +0.796   +1.054
-pw_valid    func   fast    1.6     1.672    -0.072   +6.109     0.0     0.364   +0.364   +0.328
-pw_data     func   slow    1.6     1.135    +0.465   +4.906     0.0     0.385   +0.385   +0.724
-pw_data     func   fast    1.6     0.426    +1.174   +6.051     0.0     0.191   +0.191   +0.276
-scan_in     func   slow    5.3     5.298    +0.002   +1.521     0.0     0.160   +0.160   +0.229
-scan_in     func   fast    5.3     3.127    +2.173   +2.448     0.0     0.048   +0.048   +0.088
-scan_out    func   slow    5.3     4.292    +1.008   +1.135     0.0     0.647   +0.647   +0.767
-scan_out    func   fast    5.3     2.820    +2.480   +2.312     0.0     0.210   +0.210   +0.209
-bc_*        shift  slow    1.2     0.661    +0.539   +37.425    -0.1    0.155   +0.255   +0.273
-bc_*        shift  fast    1.2     0.274    +0.926   +38.064    -0.1    0.066   +0.166   +0.044
-cfg_*       shift  slow    1.2     0.644    +0.556   +37.281    -0.1    0.146   +0.246   +0.340
-cfg_*       shift  fast    1.2     0.257    +0.943   +38.014    -0.1    0.061   +0.161   +0.083
-rst_n       shift  slow    14.6    12.419   +2.181   +19.090    0.0     0.494   +0.494   +0.574
-rst_n       shift  fast    14.6    10.942   +3.658   +22.799    0.0     0.182   +0.182   +0.227
-pw_ready    shift  slow    1.6     1.752    -0.152   +36.625    0.0     0.475   +0.475   +0.981
-pw_ready    shift  fast    1.6     0.581    +1.019   +37.592    0.0     0.125   +0.125   +0.324
-pw_valid    shift  slow    1.6     4.700    -3.100   +36.594    0.0     0.797   +0.797   +1.054
-pw_valid    shift  fast    1.6     1.672    -0.072   +37.599    0.0     0.364   +0.364   +0.328
-pw_data     shift  slow    1.6     1.135    +0.465   +36.396    0.0     0.385   +0.385   +0.724
-pw_data     shift  fast    1.6     0.426    +1.174   +37.541    0.0     0.191   +0.191   +0.276
-scan_in     shift  slow    13.3    13.298   +0.002   +25.011    0.0     0.160   +0.160   +0.229
-scan_in     shift  fast    13.3    11.127   +2.173   +25.938    0.0     0.048   +0.048   +0.088
-scan_out    shift  slow    13.3    12.292   +1.008   +24.625    0.0     0.647   +0.647   +0.767
-scan_out    shift  fast    13.3    10.820   +2.480   +25.802    0.0     0.210   +0.210   +0.209
+bc_*        func   slow    1.2     0.606    +0.594   +5.594     -0.1    0.130   +0.230   +0.515
+bc_*        func   fast    1.2     0.256    +0.944   +6.482     -0.1    0.028   +0.128   +0.149
+cfg_*       func   slow    1.2     0.620    +0.580   +5.694     -0.1    0.155   +0.255   +0.448
+cfg_*       func   fast    1.2     0.262    +0.938   +6.513     -0.1    0.029   +0.129   +0.128
+rst_n       func   slow    1.2     0.987    +0.213   +5.726     -0.1    0.408   +0.508   +0.609
+rst_n       func   fast    1.2     0.398    +0.802   +6.544     -0.1    0.128   +0.228   +0.146
+pw_ready    func   slow    2.3     1.554    +0.746   +4.478     0.0     0.458   +0.458   +0.943
+pw_ready    func   fast    2.3     0.520    +1.780   +5.406     0.0     0.130   +0.130   +0.319
+pw_valid    func   slow    5.2     4.483    +0.717   +1.307     0.0     0.753   +0.753   +1.174
+pw_valid    func   fast    5.2     1.850    +3.350   +2.425     0.0     0.339   +0.339   +0.408
+pw_data     func   slow    1.6     0.984    +0.616   +4.193     0.0     0.452   +0.452   +1.265
+pw_data     func   fast    1.6     0.376    +1.224   +5.734     0.0     0.200   +0.200   +0.416
+scan_in     func   slow    5.3     4.506    +0.794   +1.651     0.0     0.164   +0.164   +0.408
+scan_in     func   fast    5.3     2.880    +2.420   +2.496     0.0     0.049   +0.049   +0.145
+scan_out    func   slow    5.3     4.096    +1.204   +0.710     0.0     0.506   +0.506   +0.887
+scan_out    func   fast    5.3     2.777    +2.523   +2.165     0.0     0.185   +0.185   +0.320
+bc_*        shift  slow    1.2     0.606    +0.594   +37.084    -0.1    0.130   +0.230   +0.515
+bc_*        shift  fast    1.2     0.256    +0.944   +37.972    -0.1    0.028   +0.128   +0.149
+cfg_*       shift  slow    1.2     0.619    +0.581   +37.184    -0.1    0.155   +0.255   +0.448
+cfg_*       shift  fast    1.2     0.262    +0.938   +38.003    -0.1    0.029   +0.129   +0.128
+rst_n       shift  slow    14.6    12.741   +1.859   +18.199    0.0     0.544   +0.544   +0.709
+rst_n       shift  fast    14.6    11.026   +3.574   +22.478    0.0     0.197   +0.197   +0.246
+pw_ready    shift  slow    2.3     1.554    +0.746   +35.968    0.0     0.458   +0.458   +0.943
+pw_ready    shift  fast    2.3     0.520    +1.780   +36.896    0.0     0.130   +0.130   +0.319
+pw_valid    shift  slow    5.2     4.483    +0.717   +32.797    0.0     0.753   +0.753   +1.175
+pw_valid    shift  fast    5.2     1.850    +3.350   +33.915    0.0     0.339   +0.339   +0.408
+pw_data     shift  slow    1.6     0.984    +0.616   +35.683    0.0     0.452   +0.452   +1.265
+pw_data     shift  fast    1.6     0.376    +1.224   +37.224    0.0     0.200   +0.200   +0.416
+scan_in     shift  slow    13.3    12.506   +0.794   +25.141    0.0     0.164   +0.164   +0.408
+scan_in     shift  fast    13.3    10.880   +2.420   +25.986    0.0     0.049   +0.049   +0.145
+scan_out    shift  slow    13.3    12.096   +1.204   +24.200    0.0     0.506   +0.506   +0.887
+scan_out    shift  fast    13.3    10.777   +2.523   +25.655    0.0     0.185   +0.185   +0.320
 ==========  =====  ======  ======  =======  =======  =========  ======  ======  =======  =========
 
-The worst margin of each side is listed below (``make budgets``, commit
-b236093).
+The worst margin of each side is listed below (``make budgets`` in run 15,
+commit 4dc230c).
 
 ============  ===============================  ===============================
 Check         Top side                         Partition side
 ============  ===============================  ===============================
-Setup, slow   -3.100 ns, pw_valid              +1.135 ns, scan_out in func
-Setup, fast   -0.072 ns, pw_valid              +2.312 ns, scan_out in func
-Hold, slow    +0.160 ns, scan_in               +0.229 ns, scan_in in func
-Hold, fast    +0.048 ns, scan_in               +0.044 ns, bc_* in func
+Setup, slow   +0.213 ns, rst_n in func         +0.710 ns, scan_out in func
+Setup, fast   +0.802 ns, rst_n in func         +2.165 ns, scan_out in func
+Hold, slow    +0.164 ns, scan_in               +0.408 ns, scan_in
+Hold, fast    +0.049 ns, scan_in               +0.128 ns, cfg_*
 ============  ===============================  ===============================
 
-The partition meets every budget at both corners. The top misses two, both
-in setup: ``pw_valid`` by 3.100 ns at the slow corner and 0.072 ns at the
-fast one, and ``pw_ready`` by 0.152 ns at the slow corner. The partition's
-own slack on these groups, at least 5.104 ns, covers both, and the flat paths
-through the pins keep +1.626 ns (``pw_valid``) and +4.937 ns (``pw_ready``)
-at the slow corner. The budgets no longer described the top there, so they
-were changed to the values of section 4 (5.2 ns and 2.3 ns), which would
-have left that partition +1.504 ns and +4.435 ns of its own slack at the
-slow corner. The tables of this section were measured against the earlier
-budgets of 1.6 ns. ``scan_in`` meets its budget with 0.002 ns to spare in both
-modes, so any weaker repeater on the scan wires to the east copies breaks it.
+Both sides meet every budget at both corners and in both modes. The top's
+least setup margin is on ``rst_n`` in function, 0.213 ns at the slow corner,
+where the reset multiplexer of u_group0 drives 231 um of wire (section 3).
+The two changed budgets hold with room. The top takes 4.483 ns of
+``pw_valid``'s 5.2 ns and 1.554 ns of ``pw_ready``'s 2.3 ns at the slow
+corner, and the partition keeps +1.307 ns and +4.478 ns of its own slack
+against them. The partition's least setup margin is on ``scan_out`` in
+function, +0.710 ns, with its outputs loaded by 0.180 pF. ``scan_in`` now
+keeps +0.794 ns of setup on the top's side, but its hold at the fast corner
+is the thinnest margin of the top, +0.049 ns at the scan input of u_group2.
+A scan wire to the west copies that gets 0.049 ns faster breaks it.
 
 The two sides' slacks add up to the flat slack only roughly. The flat check
 takes the clock reconvergence credit of the common trunk and counts from the
 register pins, where the budgets count from the mean. It also sees the pin
-conditions of section 3, which the partition's own timing does not: the
-partition's output buffer of ``pw_valid`` in u_group1 drives the top's
-0.144 pF, not the 0.010 pF of its constraints.
+conditions of section 3, which the partition's own timing does not. At the
+slow corner ``pw_valid`` keeps +1.935 ns flat against +0.717 ns and
++1.307 ns on the two sides, with the partition's output buffer of u_group3
+driving 0.211 pF instead of the 0.150 pF of its constraints. ``scan_out``
+keeps +2.480 ns flat against +1.204 ns and +0.710 ns.
 
 6. Top-level ports
 ==================
@@ -350,47 +384,55 @@ synchronized request, two edges after its first synchronizer stage, and
 keeps both orders at the pins. 5.0 ns also lets a withdrawn request reach the
 first stage in the cycle after a capture. The register pins stand on the
 north edge at x = 1,582 to 1,660 um. The register port's registers stand in
-the spine between x = 829 and 2,600 um, and the centres of the two groups lie
-about 1,045 um apart.
+the spine between x = 589 and 2,773 um, and the centres of the two groups lie
+about 1,022 um apart (``make budgets`` in run 15, commit 4dc230c).
 
 The worst slack of each port group with both levels read flat is listed
-below, in function (``make budgets``, commit b236093). For a bounded group
-the slack is the bound less the delay from or to the pin.
+below, in function (``make budgets`` in run 15, commit 4dc230c). For a
+bounded group the slack is the bound less the delay from or to the pin.
 
 ==================  ============  ============
 Ports               Setup, slow   Hold, fast
 ==================  ============  ============
-sample_* inputs     +1.898 ns     +0.169 ns
-sample_ready        +3.783 ns     +0.175 ns
-map_* outputs       +2.812 ns     +0.106 ns
-map_ready           +1.307 ns     +0.235 ns
-Register inputs     +2.554 ns     none
-Register outputs    +2.477 ns     none
-rst_n               +3.167 ns     none
+sample_* inputs     +1.685 ns     +0.242 ns
+sample_ready        +3.764 ns     +0.184 ns
+map_* outputs       +3.096 ns     +0.030 ns
+map_ready           +1.079 ns     +0.264 ns
+Register inputs     +2.203 ns     none
+Register outputs    +2.127 ns     none
+rst_n               +2.825 ns     none
 ==================  ============  ============
+
+In shift the sample and map groups keep at least +32.569 ns of setup and the
+same hold as in function, and the register port keeps the same bounds.
+``rst_n`` in shift keeps +19.989 ns of setup and +0.331 ns of hold at the
+fast corner.
 
 7. What the top floorplan must keep
 ===================================
 
 The figures above hold only while the top keeps these placements, each as
-measured:
+measured in run 15:
 
-* each copy's broadcast and configuration registers within 151 um of the pins
-  they drive, and its reset register with the test multiplexer within 172 um;
-* the registers that take the dump data within 471 um of their pins;
-* the collector's ``ready_q`` registers within 1,077 um of the ``pw_ready``
-  pins with a buffer no weaker than sg13g2_buf_1 between, which meets 2.3 ns
-  but not the 1.6 ns in force;
+* each copy's broadcast and configuration registers within 124 um of the
+  pins they drive, and its reset multiplexer within 236 um of its pin
+* the first top cells on the dump data wires within 488 um of their pins
+* the collector's ``ready_q`` registers within 1,052 um of the ``pw_ready``
+  pins, with a buffer no weaker than sg13g2_buf_1 between, which meets
+  2.3 ns with 0.746 ns to spare
 * the collector's handshake and the converter's enable no longer than the
-  8 cells to a register 1,861 um from a ``pw_valid`` pin, which meet 5.2 ns
-  but not the 1.6 ns in force;
-* on the scan wires to the east copies, repeaters no weaker than the three
-  sg13g2_buf_1 and one sg13g2_buf_2 that meet the ``scan_in`` budget now;
-* the top's registers within the clock offsets of section 1 (0.060 ns
-  measured).
+  17 cells of the worst ``pw_valid`` path, which meet 5.2 ns with 0.717 ns to
+  spare
+* on the scan wires to the east copies, repeaters no weaker than the two
+  sg13g2_buf_1 and two sg13g2_buf_2 of the worst ``scan_in`` path, and on
+  those to the west copies, no faster path than today's, which keeps
+  0.049 ns of hold
+* the top's registers within the clock offsets of section 1 (0.119 ns
+  measured)
 
 The budgets of section 5 were set for one top buffer at the mouth of each
-dump pin. The routed top has one within 11 um of the ``pw_valid`` pin of
-three copies, but none at u_group1, whose own output buffer drives 677 um of
-top wire. A change to the top floorplan that moves any of these is measured
-with ``make budgets`` before the partition is rebuilt.
+dump pin. In the routed top of run 15 no ``pw_valid`` pin has one, and each
+copy's own output buffer drives 691 to 1,062 um of top wire to the
+collector's handshake. Three of these pins are loaded beyond the partition's
+constraints (section 3). A change to the top floorplan that moves any of
+these is measured with ``make budgets`` before the partition is rebuilt.

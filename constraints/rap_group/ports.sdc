@@ -9,8 +9,8 @@
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
-# The routed top loads the dump and scan outputs with up to 0.144, 0.096 and
-# 0.170 pF of wire at the slow corner (partition budgets, section 3).
+# The routed top of b236093 loaded the dump and scan outputs with up to
+# 0.144, 0.096 and 0.170 pF of wire at the slow corner.
 set_load 0.150 [get_ports pw_valid]
 set_load 0.100 [get_ports {pw_data[*]}]
 set_load 0.180 [get_ports {scan_out[*]}]
@@ -36,7 +36,7 @@ set_input_delay {*}$outside -min -0.1 $mouth_inputs
 
 # The collector sits at the centre of the spine, about 1 mm from the pins.
 # pw_valid also passes the collector's handshake logic to the converter's
-# enables, 4.7 ns in the routed top, so it gets the longer budget.
+# enables, 4.7 ns in the routed top of b236093, so it gets the longer budget.
 set dump_data [get_ports {pw_data[*]}]
 set_output_delay {*}$outside -max 1.6 $dump_data
 set_output_delay {*}$outside -min 0.0 $dump_data
