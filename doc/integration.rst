@@ -6,67 +6,214 @@
 Rakaposhi-RAP integration notes
 ===============================
 
-Rakaposhi-RAP is handed to chip integration as one top-level block,
-``rap_top``, with four placed copies of the hardened partition ``rap_group``
-inside it. This document lists the views that make builds, the rules that
-hold between the levels, and what the chip must give the block.
+Rakaposhi-RAP is handed to chip integration as one block, ``rap_top``
+(3,165.12 x 1,946.70 um), with four placed copies of the hardened partition
+``rap_group`` inside it. The block is timed, routed and signed off with its
+partitions in place, so the chip sees only the top's pins, its views and its
+supply straps.
 
-1. Views
-========
+1. Hand-off set
+===============
 
-The views listed below are built from the committed sources by ``make``;
-none is committed.
+``make handoff`` builds the hand-off set in ``build/handoff/`` from a
+checkout whose whole sign-off runs have passed (``make signoff`` first).
+Nothing in it is committed. It refuses a sign-off run that did not pass or
+that no longer matches the layouts, and it fails on a view that does not
+read back into KLayout (GDS, LEF) or the timer (Liberty, netlist, SPEF,
+SDC). The files of each level are listed below, with ``L`` standing for
+``rap_group`` or ``rap_top``.
 
-==========================================  ===========================================
-File                                        Contents
-==========================================  ===========================================
-``build/rap_top/final.gds``                 Top level with the four partitions merged
-``build/rap_top/6_final.def``, ``.v``       Routed top, netlist with scan
-``build/rap_top/6_final.spef``              Top parasitics (flow extraction, nominal)
-``build/rap_group/final.gds``               Partition layout
-``build/rap_group/rap_group.lef``           Partition abstract
-``build/rap_group/rap_group_slow.lib``      Partition timing, one file per corner
-(``_typ``, ``_fast``)                       (each written in a session of its own)
-``build/rap_group/6_final.v``, ``.spef``    Partition netlist and parasitics
-``constraints/<level>/func.sdc``,           Constraints by mode
-``shift.sdc``
-==========================================  ===========================================
+=================================  ===================================================
+File                               Contents
+=================================  ===================================================
+``L/L.gds``                        Layout; the top's with the four partitions merged
+``L/L.lef``                        Abstract: pins, obstructions, supply pins
+``L/L_slow.lib``, ``_typ``,        Timing view of the functional mode, one corner a
+``_fast``                          session
+``L/L.v``                          Routed netlist with scan
+``L/L_slow_1p08V_125C.spef``,      Sign-off's extraction at each RC corner
+``_typ_1p20V_25C``,
+``_fast_1p32V_m40C``
+``L/L_func.sdc``, ``L_shift.sdc``  Constraints of each mode, resolved to numbers so
+                                   that they read without the project's helpers
+``rap_group/rap_group_pins.csv``   Partition pin order: name, direction, layer and
+                                   centre in R0
+``rap_group/rap_group_placement``  Origin and orientation of the four copies, the
+``.txt``                           channel and the spine
+``rap_group/budgets.rst``,         Partition port budgets and the measured slack of
+``budgets.csv``                    both sides
+``reports/flat_timing_slow.txt``,  Flat timing of both levels on sign-off's
+``_fast``                          extraction
+``reports/clock_tree_slow.txt``,   Insertion delay and skew from ``clk`` over every
+``_fast``                          flop and SRAM clock pin
+``reports/signoff_L.txt``          The whole sign-off run that the set was taken from
+``reports/readback.txt``           Verdicts of the read-back checks
+``manifest.txt``                   Every file with its SHA-256, size and commit
+=================================  ===================================================
 
-2. Partition placement rules
+2. What the chip gives the block
+================================
+
+2.1 Clock
+---------
+
+``clk`` enters the west edge at its south end (x = 0.45, y = 17.64 um), and
+the first buffer of the top's trunk stands at the pin. The constraints
+drive every input, ``clk`` included, from an ``sg13g2_buf_4``, and the tree
+was built and timed with that drive. The chip must drive ``clk`` at least as
+strongly. The tree was timed with a slew of 0.054 ns at its first buffer at
+the slow corner (run 15); a slower edge delays the whole tree alike.
+The insertion delay from ``clk`` to the block's flops and SRAM clock pins is
+given below over all 10,333 sinks, with the mean of each sink's early and
+late arrival, the latest late arrival and the spread of the means (flat
+clock report on sign-off's extraction, run 15).
+
+=============  ===============  ===============  ===========
+Corner         Mean             Latest           Skew
+=============  ===============  ===============  ===========
+Slow           2.986 ns         3.228 ns         0.236 ns
+Fast           1.292 ns         1.395 ns         0.113 ns
+=============  ===============  ===============  ===========
+
+The port budgets of section 2.5 count from the mean clock arrival at the
+block's registers. The chip's registers that talk to the block must be
+clocked at that mean, within 0.3 ns, which the top's Liberty gives as the
+clock tree path of its ``clk`` pin.
+
+2.2 Reset and test controls
+---------------------------
+
+The controls in each mode are listed below. ``rst_n`` is asynchronous and
+active low in function, synchronized in the top and again in each partition.
+In test mode it is the reset root of both levels and must be held high by
+the tester in shift.
+
+=========  ==============  ============  ============  =================================
+Mode       ``test_mode``   ``scan_en``   ``rst_n``     Clock
+=========  ==============  ============  ============  =================================
+Function   0               0             asynchronous  117.5 MHz (8.51 ns)
+Shift      1               1             high          25 MHz (40 ns), from the tester
+Capture    1               0             high          one or two pulses of the tester
+=========  ==============  ============  ============  =================================
+
+``scan_in[4p+3:4p]`` and ``scan_out[4p+3:4p]`` are partition ``p``'s four
+chains and ``[19:16]`` the top's own. The SRAMs are not scanned. The chains
+are stitched by location after a first global placement and their order is
+written to ``build/<level>/scan_chains.txt``. In function the scan ports
+carry nothing. The chip should tie ``scan_in`` low and leave ``scan_out``
+unread.
+
+2.3 Supply
+----------
+
+The block's supply pins are its TopMetal2 straps. Straps of VDD and VSS,
+10 um wide, run east-west over the whole block at a pitch of 70 um, 25 um
+apart. The chip's grid must land on both ends of every full-width strap, at
+x = 5.48 and 3,159.64 um. Those 112 points are the sources of sign-off's
+static IR-drop analysis. The drop within the block, partitions included,
+is at most 0.185% per rail (run 15), against 3% for the block and the chip's grid
+together (Rakaposhi-RAP specification, section 8). The block has no other
+supply, and no I/O cells.
+
+2.4 Keep-outs and neighbours
+----------------------------
+
+Every layer up to TopMetal2 is used inside the outline, TopMetal2 for power
+only, so the chip routes no signal over the block. The pins stand on the
+west edge (sample port, reset, test controls, scan and ``clk``) and on the
+north edge (map and register ports, about the middle of the edge). The
+south and east edges carry no pin and face the receiver's analog front end.
+The neighbours on each edge are listed below.
+
+=====  =========================================================  ==========
+Edge   Neighbour                                                  Pins
+=====  =========================================================  ==========
+West   Downconverter (sample port), clock and test controller     sample_*,
+                                                                  clk, rst_n,
+                                                                  test, scan
+North  Host bus and DMA (register and map ports)                  reg_*,
+                                                                  map_*
+South  Analog front end                                           none
+East   Analog front end                                           none
+=====  =========================================================  ==========
+
+2.5 Port budgets
+----------------
+
+The chip's side of each port is listed below. Each budget is the time
+outside the block, counted from the mean clock arrival at the block's
+registers, with 0.25 ns of setup and 0.05 ns of hold uncertainty.
+
+=======================================  =====  ======================================
+Ports                                    Mode   Timing outside the block
+=======================================  =====  ======================================
+sample_valid, sample_data                both   3.4 ns into the block, minimum 0
+sample_ready                             both   3.4 ns from the block, minimum 0
+map_valid, map_data, map_last            both   4.3 ns from the block, minimum 0
+map_ready                                both   4.3 ns into the block, minimum 0
+reg_req, reg_write, reg_addr, reg_wdata  both   asynchronous, 5.0 ns bound inside
+reg_ack, reg_rdata                       both   asynchronous, 5.0 ns bound inside
+rst_n                                    func   asynchronous, 5.0 ns bound inside
+rst_n, scan_in, scan_out                 shift  10.0 ns each way, minimum 0
+=======================================  =====  ======================================
+
+The register port has no clock. Its address, data and direction must be
+stable from before ``reg_req`` rises until ``reg_ack`` does, and
+``reg_rdata`` is valid while ``reg_ack`` is high (interface datasheet,
+section 4.1).
+
+3. What the top's Liberty assumes
+=================================
+
+The top's timing views are written from the routed netlist with sign-off's
+extraction of the same corner, one corner a session. They model the
+functional mode (``test_mode`` and ``scan_en`` low); no shift-mode view is
+written. Their arcs count from the ``clk`` pin with the block's tree
+included, the insertion delay is given as the clock tree path of ``clk``,
+and the inputs were timed without a driving cell. The register port's
+bounds are not in the views: the writer models ``reg_ack`` and
+``reg_rdata`` as outputs of the clock, so the chip must keep them
+asynchronous, with a bound of its own. The partition's own views, which the
+top was built from, were written from the flow's extraction.
+
+4. Partition placement rules
 ============================
 
 Every copy is placed with its pin edge facing the spine: the south row in
 R0, the north row mirrored about the x axis (MX). Mirroring keeps each pin's
 x, so the one pin set serves every placement. Other orientations are not
 supported, since the pin edge would then face a partition or the die edge.
+The copies' lower left corners stand at x = 40.32 and 1,620.00 um, at
+y = 7.56 um for the south row and y = 1,024.38 um for the north row, whose
+own origin falls at y = 1,901.34 um after mirroring. A 39.84 um channel
+lies between the columns and a 139.86 um spine between the rows, all on the row
+grid of 0.48 x 3.78 um.
 
 The partition's pins all lie on its north edge (in R0), on Metal2 and
 Metal4 in alternation at a 1.92 um pitch, in groups by interface. ``clk``
-stands at the middle of the edge. West of it lie the reset, broadcast and
-configuration pins; east of it the dump pins and then the test pins.
-
+stands at the middle of the edge. West of it lie the configuration,
+broadcast and reset pins; east of it the dump pins and then the test pins.
 The abstract obstructs Metal1 to Metal5 over the whole outline except
 windows at the signal pins, and TopMetal1 except the partition's supply
 straps. Only power may cross a partition. The top joins the partition's
 TopMetal1 supply straps from TopMetal2.
 
-3. Budgets and clocking
-=======================
+5. Rebuilding a changed partition
+=================================
 
-The partition's port budgets are its own limits and are derived from the
-top floorplan in the partition budgets document. They count from the mean
-clock arrival at the partition's registers. The top's clock tree balances
-its own registers against the partition's internal latency as the partition's
-Liberty views state it, so after a change of the partition the views must be
-rebuilt before the top's tree.
+The top's synthesis and layout read the partition's abstract and its slow
+Liberty view, and the top's clock tree delays its own registers to the
+partition's internal latency as the views give it. A change to the
+partition therefore rebuilds in this order, each step redone by ``make``
+when its inputs' content changes:
 
-4. Reset and test
-=================
+#. the partition's flow to GDS, and its views at each corner, one corner a
+   session (``make final-rap_group views-rap_group``);
+#. the top from synthesis on, with the new views (``make final-rap_top``);
+#. the budgets measured on the new top (``make budgets``), and the
+   partition's constraints changed only where the top's side misses;
+#. the whole sign-off of both levels and the own checks (``make signoff``),
+   then the hand-off set (``make handoff``).
 
-With ``test_mode`` high the ``rst_n`` pin is the reset root of both levels,
-and the top passes it straight to each partition's ``rst_n`` port, so no scan
-flop drives a reset in shift or capture. ``scan_in[4p+3:4p]`` and
-``scan_out[4p+3:4p]`` are partition ``p``'s four chains and ``[19:16]`` the
-top's own. The SRAMs are not scanned. The chains are stitched by location
-after a first global placement; their order is written to
-``build/<level>/scan_chains.txt``.
+A change of pin position or order changes the top's routing and its
+diodes at the partition pins, so it needs the same sequence.
