@@ -13,45 +13,86 @@ with one clutter leading edge per beam. It is built in IHP SG13G2 at
 117.5 MHz as a top level `rap_top` and four copies of the hardened partition
 `rap_group`, with 20 SRAM macros. The RTL is frozen at commit 8bb51f9.
 
-![rap_top after routing](doc/images/rap_top_routed.png)
+<img src="doc/images/rap_top_routed.png" alt="rap_top after routing" width="450">
 
-**Status: signed off.** Both levels are routed to GDS and pass the
-sign-off command in full, every mode and corner: `SIGNOFF PASS rap_group`
-(28 checks) and `SIGNOFF PASS rap_top` (31 checks, its `levels` check
-reading the partition's run, its `faults` check catching six planted review
-faults). The runs were first made at commits 4f483fe and 4f479d9 (runs 07
-and 08) and again at 94db463 with the planted faults (run 10), on the RTL
-of commit 8bb51f9 and the layouts built from it. Nothing is pending. The project's
-own checks (flat timing, clock tree, scan shift, four-state, and a stricter
-antenna deck on the merged GDS) pass on the same layouts (run 09).
+**Status: signed off, release 1.0.** One `make signoff` from a clean clone
+of commit 4dc230c, with an empty build folder, rebuilt both levels from the
+RTL to GDS and gave `SIGNOFF PASS rap_group` and `SIGNOFF PASS rap_top`,
+and every own check passed (run 15). `make handoff` then built the
+hand-off set from it. Nothing is pending. The RTL is frozen at commit
+8bb51f9.
 
 ## Targets and results
 
-Each figure names the run (see `runs/`) and the commit of its sources.
-"Sign-off" figures come from the whole sign-off runs of the routed layouts;
-"flat" figures from the project's own flat timing and clock tree scripts
-(`make checks-signoff-rc`), which read both levels' netlists with the
-parasitics that sign-off extracted. `make checks` runs them on the flow's
-own extraction (run 09 gives both).
+Every figure below comes from run 15, the clean `make signoff` of commit
+4dc230c (see `runs/`). "Sign-off" figures come from the whole sign-off
+runs of the two levels; "flat" figures from the project's flat timing and
+clock tree scripts, which read both levels' netlists with the parasitics
+that sign-off extracted.
 
-| Target | Specification | Measured | Run, commit |
-|---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C, 5% OCV) | 8.51 ns, setup slack >= 0 | rap_group +0.323 ns, rap_top +1.335 ns (sign-off); flat across both levels +0.322 ns on sign-off's extraction | 07, 08, 09; 8bb51f9 |
-| Hold, fast corner | >= 0 | rap_group +0.026 ns, rap_top +0.091 ns (sign-off); flat +0.026 ns | 07, 08, 09; 8bb51f9 |
-| Scan shift, 25 MHz | setup and hold >= 0 | rap_group +25.011 / +0.026 ns, rap_top +2.554 / +0.091 ns (sign-off, mode shift) | 07, 08; 8bb51f9 |
-| Throughput | one vector every 32 cycles | 32 cycles per vector (bench workload; sign-off goal at most 32) | 08; 8bb51f9 |
-| Broadcast latency | at most 4 cycles, equal for the four partitions | 4 cycles to each beamformer's operand register; equality at the partition pins asserted in every run | 08 (bench); 8bb51f9 |
-| Clock insertion from clk | at most 5.1 ns | 3.172 ns slow, 1.379 ns fast, deepest of 10,333 sinks (flat, sign-off's extraction) | 09; 8bb51f9 |
-| Clock skew, both levels | at most 0.7 ns | 0.182 ns slow, 0.102 ns fast (flat, sign-off's extraction) | 09; 8bb51f9 |
-| Sample / map port budgets | 3.4 ns / 4.3 ns from the mean arrival | met in both modes (sign-off slack; worst top path map_ready +1.335 ns) | 08; 8bb51f9 |
-| Static IR drop per rail | 1.5% per level, 3% across both | rap_group 0.058%, rap_top 0.180% with the partitions' power | 07, 08; 8bb51f9 |
-| Power, workload, typical corner | none | rap_group 18.22 mW, rap_top 81.73 mW in all | 07, 08; 8bb51f9 |
-| Partition start utilization | 52% | 51.5% at start, 61.7% placed (floorplan check) | 07 build; 8bb51f9 |
-| Channel between partitions | at most 40 um | 39.84 um | 08 build; 8bb51f9 |
-| Die area | none | rap_group 1,539.84 x 876.96 um = 1,350,378 um2; rap_top 3,165.12 x 1,946.70 um = 6,161,539 um2 | 07, 08; 8bb51f9 |
-| Cells | 18,500 per partition, 12,000 top (estimates) | 18,076 and 7,606 logic cells at synthesis | 07, 08; 8bb51f9 |
-| Coverage and mutants | sign-off's bars | rap_group 100% lines and branches, rap_top 99.72% / 99.78%; mutants 28 of 30 and 26 of 30 caught, each survivor explained in the test plan | 07, 08; 8bb51f9 |
-| DRC, LVS, antennas | clean | clean at both levels (kit deck, 862 rules); strict antenna deck on the merged GDS: no marker | 07, 08, 09; 8bb51f9 |
+| Target | Specification | Measured |
+|---|---|---|
+| Core clock, slow corner (1.08 V, 125 C, 5% OCV) | 8.51 ns, setup slack >= 0 | rap_group +0.402 ns, rap_top +1.136 ns (sign-off); flat +0.401 ns |
+| Hold, fast corner | >= 0 | rap_group +0.077 ns, rap_top +0.096 ns (sign-off); flat +0.030 ns |
+| Scan shift, 25 MHz | setup and hold >= 0 | setup rap_group +18.202 ns, rap_top +2.127 ns; hold as in function (sign-off, mode shift) |
+| Throughput | one vector every 32 cycles | 32 cycles per vector in the workload and in the full-rate run at the limits (sign-off goal at most 32) |
+| Broadcast latency | at most 4 cycles, equal for the four partitions | 4 cycles to each beamformer's operand register; equality at the partition pins asserted in every run |
+| Clock insertion from clk | at most 5.1 ns | 3.228 ns slow, 1.395 ns fast, latest of 10,333 sinks (flat) |
+| Clock skew, both levels | at most 0.7 ns | 0.236 ns slow, 0.113 ns fast (flat) |
+| Sample / map port budgets | 3.4 ns / 4.3 ns from the mean arrival | met in both modes at every corner (sign-off) |
+| Partition port budgets | met by both sides | met by both sides at both corners; worst setup margin +0.213 ns on the top's side and +0.710 ns on the partition's, worst hold margin +0.049 ns and +0.128 ns (`make budgets`) |
+| Static IR drop per rail | 1.5% per level, 3% across both | rap_group 0.060%, rap_top 0.185% with the partitions' power |
+| Power, workload, typical corner | none | rap_group 17.99 mW, rap_top 80.74 mW in all |
+| Partition start utilization | 52% | 51.5% at start, 61.6% placed (floorplan check) |
+| Channel between partitions | at most 40 um | 39.84 um |
+| Die area | goals 1,350,400 and 6,161,600 um2 | rap_group 1,539.84 x 876.96 um = 1,350,378 um2; rap_top 3,165.12 x 1,946.70 um = 6,161,539 um2 |
+| Cells | 18,500 per partition, 12,000 top (estimates) | 18,076 and 7,595 logic cells at synthesis, without buffers and ties |
+| Coverage and mutants | sign-off's bars | rap_group 100% lines and branches, rap_top 99.72% / 99.78%; mutants 28 of 30 at rap_group and 26 of 30 at rap_top, each survivor explained in the test plan; 8 of 8 planted faults caught |
+| DRC, LVS, antennas | clean | clean at both levels (kit deck); strict antenna deck on the merged GDS: no marker |
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. It holds the RTL frozen at
+8bb51f9, both levels' flows to GDS with the post-route repair stage, the
+sign-off configurations, the bench with its 13 runs (12 at each level), the
+project's own checks, and the documents. From a clean checkout of 4dc230c,
+`make signoff` and then `make handoff` passed (run 15). The commits since
+then change only documents, pictures, run records and two comments in the
+partition's constraints, and run 16 repeats both from a clean checkout of
+the tagged commit.
+
+What stays open is listed in the documents and summarized here:
+
+- Surviving mutants: three in the partition's draw and six in the top's
+  (sign-off's mutant check, run 15). Each is explained in section 6 of the
+  test plan, as a change that no port shows or that only an excluded input
+  reaches.
+- Runs that the bench does not make (test plan, section 5): sums above
+  about 2^29.1 in the partition's own sign-off, the second backpressure seed
+  in the top's bench, frequency steps of more than 129 dwells and STEP bits
+  2 to 6 at the end of a step, LANES = 1 outside a separate copy, and a
+  test-mode reset shorter than a clock period.
+- The top's Liberty views model the functional mode only, and leave the
+  register port's asynchronous bounds to the chip (integration notes,
+  section 3).
+- The partition is timed with output loads measured on an earlier top. The
+  routed top now loads some pins more (`pw_valid` of one copy 0.211 pF
+  against 0.150 pF) and drives its inputs with slower slews, which only
+  flat timing covers (partition budgets, section 5). Hold on `scan_in` at
+  the fast corner is the top's thinnest budget margin, +0.049 ns.
+- Sign-off's `rtl` check is not repeatable on the partition: on one layout
+  it passed twice and failed twice, pairing 1,108 registers fewer when it
+  failed (run 15, section 3). The equivalence checker proves the placed
+  netlist equal to the RTL, and sign-off's `equiv` check passed every time.
+- Some later steps of `make signoff` run the partition's synthesis counts,
+  floorplan and placement again, with the same result (run 15, section 3).
+- The post-route repair margins (0.10 ns setup, 0.03 ns hold, 10% of a
+  limit) come from comparing the flow's and sign-off's extraction on these
+  layouts, not from a model of the difference.
+
+The hand-off set is built by `make signoff` followed by `make handoff`,
+into `build/handoff/` with a manifest of every file's checksum and the
+commit; the integration notes list its files.
 
 ## Layout
 
@@ -78,10 +119,12 @@ generated file.
 |---|---|
 | `make -j 3 ci` | The test command: sign-off's lock, design, bench, coverage, mutant and fault checks at both levels, the partition's flow through placement with its equivalence proof, the early sign-off of both placed levels, and the floorplan and scan rules |
 | `make place-rap_group place-rap_top` | Synthesis, floorplan, power grid, scan and placement of each level |
-| `make final-rap_group final-rap_top` | Clock tree, routing, fill and GDS of each level |
+| `make final-rap_group final-rap_top` | Clock tree, routing, post-route repair, fill and GDS of each level; the repair stage (`make eco-<level>`) reports in `build/<level>/eco_report.txt` |
 | `make checks` | Scan shift, four-state, flat timing, clock tree and strict antenna checks (`make test-checks` feeds them bad inputs) |
 | `make checks-signoff-rc` | Flat timing and clock tree on the parasitics of the whole sign-off runs |
-| `make signoff` | Every level to GDS, the sign-off of both levels and the own checks |
+| `make signoff` | Every level to GDS, the sign-off of both levels and the own checks, with each step's wall time in `build/stage_times.txt` and the own checks' results in `build/own_checks.txt` (`make -j 2 signoff THREADS=6` takes about 35 minutes) |
+| `make budgets` | The partition's port budgets measured on the routed top, both sides' slack |
+| `make handoff` | The hand-off set in `build/handoff/`, after `make signoff` |
 | `make pictures` | The placed and routed layout pictures in `doc/images/` |
 | `signoff run signoff/rap_group.toml` | The sign-off of a level (`rap_top.toml` for the top) |
 
@@ -94,7 +137,8 @@ generated file.
 |---|---|
 | `doc/specification.rst` | Design, rates, memories, clocking, floorplan, power grid, budgets |
 | `doc/interface.rst` | Ports, registers, formats and the outcome of every shared-resource case |
-| `doc/budgets.rst` | The partition's port budgets, derived from the top floorplan |
+| `doc/budgets.rst` | The partition's port budgets, derived from the routed top, with both sides' slack |
+| `doc/integration.rst` | The hand-off set and what the chip must give the block |
 | `doc/design_review.rst` | Review findings, their fixes and the tests that cover them |
 | `tb/test_plan.rst` | The testbench's runs and what each checks |
 | `runs/README.rst` | The table of flow runs, with a record of each run that decided something |
