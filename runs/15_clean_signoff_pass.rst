@@ -93,4 +93,8 @@ passed in every run.
 
 Twice during the run the partition's synthesis counts, floorplan and
 placement were run again by a later step, each time with the same result,
-so nothing after them was redone. The cause was not found.
+so nothing after them was redone. The equivalence proof above had been run
+on this build folder from another checkout, naming the folder by its full
+path, and the stage stamps hold the paths of their inputs, so the run's
+own steps found them changed. Run 16, which nothing else touched, ran every
+stage once.

@@ -38,6 +38,11 @@ Run  Level      Stage reached         WNS (ns)   TNS (ns)   Hold      Overflow  
 13   rap_group  clean sign-off, PASS  +0.402     0.000      +0.077    -         0      331,921
 13   rap_top    clean sign-off, FAIL  +1.136     0.000      +0.096    -         0      180,458
 14   both       recorded again        +0.402     0.000      +0.077    -         0      -
+15   rap_group  clean sign-off, PASS  +0.402     0.000      +0.077    -         0      331,921
+15   rap_top    clean sign-off, PASS  +1.136     0.000      +0.096    -         0      180,458
+15   both       flat, sign-off RC     +0.401     0.000      +0.030    -         -      -
+16   rap_group  release, PASS         +0.402     0.000      +0.077    -         0      331,921
+16   rap_top    release, PASS         +1.136     0.000      +0.096    -         0      180,458
 ===  =========  ====================  =========  =========  ========  ========  =====  ==============
 
 ``signoff.csv`` in this folder is generated: ``signoff run

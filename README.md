@@ -84,8 +84,6 @@ What stays open is listed in the documents and summarized here:
   it passed twice and failed twice, pairing 1,108 registers fewer when it
   failed (run 15, section 3). The equivalence checker proves the placed
   netlist equal to the RTL, and sign-off's `equiv` check passed every time.
-- Some later steps of `make signoff` run the partition's synthesis counts,
-  floorplan and placement again, with the same result (run 15, section 3).
 - The post-route repair margins (0.10 ns setup, 0.03 ns hold, 10% of a
   limit) come from comparing the flow's and sign-off's extraction on these
   layouts, not from a model of the difference.
