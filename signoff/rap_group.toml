@@ -51,7 +51,7 @@ input_ns = [-0.1, 1.2]
 
 [[timing.port]]
 name     = ["pw_ready"]
-input_ns = [0.0, 2.3]
+input_ns = [0.0, 2.8]
 
 [[timing.port]]
 name      = ["pw_data"]
@@ -70,7 +70,7 @@ load_ff = 180.0
 [[timing.port]]
 name     = ["rst_n"]
 modes    = ["func"]
-input_ns = [-0.1, 1.2]
+input_ns = [-0.1, 1.5]
 
 [[timing.port]]
 name     = ["rst_n"]

@@ -35,8 +35,9 @@ source [file join [file dirname [info script]] ports.sdc]
 # ----------------------------------------------------------------------------
 
 # rst_n comes from the top's reset register for this partition, which stands
-# at the pin mouth beside the broadcast registers and is timed like them.
-set_input_delay {*}$outside -max  1.2 [get_ports rst_n]
+# beside the broadcast registers. Its test-mode bypass and the mouth buffer
+# add two stages, so it gets 0.3 ns more than they do.
+set_input_delay {*}$outside -max  1.5 [get_ports rst_n]
 set_input_delay {*}$outside -min -0.1 [get_ports rst_n]
 
 # ----------------------------------------------------------------------------

@@ -16,7 +16,12 @@ set diodes 0
 proc add_diode {net x y} {
   set master $::diode_master
   set inst [odb::dbInst_create $::block $master partition_diode_$::diodes]
+
+  # The stubs between the pins and their mouth buffers are dont_touch.
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$inst findITerm $::diode_pin] connect $net
+  $net setDoNotTouch $held
   $inst setLocation [expr {round($x * $::dbu - [$master getWidth] / 2.0)}] \
                     [expr {round($y * $::dbu - [$master getHeight] / 2.0)}]
   $inst setPlacementStatus PLACED

@@ -30,6 +30,10 @@ remove_regions
 
 source flow/common/scan_stitch.tcl
 
+if {[info exists partition_cells]} {
+  source flow/common/partition_mouths.tcl
+}
+
 check_macros
 check_supplies 0
 check_constrained

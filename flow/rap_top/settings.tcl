@@ -50,6 +50,17 @@ set partition_cells     {rap_group}
 set partition_clock_pin clk
 
 # ----------------------------------------------------------------------------
+# Partition pins
+# ----------------------------------------------------------------------------
+
+# Inputs get a buffer stronger than the partition's driving cell, outputs one
+# whose pin is well under the partition's least load. The offset puts them in
+# the first row past the partition's halo.
+set partition_input_mouth  sg13g2_buf_8
+set partition_output_mouth sg13g2_buf_4
+set partition_mouth_offset 5.0
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 
