@@ -19,6 +19,14 @@ HANDOFF_BUDGETS_CSV ?= $(or $(BUDGETS),$(BUILD)/budgets)/budgets.csv
 HANDOFF_TOP   := rap_top
 HANDOFF_MODES := func shift
 
+# The functional views keep the plain names, such as rap_top_slow.lib, and
+# every other mode's views carry the mode, such as rap_top_shift_slow.lib.
+handoff_view = $(HANDOFF)/$(1)/$(1)$(if $(filter-out func,$(2)),_$(2))_$(3).lib
+
+# Ports that each mode's view of the top must time, whatever else it excuses
+HANDOFF_TIMED_func  := sample_valid sample_data[*] sample_ready map_valid map_data[*] map_last map_ready
+HANDOFF_TIMED_shift := scan_in[*] scan_out[*]
+
 # Sign-off names its parasitics by the corners of the cell libraries.
 handoff_rc = $(CELL_CORNER_$(1))
 
@@ -37,8 +45,11 @@ HANDOFF_REPORTS := $(foreach corner,$(TIMING_CORNERS),$(HANDOFF)/reports/flat_ti
   $(HANDOFF)/reports/clock_tree_$(corner).txt) \
   $(foreach level,$(LEVELS),$(HANDOFF)/reports/signoff_$(level).txt) $(HANDOFF)/reports/$(HANDOFF_TOP)_liberty.txt
 
-HANDOFF_VIEWS := $(foreach level,$(LEVELS),$(call handoff_level_views,$(level))) $(HANDOFF_PARTITION_FILES) \
-  $(HANDOFF_REPORTS) $(HANDOFF)/reports/readback.txt
+HANDOFF_TOP_MODE_VIEWS := $(foreach mode,$(filter-out func,$(HANDOFF_MODES)),$(foreach corner,$(CORNERS), \
+  $(call handoff_view,$(HANDOFF_TOP),$(mode),$(corner))))
+
+HANDOFF_VIEWS := $(foreach level,$(LEVELS),$(call handoff_level_views,$(level))) $(HANDOFF_TOP_MODE_VIEWS) \
+  $(HANDOFF_PARTITION_FILES) $(HANDOFF_REPORTS) $(HANDOFF)/reports/readback.txt
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -67,7 +78,8 @@ handoff-flat: handoff-signoff
 handoff: $(filter-out $(HANDOFF)/reports/readback.txt,$(HANDOFF_VIEWS)) budgets
 	@rm -f $(HANDOFF)/manifest.txt $(HANDOFF)/reports/readback.txt
 	@$(foreach level,$(LEVELS),$(call handoff_layout_check,$(level)) &&) true
-	@$(foreach level,$(LEVELS),$(foreach corner,$(CORNERS),$(call handoff_liberty_check,$(level),$(corner)) &&)) true
+	@$(foreach level,$(LEVELS),$(foreach corner,$(CORNERS),$(call handoff_liberty_check,$(level),$(corner),func) &&)) true
+	@$(foreach mode,$(filter-out func,$(HANDOFF_MODES)),$(foreach corner,$(CORNERS),$(call handoff_liberty_check,$(HANDOFF_TOP),$(corner),$(mode)) &&)) true
 	@$(foreach level,$(LEVELS),$(foreach corner,$(CORNERS),$(call handoff_parasitics_check,$(level),$(corner)) &&)) true
 	@$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc_check,$(level),$(mode)) &&)) true
 	@cut -c1-160 $(HANDOFF)/reports/readback.txt
@@ -81,12 +93,12 @@ handoff: $(filter-out $(HANDOFF)/reports/readback.txt,$(HANDOFF_VIEWS)) budgets
 # views of its partitions.
 handoff_libs = $(call corner_libs,$(2)) $(foreach block,$(BLOCKS_$(1)),$(HANDOFF)/$(block)/$(block)_$(2).lib)
 
-# handoff_env(level, corners, parasitics, own view): a level's hand-off
-# netlist read at the corners named, with its parasitics and with its own
-# timing view where those arguments are not empty
+# handoff_env(level, corners, parasitics, mode): a level's hand-off netlist
+# read at the corners named, with its parasitics where that argument is not
+# empty, and with its own timing view of the mode where one is named
 handoff_env = HANDOFF_LEVEL=$(1) HANDOFF_CORNERS="$(2)" HANDOFF_NETLIST=$(HANDOFF)/$(1)/$(1).v \
   $(foreach corner,$(2),HANDOFF_LIBS_$(corner)="$(strip $(call handoff_libs,$(1),$(corner)) \
-    $(if $(4),$(HANDOFF)/$(1)/$(1)_$(corner).lib))" \
+    $(if $(4),$(call handoff_view,$(1),$(4),$(corner))))" \
     $(if $(3),HANDOFF_SPEF_$(corner)=$(HANDOFF)/$(1)/$(1)_$(call handoff_rc,$(corner)).spef))
 
 # handoff_run(log, command): a step with its log, whose end is shown when it
@@ -160,24 +172,28 @@ $(HANDOFF)/$(HANDOFF_TOP)/$(HANDOFF_TOP).lef: $(BUILD)/$(HANDOFF_TOP)/6_final.od
 	@$(call handoff_run,$(HANDOFF_TOP)_lef,HANDOFF_DB=$< HANDOFF_LEF=$@ $(RUN_CHECK_LAYOUT) scripts/handoff/top_lef.tcl)
 	@grep -h '^handoff:' $(HANDOFF_LOGS)/$(HANDOFF_TOP)_lef.log
 
-# One corner a session, on the parasitics of the same corner
+# One mode and one corner a session, on the parasitics of the same corner.
+# The functional views keep their log names, such as rap_top_views_slow.
+handoff_view_log = $(HANDOFF_TOP)_views$(if $(filter-out func,$(1)),_$(1))_$(2)
+
 handoff_view_inputs = $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_$(call handoff_rc,$(2)).spef \
-  $(foreach block,$(BLOCKS_$(1)),$(HANDOFF)/$(block)/$(block)_$(2).lib) constraints/$(1)/func.sdc constraints/$(1)/ports.sdc \
+  $(foreach block,$(BLOCKS_$(1)),$(HANDOFF)/$(block)/$(block)_$(2).lib) $(wildcard constraints/$(1)/*.sdc) \
   scripts/handoff/design.tcl scripts/handoff/top_views.tcl
 
 define handoff_top_view
-$(HANDOFF)/$(HANDOFF_TOP)/$(HANDOFF_TOP)_$(1).lib: $(call handoff_view_inputs,$(HANDOFF_TOP),$(1))
-	@$$(call handoff_run,$(HANDOFF_TOP)_views_$(1),$$(call handoff_env,$(HANDOFF_TOP),$(1),parasitics) \
-	  HANDOFF_SOURCE_SDC=constraints/$(HANDOFF_TOP)/func.sdc HANDOFF_WORK=$(HANDOFF_LOGS)/$(HANDOFF_TOP)_views_$(1) \
+$(call handoff_view,$(HANDOFF_TOP),$(1),$(2)): $(call handoff_view_inputs,$(HANDOFF_TOP),$(2))
+	@$$(call handoff_run,$(call handoff_view_log,$(1),$(2)),$$(call handoff_env,$(HANDOFF_TOP),$(2),parasitics) \
+	  HANDOFF_SOURCE_SDC=constraints/$(HANDOFF_TOP)/$(1).sdc HANDOFF_WORK=$(HANDOFF_LOGS)/$(call handoff_view_log,$(1),$(2)) \
 	  HANDOFF_LIB=$$@ $(RUN_CHECK_LAYOUT) scripts/handoff/top_views.tcl)
-	@grep -h '^handoff:' $(HANDOFF_LOGS)/$(HANDOFF_TOP)_views_$(1).log
+	@grep -h '^handoff:' $(HANDOFF_LOGS)/$(call handoff_view_log,$(1),$(2)).log
 
 endef
-$(foreach corner,$(CORNERS),$(eval $(call handoff_top_view,$(corner))))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(eval $(call handoff_top_view,$(mode),$(corner)))))
 
-$(HANDOFF)/reports/$(HANDOFF_TOP)_liberty.txt: $(foreach corner,$(CORNERS),$(HANDOFF)/$(HANDOFF_TOP)/$(HANDOFF_TOP)_$(corner).lib)
-	@grep -h '^handoff:' $(foreach corner,$(CORNERS),$(HANDOFF_LOGS)/$(HANDOFF_TOP)_views_$(corner).log) \
-	  | sed 's/^handoff: //' > $@
+$(HANDOFF)/reports/$(HANDOFF_TOP)_liberty.txt: \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(call handoff_view,$(HANDOFF_TOP),$(mode),$(corner))))
+	@grep -h '^handoff:' $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS), \
+	  $(HANDOFF_LOGS)/$(call handoff_view_log,$(mode),$(corner)).log)) | sed 's/^handoff: //' > $@
 
 # ----------------------------------------------------------------------------
 # Constraints, resolved
@@ -229,10 +245,16 @@ handoff_layout_check = $(call handoff_run,readback_$(1)_layout,$(HANDOFF_PYTHON)
   $(foreach block,$(BLOCKS_$(1)),--partition $(block) --copies $(words $(INSTANCES_$(block))))) \
   && $(call handoff_verdict,readback_$(1)_layout)
 
-handoff_liberty_check = $(call handoff_run,readback_$(1)_$(2)_lib,$(call handoff_env,$(1),$(2),,own view) \
-  HANDOFF_LIB=$(HANDOFF)/$(1)/$(1)_$(2).lib HANDOFF_SDC=$(HANDOFF)/$(1)/$(1)_func.sdc \
+# handoff_liberty_check(level, corner, mode): the top's views are checked
+# against the constraints of their own mode, with the ports that the mode
+# must time. A partition's views are those of the functional mode.
+handoff_liberty_log = readback_$(1)$(if $(filter-out func,$(3)),_$(3))_$(2)_lib
+
+handoff_liberty_check = $(call handoff_run,$(call handoff_liberty_log,$(1),$(2),$(3)),$(call handoff_env,$(1),$(2),,$(3)) \
+  HANDOFF_LIB=$(call handoff_view,$(1),$(3),$(2)) HANDOFF_SDC=$(HANDOFF)/$(1)/$(1)_$(3).sdc \
+  $(if $(filter $(1),$(HANDOFF_TOP)),HANDOFF_TIMED="$(HANDOFF_TIMED_$(3))") \
   $(RUN_CHECK_LAYOUT) scripts/handoff/liberty_readback.tcl) \
-  && $(call handoff_verdict,readback_$(1)_$(2)_lib)
+  && $(call handoff_verdict,$(call handoff_liberty_log,$(1),$(2),$(3)))
 
 handoff_parasitics_check = $(call handoff_run,readback_$(1)_$(2)_spef,$(call handoff_env,$(1),$(2),parasitics) \
   HANDOFF_CHECK=parasitics $(RUN_CHECK_LAYOUT) scripts/handoff/timing_readback.tcl) \

@@ -7,11 +7,11 @@
 
 source [file join [file dirname [info script]] design.tcl]
 
-set view   $::env(HANDOFF_LIB)
-set corner [lindex $corners 0]
-set cell   [sta::find_liberty_cell $level]
-if {$cell eq "NULL" || [llength [get_lib_cells -quiet ${level}_$corner/$level]] != 1} {
-  handoff_failed "[file tail $view] has no cell $level in a library ${level}_$corner"
+set view    $::env(HANDOFF_LIB)
+set library [file rootname [file tail $view]]
+set cell    [sta::find_liberty_cell $level]
+if {$cell eq "NULL" || [llength [get_lib_cells -quiet $library/$level]] != 1} {
+  handoff_failed "[file tail $view] has no cell $level in a library $library"
 }
 
 # ----------------------------------------------------------------------------
@@ -43,7 +43,7 @@ foreach command [split [regsub -all {\\\n} $constraints { }] \n] {
 
 set faults {}
 set view_ports {}
-foreach pin [get_lib_pins ${level}_$corner/$level/*] {
+foreach pin [get_lib_pins $library/$level/*] {
   dict set view_ports [get_property $pin name] [get_property $pin direction]
 }
 set netlist_ports {}
@@ -90,6 +90,20 @@ proc unread {port} {
   return [expr {[llength $loads] + [llength $outputs] == 0}]
 }
 
+# Ports that the mode must time, which no reason excuses
+set required {}
+if {[info exists ::env(HANDOFF_TIMED)]} {
+  foreach pattern $::env(HANDOFF_TIMED) {
+    set matched [get_ports -quiet $pattern]
+    if {[llength $matched] == 0} {
+      lappend faults "no port matches $pattern, which this mode must time"
+    }
+    foreach port $matched {
+      dict set required [get_name $port] $pattern
+    }
+  }
+}
+
 set outputs_timed 0
 set inputs_timed  0
 set inputs_asynchronous 0
@@ -109,6 +123,8 @@ dict for {name direction} $netlist_ports {
     }
   } elseif {[has_arc $arcs $name setup $clock_port] && [has_arc $arcs $name hold $clock_port]} {
     incr inputs_timed
+  } elseif {[dict exists $required $name]} {
+    lappend faults "input $name has no setup and hold arcs to $clock_port, which this mode must time"
   } elseif {[has_arc $arcs $name setup $clock_port] && $name in $asynchronous} {
     incr inputs_asynchronous
   } elseif {$name in $held} {
@@ -159,7 +175,8 @@ set untimed_text {}
 dict for {reason names} $untimed {
   lappend untimed_text "[compact $names] ($reason)"
 }
+set required_text [expr {[dict size $required] ? ", mode ports [compact [dict keys $required]] all timed" : ""}]
 puts "READBACK PASS $level [file tail $view]: [dict size $view_ports] ports as in the netlist,\
  $outputs_timed outputs with clock-to-output, $inputs_timed inputs with setup and hold and\
- $inputs_asynchronous asynchronous inputs with setup alone from $clock_port,\
+ $inputs_asynchronous asynchronous inputs with setup alone from $clock_port$required_text,\
  untimed [expr {[llength $untimed_text] ? [join $untimed_text {, }] : {none}}]"

@@ -49,9 +49,11 @@ file delete -force $copy_dir
 # Timing view
 # ----------------------------------------------------------------------------
 
+# Library named after the file
+set library [file rootname [file tail $::env(HANDOFF_LIB)]]
 set mean [mean_clock_arrival clk]
 lassign [corner_slacks] - setup hold
-checked [list write_timing_model -corner $corner -library_name ${level}_$corner -cell_name $level $::env(HANDOFF_LIB)]
+checked [list write_timing_model -corner $corner -library_name $library -cell_name $level $::env(HANDOFF_LIB)]
 
-puts [format "handoff: %s at %s, mean clock arrival %.3f ns, setup slack %.3f ns, hold slack %.3f ns" \
-  [file tail $::env(HANDOFF_LIB)] $corner $mean $setup $hold]
+puts [format "handoff: %s at %s from %s, mean clock arrival %.3f ns, setup slack %.3f ns, hold slack %.3f ns" \
+  [file tail $::env(HANDOFF_LIB)] $corner [file tail $::env(HANDOFF_SOURCE_SDC)] $mean $setup $hold]
