@@ -30,6 +30,8 @@ File                               Contents
 ``L/L.lef``                        Abstract: pins, obstructions, supply pins
 ``L/L_slow.lib``, ``_typ``,        Timing view of the functional mode, one corner a
 ``_fast``                          session
+``rap_top/rap_top_shift_slow``     Timing view of the top in scan shift, one corner
+``.lib``, ``_typ``, ``_fast``      a session
 ``L/L.v``                          Routed netlist with scan
 ``L/L_slow_1p08V_125C.spef``,      Sign-off's extraction at each RC corner
 ``_typ_1p20V_25C``,
@@ -166,15 +168,76 @@ section 4.1).
 =================================
 
 The top's timing views are written from the routed netlist with sign-off's
-extraction of the same corner, one corner a session. They model the
-functional mode (``test_mode`` and ``scan_en`` low); no shift-mode view is
-written. Their arcs count from the ``clk`` pin with the block's tree
-included, the insertion delay is given as the clock tree path of ``clk``,
-and the inputs were timed without a driving cell. The register port's
-bounds are not in the views: the writer models ``reg_ack`` and
-``reg_rdata`` as outputs of the clock, so the chip must keep them
-asynchronous, with a bound of its own. The partition's own views, which the
-top was built from, were written from the flow's extraction.
+extraction of the same corner, one mode and one corner a session. Their
+arcs count from the ``clk`` pin with the block's tree included, the
+insertion delay is given as the clock tree path of ``clk``, and the inputs
+were timed without a driving cell. The register port's bounds are not in
+the views: the writer models ``reg_ack`` and ``reg_rdata`` as outputs of
+the clock, so the chip must keep them asynchronous, with a bound of its
+own. The partition's own views, which the top was built from, were written
+from the flow's extraction.
+
+3.1 Views by mode
+-----------------
+
+Each mode is timed with its own views and the resolved constraints of the
+same mode, as listed below. Every file holds the cell ``rap_top`` in a
+library named after the file (``rap_top_shift_slow`` in
+``rap_top_shift_slow.lib``). No view is written for capture.
+
+=====  ===================================  ======================  ====================  =========================
+Mode   Views                                Constraints             Clock                 Held in the constraints
+=====  ===================================  ======================  ====================  =========================
+func   ``rap_top_slow.lib``, ``_typ``,      ``rap_top_func.sdc``    117.5 MHz (8.51 ns)   ``test_mode`` = 0,
+       ``_fast``                                                                          ``scan_en`` = 0
+shift  ``rap_top_shift_slow.lib``,          ``rap_top_shift.sdc``   25 MHz (40 ns)        ``test_mode`` = 1,
+       ``_typ``, ``_fast``                                                                ``scan_en`` = 1
+=====  ===================================  ======================  ====================  =========================
+
+The shift views hold only while the tester keeps ``scan_en`` and
+``test_mode`` high, as the shift constraints do. Neither control has an
+arc in any view.
+
+3.2 Arcs at the ports
+---------------------
+
+The arcs that each mode's view gives at the ports are listed below. The two
+modes differ only at ``rst_n``.
+
+=============================================  =======================  =======================
+Ports                                          Functional view          Shift view
+=============================================  =======================  =======================
+``clk``                                        clock tree path,         as in function
+                                               minimum period and
+                                               pulse width
+``sample_valid``, ``sample_data``,             setup and hold to        as in function
+``map_ready``                                  ``clk``
+``sample_ready``, ``map_valid``,               clock to output          as in function
+``map_data``, ``map_last``
+``reg_req``, ``reg_write``, ``reg_addr``,      setup alone              as in function
+``reg_wdata[23:0]``                            (asynchronous)
+``reg_ack``, ``reg_rdata``                     clock to output          as in function
+``rst_n``                                      setup alone              setup and hold to
+                                               (asynchronous)           ``clk``
+``scan_in``                                    setup and hold to        as in function
+                                               ``clk``
+``scan_out``                                   clock to output          as in function
+``scan_en``, ``test_mode``,                    none                     none
+``reg_wdata[31:24]``
+=============================================  =======================  =======================
+
+In test mode ``rst_n`` resets the top's flops directly, so the setup and
+hold of ``rst_n`` in the shift view hold the recovery and removal of those
+flops. Both modes' views are built over the partition's functional views,
+so the reset paths inside the partitions count in the shift view only as
+far as the partition's functional arcs at its ``rst_n`` pin. Those paths
+are timed by the partition's own shift-mode sign-off, against its budget
+at that pin.
+
+``make handoff`` reads every view back against the constraints of its own
+mode, and fails when a view is missing or does not read, or when it leaves
+a port of its mode untimed: the sample and map ports in function, and
+``scan_in`` and ``scan_out`` in shift.
 
 4. Partition placement rules
 ============================
