@@ -48,9 +48,15 @@ BUDGET_DATA := $(BUDGETS)/layout.txt \
   $(foreach mode,$(BUDGET_MODES),$(foreach corner,$(BUDGET_CORNERS),$(BUDGETS)/top_$(mode)_$(corner).txt \
     $(BUDGETS)/partition_$(mode)_$(corner).txt))
 
+BUDGET_TABLES := $(BUDGETS)/budgets.txt $(BUDGETS)/budgets.csv $(BUDGETS)/budgets_pins.csv $(BUDGETS)/pins_verdict.txt
+
 .PHONY: budgets
 
-budgets: $(BUDGETS)/budgets.txt $(BUDGETS)/budgets.csv
+# Every call reads the verdict, and a load or slew beyond the partition's
+# fails it.
+budgets: $(BUDGET_TABLES)
+	@sed -e 's/^/budgets: /' $(BUDGETS)/pins_verdict.txt
+	@grep -q '^PASS loads and slews' $(BUDGETS)/pins_verdict.txt && ! grep -qv '^PASS' $(BUDGETS)/pins_verdict.txt
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -87,13 +93,15 @@ $(BUDGETS)/partition_%.txt: $(BUDGETS)/inputs.stamp
 # ----------------------------------------------------------------------------
 
 # The run is named by the commit of the sources, marked when the scripts or
-# constraints differ from it.
-$(BUDGETS)/budgets.txt $(BUDGETS)/budgets.csv &: $(BUDGET_DATA)
-	@rm -f $(BUDGETS)/budgets.txt $(BUDGETS)/budgets.csv
+# constraints differ from it or the constraints come from another folder.
+$(BUDGET_TABLES) &: $(BUDGET_DATA)
+	@rm -f $(BUDGET_TABLES)
 	@run="make budgets, commit $$(git rev-parse --short HEAD)"; \
 	  [ -z "$$(git status --porcelain -- scripts constraints)" ] || run="$$run with local changes to scripts or constraints"; \
+	  [ "$(BUDGET_CONSTRAINTS)" = constraints ] || run="$$run, constraints from $(BUDGET_CONSTRAINTS)"; \
 	  inputs="$$(tail -n +2 $(BUDGETS)/inputs.stamp | sed -e 's/^\([0-9a-f]\{12\}\)[0-9a-f]* */\1 /')"; \
 	  $(call budget_run,table,$(BUDGETS)/table.log,BUDGET_FOLDER=$(BUDGETS) BUDGET_MODES="$(BUDGET_MODES)" \
 	    BUDGET_CORNERS="$(BUDGET_CORNERS)" BUDGET_TEXT=$(BUDGETS)/budgets.txt BUDGET_CSV=$(BUDGETS)/budgets.csv \
+	    BUDGET_PINS_CSV=$(BUDGETS)/budgets_pins.csv BUDGET_VERDICT=$(BUDGETS)/pins_verdict.txt \
 	    BUDGET_RUN="$$run" BUDGET_INPUTS="$$inputs")
-	@tail -3 $(BUDGETS)/table.log
+	@tail -4 $(BUDGETS)/table.log

@@ -29,6 +29,21 @@ set path_groups {
   scan_out output {scan_out[*]}
 }
 
+# Pin groups of the load and slew check, which takes every signal port
+set condition_groups {
+  clk       input  {clk}
+  rst_n     input  {rst_n}
+  scan_en   input  {scan_en}
+  test_mode input  {test_mode}
+  bc_*      input  {bc_*}
+  cfg_*     input  {cfg_*}
+  pw_ready  input  {pw_ready}
+  scan_in   input  {scan_in[*]}
+  pw_valid  output {pw_valid}
+  pw_data   output {pw_data[*]}
+  scan_out  output {scan_out[*]}
+}
+
 # Port patterns take brackets as bus bits, not as sets of characters.
 proc matches {pattern name} {
   return [string match [string map {[ \\[ ] \\]} $pattern] $name]
@@ -106,27 +121,54 @@ proc pin_figures {command pin} {
   return [list $rise_low $rise_high $fall_low $fall_high]
 }
 
-# Total capacitance of the net at a pin or port, with both levels' wires
-proc net_load {object} {
-  set net [get_nets -quiet -of_objects $object]
-  if {[llength $net] != 1} {
-    return ---
-  }
-  with_output_to_variable text [list report_net -digits 4 [get_full_name $net]]
+# Total capacitance of a net with its pins and, where the levels are read
+# flat, with the wires of both levels
+proc net_load {net} {
+  with_output_to_variable text [list report_net -digits 6 [get_full_name $net]]
   if {![regexp {Total capacitance: (\S+)} $text -> range] || ![string is double -strict [set load [lindex [split $range -] end]]]} {
     budget_failed "report_net [get_full_name $net]: no total capacitance"
   }
   return $load
 }
 
-# Slew at an input pin or port, or the load on an output one: what the
-# partition's constraints stand in for with a driving cell and a load
-proc pin_condition {object direction} {
-  if {$direction eq "input"} {
-    set slew [get_property $object slew_max]
-    return [expr {[string is double -strict $slew] ? $slew : "---"}]
+# Worst slew, rise or fall, at the cells on a net, or none without a cell.
+# The timer gives a net held constant by the mode no real slew, so such a
+# net is reported as constant.
+proc receiver_slew {net} {
+  set pins [get_pins -quiet -of_objects $net -filter "direction == input"]
+  if {[llength $pins] > 0 && [llength [lsearch -all -inline -not -regexp [lmap pin $pins {sta::pin_sim_logic_value $pin}] {^[01]$}]] == 0} {
+    return constant
   }
-  return [net_load $object]
+  set worst none
+  foreach pin $pins {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew]} {
+      budget_failed "slew at [get_full_name $pin]: can't read '$slew'"
+    }
+    if {$worst eq "none" || $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+# Group and direction of a partition port in the load and slew check
+proc condition_group {port direction} {
+  set found {}
+  foreach {group group_direction patterns} $::condition_groups {
+    foreach pattern $patterns {
+      if {[matches $pattern $port]} {
+        lappend found $group $group_direction
+      }
+    }
+  }
+  if {[llength $found] != 2} {
+    budget_failed "port $port falls in [expr {[llength $found] / 2}] pin groups of the load and slew check"
+  }
+  if {[lindex $found 1] ne $direction} {
+    budget_failed "port $port is an $direction, and its group [lindex $found 0] holds [lindex $found 1]s"
+  }
+  return [lindex $found 0]
 }
 
 proc pick {function values} {
@@ -137,17 +179,31 @@ proc pick {function values} {
   return [tcl::mathfunc::$function {*}$numbers]
 }
 
-# Budgets and uncertainties as the timer holds them, from its own SDC
+# Budgets, uncertainties and output loads as the timer holds them, from its
+# own SDC
 proc constraint_figures {} {
   set file [file join [file dirname $::data_file] [file rootname [file tail $::data_file]].sdc]
   write_sdc -no_timestamp $file
   set delays {}
   set uncertainty {}
+  set loads {}
   set channel [open $file]
   foreach line [split [read $channel] \n] {
     if {[regexp {^set_clock_uncertainty -(setup|hold) (\S+) } $line -> side value]} {
       dict set uncertainty $side $value
     }
+
+    # Pin and wire loads add up. A load by corner or by min and max is not
+    # expected, so every other form stops the run.
+    if {[string match set_load* $line]} {
+      if {![regexp {^set_load -(pin|wire)_load (\S+) \[get_ports \{([^\}]+)\}\]$} $line -> - value port]
+          || ![string is double -strict $value]} {
+        budget_failed "can't read '$line' in $file"
+      }
+      dict set loads $port [expr {([dict exists $loads $port] ? [dict get $loads $port] : 0.0) + $value}]
+      continue
+    }
+
     if {![regexp {^set_(input|output)_delay (\S+) .*\[get_ports \{([^\}]+)\}\]$} $line -> kind value port]} {
       continue
     }
@@ -171,7 +227,7 @@ proc constraint_figures {} {
       budget_failed "no $side uncertainty on $::clock_name in $file"
     }
   }
-  return [list $delays $uncertainty]
+  return [list $delays $uncertainty $loads]
 }
 
 # ============================================================================
@@ -352,8 +408,41 @@ if {$step eq "top"} {
           }
         }
         lappend records [list pin $instance $group $port $direction $top_max $top_min $setup_slack $hold_slack \
-          $tied $register $register_offset [pin_condition $pin $direction] $stages]
+          $tied $register $register_offset $stages]
       }
+    }
+
+    # Loads and slews at every signal pin. The partition's own net behind a
+    # pin is found by the port's name, which the partition's session holds
+    # to be the name of the port's net.
+    foreach pin [get_pins $instance/*] {
+      set name      [get_full_name $pin]
+      set port      [string range $name [string length $instance/] end]
+      set direction [get_property $pin direction]
+      set group     [condition_group $port $direction]
+      set inner     [get_nets -quiet $name]
+      if {[llength $inner] != 1} {
+        budget_failed "$instance has no net $port behind its pin"
+      }
+
+      # The flat net holds both levels' wires and pins. The table takes the
+      # partition's own share off, as its session measures it.
+      if {$direction eq "output"} {
+        lappend records [list condition $instance $group $port output load [net_load $inner]]
+        continue
+      }
+
+      set outer [get_nets -quiet -of_objects $pin]
+      if {[llength $outer] != 1} {
+        budget_failed "$name has no net on the top's side"
+      }
+      set slew [receiver_slew $inner]
+      foreach other [get_pins -quiet -of_objects $outer] {
+        if {[regexp {/L_(HI|LO)$} [get_full_name $other]]} {
+          set slew tied
+        }
+      }
+      lappend records [list condition $instance $group $port input slew $slew]
     }
   }
 
@@ -398,9 +487,35 @@ if {$step eq "partition"} {
   if {!$::clock_tree_built} {
     budget_failed "the budgets count from the clock tree's mean arrival, and the stage read has no tree"
   }
-  lassign [constraint_figures] delays uncertainty
+  lassign [constraint_figures] delays uncertainty loads
   lassign [mean_arrival ""] mean count
   set records [list [list mean $top $mean $count]]
+
+  # Loads and slews at every signal port. An input is driven by the cell of
+  # the constraints, and an output carries their load beyond the port, so
+  # the partition's own share of an output net is its load less that.
+  foreach port [concat [all_inputs] [all_outputs]] {
+    set name      [get_full_name $port]
+    set direction [get_property $port direction]
+    set group     [condition_group $name $direction]
+    set net       [get_nets -quiet -of_objects $port]
+    if {[llength $net] != 1 || [get_full_name $net] ne $name} {
+      budget_failed "port $name is on net '[join [lmap item $net {get_full_name $item}]]', and the top's session looks for $name"
+    }
+    if {$direction eq "input"} {
+      lappend records [list condition $group $name input slew [receiver_slew $net]]
+      continue
+    }
+    if {![dict exists $loads $name]} {
+      budget_failed "the constraints give output $name no load"
+    }
+    set limit [dict get $loads $name]
+    set own   [expr {[net_load $net] - $limit}]
+    if {$own < 0.0} {
+      budget_failed "output $name carries [net_load $net] pF in all, less than its set load of $limit pF"
+    }
+    lappend records [list condition $group $name output load $limit $own]
+  }
 
   foreach {group direction patterns} $path_groups {
     set ports [get_ports -quiet $patterns]
@@ -411,7 +526,7 @@ if {$step eq "partition"} {
       set name [get_full_name $port]
       set budget_max [expr {[dict exists $delays [list $name max]] ? [dict get $delays [list $name max]] : "---"}]
       set budget_min [expr {[dict exists $delays [list $name min]] ? [dict get $delays [list $name min]] : "---"}]
-      lappend records [list budget $group $name $budget_max $budget_min [pin_condition $port $direction]]
+      lappend records [list budget $group $name $budget_max $budget_min]
     }
     set side [expr {$direction eq "input" ? "-from" : "-to"}]
     foreach delay {max min} {
@@ -507,6 +622,7 @@ foreach record [read_records $folder/layout.txt] {
       dict set masters [lindex $record 1] [lindex $record 4]
     }
     port      { dict set ports [lindex $record 1] [lrange $record 2 3] }
+    default   { budget_failed "can't read '$record' in layout.txt" }
   }
 }
 foreach instance $instances {
@@ -553,7 +669,8 @@ proc cell_box {pattern} {
 set rows {}
 set means {}
 set places {}
-set conditions {}
+set alone_conditions {}
+set top_conditions {}
 set port_slacks {}
 foreach mode $modes {
   foreach corner $corners {
@@ -565,11 +682,10 @@ foreach mode $modes {
     foreach record $partition_records {
       switch [lindex $record 0] {
         mean   { dict set means $corner partition [lrange $record 2 3] }
-        budget {
-          dict set budgets [lindex $record 2] [lrange $record 3 4]
-          dict lappend conditions [list $mode $corner [lindex $record 1] alone] [lindex $record 5]
-        }
-        slack  { dict set partition_slacks [lindex $record 1] [lindex $record 2] [lrange $record 3 end] }
+        budget    { dict set budgets [lindex $record 2] [lrange $record 3 4] }
+        slack     { dict set partition_slacks [lindex $record 1] [lindex $record 2] [lrange $record 3 end] }
+        condition { dict set alone_conditions $mode $corner [lindex $record 2] [lrange $record 1 end] }
+        default   { budget_failed "can't read '$record' in partition_${mode}_$corner.txt" }
       }
     }
 
@@ -584,10 +700,9 @@ foreach mode $modes {
             set top_level [lindex $record 1]
           }
         }
-        pin   {
-          lappend pins [lrange $record 1 end]
-          dict lappend conditions [list $mode $corner [lindex $record 2] top] [lindex $record 12]
-        }
+        pin       { lappend pins [lrange $record 1 end] }
+        condition { dict lappend top_conditions [list $mode $corner] [lrange $record 1 end] }
+        default   { budget_failed "can't read '$record' in top_${mode}_$corner.txt" }
       }
     }
     if {![info exists period]} {
@@ -631,7 +746,7 @@ foreach mode $modes {
           dict set timed $instance 1
           set top_slack [expr {$delay eq "max" ? $budget - $top_delay : $top_delay - $budget}]
           if {[llength $worst] == 0 || $top_slack < [lindex $worst 0]} {
-            set worst [list $top_slack $top_delay $budget $instance $port $register $offset [lindex $pin 12]]
+            set worst [list $top_slack $top_delay $budget $instance $port $register $offset [lindex $pin 11]]
           }
         }
         foreach instance $instances {
@@ -665,6 +780,140 @@ foreach mode $modes {
       }
     }
   }
+}
+
+# ----------------------------------------------------------------------------
+# Loads and slews against the partition's
+# ----------------------------------------------------------------------------
+
+# Every pin of every copy is held to the same port of the partition alone,
+# in the same mode and corner. A load is the top's own, the flat net less
+# the partition's share. A slew is taken at the partition's cells behind the
+# pin in both sessions, because the flat reading has no timing point at the
+# pin itself.
+set group_order {}
+foreach {group direction patterns} $condition_groups {
+  lappend group_order $group
+}
+set pin_rows {}
+foreach mode $modes {
+  foreach corner $corners {
+    set place "$mode, $corner"
+    if {![dict exists $alone_conditions $mode $corner] || ![dict exists $top_conditions [list $mode $corner]]} {
+      budget_failed "no loads or slews for $place"
+    }
+    set alone [dict get $alone_conditions $mode $corner]
+    set keyed {}
+    set seen {}
+    foreach record [dict get $top_conditions [list $mode $corner]] {
+      if {[llength $record] != 6} {
+        budget_failed "can't read condition '$record' of the top, $place"
+      }
+      lassign $record instance group port direction measure value
+      if {![dict exists $alone $port]} {
+        budget_failed "$instance/$port has no port in the partition's session, $place"
+      }
+      set partition_record [dict get $alone $port]
+      lassign $partition_record partition_group - partition_direction partition_measure partition_value own
+      if {[llength $partition_record] != ($partition_direction eq "output" ? 6 : 5)} {
+        budget_failed "can't read condition '$partition_record' of the partition, $place"
+      }
+      if {[list $partition_group $partition_direction $partition_measure] ne [list $group $direction $measure]} {
+        budget_failed "$instance/$port is '$group $direction $measure' in the top and '$partition_record' alone"
+      }
+      if {[dict exists $seen $instance $port]} {
+        budget_failed "$instance/$port read twice, $place"
+      }
+      dict set seen $instance $port 1
+
+      set figure ---
+      set limit  ---
+      set margin ---
+      if {$value in {tied constant}} {
+        set status $value
+      } elseif {$value eq "none" && $partition_value eq "none"} {
+        set status unloaded
+      } else {
+        set figure [number $value "$measure at $instance/$port, $place"]
+        set limit  [number $partition_value "$measure at $port alone, $place"]
+        if {$measure eq "load"} {
+          set figure [expr {$figure - [number $own "own load of $port, $place"]}]
+        }
+        set margin [expr {$limit - $figure}]
+        set status [expr {$margin < 0.0 ? "over" : "within"}]
+      }
+      set key [format "%d %02d %s" [lsearch -exact $instances $instance] [lsearch -exact $group_order $group] $port]
+      lappend keyed [list $key [dict create instance $instance group $group port $port direction $direction \
+        measure $measure mode $mode corner $corner figure $figure limit $limit margin $margin status $status]]
+    }
+    foreach instance $instances {
+      foreach port [dict keys $alone] {
+        if {![dict exists $seen $instance $port]} {
+          budget_failed "$instance/$port has no load or slew in the top, $place"
+        }
+      }
+    }
+    foreach item [lsort -dictionary -index 0 $keyed] {
+      lappend pin_rows [lindex $item 1]
+    }
+  }
+}
+
+# Worst pin of each group, mode and corner, and of each group overall
+set unit {load pF slew ns}
+set condition_rows {}
+set verdicts {}
+foreach group $group_order {
+  set group_worst {}
+  set group_over {}
+  set group_pins {}
+  foreach mode $modes {
+    foreach corner $corners {
+      set counts {within 0 over 0 tied 0 constant 0 unloaded 0}
+      set worst {}
+      set measure {}
+      foreach row $pin_rows {
+        if {[dict get $row group] ne $group || [dict get $row mode] ne $mode || [dict get $row corner] ne $corner} {
+          continue
+        }
+        set measure [dict get $row measure]
+        dict incr counts [dict get $row status]
+        dict set group_pins [dict get $row instance]/[dict get $row port] 1
+        if {[dict get $row margin] eq "---"} {
+          continue
+        }
+        if {[llength $worst] == 0 || [dict get $row margin] < [dict get $worst margin]} {
+          set worst $row
+        }
+        if {[dict get $row status] eq "over"} {
+          dict set group_over [dict get $row instance]/[dict get $row port] 1
+          if {[llength $group_worst] == 0 || [dict get $row margin] < [dict get $group_worst margin]} {
+            set group_worst $row
+          }
+        }
+      }
+      if {$measure eq ""} {
+        budget_failed "no pin of $group in $mode at $corner"
+      }
+      lappend condition_rows [list $group $mode $corner $measure $counts $worst]
+    }
+  }
+  if {[dict size $group_over] > 0} {
+    set measure [dict get $group_worst measure]
+    lappend verdicts [format "FAIL %s %s: %d of %d pins over the partition's figure, worst %s/%s %.4f %s against %.4f %s (%s, %s)" \
+      $measure $group [dict size $group_over] [dict size $group_pins] \
+      [dict get $group_worst instance] [dict get $group_worst port] [dict get $group_worst figure] [dict get $unit $measure] \
+      [dict get $group_worst limit] [dict get $unit $measure] [dict get $group_worst mode] [dict get $group_worst corner]]
+  }
+}
+set checked 0
+foreach row $pin_rows {
+  if {[dict get $row status] in {within over}} {
+    incr checked
+  }
+}
+if {[llength $verdicts] == 0} {
+  lappend verdicts "PASS loads and slews: every one of $checked pin figures within the partition's"
 }
 
 # ----------------------------------------------------------------------------
@@ -805,25 +1054,28 @@ foreach mode $modes {
 
 line
 
-line "Slew at the input pins (ns) and load on the output pins (pF): the partition alone,"
-line "with the driving cell and load of its constraints, and the worst pin of the four copies"
-line [format "  %-9s %-6s %-7s %10s %10s" group mode corner alone "in the top"]
-set mode [lindex $modes 0]
-foreach corner $corners {
-  foreach {group direction patterns} $path_groups {
-    set figures {}
-    foreach side {alone top} {
-      set values {}
-      if {[dict exists $conditions [list $mode $corner $group $side]]} {
-        set values [dict get $conditions [list $mode $corner $group $side]]
-      }
-      lappend figures [plain [pick max $values]]
-    }
-    line [format "  %-9s %-6s %-7s %10s %10s" $group $mode $corner {*}$figures]
+line "Loads on the output pins (pF) and slews at the input pins (ns) against the partition"
+line "alone with its own constraints. A load is the top's wire and pins beyond the pin,"
+line "a slew the worst, rise or fall, at the partition's cells behind the pin. Counts are"
+line "over the four copies: within or over the partition's figure, tied off in the top,"
+line "fixed by the mode, or with no cell behind the pin. The worst pin has the least margin."
+line [format "  %-9s %-6s %-7s %-5s %6s %5s %5s %5s %5s  %-22s %8s %9s %8s" \
+  group mode corner kind within over tied fixed none "worst pin" top partition margin]
+foreach row $condition_rows {
+  lassign $row group mode corner measure counts worst
+  set figures [list - - - -]
+  if {[llength $worst] > 0} {
+    set figures [list [dict get $worst instance]/[dict get $worst port] [format %.4f [dict get $worst figure]] \
+      [format %.4f [dict get $worst limit]] [format %+.4f [dict get $worst margin]]]
   }
+  line [format "  %-9s %-6s %-7s %-5s %6d %5d %5d %5d %5d  %-22s %8s %9s %8s" $group $mode $corner $measure \
+    [dict get $counts within] [dict get $counts over] [dict get $counts tied] [dict get $counts constant] \
+    [dict get $counts unloaded] {*}$figures]
+}
+foreach verdict $verdicts {
+  line "  $verdict"
 }
 
-line
 line "Mean clock arrival at the flops, midpoint of early and late (ns), and their count;"
 line "the partition alone counts from its clk pin, the flat design from the clk port"
 line [string trimright [format "  %-8s %-14s %-14s %-14s %-14s %-14s %-14s" corner partition $top_level {*}$instances]]
@@ -898,6 +1150,31 @@ foreach row $rows {
     lappend short_partition "[dict get $row group] [dict get $row mode] [dict get $row corner] [dict get $row delay]"
   }
 }
+set csv [open $::env(BUDGET_PINS_CSV) w]
+puts $csv "copy,port,pin_group,direction,mode,corner,measure,unit,top,partition,margin,status"
+proc csv_figure {value} {
+  if {$value eq "---"} {
+    return ""
+  }
+  return [format %.4f $value]
+}
+foreach row $pin_rows {
+  dict with row {
+    puts $csv [join [list $instance $port $group $direction $mode $corner $measure [dict get $unit $measure] \
+      [csv_figure $figure] [csv_figure $limit] [csv_figure $margin] $status] ,]
+  }
+}
+close $csv
+
+# The verdict goes to a file of its own, which make reads on every call, so
+# that a report written once does not pass a later call.
+set channel [open $::env(BUDGET_VERDICT) w]
+foreach verdict $verdicts {
+  puts $channel $verdict
+}
+close $channel
+
 puts "budgets: [llength $rows] rows in $::env(BUDGET_TEXT) and $::env(BUDGET_CSV)"
+puts "budgets: [llength $pin_rows] pin figures in $::env(BUDGET_PINS_CSV)"
 puts "budgets: top side short of its budget in [llength $short_top] rows[expr {[llength $short_top] ? ": [join $short_top {, }]" : ""}]"
 puts "budgets: partition short of its budget in [llength $short_partition] rows[expr {[llength $short_partition] ? ": [join $short_partition {, }]" : ""}]"
