@@ -50,13 +50,17 @@ BUDGET_DATA := $(BUDGETS)/layout.txt \
 
 BUDGET_TABLES := $(BUDGETS)/budgets.txt $(BUDGETS)/budgets.csv $(BUDGETS)/budgets_pins.csv $(BUDGETS)/pins_verdict.txt
 
-.PHONY: budgets
+.PHONY: budgets test-budgets-check
 
 # Every call reads the verdict, and a load or slew beyond the partition's
 # fails it.
 budgets: $(BUDGET_TABLES)
 	@sed -e 's/^/budgets: /' $(BUDGETS)/pins_verdict.txt
 	@grep -q '^PASS loads and slews' $(BUDGETS)/pins_verdict.txt && ! grep -qv '^PASS' $(BUDGETS)/pins_verdict.txt
+
+# A partition load below the top's must fail the check.
+test-budgets-check:
+	tests/budgets_check_fails.sh
 
 # ----------------------------------------------------------------------------
 # Inputs
