@@ -40,9 +40,10 @@ the mean (``make budgets`` in run 15, commit 4dc230c).
 2. Positions in the routed top
 ==============================
 
-Every measured figure in sections 1 to 7 comes from ``make budgets`` in run
-15, the clean ``make signoff`` and ``make handoff`` of commit 4dc230c, which
-rebuilt both levels from the RTL of commit 8bb51f9. It reads the routed
+Every measured figure in sections 1 to 7, other than the loads and slews of
+section 5, comes from ``make budgets`` in run 15, the clean ``make signoff``
+and ``make handoff`` of commit 4dc230c, which rebuilt both levels from the
+RTL of commit 8bb51f9. It reads the routed
 layouts of that run with the parasitics that sign-off extracted from them at
 the slow and fast corners, and the constraints of commit 4dc230c. Its report
 lists a hash of every input. Section 4 also quotes the earlier measurement of
@@ -201,37 +202,8 @@ Four groups take longer than their estimates at the slow corner:
   231 and 233 um of wire to the pin. It takes 0.987 ns, against 0.70 ns
   estimated.
 
-The partition's constraints stand in for the top with an sg13g2_buf_4
-driving each input, with 0.150 pF on ``pw_valid``, 0.100 pF on ``pw_data``
-and 0.180 pF on ``scan_out``, and with 0.010 pF on every other output. The
-conditions at the pins are listed below, for the partition alone with these
-constraints and for the worst pin of the routed top, in function (``make
-budgets`` in run 15, commit 4dc230c). A load is the whole net's capacitance,
-the partition's own wire to the pin included.
-
-==========  =========  =========  =========  =========  =========
-Group       Measure    Alone,     Top,       Alone,     Top,
-                       slow       slow       fast       fast
-==========  =========  =========  =========  =========  =========
-bc_*        slew, ns   0.036      0.235      0.015      0.086
-cfg_*       slew, ns   0.037      0.233      0.015      0.086
-rst_n       slew, ns   0.052      0.420      0.020      0.142
-pw_ready    slew, ns   0.033      0.690      0.014      0.239
-pw_valid    load, pF   0.151      0.211      0.151      0.168
-pw_data     load, pF   0.102      0.109      0.102      0.087
-scan_in     slew, ns   0.033      0.736      0.014      0.273
-scan_out    load, pF   0.181      0.223      0.181      0.176
-==========  =========  =========  =========  =========  =========
-
-The partition now carries loads on its outputs close to the top's, but its
-input slews are still not modelled, and the top's are 6 to 22 times slower
-at the slow corner. The routed top of run 15 also loads some outputs beyond
-the constraints at the slow corner: ``pw_valid`` of three copies (up to
-0.211 pF in u_group3, 0.060 pF over), ``scan_out[1]`` of u_group3
-(0.223 pF, 0.042 pF over) and two ``pw_data`` pins of u_group2 (0.109 pF,
-0.007 pF over). At the fast corner only ``pw_valid`` of u_group3 is over,
-at 0.168 pF. The partition's own timing sees neither these loads nor the
-slews, and only flat timing covers them.
+The loads and slews that the top gives the partition's pins are held to the
+partition's constraints in section 5.
 
 4. Budget rule
 ==============
@@ -352,11 +324,80 @@ A scan wire to the west copies that gets 0.049 ns faster breaks it.
 The two sides' slacks add up to the flat slack only roughly. The flat check
 takes the clock reconvergence credit of the common trunk and counts from the
 register pins, where the budgets count from the mean. It also sees the pin
-conditions of section 3, which the partition's own timing does not. At the
-slow corner ``pw_valid`` keeps +1.935 ns flat against +0.717 ns and
-+1.307 ns on the two sides, with the partition's output buffer of u_group3
-driving 0.211 pF instead of the 0.150 pF of its constraints. ``scan_out``
-keeps +2.480 ns flat against +1.204 ns and +0.710 ns.
+loads and slews that the top gives the pins, which the partition's own timing
+does not. At the slow corner ``pw_valid`` keeps +1.935 ns flat against
++0.717 ns and +1.307 ns on the two sides, with the partition's output buffer
+of u_group3 driving more load than the 0.150 pF of its constraints.
+``scan_out`` keeps +2.480 ns flat against +1.204 ns and +0.710 ns.
+
+The partition's constraints also stand for the top at every pin. An
+sg13g2_buf_4 drives each input, and each output carries a load beyond its
+port of 0.150 pF on ``pw_valid``, 0.100 pF on ``pw_data``, 0.180 pF on
+``scan_out`` and 0.010 pF on the others. The partition is timed only under
+these conditions, so the top must keep every pin of every copy within them,
+at both corners and in both modes:
+
+* the load that the top hangs on an output pin must not exceed the load that
+  the partition's constraints give that port, as the timer holds it
+* the slew at the cells behind an input pin, the worse of rise and fall, must
+  not exceed the slew at the same cells in the partition alone, driven by its
+  sg13g2_buf_4
+
+The load is the top's wire and the pins that it reaches. In the flat reading
+the net of a partition pin spans both levels, and its capacitance includes
+the partition's own wire to the pin. That share is the same in both
+readings, because both read the partition's netlist and parasitics, so it is
+measured in the partition alone, as the net's capacitance less the load of
+the constraints, and taken off the flat figure. The slew is taken at the
+partition's first cells in both readings, because the flat reading has no
+timing point at the pin itself. Pins tied off in the top
+(``cfg_data[31:24]`` of every copy) and pins that the mode holds constant
+(``scan_en`` and ``test_mode``, in both modes) have no slew to compare. They
+are counted in the report but not checked, so no timing mode checks the
+slews of ``scan_en`` and ``test_mode``.
+
+``make budgets`` measures every pin with sign-off's parasitics and fails
+when any pin exceeds its figure. It prints one line for each group that
+does, with the number of pins over and the worst pin, its figure and the
+partition's, and mode and corner. Its report gives the worst pin and its
+margin for every group, mode and corner, and ``budgets_pins.csv`` beside
+``budgets.csv`` holds the figures of every pin. ``make test-budgets-check``
+repeats the measurement with 0.005 pF on ``pw_valid`` in a copy of the
+constraints, and passes only when the run fails on that load.
+
+The worst pin of each group in the layout of release 1.0 is listed below, in
+function (``make budgets`` on the layout of commit 36cf790). Shift gives the
+same figures within 0.003 ns. Slews are in ns and loads in pF, and the
+partition's figure is that of the same port.
+
+==========  =======  ==========  ========  ==========  ========  ==========
+Group       Measure  Pins over,  Top,      Partition,  Top,      Partition,
+                     slow        slow      slow        fast      fast
+==========  =======  ==========  ========  ==========  ========  ==========
+clk         slew     4 of 4      0.2054    0.1732      0.1007    0.0743
+rst_n       slew     4 of 4      0.4198    0.0520      0.1420    0.0203
+bc_*        slew     148 of 148  0.2350    0.0345      0.0862    0.0142
+cfg_*       slew     132 of 132  0.2328    0.0339      0.0860    0.0140
+pw_ready    slew     4 of 4      0.6898    0.0334      0.2389    0.0140
+scan_in     slew     16 of 16    0.7363    0.0330      0.2734    0.0137
+pw_valid    load     3 of 4      0.2096    0.1500      0.1670    0.1500
+pw_data     load     2 of 128    0.1087    0.1000      0.0865    0.1000
+scan_out    load     1 of 16     0.2218    0.1800      0.1754    0.1800
+==========  =======  ==========  ========  ==========  ========  ==========
+
+The 32 tied ``cfg_data`` pins are left out of the count. At the fast corner
+only ``pw_valid`` of u_group3 is over among the outputs. Every input that
+switches is over at both corners, because the top drives the pins from its
+stage registers and repeaters over up to 1,175 um of wire, where the
+partition's constraints place an sg13g2_buf_4 at the pin. ``pw_valid`` of
+u_group1, u_group2 and u_group3 carries 0.1835, 0.1561 and 0.2096 pF, since
+each copy's own output buffer drives 691 to 1,062 um of top wire, and two
+``pw_data`` pins of u_group2 and ``scan_out[1]`` of u_group3 are over as
+well. Release 1.0 therefore fails the check.
+
+With a buffer at the mouth of every partition pin, the least load margin is
+(figure from the release run) and the least slew margin is (figure from the
+release run), each with its group, pin and corner.
 
 6. Top-level ports
 ==================
@@ -434,5 +475,6 @@ The budgets of section 5 were set for one top buffer at the mouth of each
 dump pin. In the routed top of run 15 no ``pw_valid`` pin has one, and each
 copy's own output buffer drives 691 to 1,062 um of top wire to the
 collector's handshake. Three of these pins are loaded beyond the partition's
-constraints (section 3). A change to the top floorplan that moves any of
-these is measured with ``make budgets`` before the partition is rebuilt.
+constraints (section 5). A change to the top floorplan that moves any of
+these is measured with ``make budgets`` before the partition is rebuilt, and
+``make budgets`` fails while any pin's load or slew exceeds the partition's.
