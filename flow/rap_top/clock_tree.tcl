@@ -155,7 +155,9 @@ set trunk_buffers [llength $trunk_points]
 # ----------------------------------------------------------------------------
 
 # Each arm runs along the spine's centre line to the x of its column's two
-# clock pins. Its last buffer stands between them and drives both.
+# clock pins and splits there. Each pin has an arm end of its own at its
+# mouth, like the partition's other pins, so its slew stays within the
+# partition's own.
 dict for {column pins} $pin_columns {
   set pin_x [lindex $pins 0 1]
   foreach pin $pins {
@@ -165,10 +167,13 @@ dict for {column pins} $pin_columns {
   }
   set points [points_along $root_x $spine_y $pin_x $spine_y $arm_step]
   set arm_net [buffer_chain clock_arm_$column $arm_buffer_cell [lrange $points 0 end-1] $root_net]
-  lassign [lindex $points end] end_x end_y
-  set leaf_net [clock_buffer clock_arm_${column}_end $arm_end_cell $end_x $end_y $arm_net]
   foreach pin $pins {
-    [lindex $pin 0] connect $leaf_net
+    lassign $pin iterm x y
+    set outline [[$iterm getInst] getBBox]
+    set side [expr {$y > [microns [expr {([$outline yMin] + [$outline yMax]) / 2}]] ? 1 : -1}]
+    set end_y [expr {$y + $side * $partition_mouth_offset}]
+    set name clock_arm_${column}_end_[[$iterm getInst] getName]
+    $iterm connect [clock_buffer $name $arm_end_cell $x $end_y $arm_net]
   }
 }
 

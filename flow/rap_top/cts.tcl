@@ -17,8 +17,8 @@ set keep_port_buffers    1
 # ----------------------------------------------------------------------------
 
 # Buffers of the trunk and the H stand at most this far apart along the
-# wire, and the first one at the clock port. The arm ends drive the two
-# partition pins above and below them.
+# wire, and the first one at the clock port. Each partition's clock pin has
+# an arm end of its own at the pin.
 set trunk_buffer_cell    sg13g2_buf_16
 set trunk_step           300.0
 set arm_buffer_cell      sg13g2_buf_16
