@@ -316,9 +316,15 @@ own-checks: $(foreach level,$(LEVELS),final-$(level))
 	  then echo "PASS $$check" >> $(OWN_RESULTS); else echo "FAIL $$check (see $(BUILD)/own_$$check.log)" >> $(OWN_RESULTS); fi; \
 	done
 
+# The port budgets and the pins' loads and slews read sign-off's extraction
+# too, and the load check is shown to refuse a partition load below the top's.
+OWN_CHECKS_SIGNOFF_RC := checks-signoff-rc budgets test-budgets-check
+
 own-checks-signoff-rc: $(foreach level,$(LEVELS),signoff-$(level)) own-checks
-	@if scripts/timed.sh $(STAGE_TIMES) checks-signoff-rc $(MAKE) --no-print-directory checks-signoff-rc > $(BUILD)/own_checks-signoff-rc.log 2>&1; \
-	then echo "PASS checks-signoff-rc" >> $(OWN_RESULTS); else echo "FAIL checks-signoff-rc (see $(BUILD)/own_checks-signoff-rc.log)" >> $(OWN_RESULTS); fi
+	@for check in $(OWN_CHECKS_SIGNOFF_RC); do \
+	  if scripts/timed.sh $(STAGE_TIMES) $$check $(MAKE) --no-print-directory $$check > $(BUILD)/own_$$check.log 2>&1; \
+	  then echo "PASS $$check" >> $(OWN_RESULTS); else echo "FAIL $$check (see $(BUILD)/own_$$check.log)" >> $(OWN_RESULTS); fi; \
+	done
 
 include flow/backend.mk
 include scripts/checks.mk
