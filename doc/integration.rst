@@ -261,6 +261,31 @@ windows at the signal pins, and TopMetal1 except the partition's supply
 straps. Only power may cross a partition. The top joins the partition's
 TopMetal1 supply straps from TopMetal2.
 
+Each partition is signed off alone in a fixed electrical environment, and
+the top holds every copy to it by a buffer at the mouth of every signal pin,
+placed in the first row past the partition's halo. The rules that a top must
+keep are listed below. The buffers and their stubs to the pins are
+``dont_touch``, so no repair of the top puts logic between a buffer and its
+pin. ``make budgets`` measures every pin of the four copies at both corners
+in both modes on sign-off's extraction, and fails when a load or a slew
+exceeds what the partition is timed with.
+
+=====================  ==========================================  ======================================
+Pins                   In the top                                  Partition's constraints
+=====================  ==========================================  ======================================
+Inputs but ``clk``     ``sg13g2_buf_8`` at the pin, whose own      ``sg13g2_buf_4`` with a 1.0 ns input
+                       input slew is at most 1.0 ns                slew (late), sharp (early)
+``clk``                ``sg13g2_buf_8`` arm end of the top's       ``sg13g2_buf_4``
+                       H-tree at the pin
+Outputs                one ``sg13g2_buf_4`` input at the pin       0.010 pF; ``pw_data`` 0.100 pF,
+                                                                   ``pw_valid`` 0.150 pF, ``scan_out``
+                                                                   0.180 pF
+Tied inputs            tie cell, no buffer                         not compared
+=====================  ==========================================  ======================================
+
+The output loads stay those that a top without mouth buffers gave the
+partition, as margin for a top that buffers its pins differently.
+
 5. Rebuilding a changed partition
 =================================
 
@@ -273,8 +298,9 @@ when its inputs' content changes:
 #. the partition's flow to GDS, and its views at each corner, one corner a
    session (``make final-rap_group views-rap_group``);
 #. the top from synthesis on, with the new views (``make final-rap_top``);
-#. the budgets measured on the new top (``make budgets``), and the
-   partition's constraints changed only where the top's side misses;
+#. the budgets, loads and slews measured on the new top (``make budgets``),
+   and the partition's constraints changed only where the top's side
+   misses;
 #. the whole sign-off of both levels and the own checks (``make signoff``),
    then the hand-off set (``make handoff``).
 

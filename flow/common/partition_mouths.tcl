@@ -56,6 +56,12 @@ proc mouth_source {net} {
   return {}
 }
 
+# Bus brackets stay out of the new names, since the DEF readers of other
+# tools would take them as bus bits.
+proc mouth_name {inst iterm} {
+  return [string map {[ _ ] {}} [$inst getName]_[[$iterm getMTerm] getName]]
+}
+
 set partitions {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] in $partition_cells} {
@@ -74,7 +80,7 @@ foreach inst $partitions {
     if {![$iterm isOutputSignal] || [mouth_skipped $iterm $net]} {
       continue
     }
-    set name [$inst getName]_[[$iterm getMTerm] getName]
+    set name [mouth_name $inst $iterm]
     set buffer [insert_buffer -buffer_cell $partition_output_mouth -net [get_nets [$net getName]] \
       -location [mouth_place $inst $iterm] -buffer_name mouth_$name -net_name mouth_$name]
     set_dont_touch $buffer
@@ -94,7 +100,7 @@ foreach inst $partitions {
     if {![$iterm isInputSignal] || [mouth_skipped $iterm $net]} {
       continue
     }
-    set name [$inst getName]_[[$iterm getMTerm] getName]
+    set name [mouth_name $inst $iterm]
     set buffer [insert_buffer -buffer_cell $partition_input_mouth \
       -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
       -location [mouth_place $inst $iterm] -buffer_name mouth_$name -net_name mouth_$name]
