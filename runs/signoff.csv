@@ -1,30 +1,30 @@
 name,figure,value
 rap_group,bench_cycles,44647
 rap_group,bench_cycles_per_vector,32
-rap_group,cell_area_um2,331921
+rap_group,cell_area_um2,331206
 rap_group,core_area_um2,989117
 rap_group,die_area_um2,1.35038e+06
 rap_group,excepted_endpoints,0
 rap_group,exceptions,4
-rap_group,hold_slack_ns,0.077475
+rap_group,hold_slack_ns,0.025922
 rap_group,period_ns,8.51
-rap_group,power_mw,17.9878
-rap_group,setup_slack_ns,0.401853
+rap_group,power_mw,17.8567
+rap_group,setup_slack_ns,0.399629
 rap_group,synth_cells,18701
 rap_group,timed_endpoints,14160
-rap_group,wire_length_um,1.23015e+06
+rap_group,wire_length_um,1.2099e+06
 rap_top,bench_cycles,44647
 rap_top,bench_cycles_per_vector,32
-rap_top,cell_area_um2,180458
+rap_top,cell_area_um2,190356
 rap_top,core_area_um2,6.13575e+06
 rap_top,die_area_um2,6.16154e+06
 rap_top,excepted_endpoints,320
 rap_top,exceptions,10
-rap_top,hold_slack_ns,0.096423
+rap_top,hold_slack_ns,0.082496
 rap_top,max_delays_ns,5
 rap_top,period_ns,8.51
-rap_top,power_mw,80.7439
-rap_top,setup_slack_ns,1.13598
-rap_top,synth_cells,8148
+rap_top,power_mw,80.3907
+rap_top,setup_slack_ns,1.0772
+rap_top,synth_cells,8139
 rap_top,timed_endpoints,10460
-rap_top,wire_length_um,900148
+rap_top,wire_length_um,901883
