@@ -68,13 +68,13 @@ the slow corner (run 15); a slower edge delays the whole tree alike.
 The insertion delay from ``clk`` to the block's flops and SRAM clock pins is
 given below over all 10,333 sinks, with the mean of each sink's early and
 late arrival, the latest late arrival and the spread of the means (flat
-clock report on sign-off's extraction, run 15).
+clock report on sign-off's extraction, run 17).
 
 =============  ===============  ===============  ===========
 Corner         Mean             Latest           Skew
 =============  ===============  ===============  ===========
-Slow           2.986 ns         3.228 ns         0.236 ns
-Fast           1.292 ns         1.395 ns         0.113 ns
+Slow           2.804 ns         3.046 ns         0.256 ns
+Fast           1.219 ns         1.343 ns         0.146 ns
 =============  ===============  ===============  ===========
 
 The port budgets of section 2.5 count from the mean clock arrival at the
@@ -113,7 +113,7 @@ The block's supply pins are its TopMetal2 straps. Straps of VDD and VSS,
 apart. The chip's grid must land on both ends of every full-width strap, at
 x = 5.48 and 3,159.64 um. Those 112 points are the sources of sign-off's
 static IR-drop analysis. The drop within the block, partitions included,
-is at most 0.185% per rail (run 15), against 3% for the block and the chip's grid
+is at most 0.197% per rail (run 17), against 3% for the block and the chip's grid
 together (Rakaposhi-RAP specification, section 8). The block has no other
 supply, and no I/O cells.
 

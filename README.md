@@ -15,34 +15,34 @@ with one clutter leading edge per beam. It is built in IHP SG13G2 at
 
 <img src="doc/images/rap_top_routed.png" alt="rap_top after routing" width="450">
 
-**Status: signed off, release 1.0.** One `make signoff` from a clean clone
-of commit 4dc230c, with an empty build folder, rebuilt both levels from the
-RTL to GDS and gave `SIGNOFF PASS rap_group` and `SIGNOFF PASS rap_top`,
-and every own check passed (run 15). `make handoff` then built the
-hand-off set from it. Nothing is pending. The RTL is frozen at commit
-8bb51f9.
+**Status: signed off, release 1.0.1.** One `make signoff` on the layouts
+of commit 2077600 gave `SIGNOFF PASS rap_group` and `SIGNOFF PASS rap_top`
+and passed every own check (run 17); run 18 repeats it from a clean
+checkout, then `make handoff`. Nothing is pending. The RTL is frozen at
+commit 8bb51f9.
 
 ## Targets and results
 
-Every figure below comes from run 15, the clean `make signoff` of commit
-4dc230c (see `runs/`). "Sign-off" figures come from the whole sign-off
-runs of the two levels; "flat" figures from the project's flat timing and
-clock tree scripts, which read both levels' netlists with the parasitics
-that sign-off extracted.
+Every figure below comes from run 17, on the layouts of commit 2077600
+(see `runs/`). "Sign-off" figures come from the whole sign-off runs of the
+two levels; "flat" figures from the project's flat timing and clock tree
+scripts, which read both levels' netlists with the parasitics that
+sign-off extracted.
 
 | Target | Specification | Measured |
 |---|---|---|
-| Core clock, slow corner (1.08 V, 125 C, 5% OCV) | 8.51 ns, setup slack >= 0 | rap_group +0.402 ns, rap_top +1.136 ns (sign-off); flat +0.401 ns |
-| Hold, fast corner | >= 0 | rap_group +0.077 ns, rap_top +0.096 ns (sign-off); flat +0.030 ns |
-| Scan shift, 25 MHz | setup and hold >= 0 | setup rap_group +18.202 ns, rap_top +2.127 ns; hold as in function (sign-off, mode shift) |
+| Core clock, slow corner (1.08 V, 125 C, 5% OCV) | 8.51 ns, setup slack >= 0 | rap_group +0.400 ns, rap_top +1.077 ns (sign-off); flat +0.399 ns |
+| Hold, fast corner | >= 0 | rap_group +0.026 ns, rap_top +0.082 ns (sign-off); flat +0.026 ns |
+| Scan shift, 25 MHz | setup and hold >= 0 | setup rap_group +19.246 ns, rap_top +2.106 ns; hold as in function (sign-off, mode shift) |
 | Throughput | one vector every 32 cycles | 32 cycles per vector in the workload and in the full-rate run at the limits (sign-off goal at most 32) |
 | Broadcast latency | at most 4 cycles, equal for the four partitions | 4 cycles to each beamformer's operand register; equality at the partition pins asserted in every run |
-| Clock insertion from clk | at most 5.1 ns | 3.228 ns slow, 1.395 ns fast, latest of 10,333 sinks (flat) |
-| Clock skew, both levels | at most 0.7 ns | 0.236 ns slow, 0.113 ns fast (flat) |
+| Clock insertion from clk | at most 5.1 ns | 3.046 ns slow, 1.343 ns fast, latest of 10,333 sinks (flat) |
+| Clock skew, both levels | at most 0.7 ns | 0.256 ns slow, 0.146 ns fast (flat) |
 | Sample / map port budgets | 3.4 ns / 4.3 ns from the mean arrival | met in both modes at every corner (sign-off) |
-| Partition port budgets | met by both sides | met by both sides at both corners; worst setup margin +0.213 ns on the top's side and +0.710 ns on the partition's, worst hold margin +0.049 ns and +0.128 ns (`make budgets`) |
-| Static IR drop per rail | 1.5% per level, 3% across both | rap_group 0.060%, rap_top 0.185% with the partitions' power |
-| Power, workload, typical corner | none | rap_group 17.99 mW, rap_top 80.74 mW in all |
+| Partition port budgets | met by both sides | met by both sides at both corners; worst setup margin +0.465 ns on the top's side and +0.923 ns on the partition's, worst hold margin +0.122 ns and +0.066 ns (`make budgets`) |
+| Partition pin loads and slews | within what the partition is timed with | every one of 1,824 pin figures within; worst load 0.013 pF, least slew margin +0.014 ns (`make budgets`) |
+| Static IR drop per rail | 1.5% per level, 3% across both | rap_group 0.056%, rap_top 0.197% with the partitions' power |
+| Power, workload, typical corner | none | rap_group 17.86 mW, rap_top 80.39 mW in all |
 | Partition start utilization | 52% | 51.5% at start, 61.6% placed (floorplan check) |
 | Channel between partitions | at most 40 um | 39.84 um |
 | Die area | goals 1,350,400 and 6,161,600 um2 | rap_group 1,539.84 x 876.96 um = 1,350,378 um2; rap_top 3,165.12 x 1,946.70 um = 6,161,539 um2 |
@@ -50,21 +50,27 @@ that sign-off extracted.
 | Coverage and mutants | sign-off's bars | rap_group 100% lines and branches, rap_top 99.72% / 99.78%; mutants 28 of 30 at rap_group and 26 of 30 at rap_top, each survivor explained in the test plan; 8 of 8 planted faults caught |
 | DRC, LVS, antennas | clean | clean at both levels (kit deck); strict antenna deck on the merged GDS: no marker |
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the commit tagged `v1.0`. It holds the RTL frozen at
-8bb51f9, both levels' flows to GDS with the post-route repair stage, the
-sign-off configurations, the bench with its 13 runs (12 at each level), the
-project's own checks, and the documents. From a clean checkout of 4dc230c,
-`make signoff` and then `make handoff` passed (run 15). The commits since
-then change only documents, pictures, run records and two comments in the
-partition's constraints, and run 16 repeats both from a clean checkout of
-the tagged commit.
+Releases are named by their commit. Release 1.0 is commit 36cf790, at which
+a clean checkout passed `make signoff` and `make handoff` (run 16).
+
+Release 1.0.1 fixes two defects of the hand-off. First, the partition was
+signed off in an environment that the routed top did not give it: some
+outputs carried more load than its constraints (`pw_valid` 0.210 pF
+against 0.150 pF) and every input a slower slew than the `sg13g2_buf_4`
+that it was timed with. The top now puts a buffer at the mouth of every
+partition pin, the clock pins included, and the partition's constraints
+bound the slow input of those buffers; `make budgets` measures every pin's
+load and slew and fails on any excess (partition budgets, section 5;
+integration notes, section 4). Second, the hand-off set now holds the top's
+shift-mode timing views at the slow, typical and fast corners beside the
+functional ones (integration notes, section 3). Its RTL is that of 1.0.
 
 What stays open is listed in the documents and summarized here:
 
 - Surviving mutants: three in the partition's draw and six in the top's
-  (sign-off's mutant check, run 15). Each is explained in section 6 of the
+  (sign-off's mutant check, run 17). Each is explained in section 6 of the
   test plan, as a change that no port shows or that only an excluded input
   reaches.
 - Runs that the bench does not make (test plan, section 5): sums above
@@ -72,14 +78,12 @@ What stays open is listed in the documents and summarized here:
   in the top's bench, frequency steps of more than 129 dwells and STEP bits
   2 to 6 at the end of a step, LANES = 1 outside a separate copy, and a
   test-mode reset shorter than a clock period.
-- The top's Liberty views model the functional mode only, and leave the
-  register port's asynchronous bounds to the chip (integration notes,
-  section 3).
-- The partition is timed with output loads measured on an earlier top. The
-  routed top now loads some pins more (`pw_valid` of one copy 0.211 pF
-  against 0.150 pF) and drives its inputs with slower slews, which only
-  flat timing covers (partition budgets, section 5). Hold on `scan_in` at
-  the fast corner is the top's thinnest budget margin, +0.049 ns.
+- The top's Liberty views leave the register port's asynchronous bounds to
+  the chip, and no view is written for scan capture (integration notes,
+  section 3). The shift views count the partitions' reset paths only as far
+  as their `rst_n` pins.
+- The partition's hold at the fast corner is +0.026 ns, its thinnest
+  margin, since its inputs' early paths are now timed with a sharp edge.
 - Sign-off's `rtl` check is not repeatable on the partition: on one layout
   it passed twice and failed twice, pairing 1,108 registers fewer when it
   failed (run 15, section 3). The equivalence checker proves the placed
@@ -120,8 +124,8 @@ generated file.
 | `make final-rap_group final-rap_top` | Clock tree, routing, post-route repair, fill and GDS of each level; the repair stage (`make eco-<level>`) reports in `build/<level>/eco_report.txt` |
 | `make checks` | Scan shift, four-state, flat timing, clock tree and strict antenna checks (`make test-checks` feeds them bad inputs) |
 | `make checks-signoff-rc` | Flat timing and clock tree on the parasitics of the whole sign-off runs |
-| `make signoff` | Every level to GDS, the sign-off of both levels and the own checks, with each step's wall time in `build/stage_times.txt` and the own checks' results in `build/own_checks.txt` (`make -j 2 signoff THREADS=6` takes about 35 minutes) |
-| `make budgets` | The partition's port budgets measured on the routed top, both sides' slack |
+| `make signoff` | Every level to GDS, the sign-off of both levels and the own checks, with each step's wall time in `build/stage_times.txt` and the own checks' results in `build/own_checks.txt` (`make -j 2 signoff THREADS=6` takes about 35 minutes; it ends with `make budgets`) |
+| `make budgets` | The partition's port budgets measured on the routed top, both sides' slack, and every partition pin's load and slew against the partition's own; fails on an excess |
 | `make handoff` | The hand-off set in `build/handoff/`, after `make signoff` |
 | `make pictures` | The placed and routed layout pictures in `doc/images/` |
 | `signoff run signoff/rap_group.toml` | The sign-off of a level (`rap_top.toml` for the top) |
