@@ -87,7 +87,7 @@ Flat setup, slow / hold, fast          +0.401 / +0.030  +0.399 / +0.026
 Clock insertion, slow / fast           3.228 / 1.395    3.046 / 1.343
 Clock skew, slow / fast                0.236 / 0.113    0.256 / 0.146
 Worst pin load                         0.210 pF         0.013 pF
-Worst input slew over the partition's  +0.703 ns        -0.014 ns
+Worst input slew over the partition's  +0.703 ns        -0.011 ns
 Top cell area                          180,458 um2      190,360 um2
 Power, top with partitions             80.74 mW         80.39 mW
 IR drop, partition / top               0.060% / 0.185%  0.056% / 0.197%

@@ -40,7 +40,7 @@ sign-off extracted.
 | Clock skew, both levels | at most 0.7 ns | 0.256 ns slow, 0.146 ns fast (flat) |
 | Sample / map port budgets | 3.4 ns / 4.3 ns from the mean arrival | met in both modes at every corner (sign-off) |
 | Partition port budgets | met by both sides | met by both sides at both corners; worst setup margin +0.465 ns on the top's side and +0.923 ns on the partition's, worst hold margin +0.122 ns and +0.066 ns (`make budgets`) |
-| Partition pin loads and slews | within what the partition is timed with | every one of 1,824 pin figures within; worst load 0.013 pF, least slew margin +0.014 ns (`make budgets`) |
+| Partition pin loads and slews | within what the partition is timed with | every one of 1,824 pin figures within; worst load 0.013 pF, least slew margin +0.011 ns (`make budgets`) |
 | Static IR drop per rail | 1.5% per level, 3% across both | rap_group 0.056%, rap_top 0.197% with the partitions' power |
 | Power, workload, typical corner | none | rap_group 17.86 mW, rap_top 80.39 mW in all |
 | Partition start utilization | 52% | 51.5% at start, 61.6% placed (floorplan check) |
