@@ -16,6 +16,12 @@ One clock ``clk`` runs at 117.5 MHz (8.51 ns) in function and at 25 MHz in
 scan shift. ``LANES`` is 2, so the figures below that depend on it are given
 for 2 lanes, with the rule for 1 lane in parentheses.
 
+Release 1.1 adds one register, BLANK, which sets the first gate that the
+edge search may report (sections 4.2, 4.4 and 6.5). It is added by an ECO on
+the routed top and leaves the partitions unchanged. Everything else in this
+document holds for both releases, and with BLANK at 0 release 1.1 gives every
+result of release 1.0.
+
 1. Framing
 ==========
 
@@ -138,8 +144,12 @@ Address          Name         Bits                                          Rese
 0x0007           SCALE        [4:0] right shift of the power                0      RW
 0x0008           WINDOW       [7:0] first gate WSTART, [10:8] WLOG          0      RW
 0x0009           THRESHOLD    [15:0] edge threshold, 5.11 log2 units        0      RW
+0x000A           BLANK        [7:0] first gate of the edge search           0      RW
+                              (release 1.1)
 0x1000-0x11FF    WEIGHT       [23:12] I, [11:0] Q                           -      WO
 ===============  ===========  ============================================  =====  ======
+
+BLANK exists from release 1.1. In release 1.0 address 0x000A is unlisted.
 
 STATUS.running is high from the enable until the sequencer stops at the end
 of a dwell. STATUS.bank is the weight bank of the next vector to be sent.
@@ -166,10 +176,12 @@ restart at element 0 of gate 0 before the host sets CONTROL.enable again.
 4.4 When settings take effect
 -----------------------------
 
-DWELL, STEP, CODE, CODE_LENGTH, SCALE, WINDOW and THRESHOLD are sampled when
-a dwell's first beat is accepted. The sampled set stays with that dwell
-through compression, integration, dump and edge search, so a write made
-while a dwell is in progress applies from the next dwell. STEP is used at the
+DWELL, STEP, CODE, CODE_LENGTH, SCALE, WINDOW, THRESHOLD and BLANK are
+sampled when a dwell's first beat is accepted. The sampled set stays with
+that dwell through compression, integration, dump and edge search, until its
+map's last edge is formed, so a write made while a dwell is in progress
+applies from the next dwell. This holds while the dwell's dump overlaps the
+next dwell, which has its own sampled set. STEP is used at the
 first dwell of each frequency step. A write whose ``reg_ack`` rose before the
 first beat was accepted applies to that dwell; a write whose ``reg_req`` rose
 after it applies to the next dwell; for a write in between, either outcome
@@ -255,9 +267,17 @@ between 0 and -0.086.
 The floor window of a dwell is the ``2^WLOG`` gates ``(WSTART + i) mod 256``,
 ``i = 0`` to ``2^WLOG - 1``. A beam's floor ``F`` is the sum of its log power
 over the window, shifted right by WLOG. The edge is the smallest gate ``g``
-from 0 to 253 for which the log power of gates ``g``, ``g+1`` and ``g+2`` all
-exceed ``F + THRESHOLD``, compared in 17 bits. With no such gate the edge
+from BLANK to 253 for which the log power of gates ``g``, ``g+1`` and ``g+2``
+all exceed ``F + THRESHOLD``, compared in 17 bits. With no such gate the edge
 index is 0xFFFF.
+
+Gates below BLANK neither start nor extend a run of gates above the level,
+so a run that starts below BLANK counts only from BLANK. A beam whose only
+gates above the level are ``BLANK - 1`` to ``BLANK + 1`` has no edge, and
+one whose only such gates are ``BLANK - 1`` to ``BLANK + 2`` has the edge
+``BLANK``. With BLANK at 254 or 255 the edge index is always 0xFFFF. BLANK does not change the floor, its
+window or the log-power beats. Release 1.0 searches from gate 0, which is the
+same as BLANK = 0.
 
 7. Shared resources and their outcomes
 ======================================

@@ -47,6 +47,55 @@ signed off in full on this RTL. A later change to ``rtl/`` needs a failing
 test, a sign-off report or a review finding that asks for it, and reopens
 the sign-off of every level that it touches.
 
+1.2 Release 1.1
+---------------
+
+Release 1.1 adds the BLANK register, which sets the first gate that the edge
+search may report (ports, registers and formats document, sections 4.2, 4.4
+and 6.5). It is the first functional change after release 1.0 and is made as
+an ECO on the routed top. The RTL in ``rtl/`` stays as frozen, so that make
+still rebuilds release 1.0. The change is held in ``eco/01_blank_rtl.patch``,
+which make applies to a copy of the RTL for the ECO. The partitions are not
+touched.
+
+BLANK follows the path of THRESHOLD. A write to 0x000A loads it, the dwell's
+first accepted beat copies it into the dwell set of that dwell's parity, and
+the dump parity selects the set for the edge search. The edge search takes
+its own copy with each beam's level, after the beam's floor window. It needs
+that copy because the dump parity changes when the collector takes the last
+gate step, while the last gates of the last beam are still in the log
+converter. The search then refuses a hit whose first gate (the gate count
+minus 2) lies below its copy. The run counters are left as they were, and
+the first gate that this gives is the one that a search skipping the gates
+below BLANK would give.
+
+The added registers are listed below. Each is a scan flop on one of the
+top's chains and takes its clock from a leaf of the existing tree beside the
+logic that it joins.
+
+==============================  =====  ================  ==================================
+Register                        Bits   Clock             Loaded
+==============================  =====  ================  ==================================
+``u_registers.blank_q``         8      ``clk``           on a write to 0x000A
+``u_registers.blank_set_q``     2 x 8  ``clk``           at a dwell's first accepted beat,
+                                                         the set of the dwell's parity
+``u_edge_detector.blank_q``     8      gated dump clock  at the end of each beam's floor
+                                                         window
+==============================  =====  ================  ==================================
+
+The next-state logic of the existing registers below changes, and that of no
+other register:
+
+- ``u_edge_detector.g_group[p].found_q[b]`` and
+  ``u_edge_detector.g_group[p].edge_q[b]`` of all 16 beams (144 flops),
+  through the refused hit;
+- ``u_register_port.rdata_q[7:0]`` (8 flops), which read BLANK at 0x000A.
+
+With BLANK at 0 the added registers hold 0 and every hit is allowed, so
+every output follows release 1.0 cycle for cycle. A read of 0x000A is the one
+access whose result differs from release 1.0, where that address is
+unlisted.
+
 2. Data flow and rates
 ======================
 
