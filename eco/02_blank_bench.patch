@@ -1,5 +1,5 @@
 diff --git a/model/rap_model.py b/model/rap_model.py
-index dca03a6..2e3e348 100644
+index dca03a6..8b6518a 100644
 --- a/model/rap_model.py
 +++ b/model/rap_model.py
 @@ -37,6 +37,7 @@ CODE_LENGTH = 0x0006
@@ -229,7 +229,7 @@ index dca03a6..2e3e348 100644
      case.pulse("scene_b")
      case.end()
      return case
-@@ -1352,32 +1398,44 @@ def case_edges(patterns):
+@@ -1352,32 +1398,48 @@ def case_edges(patterns):
              case.write(CONTROL, 1)
          case.pulse(name)
          case.wait_sent()
@@ -275,13 +275,17 @@ index dca03a6..2e3e348 100644
 +    for address in (ID, STATUS, 0x000B, 0x800A, 0x1200, CONTROL, DWELL, BLANK):
          case.read(address)
  
++    # The patterns above leave bit 0 clear in every register.
++    case.write(BLANK, 0xFFFFFFFF)
++    case.read(BLANK, expect=0xFF)
++
      # running, refused and its clear, dump busy, bank
 -    case.settings(dwell=0, step=0, code=0, code_length=0, scale=0, window=0, threshold=0)
 +    case.settings(dwell=0, step=0, code=0, code_length=0, scale=0, window=0, threshold=0, blank=0)
      case.write(CONTROL, 1)
      case.read(STATUS, expect=STATUS_RUNNING)
      case.pulse("zero")
-@@ -1588,8 +1646,35 @@ def share_maps(case, maps):
+@@ -1588,8 +1650,35 @@ def share_maps(case, maps):
      return stored, summaries
  
  
@@ -318,7 +322,7 @@ index dca03a6..2e3e348 100644
  
      lines = [header(f"program of +test={case.name}: {case.purpose}")]
      for command in case.program:
-@@ -1605,7 +1690,8 @@ def write_case(folder, case):
+@@ -1605,7 +1694,8 @@ def write_case(folder, case):
              lines.append(f"// stored map {slot}, for map{'s' if len(users) > 1 else ''} {describe_indices(users)}: "
                           f"first at beats {dwell.start} to {dwell.end - 1}, ")
          lines.append(f"bank {dwell.bank}, dwell {s.dwell}, code 0x{s.code:04x}/{s.code_length + 1}, "
