@@ -64,3 +64,38 @@ $(ECO_DIR)/synth.stamp: $(ECO_BUILD)/source.done $(call block_views,$(ECO_LEVEL)
 
 $(ECO_DIR)/synth.v: $(ECO_DIR)/synth.stamp
 	$(call run_logged,$(ECO_LEVEL)_eco/synth,$(eco_synth_env) $(SYNTHESIZE))
+
+# ----------------------------------------------------------------------------
+# ECO stage on the routed top
+# ----------------------------------------------------------------------------
+
+# The start is the routed top that the release flow builds. The registers
+# whose inputs changed, and the new ones, take their cones from the patched
+# netlist; the stage places, routes and repairs only what that touches.
+ECO_START := $(BUILD)/$(ECO_LEVEL)
+ECO_CELL_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_$(CELL_CORNER_slow).lib $(call block_libs,$(ECO_LEVEL))
+
+eco: $(ECO_DIR)/final.gds
+
+$(ECO_DIR)/eco.stamp: $(ECO_DIR)/synth.v $(ECO_START)/6_final.odb $$(call backend_views,$(ECO_LEVEL)) FORCE
+	@scripts/stamp.sh $@ $(call backend_stamp,$(ECO_LEVEL)) $(ECO_DIR)/synth.v $(ECO_START)/synth.v \
+	  $(ECO_START)/6_final.odb $(ECO_START)/6_final.v $(ECO_START)/6_final.spef $(call sdc_inputs,$(ECO_LEVEL)) \
+	  $(BACKEND_COMMON) flow/eco/cone_patch.py flow/eco/eco.tcl flow/eco/records.tcl \
+	  $(call backend_settings,$(ECO_LEVEL)) $(call backend_views,$(ECO_LEVEL))
+
+$(ECO_DIR)/cone_patch.tcl: $(ECO_DIR)/eco.stamp
+	$(call run_logged,$(ECO_LEVEL)_eco/cone_patch,python3 flow/eco/cone_patch.py \
+	  --release $(ECO_START)/synth.v --patched $(ECO_DIR)/synth.v --layout $(ECO_START)/6_final.v \
+	  --liberty $(ECO_CELL_LIBS) --out $@)
+	@head -1 $(BUILD)/$(ECO_LEVEL)_eco/cone_patch.log
+
+$(ECO_DIR)/6_final.odb: $(ECO_DIR)/cone_patch.tcl
+	$(call run_logged,$(ECO_LEVEL)_eco/eco,$(call backend_env,$(ECO_LEVEL)) LEVEL_BUILD=$(ECO_DIR) \
+	  ECO_START_DIR=$(ECO_START) $(RUN_LAYOUT) flow/eco/eco.tcl)
+	@grep -h $(BACKEND_SUMMARY) $(ECO_DIR)/eco.log
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/6_final.odb flow/common/gds_merge.py $$(call block_gds,$(ECO_LEVEL))
+	$(call run_logged,$(ECO_LEVEL)_eco/gds_merge,klayout -zz -r flow/common/gds_merge.py \
+	  -rd def_file=$(ECO_DIR)/6_final.def -rd lef_files="$(abspath $(TECH_LEF) $(CELL_LEFS) $(call block_lefs,$(ECO_LEVEL)))" \
+	  -rd gds_files="$(strip $(KIT_GDS) $(call block_gds,$(ECO_LEVEL)))" -rd layer_map=$(LAYER_MAP) -rd gds_out=$@)
+	@grep -h $(BACKEND_SUMMARY) $(ECO_DIR)/gds_merge.log
