@@ -1,0 +1,304 @@
+# ============================================================================
+# rap_top_eco.toml : sign-off of the top after the BLANK change
+# ============================================================================
+
+include  = "signoff/rap_top.limits.toml"
+design   = "eco/rap_top.json"
+patience = 3
+
+[files]
+synth = "build/rap_top_eco/synth.v"
+def   = "build/rap_top_eco/6_final.def"
+gds   = "build/rap_top_eco/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/rap_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rap_top/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "rap_group"
+lef  = "build/rap_group/rap_group.lef"
+gds  = "build/rap_group/rap_group.gds"
+lib  = { slow = "build/rap_group/rap_group_slow.lib", typical = "build/rap_group/rap_group_typ.lib", fast = "build/rap_group/rap_group_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Timing
+# ----------------------------------------------------------------------------
+
+# The register port and rst_n in functional mode
+[timing]
+max_delay_ns = 5.0
+
+# Scan ports carry nothing in functional mode and get a nominal budget.
+[[timing.port]]
+name     = ["scan_in"]
+modes    = ["func"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name      = ["scan_out"]
+modes     = ["func"]
+output_ns = [0.0, 2.0]
+
+# Shift keeps the functional budgets and adds the tester's.
+[[timing.port]]
+name      = ["sample_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+
+[[timing.port]]
+name      = ["map_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.3]
+output_ns = [0.0, 4.3]
+
+[[timing.port]]
+name     = ["rst_n", "scan_in"]
+modes    = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name      = ["scan_out"]
+modes     = ["shift"]
+output_ns = [0.0, 10.0]
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "test mode takes every reset from the rst_n pin, which the tester drives on the shift clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["reg_req"]
+reason = "the host's request is asynchronous and passes rap_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["reg_addr", "reg_wdata", "reg_write"]
+reason = "held stable by the host from before reg_req rises until reg_ack, and captured only on the synchronized request"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "asserted asynchronously and released through rap_reset_sync"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched by location after global placement"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The chip's grid lands on both ends of every full-width TopMetal2 strap of
+# VDD and VSS, so each strap end is a feed point. The floorplan writes the
+# list (feed_points.toml in the level's build folder).
+[power]
+workload = "test=workload"
+sources.VDD = [
+  ["TopMetal2", 5.48, 1881.95],
+  ["TopMetal2", 3159.64, 1881.95],
+  ["TopMetal2", 5.48, 1811.95],
+  ["TopMetal2", 3159.64, 1811.95],
+  ["TopMetal2", 5.48, 1741.95],
+  ["TopMetal2", 3159.64, 1741.95],
+  ["TopMetal2", 5.48, 1671.95],
+  ["TopMetal2", 3159.64, 1671.95],
+  ["TopMetal2", 5.48, 1601.95],
+  ["TopMetal2", 3159.64, 1601.95],
+  ["TopMetal2", 5.48, 1531.95],
+  ["TopMetal2", 3159.64, 1531.95],
+  ["TopMetal2", 5.48, 1461.95],
+  ["TopMetal2", 3159.64, 1461.95],
+  ["TopMetal2", 5.48, 1391.95],
+  ["TopMetal2", 3159.64, 1391.95],
+  ["TopMetal2", 5.48, 1321.95],
+  ["TopMetal2", 3159.64, 1321.95],
+  ["TopMetal2", 5.48, 1251.95],
+  ["TopMetal2", 3159.64, 1251.95],
+  ["TopMetal2", 5.48, 1181.95],
+  ["TopMetal2", 3159.64, 1181.95],
+  ["TopMetal2", 5.48, 1111.95],
+  ["TopMetal2", 3159.64, 1111.95],
+  ["TopMetal2", 5.48, 1041.95],
+  ["TopMetal2", 3159.64, 1041.95],
+  ["TopMetal2", 5.48, 971.95],
+  ["TopMetal2", 3159.64, 971.95],
+  ["TopMetal2", 5.48, 901.95],
+  ["TopMetal2", 3159.64, 901.95],
+  ["TopMetal2", 5.48, 831.95],
+  ["TopMetal2", 3159.64, 831.95],
+  ["TopMetal2", 5.48, 761.95],
+  ["TopMetal2", 3159.64, 761.95],
+  ["TopMetal2", 5.48, 691.95],
+  ["TopMetal2", 3159.64, 691.95],
+  ["TopMetal2", 5.48, 621.95],
+  ["TopMetal2", 3159.64, 621.95],
+  ["TopMetal2", 5.48, 551.95],
+  ["TopMetal2", 3159.64, 551.95],
+  ["TopMetal2", 5.48, 481.95],
+  ["TopMetal2", 3159.64, 481.95],
+  ["TopMetal2", 5.48, 411.95],
+  ["TopMetal2", 3159.64, 411.95],
+  ["TopMetal2", 5.48, 341.95],
+  ["TopMetal2", 3159.64, 341.95],
+  ["TopMetal2", 5.48, 271.95],
+  ["TopMetal2", 3159.64, 271.95],
+  ["TopMetal2", 5.48, 201.95],
+  ["TopMetal2", 3159.64, 201.95],
+  ["TopMetal2", 5.48, 131.95],
+  ["TopMetal2", 3159.64, 131.95],
+  ["TopMetal2", 5.48, 61.95],
+  ["TopMetal2", 3159.64, 61.95],
+]
+sources.VSS = [
+  ["TopMetal2", 5.48, 1916.95],
+  ["TopMetal2", 3159.64, 1916.95],
+  ["TopMetal2", 5.48, 1846.95],
+  ["TopMetal2", 3159.64, 1846.95],
+  ["TopMetal2", 5.48, 1776.95],
+  ["TopMetal2", 3159.64, 1776.95],
+  ["TopMetal2", 5.48, 1706.95],
+  ["TopMetal2", 3159.64, 1706.95],
+  ["TopMetal2", 5.48, 1636.95],
+  ["TopMetal2", 3159.64, 1636.95],
+  ["TopMetal2", 5.48, 1566.95],
+  ["TopMetal2", 3159.64, 1566.95],
+  ["TopMetal2", 5.48, 1496.95],
+  ["TopMetal2", 3159.64, 1496.95],
+  ["TopMetal2", 5.48, 1426.95],
+  ["TopMetal2", 3159.64, 1426.95],
+  ["TopMetal2", 5.48, 1356.95],
+  ["TopMetal2", 3159.64, 1356.95],
+  ["TopMetal2", 5.48, 1286.95],
+  ["TopMetal2", 3159.64, 1286.95],
+  ["TopMetal2", 5.48, 1216.95],
+  ["TopMetal2", 3159.64, 1216.95],
+  ["TopMetal2", 5.48, 1146.95],
+  ["TopMetal2", 3159.64, 1146.95],
+  ["TopMetal2", 5.48, 1076.95],
+  ["TopMetal2", 3159.64, 1076.95],
+  ["TopMetal2", 5.48, 1006.95],
+  ["TopMetal2", 3159.64, 1006.95],
+  ["TopMetal2", 5.48, 936.95],
+  ["TopMetal2", 3159.64, 936.95],
+  ["TopMetal2", 5.48, 866.95],
+  ["TopMetal2", 3159.64, 866.95],
+  ["TopMetal2", 5.48, 796.95],
+  ["TopMetal2", 3159.64, 796.95],
+  ["TopMetal2", 5.48, 726.95],
+  ["TopMetal2", 3159.64, 726.95],
+  ["TopMetal2", 5.48, 656.95],
+  ["TopMetal2", 3159.64, 656.95],
+  ["TopMetal2", 5.48, 586.95],
+  ["TopMetal2", 3159.64, 586.95],
+  ["TopMetal2", 5.48, 516.95],
+  ["TopMetal2", 3159.64, 516.95],
+  ["TopMetal2", 5.48, 446.95],
+  ["TopMetal2", 3159.64, 446.95],
+  ["TopMetal2", 5.48, 376.95],
+  ["TopMetal2", 3159.64, 376.95],
+  ["TopMetal2", 5.48, 306.95],
+  ["TopMetal2", 3159.64, 306.95],
+  ["TopMetal2", 5.48, 236.95],
+  ["TopMetal2", 3159.64, 236.95],
+  ["TopMetal2", 5.48, 166.95],
+  ["TopMetal2", 3159.64, 166.95],
+  ["TopMetal2", 5.48, 96.95],
+  ["TopMetal2", 3159.64, 96.95],
+  ["TopMetal2", 5.48, 26.95],
+  ["TopMetal2", 3159.64, 26.95],
+]
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the register port carries 32-bit words, but no register or weight holds more than 24 bits, and bits 31 to 24 of a write are ignored"
+
+# ----------------------------------------------------------------------------
+# Frozen layout
+# ----------------------------------------------------------------------------
+
+# The change is made on the routed top of the release. The outline, the
+# pins and their order stay, and so does every placed cell, the partitions
+# included. The exceptions are the gates that the change leaves without a
+# load, which the stage removes. The clock tree keeps its cells and places
+# and only gains the new flops as sinks. The new flops also join the top's
+# own scan chains (bits 16 to 19), which no frozen kind compares.
+[frozen]
+start  = "build/rap_top/6_final.def"
+keep   = ["outline", "pins", "pin_order", "placement", "clock_tree"]
+reason = "removed cells are the gates of the old edge-search cones left without a load; the clock tree's new sinks are the BLANK flops"
+except = [
+  "u_registers.blank_q*",
+  "u_registers.blank_set_q*",
+  "u_edge_detector.blank_q*",
+]
+
+# ----------------------------------------------------------------------------
+# Goals of the change
+# ----------------------------------------------------------------------------
+
+# Estimated from the RTL change before the stage first ran on it. The change
+# adds 32 flops (BLANK, its two dwell copies and the edge search's own copy)
+# and about 100 gates for their loads, the comparison and the read
+# multiplexer. Synthesis restructures the edge search, so the next-state
+# cones of its 16 found flags and 128 edge bits come over whole, about 400
+# gates, and repair adds about 50 buffers: about 580 cells, with 700 allowed.
+# Every other cell is locked while the new ones are legalized, so none
+# moves. About 400 old gates fall dead. Each added or removed cell brings
+# about one net of its own besides those it shares: about 1,100 nets, with
+# 1,400 allowed.
+[[goal]]
+figure = "cells_added"
+max    = 700
+
+[[goal]]
+figure = "cells_removed"
+max    = 500
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 1400
