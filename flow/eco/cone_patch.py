@@ -399,7 +399,8 @@ def main():
             lines.append(f"eco_rewire {{{inst}}} {pin} {tcl(reference)}")
     for inst in added_registers:
         clock = patched.pins[inst].get("CLK")
-        peers = sorted(other for other, pin in patched.loads.get(clock, []) if other not in added_registers)
+        peers = sorted(other for other, pin in patched.loads.get(clock, [])
+                       if pin == "CLK" and base(patched.cells[other]).startswith("sg13g2_df") and other not in added_registers)
         lines.append(f"eco_clock {{{inst}}} {{{' '.join('{' + peer + '}' for peer in peers)}}}")
     for inst in removed_registers:
         lines.append(f"eco_remove_register {{{inst}}}")

@@ -287,19 +287,7 @@ foreach inst $new_cells {
   $inst setPlacementStatus PLACED
 }
 
-# Every other cell is locked while the new ones are legalized.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $new_cells} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_only $new_cells
 
 # ----------------------------------------------------------------------------
 # Clock leaves and scan chains
@@ -350,8 +338,8 @@ foreach inst $new_registers {
 }
 
 # Each new flop goes into the chain just ahead of the nearest chain flop
-# other than a chain's first, and takes a scan enable net that one of its
-# neighbours uses. Hold buffers on the link ahead of that flop stay where
+# other than a chain's first, and takes the nearest scan enable net with a
+# free load slot. Hold buffers on the link ahead of that flop stay where
 # they are.
 set scan_masters [dict values $scan_twins]
 set chain_flops {}
@@ -379,6 +367,12 @@ proc nearest {inst candidates} {
   return $best
 }
 
+set enable_nets {}
+foreach inst $chain_flops {
+  lappend enable_nets [[$inst findITerm SCE] getNet]
+}
+set enable_nets [lsort -unique $enable_nets]
+
 foreach inst $new_registers {
   set follower [nearest $inst $followers]
   set link [[$follower findITerm SCD] getNet]
@@ -387,11 +381,7 @@ foreach inst $new_registers {
   [$follower findITerm SCD] connect [output_net $inst Q]
   lappend followers $inst
 
-  set enables {}
-  foreach other [lrange [lsort -command [list closer $inst] $chain_flops] 0 40] {
-    lappend enables [[$other findITerm SCE] getNet]
-  }
-  join_nearest $inst SCE [lsearch -all -inline -not $enables NULL]
+  join_nearest $inst SCE $enable_nets
 }
 global_connect
 
@@ -423,6 +413,16 @@ set needed [repairs_needed $patched]
 
 if {[llength $needed] > 0} {
   puts "eco: repairing [join $needed {, }]"
+  # Cells of the release are held as they are, so that the repair sizes
+  # only new cells and buffers nets. A resized old cell would have to move
+  # off its frozen place.
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
   set old_cells [cell_record]
   global_route -start_incremental
   repair_design {*}$eco_design_options
@@ -432,20 +432,25 @@ if {[llength $needed] > 0} {
   if {"hold" in $needed} {
     repair_timing -hold -hold_margin $eco_hold_limit
   }
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
+
+  # The repair can still shift a held cell aside for a buffer. It goes back
+  # to its own place, and the buffer is legalized around it.
+  foreach name [dict get [changed_cells $old_cells [cell_record]] moved] {
+    lassign [dict get $old_cells $name] master origin orient
+    set inst [$block findInst $name]
+    $inst setOrigin {*}$origin
+    $inst setOrient $orient
+    puts "eco: $name put back after the repair shifted it"
+  }
   set touched [changed_cells $old_cells [cell_record]]
-  set free [concat [dict get $touched added] [dict get $touched resized] [dict get $touched moved]]
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $free} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
+  set free {}
+  foreach name [concat [dict get $touched added] [dict get $touched resized]] {
+    lappend free [$block findInst $name]
   }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
+  legalize_only $free
   set repaired [touched_nets $old_cells [cell_record]]
   foreach name $repaired {
     set net [$block findNet $name]
@@ -493,7 +498,8 @@ print_figures "after, on 6_final" $after $report
 puts $report ""
 puts $report "repairs: [expr {[llength $needed] ? [join $needed {, }] : {none}}]"
 foreach kind {added resized moved removed} {
-  puts $report [format "cells %-8s %6d" $kind [llength [dict get $changes $kind]]]
+  puts $report [format "cells %-8s %6d  %s" $kind [llength [dict get $changes $kind]] \
+    [join [lrange [dict get $changes $kind] 0 9] { }]]
 }
 puts $report [format "nets rerouted  %6d" [llength $rerouted]]
 puts $report [format "registers removed %3d  %s" [llength $removed_registers] [join $removed_registers { }]]

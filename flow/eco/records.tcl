@@ -140,6 +140,35 @@ proc touched_nets {old new} {
 }
 
 # ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# Legalizes the given cells with every other placed cell locked, and fails
+# if a locked cell moved all the same.
+proc legalize_only {free} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $free} {
+      $inst setPlacementStatus LOCKED
+      lappend locked [list $inst [$inst getOrigin] [$inst getOrient]]
+    }
+  }
+  detailed_placement
+  set moved {}
+  foreach entry $locked {
+    lassign $entry inst origin orient
+    $inst setPlacementStatus PLACED
+    if {[$inst getOrigin] ne $origin || [$inst getOrient] ne $orient} {
+      lappend moved [$inst getName]
+    }
+  }
+  check_placement -verbose
+  if {[llength $moved] > 0} {
+    stage_failed "legalization moved locked cells: [join $moved { }]"
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
@@ -173,13 +202,6 @@ proc route_changes {drc_file} {
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
-
-proc closer {inst a b} {
-  lassign [$inst getLocation] x y
-  lassign [$a getLocation] ax ay
-  lassign [$b getLocation] bx by
-  return [expr {(abs($ax - $x) + abs($ay - $y)) - (abs($bx - $x) + abs($by - $y)) > 0 ? 1 : -1}]
-}
 
 # Buffers, delay cells and inverters that repair puts on a scan link.
 # Inverters come in pairs there.
