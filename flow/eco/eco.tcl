@@ -71,6 +71,13 @@ set clock_peers [dict create]
 set removed_registers {}
 set tie_count 0
 
+# Names take the database's form, with brackets escaped as the netlist
+# reader writes them.
+proc database_name {name} {
+  set plain [string map {\\\[ \[ \\\] \]} $name]
+  return [string map {\[ \\\[ \] \\\]} $plain]
+}
+
 proc find_inst {name} {
   set inst [$::block findInst $name]
   if {$inst eq "NULL"} {
@@ -117,13 +124,13 @@ proc reference_net {reference} {
 
 proc eco_add_register {name master} {
   set twin [[ord::get_db] findMaster [dict get $::scan_twins $master]]
-  set inst [odb::dbInst_create $::block $twin $name]
+  set inst [odb::dbInst_create $::block $twin [database_name $name]]
   lappend ::new_registers $inst
   lappend ::new_cells $inst
 }
 
 proc eco_add_gate {name master} {
-  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] [database_name $name]]
   lappend ::new_cells $inst
 }
 
@@ -151,7 +158,7 @@ proc eco_rewire_port {name reference} {
 }
 
 proc eco_clock {name peers} {
-  dict set ::clock_peers $name $peers
+  dict set ::clock_peers [database_name $name] $peers
 }
 
 # A removed register leaves its chain, which closes over the gap.
