@@ -99,3 +99,54 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/6_final.odb flow/common/gds_merge.py $$(call bl
 	  -rd def_file=$(ECO_DIR)/6_final.def -rd lef_files="$(abspath $(TECH_LEF) $(CELL_LEFS) $(call block_lefs,$(ECO_LEVEL)))" \
 	  -rd gds_files="$(strip $(KIT_GDS) $(call block_gds,$(ECO_LEVEL)))" -rd layer_map=$(LAYER_MAP) -rd gds_out=$@)
 	@grep -h $(BACKEND_SUMMARY) $(ECO_DIR)/gds_merge.log
+
+# ----------------------------------------------------------------------------
+# Own checks on the ECO's layout
+# ----------------------------------------------------------------------------
+
+# The release's scan shift, flat timing, clock tree and strict antenna
+# checks, reading the ECO's top in place of the release's. The partitions
+# are read as released.
+ECO_CHECKS   := $(BUILD)/checks/$(ECO_LEVEL)_eco
+eco_top_view  = TIMING_TOP_NETLIST=$(ECO_DIR)/6_final.v TIMING_TOP_SPEF=$(ECO_DIR)/6_final.spef
+
+.PHONY: eco-checks eco-scan-shift eco-flat-timing eco-clock-tree eco-antenna-strict
+
+eco-checks: eco-scan-shift eco-flat-timing eco-clock-tree eco-antenna-strict
+
+eco-scan-shift: $(ECO_DIR)/6_final.odb
+	@rm -rf $(ECO_CHECKS)/scan_shift && mkdir -p $(ECO_CHECKS)/scan_shift
+	@python3 scripts/scan_shift/scan_chains.py --top $(ECO_LEVEL) --netlist $(ECO_DIR)/6_final.v \
+	  --chains $(ECO_DIR)/scan_chains.txt \
+	  $(foreach block,$(BLOCKS_$(ECO_LEVEL)),--block $(block) --block-netlist $(call check_netlist,$(block)) \
+	    --block-chains $(BUILD)/$(block)/scan_chains.txt --block-instances $(INSTANCES_$(block))) \
+	  --out $(ECO_CHECKS)/scan_shift
+	@timeout $(CHECK_TIME_LIMIT) $(call simulate,$(ECO_DIR)/6_final.v \
+	  $(foreach block,$(BLOCKS_$(ECO_LEVEL)),$(call check_netlist,$(block))) $(ECO_CHECKS)/scan_shift/scan_shift_dut.sv \
+	  scripts/scan_shift/scan_shift_tb.sv,scan_shift_tb,$(ECO_CHECKS)/scan_shift,$(ECO_CHECKS)/scan_shift/simulation.log) \
+	  && grep -q '^SCAN PASS' $(ECO_CHECKS)/scan_shift/simulation.log \
+	  || { echo "eco scan shift: failed, see $(ECO_CHECKS)/scan_shift/simulation.log"; exit 1; }
+	@echo "eco scan shift: $$(grep -h '^SCAN PASS' $(ECO_CHECKS)/scan_shift/simulation.log)"
+
+# eco_timing(script, corner, folder, extra settings, pass line)
+define eco_timing
+	@$(call timing_env,$(ECO_LEVEL),$(2),$(3)/$(2).txt) $(eco_top_view) $(4) \
+	  timeout $(CHECK_TIME_LIMIT) $(RUN_CHECK_LAYOUT) $(1) > $(3)/$(2).log 2>&1 \
+	  || { grep -E 'FAIL|ERROR' $(3)/$(2).log | tail -5; echo "see $(3)/$(2).txt and $(2).log"; exit 1; }
+	@grep '^$(5)' $(3)/$(2).log
+
+endef
+
+eco-flat-timing: $(ECO_DIR)/6_final.odb
+	@mkdir -p $(ECO_CHECKS)/flat_timing
+	$(foreach corner,$(TIMING_CORNERS),$(call eco_timing,scripts/flat_timing.tcl,$(corner),$(ECO_CHECKS)/flat_timing,,FLAT TIMING PASS))
+
+eco-clock-tree: $(ECO_DIR)/6_final.odb
+	@mkdir -p $(ECO_CHECKS)/clock_tree
+	$(foreach corner,$(TIMING_CORNERS),$(call eco_timing,scripts/clock_tree_report.tcl,$(corner),$(ECO_CHECKS)/clock_tree,\
+	  CLOCK_PORT=clk CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT_NS) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT_NS),CLOCK TREE PASS))
+
+eco-antenna-strict: $(ECO_DIR)/final.gds $(ANTENNA)/strict.drc
+	@$(call antenna_run,$(ECO_DIR)/final.gds,$(ECO_LEVEL),$(ECO_CHECKS)/antenna) \
+	  || { cat $(ECO_CHECKS)/antenna/verdict.txt 2>/dev/null; tail -5 $(ECO_CHECKS)/antenna/antenna.log; exit 1; }
+	@tail -1 $(ECO_CHECKS)/antenna/verdict.txt

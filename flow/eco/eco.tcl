@@ -496,6 +496,10 @@ set final_clock [report_clock_arrivals $build_dir/final_clock.txt]
 # ----------------------------------------------------------------------------
 
 set changes [changed_cells $start_cells [cell_record]]
+set channel [open $build_dir/eco_removed.txt w]
+puts $channel [join [lsort [dict get $changes removed]] \n]
+close $channel
+
 set report [open $build_dir/eco_report.txt w]
 print_figures "before, on the routed release top" $before $report
 puts $report ""
@@ -522,7 +526,7 @@ foreach corner $timing_corners {
 }
 puts $report ""
 puts $report "new flops, clock leaf and chain position"
-set positions [chain_positions $scan_first_port $scan_chains]
+set positions [chain_positions $scan_first_port $scan_chains $build_dir/scan_chains.txt]
 foreach inst $new_registers {
   set name [$inst getName]
   set position [expr {[dict exists $positions $name] ? [dict get $positions $name] : "none"}]

@@ -259,10 +259,12 @@ proc scan_followers {net {inverted 0}} {
 }
 
 # Position of every flop in the level's own chains, as "port:index", found
-# by walking each chain from its scan input
-proc chain_positions {first_port chains} {
+# by walking each chain from its scan input. The chains are also written in
+# the form of the stitching stage's list, which the scan shift check reads.
+proc chain_positions {first_port chains file} {
   set block [ord::get_db_block]
   set positions [dict create]
+  set list [open $file w]
   for {set port $first_port} {$port < $first_port + $chains} {incr port} {
     set net [[$block findBTerm "$::scan_in_port\[$port\]"] getNet]
     set index 0
@@ -275,10 +277,12 @@ proc chain_positions {first_port chains} {
         break
       }
       dict set positions [$follower getName] "$port:$index"
+      puts $list "$port [$follower getName]"
       incr index
       set net [[$follower findITerm Q] getNet]
     }
     puts "scan: chain $port holds $index flops"
   }
+  close $list
   return $positions
 }
