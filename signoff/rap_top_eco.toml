@@ -374,3 +374,18 @@ max    = 0
 [[goal]]
 figure = "nets_rerouted"
 max    = 1400
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+
+# The two faults of the change, planted in the patched copy: BLANK taken
+# from the next dwell at the end of a dump, and an edge accepted one gate
+# below BLANK.
+[[fault]]
+patch = "tests/faults/eco_blank_next_dwell.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco_blank_off_by_one.patch"
+fails = "bench"
