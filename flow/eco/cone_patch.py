@@ -181,6 +181,10 @@ def is_buffer(cell):
         or base(cell).startswith("sg13g2_dlygate")
 
 
+def is_diode(cell):
+    return "antenna" in cell
+
+
 def is_tie(cell):
     return base(cell) in ("sg13g2_tiehi", "sg13g2_tielo")
 
@@ -389,12 +393,69 @@ def main():
 
     for inst in added_registers:
         lines.append(f"eco_add_register {{{inst}}} {patched.cells[inst]}")
+    # A gate of the database that computes a changed signal is kept when the
+    # patched netlist has a gate of the same kind there and nothing else
+    # reads it. Only its inputs that differ are rewired, down the cone, so
+    # that a changed enable moves a few pins instead of bringing in a new
+    # multiplexer for every bit it selects.
+    def same(net, layout_net):
+        if new.of(net)[0] == placed.of(layout_net)[0]:
+            return True
+        return new.rich(net) and placed.rich(layout_net) and new.function(net) == placed.function(layout_net)
+
+    def single_load(layout_net):
+        loads = [(inst, pin) for inst, pin in layout.loads.get(layout_net, []) if not is_diode(layout.cells[inst])]
+        return len(loads) == 1 and not any(port == layout_net for port in layout.outputs)
+
+    rewired = [0]
+
+    def align(net, layout_net):
+        """None where the database's net already carries the signal, else the source to connect"""
+        if same(net, layout_net):
+            return None
+        structure = new.of(net)[0]
+        if structure in by_structure or (new.rich(net) and new.function(net) in by_function):
+            return source(net)
+        driver = layout.drivers.get(layout_net)
+        if not driver or driver[0] == "" or not single_load(layout_net):
+            return source(net)
+        inst, pin = driver
+        cell = layout.cells[inst]
+        if is_buffer(cell):
+            reference = align(net, layout.pins[inst]["A"])
+            if reference is not None:
+                lines.append(f"eco_rewire {{{inst}}} A {tcl(reference)}")
+                rewired[0] += 1
+            return None
+        new_driver = patched.drivers.get(net)
+        while new_driver and new_driver[0] and is_buffer(patched.cells[new_driver[0]]):
+            net = patched.pins[new_driver[0]]["A"]
+            new_driver = patched.drivers.get(net)
+        if not new_driver or not new_driver[0] or new_driver[0] in added_registers:
+            return source(net)
+        new_inst, new_pin = new_driver
+        new_cell = patched.cells[new_inst]
+        if not is_gate(cell) or not is_gate(new_cell) or base(cell) != base(new_cell) or pin != new_pin:
+            return source(net)
+        for input_pin, input_net in sorted(patched.pins[new_inst].items()):
+            if input_net is None or directions.output(new_cell, input_pin):
+                continue
+            reference = align(input_net, layout.pins[inst][input_pin])
+            if reference is not None:
+                lines.append(f"eco_rewire {{{inst}}} {input_pin} {tcl(reference)}")
+                rewired[0] += 1
+        return None
+
     for inst, pin in changed:
-        reference = source(patched_ends[(inst, pin)])
+        if inst in added_registers:
+            lines.append(f"eco_connect {{{inst}}} {pin} {tcl(source(patched_ends[(inst, pin)]))}")
+            continue
+        layout_net = layout.pins[inst][pin] if inst else pin
+        reference = align(patched_ends[(inst, pin)], layout_net)
+        if reference is None:
+            continue
         if inst == "":
             lines.append(f"eco_rewire_port {{{pin}}} {tcl(reference)}")
-        elif inst in added_registers:
-            lines.append(f"eco_connect {{{inst}}} {pin} {tcl(reference)}")
         else:
             lines.append(f"eco_rewire {{{inst}}} {pin} {tcl(reference)}")
     for inst in added_registers:
@@ -408,7 +469,8 @@ def main():
     with open(args.out, "w") as channel:
         channel.write("\n".join(lines) + "\n")
     print(f"cones: {len(added_registers)} registers added, {len(removed_registers)} removed, "
-          f"{len(changed)} register, macro and port inputs changed, {len(added_gates)} gates to add")
+          f"{len(changed)} register, macro and port inputs changed, {len(added_gates)} gates to add, "
+          f"{rewired[0]} gate inputs of the database rewired")
     for inst, pin in changed[:40]:
         print(f"  changed {inst or 'port'} {pin}")
     return 0

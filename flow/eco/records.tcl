@@ -114,22 +114,31 @@ proc changed_cells {old new} {
   return $changed
 }
 
-# Nets on every cell that was added, resized, moved, rewired or removed,
-# old and new
+# Nets on every cell that was added, resized, moved or removed, and the old
+# and new nets of each pin that was rewired
 proc touched_nets {old new} {
   set changes [changed_cells $old $new]
   set nets {}
-  foreach kind {added resized moved rewired} {
+  foreach kind {added resized moved} {
     foreach name [dict get $changes $kind] {
       foreach {pin net} [lindex [dict get $new $name] 3] {
         lappend nets $net
       }
     }
   }
-  foreach kind {removed rewired} {
-    foreach name [dict get $changes $kind] {
-      foreach {pin net} [lindex [dict get $old $name] 3] {
-        lappend nets $net
+  foreach name [dict get $changes removed] {
+    foreach {pin net} [lindex [dict get $old $name] 3] {
+      lappend nets $net
+    }
+  }
+  foreach name [dict get $changes rewired] {
+    set old_pins [lindex [dict get $old $name] 3]
+    set new_pins [lindex [dict get $new $name] 3]
+    foreach pin [lsort -unique [concat [dict keys $old_pins] [dict keys $new_pins]]] {
+      set before [expr {[dict exists $old_pins $pin] ? [dict get $old_pins $pin] : ""}]
+      set after  [expr {[dict exists $new_pins $pin] ? [dict get $new_pins $pin] : ""}]
+      if {$before ne $after} {
+        lappend nets {*}[lsearch -all -inline -not -exact [list $before $after] {}]
       }
     }
   }
