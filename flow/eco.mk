@@ -110,9 +110,17 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/6_final.odb flow/common/gds_merge.py $$(call bl
 ECO_CHECKS   := $(BUILD)/checks/$(ECO_LEVEL)_eco
 eco_top_view  = TIMING_TOP_NETLIST=$(ECO_DIR)/6_final.v TIMING_TOP_SPEF=$(ECO_DIR)/6_final.spef
 
-.PHONY: eco-checks eco-scan-shift eco-flat-timing eco-clock-tree eco-antenna-strict
+.PHONY: eco-checks eco-check-floorplan eco-scan-shift eco-flat-timing eco-clock-tree eco-antenna-strict
 
-eco-checks: eco-scan-shift eco-flat-timing eco-clock-tree eco-antenna-strict
+eco-checks: eco-check-floorplan eco-scan-shift eco-flat-timing eco-clock-tree eco-antenna-strict
+
+eco-check-floorplan: $(ECO_DIR)/6_final.odb
+	@mkdir -p $(ECO_CHECKS)
+	@LEVEL=$(ECO_LEVEL) DEF=$(ECO_DIR)/6_final.def SYNTH_NETLIST=$(ECO_DIR)/synth.v \
+	  CELL_LEFS="$(strip $(CELL_LEFS) $(call block_lefs,$(ECO_LEVEL)))" \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(ECO_CHECKS)/check_floorplan.log 2>&1 \
+	  || { cat $(ECO_CHECKS)/check_floorplan.log; exit 1; }
+	@tail -1 $(ECO_CHECKS)/check_floorplan.log
 
 eco-scan-shift: $(ECO_DIR)/6_final.odb
 	@rm -rf $(ECO_CHECKS)/scan_shift && mkdir -p $(ECO_CHECKS)/scan_shift

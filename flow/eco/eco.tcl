@@ -57,6 +57,10 @@ set start_antennas [check_antennas -report_file $build_dir/start_antennas.txt]
 set start_clock [report_clock_arrivals $build_dir/start_clock.txt]
 
 set start_cells [cell_record]
+set start_nets [dict create]
+foreach net [$block getNets] {
+  dict set start_nets [$net getName] 1
+}
 remove_fillers
 global_route -start_incremental
 
@@ -512,7 +516,20 @@ foreach kind {added resized moved removed} {
   puts $report [format "cells %-8s %6d  %s" $kind [llength [dict get $changes $kind]] \
     [join [lrange [dict get $changes $kind] 0 9] { }]]
 }
+set nets_added 0
+set final_nets [dict create]
+foreach net [$block getNets] {
+  dict set final_nets [$net getName] 1
+  if {![dict exists $start_nets [$net getName]]} {
+    incr nets_added
+  }
+}
+set nets_removed [llength [lmap name [dict keys $start_nets] {
+  expr {[dict exists $final_nets $name] ? [continue] : $name}
+}]]
 puts $report [format "nets rerouted  %6d" [llength $rerouted]]
+puts $report [format "nets added     %6d" $nets_added]
+puts $report [format "nets removed   %6d" $nets_removed]
 puts $report [format "registers removed %3d  %s" [llength $removed_registers] [join $removed_registers { }]]
 puts $report ""
 puts $report [format "%-18s %8s %8s" check before after]
