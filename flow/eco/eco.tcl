@@ -305,13 +305,15 @@ legalize_only $new_cells
 # ----------------------------------------------------------------------------
 
 # Joins a pin to the nearest of the candidate nets that has a free load
-# slot, and returns that net. The kit's Liberty allows a fanout of 8.
+# slot, and returns that net. The kit's Liberty allows a fanout of 8. A net
+# on a port is never taken, since a flop on the clk port net would see its
+# clock about 3 ns ahead of every other sink.
 proc join_nearest {inst pin candidates} {
   lassign [$inst getLocation] x y
   set best "NULL"
   set best_distance 1e30
   foreach net [lsort -unique $candidates] {
-    if {[$net getITermCount] - 1 >= $::cts_cluster_size} {
+    if {[$net getITermCount] - 1 >= $::cts_cluster_size || [llength [$net getBTerms]] > 0} {
       continue
     }
     foreach iterm [$net getITerms] {
