@@ -99,3 +99,47 @@ Fault                       Case  Change                                        
                                   step of more than 128 dwells never ends
 ``sum_bit31_lost``          none  Bit 31 of the integrator's new sum stuck at 0   ``+test=limits``
 ==========================  ====  ==============================================  ==========================
+
+4. ECO review (release 1.1)
+===========================
+
+The BLANK change of release 1.1 is made as an ECO on the routed top
+(Rakaposhi-RAP specification, section 1.2). Its plan was reviewed in the
+same way before the patch was written. The cases that showed a fault are
+listed below.
+
+====  ==============================================  ========  ==============================================  ==========================================
+Case  Failing case                                    Severity  Fix                                             Covered by
+====  ==============================================  ========  ==============================================  ==========================================
+E1    The 32 new flops are placed without a clock     high      Each new flop joins an existing leaf net of     Flat clock report from ``clk`` over every
+      tree, so their clock pins hang on the                     the top's tree next to the logic it joins,      sink of the ECO'd top, the new flops
+      ``clk`` port net or miss the skew limit                   with room under the fanout limit of 8, and      included; sign-off's clocks and frozen
+                                                                never the port net; the edge search's copy      checks of the ECO
+                                                                takes the gated dump clock
+E2    The new flops are not in any chain, so scan     medium    Each new flop is the scan twin of its cell,     Scan shift simulation through every chain
+      no longer reaches every flop                              stitched into the top's own chain nearest       of the ECO'd top, with the stage's chain
+                                                                to it                                           list
+E3    The registers run probes 0x000A as an           low       The probe moves to 0x000B, and 0x800A is        ``+test=registers``
+      unlisted address and reads 0, which BLANK                 probed as well
+      now answers
+E4    The top's bench already holds sign-off's 12     medium    The cases are folded into the edges,            All 12 runs of the ECO's sign-off bench,
+      runs, so the change's cases have no run of                settings, reset and registers runs; the         within sign-off's time limit
+      their own                                                 edges run doubles in length
+E5    BLANK changed between two dwells is taken       high      The edge search keeps its own copy of BLANK,    ``+test=edges`` (254 then 0 and 0 then
+      from the next dwell for the last beam of a                loaded at each beam's floor, since the dump     254 at a dump's end, a beam above level
+      dump, because the dump parity flips while                 parity flips before the last gates leave        only at gates 253 to 255); planted fault
+      gates 253 to 255 are still in the converter               the converter                                   ``eco_blank_next_dwell``
+====  ==============================================  ========  ==============================================  ==========================================
+
+The ECO's sign-off plants two faults of its own in the patched copy, and
+requires the testbench to fail on both. They are listed below.
+
+==========================  ====  ==============================================  ==========================
+Fault                       Case  Change                                          Caught by
+==========================  ====  ==============================================  ==========================
+``eco_blank_next_dwell``    E5    The edge search takes BLANK as the dump         ``+test=edges``
+                                  parity selects it, not its own copy
+``eco_blank_off_by_one``    none  An edge one gate below BLANK is accepted        ``+test=edges``,
+                                                                                  ``+test=settings``,
+                                                                                  ``+test=reset``
+==========================  ====  ==============================================  ==========================
