@@ -19,8 +19,8 @@ for 2 lanes, with the rule for 1 lane in parentheses.
 Release 1.1 adds one register, BLANK, which sets the first gate that the
 edge search may report (sections 4.2, 4.4 and 6.5). It is added by an ECO on
 the routed top and leaves the partitions unchanged. Everything else in this
-document holds for both releases, and with BLANK at 0 release 1.1 gives every
-result of release 1.0.
+document holds for releases 1.0, 1.0.1 and 1.1, and with BLANK at 0
+release 1.1 gives every result of release 1.0.1.
 
 1. Framing
 ==========
@@ -149,7 +149,8 @@ Address          Name         Bits                                          Rese
 0x1000-0x11FF    WEIGHT       [23:12] I, [11:0] Q                           -      WO
 ===============  ===========  ============================================  =====  ======
 
-BLANK exists from release 1.1. In release 1.0 address 0x000A is unlisted.
+BLANK exists from release 1.1. In releases 1.0 and 1.0.1 address 0x000A is
+unlisted.
 
 STATUS.running is high from the enable until the sequencer stops at the end
 of a dwell. STATUS.bank is the weight bank of the next vector to be sent.

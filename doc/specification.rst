@@ -54,7 +54,7 @@ Release 1.1 adds the BLANK register, which sets the first gate that the edge
 search may report (ports, registers and formats document, sections 4.2, 4.4
 and 6.5). It is the first functional change after release 1.0 and is made as
 an ECO on the routed top. The RTL in ``rtl/`` stays as frozen, so that make
-still rebuilds release 1.0. The change is held in ``eco/01_blank_rtl.patch``,
+still rebuilds release 1.0.1, whose RTL is that of 1.0. The change is held in ``eco/01_blank_rtl.patch``,
 which make applies to a copy of the RTL for the ECO. The partitions are not
 touched.
 
@@ -92,8 +92,8 @@ other register:
 - ``u_register_port.rdata_q[7:0]`` (8 flops), which read BLANK at 0x000A.
 
 With BLANK at 0 the added registers hold 0 and every hit is allowed, so
-every output follows release 1.0 cycle for cycle. A read of 0x000A is the one
-access whose result differs from release 1.0, where that address is
+every output follows release 1.0.1 cycle for cycle. A read of 0x000A is the
+one access whose result differs from release 1.0.1, where that address is
 unlisted.
 
 2. Data flow and rates
