@@ -75,7 +75,7 @@ $(ECO_DIR)/synth.v: $(ECO_DIR)/synth.stamp
 ECO_START := $(BUILD)/$(ECO_LEVEL)
 ECO_CELL_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_$(CELL_CORNER_slow).lib $(call block_libs,$(ECO_LEVEL))
 
-eco: $(ECO_DIR)/final.gds
+eco: $(ECO_DIR)/final.gds $(ECO_DIR)/frozen_list.pass
 
 $(ECO_DIR)/eco.stamp: $(ECO_DIR)/synth.v $(ECO_START)/6_final.odb $$(call backend_views,$(ECO_LEVEL)) FORCE
 	@scripts/stamp.sh $@ $(call backend_stamp,$(ECO_LEVEL)) $(ECO_DIR)/synth.v $(ECO_START)/synth.v \
@@ -101,6 +101,37 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/6_final.odb flow/common/gds_merge.py $$(call bl
 	@grep -h $(BACKEND_SUMMARY) $(ECO_DIR)/gds_merge.log
 
 # ----------------------------------------------------------------------------
+# Frozen exceptions
+# ----------------------------------------------------------------------------
+
+# The [frozen] table of the ECO's configuration lists every cell that the
+# stage removes. make eco-frozen-list writes that block from the stage's
+# eco_removed.txt, and make eco fails while the committed block differs.
+ECO_CONFIG  := signoff/$(ECO_LEVEL)_eco.toml
+FROZEN_LIST := python3 flow/eco/frozen_list.py
+
+.PHONY: eco-frozen-list test-eco-frozen-list
+
+eco-frozen-list: $(ECO_DIR)/6_final.odb
+	$(FROZEN_LIST) write --removed $(ECO_DIR)/eco_removed.txt --config $(ECO_CONFIG)
+
+$(ECO_DIR)/frozen_list.pass: $(ECO_DIR)/6_final.odb $(ECO_CONFIG) flow/eco/frozen_list.py
+	@rm -f $@
+	@$(FROZEN_LIST) check --removed $(ECO_DIR)/eco_removed.txt --config $(ECO_CONFIG)
+	@touch $@
+
+# A copy of the configuration without the first removed cell must be refused,
+# and that cell named.
+test-eco-frozen-list: $(ECO_DIR)/6_final.odb
+	@mkdir -p $(ECO_CHECKS)/frozen_list
+	@cell=$$(head -1 $(ECO_DIR)/eco_removed.txt); \
+	  sed "s/\"$$cell\", //" $(ECO_CONFIG) > $(ECO_CHECKS)/frozen_list/dropped.toml; \
+	  ! $(FROZEN_LIST) check --removed $(ECO_DIR)/eco_removed.txt --config $(ECO_CHECKS)/frozen_list/dropped.toml \
+	    > $(ECO_CHECKS)/frozen_list/dropped.log && \
+	  grep -q "not listed: $$cell$$" $(ECO_CHECKS)/frozen_list/dropped.log && \
+	  echo "frozen list: refused a configuration without $$cell"
+
+# ----------------------------------------------------------------------------
 # Own checks on the ECO's layout
 # ----------------------------------------------------------------------------
 
@@ -112,7 +143,7 @@ eco_top_view  = TIMING_TOP_NETLIST=$(ECO_DIR)/6_final.v TIMING_TOP_SPEF=$(ECO_DI
 
 .PHONY: eco-checks eco-check-floorplan eco-scan-shift eco-flat-timing eco-clock-tree eco-antenna-strict
 
-eco-checks: eco-check-floorplan eco-scan-shift eco-flat-timing eco-clock-tree eco-antenna-strict
+eco-checks: eco-check-floorplan eco-scan-shift eco-flat-timing eco-clock-tree eco-antenna-strict test-eco-frozen-list
 
 eco-check-floorplan: $(ECO_DIR)/6_final.odb
 	@mkdir -p $(ECO_CHECKS)

@@ -271,37 +271,39 @@ except = [
   "u_registers.blank_q*",
   "u_registers.blank_set_q*",
   "u_edge_detector.blank_q*",
-  # gates of the old cones left without a load (eco_removed.txt of the stage)
-  "_08342_", "_08741_", "_08742_", "_08802_", "_08803_", "_08804_",
-  "_08811_", "_08812_", "_08813_", "_08820_", "_08821_", "_08870_",
-  "_08872_", "_08873_", "_08874_", "_08875_", "_08876_", "_08877_",
-  "_08926_", "_08927_", "_08931_", "_08932_", "_08935_", "_08936_",
-  "_08937_", "_08938_", "_08945_", "_08949_", "_08960_", "_08961_",
-  "_08964_", "_08965_", "_08974_", "_08976_", "_08994_", "_08995_",
-  "_08999_", "_09000_", "_09005_", "_09006_", "_09011_", "_09012_",
-  "_09013_", "_09014_", "_09027_", "_09028_", "_09031_", "_09032_",
-  "_09033_", "_09034_", "_09036_", "_09037_", "_09038_", "_09039_",
-  "_09040_", "_09041_", "_09051_", "_09052_", "_09062_", "_09063_",
-  "_09076_", "_09077_", "_09079_", "_09080_", "_09088_", "_09089_",
-  "_09090_", "_09092_", "_09097_", "_09098_", "_09110_", "_09112_",
-  "_09128_", "_09129_", "_09130_", "_09132_", "_09135_", "_09136_",
-  "_09143_", "_09144_", "_09149_", "_09150_", "_09158_", "_09159_",
-  "_09160_", "_09161_", "_09164_", "_09165_", "_09168_", "_09169_",
-  "_09170_", "_09171_", "_09185_", "_09186_", "_09187_", "_09188_",
-  "_09193_", "_09194_", "_09195_", "_09196_", "_09201_", "_09202_",
-  "_09203_", "_09204_", "_09205_", "_09206_", "_09208_", "_09209_",
-  "_09212_", "_09213_", "_09216_", "_09217_", "_09220_", "_09221_",
-  "_11199_", "_11200_", "_11201_", "_11202_", "_11205_", "_11206_",
-  "_11208_", "_11212_", "_11216_", "_11217_", "_11218_", "_11225_",
-  "_11228_", "_11236_", "_11247_", "_11248_", "_11250_", "_11251_",
-  "_11252_", "_11258_", "_11259_", "_11260_", "_11261_", "_11263_",
-  "_11264_", "_11265_", "_11266_", "_11268_", "_11269_", "_11270_",
-  "_11271_", "_11273_", "_13108_", "_13113_", "_13118_", "_13119_",
-  "_13121_", "_13122_", "_13125_", "fanout2507", "fanout2653", "fanout3704",
-  "fanout3762", "rebuffer1590", "rebuffer1593", "rebuffer1594", "rebuffer1595", "rebuffer1596",
-  "rebuffer1599", "rebuffer1600", "rebuffer1601", "rebuffer1603", "rebuffer1605", "rebuffer1608",
-  "rebuffer1609", "rebuffer1611", "rebuffer1612", "rebuffer1613", "rebuffer1614", "rebuffer3474",
-  "rebuffer3475", "rebuffer3476", "rebuffer3477", "rebuffer3478", "rebuffer3481", "remap3518",
+  # cells removed by the stage, written from its eco_removed.txt
+  "_08608_", "_08609_", "_08663_", "_08665_", "_08855_", "_08856_",
+  "_08859_", "_08860_", "_08866_", "_08870_", "_08881_", "_08882_",
+  "_08930_", "_08931_", "_08936_", "_08937_", "_08950_", "_08951_",
+  "_08968_", "_08969_", "_08970_", "_08972_", "_08982_", "_08983_",
+  "_08990_", "_08991_", "_08997_", "_08998_", "_09000_", "_09001_",
+  "_09002_", "_09003_", "_09006_", "_09007_", "_09008_", "_09009_",
+  "_09010_", "_09011_", "_09020_", "_09021_", "_09024_", "_09025_",
+  "_09030_", "_09032_", "_09037_", "_09038_", "_09041_", "_09042_",
+  "_09043_", "_09044_", "_09045_", "_09046_", "_09056_", "_09057_",
+  "_09066_", "_09067_", "_09072_", "_09073_", "_09075_", "_09076_",
+  "_09078_", "_09079_", "_09081_", "_09082_", "_09085_", "_09086_",
+  "_09099_", "_09100_", "_09103_", "_09104_", "_09105_", "_09106_",
+  "_09112_", "_09113_", "_09122_", "_09123_", "_09124_", "_09125_",
+  "_09133_", "_09134_", "_09139_", "_09140_", "_09143_", "_09145_",
+  "_09155_", "_09156_", "_09163_", "_09164_", "_09169_", "_09170_",
+  "_09171_", "_09172_", "_09181_", "_09182_", "_09183_", "_09190_",
+  "_09191_", "_09194_", "_09197_", "_09198_", "_09199_", "_09200_",
+  "_09201_", "_09202_", "_09203_", "_09210_", "_09211_", "_09212_",
+  "_09213_", "_09214_", "_09215_", "_09216_", "_09217_", "_11173_",
+  "_11174_", "_11175_", "_11177_", "_11179_", "_11183_", "_11192_",
+  "_11193_", "_11200_", "_11201_", "_11202_", "_11203_", "_11204_",
+  "_11205_", "_11208_", "_11210_", "_11213_", "_11217_", "_11222_",
+  "_11223_", "_11224_", "_11228_", "_11229_", "_11230_", "_11231_",
+  "_11235_", "_11239_", "_11240_", "_11241_", "_11242_", "_13031_",
+  "_13083_", "_13086_", "_13091_", "_13096_", "_13101_", "_13104_",
+  "fanout3309", "fanout3310", "fanout3617", "fanout4193", "rebuffer1661", "rebuffer1662",
+  "rebuffer1664", "rebuffer1665", "rebuffer1666", "rebuffer1667", "rebuffer1671", "rebuffer1672",
+  "rebuffer1675", "rebuffer1677", "rebuffer1679", "rebuffer1684", "rebuffer1685", "rebuffer1687",
+  "rebuffer1688", "rebuffer3351", "rebuffer3897", "rebuffer3929", "rebuffer3930", "rebuffer3931",
+  "rebuffer3932", "rebuffer3933", "rebuffer3934", "rebuffer3935", "rebuffer3936", "remap3401",
+  "remap3402",
+  # end of cells removed by the stage
 ]
 
 # ----------------------------------------------------------------------------
