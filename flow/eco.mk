@@ -141,6 +141,12 @@ test-eco-frozen-list: $(ECO_DIR)/6_final.odb
 ECO_CHECKS   := $(BUILD)/checks/$(ECO_LEVEL)_eco
 eco_top_view  = TIMING_TOP_NETLIST=$(ECO_DIR)/6_final.v TIMING_TOP_SPEF=$(ECO_DIR)/6_final.spef
 
+# The stage's new flops, which the clock report must find among its sinks
+ECO_REGISTERS := $(ECO_DIR)/eco_registers.txt
+
+$(ECO_REGISTERS): $(ECO_DIR)/cone_patch.tcl
+	@sed -n 's/^eco_add_register {\([^}]*\)}.*/\1/p' $< > $@
+
 .PHONY: eco-checks eco-check-floorplan eco-scan-shift eco-flat-timing eco-clock-tree eco-antenna-strict
 
 eco-checks: eco-check-floorplan eco-scan-shift eco-flat-timing eco-clock-tree eco-antenna-strict test-eco-frozen-list
@@ -180,10 +186,11 @@ eco-flat-timing: $(ECO_DIR)/6_final.odb
 	@mkdir -p $(ECO_CHECKS)/flat_timing
 	$(foreach corner,$(TIMING_CORNERS),$(call eco_timing,scripts/flat_timing.tcl,$(corner),$(ECO_CHECKS)/flat_timing,,FLAT TIMING PASS))
 
-eco-clock-tree: $(ECO_DIR)/6_final.odb
+eco-clock-tree: $(ECO_DIR)/6_final.odb $(ECO_REGISTERS)
 	@mkdir -p $(ECO_CHECKS)/clock_tree
 	$(foreach corner,$(TIMING_CORNERS),$(call eco_timing,scripts/clock_tree_report.tcl,$(corner),$(ECO_CHECKS)/clock_tree,\
-	  CLOCK_PORT=clk CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT_NS) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT_NS),CLOCK TREE PASS))
+	  CLOCK_PORT=clk CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT_NS) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT_NS) \
+	  CLOCK_REQUIRED_SINKS=$(ECO_REGISTERS),CLOCK TREE PASS))
 
 eco-antenna-strict: $(ECO_DIR)/final.gds $(ANTENNA)/strict.drc
 	@$(call antenna_run,$(ECO_DIR)/final.gds,$(ECO_LEVEL),$(ECO_CHECKS)/antenna) \

@@ -69,6 +69,32 @@ if {[llength $sinks] == 0} {
   check_failed "no register is clocked from $clock_port"
 }
 
+# Cells named in CLOCK_REQUIRED_SINKS, such as an ECO's new flops, must each
+# be a clocked sink. Names are compared without escapes.
+proc plain_name {name} {
+  return [string map {\\ {}} $name]
+}
+
+set required {}
+set required_missing {}
+if {[info exists ::env(CLOCK_REQUIRED_SINKS)] && $::env(CLOCK_REQUIRED_SINKS) ne ""} {
+  set channel [open $::env(CLOCK_REQUIRED_SINKS)]
+  set required [lsearch -all -inline -not -exact [split [read $channel] \n] {}]
+  close $channel
+  if {[llength $required] == 0} {
+    check_failed "$::env(CLOCK_REQUIRED_SINKS) names no cell"
+  }
+  set sink_cells [dict create]
+  foreach sink $sinks {
+    dict set sink_cells [plain_name [file dirname [dict get $sink name]]] 1
+  }
+  foreach cell $required {
+    if {![dict exists $sink_cells [plain_name $cell]]} {
+      lappend required_missing $cell
+    }
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Classes
 # ----------------------------------------------------------------------------
@@ -136,6 +162,10 @@ puts $channel ""
 puts $channel [format "%-34s %9.3f ns  (limit %.2f)" "insertion delay, latest" $insertion $insertion_limit]
 puts $channel [format "%-34s %9.3f ns  (limit %.2f)" "skew over all sinks" $skew $skew_limit]
 puts $channel [format "%-34s %9d" "registers without a clock" [llength $unclocked]]
+if {[llength $required] > 0} {
+  puts $channel [format "%-34s %9d of %d" "listed cells among the sinks" \
+    [expr {[llength $required] - [llength $required_missing]}] [llength $required]]
+}
 
 # The plan shares the skew between the H's arms, each partition, the top's
 # registers against the partitions' mean, and each SRAM pin against its flops.
@@ -169,6 +199,9 @@ foreach entry [lrange $ordered end-4 end] {
 foreach name [lrange $unclocked 0 19] {
   puts $channel "  no clock: $name"
 }
+foreach name [lrange $required_missing 0 19] {
+  puts $channel "  not a sink: $name"
+}
 close $channel
 
 # ----------------------------------------------------------------------------
@@ -188,8 +221,15 @@ if {[llength $unclocked] > 0} {
 if {[llength $unannotated] > 0} {
   lappend faults "[llength $unannotated] drivers without parasitics"
 }
+if {[llength $required_missing] > 0} {
+  lappend faults "[llength $required_missing] listed cells not among the sinks"
+}
 
 set figures [format "%d sinks, insertion delay %.3f ns, skew %.3f ns" [llength $sinks] $insertion $skew]
+if {[llength $required] > 0} {
+  append figures [format ", %d of %d listed cells among them" \
+    [expr {[llength $required] - [llength $required_missing]}] [llength $required]]
+}
 if {[llength $faults] > 0} {
   puts "CLOCK TREE FAIL $corner: $figures; [join $faults {, }]"
   exit 1
