@@ -284,7 +284,8 @@ doc/images/%_routed.png: $(BUILD)/%/6_final.odb flow/common/picture.tcl
 
 # Every level from RTL to GDS, the sign-off of the partition and then of the
 # top (whose levels check reads the partition's run), and the project's own
-# checks. Each run's verdict and each check's result are kept, so that every
+# checks. The ECO's include adds its changed top, sign-off and checks to
+# these. Each run's verdict and each check's result are kept, so that every
 # one is judged even when another fails; the target fails if any did.
 # Every stage, run and check logs its wall time in stage_times.txt.
 .PHONY: signoff own-checks own-checks-signoff-rc $(foreach level,$(LEVELS),signoff-$(level))
@@ -293,10 +294,21 @@ OWN_CHECKS := scan-shift four-state flat-timing clock-tree-report antenna-strict
               $(foreach level,$(LEVELS),check-floorplan-$(level)) test-floorplan-check
 OWN_RESULTS := $(BUILD)/own_checks.txt
 
+# Sign-off runs whose verdicts count; an ECO's configuration adds its own.
+SIGNOFF_RUNS := $(LEVELS)
+
+# run_own_checks(checks): a PASS or FAIL line for each in OWN_RESULTS
+define run_own_checks
+	@for check in $(1); do \
+	  if scripts/timed.sh $(STAGE_TIMES) $$check $(MAKE) --no-print-directory $$check > $(BUILD)/own_$$check.log 2>&1; \
+	  then echo "PASS $$check" >> $(OWN_RESULTS); else echo "FAIL $$check (see $(BUILD)/own_$$check.log)" >> $(OWN_RESULTS); fi; \
+	done
+endef
+
 signoff: $(foreach level,$(LEVELS),signoff-$(level)) own-checks own-checks-signoff-rc
-	@for level in $(LEVELS); do tail -1 $(BUILD)/signoff_$$level.log; done
+	@for run in $(SIGNOFF_RUNS); do tail -1 $(BUILD)/signoff_$$run.log; done
 	@cat $(OWN_RESULTS)
-	@for level in $(LEVELS); do [ "$$(cat $(BUILD)/signoff_$$level.status)" = 0 ] || exit 1; done
+	@for run in $(SIGNOFF_RUNS); do [ "$$(cat $(BUILD)/signoff_$$run.status)" = 0 ] || exit 1; done
 	@! grep -q FAIL $(OWN_RESULTS)
 
 signoff-rap_group: final-rap_group
@@ -311,22 +323,17 @@ $(foreach level,$(LEVELS),signoff-$(level)):
 # same timing and clock checks on sign-off's extraction follow them.
 own-checks: $(foreach level,$(LEVELS),final-$(level))
 	@rm -f $(OWN_RESULTS)
-	@for check in $(OWN_CHECKS); do \
-	  if scripts/timed.sh $(STAGE_TIMES) $$check $(MAKE) --no-print-directory $$check > $(BUILD)/own_$$check.log 2>&1; \
-	  then echo "PASS $$check" >> $(OWN_RESULTS); else echo "FAIL $$check (see $(BUILD)/own_$$check.log)" >> $(OWN_RESULTS); fi; \
-	done
+	$(call run_own_checks,$(OWN_CHECKS))
 
 # The port budgets and the pins' loads and slews read sign-off's extraction
 # too, and the load check is shown to refuse a partition load below the top's.
 OWN_CHECKS_SIGNOFF_RC := checks-signoff-rc budgets test-budgets-check
 
 own-checks-signoff-rc: $(foreach level,$(LEVELS),signoff-$(level)) own-checks
-	@for check in $(OWN_CHECKS_SIGNOFF_RC); do \
-	  if scripts/timed.sh $(STAGE_TIMES) $$check $(MAKE) --no-print-directory $$check > $(BUILD)/own_$$check.log 2>&1; \
-	  then echo "PASS $$check" >> $(OWN_RESULTS); else echo "FAIL $$check (see $(BUILD)/own_$$check.log)" >> $(OWN_RESULTS); fi; \
-	done
+	$(call run_own_checks,$(OWN_CHECKS_SIGNOFF_RC))
 
 include flow/backend.mk
 include scripts/checks.mk
 include scripts/budgets.mk
 include scripts/handoff.mk
+include flow/eco.mk

@@ -139,7 +139,10 @@ test-eco-frozen-list: $(ECO_DIR)/6_final.odb
 # checks, reading the ECO's top in place of the release's. The partitions
 # are read as released.
 ECO_CHECKS   := $(BUILD)/checks/$(ECO_LEVEL)_eco
-eco_top_view  = TIMING_TOP_NETLIST=$(ECO_DIR)/6_final.v TIMING_TOP_SPEF=$(ECO_DIR)/6_final.spef
+
+# The top's parasitics at a corner: the stage's extraction, or the file that
+# ECO_SPEF_<corner> names
+eco_top_view  = TIMING_TOP_NETLIST=$(ECO_DIR)/6_final.v TIMING_TOP_SPEF=$(or $(ECO_SPEF_$(1)),$(ECO_DIR)/6_final.spef)
 
 # The stage's new flops, which the clock report must find among its sinks
 ECO_REGISTERS := $(ECO_DIR)/eco_registers.txt
@@ -175,7 +178,7 @@ eco-scan-shift: $(ECO_DIR)/6_final.odb
 
 # eco_timing(script, corner, folder, extra settings, pass line)
 define eco_timing
-	@$(call timing_env,$(ECO_LEVEL),$(2),$(3)/$(2).txt) $(eco_top_view) $(4) \
+	@$(call timing_env,$(ECO_LEVEL),$(2),$(3)/$(2).txt) $(call eco_top_view,$(2)) $(4) \
 	  timeout $(CHECK_TIME_LIMIT) $(RUN_CHECK_LAYOUT) $(1) > $(3)/$(2).log 2>&1 \
 	  || { grep -E 'FAIL|ERROR' $(3)/$(2).log | tail -5; echo "see $(3)/$(2).txt and $(2).log"; exit 1; }
 	@grep '^$(5)' $(3)/$(2).log
@@ -196,3 +199,52 @@ eco-antenna-strict: $(ECO_DIR)/final.gds $(ANTENNA)/strict.drc
 	@$(call antenna_run,$(ECO_DIR)/final.gds,$(ECO_LEVEL),$(ECO_CHECKS)/antenna) \
 	  || { cat $(ECO_CHECKS)/antenna/verdict.txt 2>/dev/null; tail -5 $(ECO_CHECKS)/antenna/antenna.log; exit 1; }
 	@tail -1 $(ECO_CHECKS)/antenna/verdict.txt
+
+# ----------------------------------------------------------------------------
+# Own checks on sign-off's extraction
+# ----------------------------------------------------------------------------
+
+# Flat timing and the clock tree again, on the parasitics that the ECO's
+# whole sign-off run and the partition's extracted. Both fail if a run is
+# missing.
+ECO_SIGNOFF_RUN := $(BUILD)/signoff/$(ECO_LEVEL)_eco
+eco_signoff_spefs = $(foreach corner,$(TIMING_CORNERS),\
+  ECO_SPEF_$(corner)=$(ECO_SIGNOFF_RUN)/parasitics/$(SIGNOFF_SPEF_$(corner)).spef \
+  $(foreach block,$(BLOCKS_$(ECO_LEVEL)),SPEF_$(block)_$(corner)=$(BUILD)/signoff/$(block)/parasitics/$(SIGNOFF_SPEF_$(corner)).spef))
+
+.PHONY: eco-checks-signoff-rc
+eco-checks-signoff-rc:
+	@for spef in $(foreach setting,$(eco_signoff_spefs),$(lastword $(subst =, ,$(setting)))); do \
+	  [ -f $$spef ] || { echo "eco checks on sign-off's extraction: $$spef is missing"; exit 1; }; \
+	done
+	$(MAKE) --no-print-directory eco-flat-timing eco-clock-tree ECO_CHECKS=$(BUILD)/checks_signoff_rc/$(ECO_LEVEL)_eco \
+	  $(eco_signoff_spefs)
+
+# ----------------------------------------------------------------------------
+# Sign-off of the changed top
+# ----------------------------------------------------------------------------
+
+# make signoff builds the changed top and signs it off after the partition,
+# whose run the levels check reads. The own checks on the stage's extraction
+# follow the release's, since those start the results file; the two on
+# sign-off's extraction follow the ECO's run.
+SIGNOFF_RUNS += $(ECO_LEVEL)_eco
+
+ECO_OWN_CHECKS            := eco-check-floorplan eco-scan-shift eco-flat-timing eco-clock-tree eco-antenna-strict \
+                             test-eco-frozen-list
+ECO_OWN_CHECKS_SIGNOFF_RC := eco-checks-signoff-rc
+
+.PHONY: signoff-$(ECO_LEVEL)_eco own-checks-eco own-checks-eco-signoff-rc
+
+signoff: signoff-$(ECO_LEVEL)_eco own-checks-eco own-checks-eco-signoff-rc
+
+signoff-$(ECO_LEVEL)_eco: signoff-rap_group eco $(foreach partition,$(PARTITIONS),views-$(partition))
+	scripts/timed.sh $(STAGE_TIMES) $@ sh -c 'signoff run $(ECO_CONFIG) > $(BUILD)/signoff_$(ECO_LEVEL)_eco.log 2>&1'; \
+	  echo $$? > $(BUILD)/signoff_$(ECO_LEVEL)_eco.status
+	@tail -1 $(BUILD)/signoff_$(ECO_LEVEL)_eco.log
+
+own-checks-eco: own-checks eco
+	$(call run_own_checks,$(ECO_OWN_CHECKS))
+
+own-checks-eco-signoff-rc: signoff-$(ECO_LEVEL)_eco own-checks-eco
+	$(call run_own_checks,$(ECO_OWN_CHECKS_SIGNOFF_RC))

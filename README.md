@@ -124,7 +124,7 @@ generated file.
 | `make final-rap_group final-rap_top` | Clock tree, routing, post-route repair, fill and GDS of each level; the repair stage (`make eco-<level>`) reports in `build/<level>/eco_report.txt` |
 | `make checks` | Scan shift, four-state, flat timing, clock tree and strict antenna checks (`make test-checks` feeds them bad inputs) |
 | `make checks-signoff-rc` | Flat timing and clock tree on the parasitics of the whole sign-off runs |
-| `make signoff` | Every level to GDS, the sign-off of both levels and the own checks, with each step's wall time in `build/stage_times.txt` and the own checks' results in `build/own_checks.txt` (`make -j 2 signoff THREADS=6` takes about 35 minutes; it ends with `make budgets`) |
+| `make signoff` | Every level to GDS and the ECO's changed top (`make eco`), the sign-off of both levels and of the ECO (`signoff/rap_top_eco.toml`), and the own checks of each, with each step's wall time in `build/stage_times.txt` and the own checks' results in `build/own_checks.txt` (`make -j 2 signoff THREADS=6` takes about 35 minutes; it ends with `make budgets`) |
 | `make budgets` | The partition's port budgets measured on the routed top, both sides' slack, and every partition pin's load and slew against the partition's own; fails on an excess |
 | `make handoff` | The hand-off set in `build/handoff/`, after `make signoff` |
 | `make pictures` | The placed and routed layout pictures in `doc/images/` |
