@@ -248,3 +248,22 @@ own-checks-eco: own-checks eco
 
 own-checks-eco-signoff-rc: signoff-$(ECO_LEVEL)_eco own-checks-eco
 	$(call run_own_checks,$(ECO_OWN_CHECKS_SIGNOFF_RC))
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# The ECO's configuration gets the same function checks as each level, on
+# the patched copy of the sources. Its design description names that copy
+# under build/, so the check refuses another build folder rather than read a
+# stale copy.
+.PHONY: function-$(ECO_LEVEL)_eco
+
+ci-function: function-$(ECO_LEVEL)_eco
+
+function-$(ECO_LEVEL)_eco: eco-source
+	@[ "$(abspath $(BUILD))" = "$(abspath build)" ] || { echo "function-$(ECO_LEVEL)_eco: eco/rap_top.json reads build/eco/src, so BUILD must be build"; exit 1; }
+	@mkdir -p $(BUILD)/ci
+	signoff run $(ECO_CONFIG) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff_function_$(ECO_LEVEL)_eco \
+	  > $(BUILD)/ci/function_$(ECO_LEVEL)_eco.log 2>&1 || { tail -40 $(BUILD)/ci/function_$(ECO_LEVEL)_eco.log; exit 1; }
+	@tail -2 $(BUILD)/ci/function_$(ECO_LEVEL)_eco.log

@@ -119,7 +119,7 @@ generated file.
 
 | Command | What it does |
 |---|---|
-| `make -j 3 ci` | The test command: sign-off's lock, design, bench, coverage, mutant and fault checks at both levels, the partition's flow through placement with its equivalence proof, the early sign-off of both placed levels, and the floorplan and scan rules |
+| `make -j 3 ci` | The test command: sign-off's lock, design, bench, coverage, mutant and fault checks at both levels and on the ECO's patched sources, the partition's flow through placement with its equivalence proof, the early sign-off of both placed levels, and the floorplan and scan rules |
 | `make place-rap_group place-rap_top` | Synthesis, floorplan, power grid, scan and placement of each level |
 | `make final-rap_group final-rap_top` | Clock tree, routing, post-route repair, fill and GDS of each level; the repair stage (`make eco-<level>`) reports in `build/<level>/eco_report.txt` |
 | `make checks` | Scan shift, four-state, flat timing, clock tree and strict antenna checks (`make test-checks` feeds them bad inputs) |
