@@ -47,6 +47,8 @@ Run  Level      Stage reached         WNS (ns)   TNS (ns)   Hold      Overflow  
 17   rap_top    pin mouths, FAIL      +1.077     0.000      +0.082    -         0      190,360
 17   rap_top    pin mouths, PASS      +1.077     0.000      +0.082    -         0      190,360
 17   both       flat, sign-off RC     +0.399     0.000      +0.026    -         -      -
+18   rap_group  release, PASS         +0.400     0.000      +0.026    -         0      331,210
+18   rap_top    release, PASS         +1.077     0.000      +0.082    -         0      190,360
 ===  =========  ====================  =========  =========  ========  ========  =====  ==============
 
 ``signoff.csv`` in this folder is generated: ``signoff run

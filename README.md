@@ -15,16 +15,17 @@ with one clutter leading edge per beam. It is built in IHP SG13G2 at
 
 <img src="doc/images/rap_top_routed.png" alt="rap_top after routing" width="450">
 
-**Status: signed off, release 1.0.1.** One `make signoff` on the layouts
-of commit 2077600 gave `SIGNOFF PASS rap_group` and `SIGNOFF PASS rap_top`
-and passed every own check (run 17); run 18 repeats it from a clean
-checkout, then `make handoff`. Nothing is pending. The RTL is frozen at
+**Status: signed off, release 1.0.1.** One `make signoff` from a clean
+checkout of commit 50912b7, with an empty build folder, rebuilt both levels
+from the RTL to GDS, gave `SIGNOFF PASS rap_group` and `SIGNOFF PASS
+rap_top` and passed every own check, and `make handoff` then built the
+hand-off set (run 18). Nothing is pending. The RTL is frozen at
 commit 8bb51f9.
 
 ## Targets and results
 
-Every figure below comes from run 17, on the layouts of commit 2077600
-(see `runs/`). "Sign-off" figures come from the whole sign-off runs of the
+Every figure below comes from run 17, on the layouts of commit 2077600,
+and run 18 gave each again from a clean checkout of 50912b7 (see `runs/`). "Sign-off" figures come from the whole sign-off runs of the
 two levels; "flat" figures from the project's flat timing and clock tree
 scripts, which read both levels' netlists with the parasitics that
 sign-off extracted.
@@ -55,7 +56,8 @@ sign-off extracted.
 Releases are named by their commit. Release 1.0 is commit 36cf790, at which
 a clean checkout passed `make signoff` and `make handoff` (run 16).
 
-Release 1.0.1 fixes two defects of the hand-off. First, the partition was
+Release 1.0.1 is commit 50912b7, at which a clean checkout passed `make
+signoff` and `make handoff` (run 18). It fixes two defects of the hand-off. First, the partition was
 signed off in an environment that the routed top did not give it: some
 outputs carried more load than its constraints (`pw_valid` 0.210 pF
 against 0.150 pF) and every input a slower slew than the `sg13g2_buf_4`
