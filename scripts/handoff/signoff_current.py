@@ -19,6 +19,7 @@ def sha256(path):
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--level", required=True)
+parser.add_argument("--name", help="sign-off name of the run, if not the level's")
 parser.add_argument("--run", required=True, help="folder of the level's whole sign-off run")
 parser.add_argument("--parasitics", nargs="+", required=True, help="RC corners that the hand-off takes")
 parser.add_argument("--out", required=True)
@@ -49,6 +50,9 @@ if report:
     lines.append(f"verdict     {verdict}")
     if report.get("top") != args.level:
         faults.append(f"the run's top is {report.get('top')}, not {args.level}")
+    name = args.name or args.level
+    if report.get("name") != name:
+        faults.append(f"the run is of {report.get('name')}, not {name}")
     if verdict != "PASS":
         faults.append(f"the verdict is {verdict}, not PASS")
     if report.get("not_run"):
@@ -96,7 +100,7 @@ for corner in args.parasitics:
 for fault in faults:
     lines.append(f"fault: {fault}")
 status = "FAIL" if faults else "PASS"
-lines.append(f"SIGNOFF RUN {status} {args.level}")
+lines.append(f"SIGNOFF RUN {status} {args.name or args.level}")
 Path(args.out).parent.mkdir(parents=True, exist_ok=True)
 Path(args.out).write_text("\n".join(lines) + "\n")
 print("\n".join(lines if faults else lines[-1:]))
