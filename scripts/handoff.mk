@@ -19,6 +19,28 @@ HANDOFF_BUDGETS_CSV ?= $(or $(BUDGETS),$(BUILD)/budgets)/budgets.csv
 HANDOFF_TOP   := rap_top
 HANDOFF_MODES := func shift
 
+# ----------------------------------------------------------------------------
+# Top build handed off
+# ----------------------------------------------------------------------------
+
+# HANDOFF_TOP_BUILD names both the top's build folder and its sign-off run.
+# It defaults to the ECO'd top (rap_top_eco) where flow/eco.mk is included,
+# and to the release's rap_top elsewhere. The files keep the level's names,
+# because the chip sees the block as rap_top either way. flow/eco.mk is read
+# after this file, so every prerequisite that uses the name is expanded a
+# second time, once all makefiles are read.
+HANDOFF_TOP_BUILD ?= $(if $(ECO_DIR),$(notdir $(ECO_DIR)),$(HANDOFF_TOP))
+
+handoff_build     = $(if $(filter $(HANDOFF_TOP),$(1)),$(HANDOFF_TOP_BUILD),$(1))
+handoff_build_dir = $(BUILD)/$(call handoff_build,$(1))
+handoff_run_dir   = $(HANDOFF_RUNS)/$(call handoff_build,$(1))
+
+# Flat timing and clock tree reports on each build's sign-off extraction
+HANDOFF_FLAT_TARGET_rap_top     := checks-signoff-rc
+HANDOFF_FLAT_DIR_rap_top        := $(BUILD)/checks_signoff_rc
+HANDOFF_FLAT_TARGET_rap_top_eco := eco-checks-signoff-rc
+HANDOFF_FLAT_DIR_rap_top_eco    := $(BUILD)/checks_signoff_rc/rap_top_eco
+
 # The functional views keep the plain names, such as rap_top_slow.lib, and
 # every other mode's views carry the mode, such as rap_top_shift_slow.lib.
 handoff_view = $(HANDOFF)/$(1)/$(1)$(if $(filter-out func,$(2)),_$(2))_$(3).lib
@@ -61,19 +83,21 @@ HANDOFF_VIEWS := $(foreach level,$(LEVELS),$(call handoff_level_views,$(level)))
 # whole sign-off runs are held against them, then the flat checks run on
 # their parasitics. Each step is a prerequisite of the next, so that the
 # order holds with -j too.
-handoff-inputs: $(foreach level,$(LEVELS),final-$(level)) $(foreach partition,$(PARTITIONS),views-$(partition))
+handoff-inputs: $(foreach level,$(LEVELS),$$(call handoff_build_dir,$(level))/final.gds) \
+  $(foreach partition,$(PARTITIONS),views-$(partition))
 
 handoff-signoff: handoff-inputs
 	@mkdir -p $(HANDOFF)/reports $(HANDOFF_LOGS)
 	@rm -f $(HANDOFF)/manifest.txt
-	@status=0; for level in $(LEVELS); do \
-	  $(HANDOFF_PYTHON) scripts/handoff/signoff_current.py --level $$level --run $(HANDOFF_RUNS)/$$level \
-	    --parasitics $(foreach corner,$(CORNERS),$(call handoff_rc,$(corner))) \
-	    --out $(HANDOFF)/reports/signoff_$$level.txt || status=1; \
-	done; exit $$status
+	@status=0; $(foreach level,$(LEVELS),$(HANDOFF_PYTHON) scripts/handoff/signoff_current.py \
+	  --level $(level) --name $(call handoff_build,$(level)) --run $(call handoff_run_dir,$(level)) \
+	  --parasitics $(foreach corner,$(CORNERS),$(call handoff_rc,$(corner))) \
+	  --out $(HANDOFF)/reports/signoff_$(level).txt || status=1;) exit $$status
 
 handoff-flat: handoff-signoff
-	$(MAKE) checks-signoff-rc
+	@test -n "$(HANDOFF_FLAT_TARGET_$(HANDOFF_TOP_BUILD))" \
+	  || { echo "handoff: no flat timing target for $(HANDOFF_TOP_BUILD)"; exit 1; }
+	$(MAKE) $(HANDOFF_FLAT_TARGET_$(HANDOFF_TOP_BUILD))
 
 handoff: $(filter-out $(HANDOFF)/reports/readback.txt,$(HANDOFF_VIEWS)) budgets
 	@rm -f $(HANDOFF)/manifest.txt $(HANDOFF)/reports/readback.txt
@@ -83,7 +107,10 @@ handoff: $(filter-out $(HANDOFF)/reports/readback.txt,$(HANDOFF_VIEWS)) budgets
 	@$(foreach level,$(LEVELS),$(foreach corner,$(CORNERS),$(call handoff_parasitics_check,$(level),$(corner)) &&)) true
 	@$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc_check,$(level),$(mode)) &&)) true
 	@cut -c1-160 $(HANDOFF)/reports/readback.txt
-	@$(HANDOFF_PYTHON) scripts/handoff/manifest.py --folder $(HANDOFF) --views $(HANDOFF_VIEWS:$(HANDOFF)/%=%)
+	@$(HANDOFF_PYTHON) scripts/handoff/manifest.py --folder $(HANDOFF) --views $(HANDOFF_VIEWS:$(HANDOFF)/%=%) \
+	  --top $(HANDOFF_TOP) --top-build $(call handoff_build_dir,$(HANDOFF_TOP)) \
+	  $(if $(filter-out $(HANDOFF_TOP),$(HANDOFF_TOP_BUILD)),--eco-start $(ECO_START) --eco-patches $(ECO_PATCHES)) \
+	  --runs $(foreach level,$(LEVELS),$(call handoff_run_dir,$(level)))
 
 # ----------------------------------------------------------------------------
 # Sessions
@@ -110,12 +137,19 @@ handoff_run = $(2) > $(HANDOFF_LOGS)/$(1).log 2>&1 \
 # Copies
 # ----------------------------------------------------------------------------
 
+# The stamp changes with the build that a level is taken from, so that its
+# copies are made again when HANDOFF_TOP_BUILD changes, even from an older
+# layout.
 define handoff_copies
-$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds
+$(HANDOFF_LOGS)/$(1)_build.stamp: FORCE
+	@mkdir -p $$(@D)
+	@scripts/stamp.sh $$@ $$(call handoff_build,$(1)) $$(addprefix $$(call handoff_build_dir,$(1))/,final.gds 6_final.v)
+
+$(HANDOFF)/$(1)/$(1).gds: $$$$(call handoff_build_dir,$(1))/final.gds $(HANDOFF_LOGS)/$(1)_build.stamp
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/6_final.v
+$(HANDOFF)/$(1)/$(1).v: $$$$(call handoff_build_dir,$(1))/6_final.v $(HANDOFF_LOGS)/$(1)_build.stamp
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
@@ -125,7 +159,7 @@ $(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/6_final.v
 $(foreach corner,$(CORNERS),$(HANDOFF)/$(1)/$(1)_$(call handoff_rc,$(corner)).spef): \
 $(HANDOFF)/$(1)/$(1)_%.spef: handoff-signoff
 	@mkdir -p $$(@D)
-	cp -p $(HANDOFF_RUNS)/$(1)/parasitics/$$*.spef $$@
+	cp -p $$(call handoff_run_dir,$(1))/parasitics/$$*.spef $$@
 
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_copies,$(level))))
@@ -151,14 +185,15 @@ $(HANDOFF)/$(1)/budgets.csv: budgets
 endef
 $(foreach partition,$(PARTITIONS),$(eval $(call handoff_partition_copies,$(partition))))
 
-# Flat timing and the clock tree from clk, on sign-off's parasitics
+# Flat timing and the clock tree from clk, on sign-off's parasitics of the
+# top build handed off
 $(HANDOFF)/reports/flat_timing_%.txt: handoff-flat
 	@mkdir -p $(@D)
-	cp $(BUILD)/checks_signoff_rc/flat_timing/$*.txt $@
+	cp $(HANDOFF_FLAT_DIR_$(HANDOFF_TOP_BUILD))/flat_timing/$*.txt $@
 
 $(HANDOFF)/reports/clock_tree_%.txt: handoff-flat
 	@mkdir -p $(@D)
-	cp $(BUILD)/checks_signoff_rc/clock_tree/$*.txt $@
+	cp $(HANDOFF_FLAT_DIR_$(HANDOFF_TOP_BUILD))/clock_tree/$*.txt $@
 
 $(HANDOFF)/reports/signoff_%.txt: handoff-signoff
 	@test -s $@
@@ -167,7 +202,8 @@ $(HANDOFF)/reports/signoff_%.txt: handoff-signoff
 # Top abstract and timing views
 # ----------------------------------------------------------------------------
 
-$(HANDOFF)/$(HANDOFF_TOP)/$(HANDOFF_TOP).lef: $(BUILD)/$(HANDOFF_TOP)/6_final.odb scripts/handoff/top_lef.tcl
+$(HANDOFF)/$(HANDOFF_TOP)/$(HANDOFF_TOP).lef: $$(call handoff_build_dir,$(HANDOFF_TOP))/6_final.odb \
+  $(HANDOFF_LOGS)/$(HANDOFF_TOP)_build.stamp scripts/handoff/top_lef.tcl
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
 	@$(call handoff_run,$(HANDOFF_TOP)_lef,HANDOFF_DB=$< HANDOFF_LEF=$@ $(RUN_CHECK_LAYOUT) scripts/handoff/top_lef.tcl)
 	@grep -h '^handoff:' $(HANDOFF_LOGS)/$(HANDOFF_TOP)_lef.log
@@ -218,6 +254,9 @@ $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_
 # ----------------------------------------------------------------------------
 # Partition pin order and placement
 # ----------------------------------------------------------------------------
+
+# Read from the release's top, whose partition placement an ECO on the top
+# never changes, so that every file of the partition stays as released.
 
 define handoff_pins
 $(HANDOFF)/$(1)/$(1)_pins.csv $(HANDOFF)/$(1)/$(1)_placement.txt &: $(BUILD)/$(HANDOFF_TOP)/6_final.odb scripts/handoff/pin_order.tcl
