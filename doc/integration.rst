@@ -17,10 +17,28 @@ supply straps.
 
 ``make handoff`` builds the hand-off set in ``build/handoff/`` from a
 checkout whose whole sign-off runs have passed (``make signoff`` first).
-Nothing in it is committed. It refuses a sign-off run that did not pass or
-that no longer matches the layouts, and it fails on a view that does not
-read back into KLayout (GDS, LEF) or the timer (Liberty, netlist, SPEF,
-SDC). The files of each level are listed below, with ``L`` standing for
+Nothing in it is committed.
+
+In release 1.1 the top is taken from the ECO'd top, which the ECO stage
+builds on the release's routed top in ``build/rap_top_eco`` and which has a
+whole sign-off run of its own (``signoff/rap_top_eco.toml``). Its GDS, LEF,
+netlist, parasitics and timing views are those of the ECO'd top, and its
+flat timing and clock tree reports are measured on its sign-off extraction.
+The files keep the names of the level ``rap_top``, because the chip sees the
+same block with the same outline and pins. The partition's files are those
+of the release byte for byte, since the ECO never changes the partition, and
+its pin order and placement are read from the release's top. The make
+variable ``HANDOFF_TOP_BUILD`` names the top's build folder and its sign-off
+run. It is ``rap_top_eco`` by default, and ``make handoff
+HANDOFF_TOP_BUILD=rap_top`` takes the release's top instead.
+
+The set is refused when the sign-off run of either level did not pass, is
+the run of another design than the one handed off, or no longer matches the
+layouts (a file that the run recorded has changed since). It also fails on a
+view that does not read back into KLayout (GDS, LEF) or the timer (Liberty,
+netlist, SPEF, SDC). The manifest names the top build that the set was taken
+from, the routed top and patches of the ECO, and the verdict of each sign-off
+run. The files of each level are listed below, with ``L`` standing for
 ``rap_group`` or ``rap_top``.
 
 =================================  ===================================================
@@ -45,12 +63,14 @@ File                               Contents
 ``rap_group/budgets.rst``,         Partition port budgets and the measured slack of
 ``budgets.csv``                    both sides
 ``reports/flat_timing_slow.txt``,  Flat timing of both levels on sign-off's
-``_fast``                          extraction
+``_fast``                          extraction of the top handed off
 ``reports/clock_tree_slow.txt``,   Insertion delay and skew from ``clk`` over every
 ``_fast``                          flop and SRAM clock pin
 ``reports/signoff_L.txt``          The whole sign-off run that the set was taken from
+                                   (``rap_top_eco`` for the top)
 ``reports/readback.txt``           Verdicts of the read-back checks
-``manifest.txt``                   Every file with its SHA-256, size and commit
+``manifest.txt``                   The top build and sign-off runs, and every file
+                                   with its SHA-256 and size, at one commit
 =================================  ===================================================
 
 2. What the chip gives the block
@@ -291,18 +311,24 @@ partition, as margin for a top that buffers its pins differently.
 
 The top's synthesis and layout read the partition's abstract and its slow
 Liberty view, and the top's clock tree delays its own registers to the
-partition's internal latency as the views give it. A change to the
-partition therefore rebuilds in this order, each step redone by ``make``
-when its inputs' content changes:
+partition's internal latency as the views give it. The ECO'd top is made on
+the release's routed top database, so it follows every rebuild of that top.
+A change to the partition therefore rebuilds in this order, each step redone
+by ``make`` when its inputs' content changes:
 
 #. the partition's flow to GDS, and its views at each corner, one corner a
    session (``make final-rap_group views-rap_group``);
-#. the top from synthesis on, with the new views (``make final-rap_top``);
+#. the release's top from synthesis on, with the new views
+   (``make final-rap_top``);
+#. the ECO stage on that routed top, with the patched copy of the RTL and
+   its synthesis, and the GDS merge with the new partition (``make eco``);
 #. the budgets, loads and slews measured on the new top (``make budgets``),
    and the partition's constraints changed only where the top's side
    misses;
-#. the whole sign-off of both levels and the own checks (``make signoff``),
-   then the hand-off set (``make handoff``).
+#. the whole sign-off of the partition, the release's top and the ECO'd top,
+   and the own checks of both tops (``make signoff``), then the hand-off set
+   (``make handoff``).
 
-A change of pin position or order changes the top's routing and its
-diodes at the partition pins, so it needs the same sequence.
+The ECO'd top's sign-off reads the partition's run, so the partition's run
+must be current first. A change of pin position or order changes the top's
+routing and its diodes at the partition pins, so it needs the same sequence.
