@@ -246,11 +246,12 @@ puts "eco: [llength $new_cells] cells added by the patch, $removed_gates dead ga
 # Placement of the new cells
 # ----------------------------------------------------------------------------
 
-# Each new cell goes to the mean of the cells on its signal nets, in a few
-# rounds, since new cells also pull on each other. Clock and scan nets are
-# wide and pull on nothing.
-proc signal_neighbours {inst} {
-  set points {}
+# Each new cell goes to the weighted mean of the centres of its signal nets,
+# in a few rounds, since new cells also pull on each other. A net counts once
+# however many pins it has, so a wide release net does not outweigh the
+# cell's own chain. Clock and scan nets are wide and pull on nothing.
+proc net_centres {inst} {
+  set centres {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net getITermCount] > 24} {
@@ -259,14 +260,58 @@ proc signal_neighbours {inst} {
     if {[[$iterm getMTerm] getName] in {SCD SCE CLK}} {
       continue
     }
+    set x 0
+    set y 0
+    set count 0
     foreach other [$net getITerms] {
       set cell [$other getInst]
       if {$cell ne $inst && [dict exists $::positions $cell]} {
-        lappend points [dict get $::positions $cell]
+        lassign [dict get $::positions $cell] other_x other_y
+        set x [expr {$x + $other_x}]
+        set y [expr {$y + $other_y}]
+        incr count
+      }
+    }
+    if {$count > 0} {
+      lappend centres [list [$net getName] [expr {$x / $count}] [expr {$y / $count}]]
+    }
+  }
+  return $centres
+}
+
+proc place_new_cells {weights} {
+  for {set round 0} {$round < 8} {incr round} {
+    foreach inst $::new_cells {
+      set x 0.0
+      set y 0.0
+      set total 0.0
+      foreach centre [net_centres $inst] {
+        lassign $centre name centre_x centre_y
+        set weight [expr {[dict exists $weights $name] ? [dict get $weights $name] : 1.0}]
+        set x [expr {$x + $weight * $centre_x}]
+        set y [expr {$y + $weight * $centre_y}]
+        set total [expr {$total + $weight}]
+      }
+      if {$total > 0} {
+        dict set ::positions $inst [list [expr {round($x / $total)}] [expr {round($y / $total)}]]
       }
     }
   }
-  return $points
+  foreach inst $::new_cells {
+    if {![dict exists $::positions $inst]} {
+      stage_failed "new cell [$inst getName] has no placed neighbour"
+    }
+    $inst setLocation {*}[dict get $::positions $inst]
+    $inst setPlacementStatus PLACED
+  }
+  legalize_only $::new_cells
+  foreach inst $::new_cells {
+    dict set ::positions $inst [$inst getLocation]
+  }
+}
+
+proc new_pin {inst pin} {
+  return [get_pins -quiet "[$inst getName]/$pin"]
 }
 
 set positions [dict create]
@@ -275,33 +320,10 @@ foreach inst [$block getInsts] {
     dict set positions $inst [$inst getLocation]
   }
 }
-for {set round 0} {$round < 8} {incr round} {
-  foreach inst $new_cells {
-    set points [signal_neighbours $inst]
-    if {[llength $points] == 0} {
-      continue
-    }
-    set x 0
-    set y 0
-    foreach point $points {
-      incr x [lindex $point 0]
-      incr y [lindex $point 1]
-    }
-    dict set positions $inst [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
-  }
-}
-foreach inst $new_cells {
-  if {![dict exists $positions $inst]} {
-    stage_failed "new cell [$inst getName] has no placed neighbour"
-  }
-  $inst setLocation {*}[dict get $positions $inst]
-  $inst setPlacementStatus PLACED
-}
-
-legalize_only $new_cells
+place_new_cells {}
 
 # ----------------------------------------------------------------------------
-# Clock leaves and scan chains
+# Clock leaves
 # ----------------------------------------------------------------------------
 
 # Joins a pin to the nearest of the candidate nets that has a free load
@@ -334,11 +356,10 @@ proc join_nearest {inst pin candidates} {
   return $best
 }
 
-set clock_leaves [dict create]
-foreach inst $new_registers {
+proc join_clock_leaf {inst} {
   set leaves {}
-  foreach peer [dict get $clock_peers [$inst getName]] {
-    set peer_inst [$block findInst $peer]
+  foreach peer [dict get $::clock_peers [$inst getName]] {
+    set peer_inst [$::block findInst $peer]
     if {$peer_inst ne "NULL"} {
       lappend leaves [[$peer_inst findITerm CLK] getNet]
     }
@@ -346,8 +367,113 @@ foreach inst $new_registers {
   if {[llength $leaves] == 0} {
     stage_failed "no clock peer of [$inst getName] is in the database"
   }
-  set leaf [join_nearest $inst CLK $leaves]
-  dict set clock_leaves [$inst getName] [$leaf getName]
+  dict set ::clock_leaves [$inst getName] [[join_nearest $inst CLK $leaves] getName]
+}
+
+set clock_leaves [dict create]
+foreach inst $new_registers {
+  join_clock_leaf $inst
+}
+
+# ----------------------------------------------------------------------------
+# Timing-weighted placement
+# ----------------------------------------------------------------------------
+
+# Second pass with the nets of new cells weighted by their setup slack on
+# placement estimates, up to five times for a net with no slack left. The
+# critical side of a new cell then holds it, and a new flop stays by its
+# enable logic rather than drifting towards the far loads of its output.
+set critical_slack 1.0
+estimate_parasitics -placement
+set net_weights [dict create]
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set pin [new_pin $inst [[$iterm getMTerm] getName]]
+    if {[llength $pin] == 0} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack]} {
+      continue
+    }
+    set weight [expr {1.0 + 4.0 * min(1.0, max(0.0, ($critical_slack - $slack) / $critical_slack))}]
+    set name [$net getName]
+    if {![dict exists $net_weights $name] || [dict get $net_weights $name] < $weight} {
+      dict set net_weights $name $weight
+    }
+  }
+}
+place_new_cells $net_weights
+
+# ----------------------------------------------------------------------------
+# Drive of the new gates
+# ----------------------------------------------------------------------------
+
+# Every new gate is sized up by its load, while its output slew at the slow
+# corner is above the limit. Sign-off's slow extraction reads about 12% more
+# capacitance than this stage's, and a weak gate on a long wire turns that
+# into tenths of a nanosecond that the stage's repair does not see.
+set drive_slew_limit 0.4
+
+proc stronger_masters {master} {
+  if {![regexp {^(.*)_([0-9]+)$} [$master getName] -> family size]} {
+    return {}
+  }
+  set found {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach other [$library getMasters] {
+      if {[regexp "^[string map {. \\.} $family]_(\[0-9\]+)\$" [$other getName] -> other_size]
+          && $other_size > $size && [$other getName] ni $::layout_dont_use} {
+        lappend found [list $other_size [$other getName]]
+      }
+    }
+  }
+  return [lmap entry [lsort -integer -index 0 $found] {lindex $entry 1}]
+}
+
+estimate_parasitics -placement
+set size_steps 0
+set sized_cells {}
+foreach inst $new_cells {
+  set master [$inst getMaster]
+  if {[$master isSequential] || [string match sg13g2_tie* [$master getName]]} {
+    continue
+  }
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set output [new_pin $inst [[$iterm getMTerm] getName]]
+    }
+  }
+  if {[llength $output] == 0} {
+    continue
+  }
+  foreach stronger [stronger_masters $master] {
+    set slew [get_property $output slew_max]
+    if {![string is double -strict $slew] || $slew <= $drive_slew_limit} {
+      break
+    }
+    replace_cell [get_cells [$inst getName]] $stronger
+    incr size_steps
+    lappend sized_cells $inst
+  }
+}
+set sized_cells [lsort -unique $sized_cells]
+puts "eco: $size_steps size steps on [llength $sized_cells] new gates"
+legalize_only $new_cells
+
+# ----------------------------------------------------------------------------
+# Clock leaves again and scan chains
+# ----------------------------------------------------------------------------
+
+# The new flops may have moved since their first leaf was chosen.
+foreach inst $new_registers {
+  [$inst findITerm CLK] disconnect
+  join_clock_leaf $inst
 }
 
 # Each new flop goes into the chain just ahead of the nearest chain flop
@@ -428,10 +554,11 @@ if {[llength $needed] > 0} {
   puts "eco: repairing [join $needed {, }]"
   # Cells of the release are held as they are, so that the repair sizes
   # only new cells and buffers nets. A resized old cell would have to move
-  # off its frozen place.
+  # off its frozen place. The new gates that were sized by their load are
+  # held too, because the design repair otherwise takes them back down.
   set held {}
   foreach inst [$block getInsts] {
-    if {[dict exists $start_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+    if {([dict exists $start_cells [$inst getName]] || $inst in $sized_cells) && ![$inst isDoNotTouch]} {
       $inst setDoNotTouch 1
       lappend held $inst
     }
