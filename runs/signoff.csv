@@ -30,16 +30,16 @@ rap_top,timed_endpoints,10460
 rap_top,wire_length_um,901883
 rap_top_eco,bench_cycles,44647
 rap_top_eco,bench_cycles_per_vector,32
-rap_top_eco,cell_area_um2,193489
+rap_top_eco,cell_area_um2,193598
 rap_top_eco,core_area_um2,6.13575e+06
 rap_top_eco,die_area_um2,6.16154e+06
 rap_top_eco,excepted_endpoints,320
 rap_top_eco,exceptions,10
-rap_top_eco,hold_slack_ns,0.082935
+rap_top_eco,hold_slack_ns,0.084255
 rap_top_eco,max_delays_ns,5
 rap_top_eco,period_ns,8.51
-rap_top_eco,power_mw,80.5543
-rap_top_eco,setup_slack_ns,0.05524
+rap_top_eco,power_mw,80.5612
+rap_top_eco,setup_slack_ns,0.720529
 rap_top_eco,synth_cells,8321
 rap_top_eco,timed_endpoints,10652
-rap_top_eco,wire_length_um,945289
+rap_top_eco,wire_length_um,935885
