@@ -94,6 +94,9 @@ $(ECO_DIR)/6_final.odb: $(ECO_DIR)/cone_patch.tcl
 	  ECO_START_DIR=$(ECO_START) $(RUN_LAYOUT) flow/eco/eco.tcl)
 	@grep -h $(BACKEND_SUMMARY) $(ECO_DIR)/eco.log
 
+# The stage writes the netlist, DEF and parasitics with the database.
+$(ECO_DIR)/6_final.v $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.spef: $(ECO_DIR)/6_final.odb ;
+
 $(ECO_DIR)/final.gds: $(ECO_DIR)/6_final.odb flow/common/gds_merge.py $$(call block_gds,$(ECO_LEVEL))
 	$(call run_logged,$(ECO_LEVEL)_eco/gds_merge,klayout -zz -r flow/common/gds_merge.py \
 	  -rd def_file=$(ECO_DIR)/6_final.def -rd lef_files="$(abspath $(TECH_LEF) $(CELL_LEFS) $(call block_lefs,$(ECO_LEVEL)))" \
