@@ -11,7 +11,8 @@ pulse against a binary phase code of up to 16 chips, integrates power over
 dwells of up to 256 pulses and sends the host DMA a 16-bit log-power map
 with one clutter leading edge per beam. It is built in IHP SG13G2 at
 117.5 MHz as a top level `rap_top` and four copies of the hardened partition
-`rap_group`, with 20 SRAM macros. The RTL is frozen at commit 8bb51f9.
+`rap_group`, with 20 SRAM macros. The RTL is frozen at commit 8bb51f9;
+release 1.1 adds the BLANK register as an ECO on the routed top.
 
 <img src="doc/images/rap_top_routed.png" alt="rap_top after routing" width="450">
 
@@ -69,6 +70,46 @@ integration notes, section 4). Second, the hand-off set now holds the top's
 shift-mode timing views at the slow, typical and fast corners beside the
 functional ones (integration notes, section 3). Its RTL is that of 1.0.
 
+Release 1.1 is the first functional change, made as an ECO under the
+specification's ECO rules (specification, section 1.2). The sounder's
+transmitter leaks into the first range gates, so the host can now keep the
+edge search from reporting them. Its one new register is listed below.
+
+| Address | Name | Bits | Reset | Access |
+|---|---|---|---|---|
+| 0x000A | BLANK | [7:0] first gate that the edge search may report; other bits read 0 | 0 | RW |
+
+BLANK is sampled with the other dwell settings at a dwell's first accepted
+beat and stays with that dwell until its map's last edge. The edge is the
+smallest gate `g` from BLANK to 253 whose gates `g` to `g+2` all exceed the
+floor plus THRESHOLD; BLANK at 254 or 255 gives 0xFFFF. With BLANK at 0
+every result is that of release 1.0.1 (interface datasheet, sections 4.2,
+4.4 and 6.5). The RTL, bench and flow of 1.0.1 stay as they are, so that
+make still rebuilds its database and its sign-off still passes. The change
+is two patches in `eco/`, which `make eco` applies to a copy of the sources,
+and a scripted stage (`flow/eco/`) on the routed top of 1.0.1: it brings
+the changed registers' cones into the database, removes the dead gates,
+places and legalizes only the new cells, stitches the 32 new scan flops
+into the top's chains on leaves of the existing clock tree, reroutes
+incrementally, repairs, fills and writes the GDS. The partitions are
+untouched. `make signoff` runs it and signs it off with
+`signoff/rap_top_eco.toml` (same locked limits, a `[frozen]` table against
+the start database, and goals for cells added, moved and nets rerouted),
+and `make handoff` builds the set from the changed top.
+
+The ECO's figures, from run 19 on release 1.1's sources, are listed below.
+
+| Figure | Release 1.0.1 (run 17) | Release 1.1 (run 19) |
+|---|---|---|
+| Setup, slow (sign-off) | +1.077 ns | +0.721 ns |
+| Hold, fast (sign-off) | +0.082 ns | +0.084 ns |
+| Flat setup / hold on sign-off's extraction | +0.399 / +0.026 ns | +0.399 / +0.026 ns |
+| Clock insertion and skew from clk, slow | 3.046 / 0.256 ns over 10,333 sinks | 3.062 / 0.269 ns over 10,365 sinks |
+| Cells added / removed / resized / moved (goals) | | 351 / 181 / 0 / 0 (700 / 500 / - / 0) |
+| Nets rerouted (goal) | | 1,024 (1,400) |
+| Power, IR drop | 80.39 mW, 0.197% | 80.56 mW, 0.203% |
+| Bench, faults, mutants on the patched RTL | | 12 runs pass; 2 of 2 planted faults caught; 26 of 30 mutants killed |
+
 What stays open is listed in the documents and summarized here:
 
 - Surviving mutants: three in the partition's draw and six in the top's
@@ -92,7 +133,12 @@ What stays open is listed in the documents and summarized here:
   netlist equal to the RTL, and sign-off's `equiv` check passed every time.
 - The post-route repair margins (0.10 ns setup, 0.03 ns hold, 10% of a
   limit) come from comparing the flow's and sign-off's extraction on these
-  layouts, not from a model of the difference.
+  layouts, not from a model of the difference. The ECO stage reads its new
+  worst path 0.30 ns better than sign-off, mostly because sign-off's slow
+  corner scales the capacitance by 1.12 (run 19).
+- The ECO's frozen list of removed cells is generated from the stage and
+  committed; `make eco` fails when the two differ, so a change to the
+  release's netlist needs the list written again (`make eco-frozen-list`).
 
 The hand-off set is built by `make signoff` followed by `make handoff`,
 into `build/handoff/` with a manifest of every file's checksum and the
@@ -124,6 +170,7 @@ generated file.
 | `make -j 3 ci` | The test command: sign-off's lock, design, bench, coverage, mutant and fault checks at both levels and on the ECO's patched sources, the partition's flow through placement with its equivalence proof, the early sign-off of both placed levels, and the floorplan and scan rules |
 | `make place-rap_group place-rap_top` | Synthesis, floorplan, power grid, scan and placement of each level |
 | `make final-rap_group final-rap_top` | Clock tree, routing, post-route repair, fill and GDS of each level; the repair stage (`make eco-<level>`) reports in `build/<level>/eco_report.txt` |
+| `make eco` | The ECO of release 1.1: the patched copy of the sources (`make eco-source`), its synthesis and the stage on the routed top, into `build/rap_top_eco/` with `eco_report.txt`; `make eco-checks` runs the own checks on it |
 | `make checks` | Scan shift, four-state, flat timing, clock tree and strict antenna checks (`make test-checks` feeds them bad inputs) |
 | `make checks-signoff-rc` | Flat timing and clock tree on the parasitics of the whole sign-off runs |
 | `make signoff` | Every level to GDS and the ECO's changed top (`make eco`), the sign-off of both levels and of the ECO (`signoff/rap_top_eco.toml`), and the own checks of each, with each step's wall time in `build/stage_times.txt` and the own checks' results in `build/own_checks.txt` (`make -j 2 signoff THREADS=6` takes about 35 minutes; it ends with `make budgets`) |
