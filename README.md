@@ -16,6 +16,8 @@ release 1.1 adds the BLANK register as an ECO on the routed top.
 
 <img src="doc/images/rap_top_routed.png" alt="rap_top after routing" width="450">
 
+*The routed top of release 1.0.1, drawn by `make pictures` from run 17 (commit 2077600).*
+
 **Status: signed off, release 1.0.1.** One `make signoff` from a clean
 checkout of commit 50912b7, with an empty build folder, rebuilt both levels
 from the RTL to GDS, gave `SIGNOFF PASS rap_group` and `SIGNOFF PASS
@@ -154,8 +156,10 @@ The specification, with its floorplan, clocking and budgets, is in `doc/`.
 
 ![rap_group after routing](doc/images/rap_group_routed.png)
 
-The placed layouts are in `doc/images/rap_group_placed.png` and
-`doc/images/rap_top_placed.png`.
+*The routed partition, drawn by `make pictures` from run 17 (commit 2077600).*
+
+The placed layouts of the same run are in `doc/images/rap_group_placed.png`
+and `doc/images/rap_top_placed.png`.
 
 ## Building
 
