@@ -270,3 +270,19 @@ function-$(ECO_LEVEL)_eco: eco-source
 	signoff run $(ECO_CONFIG) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff_function_$(ECO_LEVEL)_eco \
 	  > $(BUILD)/ci/function_$(ECO_LEVEL)_eco.log 2>&1 || { tail -40 $(BUILD)/ci/function_$(ECO_LEVEL)_eco.log; exit 1; }
 	@tail -2 $(BUILD)/ci/function_$(ECO_LEVEL)_eco.log
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+# New gates in yellow and the BLANK flops in red, over the part of the top
+# that they occupy. The selection needs the viewer, so it runs offscreen.
+pictures: doc/images/$(ECO_LEVEL)_eco_cells.png
+
+doc/images/$(ECO_LEVEL)_eco_cells.png: $(ECO_DIR)/6_final.odb flow/eco/picture.tcl
+	@mkdir -p $(dir $@)
+	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(strip $(CELL_LEFS) $(call block_lefs,$(ECO_LEVEL)))" \
+	  PICTURE_DEF=$(ECO_DIR)/6_final.def PICTURE=$@ PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -gui flow/eco/picture.tcl > $(ECO_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/picture.log; exit 1; }
+	@grep '^picture:' $(ECO_DIR)/picture.log

@@ -99,6 +99,11 @@ untouched. `make signoff` runs it and signs it off with
 the start database, and goals for cells added, moved and nets rerouted),
 and `make handoff` builds the set from the changed top.
 
+![the ECO's new cells on the top](doc/images/rap_top_eco_cells.png)
+
+*The ECO's new gates (yellow) and BLANK flops (red) in the top's spine,
+drawn by `make pictures` from the stage of run 19 (commit 81a4348).*
+
 The ECO's figures, from run 19 on release 1.1's sources, are listed below.
 
 | Figure | Release 1.0.1 (run 17) | Release 1.1 (run 19) |
