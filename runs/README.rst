@@ -52,6 +52,9 @@ Run  Level      Stage reached         WNS (ns)   TNS (ns)   Hold      Overflow  
 19   rap_top    BLANK ECO, PASS       +0.055     0.000      +0.083    -         0      -
 19   rap_top    BLANK ECO, placed     +0.721     0.000      +0.084    -         0      193,598
 19   both       flat, ECO, RC         +0.399     0.000      +0.026    -         -      -
+20   rap_group  release 1.1, PASS     +0.400     0.000      +0.026    -         0      331,210
+20   rap_top    release 1.1, PASS     +1.077     0.000      +0.082    -         0      190,360
+20   rap_top    ECO, release, PASS    +0.721     0.000      +0.084    -         0      193,598
 ===  =========  ====================  =========  =========  ========  ========  =====  ==============
 
 ``signoff.csv`` in this folder is generated: ``signoff run

@@ -18,17 +18,19 @@ release 1.1 adds the BLANK register as an ECO on the routed top.
 
 *The routed top of release 1.0.1, drawn by `make pictures` from run 17 (commit 2077600).*
 
-**Status: signed off, release 1.0.1.** One `make signoff` from a clean
-checkout of commit 50912b7, with an empty build folder, rebuilt both levels
-from the RTL to GDS, gave `SIGNOFF PASS rap_group` and `SIGNOFF PASS
-rap_top` and passed every own check, and `make handoff` then built the
-hand-off set (run 18). Nothing is pending. The RTL is frozen at
-commit 8bb51f9.
+**Status: signed off, release 1.1.** One `make signoff` from a clean
+checkout of commit f04a379, with an empty build folder, rebuilt both levels
+of release 1.0.1 from the RTL to GDS, made the BLANK ECO on its routed top,
+gave `SIGNOFF PASS` for `rap_group`, `rap_top` and the changed top
+`rap_top_eco`, and passed every own check of both; `make handoff` then built
+the hand-off set from the changed top (run 20). Nothing is pending.
 
 ## Targets and results
 
-Every figure below comes from run 17, on the layouts of commit 2077600,
-and run 18 gave each again from a clean checkout of 50912b7 (see `runs/`). "Sign-off" figures come from the whole sign-off runs of the
+Every figure below is that of release 1.0.1's two levels, from run 17 on
+the layouts of commit 2077600; runs 18 and 20 gave each again from clean
+checkouts (see `runs/`). The figures of the changed top of release 1.1
+follow in the release notes. "Sign-off" figures come from the whole sign-off runs of the
 two levels; "flat" figures from the project's flat timing and clock tree
 scripts, which read both levels' netlists with the parasitics that
 sign-off extracted.
@@ -72,7 +74,10 @@ integration notes, section 4). Second, the hand-off set now holds the top's
 shift-mode timing views at the slow, typical and fast corners beside the
 functional ones (integration notes, section 3). Its RTL is that of 1.0.
 
-Release 1.1 is the first functional change, made as an ECO under the
+Release 1.1 is commit f04a379, at which a clean checkout passed `make
+signoff` and `make handoff` (run 20); the commits since then change only
+documents, run records and the picture of the ECO's cells. It is the first
+functional change, made as an ECO under the
 specification's ECO rules (specification, section 1.2). The sounder's
 transmitter leaks into the first range gates, so the host can now keep the
 edge search from reporting them. Its one new register is listed below.
@@ -104,7 +109,7 @@ and `make handoff` builds the set from the changed top.
 *The ECO's new gates (yellow) and BLANK flops (red) in the top's spine,
 drawn by `make pictures` from the stage of run 19 (commit 81a4348).*
 
-The ECO's figures, from run 19 on release 1.1's sources, are listed below.
+The ECO's figures, from run 19 and equal in run 20, are listed below.
 
 | Figure | Release 1.0.1 (run 17) | Release 1.1 (run 19) |
 |---|---|---|
@@ -115,7 +120,7 @@ The ECO's figures, from run 19 on release 1.1's sources, are listed below.
 | Cells added / removed / resized / moved (goals) | | 351 / 181 / 0 / 0 (700 / 500 / - / 0) |
 | Nets rerouted (goal) | | 1,024 (1,400) |
 | Power, IR drop | 80.39 mW, 0.197% | 80.56 mW, 0.203% |
-| Bench, faults, mutants on the patched RTL | | 12 runs pass; 2 of 2 planted faults caught; 26 of 30 mutants killed |
+| Bench, faults, mutants on the patched RTL | | 12 runs pass; 2 of 2 planted faults caught; 26 of 30 mutants killed, 19 of 20 in control logic (run 20) |
 
 What stays open is listed in the documents and summarized here:
 
@@ -143,6 +148,15 @@ What stays open is listed in the documents and summarized here:
   layouts, not from a model of the difference. The ECO stage reads its new
   worst path 0.30 ns better than sign-off, mostly because sign-off's slow
   corner scales the capacitance by 1.12 (run 19).
+- The ECO stage's guards that a new flop never joins a port net and that no
+  locked cell moves have not been seen to fail on a bad input.
+- The scan shift check passed when two neighbouring new flops of one chain
+  were swapped in the chain list, so it does not hold every flop to its
+  exact place in a chain.
+- The hand-off read-back checks that each timing arc exists, not that both
+  edges of it do.
+- The release's eight planted faults patch `rtl/`, so the ECO's sign-off
+  plants only its own two on the patched copy.
 - The ECO's frozen list of removed cells is generated from the stage and
   committed; `make eco` fails when the two differ, so a change to the
   release's netlist needs the list written again (`make eco-frozen-list`).
