@@ -90,10 +90,11 @@ SCAN_BENCH := scripts/scan_shift/scan_chains.py scripts/scan_shift/scan_shift_tb
 
 scan_chain_lists = $(foreach level,$(1) $(BLOCKS_$(1)),$(BUILD)/$(level)/scan_chains.txt)
 
-# scan_shift(level, level netlist, block netlist, folder): shifts every chain
-# of the level, the block's chains through it included.
+# scan_shift(level, level netlist, block netlist, folder, chain list): shifts
+# every chain of the level, the block's chains through it included, against
+# the level's own chain list unless another is given.
 scan_shift = mkdir -p $(4) && \
-  python3 scripts/scan_shift/scan_chains.py --top $(1) --netlist $(2) --chains $(BUILD)/$(1)/scan_chains.txt \
+  python3 scripts/scan_shift/scan_chains.py --top $(1) --netlist $(2) --chains $(or $(5),$(BUILD)/$(1)/scan_chains.txt) \
     $(foreach block,$(BLOCKS_$(1)),--block $(block) --block-netlist $(3) \
       --block-chains $(BUILD)/$(block)/scan_chains.txt --block-instances $(INSTANCES_$(block))) \
     --out $(4) && \
@@ -126,6 +127,12 @@ test-scan-shift: $(CHECKS)/scan_shift/rap_group/pass $(CHECKS)/scan_shift/rap_to
 	@grep -q 'SCAN FAIL' $(SCAN_FAULTS)/cut_link/simulation.log
 	@grep -q 'chain 1 (' $(SCAN_FAULTS)/cut_link/simulation.log
 	@! grep -q 'chain [02-9] (' $(SCAN_FAULTS)/cut_link/simulation.log
+	@echo "scan shift: two neighbours of a rap_group chain swapped in its list, see $(SCAN_FAULTS)/swapped"
+	@mkdir -p $(SCAN_FAULTS)/swapped
+	@python3 tests/cases/scan_list_swap.py $(BUILD)/rap_group/scan_chains.txt $(SCAN_FAULTS)/swapped/scan_chains.txt \
+	  --chain 2 --index 200
+	@! ( $(call scan_shift,rap_group,$(call check_netlist,rap_group),,$(SCAN_FAULTS)/swapped,$(SCAN_FAULTS)/swapped/scan_chains.txt) )
+	@grep -Eq 'flop 20[01] of chain 2, holds' $(SCAN_FAULTS)/swapped/simulation.log
 	@echo "scan shift: the reset bypass of rap_group held off, see $(SCAN_FAULTS)/group_bypass"
 	@python3 tests/cases/scan_netlist_fault.py bypass-off $(call check_netlist,rap_group) \
 	  $(SCAN_FAULTS)/group_bypass/rap_group.v --synchronizer u_input.u_reset_sync.stage2_q
@@ -138,7 +145,7 @@ test-scan-shift: $(CHECKS)/scan_shift/rap_group/pass $(CHECKS)/scan_shift/rap_to
 	@grep -Eq 'SCAN FAIL.* [1-9][0-9]* reset net checks failed' $(SCAN_FAULTS)/top_bypass/simulation.log
 	@grep -q 'u_group1\.' $(SCAN_FAULTS)/top_bypass/simulation.log
 	@! grep -q 'u_group[023]\.' $(SCAN_FAULTS)/top_bypass/simulation.log
-	@echo "scan shift: refused the cut chain and both reset bypass faults"
+	@echo "scan shift: refused the cut chain, the swapped list and both reset bypass faults"
 
 # ----------------------------------------------------------------------------
 # Four-state

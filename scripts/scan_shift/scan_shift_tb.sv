@@ -114,10 +114,11 @@ module scan_shift_tb;
     end
   endtask
 
-  // Once every chain is full of pattern, each flop must hold the bit that its
+  // While every chain is full of pattern, each flop must hold the bit that its
   // place in the chain list predicts, so the list is checked along with the
-  // wiring.
-  localparam int CHECK_EDGE = LONGEST + 31;
+  // wiring. One look would pass two neighbours swapped wherever their two
+  // bits agree, so every edge of that stretch is checked.
+  localparam int FIRST_FULL_EDGE = LONGEST - 1;
   int position_faults = 0;
 
   task automatic check_positions(input int edge_index, input bit invert, input string phase);
@@ -142,7 +143,7 @@ module scan_shift_tb;
       end
       @(posedge clk);
       @(negedge clk);
-      if (edge_index == CHECK_EDGE) begin
+      if (edge_index >= FIRST_FULL_EDGE && edge_index < PATTERN_BITS) begin
         check_positions(edge_index, invert, phase);
       end
       for (int chain = 0; chain < CHAINS; chain++) begin

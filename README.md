@@ -150,9 +150,12 @@ What stays open is listed in the documents and summarized here:
   corner scales the capacitance by 1.12 (run 19).
 - The ECO stage's guards that a new flop never joins a port net and that no
   locked cell moves have not been seen to fail on a bad input.
-- The scan shift check passed when two neighbouring new flops of one chain
-  were swapped in the chain list, so it does not hold every flop to its
-  exact place in a chain.
+- The scan shift check of release 1.1's commit looked at each flop once, so
+  it passed a chain list with two neighbouring flops swapped where their two
+  bits agreed. It now checks every flop on every edge while the chains are
+  full, and `make test-scan-shift` shows it refusing such a list; run 20
+  used the older check, and the newer one passes on the same layouts (the
+  main build, whose GDS files have run 20's checksums).
 - The hand-off read-back checks that each timing arc exists, not that both
   edges of it do.
 - The release's eight planted faults patch `rtl/`, so the ECO's sign-off
