@@ -114,6 +114,15 @@ reason = "flops are swapped for scan flops after the floorplan and stitched by l
 [power]
 workload = "test=workload"
 
+# Release 1.1 drew 17.86 mW on this workload. Clock gates on the register
+# groups that hold for most cycles save at most about 1.9 mW with a stopped
+# flop at nothing, and 1.2 to 1.5 mW with the residual of a gated flop; the
+# leaf clock buffers behind the gates, the data held behind them and a tree
+# and repair set again for power give a few tenths more.
+[[goal]]
+figure = "power_mw"
+max    = 16.3
+
 # ----------------------------------------------------------------------------
 # Structure
 # ----------------------------------------------------------------------------

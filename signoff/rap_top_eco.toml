@@ -336,6 +336,14 @@ max    = 0
 figure = "nets_rerouted"
 max    = 1400
 
+# The released top draws its own 9.12 mW besides its four partitions, which
+# are each held to 16.3 mW by their own goal. A top rebuilt on the new
+# partition views is allowed 0.3 mW more for its repair: 4 x 16.3 + 9.12 +
+# 0.3 = 74.6 mW, against 80.56 mW in release 1.1.
+[[goal]]
+figure = "power_mw"
+max    = 74.6
+
 # ----------------------------------------------------------------------------
 # Faults
 # ----------------------------------------------------------------------------
