@@ -155,7 +155,8 @@ $(ECO_REGISTERS): $(ECO_DIR)/cone_patch.tcl
 
 .PHONY: eco-checks eco-check-floorplan eco-scan-shift eco-flat-timing eco-clock-tree eco-antenna-strict
 
-eco-checks: eco-check-floorplan eco-scan-shift eco-flat-timing eco-clock-tree eco-antenna-strict test-eco-frozen-list
+eco-checks: eco-check-floorplan eco-scan-shift eco-flat-timing eco-clock-tree eco-antenna-strict test-eco-frozen-list \
+            test-eco-port-net
 
 eco-check-floorplan: $(ECO_DIR)/6_final.odb
 	@mkdir -p $(ECO_CHECKS)
@@ -204,6 +205,39 @@ eco-antenna-strict: $(ECO_DIR)/final.gds $(ANTENNA)/strict.drc
 	@tail -1 $(ECO_CHECKS)/antenna/verdict.txt
 
 # ----------------------------------------------------------------------------
+# Guards of the stage
+# ----------------------------------------------------------------------------
+
+# The stage stops when a new flop would join a net on a port. The guard is
+# run once on a bad input, in a folder of its own from the routed top, and
+# must stop the stage with its own message. The good input is the stage's
+# own run, which the target needs.
+ECO_GUARDS := $(ECO_CHECKS)/guards
+
+# eco_stage_in(folder, settings): the stage with the cone patch and log of
+# another folder
+eco_stage_in = $(call backend_env,$(ECO_LEVEL)) LEVEL_BUILD=$(1) ECO_START_DIR=$(ECO_START) $(2) \
+  timeout $(ECO_GUARD_TIME_LIMIT) $(RUN_LAYOUT) flow/eco/eco.tcl > $(1)/eco.log 2>&1
+
+ECO_GUARD_TIME_LIMIT := 600
+
+.PHONY: test-eco-port-net
+
+# The first new flop keeps one clock peer, and the patch moves that peer's
+# clock pin onto the net of the map_valid output. That net has a driver and
+# free load slots, so the port rule alone can refuse it.
+test-eco-port-net: $(ECO_DIR)/6_final.odb
+	@rm -rf $(ECO_GUARDS)/port_net && mkdir -p $(ECO_GUARDS)/port_net
+	@python3 tests/cases/eco_port_clock.py $(ECO_DIR)/cone_patch.tcl $(ECO_GUARDS)/port_net/cone_patch.tcl \
+	  --port map_valid --flop-name $(ECO_GUARDS)/port_net/flop.txt
+	@! ( $(call eco_stage_in,$(ECO_GUARDS)/port_net) ) \
+	  || { echo "eco port net: the stage passed with a clock leaf on map_valid, see $(ECO_GUARDS)/port_net/eco.log"; exit 1; }
+	@grep -qxF "FLOW-ERROR no net with a free load slot for $$(cat $(ECO_GUARDS)/port_net/flop.txt)/CLK, port nets refused: map_valid" \
+	  $(ECO_GUARDS)/port_net/eco.log \
+	  || { echo "eco port net: the stage did not refuse the port net, see $(ECO_GUARDS)/port_net/eco.log"; exit 1; }
+	@echo "eco port net: refused the map_valid net for $$(cat $(ECO_GUARDS)/port_net/flop.txt)/CLK"
+
+# ----------------------------------------------------------------------------
 # Own checks on sign-off's extraction
 # ----------------------------------------------------------------------------
 
@@ -234,7 +268,7 @@ eco-checks-signoff-rc:
 SIGNOFF_RUNS += $(ECO_LEVEL)_eco
 
 ECO_OWN_CHECKS            := eco-check-floorplan eco-scan-shift eco-flat-timing eco-clock-tree eco-antenna-strict \
-                             test-eco-frozen-list
+                             test-eco-frozen-list test-eco-port-net
 ECO_OWN_CHECKS_SIGNOFF_RC := eco-checks-signoff-rc
 
 .PHONY: signoff-$(ECO_LEVEL)_eco own-checks-eco own-checks-eco-signoff-rc

@@ -334,8 +334,13 @@ proc join_nearest {inst pin candidates} {
   lassign [$inst getLocation] x y
   set best "NULL"
   set best_distance 1e30
+  set on_port {}
   foreach net [lsort -unique $candidates] {
-    if {[$net getITermCount] - 1 >= $::cts_cluster_size || [llength [$net getBTerms]] > 0} {
+    if {[llength [$net getBTerms]] > 0} {
+      lappend on_port [$net getName]
+      continue
+    }
+    if {[$net getITermCount] - 1 >= $::cts_cluster_size} {
       continue
     }
     foreach iterm [$net getITerms] {
@@ -350,7 +355,8 @@ proc join_nearest {inst pin candidates} {
     }
   }
   if {$best eq "NULL"} {
-    stage_failed "no net with a free load slot for [$inst getName]/$pin"
+    set refused [expr {[llength $on_port] > 0 ? ", port nets refused: [join $on_port { }]" : ""}]
+    stage_failed "no net with a free load slot for [$inst getName]/$pin$refused"
   }
   [$inst findITerm $pin] connect $best
   return $best
