@@ -156,7 +156,7 @@ $(ECO_REGISTERS): $(ECO_DIR)/cone_patch.tcl
 .PHONY: eco-checks eco-check-floorplan eco-scan-shift eco-flat-timing eco-clock-tree eco-antenna-strict
 
 eco-checks: eco-check-floorplan eco-scan-shift eco-flat-timing eco-clock-tree eco-antenna-strict test-eco-frozen-list \
-            test-eco-port-net
+            test-eco-port-net test-eco-locked-cells
 
 eco-check-floorplan: $(ECO_DIR)/6_final.odb
 	@mkdir -p $(ECO_CHECKS)
@@ -208,10 +208,11 @@ eco-antenna-strict: $(ECO_DIR)/final.gds $(ANTENNA)/strict.drc
 # Guards of the stage
 # ----------------------------------------------------------------------------
 
-# The stage stops when a new flop would join a net on a port. The guard is
-# run once on a bad input, in a folder of its own from the routed top, and
-# must stop the stage with its own message. The good input is the stage's
-# own run, which the target needs.
+# The stage stops when a new flop would join a net on a port, or when
+# legalization moves a locked cell. Each guard is run once on a bad input,
+# in a folder of its own from the routed top, and must stop the stage with
+# its own message. The good input is the stage's own run, which these
+# targets need.
 ECO_GUARDS := $(ECO_CHECKS)/guards
 
 # eco_stage_in(folder, settings): the stage with the cone patch and log of
@@ -221,7 +222,7 @@ eco_stage_in = $(call backend_env,$(ECO_LEVEL)) LEVEL_BUILD=$(1) ECO_START_DIR=$
 
 ECO_GUARD_TIME_LIMIT := 600
 
-.PHONY: test-eco-port-net
+.PHONY: test-eco-port-net test-eco-locked-cells
 
 # The first new flop keeps one clock peer, and the patch moves that peer's
 # clock pin onto the net of the map_valid output. That net has a driver and
@@ -236,6 +237,20 @@ test-eco-port-net: $(ECO_DIR)/6_final.odb
 	  $(ECO_GUARDS)/port_net/eco.log \
 	  || { echo "eco port net: the stage did not refuse the port net, see $(ECO_GUARDS)/port_net/eco.log"; exit 1; }
 	@echo "eco port net: refused the map_valid net for $$(cat $(ECO_GUARDS)/port_net/flop.txt)/CLK"
+
+# The placer leaves locked cells where they are, so no input database can
+# make this guard act. The real cone patch is run with the cells that
+# legalization must hold left unlocked (ECO_UNLOCKED=1), as under a placer
+# that ignored the lock.
+test-eco-locked-cells: $(ECO_DIR)/6_final.odb
+	@rm -rf $(ECO_GUARDS)/locked_cells && mkdir -p $(ECO_GUARDS)/locked_cells
+	@cp $(ECO_DIR)/cone_patch.tcl $(ECO_GUARDS)/locked_cells/
+	@! ( $(call eco_stage_in,$(ECO_GUARDS)/locked_cells,ECO_UNLOCKED=1) ) \
+	  || { echo "eco locked cells: the stage passed with its cells unlocked, see $(ECO_GUARDS)/locked_cells/eco.log"; exit 1; }
+	@grep -qE "^FLOW-ERROR legalization moved locked cells: [^ ]+" $(ECO_GUARDS)/locked_cells/eco.log \
+	  || { echo "eco locked cells: the stage did not stop at a moved cell, see $(ECO_GUARDS)/locked_cells/eco.log"; exit 1; }
+	@sed -n 's/^FLOW-ERROR legalization moved locked cells: //p' $(ECO_GUARDS)/locked_cells/eco.log \
+	  | awk '{ print "eco locked cells: refused a legalization that moved " NF " locked cells, first " $$1 }'
 
 # ----------------------------------------------------------------------------
 # Own checks on sign-off's extraction
@@ -268,7 +283,7 @@ eco-checks-signoff-rc:
 SIGNOFF_RUNS += $(ECO_LEVEL)_eco
 
 ECO_OWN_CHECKS            := eco-check-floorplan eco-scan-shift eco-flat-timing eco-clock-tree eco-antenna-strict \
-                             test-eco-frozen-list test-eco-port-net
+                             test-eco-frozen-list test-eco-port-net test-eco-locked-cells
 ECO_OWN_CHECKS_SIGNOFF_RC := eco-checks-signoff-rc
 
 .PHONY: signoff-$(ECO_LEVEL)_eco own-checks-eco own-checks-eco-signoff-rc

@@ -153,12 +153,18 @@ proc touched_nets {old new} {
 # ----------------------------------------------------------------------------
 
 # Legalizes the given cells with every other placed cell locked, and fails
-# if a locked cell moved all the same.
+# if a locked cell moved all the same. ECO_UNLOCKED=1 leaves those cells
+# placed, as a placer that ignored the lock would, so that make
+# test-eco-locked-cells can show the check refusing the result.
 proc legalize_only {free} {
+  set hold_status LOCKED
+  if {[info exists ::env(ECO_UNLOCKED)] && $::env(ECO_UNLOCKED) eq "1"} {
+    set hold_status PLACED
+  }
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $free} {
-      $inst setPlacementStatus LOCKED
+      $inst setPlacementStatus $hold_status
       lappend locked [list $inst [$inst getOrigin] [$inst getOrient]]
     }
   }
