@@ -114,7 +114,7 @@ Case  Failing case                                    Severity  Fix             
 E1    The 32 new flops are placed without a clock     high      Each new flop joins an existing leaf net of     Flat clock report from ``clk`` over every
       tree, so their clock pins hang on the                     the top's tree next to the logic it joins,      sink of the ECO'd top, the new flops
       ``clk`` port net or miss the skew limit                   with room under the fanout limit of 8, and      included; sign-off's clocks and frozen
-                                                                never the port net; the edge search's copy      checks of the ECO
+                                                                never the port net; the edge search's copy      checks of the ECO; ``test-eco-port-net``
                                                                 takes the gated dump clock
 E2    The new flops are not in any chain, so scan     medium    Each new flop is the scan twin of its cell,     Scan shift simulation through every chain
       no longer reaches every flop                              stitched into the top's own chain nearest       of the ECO'd top, with the stage's chain
@@ -130,6 +130,14 @@ E5    BLANK changed between two dwells is taken       high      The edge search 
       dump, because the dump parity flips while                 parity flips before the last gates leave        only at gates 253 to 255); planted fault
       gates 253 to 255 are still in the converter               the converter                                   ``eco_blank_next_dwell``
 ====  ==============================================  ========  ==============================================  ==========================================
+
+The stage stops when a new flop would join a net on a port or when
+legalization moves a cell that it locked, and the ECO's own checks show each
+guard refusing a bad input. ``make test-eco-port-net`` gives the stage a cone
+patch whose first new flop has one clock peer, clocked from the net of the
+``map_valid`` output, and ``make test-eco-locked-cells`` leaves the locked
+cells free to move (``ECO_UNLOCKED=1``), and each passes only when the stage
+stops with that guard's own message.
 
 The ECO's sign-off plants two faults of its own in the patched copy, and
 requires the testbench to fail on both. They are listed below.

@@ -148,8 +148,10 @@ What stays open is listed in the documents and summarized here:
   layouts, not from a model of the difference. The ECO stage reads its new
   worst path 0.30 ns better than sign-off, mostly because sign-off's slow
   corner scales the capacitance by 1.12 (run 19).
-- The ECO stage's guards that a new flop never joins a port net and that no
-  locked cell moves have not been seen to fail on a bad input.
+- The ECO stage stops when a new flop would join a port net or a locked
+  cell moves. `make test-eco-port-net` and `make test-eco-locked-cells` now
+  show each guard refusing a bad input, and `make signoff` runs both, but
+  run 20 ran neither.
 - The scan shift check of release 1.1's commit looked at each flop once, so
   it passed a chain list with two neighbouring flops swapped where their two
   bits agreed. It now checks every flop on every edge while the chains are
