@@ -39,13 +39,14 @@ set_routing_layers -signal $signal_layers
 # Repair limits
 # ----------------------------------------------------------------------------
 
-# Sign-off's extraction reads up to 7% more capacitance on a net than the
-# flow's, and its corners move the delays a little further, so an end is
-# repaired when it has less than these margins here, and a net when it
-# comes within 10% of a slew or capacitance limit.
+# Sign-off's extraction reads up to 13% more capacitance on a net than the
+# flow's at the slow corner (a beamformer output register drove 282 fF here
+# and 319 fF there), and its corners move the delays a little further, so an
+# end is repaired when it has less than these margins here, and a net when
+# it comes within 15% of a slew or capacitance limit.
 set eco_setup_limit 0.10
 set eco_hold_limit  0.03
-set eco_design_options {-slew_margin 10 -cap_margin 10}
+set eco_design_options {-slew_margin 15 -cap_margin 15}
 
 # ----------------------------------------------------------------------------
 # Timing on extracted parasitics
@@ -165,36 +166,38 @@ proc changed_cells {old new} {
 # Repair
 # ----------------------------------------------------------------------------
 
-set needed [repairs_needed $before]
-set changes [dict create added {} resized {} moved {} removed {}]
-set rerouted {}
-
 # The limits' margin is checked by the repair itself, which changes
 # nothing where every net keeps it.
 proc change_count {old new} {
   return [llength [concat {*}[dict values [changed_cells $old $new]]]]
 }
 
-set old_cells [cell_record]
-global_route -start_incremental
-repair_design {*}$eco_design_options
-set design_cells [cell_record]
-if {[change_count $old_cells $design_cells] > 0 && "design" ni $needed} {
-  lappend needed design
-}
-if {"setup" in $needed} {
-  repair_timing -setup -setup_margin $eco_setup_limit
-}
-if {"hold" in $needed} {
-  repair_timing -hold -hold_margin $eco_hold_limit
-}
-set touched [changed_cells $old_cells [cell_record]]
+# One round: repair on the current extraction, legalize the new and resized
+# cells with the others locked, and reroute every net on a changed cell.
+# Returns the repairs made, or nothing when the round changed no cell.
+proc repair_round {figures} {
+  global eco_design_options eco_setup_limit eco_hold_limit signal_layers build_dir
+  global antenna_diode antenna_margin rerouted drc_file
 
-if {[change_count $old_cells [cell_record]] == 0} {
-  global_route -end_incremental
-  set needed {}
-  puts "eco: every scene meets its limits, the routed layout is kept"
-} else {
+  set needed [repairs_needed $figures]
+  set old_cells [cell_record]
+  global_route -start_incremental
+  repair_design {*}$eco_design_options
+  if {[change_count $old_cells [cell_record]] > 0 && "design" ni $needed} {
+    lappend needed design
+  }
+  if {"setup" in $needed} {
+    repair_timing -setup -setup_margin $eco_setup_limit
+  }
+  if {"hold" in $needed} {
+    repair_timing -hold -hold_margin $eco_hold_limit
+  }
+  set touched [changed_cells $old_cells [cell_record]]
+
+  if {[change_count $old_cells [cell_record]] == 0} {
+    global_route -end_incremental
+    return {}
+  }
   puts "eco: repairing [join $needed {, }]"
 
   # Cells that the repair left alone are locked while the new and resized
@@ -260,6 +263,37 @@ if {[change_count $old_cells [cell_record]] == 0} {
   }
   global_connect
   check_supplies
+  return $needed
+}
+
+# A rerouted net can come out longer than the wire that the repair saw: a
+# load buffer put beside an SRAM left its register 282 fF to drive, against
+# 125 fF before. Each round is extracted and repaired again, until a round
+# changes nothing; one that still changes cells after three fails the stage.
+set eco_rounds 4
+set start_cells [cell_record]
+set rerouted {}
+set needed {}
+set figures $before
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  set round_needed [repair_round $figures]
+  if {[llength $round_needed] == 0} {
+    break
+  }
+  lappend needed {*}$round_needed
+  save_stage 5_2_eco
+  extract_layout 5_2_eco
+  set figures [eco_figures]
+  puts "eco: round $round repaired [join $round_needed {, }]"
+}
+if {$round > $eco_rounds} {
+  stage_failed "the repair still changed cells in round $eco_rounds"
+}
+set needed [lsort -unique $needed]
+set rerouted [lsort -unique $rerouted]
+set changes [changed_cells $start_cells [cell_record]]
+if {[llength $needed] == 0} {
+  puts "eco: every scene meets its limits, the routed layout is kept"
 }
 
 # ----------------------------------------------------------------------------
@@ -277,7 +311,6 @@ set antenna_nets [check_antennas -report_file $build_dir/eco_antennas.txt]
 # A layout that needed nothing is handed on as routed, byte for byte.
 if {[llength $needed] > 0} {
   save_stage 5_2_eco
-  extract_layout 5_2_eco
 } else {
   foreach extension {odb def} {
     file copy -force $build_dir/5_route.$extension $build_dir/5_2_eco.$extension
