@@ -13,6 +13,9 @@ SIMULATE = poppy sim -f tb/kit_models.f --timescale 1ns/1ps --threads 1 --build-
 # simulate(files, bench top, include folder, log)
 simulate = $(SIMULATE) $(1) $(if $(3),-I $(3)) --top $(2) > $(4) 2>&1
 
+# bench_run(files, bench top, plusargs, log): one run of a bench
+bench_run = $(SIMULATE) $(1) --top $(2) $(3) > $(4) 2>&1
+
 # ----------------------------------------------------------------------------
 # Timer
 # ----------------------------------------------------------------------------
