@@ -64,6 +64,10 @@ STAGE_TIMES = $(BUILD)/stage_times.txt
 
 RTL_FILES := rtl/rap_pkg.sv $(filter-out rtl/rap_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
+# Release 1.1, whose partition RTL every bench run also compares with the
+# current partition at its pins (make compare)
+COMPARE_RELEASE := f04a37981d503461d464000e7ab6c672e8d689fe
+
 # Functional-mode constraints of a level; SDC_<level> overrides them.
 sdc_of         = $(or $(SDC_$(1)),constraints/$(1)/func.sdc)
 sdc_inputs     = $(sort $(call sdc_of,$(1)) $(wildcard constraints/$(1)/*.sdc constraints/$(1)/*.tcl constraints/common/*))
@@ -291,7 +295,7 @@ doc/images/%_routed.png: $(BUILD)/%/6_final.odb flow/common/picture.tcl
 .PHONY: signoff own-checks own-checks-signoff-rc $(foreach level,$(LEVELS),signoff-$(level))
 
 OWN_CHECKS := scan-shift four-state flat-timing clock-tree-report antenna-strict test-checks \
-              $(foreach level,$(LEVELS),check-floorplan-$(level)) test-floorplan-check
+              $(foreach level,$(LEVELS),check-floorplan-$(level)) test-floorplan-check compare
 OWN_RESULTS := $(BUILD)/own_checks.txt
 
 # Sign-off runs whose verdicts count; an ECO's configuration adds its own.
@@ -337,3 +341,4 @@ include scripts/checks.mk
 include scripts/budgets.mk
 include scripts/handoff.mk
 include flow/eco.mk
+include scripts/compare.mk
