@@ -295,7 +295,7 @@ doc/images/%_routed.png: $(BUILD)/%/6_final.odb flow/common/picture.tcl
 .PHONY: signoff own-checks own-checks-signoff-rc $(foreach level,$(LEVELS),signoff-$(level))
 
 OWN_CHECKS := scan-shift four-state flat-timing clock-tree-report antenna-strict test-checks \
-              $(foreach level,$(LEVELS),check-floorplan-$(level)) test-floorplan-check compare
+              $(foreach level,$(LEVELS),check-floorplan-$(level)) test-floorplan-check compare test-compare-slip
 OWN_RESULTS := $(BUILD)/own_checks.txt
 
 # Sign-off runs whose verdicts count; an ECO's configuration adds its own.

@@ -92,7 +92,7 @@ $(COMPARE)/%/pass: $(COMPARE)/%/inputs.stamp
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: compare $(foreach level,$(COMPARE_LEVELS),compare-$(level))
+.PHONY: compare test-compare-slip $(foreach level,$(COMPARE_LEVELS),compare-$(level))
 
 compare: $(foreach level,$(COMPARE_LEVELS),compare-$(level))
 
@@ -113,3 +113,31 @@ $(foreach level,$(COMPARE_LEVELS),$(eval $(call compare_level,$(level))))
 .PHONY: compare-eco-build
 compare-eco-build:
 	@[ "$(abspath $(BUILD))" = "$(abspath build)" ] || { echo "compare-rap_top_eco: eco/rap_top.json reads build/eco/src, so BUILD must be build"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# One-cycle slip
+# ----------------------------------------------------------------------------
+
+# A copy of the current RTL in which every dump of the partition starts one
+# cycle late must be refused on one short run, for a pin that differs. The
+# same run passes on the unpatched RTL first.
+COMPARE_SLIP       := $(COMPARE)/slip
+COMPARE_SLIP_PATCH := tests/faults/compare_slip.patch
+COMPARE_SLIP_RUN   := rtl/workload
+
+test-compare-slip: $(COMPARE)/$(COMPARE_SLIP_RUN)/pass
+	@rm -rf $(COMPARE_SLIP) && mkdir -p $(COMPARE_SLIP)/src
+	@echo "compare: every dump of the partition one cycle late, see $(COMPARE_SLIP)"
+	@sources=$$($(BENCH_RUNS) sources $(COMPARE_SOURCES_rtl)) && \
+	  cp --parents -t $(COMPARE_SLIP)/src $$(echo $$sources | tr ' ' '\n' | grep '^rtl/') && \
+	  patch -p1 -d $(COMPARE_SLIP)/src --batch --forward --fuzz=0 --no-backup-if-mismatch \
+	    -i $(abspath $(COMPARE_SLIP_PATCH)) > $(COMPARE_SLIP)/patch.log 2>&1 \
+	  || { cat $(COMPARE_SLIP)/patch.log; echo "compare: $(COMPARE_SLIP_PATCH) does not apply"; exit 1; }
+	@sources=$$($(BENCH_RUNS) sources $(COMPARE_SOURCES_rtl) | sed -E 's,(^| )rtl/,\1$(COMPARE_SLIP)/src/rtl/,g') && \
+	  ! ( $(call compare_simulation,$$sources,$(COMPARE_SLIP_RUN),$(COMPARE_SLIP)/simulation.log) && \
+	      $(call compare_verdict,$(COMPARE_SLIP)/simulation.log) )
+	@$(foreach instance,$(INSTANCES_rap_group),grep -Eq 'COMPARE MISMATCH .*\.$(instance)\.u_release_compare cycle [0-9]+ .* pin pw_valid' $(COMPARE_SLIP)/simulation.log &&) true \
+	  || { echo "compare: the slip was not refused for a pw_valid mismatch in every partition"; \
+	       grep -Ei 'COMPARE|BENCH|error' $(COMPARE_SLIP)/simulation.log | head -12; exit 1; }
+	@grep -m 1 -o 'COMPARE MISMATCH .*' $(COMPARE_SLIP)/simulation.log
+	@echo "compare: refused the one-cycle slip ($$(grep -c 'COMPARE MISMATCH .* pin ' $(COMPARE_SLIP)/simulation.log) pin mismatches shown, bench: $$(grep -m 1 -o '^BENCH [A-Z]*' $(COMPARE_SLIP)/simulation.log || echo no verdict))"
