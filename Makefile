@@ -126,19 +126,22 @@ ci-flow: place-rap_group equivalence-rap_group
 
 # Sign-off's checks of the bench, its coverage, mutants and planted faults at each level, the flow
 # through placement with its proof, the early sign-off of both placed
-# levels, and the floorplan rules with the case that they must refuse.
-.PHONY: ci ci-function ci-early ci-floorplan
+# levels, the floorplan rules with the case that they must refuse, and the
+# partition's pins against release 1.1 with the slip that they must refuse.
+.PHONY: ci ci-function ci-early ci-floorplan ci-compare
 .PHONY: $(foreach level,$(LEVELS),function-$(level) check-floorplan-$(level)) test-floorplan-check
 
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants,faults
 
-ci: ci-function ci-flow ci-early ci-floorplan
+ci: ci-function ci-flow ci-early ci-floorplan ci-compare
 
 ci-function: $(foreach level,$(LEVELS),function-$(level))
 
 ci-early: $(foreach level,$(LEVELS),early-$(level))
 
 ci-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level)) test-floorplan-check
+
+ci-compare: compare test-compare-slip
 
 # Phony targets get no pattern rules, so each level's are written out.
 define ci_targets
