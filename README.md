@@ -195,10 +195,11 @@ generated file.
 
 | Command | What it does |
 |---|---|
-| `make -j 3 ci` | The test command: sign-off's lock, design, bench, coverage, mutant and fault checks at both levels and on the ECO's patched sources, the partition's flow through placement with its equivalence proof, the early sign-off of both placed levels, and the floorplan and scan rules |
+| `make -j 3 ci` | The test command: sign-off's lock, design, bench, coverage, mutant and fault checks at both levels and on the ECO's patched sources, the partition's flow through placement with its equivalence proof, the early sign-off of both placed levels, the floorplan and scan rules, and the comparison of the partition's pins with release 1.1 |
 | `make place-rap_group place-rap_top` | Synthesis, floorplan, power grid, scan and placement of each level |
 | `make final-rap_group final-rap_top` | Clock tree, routing, post-route repair, fill and GDS of each level; the repair stage (`make eco-<level>`) reports in `build/<level>/eco_report.txt` |
 | `make eco` | The ECO of release 1.1: the patched copy of the sources (`make eco-source`), its synthesis and the stage on the routed top, into `build/rap_top_eco/` with `eco_report.txt`; `make eco-checks` runs the own checks on it |
+| `make compare` | Every bench run of both levels and of the ECO's top, with release 1.1's partition RTL beside each partition and compared at its pins on every clock edge (test plan, section 8); `make test-compare-slip` shows it refusing a one-cycle slip |
 | `make checks` | Scan shift, four-state, flat timing, clock tree and strict antenna checks (`make test-checks` feeds them bad inputs) |
 | `make checks-signoff-rc` | Flat timing and clock tree on the parasitics of the whole sign-off runs |
 | `make signoff` | Every level to GDS and the ECO's changed top (`make eco`), the sign-off of both levels and of the ECO (`signoff/rap_top_eco.toml`), and the own checks of each, with each step's wall time in `build/stage_times.txt` and the own checks' results in `build/own_checks.txt` (`make -j 2 signoff THREADS=6` takes about 35 minutes; it ends with `make budgets`) |
