@@ -6,6 +6,7 @@ module rap_group_input (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
   output logic        group_rst_n,
 
   input  logic        bc_valid,
@@ -46,28 +47,60 @@ module rap_group_input (
   // Pin registers
   // ==========================================================================
 
-  // Payload registers load every cycle and are qualified by the valid bits.
+  // Valid bits and markers
   always_ff @(posedge clk or negedge group_rst_n) begin
     if (!group_rst_n) begin
       in_valid       <= 1'b0;
-      in_data        <= '0;
       in_pulse_start <= 1'b0;
       in_first_pulse <= 1'b0;
       in_last_pulse  <= 1'b0;
       in_bank        <= 1'b0;
       in_cfg_valid   <= 1'b0;
-      in_cfg_addr    <= '0;
-      in_cfg_data    <= '0;
     end else begin
       in_valid       <= bc_valid;
-      in_data        <= bc_data;
       in_pulse_start <= bc_pulse_start;
       in_first_pulse <= bc_first_pulse;
       in_last_pulse  <= bc_last_pulse;
       in_bank        <= bc_bank;
       in_cfg_valid   <= cfg_valid;
-      in_cfg_addr    <= cfg_addr;
-      in_cfg_data    <= cfg_data;
+    end
+  end
+
+  // Every reader qualifies the payloads with their valid bits, so each payload
+  // is clocked only when its valid pin is high and holds in between. The pins
+  // drive the gates directly, since their budget leaves most of the cycle.
+  logic sample_clk;
+  logic cfg_clk;
+
+  rap_clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (bc_valid),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk or negedge group_rst_n) begin
+    if (!group_rst_n) begin
+      in_data <= '0;
+    end else begin
+      in_data <= bc_data;
+    end
+  end
+
+  rap_clock_gate u_cfg_gate (
+    .clk         (clk),
+    .enable      (cfg_valid),
+    .test_enable (scan_en),
+    .gated_clk   (cfg_clk)
+  );
+
+  always_ff @(posedge cfg_clk or negedge group_rst_n) begin
+    if (!group_rst_n) begin
+      in_cfg_addr <= '0;
+      in_cfg_data <= '0;
+    end else begin
+      in_cfg_addr <= cfg_addr;
+      in_cfg_data <= cfg_data;
     end
   end
 

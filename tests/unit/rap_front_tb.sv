@@ -71,6 +71,7 @@ module rap_front_tb;
     .clk            (clk),
     .rst_n          (rst_n),
     .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .group_rst_n    (group_rst_n),
     .bc_valid       (bc_valid),
     .bc_data        (bc_data),
