@@ -167,6 +167,7 @@ module rap_group
   rap_group_settings u_settings (
     .clk            (clk),
     .rst_n          (group_rst_n),
+    .scan_en        (scan_en),
     .in_valid       (in_valid),
     .in_pulse_start (in_pulse_start),
     .in_first_pulse (in_first_pulse),

@@ -7,6 +7,7 @@ module rap_group_settings
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        in_valid,
   input  logic        in_pulse_start,
@@ -34,30 +35,59 @@ module rap_group_settings
   logic [2:0]  pending_window_log_q;
 
   logic setting_write;
+  logic code_write;
+  logic window_write;
+  logic code_clk;
+  logic window_clk;
 
   assign setting_write = in_cfg_valid && !in_cfg_addr[7];
+  assign code_write    = setting_write && (in_cfg_addr == CFG_CODE);
+  assign window_write  = setting_write && (in_cfg_addr == CFG_WINDOW);
 
+  // Code length and scale are too few flops for gates of their own.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pending_code_q         <= '0;
-      pending_code_length_q  <= '0;
-      pending_scale_q        <= '0;
-      pending_window_start_q <= '0;
-      pending_window_log_q   <= '0;
+      pending_code_length_q <= '0;
+      pending_scale_q       <= '0;
     end else if (setting_write) begin
-      if (in_cfg_addr == CFG_CODE) begin
-        pending_code_q <= in_cfg_data[15:0];
-      end
       if (in_cfg_addr == CFG_CODE_LENGTH) begin
         pending_code_length_q <= in_cfg_data[3:0];
       end
       if (in_cfg_addr == CFG_SCALE) begin
         pending_scale_q <= in_cfg_data[4:0];
       end
-      if (in_cfg_addr == CFG_WINDOW) begin
-        pending_window_start_q <= in_cfg_data[7:0];
-        pending_window_log_q   <= in_cfg_data[10:8];
-      end
+    end
+  end
+
+  rap_clock_gate u_code_gate (
+    .clk         (clk),
+    .enable      (code_write),
+    .test_enable (scan_en),
+    .gated_clk   (code_clk)
+  );
+
+  always_ff @(posedge code_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_code_q <= '0;
+    end else begin
+      pending_code_q <= in_cfg_data[15:0];
+    end
+  end
+
+  rap_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (window_write),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_window_start_q <= '0;
+      pending_window_log_q   <= '0;
+    end else begin
+      pending_window_start_q <= in_cfg_data[7:0];
+      pending_window_log_q   <= in_cfg_data[10:8];
     end
   end
 
@@ -89,14 +119,26 @@ module rap_group_settings
   logic [2:0]  set_window_log_q   [2];
 
   for (genvar parity = 0; parity < 2; parity++) begin : g_set
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic set_load;
+    logic set_clk;
+
+    assign set_load = dwell_start && (next_parity == 1'(parity));
+
+    rap_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (set_load),
+      .test_enable (scan_en),
+      .gated_clk   (set_clk)
+    );
+
+    always_ff @(posedge set_clk or negedge rst_n) begin
       if (!rst_n) begin
         set_code_q[parity]         <= '0;
         set_code_length_q[parity]  <= '0;
         set_scale_q[parity]        <= '0;
         set_window_start_q[parity] <= '0;
         set_window_log_q[parity]   <= '0;
-      end else if (dwell_start && (next_parity == 1'(parity))) begin
+      end else begin
         set_code_q[parity]         <= pending_code_q;
         set_code_length_q[parity]  <= pending_code_length_q;
         set_scale_q[parity]        <= pending_scale_q;
