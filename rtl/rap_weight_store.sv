@@ -121,21 +121,38 @@ module rap_weight_store
   assign write_request = in_cfg_valid && in_cfg_addr[7];
   assign request_index = {in_cfg_addr[0], in_cfg_addr[5:4]};
 
+  // The words still to write also count down on macro writes, so they stay
+  // on the free clock.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_words_q <= '0;
+    end else if (write_request) begin
+      pending_words_q <= words_of(request_index);
+    end else if (ram_write) begin
+      pending_words_q <= pending_words_q & (pending_words_q - 1'b1);
+    end
+  end
+
+  logic pending_clk;
+
+  rap_clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (write_request),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk or negedge rst_n) begin
+    if (!rst_n) begin
       pending_bank_q  <= 1'b0;
       pending_pair_q  <= '0;
       pending_index_q <= '0;
       pending_data_q  <= '0;
-    end else if (write_request) begin
-      pending_words_q <= words_of(request_index);
+    end else begin
       pending_bank_q  <= in_cfg_addr[6];
       pending_pair_q  <= in_cfg_addr[3:1];
       pending_index_q <= request_index;
       pending_data_q  <= in_cfg_data[WEIGHT_BITS-1:0];
-    end else if (ram_write) begin
-      pending_words_q <= pending_words_q & (pending_words_q - 1'b1);
     end
   end
 
