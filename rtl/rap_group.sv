@@ -201,6 +201,7 @@ module rap_group
   rap_pass_control u_pass_control (
     .clk            (clk),
     .rst_n          (group_rst_n),
+    .scan_en        (scan_en),
     .bf_valid       (bf_valid),
     .bf_pulse_end   (bf_pulse_end),
     .bf_first_pulse (bf_first_pulse),

@@ -7,6 +7,7 @@ module rap_pass_control
 (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
 
   input  logic       bf_valid,
   input  logic       bf_pulse_end,
@@ -134,8 +135,19 @@ module rap_pass_control
 
   logic [1:0] beam_q;
   logic [8:0] step_q;
+  logic       issue_load;
+  logic       issue_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign issue_load = start_pass || issuing_q;
+
+  rap_clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (issue_load),
+    .test_enable (scan_en),
+    .gated_clk   (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk or negedge rst_n) begin
     if (!rst_n) begin
       issuing_q <= 1'b0;
       beam_q    <= '0;
@@ -144,7 +156,7 @@ module rap_pass_control
       issuing_q <= 1'b1;
       beam_q    <= '0;
       step_q    <= '0;
-    end else if (issuing_q) begin
+    end else begin
       if (step_q == 9'(STEP_LAST)) begin
         step_q <= '0;
         beam_q <= beam_q + 2'd1;
