@@ -230,16 +230,30 @@ module rap_beamformer
     end
   end
 
-  always_ff @(posedge datapath_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int beam = 0; beam < GROUP_BEAMS; beam++) begin
+  // One gate for the beams of each phase, clocked from clk so that the
+  // accumulators sit behind a single gate level.
+  logic [PHASES-1:0] phase_load;
+  logic [PHASES-1:0] phase_clk;
+
+  for (genvar phase = 0; phase < PHASES; phase++) begin : g_phase
+    assign phase_load[phase] = s1_valid_q && (s1_phase_q == 2'(phase));
+
+    rap_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (phase_load[phase]),
+      .test_enable (scan_en),
+      .gated_clk   (phase_clk[phase])
+    );
+  end
+
+  for (genvar beam = 0; beam < GROUP_BEAMS; beam++) begin : g_accumulator
+    always_ff @(posedge phase_clk[beam / LANES] or negedge rst_n) begin
+      if (!rst_n) begin
         acc_re_q[beam] <= '0;
         acc_im_q[beam] <= '0;
-      end
-    end else if (s1_valid_q) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        acc_re_q[lane_beam[lane]] <= sum_re[lane];
-        acc_im_q[lane_beam[lane]] <= sum_im[lane];
+      end else begin
+        acc_re_q[beam] <= sum_re[beam % LANES];
+        acc_im_q[beam] <= sum_im[beam % LANES];
       end
     end
   end
