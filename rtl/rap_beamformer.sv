@@ -76,14 +76,34 @@ module rap_beamformer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       element_count_q <= '0;
-      gate_count_q    <= '0;
       pulse_first_q   <= 1'b0;
       pulse_last_q    <= 1'b0;
     end else if (in_valid) begin
       element_count_q <= element_count_q + 1'b1;
-      gate_count_q    <= gate_count_q + (element_count_q == LAST_ELEMENT);
       pulse_first_q   <= beat_first;
       pulse_last_q    <= beat_last;
+    end
+  end
+
+  // The gate count and the output gate with its flags load together on a
+  // vector's last beat.
+  logic vector_end;
+  logic vector_clk;
+
+  assign vector_end = in_valid && (element_count_q == LAST_ELEMENT);
+
+  rap_clock_gate u_vector_gate (
+    .clk         (clk),
+    .enable      (vector_end),
+    .test_enable (scan_en),
+    .gated_clk   (vector_clk)
+  );
+
+  always_ff @(posedge vector_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gate_count_q <= '0;
+    end else begin
+      gate_count_q <= gate_count_q + 1'b1;
     end
   end
 
@@ -97,7 +117,9 @@ module rap_beamformer
   logic datapath_enable;
   logic datapath_clk;
 
-  assign datapath_enable = in_valid || op_valid_q || s1_valid_q || out_active_q;
+  // Only the weights and the products stay on this clock, and they load on
+  // weight_take or op_valid_q, both of which this enable covers.
+  assign datapath_enable = in_valid || op_valid_q;
 
   rap_clock_gate u_datapath_gate (
     .clk         (clk),
@@ -137,17 +159,28 @@ module rap_beamformer
     end
   end
 
+  logic sample_clk;
+
+  rap_clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_q <= '0;
+    end else begin
+      sample_q <= in_data;
+    end
+  end
+
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
-      sample_q      <= '0;
       lane_weight_q <= '0;
-    end else begin
-      if (in_valid) begin
-        sample_q <= in_data;
-      end
-      if (weight_take) begin
-        lane_weight_q <= weight_lanes;
-      end
+    end else if (weight_take) begin
+      lane_weight_q <= weight_lanes;
     end
   end
 
@@ -291,34 +324,47 @@ module rap_beamformer
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_active_q   <= 1'b0;
-      out_beam_q     <= '0;
-      bf_valid       <= 1'b0;
-      bf_beam        <= '0;
-      bf_pulse_end   <= 1'b0;
-      bf_gate        <= '0;
-      bf_first_pulse <= 1'b0;
-      bf_last_pulse  <= 1'b0;
+      out_active_q <= 1'b0;
+      out_beam_q   <= '0;
+      bf_valid     <= 1'b0;
+      bf_beam      <= '0;
+      bf_pulse_end <= 1'b0;
     end else begin
       out_active_q <= emit && emit_beam != 2'd3;
       out_beam_q   <= emit_beam + 1'b1;
       bf_valid     <= emit;
       bf_beam      <= emit_beam;
       bf_pulse_end <= emit && emit_beam == 2'd3 && bf_gate == LAST_GATE;
-      // The last beats of two vectors are at least 32 cycles apart, so the
-      // gate and flags can wait here while the vector drains.
-      if (in_valid && element_count_q == LAST_ELEMENT) begin
-        bf_gate        <= gate_count_q;
-        bf_first_pulse <= beat_first;
-        bf_last_pulse  <= beat_last;
-      end
     end
   end
 
-  always_ff @(posedge datapath_clk or negedge rst_n) begin
+  // The last beats of two vectors are at least 32 cycles apart, so the gate
+  // and flags can wait here while the vector drains.
+  always_ff @(posedge vector_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bf_gate        <= '0;
+      bf_first_pulse <= 1'b0;
+      bf_last_pulse  <= 1'b0;
+    end else begin
+      bf_gate        <= gate_count_q;
+      bf_first_pulse <= beat_first;
+      bf_last_pulse  <= beat_last;
+    end
+  end
+
+  logic emit_clk;
+
+  rap_clock_gate u_emit_gate (
+    .clk         (clk),
+    .enable      (emit),
+    .test_enable (scan_en),
+    .gated_clk   (emit_clk)
+  );
+
+  always_ff @(posedge emit_clk or negedge rst_n) begin
     if (!rst_n) begin
       bf_data <= '0;
-    end else if (emit) begin
+    end else begin
       bf_data <= {round_sat(emit_re), round_sat(emit_im)};
     end
   end
