@@ -325,15 +325,11 @@ module rap_beamformer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_active_q <= 1'b0;
-      out_beam_q   <= '0;
       bf_valid     <= 1'b0;
-      bf_beam      <= '0;
       bf_pulse_end <= 1'b0;
     end else begin
       out_active_q <= emit && emit_beam != 2'd3;
-      out_beam_q   <= emit_beam + 1'b1;
       bf_valid     <= emit;
-      bf_beam      <= emit_beam;
       bf_pulse_end <= emit && emit_beam == 2'd3 && bf_gate == LAST_GATE;
     end
   end
@@ -352,6 +348,8 @@ module rap_beamformer
     end
   end
 
+  // The beam numbers hold between vectors along with the data, which keeps
+  // the accumulator selection still. Readers take bf_beam only with bf_valid.
   logic emit_clk;
 
   rap_clock_gate u_emit_gate (
@@ -363,9 +361,13 @@ module rap_beamformer
 
   always_ff @(posedge emit_clk or negedge rst_n) begin
     if (!rst_n) begin
-      bf_data <= '0;
+      out_beam_q <= '0;
+      bf_beam    <= '0;
+      bf_data    <= '0;
     end else begin
-      bf_data <= {round_sat(emit_re), round_sat(emit_im)};
+      out_beam_q <= emit_beam + 1'b1;
+      bf_beam    <= emit_beam;
+      bf_data    <= {round_sat(emit_re), round_sat(emit_im)};
     end
   end
 
