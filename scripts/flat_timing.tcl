@@ -58,6 +58,23 @@ proc boundary_worst {pins side} {
 lassign [boundary_worst $boundary max] boundary_setup setup_endpoint
 lassign [boundary_worst $boundary min] boundary_hold hold_endpoint
 
+# Worst hold path into each SRAM, since those inputs carry the thinnest
+# hold of the partition
+set sram_rows {}
+foreach cell [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
+  set paths [find_timing_paths -to [get_pins [get_full_name $cell]/*] -path_delay min -group_path_count 1]
+  if {[llength $paths] == 0} {
+    check_failed "no hold path into [get_full_name $cell]"
+  }
+  set path [lindex $paths 0]
+  lappend sram_rows [list [format %.3f [get_property $path slack]] [get_full_name $cell] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+if {[llength $sram_rows] == 0} {
+  check_failed "no SRAM in $top"
+}
+set sram_rows [lsort -real -index 0 $sram_rows]
+
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
@@ -84,6 +101,13 @@ puts $channel ""
 foreach name [lrange $unannotated 0 19] {
   puts $channel "  no parasitics: $name"
 }
+puts $channel "Hold into each SRAM, worst path"
+puts $channel [format "  %8s  %-40s  %s" "slack ns" SRAM "from, to"]
+foreach row $sram_rows {
+  lassign $row slack cell from to
+  puts $channel [format "  %8s  %-40s  %s, %s" $slack $cell $from $to]
+}
+puts $channel ""
 close $channel
 
 proc note {text} {
