@@ -272,37 +272,41 @@ except = [
   "u_registers.blank_set_q*",
   "u_edge_detector.blank_q*",
   # cells removed by the stage, written from its eco_removed.txt
-  "_08608_", "_08609_", "_08663_", "_08665_", "_08855_", "_08856_",
-  "_08859_", "_08860_", "_08866_", "_08870_", "_08881_", "_08882_",
-  "_08930_", "_08931_", "_08936_", "_08937_", "_08950_", "_08951_",
-  "_08968_", "_08969_", "_08970_", "_08972_", "_08982_", "_08983_",
-  "_08990_", "_08991_", "_08997_", "_08998_", "_09000_", "_09001_",
-  "_09002_", "_09003_", "_09006_", "_09007_", "_09008_", "_09009_",
-  "_09010_", "_09011_", "_09020_", "_09021_", "_09024_", "_09025_",
-  "_09030_", "_09032_", "_09037_", "_09038_", "_09041_", "_09042_",
-  "_09043_", "_09044_", "_09045_", "_09046_", "_09056_", "_09057_",
-  "_09066_", "_09067_", "_09072_", "_09073_", "_09075_", "_09076_",
-  "_09078_", "_09079_", "_09081_", "_09082_", "_09085_", "_09086_",
-  "_09099_", "_09100_", "_09103_", "_09104_", "_09105_", "_09106_",
-  "_09112_", "_09113_", "_09122_", "_09123_", "_09124_", "_09125_",
-  "_09133_", "_09134_", "_09139_", "_09140_", "_09143_", "_09145_",
-  "_09155_", "_09156_", "_09163_", "_09164_", "_09169_", "_09170_",
-  "_09171_", "_09172_", "_09181_", "_09182_", "_09183_", "_09190_",
-  "_09191_", "_09194_", "_09197_", "_09198_", "_09199_", "_09200_",
-  "_09201_", "_09202_", "_09203_", "_09210_", "_09211_", "_09212_",
-  "_09213_", "_09214_", "_09215_", "_09216_", "_09217_", "_11173_",
-  "_11174_", "_11175_", "_11177_", "_11179_", "_11183_", "_11192_",
-  "_11193_", "_11200_", "_11201_", "_11202_", "_11203_", "_11204_",
-  "_11205_", "_11208_", "_11210_", "_11213_", "_11217_", "_11222_",
-  "_11223_", "_11224_", "_11228_", "_11229_", "_11230_", "_11231_",
-  "_11235_", "_11239_", "_11240_", "_11241_", "_11242_", "_13031_",
-  "_13083_", "_13086_", "_13091_", "_13096_", "_13101_", "_13104_",
-  "fanout3309", "fanout3310", "fanout3617", "fanout4193", "rebuffer1661", "rebuffer1662",
-  "rebuffer1664", "rebuffer1665", "rebuffer1666", "rebuffer1667", "rebuffer1671", "rebuffer1672",
-  "rebuffer1675", "rebuffer1677", "rebuffer1679", "rebuffer1684", "rebuffer1685", "rebuffer1687",
-  "rebuffer1688", "rebuffer3351", "rebuffer3897", "rebuffer3929", "rebuffer3930", "rebuffer3931",
-  "rebuffer3932", "rebuffer3933", "rebuffer3934", "rebuffer3935", "rebuffer3936", "remap3401",
-  "remap3402",
+  "_08561_", "_08562_", "_08566_", "_08567_", "_08611_", "_08612_",
+  "_08615_", "_08616_", "_08684_", "_08686_", "_08702_", "_08703_",
+  "_08705_", "_08706_", "_08762_", "_08764_", "_08768_", "_08782_",
+  "_08783_", "_08784_", "_08785_", "_08787_", "_08788_", "_08797_",
+  "_08798_", "_08799_", "_08800_", "_08801_", "_08802_", "_08852_",
+  "_08853_", "_08854_", "_08855_", "_08856_", "_08867_", "_08868_",
+  "_08869_", "_08870_", "_08871_", "_08872_", "_08876_", "_08877_",
+  "_08878_", "_08879_", "_08880_", "_08881_", "_08936_", "_08938_",
+  "_08939_", "_08940_", "_08945_", "_08946_", "_08955_", "_08956_",
+  "_08959_", "_08960_", "_08963_", "_08964_", "_08965_", "_08966_",
+  "_08971_", "_08972_", "_08985_", "_08986_", "_08994_", "_08995_",
+  "_08996_", "_08997_", "_09000_", "_09001_", "_09002_", "_09003_",
+  "_09006_", "_09007_", "_09013_", "_09014_", "_09015_", "_09016_",
+  "_09019_", "_09020_", "_09023_", "_09024_", "_09025_", "_09026_",
+  "_09027_", "_09028_", "_09032_", "_09033_", "_09036_", "_09037_",
+  "_09040_", "_09041_", "_09042_", "_09043_", "_09044_", "_09045_",
+  "_09049_", "_09050_", "_09051_", "_09052_", "_09055_", "_09056_",
+  "_09057_", "_09058_", "_09059_", "_09060_", "_09063_", "_09064_",
+  "_09075_", "_09076_", "_09077_", "_09078_", "_09079_", "_09080_",
+  "_09083_", "_09084_", "_09088_", "_09089_", "_09094_", "_09095_",
+  "_09100_", "_09101_", "_09102_", "_09103_", "_09109_", "_09110_",
+  "_09111_", "_09112_", "_09117_", "_09118_", "_09119_", "_09120_",
+  "_09121_", "_09122_", "_09123_", "_09125_", "_09126_", "_09127_",
+  "_09128_", "_09129_", "_09132_", "_09133_", "_09134_", "_09135_",
+  "_09136_", "_09137_", "_09138_", "_09139_", "_10790_", "_11101_",
+  "_11105_", "_11106_", "_11107_", "_11109_", "_11113_", "_11115_",
+  "_11119_", "_11128_", "_11129_", "_11130_", "_11139_", "_11142_",
+  "_11150_", "_11154_", "_11155_", "_11156_", "_11157_", "_11161_",
+  "_11162_", "_11163_", "_11165_", "_11166_", "_11169_", "_11173_",
+  "_11174_", "_11175_", "_11176_", "_13090_", "_13093_", "_13095_",
+  "_13096_", "_13099_", "_13104_", "_13108_", "_13111_", "fanout4374",
+  "fanout4377", "rebuffer1595", "rebuffer1597", "rebuffer1598", "rebuffer1600", "rebuffer1601",
+  "rebuffer1603", "rebuffer1604", "rebuffer1605", "rebuffer1606", "rebuffer1607", "rebuffer1608",
+  "rebuffer1609", "rebuffer1611", "rebuffer1612", "rebuffer1613", "rebuffer3922", "rebuffer3993",
+  "rebuffer3996",
   # end of cells removed by the stage
 ]
 
