@@ -96,6 +96,19 @@ every output follows release 1.0.1 cycle for cycle. A read of 0x000A is the
 one access whose result differs from release 1.0.1, where that address is
 unlisted.
 
+1.3 Release 1.2
+---------------
+
+Release 1.2 lowers the partition's power on the dwell workload and changes
+only the partition's RTL in ``rtl/``. Register groups that hold in most
+cycles get clock gates, and a few registers that loaded in every cycle now
+hold while their valid bit is low (section 6.1). Every value at the pins of
+both levels stays that of release 1.1, cycle for cycle. The top's RTL, the
+ECO's patches and the bench are unchanged, and the partition's outline, pins
+and macro placement stay, so the top's floorplan and budgets stay as well.
+The change reopens the sign-off of both levels, because the top is rebuilt
+on the new partition.
+
 2. Data flow and rates
 ======================
 
@@ -236,10 +249,14 @@ about 1.2 ns without an offset. Their input hold, up to about 1.2 ns at the
 slow corner, is met with delay cells. Each two-port macro has two clock pins,
 so each partition has 7 SRAM clock sinks.
 
-Clock gates (``sg13g2_slgcp_1`` behind a wrapper, test enable from
-``scan_en``) stop the beamformer without input, the compressor, power stage
-and integrator outside a pass, and the collector, converter and edge logic
-outside a dump.
+Clock gates (``sg13g2_slgcp_1`` behind the wrapper ``rap_clock_gate``, test
+enable from ``scan_en``) stop registers in the cycles in which they hold. In
+the top one gate stops the collector, converter and edge logic outside a
+dump. The partition has 18 gates, listed in section 6.1. Its pass clock stops
+the corner-turn capture, compressor, power stage and integrator while the
+engine is idle, and the other gates stop the input payload, the settings,
+the weight store, the pass read order and the beamformer's registers outside
+the cycles that load them.
 
 ``rst_n`` is synchronized in the top and sent to each partition through a
 register, after which a test-mode multiplexer selects the pin. Inside the
@@ -247,6 +264,110 @@ partition a second synchronizer releases the reset 2 cycles after the port,
 and is bypassed in test mode. Scan uses muxed-D flops stitched by location
 after a first global placement, in chains of at most 600 flops, four per
 partition and four in the top. The SRAMs are not scanned.
+
+6.1 Clock gating in the partition
+---------------------------------
+
+A register group of at least 8 flops that share one load enable and hold in
+most cycles is clocked through its own gate. The load enable becomes the
+gate's enable and the hold multiplexer goes, so a gated flop loads on every
+edge that its gate passes. Every gate takes ``clk`` directly, so no flop
+sits behind more than one gate level.
+
+The partition's RTL holds 2,181 flops, of which 2,092 are gated. They are
+listed below by gate, each gate named within the unit of its registers.
+Gates marked existing were in the partition before release 1.2. The
+integrator's counters were moved from ``clk`` onto the existing pass clock.
+
+=====================  ======================================  =======  ===================  =================
+Gate                   Registers                               Flops    Gate enable          Clock source
+=====================  ======================================  =======  ===================  =================
+``u_sample_gate``      ``u_input.in_data``                     32       ``bc_valid`` pin     ``clk``, new gate
+``u_cfg_gate``         ``u_input.in_cfg_addr``,                40       ``cfg_valid`` pin    ``clk``, new gate
+                       ``in_cfg_data``
+``u_code_gate``        ``u_settings.pending_code_q``           16       ``code_write``       ``clk``, new gate
+``u_window_gate``      ``u_settings.pending_window_start_q``,  11       ``window_write``     ``clk``, new gate
+                       ``pending_window_log_q``
+``g_set[p].u_gate``    ``u_settings`` dwell set p (code,       2 x 36   ``set_load``         ``clk``, new gate
+                       length, scale, window), p = 0, 1
+``u_pending_gate``     ``u_weight_store.pending_bank_q``,      31       ``write_request``    ``clk``, new gate
+                       ``pending_pair_q``,
+                       ``pending_index_q``,
+                       ``pending_data_q``
+``g_slot[k].u_gate``   ``u_weight_store`` data of slot k,      3 x 64   ``capture[k]``       ``clk``, existing
+                       k = 0 to 2
+``u_issue_gate``       ``u_pass_control.issuing_q``,           12       ``issue_load``       ``clk``, new gate
+                       ``beam_q``, ``step_q``
+``u_vector_gate``      ``u_beamformer.gate_count_q``,          18       ``vector_end``       ``clk``, new gate
+                       ``bf_gate``, ``bf_first_pulse``,
+                       ``bf_last_pulse``
+``u_sample_gate``      ``u_beamformer.sample_q``               32       ``in_valid``         ``clk``, new gate
+``u_datapath_gate``    ``u_beamformer.lane_weight_q``,         164      ``datapath_enable``  ``clk``, existing
+                       ``dot_re_q``, ``dot_im_q``
+``g_phase[h].u_gate``  ``u_beamformer`` accumulators of        2 x 132  ``phase_load[h]``    ``clk``, new gate
+                       beams 2h and 2h + 1, h = 0, 1
+``u_emit_gate``        ``u_beamformer.bf_data``,               36       ``emit``             ``clk``, new gate
+                       ``bf_beam``, ``out_beam_q``
+``u_pass_clock_gate``  corner-turn capture, compressor,        1,138    ``engine_busy``      ``clk``, existing
+                       power stage, integrator read
+                       capture, ``pw_data``
+``u_pass_clock_gate``  ``u_integrator.read_index_q``,          20       ``engine_busy``      pass clock, moved
+                       ``write_index_q``
+``u_pass_clock_gate``  ``u_integrator`` dump position,         14       ``engine_busy``      pass clock, moved
+                       window flag, loaded flag and
+                       read state
+=====================  ======================================  =======  ===================  =================
+
+The enables that the table names by signal are these: ``set_load`` is a
+dwell's first beat when that dwell uses set p, ``issue_load`` is a pass start
+or a pass that still issues reads, ``vector_end`` is a vector's last beat,
+``datapath_enable`` is ``in_valid || op_valid_q``, ``phase_load[h]`` is a
+valid product of phase h, and ``engine_busy`` is a pass or a dump.
+
+The other 89 flops stay on ``clk``. They are the valid bits and markers, the
+control state of each unit, the reset synchronizer, and the code length and
+scale, whose enables load only 4 and 5 flops. The weight store's count of
+words still to write (``pending_words_q``, 3 flops) also stays on ``clk``,
+outside the pending write's gate, because it counts down on macro writes as
+well as loading on a weight write. Bits 31 to 24 of ``in_cfg_data`` are never
+read and are removed by synthesis.
+
+The two input payload gates take their enables straight from the pins
+``bc_valid`` and ``cfg_valid``, whose budget leaves most of the cycle before
+the gate's latch closes. Every other enable comes from registers inside the
+partition.
+
+A counter that is cleared in idle cycles must never be gated with its own
+pass or dump state, because its clearing edge would then be lost. Gated with
+``dump_active``, for example, ``dump_loaded_q`` would keep 1 after a dwell's
+dump, and the next dump would end in its first cycle with no beat sent. The
+integrator's index and dump counters therefore run on the pass clock, whose
+gate follows the engine's busy state. A pass counts exactly 1,024 outputs
+and ends with the power stage empty, so the index counters are zero whenever
+the engine is idle. The dump counters clear in every pass cycle, and a dump
+always follows a pass, so every dump starts from the cleared state. Between
+dumps they may hold the end of the last one, which nothing reads outside a
+dump. The assertions ``index_idle_zero`` and ``dump_starts_cleared`` check
+both rules in every run.
+
+Some registers were loaded in every cycle although they are read only under
+a valid bit. They now hold while that bit is low, so the logic behind them
+does not toggle:
+
+- ``u_input.in_data`` while ``bc_valid`` is low, and ``in_cfg_addr`` and
+  ``in_cfg_data`` while ``cfg_valid`` is low;
+- ``u_beamformer.bf_beam``, read only under ``bf_valid``, and
+  ``out_beam_q``, read only in the cycle after an emit. Both load only with
+  ``emit``.
+
+Every reader of these registers qualifies them with their valid bit, so the
+partition's pins see the values of release 1.1 in every cycle.
+
+The test enable of every gate is the partition's ``scan_en``. In shift every
+gate is open and every flop shifts, and in capture (``scan_en`` low) each
+gate follows its functional enable. The asynchronous resets reach every flop
+from the reset root directly, independent of the gates, so a flop behind a
+closed gate is still cleared by a reset.
 
 7. Floorplan
 ============
