@@ -272,41 +272,39 @@ except = [
   "u_registers.blank_set_q*",
   "u_edge_detector.blank_q*",
   # cells removed by the stage, written from its eco_removed.txt
-  "_08561_", "_08562_", "_08566_", "_08567_", "_08611_", "_08612_",
-  "_08615_", "_08616_", "_08684_", "_08686_", "_08702_", "_08703_",
-  "_08705_", "_08706_", "_08762_", "_08764_", "_08768_", "_08782_",
-  "_08783_", "_08784_", "_08785_", "_08787_", "_08788_", "_08797_",
-  "_08798_", "_08799_", "_08800_", "_08801_", "_08802_", "_08852_",
-  "_08853_", "_08854_", "_08855_", "_08856_", "_08867_", "_08868_",
-  "_08869_", "_08870_", "_08871_", "_08872_", "_08876_", "_08877_",
-  "_08878_", "_08879_", "_08880_", "_08881_", "_08936_", "_08938_",
-  "_08939_", "_08940_", "_08945_", "_08946_", "_08955_", "_08956_",
-  "_08959_", "_08960_", "_08963_", "_08964_", "_08965_", "_08966_",
-  "_08971_", "_08972_", "_08985_", "_08986_", "_08994_", "_08995_",
-  "_08996_", "_08997_", "_09000_", "_09001_", "_09002_", "_09003_",
-  "_09006_", "_09007_", "_09013_", "_09014_", "_09015_", "_09016_",
-  "_09019_", "_09020_", "_09023_", "_09024_", "_09025_", "_09026_",
-  "_09027_", "_09028_", "_09032_", "_09033_", "_09036_", "_09037_",
-  "_09040_", "_09041_", "_09042_", "_09043_", "_09044_", "_09045_",
-  "_09049_", "_09050_", "_09051_", "_09052_", "_09055_", "_09056_",
-  "_09057_", "_09058_", "_09059_", "_09060_", "_09063_", "_09064_",
-  "_09075_", "_09076_", "_09077_", "_09078_", "_09079_", "_09080_",
-  "_09083_", "_09084_", "_09088_", "_09089_", "_09094_", "_09095_",
-  "_09100_", "_09101_", "_09102_", "_09103_", "_09109_", "_09110_",
-  "_09111_", "_09112_", "_09117_", "_09118_", "_09119_", "_09120_",
-  "_09121_", "_09122_", "_09123_", "_09125_", "_09126_", "_09127_",
-  "_09128_", "_09129_", "_09132_", "_09133_", "_09134_", "_09135_",
-  "_09136_", "_09137_", "_09138_", "_09139_", "_10790_", "_11101_",
-  "_11105_", "_11106_", "_11107_", "_11109_", "_11113_", "_11115_",
-  "_11119_", "_11128_", "_11129_", "_11130_", "_11139_", "_11142_",
-  "_11150_", "_11154_", "_11155_", "_11156_", "_11157_", "_11161_",
-  "_11162_", "_11163_", "_11165_", "_11166_", "_11169_", "_11173_",
-  "_11174_", "_11175_", "_11176_", "_13090_", "_13093_", "_13095_",
-  "_13096_", "_13099_", "_13104_", "_13108_", "_13111_", "fanout4374",
-  "fanout4377", "rebuffer1595", "rebuffer1597", "rebuffer1598", "rebuffer1600", "rebuffer1601",
-  "rebuffer1603", "rebuffer1604", "rebuffer1605", "rebuffer1606", "rebuffer1607", "rebuffer1608",
-  "rebuffer1609", "rebuffer1611", "rebuffer1612", "rebuffer1613", "rebuffer3922", "rebuffer3993",
-  "rebuffer3996",
+  "_07434_", "_07436_", "_07437_", "_08693_", "_08694_", "_08695_",
+  "_08739_", "_08745_", "_08746_", "_08747_", "_08753_", "_08797_",
+  "_08798_", "_08848_", "_08849_", "_08853_", "_08854_", "_08859_",
+  "_08860_", "_08861_", "_08862_", "_08863_", "_08887_", "_08888_",
+  "_08889_", "_08890_", "_08891_", "_08894_", "_08895_", "_08896_",
+  "_08897_", "_08906_", "_08907_", "_08914_", "_08915_", "_08963_",
+  "_08965_", "_08974_", "_08975_", "_08978_", "_08979_", "_08980_",
+  "_08981_", "_08982_", "_08984_", "_08987_", "_08988_", "_08999_",
+  "_09000_", "_09003_", "_09004_", "_09005_", "_09006_", "_09017_",
+  "_09018_", "_09021_", "_09022_", "_09024_", "_09032_", "_09033_",
+  "_09034_", "_09035_", "_09040_", "_09041_", "_09053_", "_09054_",
+  "_09055_", "_09056_", "_09059_", "_09060_", "_09065_", "_09066_",
+  "_09071_", "_09072_", "_09075_", "_09076_", "_09092_", "_09093_",
+  "_09096_", "_09097_", "_09127_", "_09128_", "_09129_", "_09130_",
+  "_09131_", "_09134_", "_09140_", "_09141_", "_09144_", "_09145_",
+  "_09146_", "_09147_", "_09152_", "_09153_", "_09154_", "_09155_",
+  "_09159_", "_09160_", "_09161_", "_09162_", "_09167_", "_09168_",
+  "_09169_", "_09170_", "_09171_", "_09173_", "_09178_", "_09179_",
+  "_09192_", "_09193_", "_09194_", "_09195_", "_09196_", "_09197_",
+  "_09198_", "_09200_", "_09202_", "_09203_", "_09204_", "_09205_",
+  "_09206_", "_09207_", "_09208_", "_09209_", "_11154_", "_11156_",
+  "_11157_", "_11158_", "_11161_", "_11163_", "_11167_", "_11172_",
+  "_11173_", "_11174_", "_11187_", "_11192_", "_11201_", "_11206_",
+  "_11207_", "_11208_", "_11209_", "_11213_", "_11214_", "_11215_",
+  "_11216_", "_11220_", "_11224_", "_11225_", "_11226_", "_11227_",
+  "_13093_", "_13100_", "_13107_", "_13108_", "_13109_", "_13112_",
+  "_13125_", "_13126_", "fanout4175", "fanout4350", "rebuffer1275", "rebuffer1476",
+  "rebuffer1612", "rebuffer1614", "rebuffer1615", "rebuffer1618", "rebuffer1625", "rebuffer1626",
+  "rebuffer1627", "rebuffer1631", "rebuffer1632", "rebuffer1633", "rebuffer1634", "rebuffer1635",
+  "rebuffer2390", "rebuffer3753", "rebuffer3828", "rebuffer3929", "rebuffer3930", "rebuffer3931",
+  "rebuffer3934", "rebuffer3938", "rebuffer3939", "rebuffer3942", "rebuffer3943", "rebuffer3944",
+  "rebuffer3945", "remap4044", "remap4045", "remap4046", "remap4047", "remap4053",
+  "remap4054", "remap4057",
   # end of cells removed by the stage
 ]
 
