@@ -43,3 +43,29 @@ if ! grep -q "^FAIL  orientation  u_turn_ram1.u_macro stands in MX" $work/rotate
   exit 1
 fi
 echo "floorplan check: refused the flipped turn_ram1 as it should"
+
+# A die one row lower than the frozen outline must fail on the outline.
+awk '/^DIEAREA/ { $(NF-2) = $(NF-2) - 7560 } { print }' $def > $work/shrunk.def
+if check $work/shrunk.def $work/shrunk.log; then
+  echo "floorplan check: passed a die one row under the frozen outline, see $work/shrunk.log"
+  exit 1
+fi
+if ! grep -q "^FAIL  outline" $work/shrunk.log; then
+  echo "floorplan check: failed without naming the outline, see $work/shrunk.log"
+  exit 1
+fi
+echo "floorplan check: refused a die one row under the frozen outline as it should"
+
+# Twice the synthesized cells no longer fit the frozen outline at 52%.
+grep -E '^\s*sg13g2_\w+\s+\S+\s*\(' $netlist | sed 's/^/ /' > $work/extra_cells.v
+cat $netlist $work/extra_cells.v > $work/doubled.v
+if LEVEL=$level DEF=$def SYNTH_NETLIST=$work/doubled.v openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
+     > $work/doubled.log 2>&1; then
+  echo "floorplan check: passed twice the synthesized cells, see $work/doubled.log"
+  exit 1
+fi
+if ! grep -q "^FAIL  utilization .*over the 52.0 %" $work/doubled.log; then
+  echo "floorplan check: failed without naming the utilization, see $work/doubled.log"
+  exit 1
+fi
+echo "floorplan check: refused twice the synthesized cells as it should"
