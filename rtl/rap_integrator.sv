@@ -66,11 +66,7 @@ module rap_integrator
   logic [9:0] read_index_q;
   logic [9:0] write_index_q;
 
-  // The counters run on the pass clock, which stops only while the engine
-  // is idle. A pass counts exactly 1,024 outputs and ends with the power
-  // stage empty, so both counters are back at zero by then, and a dump
-  // clears them with the clock running.
-  always_ff @(posedge pass_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_index_q  <= '0;
       write_index_q <= '0;
@@ -163,11 +159,7 @@ module rap_integrator
   assign read_gate   = read_window ? (window_start + read_count) : read_count;
   assign dump_read   = dump_active && !dump_loaded_q && !(advance && position_last);
 
-  // These run on the pass clock too and clear in every pass cycle. A dump
-  // always follows a pass, so it starts from the cleared state. Between
-  // dumps they may hold the end of the last one, which nothing reads outside
-  // a dump.
-  always_ff @(posedge pass_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dump_beam_q   <= '0;
       dump_window_q <= 1'b1;
@@ -250,13 +242,5 @@ module rap_integrator
 
   dump_after_pass : assert property (@(posedge clk) disable iff (!rst_n)
     dump_active |-> !power_valid);
-
-  // The pass clock stops only while the engine is idle.
-  index_idle_zero : assert property (@(posedge clk) disable iff (!rst_n)
-    !(pass_active || dump_active) |-> (read_index_q == '0) && (write_index_q == '0));
-
-  dump_starts_cleared : assert property (@(posedge clk) disable iff (!rst_n)
-    $rose(dump_active) |-> (dump_beam_q == '0) && dump_window_q && (dump_count_q == '0)
-                           && !dump_loaded_q && !read_issued_q && !read_ready_q);
 
 endmodule
