@@ -272,39 +272,33 @@ except = [
   "u_registers.blank_set_q*",
   "u_edge_detector.blank_q*",
   # cells removed by the stage, written from its eco_removed.txt
-  "_07434_", "_07436_", "_07437_", "_08693_", "_08694_", "_08695_",
-  "_08739_", "_08745_", "_08746_", "_08747_", "_08753_", "_08797_",
-  "_08798_", "_08848_", "_08849_", "_08853_", "_08854_", "_08859_",
-  "_08860_", "_08861_", "_08862_", "_08863_", "_08887_", "_08888_",
-  "_08889_", "_08890_", "_08891_", "_08894_", "_08895_", "_08896_",
-  "_08897_", "_08906_", "_08907_", "_08914_", "_08915_", "_08963_",
-  "_08965_", "_08974_", "_08975_", "_08978_", "_08979_", "_08980_",
-  "_08981_", "_08982_", "_08984_", "_08987_", "_08988_", "_08999_",
-  "_09000_", "_09003_", "_09004_", "_09005_", "_09006_", "_09017_",
-  "_09018_", "_09021_", "_09022_", "_09024_", "_09032_", "_09033_",
-  "_09034_", "_09035_", "_09040_", "_09041_", "_09053_", "_09054_",
-  "_09055_", "_09056_", "_09059_", "_09060_", "_09065_", "_09066_",
-  "_09071_", "_09072_", "_09075_", "_09076_", "_09092_", "_09093_",
-  "_09096_", "_09097_", "_09127_", "_09128_", "_09129_", "_09130_",
-  "_09131_", "_09134_", "_09140_", "_09141_", "_09144_", "_09145_",
-  "_09146_", "_09147_", "_09152_", "_09153_", "_09154_", "_09155_",
-  "_09159_", "_09160_", "_09161_", "_09162_", "_09167_", "_09168_",
-  "_09169_", "_09170_", "_09171_", "_09173_", "_09178_", "_09179_",
-  "_09192_", "_09193_", "_09194_", "_09195_", "_09196_", "_09197_",
-  "_09198_", "_09200_", "_09202_", "_09203_", "_09204_", "_09205_",
-  "_09206_", "_09207_", "_09208_", "_09209_", "_11154_", "_11156_",
-  "_11157_", "_11158_", "_11161_", "_11163_", "_11167_", "_11172_",
-  "_11173_", "_11174_", "_11187_", "_11192_", "_11201_", "_11206_",
-  "_11207_", "_11208_", "_11209_", "_11213_", "_11214_", "_11215_",
-  "_11216_", "_11220_", "_11224_", "_11225_", "_11226_", "_11227_",
-  "_13093_", "_13100_", "_13107_", "_13108_", "_13109_", "_13112_",
-  "_13125_", "_13126_", "fanout4175", "fanout4350", "rebuffer1275", "rebuffer1476",
-  "rebuffer1612", "rebuffer1614", "rebuffer1615", "rebuffer1618", "rebuffer1625", "rebuffer1626",
-  "rebuffer1627", "rebuffer1631", "rebuffer1632", "rebuffer1633", "rebuffer1634", "rebuffer1635",
-  "rebuffer2390", "rebuffer3753", "rebuffer3828", "rebuffer3929", "rebuffer3930", "rebuffer3931",
-  "rebuffer3934", "rebuffer3938", "rebuffer3939", "rebuffer3942", "rebuffer3943", "rebuffer3944",
-  "rebuffer3945", "remap4044", "remap4045", "remap4046", "remap4047", "remap4053",
-  "remap4054", "remap4057",
+  "_08590_", "_08591_", "_08657_", "_08658_", "_08668_", "_08684_",
+  "_08685_", "_08694_", "_08695_", "_08696_", "_08697_", "_08698_",
+  "_08699_", "_08704_", "_08705_", "_08746_", "_08747_", "_08748_",
+  "_08750_", "_08776_", "_08777_", "_08786_", "_08787_", "_08844_",
+  "_08845_", "_08849_", "_08850_", "_08851_", "_08852_", "_08853_",
+  "_08854_", "_08861_", "_08862_", "_08863_", "_08864_", "_08873_",
+  "_08874_", "_08883_", "_08884_", "_08903_", "_08904_", "_08908_",
+  "_08909_", "_08932_", "_08933_", "_08950_", "_08951_", "_08953_",
+  "_08955_", "_08962_", "_08963_", "_08964_", "_08965_", "_08972_",
+  "_08973_", "_08976_", "_08977_", "_08982_", "_08983_", "_08984_",
+  "_08985_", "_08986_", "_08987_", "_08992_", "_09003_", "_09004_",
+  "_09005_", "_09008_", "_09009_", "_09015_", "_09016_", "_09017_",
+  "_09018_", "_09019_", "_09020_", "_09021_", "_09022_", "_09027_",
+  "_09028_", "_09033_", "_09034_", "_09035_", "_09036_", "_09038_",
+  "_09039_", "_09040_", "_09041_", "_09046_", "_09047_", "_09050_",
+  "_09051_", "_09052_", "_09053_", "_09056_", "_09057_", "_09070_",
+  "_09071_", "_09075_", "_09076_", "_09079_", "_11209_", "_11211_",
+  "_11212_", "_11213_", "_11215_", "_11217_", "_11221_", "_11229_",
+  "_11230_", "_11233_", "_11235_", "_11240_", "_11243_", "_11248_",
+  "_11252_", "_11256_", "_11258_", "_11259_", "_11265_", "_11266_",
+  "_11267_", "_11269_", "_11271_", "_11272_", "_11273_", "_11274_",
+  "_11275_", "_11276_", "_11277_", "_11278_", "_11279_", "_13089_",
+  "_13092_", "_13095_", "_13100_", "_13105_", "_13110_", "_13113_",
+  "fanout4386", "rebuffer1527", "rebuffer1528", "rebuffer1530", "rebuffer1531", "rebuffer1532",
+  "rebuffer1533", "rebuffer1534", "rebuffer1535", "rebuffer1537", "rebuffer1538", "rebuffer1539",
+  "rebuffer1540", "rebuffer1542", "rebuffer1543", "rebuffer1544", "rebuffer1545", "rebuffer4100",
+  "remap3159",
   # end of cells removed by the stage
 ]
 
