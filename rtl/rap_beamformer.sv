@@ -92,9 +92,12 @@ module rap_beamformer
 
   assign vector_end = in_valid && (element_count_q == LAST_ELEMENT);
 
+  // Each gate here also opens while the reset is asserted, so its registers
+  // take their reset values at a clock edge too. A two-state simulation
+  // that starts the reset low gives them no falling edge to act on.
   rap_clock_gate u_vector_gate (
     .clk         (clk),
-    .enable      (vector_end),
+    .enable      (vector_end || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (vector_clk)
   );
@@ -163,7 +166,7 @@ module rap_beamformer
 
   rap_clock_gate u_sample_gate (
     .clk         (clk),
-    .enable      (in_valid),
+    .enable      (in_valid || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (sample_clk)
   );
@@ -273,7 +276,7 @@ module rap_beamformer
 
     rap_clock_gate u_gate (
       .clk         (clk),
-      .enable      (phase_load[phase]),
+      .enable      (phase_load[phase] || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (phase_clk[phase])
     );
@@ -354,7 +357,7 @@ module rap_beamformer
 
   rap_clock_gate u_emit_gate (
     .clk         (clk),
-    .enable      (emit),
+    .enable      (emit || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (emit_clk)
   );
@@ -375,16 +378,28 @@ module rap_beamformer
   // Assertions
   // ==========================================================================
 
-  a_beat_spacing: assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+  // The checks wait for the first reset, since a gate-level run starts
+  // every register at a random value.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_beat_spacing: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     in_valid |-> !op_more)
     else $error("beat arrived before the lanes finished the previous one");
 
-  a_pulse_framing: assert property (@(posedge clk) disable iff (!rst_n)
+  a_pulse_framing: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     in_valid && in_pulse_start |-> element_count_q == '0 && gate_count_q == '0)
     else $error("pulse start inside a pulse");
 
-  a_output_drained: assert property (@(posedge clk) disable iff (!rst_n)
+  a_output_drained: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     emit_start |-> !out_active_q)
     else $error("vector completed while the previous one was leaving");
+`endif
 
 endmodule

@@ -162,7 +162,19 @@ module rap_corner_turn (
   // Checks
   // ---------------------------------------------------------------------------
 
-  read_write_apart : assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+  // The checks wait for the first reset, since a gate-level run starts
+  // every register at a random value.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  read_write_apart : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !((write0 && read0) || (write1 && read1)));
+`endif
 
 endmodule

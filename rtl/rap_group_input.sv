@@ -72,9 +72,12 @@ module rap_group_input (
   logic sample_clk;
   logic cfg_clk;
 
+  // Each gate here also opens while the reset is asserted, so its registers
+  // take their reset values at a clock edge too. A two-state simulation
+  // that starts the reset low gives them no falling edge to act on.
   rap_clock_gate u_sample_gate (
     .clk         (clk),
-    .enable      (bc_valid),
+    .enable      (bc_valid || !group_rst_n),
     .test_enable (scan_en),
     .gated_clk   (sample_clk)
   );
@@ -89,7 +92,7 @@ module rap_group_input (
 
   rap_clock_gate u_cfg_gate (
     .clk         (clk),
-    .enable      (cfg_valid),
+    .enable      (cfg_valid || !group_rst_n),
     .test_enable (scan_en),
     .gated_clk   (cfg_clk)
   );

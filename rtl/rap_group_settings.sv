@@ -59,9 +59,12 @@ module rap_group_settings
     end
   end
 
+  // Each gate here also opens while the reset is asserted, so its registers
+  // take their reset values at a clock edge too. A two-state simulation
+  // that starts the reset low gives them no falling edge to act on.
   rap_clock_gate u_code_gate (
     .clk         (clk),
-    .enable      (code_write),
+    .enable      (code_write || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (code_clk)
   );
@@ -76,7 +79,7 @@ module rap_group_settings
 
   rap_clock_gate u_window_gate (
     .clk         (clk),
-    .enable      (window_write),
+    .enable      (window_write || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (window_clk)
   );
@@ -126,7 +129,7 @@ module rap_group_settings
 
     rap_clock_gate u_gate (
       .clk         (clk),
-      .enable      (set_load),
+      .enable      (set_load || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (set_clk)
     );

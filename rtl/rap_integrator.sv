@@ -230,17 +230,29 @@ module rap_integrator
   // Checks
   // ---------------------------------------------------------------------------
 
-  ram0_apart : assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+  // The checks wait for the first reset, since a gate-level run starts
+  // every register at a random value.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  ram0_apart : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(ram0_read_enable && ram0_write_enable && (ram0_read_addr == ram0_write_addr)));
 
-  ram1_apart : assert property (@(posedge clk) disable iff (!rst_n)
+  ram1_apart : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(ram1_read_enable && ram1_write_enable && (ram1_read_addr == ram1_write_addr)));
 
   // A beat stays offered, unchanged, until it is taken.
-  beat_held : assert property (@(posedge clk) disable iff (!rst_n)
+  beat_held : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (pw_valid && !pw_ready) |=> (pw_valid && $stable(pw_data)));
 
-  dump_after_pass : assert property (@(posedge clk) disable iff (!rst_n)
+  dump_after_pass : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     dump_active |-> !power_valid);
+`endif
 
 endmodule

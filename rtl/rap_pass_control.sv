@@ -140,9 +140,12 @@ module rap_pass_control
 
   assign issue_load = start_pass || issuing_q;
 
+  // Each gate here also opens while the reset is asserted, so its registers
+  // take their reset values at a clock edge too. A two-state simulation
+  // that starts the reset low gives them no falling edge to act on.
   rap_clock_gate u_issue_gate (
     .clk         (clk),
-    .enable      (issue_load),
+    .enable      (issue_load || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (issue_clk)
   );
@@ -177,14 +180,26 @@ module rap_pass_control
   // Checks
   // ---------------------------------------------------------------------------
 
+`ifndef SYNTHESIS
+  // The checks wait for the first reset, since a gate-level run starts
+  // every register at a random value.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The top holds each pulse until the engine has finished the pulse two
   // before it, so a second request never waits behind the first.
-  request_single : assert property (@(posedge clk) disable iff (!rst_n)
+  request_single : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (bf_valid && bf_pulse_end) |-> !request_q);
 
   // A pulse never overwrites the buffer of a pass that is waiting or running.
-  write_free : assert property (@(posedge clk) disable iff (!rst_n)
+  write_free : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     bf_valid |-> !((pass_active && (pass_buffer == write_buffer))
                    || (request_q && (request_buffer_q == write_buffer))));
+`endif
 
 endmodule

@@ -135,9 +135,12 @@ module rap_weight_store
 
   logic pending_clk;
 
+  // Each gate here also opens while the reset is asserted, so its registers
+  // take their reset values at a clock edge too. A two-state simulation
+  // that starts the reset low gives them no falling edge to act on.
   rap_clock_gate u_pending_gate (
     .clk         (clk),
-    .enable      (write_request),
+    .enable      (write_request || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (pending_clk)
   );
@@ -281,16 +284,28 @@ module rap_weight_store
     end
   end
 
-  a_write_single: assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+  // The checks wait for the first reset, since a gate-level run starts
+  // every register at a random value.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_write_single: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     write_request |-> pending_words_q == '0)
     else $error("weight write arrived while one is pending");
 
-  a_take_ready: assert property (@(posedge clk) disable iff (!rst_n)
+  a_take_ready: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     weight_take |-> take_ready)
     else $error("weight taken before its slot was filled");
 
-  a_capture_free: assert property (@(posedge clk) disable iff (!rst_n)
+  a_capture_free: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (capture & last_use) == '0)
     else $error("slot refilled while in use");
+`endif
 
 endmodule
