@@ -40,7 +40,11 @@ set synchronizer_first_stages {*stage1_q*}
 # Placement
 # ----------------------------------------------------------------------------
 
-set placement_density 0.62
+# Release 1.2's gating took 10,000 um2 of cells out of the same outline. At
+# 0.62 the placer still packed the beamformer against the east SRAM column
+# and global routing came out 16 tracks over the adjusted capacity there;
+# 0.58 spreads the cells over the room that the multiplexers left.
+set placement_density 0.58
 
 # ----------------------------------------------------------------------------
 # Cell kinds for the counts
