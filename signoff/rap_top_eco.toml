@@ -272,33 +272,35 @@ except = [
   "u_registers.blank_set_q*",
   "u_edge_detector.blank_q*",
   # cells removed by the stage, written from its eco_removed.txt
-  "_08590_", "_08591_", "_08657_", "_08658_", "_08668_", "_08684_",
-  "_08685_", "_08694_", "_08695_", "_08696_", "_08697_", "_08698_",
-  "_08699_", "_08704_", "_08705_", "_08746_", "_08747_", "_08748_",
-  "_08750_", "_08776_", "_08777_", "_08786_", "_08787_", "_08844_",
-  "_08845_", "_08849_", "_08850_", "_08851_", "_08852_", "_08853_",
-  "_08854_", "_08861_", "_08862_", "_08863_", "_08864_", "_08873_",
-  "_08874_", "_08883_", "_08884_", "_08903_", "_08904_", "_08908_",
-  "_08909_", "_08932_", "_08933_", "_08950_", "_08951_", "_08953_",
-  "_08955_", "_08962_", "_08963_", "_08964_", "_08965_", "_08972_",
-  "_08973_", "_08976_", "_08977_", "_08982_", "_08983_", "_08984_",
-  "_08985_", "_08986_", "_08987_", "_08992_", "_09003_", "_09004_",
-  "_09005_", "_09008_", "_09009_", "_09015_", "_09016_", "_09017_",
-  "_09018_", "_09019_", "_09020_", "_09021_", "_09022_", "_09027_",
-  "_09028_", "_09033_", "_09034_", "_09035_", "_09036_", "_09038_",
-  "_09039_", "_09040_", "_09041_", "_09046_", "_09047_", "_09050_",
-  "_09051_", "_09052_", "_09053_", "_09056_", "_09057_", "_09070_",
-  "_09071_", "_09075_", "_09076_", "_09079_", "_11209_", "_11211_",
-  "_11212_", "_11213_", "_11215_", "_11217_", "_11221_", "_11229_",
-  "_11230_", "_11233_", "_11235_", "_11240_", "_11243_", "_11248_",
-  "_11252_", "_11256_", "_11258_", "_11259_", "_11265_", "_11266_",
-  "_11267_", "_11269_", "_11271_", "_11272_", "_11273_", "_11274_",
-  "_11275_", "_11276_", "_11277_", "_11278_", "_11279_", "_13089_",
-  "_13092_", "_13095_", "_13100_", "_13105_", "_13110_", "_13113_",
-  "fanout4386", "rebuffer1527", "rebuffer1528", "rebuffer1530", "rebuffer1531", "rebuffer1532",
-  "rebuffer1533", "rebuffer1534", "rebuffer1535", "rebuffer1537", "rebuffer1538", "rebuffer1539",
-  "rebuffer1540", "rebuffer1542", "rebuffer1543", "rebuffer1544", "rebuffer1545", "rebuffer4100",
-  "remap3159",
+  "_07408_", "_08679_", "_08680_", "_08740_", "_08741_", "_08742_",
+  "_08748_", "_08755_", "_08756_", "_08763_", "_08764_", "_08776_",
+  "_08778_", "_08784_", "_08785_", "_08797_", "_08798_", "_08851_",
+  "_08853_", "_08857_", "_08858_", "_08861_", "_08862_", "_08868_",
+  "_08869_", "_08870_", "_08871_", "_08881_", "_08882_", "_08944_",
+  "_08946_", "_08948_", "_08949_", "_08956_", "_08957_", "_08958_",
+  "_08959_", "_08962_", "_08963_", "_08964_", "_08969_", "_08978_",
+  "_08979_", "_08986_", "_08987_", "_08988_", "_08989_", "_08998_",
+  "_08999_", "_09006_", "_09007_", "_09008_", "_09009_", "_09015_",
+  "_09016_", "_09017_", "_09018_", "_09019_", "_09020_", "_09023_",
+  "_09024_", "_09040_", "_09041_", "_09048_", "_09049_", "_09050_",
+  "_09051_", "_09058_", "_09059_", "_09060_", "_09062_", "_09063_",
+  "_09064_", "_09069_", "_09070_", "_09075_", "_09076_", "_09079_",
+  "_09081_", "_09099_", "_09101_", "_09108_", "_09109_", "_09114_",
+  "_09115_", "_09118_", "_09119_", "_09121_", "_09122_", "_09123_",
+  "_09124_", "_09137_", "_09138_", "_09146_", "_09147_", "_09152_",
+  "_09153_", "_09156_", "_09157_", "_09161_", "_09162_", "_09165_",
+  "_09166_", "_09167_", "_09168_", "_09169_", "_09170_", "_09179_",
+  "_09180_", "_09183_", "_09184_", "_09185_", "_09186_", "_10842_",
+  "_11160_", "_11161_", "_11162_", "_11163_", "_11164_", "_11168_",
+  "_11172_", "_11177_", "_11178_", "_11179_", "_11181_", "_11183_",
+  "_11185_", "_11192_", "_11195_", "_11203_", "_11207_", "_11208_",
+  "_11209_", "_11210_", "_11214_", "_11215_", "_11216_", "_11218_",
+  "_11219_", "_11222_", "_11226_", "_13064_", "_13125_", "_13128_",
+  "_13135_", "_13140_", "_13143_", "_13144_", "_13145_", "_13148_",
+  "fanout4226", "rebuffer1596", "rebuffer1598", "rebuffer1599", "rebuffer1600", "rebuffer1601",
+  "rebuffer1602", "rebuffer1605", "rebuffer1606", "rebuffer1607", "rebuffer1608", "rebuffer1609",
+  "rebuffer1611", "rebuffer1613", "rebuffer1615", "rebuffer1616", "rebuffer1617", "rebuffer2366",
+  "rebuffer3909", "rebuffer3950", "rebuffer4072", "rebuffer4102", "rebuffer4106", "remap3422",
   # end of cells removed by the stage
 ]
 
