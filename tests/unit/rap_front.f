@@ -1,3 +1,4 @@
++define+FUNCTIONAL
 rtl/rap_pkg.sv
 rtl/rap_clock_gate.sv
 rtl/rap_reset_sync.sv
