@@ -165,6 +165,7 @@ module rap_front_tb;
     int beam;
     int element;
     int value;
+    bit overtaken;
   } stored_t;
 
   int        weight_i [2][GROUP_BEAMS][ELEMENTS];
@@ -181,6 +182,9 @@ module rap_front_tb;
   int        idle_hits = 0;
   int        latency_max = 0;
   int        clamped_outputs = 0;
+  int        overtaken_writes = 0;
+  int        overtaken_pending = 0;
+  int        overtaken_stored = 0;
 
   function automatic logic [15:0] round_sat(input longint sum);
     longint value;
@@ -263,7 +267,7 @@ module rap_front_tb;
   int    pulse = 0;
   int    pulses = 1;
   int    dwell = 0;
-  int    dwells = 6;
+  int    dwells = 7;
   int    beat_wait = 0;
   int    idle_left = 0;
   int    last_write_cycle = -100;
@@ -277,6 +281,15 @@ module rap_front_tb;
   bit    reset_done = 0;
   bit    reset_request = 0;
 
+  // In the last dwell every weight write made while the stream runs is
+  // overtaken by a configuration write to a non-weight address, one or two
+  // cycles behind it.
+  int    overtake_dwell = 6;
+  int    overtake_cycle = 0;
+  bit    overtake_due = 0;
+  bit    overtake_sure = 0;
+  bit    overtake_watch = 0;
+
   function automatic int new_step();
     int choice;
     choice = $urandom_range(0, 9);
@@ -286,7 +299,7 @@ module rap_front_tb;
   endfunction
 
   task automatic issue_weight(input int bank, input int beam, input int element_index, input int value_i,
-                              input int value_q);
+                              input int value_q, input bit overtaken = 1'b0);
     stored_t check;
     cfg_valid = 1'b1;
     cfg_addr = {1'b1, 1'(bank), 2'(beam), 4'(element_index)};
@@ -298,9 +311,40 @@ module rap_front_tb;
     check.beam = beam;
     check.element = element_index;
     check.value = {value_i[11:0], value_q[11:0]};
+    check.overtaken = overtaken;
     store_checks.push_back(check);
     last_write_cycle = cycle;
     writes_issued++;
+  endtask
+
+  // The weights take every pair index in turn, so that both straddling
+  // indices (2 and 5) come with each delay. One cycle behind a straddling
+  // weight, the later payload always reaches the weight store before the
+  // weight's second word is written, since that word needs a second free
+  // macro cycle.
+  task automatic issue_overtaken(input int bank);
+    int index;
+    int delay;
+    index = overtaken_writes % 8;
+    delay = 1 + (overtaken_writes / 8) % 2;
+    issue_weight(bank, index % 4, 2 * $urandom_range(0, 7) + index / 4, pick_weight(), pick_weight(), 1'b1);
+    overtake_cycle = cycle + delay;
+    overtake_due = 1'b1;
+    overtake_sure = (index == 2 || index == 5) && delay == 1;
+  endtask
+
+  // A setting or another non-weight address, with every weight bit inverted
+  task automatic overtake_write();
+    cfg_valid = 1'b1;
+    if (overtaken_writes % 2 == 0) begin
+      cfg_addr = {6'b0, 2'($urandom_range(0, 3))};
+    end else begin
+      cfg_addr = {1'b0, 7'($urandom)};
+    end
+    cfg_data = {8'($urandom), ~24'(store_checks[$].value)};
+    overtake_due = 1'b0;
+    overtake_watch = 1'b1;
+    overtaken_writes++;
   endtask
 
   // Weights may change in the bank of the next vector only while stopped.
@@ -308,6 +352,10 @@ module rap_front_tb;
     int bank;
     bit allowed;
     if (cycle < last_write_cycle + WEIGHT_WRITE_CYCLES) begin
+      if (dwell == overtake_dwell) begin
+        if (overtake_due && cycle == overtake_cycle) overtake_write();
+        return;
+      end
       if ($urandom_range(0, 3) == 0) begin
         cfg_valid = 1'b1;
         cfg_addr = {5'b0, 3'($urandom_range(0, 3))};
@@ -333,7 +381,9 @@ module rap_front_tb;
     end else begin
       allowed = (mode == RUN) && bank != current_bank && !swap_open && cycle >= swap_end_cycle;
     end
-    if (allowed) begin
+    if (allowed && mode == RUN && dwell == overtake_dwell) begin
+      issue_overtaken(bank);
+    end else if (allowed) begin
       issue_weight(bank, $urandom_range(0, 3), $urandom_range(0, 15), pick_weight(), pick_weight());
     end
   endtask
@@ -478,10 +528,16 @@ module rap_front_tb;
              outputs_checked, saturated_outputs, writes_issued, idle_hits);
     $display("lanes %0d, last beat to pulse end %0d cycles, sums of exactly -32768 steps %0d", LANES,
              latency_max, clamped_outputs);
+    $display("weight writes overtaken by a configuration write %0d, still pending then %0d, stored %0d",
+             overtaken_writes, overtaken_pending, overtaken_stored);
+    if (overtaken_pending == 0) begin
+      $error("no weight write was still pending when a configuration write overtook it");
+      errors++;
+    end
     if (errors == 0 && outputs_checked > 0) begin
       $display("UNIT PASS");
     end else begin
-      $display("UNIT FAIL (%0d errors)", errors);
+      $error("UNIT FAIL (%0d errors)", errors);
     end
     $finish;
   end
@@ -533,6 +589,22 @@ module rap_front_tb;
       void'(pulse_end_deadline.pop_front());
     end
 
+    // The overtaking payload reaches the weight store's input register on
+    // this edge. A word of the weight still to be written after the edge must
+    // come from the held pending registers, not from that payload.
+    if (rst_n && overtake_watch && in_cfg_valid && !in_cfg_addr[7]) begin
+      logic [2:0] words_left;
+      words_left = u_weight_store.pending_words_q;
+      if (ram_write) words_left = words_left & (words_left - 1'b1);
+      if (words_left != '0) begin
+        overtaken_pending++;
+      end else if (overtake_sure) begin
+        $error("straddling weight overtaken one cycle behind had no word left to write");
+        errors++;
+      end
+      overtake_watch = 1'b0;
+    end
+
     // every weight is in the macro WEIGHT_WRITE_CYCLES after the pins saw it
     while (store_checks.size() != 0 && store_checks[0].cycle <= cycle) begin
       stored_t check;
@@ -546,9 +618,16 @@ module rap_front_tb;
                    u_weight_ram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[pair_word + 1],
                    u_weight_ram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[pair_word]};
       if (pair_bits[index*24 +: 24] != 24'(check.value)) begin
-        $error("weight bank %0d beam %0d element %0d not stored in time", check.bank, check.beam,
-               check.element);
+        if (check.overtaken) begin
+          $error("weight bank %0d beam %0d element %0d overtaken by a configuration write: stored %h, not %h",
+                 check.bank, check.beam, check.element, pair_bits[index*24 +: 24], 24'(check.value));
+        end else begin
+          $error("weight bank %0d beam %0d element %0d not stored in time", check.bank, check.beam,
+                 check.element);
+        end
         errors++;
+      end else if (check.overtaken) begin
+        overtaken_stored++;
       end
     end
   end
