@@ -16,6 +16,11 @@ simulate = $(SIMULATE) $(1) $(if $(3),-I $(3)) --top $(2) > $(4) 2>&1
 # bench_run(files, bench top, plusargs, log): one run of a bench
 bench_run = $(SIMULATE) $(1) --top $(2) $(3) > $(4) 2>&1
 
+# unit_run(file list, bench top, log): one unit bench. Each list names its
+# own models, so the kit's list stays out.
+UNIT_SIMULATE = poppy sim --timescale 1ns/1ps --threads 1 --build-threads $(CHECK_THREADS)
+unit_run = $(UNIT_SIMULATE) -f $(1) --top $(2) > $(3) 2>&1
+
 # ----------------------------------------------------------------------------
 # Timer
 # ----------------------------------------------------------------------------
