@@ -126,14 +126,15 @@ ci-flow: place-rap_group equivalence-rap_group
 
 # Sign-off's checks of the bench, its coverage, mutants and planted faults at each level, the flow
 # through placement with its proof, the early sign-off of both placed
-# levels, the floorplan rules with the case that they must refuse, and the
-# partition's pins against release 1.1 with the slip that they must refuse.
-.PHONY: ci ci-function ci-early ci-floorplan ci-compare
+# levels, the floorplan rules with the case that they must refuse, the
+# partition's pins against release 1.1 with the slip that they must refuse,
+# and the unit benches with the mutant that the front-end bench must refuse.
+.PHONY: ci ci-function ci-early ci-floorplan ci-compare ci-unit
 .PHONY: $(foreach level,$(LEVELS),function-$(level) check-floorplan-$(level)) test-floorplan-check
 
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants,faults
 
-ci: ci-function ci-flow ci-early ci-floorplan ci-compare
+ci: ci-function ci-flow ci-early ci-floorplan ci-compare ci-unit
 
 ci-function: $(foreach level,$(LEVELS),function-$(level))
 
@@ -142,6 +143,8 @@ ci-early: $(foreach level,$(LEVELS),early-$(level))
 ci-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level)) test-floorplan-check
 
 ci-compare: compare test-compare-slip
+
+ci-unit: unit-tests test-unit-pending-gate
 
 # Phony targets get no pattern rules, so each level's are written out.
 define ci_targets
@@ -341,6 +344,7 @@ own-checks-signoff-rc: $(foreach level,$(LEVELS),signoff-$(level)) own-checks
 
 include flow/backend.mk
 include scripts/checks.mk
+include scripts/unit.mk
 include scripts/budgets.mk
 include scripts/handoff.mk
 include flow/eco.mk

@@ -195,7 +195,8 @@ generated file.
 
 | Command | What it does |
 |---|---|
-| `make -j 3 ci` | The test command: sign-off's lock, design, bench, coverage, mutant and fault checks at both levels and on the ECO's patched sources, the partition's flow through placement with its equivalence proof, the early sign-off of both placed levels, the floorplan and scan rules, and the comparison of the partition's pins with release 1.1 |
+| `make -j 3 ci` | The test command: sign-off's lock, design, bench, coverage, mutant and fault checks at both levels and on the ECO's patched sources, the partition's flow through placement with its equivalence proof, the early sign-off of both placed levels, the floorplan and scan rules, the comparison of the partition's pins with release 1.1, and the unit benches |
+| `make unit-tests` | Every unit bench in `tests/unit/` (test plan, section 9); `make test-unit-pending-gate` shows the front-end bench refusing the partition's surviving mutant 108 |
 | `make place-rap_group place-rap_top` | Synthesis, floorplan, power grid, scan and placement of each level |
 | `make final-rap_group final-rap_top` | Clock tree, routing, post-route repair, fill and GDS of each level; the repair stage (`make eco-<level>`) reports in `build/<level>/eco_report.txt` |
 | `make eco` | The ECO of release 1.1: the patched copy of the sources (`make eco-source`), its synthesis and the stage on the routed top, into `build/rap_top_eco/` with `eco_report.txt`; `make eco-checks` runs the own checks on it |
