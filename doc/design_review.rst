@@ -151,3 +151,38 @@ Fault                       Case  Change                                        
                                                                                   ``+test=settings``,
                                                                                   ``+test=reset``
 ==========================  ====  ==============================================  ==========================
+
+5. Power review (release 1.2)
+=============================
+
+Release 1.2 gates the partition's clocks to recover workload power
+(Rakaposhi-RAP specification, section 6.1). Its plan was reviewed against
+the measured power of release 1.1 before the RTL was changed. The cases that
+showed a fault are listed below.
+
+====  ==============================================  ========  ==============================================  ==========================================
+Case  Failing case                                    Severity  Fix                                             Covered by
+====  ==============================================  ========  ==============================================  ==========================================
+P1    The savings were estimated for the beamformer   high      Each group's saving is judged from its load     Run 21: power by register group, unit and
+      accumulators as held flops on the free clock,             rate in the workload and measured from          class from sign-off's per-instance table,
+      but they already sit on the datapath gate                 sign-off's per-instance table; one gate per     before and after
+                                                                beam pair
+P2    The power goals were not shown reachable from   high      Goals set from the groups' bound: 16.3 mW for   Sign-off's ``goals`` check on
+      the groups that meet the gating rule                      the partition and 74.6 mW for the released      ``power_mw`` at ``rap_group`` and
+                                                                top, as ``[[goal]]`` entries                    ``rap_top_eco`` (run 21)
+P3    Counters cleared in every idle cycle lose       medium    The integrator's index and dump counters        ``+test=workload`` (second dwell),
+      their clearing edge when gated by their own               stay on the free clock; on the pass clock       ``+test=limits`` (128 dwells of one pulse
+      pass or dump state, and the next dump ends                they saw no edge in reset and failed the        back to back); sign-off's gate-level
+      at once                                                   top's gate-level runs (run 21)                  runs at both levels
+P4    Hold into the corner-turn macros is 26 ps at    medium    The SRAM clock pins keep their delay buffers    Hold at the fast corner in sign-off and
+      the fast corner, and a new gate level on                  and offsets, ``bf_data`` gets a gate from the   in flat timing, with the worst path into
+      ``bf_data`` could make it negative                        free clock, and post-route repair counts its    each SRAM listed before and after (run 21)
+                                                                hold cells in the power
+====  ==============================================  ========  ==============================================  ==========================================
+
+The weight store's ``pending_words_q`` also loads on a macro write, so it
+stays on the free clock outside the pending write's gate; ``+test=weights``
+and ``+test=swap`` cover it. Every partition pin of release 1.2 is compared
+with release 1.1's partition RTL on every clock edge over every bench run
+(test plan, section 8), so a gate that loses a load shows at the pins even
+where the bench's model would not.

@@ -334,3 +334,28 @@ by ``make`` when its inputs' content changes:
 The ECO'd top's sign-off reads the partition's run, so the partition's run
 must be current first. A change of pin position or order changes the top's
 routing and its diodes at the partition pins, so it needs the same sequence.
+
+5.1 Partition views of release 1.2
+----------------------------------
+
+Release 1.2 changed the partition's RTL and rebuilt it in the same outline,
+with the same pins, pin order and SRAM places, so its abstract is that of
+release 1.1 and the top's floorplan, mouth buffers and budgets stay. Its
+clock gates add a gate level in front of most of its registers, and its
+views give the clock latency listed below, from the ``clk`` pin to the
+registers and SRAM clock pins, at an input slew of 0.097 ns (``min`` and
+``max_clock_tree_path`` of each view; run 21).
+
+=========  ====================  ====================
+Corner     Release 1.1           Release 1.2
+=========  ====================  ====================
+Slow       0.907 to 1.081 ns     1.032 to 1.235 ns
+Typical    0.594 to 0.728 ns     0.676 to 0.808 ns
+Fast       0.402 to 0.513 ns     0.467 to 0.556 ns
+=========  ====================  ====================
+
+The top's tree delays its own registers to the partitions' mean arrival, so
+it absorbs the added latency. The Liberty views hold no power. Each
+partition draws 15.81 mW on the dwell workload at the typical corner
+(17.86 mW in release 1.1), and the block with its four partitions 72.39 mW
+(80.56 mW), as sign-off's power check gives them (run 21).

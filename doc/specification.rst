@@ -274,10 +274,9 @@ gate's enable and the hold multiplexer goes, so a gated flop loads on every
 edge that its gate passes. Every gate takes ``clk`` directly, so no flop
 sits behind more than one gate level.
 
-The partition's RTL holds 2,181 flops, of which 2,092 are gated. They are
+The partition's RTL holds 2,181 flops, of which 2,058 are gated. They are
 listed below by gate, each gate named within the unit of its registers.
-Gates marked existing were in the partition before release 1.2. The
-integrator's counters were moved from ``clk`` onto the existing pass clock.
+Gates marked existing were in the partition before release 1.2.
 
 =====================  ======================================  =======  ===================  =================
 Gate                   Registers                               Flops    Gate enable          Clock source
@@ -311,11 +310,6 @@ Gate                   Registers                               Flops    Gate ena
 ``u_pass_clock_gate``  corner-turn capture, compressor,        1,138    ``engine_busy``      ``clk``, existing
                        power stage, integrator read
                        capture, ``pw_data``
-``u_pass_clock_gate``  ``u_integrator.read_index_q``,          20       ``engine_busy``      pass clock, moved
-                       ``write_index_q``
-``u_pass_clock_gate``  ``u_integrator`` dump position,         14       ``engine_busy``      pass clock, moved
-                       window flag, loaded flag and
-                       read state
 =====================  ======================================  =======  ===================  =================
 
 The enables that the table names by signal are these: ``set_load`` is a
@@ -324,9 +318,10 @@ or a pass that still issues reads, ``vector_end`` is a vector's last beat,
 ``datapath_enable`` is ``in_valid || op_valid_q``, ``phase_load[h]`` is a
 valid product of phase h, and ``engine_busy`` is a pass or a dump.
 
-The other 89 flops stay on ``clk``. They are the valid bits and markers, the
-control state of each unit, the reset synchronizer, and the code length and
-scale, whose enables load only 4 and 5 flops. The weight store's count of
+The other 123 flops stay on ``clk``. They are the valid bits and markers, the
+control state of each unit, the reset synchronizer, the integrator's index
+and dump counters, and the code length and scale, whose enables load only 4
+and 5 flops. The weight store's count of
 words still to write (``pending_words_q``, 3 flops) also stays on ``clk``,
 outside the pending write's gate, because it counts down on macro writes as
 well as loading on a weight write. Bits 31 to 24 of ``in_cfg_data`` are never
@@ -341,14 +336,16 @@ A counter that is cleared in idle cycles must never be gated with its own
 pass or dump state, because its clearing edge would then be lost. Gated with
 ``dump_active``, for example, ``dump_loaded_q`` would keep 1 after a dwell's
 dump, and the next dump would end in its first cycle with no beat sent. The
-integrator's index and dump counters therefore run on the pass clock, whose
-gate follows the engine's busy state. A pass counts exactly 1,024 outputs
-and ends with the power stage empty, so the index counters are zero whenever
-the engine is idle. The dump counters clear in every pass cycle, and a dump
-always follows a pass, so every dump starts from the cleared state. Between
-dumps they may hold the end of the last one, which nothing reads outside a
-dump. The assertions ``index_idle_zero`` and ``dump_starts_cleared`` check
-both rules in every run.
+integrator's index and dump counters (34 flops) therefore stay on ``clk``.
+On the pass clock they would save about 0.12 mW, but they would see no
+clock edge in reset, and the gate-level runs of sign-off, which apply an
+asynchronous reset only on a falling edge or at a clock edge, left them at
+random values where the top started the partition's reset low.
+
+For the same reason every new gate also opens while the partition's reset
+is asserted (its enable is the load enable or ``!rst_n``), so that every
+register behind it takes its reset value at a clock edge as well. This
+costs nothing in function, since the registers are held in reset.
 
 Some registers were loaded in every cycle although they are read only under
 a valid bit. They now hold while that bit is low, so the logic behind them
