@@ -55,10 +55,16 @@ Run  Level      Stage reached         WNS (ns)   TNS (ns)   Hold      Overflow  
 20   rap_group  release 1.1, PASS     +0.400     0.000      +0.026    -         0      331,210
 20   rap_top    release 1.1, PASS     +1.077     0.000      +0.082    -         0      190,360
 20   rap_top    ECO, release, PASS    +0.721     0.000      +0.084    -         0      193,598
+21   rap_group  gated, rtl FAIL       +0.401     0.000      +0.073    -         0      322,129
+21   rap_top    gated, gatesim FAIL   -          -          -         -         -      -
+21   rap_group  release 1.2, PASS     +0.425     0.000      +0.071    -         0      324,914
+21   rap_top    release 1.2, PASS     +1.326     0.000      +0.123    -         0      189,969
+21   rap_top    ECO, 1.2, PASS        +1.116     0.000      +0.078    -         0      193,399
+21   both       flat, sign-off RC     +0.422     0.000      +0.021    -         -      -
 ===  =========  ====================  =========  =========  ========  ========  =====  ==============
 
 ``signoff.csv`` in this folder is generated: ``signoff run
-signoff/rap_group.toml --record`` and ``signoff run signoff/rap_top.toml
---record`` wrote it, last in run 17, and each later whole run
-holds its main figures to within 2% of it. It is rewritten only by another
-recorded run.
+signoff/rap_group.toml --record``, ``signoff run signoff/rap_top.toml
+--record`` and ``signoff run signoff/rap_top_eco.toml --record`` wrote it,
+last in run 21, and each later whole run holds its main figures to within
+2% of it. It is rewritten only by another recorded run.
