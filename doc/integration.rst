@@ -86,17 +86,17 @@ was built and timed with that drive. The chip must drive ``clk`` at least as
 strongly. The tree was timed with a slew of 0.054 ns at its first buffer at
 the slow corner (run 15); a slower edge delays the whole tree alike.
 The insertion delay from ``clk`` to the block's flops and SRAM clock pins is
-given below for the top that release 1.1 hands off, over all 10,365 sinks
+given below for the top that release 1.2 hands off, over all 10,365 sinks
 with the ECO's 32 flops, with the mean of each sink's early and late
 arrival, the latest late arrival and the spread of the means (flat clock
-report on sign-off's extraction, run 20). Release 1.0.1's top gave 3.046
-and 1.343 ns with 0.256 and 0.146 ns of skew over 10,333 sinks (run 17).
+report on sign-off's extraction, run 21). Release 1.1's top gave 3.062 and
+1.344 ns with 0.269 and 0.145 ns of skew (run 20).
 
 =============  ===============  ===============  ===========
 Corner         Mean             Latest           Skew
 =============  ===============  ===============  ===========
-Slow           2.808 ns         3.062 ns         0.269 ns
-Fast           1.221 ns         1.344 ns         0.145 ns
+Slow           2.904 ns         3.163 ns         0.240 ns
+Fast           1.263 ns         1.365 ns         0.133 ns
 =============  ===============  ===============  ===========
 
 The port budgets of section 2.5 count from the mean clock arrival at the
@@ -135,7 +135,7 @@ The block's supply pins are its TopMetal2 straps. Straps of VDD and VSS,
 apart. The chip's grid must land on both ends of every full-width strap, at
 x = 5.48 and 3,159.64 um. Those 112 points are the sources of sign-off's
 static IR-drop analysis. The drop within the block, partitions included,
-is at most 0.203% per rail (run 20), against 3% for the block and the chip's grid
+is at most 0.191% per rail (run 21), against 3% for the block and the chip's grid
 together (Rakaposhi-RAP specification, section 8). The block has no other
 supply, and no I/O cells.
 

@@ -199,7 +199,10 @@ ECO nets rerouted                       1,024                1,049
 ======================================  ===================  ===================
 
 The flat figures are those of release 1.0.1's top on release 1.2's
-partition (``make checks-signoff-rc``); the released top's are in run 22.
+partition (``make checks-signoff-rc``). On the released top (``make
+eco-checks-signoff-rc``) flat setup and hold are again +0.422 and +0.021 ns,
+and the clock reaches its 10,365 sinks in at most 3.163 ns with 0.240 ns of
+skew at the slow corner, and 1.365 and 0.133 ns at the fast one.
 The worst flat hold is now a removal check, from a partition's reset
 synchronizer to a product register, and not an SRAM input. The worst hold
 path into each SRAM at the fast corner, in flat timing on sign-off's

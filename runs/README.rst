@@ -61,6 +61,9 @@ Run  Level      Stage reached         WNS (ns)   TNS (ns)   Hold      Overflow  
 21   rap_top    release 1.2, PASS     +1.326     0.000      +0.123    -         0      189,969
 21   rap_top    ECO, 1.2, PASS        +1.116     0.000      +0.078    -         0      193,399
 21   both       flat, sign-off RC     +0.422     0.000      +0.021    -         -      -
+22   rap_group  release 1.2, PASS     +0.425     0.000      +0.071    -         0      324,914
+22   rap_top    release 1.2, PASS     +1.326     0.000      +0.123    -         0      189,969
+22   rap_top    ECO, 1.2, PASS        +1.116     0.000      +0.078    -         0      193,399
 ===  =========  ====================  =========  =========  ========  ========  =====  ==============
 
 ``signoff.csv`` in this folder is generated: ``signoff run

@@ -11,49 +11,51 @@ pulse against a binary phase code of up to 16 chips, integrates power over
 dwells of up to 256 pulses and sends the host DMA a 16-bit log-power map
 with one clutter leading edge per beam. It is built in IHP SG13G2 at
 117.5 MHz as a top level `rap_top` and four copies of the hardened partition
-`rap_group`, with 20 SRAM macros. The RTL is frozen at commit 8bb51f9;
-release 1.1 adds the BLANK register as an ECO on the routed top.
+`rap_group`, with 20 SRAM macros. The RTL was frozen at commit 8bb51f9;
+release 1.1 adds the BLANK register as an ECO on the routed top, and
+release 1.2 gates the partition's clocks to cut its workload power.
 
 <img src="doc/images/rap_top_routed.png" alt="rap_top after routing" width="450">
 
-*The routed top of release 1.0.1, drawn by `make pictures` from run 17 (commit 2077600).*
+*The routed top before the BLANK ECO, on release 1.2's partition, drawn by `make pictures` from run 21 (commit 46a465b).*
 
-**Status: signed off, release 1.1.** One `make signoff` from a clean
-checkout of commit f04a379, with an empty build folder, rebuilt both levels
-of release 1.0.1 from the RTL to GDS, made the BLANK ECO on its routed top,
-gave `SIGNOFF PASS` for `rap_group`, `rap_top` and the changed top
-`rap_top_eco`, and passed every own check of both; `make handoff` then built
-the hand-off set from the changed top (run 20). Nothing is pending.
+**Status: signed off, release 1.2.** One `make signoff` from a clean
+checkout of commit 81349f0, with an empty build folder, rebuilt the partition
+of release 1.2 and the top of release 1.0.1 on its views, made the BLANK ECO
+on that routed top, gave `SIGNOFF PASS` for `rap_group`, `rap_top` and the
+changed top `rap_top_eco`, and passed every own check of both; `make
+handoff` then built the hand-off set from the changed top (run 22). Nothing
+is pending.
 
 ## Targets and results
 
-Every figure below is that of release 1.0.1's two levels, from run 17 on
-the layouts of commit 2077600; runs 18 and 20 gave each again from clean
-checkouts (see `runs/`). The figures of the changed top of release 1.1
-follow in the release notes. "Sign-off" figures come from the whole sign-off runs of the
-two levels; "flat" figures from the project's flat timing and clock tree
-scripts, which read both levels' netlists with the parasitics that
-sign-off extracted.
+Every figure below is that of the design that `make signoff` and `make
+handoff` produce: release 1.2's partition and the BLANK ECO's top built on
+it, from run 21 on the layouts of commit 46a465b; run 22 gave each again from
+a clean checkout (see `runs/`). Earlier releases' figures are in their
+release notes below. "Sign-off" figures come from the whole sign-off runs;
+"flat" figures from the project's flat timing and clock tree scripts, which
+read both levels' netlists with the parasitics that sign-off extracted.
 
 | Target | Specification | Measured |
 |---|---|---|
-| Core clock, slow corner (1.08 V, 125 C, 5% OCV) | 8.51 ns, setup slack >= 0 | rap_group +0.400 ns, rap_top +1.077 ns (sign-off); flat +0.399 ns |
-| Hold, fast corner | >= 0 | rap_group +0.026 ns, rap_top +0.082 ns (sign-off); flat +0.026 ns |
-| Scan shift, 25 MHz | setup and hold >= 0 | setup rap_group +19.246 ns, rap_top +2.106 ns; hold as in function (sign-off, mode shift) |
+| Core clock, slow corner (1.08 V, 125 C, 5% OCV) | 8.51 ns, setup slack >= 0 | rap_group +0.425 ns, top +1.116 ns (sign-off); flat +0.422 ns |
+| Hold, fast corner | >= 0 | rap_group +0.071 ns, top +0.078 ns (sign-off); flat +0.021 ns |
+| Scan shift, 25 MHz | setup and hold >= 0 | setup rap_group +18.966 ns, top +2.732 ns; hold as in function (sign-off, mode shift) |
 | Throughput | one vector every 32 cycles | 32 cycles per vector in the workload and in the full-rate run at the limits (sign-off goal at most 32) |
 | Broadcast latency | at most 4 cycles, equal for the four partitions | 4 cycles to each beamformer's operand register; equality at the partition pins asserted in every run |
-| Clock insertion from clk | at most 5.1 ns | 3.046 ns slow, 1.343 ns fast, latest of 10,333 sinks (flat) |
-| Clock skew, both levels | at most 0.7 ns | 0.256 ns slow, 0.146 ns fast (flat) |
+| Clock insertion from clk | at most 5.1 ns | 3.163 ns slow, 1.365 ns fast, latest of 10,365 sinks (flat) |
+| Clock skew, both levels | at most 0.7 ns | 0.240 ns slow, 0.133 ns fast (flat) |
 | Sample / map port budgets | 3.4 ns / 4.3 ns from the mean arrival | met in both modes at every corner (sign-off) |
-| Partition port budgets | met by both sides | met by both sides at both corners; worst setup margin +0.465 ns on the top's side and +0.923 ns on the partition's, worst hold margin +0.122 ns and +0.066 ns (`make budgets`) |
-| Partition pin loads and slews | within what the partition is timed with | every one of 1,824 pin figures within; worst load 0.013 pF, least slew margin +0.011 ns (`make budgets`) |
-| Static IR drop per rail | 1.5% per level, 3% across both | rap_group 0.056%, rap_top 0.197% with the partitions' power |
-| Power, workload, typical corner | none | rap_group 17.86 mW, rap_top 80.39 mW in all |
-| Partition start utilization | 52% | 51.5% at start, 61.6% placed (floorplan check) |
+| Partition port budgets | met by both sides | met by both sides at both corners; worst setup margin +0.336 ns on the top's side and +0.805 ns on the partition's, worst hold margin +0.134 ns and +0.072 ns (`make budgets`) |
+| Partition pin loads and slews | within what the partition is timed with | every one of 1,824 pin figures within; worst load 0.013 pF, least slew margin +0.008 ns (`make budgets`) |
+| Static IR drop per rail | 1.5% per level, 3% across both | rap_group 0.056%, top 0.191% with the partitions' power |
+| Power, workload, typical corner | goals 16.3 mW and 74.6 mW (release 1.2) | rap_group 15.81 mW, top 72.39 mW in all (release 1.1: 17.86 and 80.56 mW) |
+| Partition start utilization | 52% | 49.5% at start in the outline frozen at 52% (release 1.0's netlist started at 51.5%), 60.1% placed (floorplan check) |
 | Channel between partitions | at most 40 um | 39.84 um |
-| Die area | goals 1,350,400 and 6,161,600 um2 | rap_group 1,539.84 x 876.96 um = 1,350,378 um2; rap_top 3,165.12 x 1,946.70 um = 6,161,539 um2 |
-| Cells | 18,500 per partition, 12,000 top (estimates) | 18,076 and 7,595 logic cells at synthesis, without buffers and ties |
-| Coverage and mutants | sign-off's bars | rap_group 100% lines and branches, rap_top 99.72% / 99.78%; mutants 28 of 30 at rap_group and 26 of 30 at rap_top, each survivor explained in the test plan; 8 of 8 planted faults caught |
+| Die area | goals 1,350,400 and 6,161,600 um2 | rap_group 1,539.84 x 876.96 um = 1,350,378 um2; top 3,165.12 x 1,946.70 um = 6,161,539 um2 |
+| Cells | 18,500 per partition, 12,000 top (estimates) | 17,190 and 7,810 logic cells at synthesis, without buffers and ties |
+| Coverage and mutants | sign-off's bars | rap_group 100% lines and branches, top 99.73% / 99.79%; mutants 29 of 30 at rap_group and 26 of 30 at the top, each survivor explained in the test plan; 2 of 2 planted faults caught at the top, 8 of 8 at release 1.0.1's top |
 | DRC, LVS, antennas | clean | clean at both levels (kit deck); strict antenna deck on the merged GDS: no marker |
 
 ## Releases
@@ -72,7 +74,8 @@ bound the slow input of those buffers; `make budgets` measures every pin's
 load and slew and fails on any excess (partition budgets, section 5;
 integration notes, section 4). Second, the hand-off set now holds the top's
 shift-mode timing views at the slow, typical and fast corners beside the
-functional ones (integration notes, section 3). Its RTL is that of 1.0.
+functional ones (integration notes, section 3). Its RTL is that of 1.0. Its figures are listed in runs/17 and in the
+first column of the release 1.1 table below.
 
 Release 1.1 is commit f04a379, at which a clean checkout passed `make
 signoff` and `make handoff` (run 20); the commits since then change only
@@ -107,7 +110,7 @@ and `make handoff` builds the set from the changed top.
 ![the ECO's new cells on the top](doc/images/rap_top_eco_cells.png)
 
 *The ECO's new gates (yellow) and BLANK flops (red) in the top's spine,
-drawn by `make pictures` from the stage of run 19 (commit 81a4348).*
+drawn by `make pictures` from the stage of run 21 (commit 46a465b).*
 
 The ECO's figures, from run 19 and equal in run 20, are listed below.
 
@@ -122,12 +125,56 @@ The ECO's figures, from run 19 and equal in run 20, are listed below.
 | Power, IR drop | 80.39 mW, 0.197% | 80.56 mW, 0.203% |
 | Bench, faults, mutants on the patched RTL | | 12 runs pass; 2 of 2 planted faults caught; 26 of 30 mutants killed, 19 of 20 in control logic (run 20) |
 
+Release 1.2 is commit 81349f0, at which a clean checkout passed `make
+signoff` and `make handoff` (run 22). It recovers workload power in the
+partition, whose four copies drew 89% of release 1.1's power, with the
+function at every port of both levels unchanged cycle for cycle and every
+other target held. Thirteen new clock gates, each through `rap_clock_gate`
+with `scan_en` as its test enable, clock the register groups that hold for
+most cycles only when they load: the pin registers' payload, the pending
+settings and both dwell parity sets, the weight store's pending write, the
+pass control's step and beam, the beamformer's accumulators (one gate per
+beam pair), its sample, output data and output gate. The input payload and
+the beamformer's output beam numbers now hold while their valid bit is low
+(specification, section 6.1). The partition's clock leaves are clustered
+over 100 um instead of 60 um, and the post-route repair runs in rounds with
+15% of each limit in hand. The outline, pins, pin order and SRAM places
+are release 1.1's, so the top's floorplan, mouth buffers and budgets stay;
+the top's RTL is release 1.0.1's, rebuilt on the new partition views, and
+the BLANK ECO is made again on it. Besides the locked bench, `make compare`
+compares every pin of the four partitions with release 1.1's partition RTL,
+taken from commit f04a379 at build time, on every clock edge of all 25
+runs of the three benches, and `make test-compare-slip` shows it refusing
+a dump delayed by one cycle. Its figures against release 1.1's are listed
+below.
+
+| Figure | Release 1.1 (run 20) | Release 1.2 (run 21) |
+|---|---|---|
+| Power, rap_group (goal 16.3 mW) | 17.86 mW | 15.81 mW |
+| Power, released top with its partitions (goal 74.6 mW) | 80.56 mW | 72.39 mW |
+| Setup, slow (sign-off), rap_group / top | +0.400 / +0.721 ns | +0.425 / +1.116 ns |
+| Hold, fast (sign-off), rap_group / top | +0.026 / +0.084 ns | +0.071 / +0.078 ns |
+| Flat setup, slow / hold, fast | +0.399 / +0.026 ns | +0.422 / +0.021 ns |
+| Worst hold into an SRAM, flat, fast | +0.026 ns (corner turn) | +0.072 ns (weight SRAM) |
+| Partition clock latency in its slow view | 0.907 to 1.081 ns | 1.032 to 1.235 ns |
+| Clock insertion / skew from clk, slow (flat) | 3.062 / 0.269 ns | 3.163 / 0.240 ns |
+| ECO cells added / removed / moved, nets rerouted | 351 / 181 / 0, 1,024 | 370 / 174 / 0, 1,049 |
+| IR drop, rap_group / top | 0.056% / 0.203% | 0.056% / 0.191% |
+
+The power by cell class, unit and register group before and after, and
+what was tried and dropped, are in runs/21. The integrator's index and dump
+counters stay on the free clock: on the pass clock they saw no clock edge
+in reset, and sign-off's gate-level runs left them at random values.
+
 What stays open is listed in the documents and summarized here:
 
-- Surviving mutants: three in the partition's draw and six in the top's
-  (sign-off's mutant check, run 17). Each is explained in section 6 of the
+- Surviving mutants: three in the partition's draws and six in the top's
+  (sign-off's mutant check, run 21). Each is explained in section 6 of the
   test plan, as a change that no port shows or that only an excluded input
-  reaches.
+  reaches. The partition's survivor 108 (its pending write's gate held
+  open) is killed by the front-end unit bench, which `make ci` runs, but
+  sign-off counts only the level's own bench, where configuration writes
+  never overtake a pending weight write.
 - Runs that the bench does not make (test plan, section 5): sums above
   about 2^29.1 in the partition's own sign-off, the second backpressure seed
   in the top's bench, frequency steps of more than 129 dwells and STEP bits
@@ -137,27 +184,44 @@ What stays open is listed in the documents and summarized here:
   the chip, and no view is written for scan capture (integration notes,
   section 3). The shift views count the partitions' reset paths only as far
   as their `rst_n` pins.
-- The partition's hold at the fast corner is +0.026 ns, its thinnest
-  margin, since its inputs' early paths are now timed with a sharp edge.
-- Sign-off's `rtl` check is not repeatable on the partition: on one layout
-  it passed twice and failed twice, pairing 1,108 registers fewer when it
-  failed (run 15, section 3). The equivalence checker proves the placed
-  netlist equal to the RTL, and sign-off's `equiv` check passed every time.
-- The post-route repair margins (0.10 ns setup, 0.03 ns hold, 10% of a
+- The thinnest hold margin is +0.021 ns in flat timing at the fast corner,
+  a removal check from a partition's reset synchronizer to a beamformer
+  register (+0.071 ns in the partition's own sign-off). Hold into the SRAMs,
+  26 ps in release 1.1, is now at least 72 ps.
+- The partition starts at 49.5% utilization, under the requirements' 52%,
+  because its outline is frozen with release 1.0's netlist, which started
+  at 51.5%, and release 1.2 took 10,000 um2 of hold multiplexers out of it.
+  The floorplan check holds the outline and stops a netlist that would not
+  fit it at 52%.
+- Sign-off's `rtl` check did not pair the partition's unpacked arrays
+  (1,108 flops, which its RTL reader flattens) with the netlist in two
+  whole runs on release 1.2's RTL, as it had failed to on one layout of
+  release 1.0 (run 15). They are listed under `[[retimed]]` in
+  `signoff/rap_group.toml`, so what they feed rests on its random runs (256
+  of 4,698 compare points in run 21). The equivalence checker proves the
+  placed netlist equal to the RTL, and sign-off's `equiv` check passed every
+  time.
+- The partition's new gates also open while its reset is asserted, and its
+  assertions are armed only after its first reset, in code that synthesis
+  does not read. Both answer sign-off's gate-level runs, which start every
+  register at random and apply an asynchronous reset only on an edge.
+- The comparison with release 1.1 covers the partitions' pins, not their
+  internal state, and the released copy takes the current partitions'
+  `pw_ready`, so a slip that the handshake absorbs shows only until the
+  two copies line up (test plan, section 8).
+- The post-route repair margins (0.10 ns setup, 0.03 ns hold, 15% of a
   limit) come from comparing the flow's and sign-off's extraction on these
   layouts, not from a model of the difference. The ECO stage reads its new
   worst path 0.30 ns better than sign-off, mostly because sign-off's slow
   corner scales the capacitance by 1.12 (run 19).
-- The ECO stage stops when a new flop would join a port net or a locked
-  cell moves. `make test-eco-port-net` and `make test-eco-locked-cells` now
-  show each guard refusing a bad input, and `make signoff` runs both, but
-  run 20 ran neither.
-- The scan shift check of release 1.1's commit looked at each flop once, so
-  it passed a chain list with two neighbouring flops swapped where their two
-  bits agreed. It now checks every flop on every edge while the chains are
-  full, and `make test-scan-shift` shows it refusing such a list; run 20
-  used the older check, and the newer one passes on the same layouts (the
-  main build, whose GDS files have run 20's checksums).
+- The top's twelve bench runs take 47.4 s on release 1.2's RTL (26.8 s in
+  release 1.1), over the 40 s that the test plan asks for, and the
+  partition's 13.0 s (7.9 s). The bench is unchanged, so the time comes from
+  the partition's new gated clock domains; sign-off passes with a note that
+  its gate-level and mutant checks run slower (test plan, section 2).
+- The ECO stage's locked-cell guard is shown refusing a bad input through a
+  switch that leaves the cells unlocked, since no input database can make
+  the locking placer move them.
 - The hand-off read-back checks that each timing arc exists, not that both
   edges of it do.
 - The release's eight planted faults patch `rtl/`, so the ECO's sign-off
@@ -180,7 +244,7 @@ The specification, with its floorplan, clocking and budgets, is in `doc/`.
 
 ![rap_group after routing](doc/images/rap_group_routed.png)
 
-*The routed partition, drawn by `make pictures` from run 17 (commit 2077600).*
+*The routed partition of release 1.2, drawn by `make pictures` from run 21 (commit 46a465b).*
 
 The placed layouts of the same run are in `doc/images/rap_group_placed.png`
 and `doc/images/rap_top_placed.png`.
@@ -203,7 +267,7 @@ generated file.
 | `make compare` | Every bench run of both levels and of the ECO's top, with release 1.1's partition RTL beside each partition and compared at its pins on every clock edge (test plan, section 8); `make test-compare-slip` shows it refusing a one-cycle slip |
 | `make checks` | Scan shift, four-state, flat timing, clock tree and strict antenna checks (`make test-checks` feeds them bad inputs) |
 | `make checks-signoff-rc` | Flat timing and clock tree on the parasitics of the whole sign-off runs |
-| `make signoff` | Every level to GDS and the ECO's changed top (`make eco`), the sign-off of both levels and of the ECO (`signoff/rap_top_eco.toml`), and the own checks of each, with each step's wall time in `build/stage_times.txt` and the own checks' results in `build/own_checks.txt` (`make -j 2 signoff THREADS=6` takes about 35 minutes; it ends with `make budgets`) |
+| `make signoff` | Every level to GDS and the ECO's changed top (`make eco`), the sign-off of both levels and of the ECO (`signoff/rap_top_eco.toml`), and the own checks of each, with each step's wall time in `build/stage_times.txt` and the own checks' results in `build/own_checks.txt` (`make -j 2 signoff THREADS=6` took 52 minutes in run 22, on a machine shared with a CI run) |
 | `make budgets` | The partition's port budgets measured on the routed top, both sides' slack, and every partition pin's load and slew against the partition's own; fails on an excess |
 | `make handoff` | The hand-off set in `build/handoff/`, after `make signoff` |
 | `make pictures` | The placed and routed layout pictures in `doc/images/` |
