@@ -44,4 +44,4 @@ max = 32
 
 [[goal]]
 figure = "die_area_um2"
-max = 6161600
+max = 6114000
