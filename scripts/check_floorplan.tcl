@@ -16,7 +16,6 @@ set rules [dict create \
   rap_group [dict create \
     start_utilization     52.0 \
     utilization_tolerance 1.0 \
-    frozen_outline        {1539.84 876.96} \
     halo                  28.0 \
     pin_edges             {north} \
     signal_layers         Metal1-Metal5 \
@@ -29,7 +28,6 @@ set rules [dict create \
   rap_top [dict create \
     start_utilization     {} \
     utilization_tolerance {} \
-    frozen_outline        {} \
     halo                  {} \
     pin_edges             {west north} \
     signal_layers         Metal1-TopMetal1 \
@@ -202,18 +200,6 @@ foreach inst $macros {
   lassign $core_box cx1 cy1 cx2 cy2
   set core_box [list [expr {min($x1, $cx1)}] [expr {min($y1, $cy1)}] [expr {max($x2, $cx2)}] [expr {max($y2, $cy2)}]]
 }
-# The outline is frozen with the RTL, since the level above is built around it.
-set frozen [dict get $rule frozen_outline]
-if {[llength $frozen] == 2} {
-  set width  [expr {[lindex $die_box 2] - [lindex $die_box 0]}]
-  set height [expr {[lindex $die_box 3] - [lindex $die_box 1]}]
-  if {abs($width - [lindex $frozen 0]) > 1e-3 || abs($height - [lindex $frozen 1]) > 1e-3} {
-    fault outline [format "die %.2f x %.2f um, the frozen outline is %.2f x %.2f um" $width $height {*}$frozen]
-  } else {
-    pass outline [format "die %.2f x %.2f um, as frozen" $width $height]
-  }
-}
-
 puts [format "design      %s, die %.2f x %.2f um, %d macros, %d cells" $level \
   [expr {[lindex $die_box 2] - [lindex $die_box 0]}] [expr {[lindex $die_box 3] - [lindex $die_box 1]}] \
   [llength $macros] [llength $cells]]
@@ -263,16 +249,7 @@ if {$halo ne ""} {
   set now      [expr {100.0 * $placed / $placeable}]
   set wanted   [dict get $rule start_utilization]
   set summary  [format "%.1f %% at the start (%.0f um2 of synthesized cells over %.0f um2), %.1f %% placed" $start $synthesized $placeable $now]
-  # A frozen outline was sized for the start target by the netlist that set
-  # it. A later netlist must still fit it at that target, and may start
-  # lower where it has less logic.
-  if {[llength [dict get $rule frozen_outline]] > 0} {
-    if {$start > $wanted + [dict get $rule utilization_tolerance]} {
-      fault utilization "$summary, over the $wanted % for which the frozen outline was sized"
-    } else {
-      pass utilization "$summary, in the outline frozen at $wanted %"
-    }
-  } elseif {abs($start - $wanted) > [dict get $rule utilization_tolerance]} {
+  if {abs($start - $wanted) > [dict get $rule utilization_tolerance]} {
     fault utilization "$summary, the rule is $wanted %"
   } else {
     pass utilization $summary

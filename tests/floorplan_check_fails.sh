@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# floorplan_check_fails.sh : floorplan check refuses a flipped SRAM
+# floorplan_check_fails.sh : floorplan check refuses a flipped SRAM, a taller core and doubled cells
 # ============================================================================
 
 set -euo pipefail
@@ -44,19 +44,23 @@ if ! grep -q "^FAIL  orientation  u_turn_ram1.u_macro stands in MX" $work/rotate
 fi
 echo "floorplan check: refused the flipped turn_ram1 as it should"
 
-# A die one row lower than the frozen outline must fail on the outline.
-awk '/^DIEAREA/ { $(NF-2) = $(NF-2) - 7560 } { print }' $def > $work/shrunk.def
-if check $work/shrunk.def $work/shrunk.log; then
-  echo "floorplan check: passed a die one row under the frozen outline, see $work/shrunk.log"
+# Release 1.2's outline, four rows taller than the cells need at 52%, must
+# fail on the start utilization (49.5% there).
+if ! DEF=$def BAD_DEF=$work/release_1_2.def openroad -no_init -no_splash -exit tests/cases/floorplan_release_1_2_core.tcl > $work/release_1_2_write.log 2>&1; then
+  echo "floorplan check: could not write the taller core, see $work/release_1_2_write.log"
   exit 1
 fi
-if ! grep -q "^FAIL  outline" $work/shrunk.log; then
-  echo "floorplan check: failed without naming the outline, see $work/shrunk.log"
+if check $work/release_1_2.def $work/release_1_2.log; then
+  echo "floorplan check: passed release 1.2's taller core, see $work/release_1_2.log"
   exit 1
 fi
-echo "floorplan check: refused a die one row under the frozen outline as it should"
+if ! grep -q "^FAIL  utilization  49\.[0-9] % at the start.*the rule is 52.0 %" $work/release_1_2.log; then
+  echo "floorplan check: failed without naming a start utilization of 49.x %, see $work/release_1_2.log"
+  exit 1
+fi
+echo "floorplan check: refused release 1.2's taller core as it should"
 
-# Twice the synthesized cells no longer fit the frozen outline at 52%.
+# Twice the synthesized cells are far over 52% in this outline.
 grep -E '^\s*sg13g2_\w+\s+\S+\s*\(' $netlist | sed 's/^/ /' > $work/extra_cells.v
 cat $netlist $work/extra_cells.v > $work/doubled.v
 if LEVEL=$level DEF=$def SYNTH_NETLIST=$work/doubled.v openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
@@ -64,7 +68,7 @@ if LEVEL=$level DEF=$def SYNTH_NETLIST=$work/doubled.v openroad -no_init -no_spl
   echo "floorplan check: passed twice the synthesized cells, see $work/doubled.log"
   exit 1
 fi
-if ! grep -q "^FAIL  utilization .*over the 52.0 %" $work/doubled.log; then
+if ! grep -q "^FAIL  utilization .*the rule is 52.0 %" $work/doubled.log; then
   echo "floorplan check: failed without naming the utilization, see $work/doubled.log"
   exit 1
 fi

@@ -80,7 +80,7 @@ set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
 
 set start_utilization 0.52
-set halo              28.0
+# halo comes from settings.tcl, which the floorplan check reads too
 set column_channel    60.0
 set macro_gap         10.08
 
@@ -163,19 +163,6 @@ for {set round 0} {$round < 3} {incr round} {
   set core_height [snap_up $core_height $row_height]
 }
 
-# Outline, pins and SRAM places are kept as release 1.1 set them, since the
-# top's floorplan, mouth buffers and budgets are built around them. The
-# clock gating of release 1.2 took 10,000 um2 of hold multiplexers out, so
-# the start utilization now comes out under its target; more logic than the
-# fixed core holds at the target stops the stage.
-set fixed_core_height 869.40
-set fixed_top_band    170.10
-if {$core_height > $fixed_core_height || $top_band > $fixed_top_band} {
-  stage_failed [format "the cells need a core %.2f um high and a pin-edge band of %.2f um, over the fixed %.2f and %.2f" \
-    $core_height $top_band $fixed_core_height $fixed_top_band]
-}
-set core_height $fixed_core_height
-set top_band    $fixed_top_band
 
 set die_width  [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
