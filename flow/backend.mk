@@ -132,3 +132,11 @@ $(BUILD)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds
 	cp $$< $$@
 endef
 $(foreach partition,$(PARTITIONS),$(eval $(call partition_gds,$(partition))))
+
+# ----------------------------------------------------------------------------
+# Worst setup into each SRAM's read capture registers, on the finished level
+# ----------------------------------------------------------------------------
+
+.PHONY: capture-paths-rap_group
+capture-paths-rap_group: $(BUILD)/rap_group/6_final.odb
+	$(call run_logged,rap_group/capture_paths,$(call backend_env,rap_group) $(RUN_LAYOUT) flow/common/capture_paths.tcl)

@@ -28,6 +28,11 @@ global_placement -timing_driven -density $placement_density
 source flow/common/regions.tcl
 remove_regions
 
+if {[info exists capture_macros]} {
+  source flow/common/capture_banks.tcl
+  place_capture_banks $capture_macros $capture_pins $capture_rows $halo $build_dir/capture_banks.txt
+}
+
 source flow/common/scan_stitch.tcl
 
 if {[info exists partition_cells]} {

@@ -46,6 +46,15 @@ set synchronizer_first_stages {*stage1_q*}
 # 0.58 spreads the cells over the room that the multiplexers left.
 set placement_density 0.58
 
+# Each SRAM's read capture registers stand across the halo from its
+# data-out pins (flow/common/capture_banks.tcl): release 1.2's worst setup
+# path was a corner-turn read whose capture register stood far enough from
+# the macro that the data-out pin drove 75 fF through a buffer.
+set halo           28.0
+set capture_macros {u_turn_ram0.u_macro u_turn_ram1.u_macro u_power_ram0.u_macro u_power_ram1.u_macro u_weight_ram.u_macro}
+set capture_pins   {A_DOUT*}
+set capture_rows   8
+
 # ----------------------------------------------------------------------------
 # Cell kinds for the counts
 # ----------------------------------------------------------------------------
