@@ -80,6 +80,71 @@ proc reserve_overflow {file} {
   return $tracks
 }
 
+# Tracks over the adjusted capacity in each area that the level names by
+# overflow_areas (boxes in database units), from the congestion report's
+# "congestion:N" and bbox lines. An edge counts in every area that holds the
+# centre of its gcell. Returns a dict of area to {tracks edges}; "whole"
+# counts every edge.
+proc overflow_by_area {file} {
+  set areas [expr {[llength [info procs overflow_areas]] ? [overflow_areas] : {}}]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set result [dict create whole {0 0}]
+  foreach {name boxes} $areas {
+    dict set result $name {0 0}
+  }
+  if {![file exists $file]} {
+    return $result
+  }
+  set channel [open $file]
+  set count -1
+  while {[gets $channel line] >= 0} {
+    if {[regexp {congestion:(\d+)} $line -> value]} {
+      set count $value
+    } elseif {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> x1 y1 x2 y2]} {
+      if {$count < 0} {
+        close $channel
+        stage_failed "overflow by area: a bbox without its congestion figure in $file"
+      }
+      set cx [expr {($x1 + $x2) / 2.0 * $dbu}]
+      set cy [expr {($y1 + $y2) / 2.0 * $dbu}]
+      dict set result whole [list [expr {[lindex [dict get $result whole] 0] + $count}] [expr {[lindex [dict get $result whole] 1] + 1}]]
+      foreach {name boxes} $areas {
+        foreach box $boxes {
+          lassign $box bx1 by1 bx2 by2
+          if {$cx >= $bx1 && $cx < $bx2 && $cy >= $by1 && $cy < $by2} {
+            lassign [dict get $result $name] tracks edges
+            dict set result $name [list [expr {$tracks + $count}] [expr {$edges + 1}]]
+            break
+          }
+        }
+      }
+      set count -1
+    }
+  }
+  close $channel
+  # The report's own total must agree with the edges that were binned.
+  if {[lindex [dict get $result whole] 0] != [reserve_overflow $file]} {
+    stage_failed "overflow by area: [lindex [dict get $result whole] 0] tracks binned, [reserve_overflow $file] in $file"
+  }
+  return $result
+}
+
+proc write_overflow_by_area {file columns} {
+  set channel [open $file w]
+  puts $channel [format "%-22s %s" area [join [lmap {label figures} $columns {format "%18s" $label}] ""]]
+  set names [dict keys [lindex $columns 1]]
+  foreach name $names {
+    set line [format "%-22s" $name]
+    foreach {label figures} $columns {
+      lassign [dict get $figures $name] tracks edges
+      append line [format "%18s" "$tracks on $edges"]
+    }
+    puts $channel $line
+  }
+  puts $channel "tracks over the adjusted capacity on gcell edges; limit $::route_reserve_overflow_limit tracks in each area"
+  close $channel
+}
+
 # A fresh global route. It is accepted with edges over their adjusted
 # capacity, and the stage judges the congestion report itself.
 set congestion_file $build_dir/grt_congestion.rpt
@@ -104,6 +169,7 @@ if {[info exists partition_cells]} {
 # ----------------------------------------------------------------------------
 
 route_globally
+set first_overflow [overflow_by_area $congestion_file]
 estimate_parasitics -global_routing
 report_stage_timing 5_1_global_before_repair $build_dir/grt_timing_before_repair.txt
 
@@ -157,8 +223,17 @@ print_clock_figures $clock_figures
 set reserve_tracks [reserve_overflow $congestion_file]
 puts "routing: $reserve_tracks tracks over the adjusted capacity after repair and antennas"
 
+set final_overflow [overflow_by_area $congestion_file]
+write_overflow_by_area $build_dir/grt_overflow.txt [list "first route" $first_overflow "after repair" $final_overflow]
+puts [exec cat $build_dir/grt_overflow.txt]
+
 save_stage 5_1_global
 
+dict for {name area_figures} $final_overflow {
+  if {[lindex $area_figures 0] > $route_reserve_overflow_limit} {
+    stage_failed "global route is [lindex $area_figures 0] tracks over the adjusted capacity in $name, limit $route_reserve_overflow_limit, see $build_dir/grt_overflow.txt"
+  }
+}
 if {$reserve_tracks > $route_reserve_overflow_limit} {
   stage_failed "global route is $reserve_tracks tracks over the adjusted capacity, limit $route_reserve_overflow_limit, see $congestion_file"
 }

@@ -33,6 +33,36 @@ set route_reserve_overflow_limit 10
 # sign-off at maximum RC about 0.2 ns worse again.
 set route_min_setup_slack -0.43
 
+# Areas whose overflow the global-route stage reports apart, as boxes in
+# database units: the two bands, the channel between the SRAM columns, and
+# a strip of 30 um on either side of each column's channel edge. A gcell
+# edge counts in every area that holds its centre.
+proc overflow_areas {} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set core  [$block getCoreArea]
+  set halo  [expr {round($::halo * $dbu)}]
+  set strip [expr {30 * $dbu}]
+  foreach name {u_weight_ram u_turn_ram0 u_turn_ram1 u_power_ram0 u_power_ram1} {
+    set inst [$block findInst $name.u_macro]
+    if {$inst eq "NULL"} {
+      stage_failed "overflow areas: no macro $name.u_macro"
+    }
+    set box($name) [$inst getBBox]
+  }
+  set band_floor [expr {[$box(u_weight_ram) yMax] + $halo}]
+  set west_edge  [$box(u_turn_ram0) xMax]
+  set east_edge  [$box(u_power_ram0) xMin]
+  set split      [expr {($west_edge + $east_edge) / 2}]
+  return [list \
+    pin_edge_band       [list [list [$core xMin] $band_floor [$core xMax] [$core yMax]]] \
+    middle_band_west    [list [list [$core xMin] [expr {[$box(u_turn_ram0) yMax] + $halo}] $split [expr {[$box(u_turn_ram1) yMin] - $halo}]]] \
+    middle_band_east    [list [list $split [expr {[$box(u_power_ram0) yMax] + $halo}] [$core xMax] [expr {[$box(u_power_ram1) yMin] - $halo}]]] \
+    column_channel      [list [list $west_edge [$core yMin] $east_edge $band_floor]] \
+    beside_west_column  [list [list [expr {$west_edge - $strip}] [$core yMin] [expr {$west_edge + $strip}] [$core yMax]]] \
+    beside_east_column  [list [list [expr {$east_edge - $strip}] [$core yMin] [expr {$east_edge + $strip}] [$core yMax]]]]
+}
+
 # ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
