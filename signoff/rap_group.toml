@@ -131,20 +131,3 @@ max    = 16.3
 what   = "unread_input"
 names  = ["cfg_data[24]", "cfg_data[25]", "cfg_data[26]", "cfg_data[27]", "cfg_data[28]", "cfg_data[29]", "cfg_data[30]", "cfg_data[31]"]
 reason = "the configuration bus is one 32-bit register word; no setting or weight uses bits 31 to 24"
-
-# ----------------------------------------------------------------------------
-# RTL comparison
-# ----------------------------------------------------------------------------
-
-# The RTL reader flattens these unpacked arrays to single bit vectors
-# (acc_re_q[69]), while the netlist keeps both indices (acc_re_q[2][5]). On
-# release 1.2's RTL the rtl check paired none of their 1,108 flops in two
-# whole sign-off runs, and every difference it found came through them. Listed
-# here, what they feed rests on its random runs; the equivalence checker
-# proves the placed netlist equal to the RTL, these registers included.
-[[retimed]]
-registers = ["u_compressor.taps_q", "u_compressor.group_i_q", "u_compressor.group_q_q",
-             "u_beamformer.acc_re_q", "u_beamformer.acc_im_q", "u_beamformer.dot_re_q", "u_beamformer.dot_im_q",
-             "u_settings.set_code_q", "u_settings.set_code_length_q", "u_settings.set_scale_q",
-             "u_settings.set_window_start_q", "u_settings.set_window_log_q"]
-reason = "unpacked arrays that the RTL reader flattens and the netlist keeps two-dimensional, which the check does not pair; proved by the equivalence checker"
