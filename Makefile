@@ -140,7 +140,7 @@ ci-function: $(foreach level,$(LEVELS),function-$(level))
 
 ci-early: $(foreach level,$(LEVELS),early-$(level))
 
-ci-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level)) test-floorplan-check
+ci-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level)) test-floorplan-check check-feed-points
 
 ci-compare: compare test-compare-slip
 
@@ -165,6 +165,13 @@ $(foreach level,$(LEVELS),$(eval $(call ci_targets,$(level))))
 
 test-floorplan-check: $(BUILD)/rap_group/3_place.odb
 	tests/floorplan_check_fails.sh
+
+# The top's sign-off configurations name the feed points that its power
+# grid stage writes; scripts/feed_points.py copies them in, and here fails
+# when the two differ.
+.PHONY: check-feed-points
+check-feed-points: $(BUILD)/rap_top/2_floorplan.odb
+	python3 scripts/feed_points.py --check $(BUILD)/rap_top/feed_points.toml signoff/rap_top.toml signoff/rap_top_eco.toml
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
@@ -301,7 +308,7 @@ doc/images/%_routed.png: $(BUILD)/%/6_final.odb flow/common/picture.tcl
 .PHONY: signoff own-checks own-checks-signoff-rc $(foreach level,$(LEVELS),signoff-$(level))
 
 OWN_CHECKS := scan-shift four-state flat-timing clock-tree-report antenna-strict test-checks \
-              $(foreach level,$(LEVELS),check-floorplan-$(level)) test-floorplan-check compare test-compare-slip
+              $(foreach level,$(LEVELS),check-floorplan-$(level)) test-floorplan-check check-feed-points compare test-compare-slip
 OWN_RESULTS := $(BUILD)/own_checks.txt
 
 # Sign-off runs whose verdicts count; an ECO's configuration adds its own.

@@ -126,122 +126,126 @@ reason = "flops are swapped for scan flops after the floorplan and stitched by l
 
 # The chip's grid lands on both ends of every full-width TopMetal2 strap of
 # VDD and VSS, so each strap end is a feed point. The floorplan writes the
-# list (feed_points.toml in the level's build folder).
+# list (feed_points.toml in the level's build folder); the sources lists
+# below are generated from it by scripts/feed_points.py, and make
+# check-feed-points fails when they differ.
 [power]
 workload = "test=workload"
 sources.VDD = [
-  ["TopMetal2", 5.48, 1881.95],
-  ["TopMetal2", 3159.64, 1881.95],
-  ["TopMetal2", 5.48, 1811.95],
-  ["TopMetal2", 3159.64, 1811.95],
-  ["TopMetal2", 5.48, 1741.95],
-  ["TopMetal2", 3159.64, 1741.95],
-  ["TopMetal2", 5.48, 1671.95],
-  ["TopMetal2", 3159.64, 1671.95],
-  ["TopMetal2", 5.48, 1601.95],
-  ["TopMetal2", 3159.64, 1601.95],
-  ["TopMetal2", 5.48, 1531.95],
-  ["TopMetal2", 3159.64, 1531.95],
-  ["TopMetal2", 5.48, 1461.95],
-  ["TopMetal2", 3159.64, 1461.95],
-  ["TopMetal2", 5.48, 1391.95],
-  ["TopMetal2", 3159.64, 1391.95],
-  ["TopMetal2", 5.48, 1321.95],
-  ["TopMetal2", 3159.64, 1321.95],
-  ["TopMetal2", 5.48, 1251.95],
-  ["TopMetal2", 3159.64, 1251.95],
-  ["TopMetal2", 5.48, 1181.95],
-  ["TopMetal2", 3159.64, 1181.95],
-  ["TopMetal2", 5.48, 1111.95],
-  ["TopMetal2", 3159.64, 1111.95],
-  ["TopMetal2", 5.48, 1041.95],
-  ["TopMetal2", 3159.64, 1041.95],
-  ["TopMetal2", 5.48, 971.95],
-  ["TopMetal2", 3159.64, 971.95],
-  ["TopMetal2", 5.48, 901.95],
-  ["TopMetal2", 3159.64, 901.95],
-  ["TopMetal2", 5.48, 831.95],
-  ["TopMetal2", 3159.64, 831.95],
-  ["TopMetal2", 5.48, 761.95],
-  ["TopMetal2", 3159.64, 761.95],
-  ["TopMetal2", 5.48, 691.95],
-  ["TopMetal2", 3159.64, 691.95],
-  ["TopMetal2", 5.48, 621.95],
-  ["TopMetal2", 3159.64, 621.95],
-  ["TopMetal2", 5.48, 551.95],
-  ["TopMetal2", 3159.64, 551.95],
-  ["TopMetal2", 5.48, 481.95],
-  ["TopMetal2", 3159.64, 481.95],
-  ["TopMetal2", 5.48, 411.95],
-  ["TopMetal2", 3159.64, 411.95],
-  ["TopMetal2", 5.48, 341.95],
-  ["TopMetal2", 3159.64, 341.95],
-  ["TopMetal2", 5.48, 271.95],
-  ["TopMetal2", 3159.64, 271.95],
-  ["TopMetal2", 5.48, 201.95],
-  ["TopMetal2", 3159.64, 201.95],
-  ["TopMetal2", 5.48, 131.95],
-  ["TopMetal2", 3159.64, 131.95],
-  ["TopMetal2", 5.48, 61.95],
-  ["TopMetal2", 3159.64, 61.95],
+  ["TopMetal2", 1384.30, 1886.00],
+  ["TopMetal2", 1753.25, 1886.00],
+  ["TopMetal2", 5.48, 1866.83],
+  ["TopMetal2", 3159.64, 1866.83],
+  ["TopMetal2", 5.48, 1796.83],
+  ["TopMetal2", 3159.64, 1796.83],
+  ["TopMetal2", 5.48, 1726.83],
+  ["TopMetal2", 3159.64, 1726.83],
+  ["TopMetal2", 5.48, 1656.83],
+  ["TopMetal2", 3159.64, 1656.83],
+  ["TopMetal2", 5.48, 1586.83],
+  ["TopMetal2", 3159.64, 1586.83],
+  ["TopMetal2", 5.48, 1516.83],
+  ["TopMetal2", 3159.64, 1516.83],
+  ["TopMetal2", 5.48, 1446.83],
+  ["TopMetal2", 3159.64, 1446.83],
+  ["TopMetal2", 5.48, 1376.83],
+  ["TopMetal2", 3159.64, 1376.83],
+  ["TopMetal2", 5.48, 1306.83],
+  ["TopMetal2", 3159.64, 1306.83],
+  ["TopMetal2", 5.48, 1236.83],
+  ["TopMetal2", 3159.64, 1236.83],
+  ["TopMetal2", 5.48, 1166.83],
+  ["TopMetal2", 3159.64, 1166.83],
+  ["TopMetal2", 5.48, 1096.83],
+  ["TopMetal2", 3159.64, 1096.83],
+  ["TopMetal2", 5.48, 1026.83],
+  ["TopMetal2", 3159.64, 1026.83],
+  ["TopMetal2", 5.48, 956.83],
+  ["TopMetal2", 3159.64, 956.83],
+  ["TopMetal2", 5.48, 886.83],
+  ["TopMetal2", 3159.64, 886.83],
+  ["TopMetal2", 5.48, 816.83],
+  ["TopMetal2", 3159.64, 816.83],
+  ["TopMetal2", 5.48, 746.83],
+  ["TopMetal2", 3159.64, 746.83],
+  ["TopMetal2", 5.48, 676.83],
+  ["TopMetal2", 3159.64, 676.83],
+  ["TopMetal2", 5.48, 606.83],
+  ["TopMetal2", 3159.64, 606.83],
+  ["TopMetal2", 5.48, 536.83],
+  ["TopMetal2", 3159.64, 536.83],
+  ["TopMetal2", 5.48, 466.83],
+  ["TopMetal2", 3159.64, 466.83],
+  ["TopMetal2", 5.48, 396.83],
+  ["TopMetal2", 3159.64, 396.83],
+  ["TopMetal2", 5.48, 326.83],
+  ["TopMetal2", 3159.64, 326.83],
+  ["TopMetal2", 5.48, 256.83],
+  ["TopMetal2", 3159.64, 256.83],
+  ["TopMetal2", 5.48, 186.83],
+  ["TopMetal2", 3159.64, 186.83],
+  ["TopMetal2", 5.48, 116.83],
+  ["TopMetal2", 3159.64, 116.83],
+  ["TopMetal2", 5.48, 46.83],
+  ["TopMetal2", 3159.64, 46.83],
 ]
 sources.VSS = [
-  ["TopMetal2", 5.48, 1916.95],
-  ["TopMetal2", 3159.64, 1916.95],
-  ["TopMetal2", 5.48, 1846.95],
-  ["TopMetal2", 3159.64, 1846.95],
-  ["TopMetal2", 5.48, 1776.95],
-  ["TopMetal2", 3159.64, 1776.95],
-  ["TopMetal2", 5.48, 1706.95],
-  ["TopMetal2", 3159.64, 1706.95],
-  ["TopMetal2", 5.48, 1636.95],
-  ["TopMetal2", 3159.64, 1636.95],
-  ["TopMetal2", 5.48, 1566.95],
-  ["TopMetal2", 3159.64, 1566.95],
-  ["TopMetal2", 5.48, 1496.95],
-  ["TopMetal2", 3159.64, 1496.95],
-  ["TopMetal2", 5.48, 1426.95],
-  ["TopMetal2", 3159.64, 1426.95],
-  ["TopMetal2", 5.48, 1356.95],
-  ["TopMetal2", 3159.64, 1356.95],
-  ["TopMetal2", 5.48, 1286.95],
-  ["TopMetal2", 3159.64, 1286.95],
-  ["TopMetal2", 5.48, 1216.95],
-  ["TopMetal2", 3159.64, 1216.95],
-  ["TopMetal2", 5.48, 1146.95],
-  ["TopMetal2", 3159.64, 1146.95],
-  ["TopMetal2", 5.48, 1076.95],
-  ["TopMetal2", 3159.64, 1076.95],
-  ["TopMetal2", 5.48, 1006.95],
-  ["TopMetal2", 3159.64, 1006.95],
-  ["TopMetal2", 5.48, 936.95],
-  ["TopMetal2", 3159.64, 936.95],
-  ["TopMetal2", 5.48, 866.95],
-  ["TopMetal2", 3159.64, 866.95],
-  ["TopMetal2", 5.48, 796.95],
-  ["TopMetal2", 3159.64, 796.95],
-  ["TopMetal2", 5.48, 726.95],
-  ["TopMetal2", 3159.64, 726.95],
-  ["TopMetal2", 5.48, 656.95],
-  ["TopMetal2", 3159.64, 656.95],
-  ["TopMetal2", 5.48, 586.95],
-  ["TopMetal2", 3159.64, 586.95],
-  ["TopMetal2", 5.48, 516.95],
-  ["TopMetal2", 3159.64, 516.95],
-  ["TopMetal2", 5.48, 446.95],
-  ["TopMetal2", 3159.64, 446.95],
-  ["TopMetal2", 5.48, 376.95],
-  ["TopMetal2", 3159.64, 376.95],
-  ["TopMetal2", 5.48, 306.95],
-  ["TopMetal2", 3159.64, 306.95],
-  ["TopMetal2", 5.48, 236.95],
-  ["TopMetal2", 3159.64, 236.95],
-  ["TopMetal2", 5.48, 166.95],
-  ["TopMetal2", 3159.64, 166.95],
-  ["TopMetal2", 5.48, 96.95],
-  ["TopMetal2", 3159.64, 96.95],
-  ["TopMetal2", 5.48, 26.95],
-  ["TopMetal2", 3159.64, 26.95],
+  ["TopMetal2", 5.48, 1901.83],
+  ["TopMetal2", 3159.64, 1901.83],
+  ["TopMetal2", 5.48, 1831.83],
+  ["TopMetal2", 3159.64, 1831.83],
+  ["TopMetal2", 5.48, 1761.83],
+  ["TopMetal2", 3159.64, 1761.83],
+  ["TopMetal2", 5.48, 1691.83],
+  ["TopMetal2", 3159.64, 1691.83],
+  ["TopMetal2", 5.48, 1621.83],
+  ["TopMetal2", 3159.64, 1621.83],
+  ["TopMetal2", 5.48, 1551.83],
+  ["TopMetal2", 3159.64, 1551.83],
+  ["TopMetal2", 5.48, 1481.83],
+  ["TopMetal2", 3159.64, 1481.83],
+  ["TopMetal2", 5.48, 1411.83],
+  ["TopMetal2", 3159.64, 1411.83],
+  ["TopMetal2", 5.48, 1341.83],
+  ["TopMetal2", 3159.64, 1341.83],
+  ["TopMetal2", 5.48, 1271.83],
+  ["TopMetal2", 3159.64, 1271.83],
+  ["TopMetal2", 5.48, 1201.83],
+  ["TopMetal2", 3159.64, 1201.83],
+  ["TopMetal2", 5.48, 1131.83],
+  ["TopMetal2", 3159.64, 1131.83],
+  ["TopMetal2", 5.48, 1061.83],
+  ["TopMetal2", 3159.64, 1061.83],
+  ["TopMetal2", 5.48, 991.83],
+  ["TopMetal2", 3159.64, 991.83],
+  ["TopMetal2", 5.48, 921.83],
+  ["TopMetal2", 3159.64, 921.83],
+  ["TopMetal2", 5.48, 851.83],
+  ["TopMetal2", 3159.64, 851.83],
+  ["TopMetal2", 5.48, 781.83],
+  ["TopMetal2", 3159.64, 781.83],
+  ["TopMetal2", 5.48, 711.83],
+  ["TopMetal2", 3159.64, 711.83],
+  ["TopMetal2", 5.48, 641.83],
+  ["TopMetal2", 3159.64, 641.83],
+  ["TopMetal2", 5.48, 571.83],
+  ["TopMetal2", 3159.64, 571.83],
+  ["TopMetal2", 5.48, 501.83],
+  ["TopMetal2", 3159.64, 501.83],
+  ["TopMetal2", 5.48, 431.83],
+  ["TopMetal2", 3159.64, 431.83],
+  ["TopMetal2", 5.48, 361.83],
+  ["TopMetal2", 3159.64, 361.83],
+  ["TopMetal2", 5.48, 291.83],
+  ["TopMetal2", 3159.64, 291.83],
+  ["TopMetal2", 5.48, 221.83],
+  ["TopMetal2", 3159.64, 221.83],
+  ["TopMetal2", 5.48, 151.83],
+  ["TopMetal2", 3159.64, 151.83],
+  ["TopMetal2", 5.48, 81.83],
+  ["TopMetal2", 3159.64, 81.83],
+  ["TopMetal2", 5.48, 11.83],
+  ["TopMetal2", 3159.64, 11.83],
 ]
 
 # ----------------------------------------------------------------------------
