@@ -276,35 +276,37 @@ except = [
   "u_registers.blank_set_q*",
   "u_edge_detector.blank_q*",
   # cells removed by the stage, written from its eco_removed.txt
-  "_07408_", "_08679_", "_08680_", "_08740_", "_08741_", "_08742_",
-  "_08748_", "_08755_", "_08756_", "_08763_", "_08764_", "_08776_",
-  "_08778_", "_08784_", "_08785_", "_08797_", "_08798_", "_08851_",
-  "_08853_", "_08857_", "_08858_", "_08861_", "_08862_", "_08868_",
-  "_08869_", "_08870_", "_08871_", "_08881_", "_08882_", "_08944_",
-  "_08946_", "_08948_", "_08949_", "_08956_", "_08957_", "_08958_",
-  "_08959_", "_08962_", "_08963_", "_08964_", "_08969_", "_08978_",
-  "_08979_", "_08986_", "_08987_", "_08988_", "_08989_", "_08998_",
-  "_08999_", "_09006_", "_09007_", "_09008_", "_09009_", "_09015_",
-  "_09016_", "_09017_", "_09018_", "_09019_", "_09020_", "_09023_",
-  "_09024_", "_09040_", "_09041_", "_09048_", "_09049_", "_09050_",
-  "_09051_", "_09058_", "_09059_", "_09060_", "_09062_", "_09063_",
-  "_09064_", "_09069_", "_09070_", "_09075_", "_09076_", "_09079_",
-  "_09081_", "_09099_", "_09101_", "_09108_", "_09109_", "_09114_",
-  "_09115_", "_09118_", "_09119_", "_09121_", "_09122_", "_09123_",
-  "_09124_", "_09137_", "_09138_", "_09146_", "_09147_", "_09152_",
-  "_09153_", "_09156_", "_09157_", "_09161_", "_09162_", "_09165_",
-  "_09166_", "_09167_", "_09168_", "_09169_", "_09170_", "_09179_",
-  "_09180_", "_09183_", "_09184_", "_09185_", "_09186_", "_10842_",
-  "_11160_", "_11161_", "_11162_", "_11163_", "_11164_", "_11168_",
-  "_11172_", "_11177_", "_11178_", "_11179_", "_11181_", "_11183_",
-  "_11185_", "_11192_", "_11195_", "_11203_", "_11207_", "_11208_",
-  "_11209_", "_11210_", "_11214_", "_11215_", "_11216_", "_11218_",
-  "_11219_", "_11222_", "_11226_", "_13064_", "_13125_", "_13128_",
-  "_13135_", "_13140_", "_13143_", "_13144_", "_13145_", "_13148_",
-  "fanout4226", "rebuffer1596", "rebuffer1598", "rebuffer1599", "rebuffer1600", "rebuffer1601",
-  "rebuffer1602", "rebuffer1605", "rebuffer1606", "rebuffer1607", "rebuffer1608", "rebuffer1609",
-  "rebuffer1611", "rebuffer1613", "rebuffer1615", "rebuffer1616", "rebuffer1617", "rebuffer2366",
-  "rebuffer3909", "rebuffer3950", "rebuffer4072", "rebuffer4102", "rebuffer4106", "remap3422",
+  "_08104_", "_08614_", "_08615_", "_08677_", "_08678_", "_08699_",
+  "_08703_", "_08710_", "_08711_", "_08724_", "_08725_", "_08735_",
+  "_08736_", "_08748_", "_08752_", "_08753_", "_08756_", "_08757_",
+  "_08758_", "_08759_", "_08760_", "_08761_", "_08762_", "_08763_",
+  "_08813_", "_08814_", "_08824_", "_08825_", "_08826_", "_08827_",
+  "_08828_", "_08829_", "_08832_", "_08834_", "_08844_", "_08845_",
+  "_08846_", "_08847_", "_08850_", "_08851_", "_08852_", "_08853_",
+  "_08864_", "_08865_", "_08870_", "_08871_", "_08872_", "_08873_",
+  "_08875_", "_08876_", "_08881_", "_08882_", "_08901_", "_08902_",
+  "_08919_", "_08920_", "_08922_", "_08923_", "_08941_", "_08943_",
+  "_08944_", "_08945_", "_08947_", "_08948_", "_08955_", "_08956_",
+  "_08961_", "_08962_", "_08966_", "_08967_", "_08970_", "_08971_",
+  "_08972_", "_08973_", "_08976_", "_08977_", "_08980_", "_08981_",
+  "_08985_", "_08986_", "_08987_", "_08988_", "_08989_", "_08990_",
+  "_08993_", "_08994_", "_08995_", "_08996_", "_08997_", "_08998_",
+  "_08999_", "_09000_", "_09006_", "_09007_", "_09010_", "_09011_",
+  "_09012_", "_09013_", "_09014_", "_09015_", "_09018_", "_09019_",
+  "_09022_", "_09023_", "_09024_", "_09025_", "_09028_", "_09029_",
+  "_09030_", "_09031_", "_09032_", "_09033_", "_09034_", "_09035_",
+  "_09036_", "_09037_", "_09040_", "_09041_", "_09047_", "_09048_",
+  "_11038_", "_11040_", "_11041_", "_11042_", "_11044_", "_11046_",
+  "_11050_", "_11058_", "_11059_", "_11060_", "_11062_", "_11063_",
+  "_11064_", "_11065_", "_11066_", "_11069_", "_11072_", "_11077_",
+  "_11081_", "_11085_", "_11087_", "_11088_", "_11094_", "_11095_",
+  "_11096_", "_11097_", "_11099_", "_11100_", "_11101_", "_11102_",
+  "_11103_", "_11104_", "_11105_", "_11106_", "_11107_", "_13102_",
+  "_13105_", "_13108_", "_13113_", "_13118_", "_13123_", "_13126_",
+  "fanout3475", "fanout4691", "fanout4720", "rebuffer1640", "rebuffer1642", "rebuffer1643",
+  "rebuffer1645", "rebuffer1646", "rebuffer1647", "rebuffer1648", "rebuffer1650", "rebuffer1651",
+  "rebuffer1656", "rebuffer1657", "rebuffer1658", "rebuffer1659", "rebuffer3627", "rebuffer4355",
+  "rebuffer4356", "rebuffer4357", "rebuffer4358", "rebuffer4359", "rebuffer4360", "remap3729",
   # end of cells removed by the stage
 ]
 
