@@ -318,12 +318,20 @@ def main():
 
     # Signals that the database already carries, by structure and, where the
     # values tell the function apart, by function. A driver that is not a
-    # buffer is preferred.
+    # buffer is preferred, and so is an input port's own buffer: every input
+    # port meets one buffer and nothing else, so a new gate reads the
+    # buffer's output, never the port's net.
+    def port_buffer(inst):
+        if not is_buffer(layout.cells[inst]):
+            return False
+        driver = layout.drivers.get(layout.pins[inst]["A"])
+        return driver is not None and driver[0] == ""
+
     by_structure = {}
     by_function = {}
     for net, (inst, pin) in layout.drivers.items():
         reference = ("port", pin) if inst == "" else ("pin", inst, pin)
-        root = inst == "" or not is_buffer(layout.cells[inst])
+        root = inst != "" and (not is_buffer(layout.cells[inst]) or port_buffer(inst))
         structure = placed.of(net)[0]
         if structure not in by_structure or root:
             by_structure[structure] = reference
