@@ -156,7 +156,7 @@ $(ECO_REGISTERS): $(ECO_DIR)/cone_patch.tcl
 .PHONY: eco-checks eco-check-floorplan eco-scan-shift eco-flat-timing eco-clock-tree eco-antenna-strict
 
 eco-checks: eco-check-floorplan eco-scan-shift eco-flat-timing eco-clock-tree eco-antenna-strict test-eco-frozen-list \
-            test-eco-port-net test-eco-locked-cells
+            test-eco-port-net test-eco-port-input test-eco-locked-cells
 
 eco-check-floorplan: $(ECO_DIR)/6_final.odb
 	@mkdir -p $(ECO_CHECKS)
@@ -222,7 +222,7 @@ eco_stage_in = $(call backend_env,$(ECO_LEVEL)) LEVEL_BUILD=$(1) ECO_START_DIR=$
 
 ECO_GUARD_TIME_LIMIT := 600
 
-.PHONY: test-eco-port-net test-eco-locked-cells
+.PHONY: test-eco-port-net test-eco-port-input test-eco-locked-cells
 
 # The first new flop keeps one clock peer, and the patch moves that peer's
 # clock pin onto the net of the map_valid output. That net has a driver and
@@ -237,6 +237,22 @@ test-eco-port-net: $(ECO_DIR)/6_final.odb
 	  $(ECO_GUARDS)/port_net/eco.log \
 	  || { echo "eco port net: the stage did not refuse the port net, see $(ECO_GUARDS)/port_net/eco.log"; exit 1; }
 	@echo "eco port net: refused the map_valid net for $$(cat $(ECO_GUARDS)/port_net/flop.txt)/CLK"
+
+# The first new gate input of the patch is pointed at the sample_valid
+# port itself, as the cone patch did before it preferred each input port's
+# own buffer; the stage must refuse it.
+test-eco-port-input: $(ECO_DIR)/6_final.odb
+	@rm -rf $(ECO_GUARDS)/port_input && mkdir -p $(ECO_GUARDS)/port_input
+	@awk '!done && /^eco_connect / { match($$0, /^eco_connect [^ ]+ [^ ]+ /); $$0 = substr($$0, 1, RLENGTH) "{{port} {sample_valid}}"; done = 1 } { print }' $(ECO_DIR)/cone_patch.tcl \
+	  > $(ECO_GUARDS)/port_input/cone_patch.tcl
+	@grep -q '^eco_connect .* {{port} {sample_valid}}$$' $(ECO_GUARDS)/port_input/cone_patch.tcl \
+	  || { echo "eco port input: the patch has no new gate input to point at the port"; exit 1; }
+	@! ( $(call eco_stage_in,$(ECO_GUARDS)/port_input) ) \
+	  || { echo "eco port input: the stage passed with a gate on the sample_valid port net, see $(ECO_GUARDS)/port_input/eco.log"; exit 1; }
+	@grep -qE "^FLOW-ERROR the patch joins [^ ]+ to the net of input port sample_valid, ahead of its buffer" \
+	  $(ECO_GUARDS)/port_input/eco.log \
+	  || { echo "eco port input: the stage did not refuse the port net, see $(ECO_GUARDS)/port_input/eco.log"; exit 1; }
+	@echo "eco port input: refused a new gate input on the sample_valid port net"
 
 # The placer leaves locked cells where they are, so no input database can
 # make this guard act. The real cone patch is run with the cells that
@@ -283,7 +299,7 @@ eco-checks-signoff-rc:
 SIGNOFF_RUNS += $(ECO_LEVEL)_eco
 
 ECO_OWN_CHECKS            := eco-check-floorplan eco-scan-shift eco-flat-timing eco-clock-tree eco-antenna-strict \
-                             test-eco-frozen-list test-eco-port-net test-eco-locked-cells
+                             test-eco-frozen-list test-eco-port-net test-eco-port-input test-eco-locked-cells
 ECO_OWN_CHECKS_SIGNOFF_RC := eco-checks-signoff-rc
 
 .PHONY: signoff-$(ECO_LEVEL)_eco own-checks-eco own-checks-eco-signoff-rc

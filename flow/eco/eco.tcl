@@ -138,13 +138,27 @@ proc eco_add_gate {name master} {
   lappend ::new_cells $inst
 }
 
+# Every input port meets its own buffer and nothing else (sign-off's
+# port_buffers rule), so no new or rewired cell input may read an input
+# port's net.
+proc refuse_input_port_net {name pin net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      stage_failed "the patch joins $name/$pin to the net of input port [$bterm getName], ahead of its buffer"
+    }
+  }
+}
+
 proc eco_connect {name pin reference} {
-  [[find_inst $name] findITerm $pin] connect [reference_net $reference]
+  set net [reference_net $reference]
+  refuse_input_port_net $name $pin $net
+  [[find_inst $name] findITerm $pin] connect $net
 }
 
 proc eco_rewire {name pin reference} {
   set iterm [[find_inst $name] findITerm $pin]
   set net [reference_net $reference]
+  refuse_input_port_net $name $pin $net
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     $iterm disconnect
