@@ -356,3 +356,10 @@ include scripts/budgets.mk
 include scripts/handoff.mk
 include flow/eco.mk
 include scripts/compare.mk
+
+# Placed utilization of the partition's two bands (BAND_DEF names another
+# placed DEF, such as an earlier release's)
+.PHONY: band-utilization
+band-utilization: $(BUILD)/rap_group/3_place.odb
+	@TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" DEF=$(or $(BAND_DEF),$(BUILD)/rap_group/3_place.def) \
+	  openroad -no_init -no_splash -exit scripts/band_utilization.tcl | grep -v '^\[\|^OpenROAD\|^Features\|^This program\|^license'
