@@ -43,8 +43,34 @@ proc band_order {flops downwards} {
   return $ordered
 }
 
+# Whether a net reaches a hardened partition's pin, directly or through one
+# buffer (a pin mouth's)
+proc reaches_partition_pin {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} {
+      return 1
+    }
+    set output [[$iterm getInst] findITerm X]
+    if {[string match sg13g2_buf_* [$master getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+      foreach load [[$output getNet] getITerms] {
+        if {[$load isInputSignal] && [[[$load getInst] getMaster] isBlock]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
 # A chain must not end on a synchronizer's first stage, nor on a flop whose
-# output already drives a port.
+# output already drives a port, nor on one that drives a partition's pin:
+# the chain's last hop runs to the scan output port at the die's edge, and
+# that wire would load a register whose delay to the partition is budgeted
+# (a broadcast copy's register once took 108 fF and 0.5 ns more that way).
 proc fit_to_end {inst} {
   foreach pattern $::synchronizer_first_stages {
     if {[string match $pattern [$inst getName]]} {
@@ -53,6 +79,9 @@ proc fit_to_end {inst} {
   }
   set net [[$inst findITerm Q] getNet]
   if {$net ne "NULL" && [llength [$net getBTerms]] > 0} {
+    return 0
+  }
+  if {$net ne "NULL" && [reaches_partition_pin $net]} {
     return 0
   }
   return 1
