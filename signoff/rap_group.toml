@@ -4,7 +4,7 @@
 
 include  = "signoff/rap_group.limits.toml"
 design   = "designs/rap_group.json"
-patience = 2
+patience = 4
 
 [files]
 synth = "build/rap_group/synth.v"
