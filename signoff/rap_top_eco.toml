@@ -291,22 +291,22 @@ except = [
   "_08972_", "_08973_", "_08976_", "_08977_", "_08980_", "_08981_",
   "_08985_", "_08986_", "_08987_", "_08988_", "_08989_", "_08990_",
   "_08993_", "_08994_", "_08995_", "_08996_", "_08997_", "_08998_",
-  "_08999_", "_09000_", "_09006_", "_09007_", "_09010_", "_09011_",
-  "_09012_", "_09013_", "_09014_", "_09015_", "_09018_", "_09019_",
-  "_09022_", "_09023_", "_09024_", "_09025_", "_09028_", "_09029_",
-  "_09030_", "_09031_", "_09032_", "_09033_", "_09034_", "_09035_",
-  "_09036_", "_09037_", "_09040_", "_09041_", "_09047_", "_09048_",
-  "_11038_", "_11040_", "_11041_", "_11042_", "_11044_", "_11046_",
-  "_11050_", "_11058_", "_11059_", "_11060_", "_11062_", "_11063_",
-  "_11064_", "_11065_", "_11066_", "_11069_", "_11072_", "_11077_",
-  "_11081_", "_11085_", "_11087_", "_11088_", "_11094_", "_11095_",
-  "_11096_", "_11097_", "_11099_", "_11100_", "_11101_", "_11102_",
-  "_11103_", "_11104_", "_11105_", "_11106_", "_11107_", "_13102_",
-  "_13105_", "_13108_", "_13113_", "_13118_", "_13123_", "_13126_",
-  "fanout3475", "fanout4691", "fanout4720", "rebuffer1640", "rebuffer1642", "rebuffer1643",
-  "rebuffer1645", "rebuffer1646", "rebuffer1647", "rebuffer1648", "rebuffer1650", "rebuffer1651",
-  "rebuffer1656", "rebuffer1657", "rebuffer1658", "rebuffer1659", "rebuffer3627", "rebuffer4355",
-  "rebuffer4356", "rebuffer4357", "rebuffer4358", "rebuffer4359", "rebuffer4360", "remap3729",
+  "_08999_", "_09006_", "_09007_", "_09010_", "_09011_", "_09012_",
+  "_09013_", "_09014_", "_09015_", "_09018_", "_09019_", "_09022_",
+  "_09023_", "_09024_", "_09025_", "_09028_", "_09029_", "_09030_",
+  "_09031_", "_09032_", "_09033_", "_09034_", "_09035_", "_09036_",
+  "_09037_", "_09040_", "_09041_", "_09047_", "_09048_", "_11038_",
+  "_11040_", "_11041_", "_11042_", "_11044_", "_11046_", "_11050_",
+  "_11058_", "_11059_", "_11060_", "_11062_", "_11063_", "_11064_",
+  "_11065_", "_11066_", "_11069_", "_11072_", "_11077_", "_11081_",
+  "_11085_", "_11087_", "_11088_", "_11094_", "_11095_", "_11096_",
+  "_11097_", "_11099_", "_11100_", "_11101_", "_11102_", "_11103_",
+  "_11104_", "_11105_", "_11106_", "_11107_", "_13102_", "_13105_",
+  "_13108_", "_13113_", "_13118_", "_13123_", "_13126_", "fanout3476",
+  "rebuffer1640", "rebuffer1642", "rebuffer1643", "rebuffer1645", "rebuffer1646", "rebuffer1647",
+  "rebuffer1648", "rebuffer1650", "rebuffer1656", "rebuffer1657", "rebuffer1658", "rebuffer1659",
+  "rebuffer3628", "rebuffer4405", "rebuffer4406", "rebuffer4407", "rebuffer4408", "rebuffer4409",
+  "rebuffer4410", "rebuffer4530", "remap3730",
   # end of cells removed by the stage
 ]
 
