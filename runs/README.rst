@@ -64,10 +64,15 @@ Run  Level      Stage reached         WNS (ns)   TNS (ns)   Hold      Overflow  
 22   rap_group  release 1.2, PASS     +0.425     0.000      +0.071    -         0      324,914
 22   rap_top    release 1.2, PASS     +1.326     0.000      +0.123    -         0      189,969
 22   rap_top    ECO, 1.2, PASS        +1.116     0.000      +0.078    -         0      193,399
+23   rap_group  global route, 1.3     +0.751     0.000      +0.101    7         -      -
+23   rap_group  recorded, 1.3, PASS   +0.371     0.000      +0.050    7         0      321,483
+23   rap_top    recorded, 1.3, PASS   +1.232     0.000      +0.110    0         0      190,020
+23   rap_top    ECO, 1.3, PASS        +0.784     0.000      +0.043    -         0      193,330
+23   both       flat, sign-off RC     +0.370     0.000      +0.038    -         -      -
 ===  =========  ====================  =========  =========  ========  ========  =====  ==============
 
 ``signoff.csv`` in this folder is generated: ``signoff run
 signoff/rap_group.toml --record``, ``signoff run signoff/rap_top.toml
 --record`` and ``signoff run signoff/rap_top_eco.toml --record`` wrote it,
-last in run 21, and each later whole run holds its main figures to within
+last in run 23, and each later whole run holds its main figures to within
 2% of it. It is rewritten only by another recorded run.
