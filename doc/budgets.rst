@@ -18,6 +18,18 @@ top was measured, and two more when the top placed a buffer at the mouth of
 every partition pin (section 4). They are checked here against the routed top
 of 3,165.12 x 1,946.70 um (``make budgets`` in run 17, commit 2077600).
 
+Release 1.3 rebuilt the top at 3,165.12 x 1,916.46 um around a partition four
+rows lower, and ``make budgets`` measured every budget again on it, on
+sign-off's extraction (run 23, commit 903c4b3). The budgets themselves did not
+change. Both sides meet every one at both corners and in both modes: the
+worst setup margin is +0.166 ns on the top's side (``bc_*``, shift, slow)
+and +0.950 ns on the partition's (``scan_out``), the worst hold margin
++0.134 ns on the top's side (``scan_in``, fast) and +0.114 ns on the
+partition's, and every one of the 1,824 pin loads and slews is within the
+partition's, with a least slew margin of +0.007 ns (``clk``, fast) and a
+worst load of 0.011 pF. The measured tables of sections 1 to 7 below are
+still those of run 17; ``build/budgets/budgets.txt`` holds run 23's.
+
 1. Convention
 =============
 

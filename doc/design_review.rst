@@ -186,3 +186,46 @@ and ``+test=swap`` cover it. Every partition pin of release 1.2 is compared
 with release 1.1's partition RTL on every clock edge over every bench run
 (test plan, section 8), so a gate that loses a load shows at the pins even
 where the bench's model would not.
+
+6. Outline review (release 1.3)
+===============================
+
+Release 1.3 sizes the partition's outline again from release 1.2's netlist
+at the start utilization of 52% and rebuilds the top around it, with the
+function unchanged (Rakaposhi-RAP specification, section 7). Its plan was
+reviewed before the floorplan was changed. The cases that showed a fault
+are listed below; run 23 holds the figures.
+
+====  ==============================================  ========  ==============================================  ==========================================
+Case  Failing case                                    Severity  Fix                                             Covered by
+====  ==============================================  ========  ==============================================  ==========================================
+A1    Four rows out leave only about 10,000 um2       medium    Keep-outs and band heights are decided from a   The trial global route's overflow by area
+      for keep-outs within the check's 1 point, so              trial global route first; the outline is then   (``grt_overflow.txt``) and the floorplan
+      a congestion fix found later would not fit                derived at 52% with them in place. The trial    check on the final outline: 51.9% at the
+                                                                route was within the limit everywhere, so no    start; release 1.2's taller core (49.5%)
+                                                                keep-out beyond the halos was added             is refused (``test-floorplan-check``)
+A2    The cut falls on the pin-edge band, while       medium    The global-route stage reports overflow for     ``grt_overflow.txt`` of each build, after
+      congestion was watched beside the east                    each band, the column channel and beside both   the first route and after repair; release
+      column only                                               SRAM columns, after the first route and after   1.2's report binned in the same areas
+                                                                repair, and stops when any is over its limit    (run 23)
+A3    The clock trunk to each partition shortens      low       The plan gives 15.12 um for all four copies     Flat clock report over every sink on
+      by 15.12 um, not 30 um                                                                                    sign-off's extraction, before and after
+                                                                                                                (run 23)
+A4    The released top's die area was tied to the     low       The ECO's configuration includes the top's      Sign-off of ``rap_top_eco`` with the new
+      ECO's goals, so a top left at release 1.2's               locked limits, whose die-area goal is now at    goal (run 23)
+      height would pass its sign-off                            most 6,114,000 um2
+A5    The top's 0.3 mW repair allowance assumed       low       The allowance is measured on the rebuilt top:   Sign-off's power check on the rebuilt and
+      unchanged budgets and mouth buffers                       the power of the top's own cells, its repair    the changed top, with
+                                                                and hold buffers apart, before and after        ``scripts/power_breakdown.py`` (run 23)
+====  ==============================================  ========  ==============================================  ==========================================
+
+Two faults were met while the top was rebuilt, and each has its own test.
+The ECO's cone patch had let a new gate read the ``sample_valid`` port's net
+ahead of its buffer, which sign-off's port buffer rule refused; the patch
+now reads an input port through its own buffer, and the stage refuses any
+new or rewired input on an input port's net (``test-eco-port-input``). A
+top scan chain had ended on a broadcast copy register, whose hop to the scan
+output port at the die's west edge put 108 fF on it and left the top short
+of the ``cfg_*`` budget; no chain now ends on a flop that drives a
+partition pin, and ``make budgets`` holds both sides of every budget.
+

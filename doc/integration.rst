@@ -7,7 +7,7 @@ Rakaposhi-RAP integration notes
 ===============================
 
 Rakaposhi-RAP is handed to chip integration as one block, ``rap_top``
-(3,165.12 x 1,946.70 um), with four placed copies of the hardened partition
+(3,165.12 x 1,916.46 um), with four placed copies of the hardened partition
 ``rap_group`` inside it. The block is timed, routed and signed off with its
 partitions in place, so the chip sees only the top's pins, its views and its
 supply straps.
@@ -86,17 +86,18 @@ was built and timed with that drive. The chip must drive ``clk`` at least as
 strongly. The tree was timed with a slew of 0.054 ns at its first buffer at
 the slow corner (run 15); a slower edge delays the whole tree alike.
 The insertion delay from ``clk`` to the block's flops and SRAM clock pins is
-given below for the top that release 1.2 hands off, over all 10,365 sinks
+given below for the top that release 1.3 hands off, over all 10,365 sinks
 with the ECO's 32 flops, with the mean of each sink's early and late
 arrival, the latest late arrival and the spread of the means (flat clock
-report on sign-off's extraction, run 21). Release 1.1's top gave 3.062 and
-1.344 ns with 0.269 and 0.145 ns of skew (run 20).
+report on sign-off's extraction, run 23). Release 1.2's top gave 3.163 and
+1.365 ns with 0.240 and 0.133 ns of skew (run 21), release 1.1's 3.062 and
+1.344 ns with 0.269 and 0.145 ns (run 20).
 
 =============  ===============  ===============  ===========
 Corner         Mean             Latest           Skew
 =============  ===============  ===============  ===========
-Slow           2.904 ns         3.163 ns         0.240 ns
-Fast           1.263 ns         1.365 ns         0.133 ns
+Slow           2.954 ns         3.241 ns         0.228 ns
+Fast           1.280 ns         1.435 ns         0.142 ns
 =============  ===============  ===============  ===========
 
 The port budgets of section 2.5 count from the mean clock arrival at the
@@ -135,7 +136,7 @@ The block's supply pins are its TopMetal2 straps. Straps of VDD and VSS,
 apart. The chip's grid must land on both ends of every full-width strap, at
 x = 5.48 and 3,159.64 um. Those 112 points are the sources of sign-off's
 static IR-drop analysis. The drop within the block, partitions included,
-is at most 0.191% per rail (run 21), against 3% for the block and the chip's grid
+is at most 0.189% per rail (run 23), against 3% for the block and the chip's grid
 together (Rakaposhi-RAP specification, section 8). The block has no other
 supply, and no I/O cells.
 
@@ -268,15 +269,18 @@ Every copy is placed with its pin edge facing the spine: the south row in
 R0, the north row mirrored about the x axis (MX). Mirroring keeps each pin's
 x, so the one pin set serves every placement. Other orientations are not
 supported, since the pin edge would then face a partition or the die edge.
-The copies' lower left corners stand at x = 40.32 and 1,620.00 um, at
-y = 7.56 um for the south row and y = 1,024.38 um for the north row, whose
-own origin falls at y = 1,901.34 um after mirroring. A 39.84 um channel
+Since release 1.3 the partition is 1,539.84 x 861.84 um. The copies' lower
+left corners stand at x = 40.32 and 1,620.00 um, at y = 7.56 um for the
+south row and y = 1,009.26 um for the north row, whose own origin falls at
+y = 1,871.10 um after mirroring. A 39.84 um channel
 lies between the columns and a 139.86 um spine between the rows, all on the row
 grid of 0.48 x 3.78 um.
 
-The partition's pins all lie on its north edge (in R0), on Metal2 and
-Metal4 in alternation at a 1.92 um pitch, in groups by interface. ``clk``
-stands at the middle of the edge. West of it lie the configuration,
+The partition's pins all lie on its north edge (in R0), at y = 861.84 um
+since release 1.3 (876.96 um before), on Metal2 and Metal4 in alternation at
+a 1.92 um pitch, in groups by interface. Each pin keeps its x and its place
+in the order, since the width did not change. ``clk`` stands at the middle
+of the edge, at x = 769.92 um. West of it lie the configuration,
 broadcast and reset pins; east of it the dump pins and then the test pins.
 The abstract obstructs Metal1 to Metal5 over the whole outline except
 windows at the signal pins, and TopMetal1 except the partition's supply
@@ -359,3 +363,31 @@ it absorbs the added latency. The Liberty views hold no power. Each
 partition draws 15.81 mW on the dwell workload at the typical corner
 (17.86 mW in release 1.1), and the block with its four partitions 72.39 mW
 (80.56 mW), as sign-off's power check gives them (run 21).
+
+5.2 Partition views of release 1.3
+----------------------------------
+
+Release 1.3 rebuilt the partition with release 1.2's RTL in an outline four
+rows lower, 1,539.84 x 861.84 um, derived from its cells at 52% (Rakaposhi-RAP
+specification, section 7.1). Its abstract changes in height only: every
+signal pin keeps its name, layer, x and order, and stands at y = 861.84 um
+on the north edge. The top was rebuilt around it at 3,165.12 x 1,916.46 um,
+with the copies at the origins of section 4, and its budgets, mouth buffers
+and feed points were derived again (``make budgets``, run 23). Each SRAM's
+read capture registers now stand across the halo from its data-out pins,
+which lengthens the partition's clock tree a little; its views give the
+clock latency listed below, from the ``clk`` pin at an input slew of
+0.097 ns, read from the clock tree arcs of each view (run 23).
+
+=========  ====================  ====================
+Corner     Release 1.2           Release 1.3
+=========  ====================  ====================
+Slow       1.033 to 1.235 ns     1.119 to 1.301 ns
+Typical    0.677 to 0.808 ns     0.744 to 0.892 ns
+Fast       0.467 to 0.556 ns     0.521 to 0.641 ns
+=========  ====================  ====================
+
+The release 1.2 column is read from run 22's views in the same way, 1 ps
+off the table of section 5.1 at the slow corner. Each partition draws
+15.83 mW on the dwell workload at the typical corner, and the block with
+its four partitions 72.47 mW (sign-off's power check, run 23).

@@ -372,20 +372,33 @@ closed gate is still cleared by a reset.
 7.1 Partition
 -------------
 
-The partition's outline follows from its first synthesis at the start
+The partition's outline follows from its synthesized cells at the start
 utilization of 52%, where utilization is the standard cells' area over the
-core less the macros and 28 um halos. The synthesized cell area of 266,419
-um2 needs a placeable core of 517,201 um2. With the two macro columns, whose
-widths are fixed by the macros, this gives the outline listed below.
+core less the macros and 28 um halos. The width is set by the two SRAM
+columns and the 60 um channel between them, so the core's height follows
+the cells, and the band along the pin edge is sized from its own cells at
+52%. Release 1.0 froze the outline from its first synthesis (266,419 um2 of
+cells in 1,539.84 x 876.96 um). Release 1.2's clock gating took 10,000 um2
+of hold multiplexers out, so release 1.3 derives the outline again from
+release 1.2's netlist, with the floorplan's own sizing: 256,248 um2 of
+synthesized cells need a placeable core of 494,064 um2, and the core is four
+rows (15.12 um) lower. A trial global route of the derived outline was
+within the flow's overflow limit in each band and beside both SRAM columns,
+so no keep-out beyond the halos was added (run 23). The values are listed
+below.
 
 =========================  =================================
 Quantity                   Value
 =========================  =================================
-Die                        1,539.84 x 876.96 um (1.76:1)
-Core                       1,530.24 x 869.40 um
-Placeable core             517,201 um2
-Start utilization          51.5%
-Pins                       125, all on the north edge
+Die                        1,539.84 x 861.84 um (1.79:1),
+                           1,327,097 um2
+Core                       1,530.24 x 854.28 um
+Placeable core             494,064 um2
+Start utilization          51.9% (pin-edge band 51.2%, middle
+                           band 52.5%)
+Pins                       125, all on the north edge at
+                           y = 861.84 um, each at release
+                           1.0's x
 =========================  =================================
 
 The SRAMs are strips with their pins on one long edge, blocking Metal1 to
@@ -398,24 +411,32 @@ side. The band along the pin edge holds the input register, the weight store
 and the beamformer; the middle band holds the corner-turn control, the
 compressor, the power stage and the integrator. During global placement each
 unit is held to its band, so that no datapath crosses a macro stack. Over the
-macros only Metal5 is free for signals.
+macros only Metal5 is free for signals. Each SRAM's read capture registers
+(the corner turn's and the integrator's read data registers and the weight
+store's three slots) are placed across the halo from the SRAM's data-out
+pins, each at its pin's x, before scan stitching and legalization, since an
+SRAM's read takes 6.79 ns of the 8.51 ns period at the slow corner.
 
 7.2 Top
 -------
 
-The top's outline is sized from the partition's and is listed below.
+The top's outline is sized from the partition's and is listed below. Its
+height follows the partition's: release 1.3's top is 30.24 um lower than
+release 1.2's (3,165.12 x 1,946.70 um), and the spine and the north row
+stand 15.12 um lower, so each partition's clock pin does too.
 
 =========================  =================================
 Quantity                   Value
 =========================  =================================
-Die                        3,165.12 x 1,946.70 um (1.63:1)
+Die                        3,165.12 x 1,916.46 um (1.65:1),
+                           6,065,826 um2
 West margin                40.32 um (clock trunk)
 Channel between columns    39.84 um
 Spine                      139.86 um
 North margin               45.36 um (map registers, pins)
 South, east margins        7.56 um, 5.28 um (no signals)
 Partition origins          (40.32, 7.56) and (1,620.00, 7.56) in R0;
-                           (40.32, 1,024.38) and (1,620.00, 1,024.38)
+                           (40.32, 1,009.26) and (1,620.00, 1,009.26)
                            in MX
 =========================  =================================
 
