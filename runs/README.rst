@@ -69,6 +69,9 @@ Run  Level      Stage reached         WNS (ns)   TNS (ns)   Hold      Overflow  
 23   rap_top    recorded, 1.3, PASS   +1.232     0.000      +0.110    0         0      190,020
 23   rap_top    ECO, 1.3, PASS        +0.784     0.000      +0.043    -         0      193,330
 23   both       flat, sign-off RC     +0.370     0.000      +0.038    -         -      -
+24   rap_group  release 1.3, PASS     +0.371     0.000      +0.050    7         0      321,483
+24   rap_top    release 1.3, PASS     +1.232     0.000      +0.110    0         0      190,020
+24   rap_top    ECO, 1.3, PASS        +0.784     0.000      +0.043    -         0      193,330
 ===  =========  ====================  =========  =========  ========  ========  =====  ==============
 
 ``signoff.csv`` in this folder is generated: ``signoff run

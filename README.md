@@ -12,26 +12,27 @@ dwells of up to 256 pulses and sends the host DMA a 16-bit log-power map
 with one clutter leading edge per beam. It is built in IHP SG13G2 at
 117.5 MHz as a top level `rap_top` and four copies of the hardened partition
 `rap_group`, with 20 SRAM macros. The RTL was frozen at commit 8bb51f9;
-release 1.1 adds the BLANK register as an ECO on the routed top, and
-release 1.2 gates the partition's clocks to cut its workload power.
+release 1.1 adds the BLANK register as an ECO on the routed top,
+release 1.2 gates the partition's clocks to cut its workload power, and
+release 1.3 sizes the partition's outline again from its cells at 52%.
 
 <img src="doc/images/rap_top_routed.png" alt="rap_top after routing" width="450">
 
-*The routed top before the BLANK ECO, on release 1.2's partition, drawn by `make pictures` from run 21 (commit 46a465b).*
+*The routed top before the BLANK ECO, on release 1.3's partition, drawn by `make pictures` from run 23 (commit 903c4b3).*
 
-**Status: signed off, release 1.2.** One `make signoff` from a clean
-checkout of commit 81349f0, with an empty build folder, rebuilt the partition
-of release 1.2 and the top of release 1.0.1 on its views, made the BLANK ECO
-on that routed top, gave `SIGNOFF PASS` for `rap_group`, `rap_top` and the
-changed top `rap_top_eco`, and passed every own check of both; `make
-handoff` then built the hand-off set from the changed top (run 22). Nothing
+**Status: signed off, release 1.3.** One `make signoff` from a clean
+checkout of commit fd1f352, with an empty build folder, rebuilt the partition
+in its derived outline and the top of release 1.0.1 around it, made the BLANK
+ECO on that routed top, gave `SIGNOFF PASS` for `rap_group`, `rap_top` and
+the changed top `rap_top_eco`, and passed every own check of both; `make
+handoff` then built the hand-off set from the changed top (run 24). Nothing
 is pending.
 
 ## Targets and results
 
 Every figure below is that of the design that `make signoff` and `make
-handoff` produce: release 1.2's partition and the BLANK ECO's top built on
-it, from run 21 on the layouts of commit 46a465b; run 22 gave each again from
+handoff` produce: release 1.3's partition and the BLANK ECO's top built on
+it, from run 23 on the layouts of commit 903c4b3; run 24 gave each again from
 a clean checkout (see `runs/`). Earlier releases' figures are in their
 release notes below. "Sign-off" figures come from the whole sign-off runs;
 "flat" figures from the project's flat timing and clock tree scripts, which
@@ -39,23 +40,23 @@ read both levels' netlists with the parasitics that sign-off extracted.
 
 | Target | Specification | Measured |
 |---|---|---|
-| Core clock, slow corner (1.08 V, 125 C, 5% OCV) | 8.51 ns, setup slack >= 0 | rap_group +0.425 ns, top +1.116 ns (sign-off); flat +0.422 ns |
-| Hold, fast corner | >= 0 | rap_group +0.071 ns, top +0.078 ns (sign-off); flat +0.021 ns |
-| Scan shift, 25 MHz | setup and hold >= 0 | setup rap_group +18.966 ns, top +2.732 ns; hold as in function (sign-off, mode shift) |
+| Core clock, slow corner (1.08 V, 125 C, 5% OCV) | 8.51 ns, setup slack >= 0 | rap_group +0.371 ns, top +0.784 ns (sign-off); flat +0.370 ns |
+| Hold, fast corner | >= 0 | rap_group +0.050 ns, top +0.043 ns (sign-off); flat +0.038 ns |
+| Scan shift, 25 MHz | setup and hold >= 0 | setup rap_group +20.066 ns, top +3.096 ns; hold as in function (sign-off, mode shift); shifted through every chain in simulation |
 | Throughput | one vector every 32 cycles | 32 cycles per vector in the workload and in the full-rate run at the limits (sign-off goal at most 32) |
 | Broadcast latency | at most 4 cycles, equal for the four partitions | 4 cycles to each beamformer's operand register; equality at the partition pins asserted in every run |
-| Clock insertion from clk | at most 5.1 ns | 3.163 ns slow, 1.365 ns fast, latest of 10,365 sinks (flat) |
-| Clock skew, both levels | at most 0.7 ns | 0.240 ns slow, 0.133 ns fast (flat) |
+| Clock insertion from clk | at most 5.1 ns | 3.241 ns slow, 1.435 ns fast, latest of 10,365 sinks (flat) |
+| Clock skew, both levels | at most 0.7 ns | 0.228 ns slow, 0.142 ns fast (flat) |
 | Sample / map port budgets | 3.4 ns / 4.3 ns from the mean arrival | met in both modes at every corner (sign-off) |
-| Partition port budgets | met by both sides | met by both sides at both corners; worst setup margin +0.336 ns on the top's side and +0.805 ns on the partition's, worst hold margin +0.134 ns and +0.072 ns (`make budgets`) |
-| Partition pin loads and slews | within what the partition is timed with | every one of 1,824 pin figures within; worst load 0.013 pF, least slew margin +0.008 ns (`make budgets`) |
-| Static IR drop per rail | 1.5% per level, 3% across both | rap_group 0.056%, top 0.191% with the partitions' power |
-| Power, workload, typical corner | goals 16.3 mW and 74.6 mW (release 1.2) | rap_group 15.81 mW, top 72.39 mW in all (release 1.1: 17.86 and 80.56 mW) |
-| Partition start utilization | 52% | 49.5% at start in the outline frozen at 52% (release 1.0's netlist started at 51.5%), 60.1% placed (floorplan check) |
+| Partition port budgets | met by both sides | met by both sides at both corners; worst setup margin +0.166 ns on the top's side and +0.950 ns on the partition's, worst hold margin +0.134 ns and +0.114 ns (`make budgets`) |
+| Partition pin loads and slews | within what the partition is timed with | every one of 1,824 pin figures within; worst load 0.011 pF, least slew margin +0.007 ns (`make budgets`) |
+| Static IR drop per rail | 1.5% per level, 3% across both | rap_group 0.054%, top 0.189% with the partitions' power |
+| Power, workload, typical corner | goals 16.3 mW and 74.6 mW (release 1.2) | rap_group 15.83 mW, top 72.47 mW in all |
+| Partition start utilization | 52% | 51.9% at the start (pin-edge band 51.2%, middle band 52.5%), 62.8% placed (floorplan check) |
 | Channel between partitions | at most 40 um | 39.84 um |
-| Die area | goals 1,350,400 and 6,161,600 um2 | rap_group 1,539.84 x 876.96 um = 1,350,378 um2; top 3,165.12 x 1,946.70 um = 6,161,539 um2 |
+| Die area | goals 1,339,000 and 6,114,000 um2 | rap_group 1,539.84 x 861.84 um = 1,327,096 um2; top 3,165.12 x 1,916.46 um = 6,065,826 um2 |
 | Cells | 18,500 per partition, 12,000 top (estimates) | 17,190 and 7,810 logic cells at synthesis, without buffers and ties |
-| Coverage and mutants | sign-off's bars | rap_group 100% lines and branches, top 99.73% / 99.79%; mutants 29 of 30 at rap_group and 26 of 30 at the top, each survivor explained in the test plan; 2 of 2 planted faults caught at the top, 8 of 8 at release 1.0.1's top |
+| Coverage and mutants | sign-off's bars | rap_group 100% lines and branches, top 99.73% / 99.79%; mutants 29 of 30 at rap_group, 26 of 30 at rap_top and 27 of 30 at the released top, each survivor explained in the test plan; 2 of 2 planted faults caught at the released top, 8 of 8 at release 1.0.1's top |
 | DRC, LVS, antennas | clean | clean at both levels (kit deck); strict antenna deck on the merged GDS: no marker |
 
 ## Releases
@@ -110,7 +111,7 @@ and `make handoff` builds the set from the changed top.
 ![the ECO's new cells on the top](doc/images/rap_top_eco_cells.png)
 
 *The ECO's new gates (yellow) and BLANK flops (red) in the top's spine,
-drawn by `make pictures` from the stage of run 21 (commit 46a465b).*
+drawn by `make pictures` from the stage of run 23 (commit 903c4b3).*
 
 The ECO's figures, from run 19 and equal in run 20, are listed below.
 
@@ -166,10 +167,55 @@ what was tried and dropped, are in runs/21. The integrator's index and dump
 counters stay on the free clock: on the pass clock they saw no clock edge
 in reset, and sign-off's gate-level runs left them at random values.
 
+Release 1.3 is commit fd1f352, at which a clean checkout passed `make
+signoff` and `make handoff` (run 24). Release 1.2's partition started at
+49.5% utilization in the outline that release 1.1 froze, under the
+specification's 52%. Release 1.3 takes the fixed outline out of the
+floorplan, which sizes the core's height, the pin-edge band and the SRAM
+places from the synthesized cells at 52% again, and the floorplan check is
+back to its one rule of 52% within 1 point (specification, section 7). The
+partition is four rows (15.12 um) lower and the top 30.24 um lower; pins
+keep their names, layers, x and order, and only their y follows the north
+edge. A trial global route, now reported for each band, the column channel
+and beside both SRAM columns (`grt_overflow.txt`), was within the limit in
+every area, so no keep-out was added. Each SRAM's read capture registers are
+placed across the halo from its data-out pins, which takes the corner-turn
+reads from +0.479 to +1.041 ns. The partition budgets, mouth buffers and
+power grid feeds follow the new top, and the BLANK ECO is made again on it.
+The RTL is release 1.2's. Its figures against release 1.2's (run 23) are
+listed below.
+
+| Figure | Release 1.2 (run 21) | Release 1.3 (run 23) |
+|---|---|---|
+| Partition die, start / placed utilization | 1,539.84 x 876.96 um, 49.5% / 60.1% | 1,539.84 x 861.84 um, 51.9% / 62.8% |
+| Top die | 3,165.12 x 1,946.70 um | 3,165.12 x 1,916.46 um |
+| Setup, slow (sign-off), rap_group / released top | +0.425 / +1.116 ns | +0.371 / +0.784 ns |
+| Hold, fast (sign-off), rap_group / released top | +0.071 / +0.078 ns | +0.050 / +0.043 ns |
+| Flat setup, slow / hold, fast | +0.422 / +0.021 ns | +0.370 / +0.038 ns |
+| Worst setup into the corner-turn capture registers (flow) | +0.479 ns | +1.041 ns |
+| Global-route overflow after repair, whole / beside east column | 7 / 6 tracks | 7 / 5 tracks |
+| Partition clock latency in its slow view | 1.033 to 1.235 ns | 1.119 to 1.301 ns |
+| Clock insertion / skew from clk, slow (flat) | 3.163 / 0.240 ns | 3.241 / 0.228 ns |
+| Power, rap_group / released top | 15.81 / 72.39 mW | 15.83 / 72.47 mW |
+| IR drop, rap_group / released top | 0.056% / 0.191% | 0.054% / 0.189% |
+| ECO cells added / removed / moved, nets rerouted | 370 / 174 / 0, 1,049 | 353 / 183 / 0, 1,052 |
+
+Sign-off's `rtl` check at the partition now pairs all 2,175 registers, and
+the `[[retimed]]` entry that release 1.2 gave its unpacked arrays is gone.
+Its first RTL read names them as the netlist does; the pairing had failed
+only when that read's solver step ran out of time on a loaded machine and
+the check fell back to a second read that flattens the arrays. The
+partition's configuration now gives sign-off patience 4 (runs/23, section
+4). Two faults met on the rebuilt top have fixes and tests: the ECO's cone
+patch had read an input port ahead of its buffer (`make
+test-eco-port-input`), and a top scan chain had ended on a broadcast copy
+register, 0.113 ns over the `cfg_*` budget; no chain now ends on a flop that
+drives a partition pin.
+
 What stays open is listed in the documents and summarized here:
 
 - Surviving mutants: three in the partition's draws and six in the top's
-  (sign-off's mutant check, run 21). Each is explained in section 6 of the
+  (sign-off's mutant check, run 23, the same as run 21's). Each is explained in section 6 of the
   test plan, as a change that no port shows or that only an excluded input
   reaches. The partition's survivor 108 (its pending write's gate held
   open) is killed by the front-end unit bench, which `make ci` runs, but
@@ -184,23 +230,22 @@ What stays open is listed in the documents and summarized here:
   the chip, and no view is written for scan capture (integration notes,
   section 3). The shift views count the partitions' reset paths only as far
   as their `rst_n` pins.
-- The thinnest hold margin is +0.021 ns in flat timing at the fast corner,
-  a removal check from a partition's reset synchronizer to a beamformer
-  register (+0.071 ns in the partition's own sign-off). Hold into the SRAMs,
-  26 ps in release 1.1, is now at least 72 ps.
-- The partition starts at 49.5% utilization, under the requirements' 52%,
-  because its outline is frozen with release 1.0's netlist, which started
-  at 51.5%, and release 1.2 took 10,000 um2 of hold multiplexers out of it.
-  The floorplan check holds the outline and stops a netlist that would not
-  fit it at 52%.
-- Sign-off's `rtl` check did not pair the partition's unpacked arrays
-  (1,108 flops, which its RTL reader flattens) with the netlist in two
-  whole runs on release 1.2's RTL, as it had failed to on one layout of
-  release 1.0 (run 15). They are listed under `[[retimed]]` in
-  `signoff/rap_group.toml`, so what they feed rests on its random runs (256
-  of 4,698 compare points in run 21). The equivalence checker proves the
-  placed netlist equal to the RTL, and sign-off's `equiv` check passed every
-  time.
+- The thinnest hold margin is +0.038 ns in flat timing at the fast corner,
+  and +0.043 ns in the released top's sign-off (+0.050 ns in the
+  partition's). The partition's worst setup, +0.371 ns, is now a beamformer
+  path in the denser pin-edge band (+0.425 ns in release 1.2).
+- The top's worst setup margin on the partition budgets fell from +0.336
+  to +0.166 ns (`bc_*`, shift mode, slow corner), and the least slew margin
+  at a partition pin is +0.007 ns (`clk` at the fast corner).
+- Sign-off's `rtl` check pairs the partition's unpacked arrays only on its
+  first RTL read. Should that read's proof run out of time again, the check
+  falls back to a second read that flattens them and reports 1,108
+  registers without a partner (runs/23, section 4); at patience 4 it took
+  755 s and 848 s in two runs beside other sign-offs.
+- The ECO's new input-port guard (`make test-eco-port-input`) and the top's
+  rule against chains ending on a flop that drives a partition pin were
+  added after sign-off and `make budgets` found the faults; the chain rule
+  has no bad-input case of its own, and `make budgets` is what holds it.
 - The partition's new gates also open while its reset is asserted, and its
   assertions are armed only after its first reset, in code that synthesis
   does not read. Both answer sign-off's gate-level runs, which start every
@@ -236,15 +281,15 @@ commit; the integration notes list its files.
 
 ## Layout
 
-The partition (1,539.84 x 876.96 um) holds its SRAMs in two columns whose
+The partition (1,539.84 x 861.84 um) holds its SRAMs in two columns whose
 pin edges face the logic bands; its 126 pins lie on the north edge. The top
-(3,165.12 x 1,946.70 um) stands the partitions in two rows facing a 140 um
+(3,165.12 x 1,916.46 um) stands the partitions in two rows facing a 140 um
 spine, the north row mirrored, with a 40 um channel between west and east.
 The specification, with its floorplan, clocking and budgets, is in `doc/`.
 
 ![rap_group after routing](doc/images/rap_group_routed.png)
 
-*The routed partition of release 1.2, drawn by `make pictures` from run 21 (commit 46a465b).*
+*The routed partition of release 1.3, drawn by `make pictures` from run 23 (commit 903c4b3); the rows of read capture registers stand across the halo from each SRAM's pin edge.*
 
 The placed layouts of the same run are in `doc/images/rap_group_placed.png`
 and `doc/images/rap_top_placed.png`.
@@ -267,7 +312,10 @@ generated file.
 | `make compare` | Every bench run of both levels and of the ECO's top, with release 1.1's partition RTL beside each partition and compared at its pins on every clock edge (test plan, section 8); `make test-compare-slip` shows it refusing a one-cycle slip |
 | `make checks` | Scan shift, four-state, flat timing, clock tree and strict antenna checks (`make test-checks` feeds them bad inputs) |
 | `make checks-signoff-rc` | Flat timing and clock tree on the parasitics of the whole sign-off runs |
-| `make signoff` | Every level to GDS and the ECO's changed top (`make eco`), the sign-off of both levels and of the ECO (`signoff/rap_top_eco.toml`), and the own checks of each, with each step's wall time in `build/stage_times.txt` and the own checks' results in `build/own_checks.txt` (`make -j 2 signoff THREADS=6` took 52 minutes in run 22, on a machine shared with a CI run) |
+| `make signoff` | Every level to GDS and the ECO's changed top (`make eco`), the sign-off of both levels and of the ECO (`signoff/rap_top_eco.toml`), and the own checks of each, with each step's wall time in `build/stage_times.txt` and the own checks' results in `build/own_checks.txt` (`make -j 2 signoff THREADS=6` took 43 minutes in run 24, on a machine shared with a CI run for 11 of them) |
+| `make capture-paths-rap_group` | The worst setup into each SRAM's read capture registers and their distance from its pins, in `build/rap_group/capture_paths.txt` |
+| `make band-utilization` | The placed utilization of the partition's two bands (`BAND_DEF=` another placed DEF) |
+| `make check-feed-points` | Fails when the top's sign-off configurations name other feed points than its power grid stage writes (`scripts/feed_points.py` copies them in) |
 | `make budgets` | The partition's port budgets measured on the routed top, both sides' slack, and every partition pin's load and slew against the partition's own; fails on an excess |
 | `make handoff` | The hand-off set in `build/handoff/`, after `make signoff` |
 | `make pictures` | The placed and routed layout pictures in `doc/images/` |
