@@ -196,8 +196,12 @@ module rap_beamformer
   logic       s1_end_q;
   logic signed [DOT_WIDTH-1:0] dot_re   [LANES];
   logic signed [DOT_WIDTH-1:0] dot_im   [LANES];
-  logic signed [DOT_WIDTH-1:0] dot_re_q [LANES];
-  logic signed [DOT_WIDTH-1:0] dot_im_q [LANES];
+  // Register arrays are packed, so that every reading of the RTL and the
+  // synthesized netlist give each flop the same name (dot_re_q[bit]); the
+  // element types keep each element signed.
+  typedef logic signed [DOT_WIDTH-1:0] dot_t;
+  dot_t [LANES-1:0] dot_re_q;
+  dot_t [LANES-1:0] dot_im_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -248,8 +252,9 @@ module rap_beamformer
   // Accumulators
   // ==========================================================================
 
-  logic signed [ACC_WIDTH-1:0] acc_re_q  [GROUP_BEAMS];
-  logic signed [ACC_WIDTH-1:0] acc_im_q  [GROUP_BEAMS];
+  typedef logic signed [ACC_WIDTH-1:0] acc_t;
+  acc_t [GROUP_BEAMS-1:0] acc_re_q;
+  acc_t [GROUP_BEAMS-1:0] acc_im_q;
   logic signed [ACC_WIDTH-1:0] sum_re    [LANES];
   logic signed [ACC_WIDTH-1:0] sum_im    [LANES];
   logic        [1:0]           lane_beam [LANES];

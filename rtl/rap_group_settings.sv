@@ -115,11 +115,13 @@ module rap_group_settings
     end
   end
 
-  logic [15:0] set_code_q         [2];
-  logic [3:0]  set_code_length_q  [2];
-  logic [4:0]  set_scale_q        [2];
-  logic [7:0]  set_window_start_q [2];
-  logic [2:0]  set_window_log_q   [2];
+  // Packed, so that every reading of the RTL and the synthesized netlist
+  // give each flop the same name (set_code_q[bit]).
+  logic [1:0][15:0] set_code_q;
+  logic [1:0][3:0]  set_code_length_q;
+  logic [1:0][4:0]  set_scale_q;
+  logic [1:0][7:0]  set_window_start_q;
+  logic [1:0][2:0]  set_window_log_q;
 
   for (genvar parity = 0; parity < 2; parity++) begin : g_set
     logic set_load;

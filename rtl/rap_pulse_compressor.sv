@@ -68,7 +68,9 @@ module rap_pulse_compressor
   // Sample taps
   // ---------------------------------------------------------------------------
 
-  logic [31:0] taps_q [TAPS];
+  // Register arrays are packed, so that every reading of the RTL and the
+  // synthesized netlist give each flop the same name (taps_q[bit]).
+  logic [TAPS-1:0][31:0] taps_q;
 
   always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -105,8 +107,10 @@ module rap_pulse_compressor
     end
   end
 
-  logic signed [GROUP_WIDTH-1:0] group_i_q [GROUPS_OF_FOUR];
-  logic signed [GROUP_WIDTH-1:0] group_q_q [GROUPS_OF_FOUR];
+  // Packed, as the taps are; each element keeps its sign through group_t.
+  typedef logic signed [GROUP_WIDTH-1:0] group_t;
+  group_t [GROUPS_OF_FOUR-1:0] group_i_q;
+  group_t [GROUPS_OF_FOUR-1:0] group_q_q;
 
   always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
