@@ -52,7 +52,9 @@ read_sdc -read_dir $env(SDC_HELPER_DIR) $env(SYNTH_SDC)
 # ----------------------------------------------------------------------------
 
 file delete -force $out_dir/synth_stages
-synthesize -stages $out_dir/synth_stages
+# Only rewrites that the RTL check proves unaided: its comparison of the
+# partition's products then ends in one round of the solver.
+synthesize -provable -stages $out_dir/synth_stages
 
 report_results > $out_dir/synth_results.txt
 report_estimate -path_count 4 > $out_dir/synth_estimate.txt
