@@ -276,37 +276,36 @@ except = [
   "u_registers.blank_set_q*",
   "u_edge_detector.blank_q*",
   # cells removed by the stage, written from its eco_removed.txt
-  "_08104_", "_08614_", "_08615_", "_08677_", "_08678_", "_08699_",
-  "_08703_", "_08710_", "_08711_", "_08724_", "_08725_", "_08735_",
-  "_08736_", "_08748_", "_08752_", "_08753_", "_08756_", "_08757_",
-  "_08758_", "_08759_", "_08760_", "_08761_", "_08762_", "_08763_",
-  "_08813_", "_08814_", "_08824_", "_08825_", "_08826_", "_08827_",
-  "_08828_", "_08829_", "_08832_", "_08834_", "_08844_", "_08845_",
-  "_08846_", "_08847_", "_08850_", "_08851_", "_08852_", "_08853_",
-  "_08864_", "_08865_", "_08870_", "_08871_", "_08872_", "_08873_",
-  "_08875_", "_08876_", "_08881_", "_08882_", "_08901_", "_08902_",
-  "_08919_", "_08920_", "_08922_", "_08923_", "_08941_", "_08943_",
-  "_08944_", "_08945_", "_08947_", "_08948_", "_08955_", "_08956_",
-  "_08961_", "_08962_", "_08966_", "_08967_", "_08970_", "_08971_",
-  "_08972_", "_08973_", "_08976_", "_08977_", "_08980_", "_08981_",
-  "_08985_", "_08986_", "_08987_", "_08988_", "_08989_", "_08990_",
-  "_08993_", "_08994_", "_08995_", "_08996_", "_08997_", "_08998_",
-  "_08999_", "_09006_", "_09007_", "_09010_", "_09011_", "_09012_",
-  "_09013_", "_09014_", "_09015_", "_09018_", "_09019_", "_09022_",
-  "_09023_", "_09024_", "_09025_", "_09028_", "_09029_", "_09030_",
-  "_09031_", "_09032_", "_09033_", "_09034_", "_09035_", "_09036_",
-  "_09037_", "_09040_", "_09041_", "_09047_", "_09048_", "_11038_",
-  "_11040_", "_11041_", "_11042_", "_11044_", "_11046_", "_11050_",
-  "_11058_", "_11059_", "_11060_", "_11062_", "_11063_", "_11064_",
-  "_11065_", "_11066_", "_11069_", "_11072_", "_11077_", "_11081_",
-  "_11085_", "_11087_", "_11088_", "_11094_", "_11095_", "_11096_",
-  "_11097_", "_11099_", "_11100_", "_11101_", "_11102_", "_11103_",
-  "_11104_", "_11105_", "_11106_", "_11107_", "_13102_", "_13105_",
-  "_13108_", "_13113_", "_13118_", "_13123_", "_13126_", "fanout3476",
-  "rebuffer1640", "rebuffer1642", "rebuffer1643", "rebuffer1645", "rebuffer1646", "rebuffer1647",
-  "rebuffer1648", "rebuffer1650", "rebuffer1656", "rebuffer1657", "rebuffer1658", "rebuffer1659",
-  "rebuffer3628", "rebuffer4405", "rebuffer4406", "rebuffer4407", "rebuffer4408", "rebuffer4409",
-  "rebuffer4410", "rebuffer4530", "remap3730",
+  "_06687_", "_06688_", "_08705_", "_08706_", "_08764_", "_08765_",
+  "_08766_", "_08772_", "_08781_", "_08784_", "_08792_", "_08793_",
+  "_08795_", "_08796_", "_08799_", "_08800_", "_08806_", "_08807_",
+  "_08860_", "_08862_", "_08877_", "_08878_", "_08881_", "_08882_",
+  "_08887_", "_08888_", "_08894_", "_08895_", "_08904_", "_08905_",
+  "_08908_", "_08909_", "_08913_", "_08914_", "_08923_", "_08925_",
+  "_08927_", "_08928_", "_08933_", "_08934_", "_08943_", "_08944_",
+  "_08947_", "_08948_", "_08963_", "_08964_", "_08981_", "_08982_",
+  "_08994_", "_08995_", "_09002_", "_09003_", "_09014_", "_09018_",
+  "_09019_", "_09020_", "_09023_", "_09024_", "_09025_", "_09026_",
+  "_09033_", "_09034_", "_09049_", "_09050_", "_09053_", "_09054_",
+  "_09073_", "_09074_", "_09078_", "_09079_", "_09080_", "_09081_",
+  "_09082_", "_09083_", "_09092_", "_09093_", "_09099_", "_09100_",
+  "_09101_", "_09102_", "_09103_", "_09104_", "_09107_", "_09108_",
+  "_09111_", "_09112_", "_09114_", "_09115_", "_09118_", "_09119_",
+  "_09120_", "_09121_", "_09122_", "_09123_", "_09124_", "_09125_",
+  "_09128_", "_09129_", "_09132_", "_09133_", "_09134_", "_09135_",
+  "_09138_", "_09139_", "_09140_", "_09141_", "_10810_", "_11107_",
+  "_11108_", "_11110_", "_11111_", "_11112_", "_11113_", "_11115_",
+  "_11117_", "_11121_", "_11125_", "_11126_", "_11127_", "_11129_",
+  "_11130_", "_11131_", "_11132_", "_11133_", "_11136_", "_11142_",
+  "_11151_", "_11152_", "_11153_", "_11154_", "_11155_", "_11158_",
+  "_11161_", "_11162_", "_11163_", "_11168_", "_11169_", "_11170_",
+  "_11171_", "_11173_", "_11174_", "_11175_", "_11176_", "_11178_",
+  "_11179_", "_11180_", "_11181_", "_13107_", "_13112_", "_13119_",
+  "_13120_", "_13123_", "_13124_", "_13125_", "_13128_", "_13131_",
+  "_13132_", "_13137_", "_13138_", "rebuffer1596", "rebuffer1598", "rebuffer1599",
+  "rebuffer1602", "rebuffer1603", "rebuffer1604", "rebuffer1607", "rebuffer1608", "rebuffer1610",
+  "rebuffer1611", "rebuffer1612", "rebuffer1613", "rebuffer1614", "rebuffer1615", "rebuffer1616",
+  "rebuffer4248", "rebuffer4252", "rebuffer4443", "rebuffer4444", "remap3642",
   # end of cells removed by the stage
 ]
 
