@@ -328,8 +328,15 @@ signoff: $(foreach level,$(LEVELS),signoff-$(level)) own-checks own-checks-signo
 	@for run in $(SIGNOFF_RUNS); do [ "$$(cat $(BUILD)/signoff_$$run.status)" = 0 ] || exit 1; done
 	@! grep -q FAIL $(OWN_RESULTS)
 
-signoff-rap_group: final-rap_group
-signoff-rap_top: signoff-rap_group final-rap_top $(foreach partition,$(PARTITIONS),views-$(partition))
+# Sign-off runs start once every layout is built, and run one at a time: a
+# run uses several cores in its rule decks and extraction, and the
+# partition's run beside the top's flow once loaded 15 cores to 30, which
+# timed out the rtl check. The own checks, one at a time, may go beside them
+# under make -j 2.
+SIGNOFF_LAYOUTS := $(foreach level,$(LEVELS),final-$(level)) $(foreach partition,$(PARTITIONS),views-$(partition))
+
+signoff-rap_group: $(SIGNOFF_LAYOUTS)
+signoff-rap_top: signoff-rap_group $(SIGNOFF_LAYOUTS)
 
 $(foreach level,$(LEVELS),signoff-$(level)):
 	scripts/timed.sh $(STAGE_TIMES) $@ sh -c 'signoff run signoff/$(@:signoff-%=%).toml > $(BUILD)/signoff_$(@:signoff-%=%).log 2>&1'; \
