@@ -328,24 +328,24 @@ signoff: $(foreach level,$(LEVELS),signoff-$(level)) own-checks own-checks-signo
 	@for run in $(SIGNOFF_RUNS); do [ "$$(cat $(BUILD)/signoff_$$run.status)" = 0 ] || exit 1; done
 	@! grep -q FAIL $(OWN_RESULTS)
 
-# Sign-off runs start once every layout is built, and run one at a time: a
-# run uses several cores in its rule decks and extraction, and the
-# partition's run beside the top's flow once loaded 15 cores to 30, which
-# timed out the rtl check. The own checks, one at a time, may go beside them
-# under make -j 2.
+# Sign-off runs start once every layout is built and run one at a time, each
+# on SIGNOFF_CORES, and the own checks follow them. A run spreads its checks
+# over every core it is given: two side by side loaded 15 cores to 30, and the
+# partition's run beside the top's flow once timed out its rtl check.
+SIGNOFF_CORES ?= $(shell nproc)
 SIGNOFF_LAYOUTS := $(foreach level,$(LEVELS),final-$(level)) $(foreach partition,$(PARTITIONS),views-$(partition))
 
 signoff-rap_group: $(SIGNOFF_LAYOUTS)
 signoff-rap_top: signoff-rap_group $(SIGNOFF_LAYOUTS)
 
 $(foreach level,$(LEVELS),signoff-$(level)):
-	scripts/timed.sh $(STAGE_TIMES) $@ sh -c 'signoff run signoff/$(@:signoff-%=%).toml > $(BUILD)/signoff_$(@:signoff-%=%).log 2>&1'; \
+	scripts/timed.sh $(STAGE_TIMES) $@ sh -c 'signoff run -j $(SIGNOFF_CORES) signoff/$(@:signoff-%=%).toml > $(BUILD)/signoff_$(@:signoff-%=%).log 2>&1'; \
 	  echo $$? > $(BUILD)/signoff_$(@:signoff-%=%).status
 	@tail -1 $(BUILD)/signoff_$(@:signoff-%=%).log
 
-# The own checks on the flow's extraction run beside the sign-off runs; the
+# The own checks on the flow's extraction follow the sign-off runs, and the
 # same timing and clock checks on sign-off's extraction follow them.
-own-checks: $(foreach level,$(LEVELS),final-$(level))
+own-checks: $(foreach level,$(LEVELS),final-$(level)) $(foreach level,$(LEVELS),signoff-$(level))
 	@rm -f $(OWN_RESULTS)
 	$(call run_own_checks,$(OWN_CHECKS))
 

@@ -308,10 +308,11 @@ signoff: signoff-$(ECO_LEVEL)_eco own-checks-eco own-checks-eco-signoff-rc
 
 signoff-rap_group: eco
 signoff-$(ECO_LEVEL)_eco: signoff-rap_group signoff-rap_top eco $(foreach partition,$(PARTITIONS),views-$(partition))
-	scripts/timed.sh $(STAGE_TIMES) $@ sh -c 'signoff run $(ECO_CONFIG) > $(BUILD)/signoff_$(ECO_LEVEL)_eco.log 2>&1'; \
+	scripts/timed.sh $(STAGE_TIMES) $@ sh -c 'signoff run -j $(SIGNOFF_CORES) $(ECO_CONFIG) > $(BUILD)/signoff_$(ECO_LEVEL)_eco.log 2>&1'; \
 	  echo $$? > $(BUILD)/signoff_$(ECO_LEVEL)_eco.status
 	@tail -1 $(BUILD)/signoff_$(ECO_LEVEL)_eco.log
 
+own-checks: signoff-$(ECO_LEVEL)_eco
 own-checks-eco: own-checks eco
 	$(call run_own_checks,$(ECO_OWN_CHECKS))
 
