@@ -229,3 +229,22 @@ output port at the die's west edge put 108 fF on it and left the top short
 of the ``cfg_*`` budget; no chain now ends on a flop that drives a
 partition pin, and ``make budgets`` holds both sides of every budget.
 
+
+7. RTL check review (release 1.3.1)
+===================================
+
+A clean build of release 1.3's record failed the partition's rtl check on a
+loaded machine, with its design unchanged. The case is listed below; run 25
+holds its diagnosis and figures.
+
+====  ==============================================  ========  ==============================================  ==========================================
+Case  Failing case                                    Severity  Fix                                             Covered by
+====  ==============================================  ========  ==============================================  ==========================================
+R1    When the rtl check's first comparison runs      high      The partition's register arrays are packed,     The rtl check at patience 1 and 0.2, and
+      out of time, its second reading flattens                  so that every reading and the netlist name      two whole partition sign-offs side by
+      the unpacked register arrays, which the                   each flop alike, and synthesis leaves out the   side at a load of 30 (run 25); the clean
+      netlist names by element, and 1,108 flops                 rewrites hardest to prove. The check's first    run of release 1.3.1 (run 26);
+      of each side find no partner, so the                      comparison fell from 913 s to 188 s, so it no   ``make compare`` with release 1.1's
+      verdict followed the machine's load                       longer nears its time; sign-off runs go one     partition RTL
+                                                                at a time
+====  ==============================================  ========  ==============================================  ==========================================
