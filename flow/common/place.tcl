@@ -25,6 +25,10 @@ set_global_routing_layer_adjustment Metal5 0.15
 
 global_placement -timing_driven -density $placement_density
 
+# Spare islands go in while the floorplan's regions still give the bands
+# and mouths, and ahead of the capture banks and the scan stitch.
+source flow/common/spare_islands.tcl
+
 source flow/common/regions.tcl
 remove_regions
 

@@ -72,6 +72,11 @@ proc reaches_partition_pin {net} {
 # that wire would load a register whose delay to the partition is budgeted
 # (a broadcast copy's register once took 108 fF and 0.5 ns more that way).
 proc fit_to_end {inst} {
+  # Nor on a spare flop, whose reset is tied off, so that the scan output
+  # would be unknown after reset.
+  if {[string match spare_* [$inst getName]]} {
+    return 0
+  }
   foreach pattern $::synchronizer_first_stages {
     if {[string match $pattern [$inst getName]]} {
       return 0

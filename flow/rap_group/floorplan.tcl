@@ -69,7 +69,19 @@ set band_units {
 source flow/common/regions.tcl
 set band_labels [label_by_unit $band_units]
 set band_areas  [region_areas $band_labels]
-set cell_area   [expr {[dict get $band_areas pin_edge_band] + [dict get $band_areas middle_band]}]
+
+# The spare islands that placement puts into each band count as its cells.
+set island_area 0.0
+foreach {kind master_name count} $spare_island_cells {
+  set master [[ord::get_db] findMaster $master_name]
+  set island_area [expr {$island_area + $count * [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set spare_area 0.0
+foreach {region prefix count} $spare_bands {
+  dict set band_areas $region [expr {[dict get $band_areas $region] + $count * $island_area}]
+  set spare_area [expr {$spare_area + $count * $island_area}]
+}
+set cell_area [expr {[dict get $band_areas pin_edge_band] + [dict get $band_areas middle_band]}]
 
 # ----------------------------------------------------------------------------
 # Outline
@@ -255,7 +267,8 @@ set report [open $build_dir/floorplan.txt w]
 puts $report [format "%-28s %10.2f x %.2f um" "die"               $die_width $die_height]
 puts $report [format "%-28s %10.2f x %.2f um" "core"              $core_width $core_height]
 puts $report [format "%-28s %10.2f"           "aspect"            $aspect]
-puts $report [format "%-28s %10.0f um2"       "synthesized cells" $cell_area]
+puts $report [format "%-28s %10.0f um2"       "synthesized cells" [expr {$cell_area - $spare_area}]]
+puts $report [format "%-28s %10.0f um2"       "spare islands"     $spare_area]
 puts $report [format "%-28s %10.0f um2"       "placeable core"    $placeable]
 puts $report [format "%-28s %10.1f %%"        "utilization"       [expr {100.0 * $cell_area / $placeable}]]
 puts $report [format "%-28s %10.1f %%"        "  pin-edge band"   [expr {100.0 * [dict get $band_areas pin_edge_band] / $top_band_area}]]

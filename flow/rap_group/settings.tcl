@@ -24,8 +24,10 @@ set signal_layers  Metal1-Metal5
 set pin_layers     {Metal2 Metal4}
 
 # ----------------------------------------------------------------------------
-# Scan
+# Clock and scan
 # ----------------------------------------------------------------------------
+
+set clock_port         clk
 
 set scan_chains        4
 set scan_chain_limit   600
@@ -54,6 +56,45 @@ set halo           28.0
 set capture_macros {u_turn_ram0.u_macro u_turn_ram1.u_macro u_power_ram0.u_macro u_power_ram1.u_macro u_weight_ram.u_macro}
 set capture_pins   {A_DOUT*}
 set capture_rows   8
+
+# ----------------------------------------------------------------------------
+# Spare islands
+# ----------------------------------------------------------------------------
+
+# Cells of one island by kind, as instance names give them
+set spare_island_cells {
+  inv   sg13g2_inv_2     2
+  nand  sg13g2_nand2_2   2
+  nor   sg13g2_nor2_2    2
+  mux   sg13g2_mux2_2    1
+  xor   sg13g2_xor2_1    1
+  aoi   sg13g2_a21oi_2   1
+  oai   sg13g2_o21ai_1   1
+  buf   sg13g2_buf_4     1
+  flop  sg13g2_sdfrbp_1  2
+  tielo sg13g2_tielo     1
+  tiehi sg13g2_tiehi     1
+}
+set spare_island_rows 3
+
+# Islands by band region of the floorplan and name, spread along x at the
+# band's mid-height
+set spare_bands {
+  pin_edge_band pin_edge 6
+  middle_band   middle   6
+}
+set spare_band_pitch     250.0
+
+# Legalized into the placement as it stood, the islands left 89% and 92%
+# of the area about two of them in the pin-edge band filled, against 63% in
+# the band, and global routing 10 tracks over beside them. The placer
+# therefore spreads the bands' cells about the islands once more.
+set spare_respread       1
+
+set spare_island_spacing 60.0
+set spare_search_step    10.0
+set spare_search_radius  200.0
+set spare_unit_radius    60.0
 
 # ----------------------------------------------------------------------------
 # Cell kinds for the counts

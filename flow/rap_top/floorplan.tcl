@@ -259,6 +259,14 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The spare islands that placement puts into the spine and the north mouth
+set spare_area 0.0
+foreach {kind master_name count} $spare_island_cells {
+  set master [[ord::get_db] findMaster $master_name]
+  set spare_area [expr {$spare_area + $count * [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set spare_area [expr {$spare_area * [llength $spare_units] / 3}]
+
 set report [open $build_dir/floorplan.txt w]
 puts $report [format "%-28s %10.2f x %.2f um" "die"               $die_width $die_height]
 puts $report [format "%-28s %10.2f"           "aspect"            $aspect]
@@ -270,8 +278,9 @@ puts $report [format "%-28s %10.2f um"        "north margin"      $north_margin]
 puts $report [format "%-28s %10.2f um"        "south margin"      $south_margin]
 puts $report [format "%-28s %10.2f um"        "east margin"       $east_margin]
 puts $report [format "%-28s %10.0f um2"       "synthesized cells" $cell_area]
+puts $report [format "%-28s %10.0f um2"       "spare islands"     $spare_area]
 puts $report [format "%-28s %10.0f um2"       "rows"              $row_area]
-puts $report [format "%-28s %10.1f %%"        "utilization"       [expr {100.0 * $cell_area / $row_area}]]
+puts $report [format "%-28s %10.1f %%"        "utilization"       [expr {100.0 * ($cell_area + $spare_area) / $row_area}]]
 foreach {name row column orient} $placements {
   set box [[find_partition $name] getBBox]
   puts $report [format "%-28s %10.2f %8.2f %s" $name [microns [$box xMin]] [microns [$box yMin]] $orient]

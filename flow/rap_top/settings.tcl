@@ -67,6 +67,57 @@ set partition_mouth_offset 5.0
 set placement_density 0.60
 
 # ----------------------------------------------------------------------------
+# Spare islands
+# ----------------------------------------------------------------------------
+
+# Cells of one island by kind, as instance names give them
+set spare_island_cells {
+  inv   sg13g2_inv_2     2
+  nand  sg13g2_nand2_2   2
+  nor   sg13g2_nor2_2    2
+  mux   sg13g2_mux2_2    1
+  xor   sg13g2_xor2_1    1
+  aoi   sg13g2_a21oi_2   1
+  oai   sg13g2_o21ai_1   1
+  buf   sg13g2_buf_4     1
+  flop  sg13g2_sdfrbp_1  2
+  tielo sg13g2_tielo     1
+  tiehi sg13g2_tiehi     1
+}
+set spare_island_rows 3
+
+# One island beside each unit, aimed at the unit's named cells; the one
+# without a unit stands at the spine's centre. The sample port's register
+# heads the broadcast, whose copies stand in the partition mouths, so the
+# sample port gives that island's place. The map port's island stands with
+# its output registers in the north mouth.
+set spare_units {
+  centre    "spine centre"                {}
+  sample    "sample port and broadcast"   {u_sample_port.*}
+  register  "register port"               {u_register_port.*}
+  sequencer "sequencer"                   {u_sequencer.*}
+  collector "profile collector"           {u_collector.*}
+  converter "log-power converter"         {u_log_converter.*}
+  edge      "noise floor and edge search" {u_edge_detector.*}
+  map       "map port"                    {u_map_port.out_* u_map_port.skid_*}
+}
+set spare_keep_out_regions  {mouth*}
+
+# A channel's wires fan out to their pins where it ends at the die's edge.
+# The map port's island placed over the north channel's mouth put global
+# routing 8 tracks over there, against none with the island 72 um east of it.
+set spare_channel_clearance 40.0
+
+# The spine is a quarter full, so legalization fits the islands without
+# crowding, while spreading the top's cells once more moved enough of the
+# north mouth's cells to put global routing 10 tracks over at the channel.
+set spare_respread          0
+set spare_island_spacing    60.0
+set spare_search_step       10.0
+set spare_search_radius     200.0
+set spare_unit_radius       60.0
+
+# ----------------------------------------------------------------------------
 # Cell kinds for the counts
 # ----------------------------------------------------------------------------
 
