@@ -24,7 +24,8 @@ set rules [dict create \
     channel_limit         {} \
     chains                4 \
     chain_limit           600 \
-    block_chains          {}] \
+    block_chains          {} \
+    spare_islands         12] \
   rap_top [dict create \
     start_utilization     {} \
     utilization_tolerance {} \
@@ -36,7 +37,8 @@ set rules [dict create \
     channel_limit         40.0 \
     chains                4 \
     chain_limit           600 \
-    block_chains          {u_group* 4}]]
+    block_chains          {u_group* 4} \
+    spare_islands         8]]
 
 if {![dict exists $rules $level]} {
   puts "check_floorplan: no rules for level $level"
@@ -79,6 +81,8 @@ set scan_in_port     [setting scan_in_port scan_in]
 set scan_out_port    [setting scan_out_port scan_out]
 set scan_enable_port [setting scan_enable_port scan_en]
 set first_stages     [setting synchronizer_first_stages {}]
+set clock_port       [setting clock_port clk]
+set island_cells     [setting spare_island_cells {}]
 
 if {$settings_file ne ""} {
   foreach {name wanted} [list signal_layers [dict get $rule signal_layers] scan_chains [dict get $rule chains]] {
@@ -200,6 +204,17 @@ foreach inst $macros {
   lassign $core_box cx1 cy1 cx2 cy2
   set core_box [list [expr {min($x1, $cx1)}] [expr {min($y1, $cy1)}] [expr {max($x2, $cx2)}] [expr {max($y2, $cy2)}]]
 }
+# Spare cells by island, from their names (spare_ISLAND_KINDn)
+set islands [dict create]
+set spare_area 0.0
+foreach inst $cells {
+  if {[regexp {^spare_(.+)_([a-z]+)([0-9]+)$} [$inst getName] -> island kind index]} {
+    dict lappend islands $island $inst
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+}
+
 puts [format "design      %s, die %.2f x %.2f um, %d macros, %d cells" $level \
   [expr {[lindex $die_box 2] - [lindex $die_box 0]}] [expr {[lindex $die_box 3] - [lindex $die_box 1]}] \
   [llength $macros] [llength $cells]]
@@ -245,10 +260,12 @@ if {$halo ne ""} {
     set placed [expr {$placed + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
 
-  set start    [expr {100.0 * $synthesized / $placeable}]
+  # The spare islands count as cells from the start.
+  set start    [expr {100.0 * ($synthesized + $spare_area) / $placeable}]
   set now      [expr {100.0 * $placed / $placeable}]
   set wanted   [dict get $rule start_utilization]
-  set summary  [format "%.1f %% at the start (%.0f um2 of synthesized cells over %.0f um2), %.1f %% placed" $start $synthesized $placeable $now]
+  set summary  [format "%.1f %% at the start (%.0f um2 of synthesized cells and %.0f um2 of spare islands over %.0f um2), %.1f %% placed" \
+    $start $synthesized $spare_area $placeable $now]
   if {abs($start - $wanted) > [dict get $rule utilization_tolerance]} {
     fault utilization "$summary, the rule is $wanted %"
   } else {
@@ -648,6 +665,101 @@ foreach {pattern wanted} [dict get $rule block_chains] {
   if {$found == 0} {
     fault scan "no macro matches $pattern"
   }
+}
+
+# ----------------------------------------------------------------------------
+# Spare islands
+# ----------------------------------------------------------------------------
+
+# Each island holds the cells of the settings' list. Every gate input and
+# flop data pin is on the island's tielo, every flop reset on its tiehi,
+# no gate output has a net, and each flop is clocked from the clock port.
+set wanted_islands [dict get $rule spare_islands]
+if {[dict size $islands] != $wanted_islands} {
+  fault spares "[dict size $islands] spare islands, the rule is $wanted_islands"
+}
+set spare_faults 0
+set spare_flops {}
+dict for {island insts} $islands {
+  set found [dict create]
+  foreach inst $insts {
+    regexp {_([a-z]+)[0-9]+$} [$inst getName] -> kind
+    dict lappend found $kind [[$inst getMaster] getName]
+  }
+  set problems {}
+  foreach {kind master_name count} $island_cells {
+    set have [expr {[dict exists $found $kind] ? [dict get $found $kind] : {}}]
+    if {[llength $have] != $count || [llength [lsearch -all -inline -not -exact $have $master_name]] > 0} {
+      lappend problems "$kind: [llength $have] cells ([join [lsort -unique $have] {, }]), $count $master_name wanted"
+    }
+    dict unset found $kind
+  }
+  dict for {kind masters} $found {
+    lappend problems "[llength $masters] cells of kind $kind, none wanted"
+  }
+
+  set low  [$block findNet spare_${island}_low]
+  set high [$block findNet spare_${island}_high]
+  foreach inst $insts {
+    set master [$inst getMaster]
+    if {[string match sg13g2_tie* [$master getName]]} {
+      continue
+    }
+    set flop [expr {"SCD" in [lmap mterm [$master getMTerms] {$mterm getName}]}]
+    if {$flop} {
+      lappend spare_flops $inst
+    }
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {$flop} {
+        set wanted [dict create D $low RESET_B $high]
+        if {[dict exists $wanted $pin] && $net ne [dict get $wanted $pin]} {
+          lappend problems "[$inst getName]/$pin is not on its tie"
+        }
+        if {$pin eq "CLK" && [driving_port $net] ne $clock_port} {
+          lappend problems "[$inst getName]/CLK is not clocked from $clock_port"
+        }
+      } elseif {[$iterm isInputSignal] && $net ne $low} {
+        lappend problems "[$inst getName]/$pin is not on the island's tielo"
+      } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+        lappend problems "[$inst getName]/$pin drives [$net getName]"
+      }
+    }
+  }
+  foreach problem $problems {
+    incr spare_faults
+    if {$spare_faults <= 10} {
+      fault spares "island $island: $problem"
+    }
+  }
+}
+if {$spare_faults > 10} {
+  fault spares "$spare_faults island faults in all"
+}
+if {$spare_faults == 0 && [dict size $islands] == $wanted_islands} {
+  pass spares [format "%d islands of %d cells, %.0f um2, %d flops, tied and clocked from %s" \
+    [dict size $islands] [llength [lindex [dict values $islands] 0]] $spare_area [llength $spare_flops] $clock_port]
+}
+
+set spare_chains [dict create]
+foreach inst $spare_flops {
+  if {[dict exists $chained [$inst getName]]} {
+    dict incr spare_chains [dict get $chained [$inst getName]]
+  }
+}
+set spare_chained [tcl::mathop::+ 0 {*}[dict values $spare_chains]]
+if {$spare_chained != [llength $spare_flops]} {
+  fault spares "[expr {[llength $spare_flops] - $spare_chained}] of [llength $spare_flops] spare flops are on no chain"
+} else {
+  set spread {}
+  foreach chain [lsort -integer [dict keys $spare_chains]] {
+    lappend spread "$chain: [dict get $spare_chains $chain]"
+  }
+  pass spares "[llength $spare_flops] spare flops on the chains ([join $spread {, }])"
 }
 
 # ----------------------------------------------------------------------------

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# floorplan_check_fails.sh : floorplan check refuses a flipped SRAM, a taller core and doubled cells
+# floorplan_check_fails.sh : floorplan check refuses bad macros, outlines, cells and islands
 # ============================================================================
 
 set -euo pipefail
@@ -73,3 +73,20 @@ if ! grep -q "^FAIL  utilization .*the rule is 52.0 %" $work/doubled.log; then
   exit 1
 fi
 echo "floorplan check: refused twice the synthesized cells as it should"
+
+# An island short of a cell, and a spare gate input off its tie, must fail
+# on both islands.
+if ! DEF=$def BAD_DEF=$work/broken_island.def openroad -no_init -no_splash -exit tests/cases/floorplan_broken_island.tcl > $work/broken_island_write.log 2>&1; then
+  echo "floorplan check: could not write the broken islands, see $work/broken_island_write.log"
+  exit 1
+fi
+if check $work/broken_island.def $work/broken_island.log; then
+  echo "floorplan check: passed a broken spare island, see $work/broken_island.log"
+  exit 1
+fi
+if ! grep -q "^FAIL  spares       island middle3: buf: 0 cells" $work/broken_island.log \
+   || ! grep -q "^FAIL  spares       island pin_edge0: spare_pin_edge0_nand1/A is not on the island's tielo" $work/broken_island.log; then
+  echo "floorplan check: failed without naming both broken islands, see $work/broken_island.log"
+  exit 1
+fi
+echo "floorplan check: refused the broken spare islands as it should"

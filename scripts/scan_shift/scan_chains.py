@@ -42,16 +42,25 @@ def read_netlist(path, module):
         fail(f"{path}: no port declarations")
 
     # One instance per statement: master, name, then its pin list.
+    instances = re.findall(r"^\s*(sg13g2_\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.M | re.S)
+
+    # A reset on a tiehi's net (a spare flop's) is never asserted, like 1'b1.
+    tied_high = set()
+    for master, name, pins in instances:
+        if master == "sg13g2_tiehi":
+            tie = re.search(r"\.L_HI\((.*?)\)", pins, re.S)
+            if tie:
+                tied_high.add(tie.group(1).strip())
+
     scan_flops = []
     reset_nets = {}
-    for match in re.finditer(r"^\s*(sg13g2_\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.M | re.S):
-        master, name, pins = match.groups()
+    for master, name, pins in instances:
         if ".SCD(" in pins:
             scan_flops.append(plain(name))
         reset = re.search(rf"\.{RESET_PIN}\((.*?)\)\s*(?:,|$)", pins, re.S)
         if reset:
             net = reset.group(1).strip()
-            if re.fullmatch(r"1'b1", net):
+            if re.fullmatch(r"1'b1", net) or net in tied_high:
                 continue
             if not re.fullmatch(r"\\\S+|\w+(\[\d+\])?", net):
                 fail(f"{path}: {plain(name)} has its reset on '{net}'")
