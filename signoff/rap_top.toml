@@ -132,120 +132,120 @@ reason = "flops are swapped for scan flops after the floorplan and stitched by l
 [power]
 workload = "test=workload"
 sources.VDD = [
-  ["TopMetal2", 1384.30, 1886.00],
-  ["TopMetal2", 1753.25, 1886.00],
-  ["TopMetal2", 5.48, 1866.83],
-  ["TopMetal2", 3159.64, 1866.83],
-  ["TopMetal2", 5.48, 1796.83],
-  ["TopMetal2", 3159.64, 1796.83],
-  ["TopMetal2", 5.48, 1726.83],
-  ["TopMetal2", 3159.64, 1726.83],
-  ["TopMetal2", 5.48, 1656.83],
-  ["TopMetal2", 3159.64, 1656.83],
-  ["TopMetal2", 5.48, 1586.83],
-  ["TopMetal2", 3159.64, 1586.83],
-  ["TopMetal2", 5.48, 1516.83],
-  ["TopMetal2", 3159.64, 1516.83],
-  ["TopMetal2", 5.48, 1446.83],
-  ["TopMetal2", 3159.64, 1446.83],
-  ["TopMetal2", 5.48, 1376.83],
-  ["TopMetal2", 3159.64, 1376.83],
-  ["TopMetal2", 5.48, 1306.83],
-  ["TopMetal2", 3159.64, 1306.83],
-  ["TopMetal2", 5.48, 1236.83],
-  ["TopMetal2", 3159.64, 1236.83],
-  ["TopMetal2", 5.48, 1166.83],
-  ["TopMetal2", 3159.64, 1166.83],
-  ["TopMetal2", 5.48, 1096.83],
-  ["TopMetal2", 3159.64, 1096.83],
-  ["TopMetal2", 5.48, 1026.83],
-  ["TopMetal2", 3159.64, 1026.83],
-  ["TopMetal2", 5.48, 956.83],
-  ["TopMetal2", 3159.64, 956.83],
-  ["TopMetal2", 5.48, 886.83],
-  ["TopMetal2", 3159.64, 886.83],
-  ["TopMetal2", 5.48, 816.83],
-  ["TopMetal2", 3159.64, 816.83],
-  ["TopMetal2", 5.48, 746.83],
-  ["TopMetal2", 3159.64, 746.83],
-  ["TopMetal2", 5.48, 676.83],
-  ["TopMetal2", 3159.64, 676.83],
-  ["TopMetal2", 5.48, 606.83],
-  ["TopMetal2", 3159.64, 606.83],
-  ["TopMetal2", 5.48, 536.83],
-  ["TopMetal2", 3159.64, 536.83],
-  ["TopMetal2", 5.48, 466.83],
-  ["TopMetal2", 3159.64, 466.83],
-  ["TopMetal2", 5.48, 396.83],
-  ["TopMetal2", 3159.64, 396.83],
-  ["TopMetal2", 5.48, 326.83],
-  ["TopMetal2", 3159.64, 326.83],
-  ["TopMetal2", 5.48, 256.83],
-  ["TopMetal2", 3159.64, 256.83],
-  ["TopMetal2", 5.48, 186.83],
-  ["TopMetal2", 3159.64, 186.83],
-  ["TopMetal2", 5.48, 116.83],
-  ["TopMetal2", 3159.64, 116.83],
-  ["TopMetal2", 5.48, 46.83],
-  ["TopMetal2", 3159.64, 46.83],
+  ["TopMetal2", 1384.30, 1890.00],
+  ["TopMetal2", 1753.25, 1890.00],
+  ["TopMetal2", 5.48, 1870.61],
+  ["TopMetal2", 3159.64, 1870.61],
+  ["TopMetal2", 5.48, 1800.61],
+  ["TopMetal2", 3159.64, 1800.61],
+  ["TopMetal2", 5.48, 1730.61],
+  ["TopMetal2", 3159.64, 1730.61],
+  ["TopMetal2", 5.48, 1660.61],
+  ["TopMetal2", 3159.64, 1660.61],
+  ["TopMetal2", 5.48, 1590.61],
+  ["TopMetal2", 3159.64, 1590.61],
+  ["TopMetal2", 5.48, 1520.61],
+  ["TopMetal2", 3159.64, 1520.61],
+  ["TopMetal2", 5.48, 1450.61],
+  ["TopMetal2", 3159.64, 1450.61],
+  ["TopMetal2", 5.48, 1380.61],
+  ["TopMetal2", 3159.64, 1380.61],
+  ["TopMetal2", 5.48, 1310.61],
+  ["TopMetal2", 3159.64, 1310.61],
+  ["TopMetal2", 5.48, 1240.61],
+  ["TopMetal2", 3159.64, 1240.61],
+  ["TopMetal2", 5.48, 1170.61],
+  ["TopMetal2", 3159.64, 1170.61],
+  ["TopMetal2", 5.48, 1100.61],
+  ["TopMetal2", 3159.64, 1100.61],
+  ["TopMetal2", 5.48, 1030.61],
+  ["TopMetal2", 3159.64, 1030.61],
+  ["TopMetal2", 5.48, 960.61],
+  ["TopMetal2", 3159.64, 960.61],
+  ["TopMetal2", 5.48, 890.61],
+  ["TopMetal2", 3159.64, 890.61],
+  ["TopMetal2", 5.48, 820.61],
+  ["TopMetal2", 3159.64, 820.61],
+  ["TopMetal2", 5.48, 750.61],
+  ["TopMetal2", 3159.64, 750.61],
+  ["TopMetal2", 5.48, 680.61],
+  ["TopMetal2", 3159.64, 680.61],
+  ["TopMetal2", 5.48, 610.61],
+  ["TopMetal2", 3159.64, 610.61],
+  ["TopMetal2", 5.48, 540.61],
+  ["TopMetal2", 3159.64, 540.61],
+  ["TopMetal2", 5.48, 470.61],
+  ["TopMetal2", 3159.64, 470.61],
+  ["TopMetal2", 5.48, 400.61],
+  ["TopMetal2", 3159.64, 400.61],
+  ["TopMetal2", 5.48, 330.61],
+  ["TopMetal2", 3159.64, 330.61],
+  ["TopMetal2", 5.48, 260.61],
+  ["TopMetal2", 3159.64, 260.61],
+  ["TopMetal2", 5.48, 190.61],
+  ["TopMetal2", 3159.64, 190.61],
+  ["TopMetal2", 5.48, 120.61],
+  ["TopMetal2", 3159.64, 120.61],
+  ["TopMetal2", 5.48, 50.61],
+  ["TopMetal2", 3159.64, 50.61],
 ]
 sources.VSS = [
-  ["TopMetal2", 5.48, 1901.83],
-  ["TopMetal2", 3159.64, 1901.83],
-  ["TopMetal2", 5.48, 1831.83],
-  ["TopMetal2", 3159.64, 1831.83],
-  ["TopMetal2", 5.48, 1761.83],
-  ["TopMetal2", 3159.64, 1761.83],
-  ["TopMetal2", 5.48, 1691.83],
-  ["TopMetal2", 3159.64, 1691.83],
-  ["TopMetal2", 5.48, 1621.83],
-  ["TopMetal2", 3159.64, 1621.83],
-  ["TopMetal2", 5.48, 1551.83],
-  ["TopMetal2", 3159.64, 1551.83],
-  ["TopMetal2", 5.48, 1481.83],
-  ["TopMetal2", 3159.64, 1481.83],
-  ["TopMetal2", 5.48, 1411.83],
-  ["TopMetal2", 3159.64, 1411.83],
-  ["TopMetal2", 5.48, 1341.83],
-  ["TopMetal2", 3159.64, 1341.83],
-  ["TopMetal2", 5.48, 1271.83],
-  ["TopMetal2", 3159.64, 1271.83],
-  ["TopMetal2", 5.48, 1201.83],
-  ["TopMetal2", 3159.64, 1201.83],
-  ["TopMetal2", 5.48, 1131.83],
-  ["TopMetal2", 3159.64, 1131.83],
-  ["TopMetal2", 5.48, 1061.83],
-  ["TopMetal2", 3159.64, 1061.83],
-  ["TopMetal2", 5.48, 991.83],
-  ["TopMetal2", 3159.64, 991.83],
-  ["TopMetal2", 5.48, 921.83],
-  ["TopMetal2", 3159.64, 921.83],
-  ["TopMetal2", 5.48, 851.83],
-  ["TopMetal2", 3159.64, 851.83],
-  ["TopMetal2", 5.48, 781.83],
-  ["TopMetal2", 3159.64, 781.83],
-  ["TopMetal2", 5.48, 711.83],
-  ["TopMetal2", 3159.64, 711.83],
-  ["TopMetal2", 5.48, 641.83],
-  ["TopMetal2", 3159.64, 641.83],
-  ["TopMetal2", 5.48, 571.83],
-  ["TopMetal2", 3159.64, 571.83],
-  ["TopMetal2", 5.48, 501.83],
-  ["TopMetal2", 3159.64, 501.83],
-  ["TopMetal2", 5.48, 431.83],
-  ["TopMetal2", 3159.64, 431.83],
-  ["TopMetal2", 5.48, 361.83],
-  ["TopMetal2", 3159.64, 361.83],
-  ["TopMetal2", 5.48, 291.83],
-  ["TopMetal2", 3159.64, 291.83],
-  ["TopMetal2", 5.48, 221.83],
-  ["TopMetal2", 3159.64, 221.83],
-  ["TopMetal2", 5.48, 151.83],
-  ["TopMetal2", 3159.64, 151.83],
-  ["TopMetal2", 5.48, 81.83],
-  ["TopMetal2", 3159.64, 81.83],
-  ["TopMetal2", 5.48, 11.83],
-  ["TopMetal2", 3159.64, 11.83],
+  ["TopMetal2", 5.48, 1905.61],
+  ["TopMetal2", 3159.64, 1905.61],
+  ["TopMetal2", 5.48, 1835.61],
+  ["TopMetal2", 3159.64, 1835.61],
+  ["TopMetal2", 5.48, 1765.61],
+  ["TopMetal2", 3159.64, 1765.61],
+  ["TopMetal2", 5.48, 1695.61],
+  ["TopMetal2", 3159.64, 1695.61],
+  ["TopMetal2", 5.48, 1625.61],
+  ["TopMetal2", 3159.64, 1625.61],
+  ["TopMetal2", 5.48, 1555.61],
+  ["TopMetal2", 3159.64, 1555.61],
+  ["TopMetal2", 5.48, 1485.61],
+  ["TopMetal2", 3159.64, 1485.61],
+  ["TopMetal2", 5.48, 1415.61],
+  ["TopMetal2", 3159.64, 1415.61],
+  ["TopMetal2", 5.48, 1345.61],
+  ["TopMetal2", 3159.64, 1345.61],
+  ["TopMetal2", 5.48, 1275.61],
+  ["TopMetal2", 3159.64, 1275.61],
+  ["TopMetal2", 5.48, 1205.61],
+  ["TopMetal2", 3159.64, 1205.61],
+  ["TopMetal2", 5.48, 1135.61],
+  ["TopMetal2", 3159.64, 1135.61],
+  ["TopMetal2", 5.48, 1065.61],
+  ["TopMetal2", 3159.64, 1065.61],
+  ["TopMetal2", 5.48, 995.61],
+  ["TopMetal2", 3159.64, 995.61],
+  ["TopMetal2", 5.48, 925.61],
+  ["TopMetal2", 3159.64, 925.61],
+  ["TopMetal2", 5.48, 855.61],
+  ["TopMetal2", 3159.64, 855.61],
+  ["TopMetal2", 5.48, 785.61],
+  ["TopMetal2", 3159.64, 785.61],
+  ["TopMetal2", 5.48, 715.61],
+  ["TopMetal2", 3159.64, 715.61],
+  ["TopMetal2", 5.48, 645.61],
+  ["TopMetal2", 3159.64, 645.61],
+  ["TopMetal2", 5.48, 575.61],
+  ["TopMetal2", 3159.64, 575.61],
+  ["TopMetal2", 5.48, 505.61],
+  ["TopMetal2", 3159.64, 505.61],
+  ["TopMetal2", 5.48, 435.61],
+  ["TopMetal2", 3159.64, 435.61],
+  ["TopMetal2", 5.48, 365.61],
+  ["TopMetal2", 3159.64, 365.61],
+  ["TopMetal2", 5.48, 295.61],
+  ["TopMetal2", 3159.64, 295.61],
+  ["TopMetal2", 5.48, 225.61],
+  ["TopMetal2", 3159.64, 225.61],
+  ["TopMetal2", 5.48, 155.61],
+  ["TopMetal2", 3159.64, 155.61],
+  ["TopMetal2", 5.48, 85.61],
+  ["TopMetal2", 3159.64, 85.61],
+  ["TopMetal2", 5.48, 15.61],
+  ["TopMetal2", 3159.64, 15.61],
 ]
 
 # ----------------------------------------------------------------------------

@@ -132,120 +132,120 @@ reason = "flops are swapped for scan flops after the floorplan and stitched by l
 [power]
 workload = "test=workload"
 sources.VDD = [
-  ["TopMetal2", 1384.30, 1886.00],
-  ["TopMetal2", 1753.25, 1886.00],
-  ["TopMetal2", 5.48, 1866.83],
-  ["TopMetal2", 3159.64, 1866.83],
-  ["TopMetal2", 5.48, 1796.83],
-  ["TopMetal2", 3159.64, 1796.83],
-  ["TopMetal2", 5.48, 1726.83],
-  ["TopMetal2", 3159.64, 1726.83],
-  ["TopMetal2", 5.48, 1656.83],
-  ["TopMetal2", 3159.64, 1656.83],
-  ["TopMetal2", 5.48, 1586.83],
-  ["TopMetal2", 3159.64, 1586.83],
-  ["TopMetal2", 5.48, 1516.83],
-  ["TopMetal2", 3159.64, 1516.83],
-  ["TopMetal2", 5.48, 1446.83],
-  ["TopMetal2", 3159.64, 1446.83],
-  ["TopMetal2", 5.48, 1376.83],
-  ["TopMetal2", 3159.64, 1376.83],
-  ["TopMetal2", 5.48, 1306.83],
-  ["TopMetal2", 3159.64, 1306.83],
-  ["TopMetal2", 5.48, 1236.83],
-  ["TopMetal2", 3159.64, 1236.83],
-  ["TopMetal2", 5.48, 1166.83],
-  ["TopMetal2", 3159.64, 1166.83],
-  ["TopMetal2", 5.48, 1096.83],
-  ["TopMetal2", 3159.64, 1096.83],
-  ["TopMetal2", 5.48, 1026.83],
-  ["TopMetal2", 3159.64, 1026.83],
-  ["TopMetal2", 5.48, 956.83],
-  ["TopMetal2", 3159.64, 956.83],
-  ["TopMetal2", 5.48, 886.83],
-  ["TopMetal2", 3159.64, 886.83],
-  ["TopMetal2", 5.48, 816.83],
-  ["TopMetal2", 3159.64, 816.83],
-  ["TopMetal2", 5.48, 746.83],
-  ["TopMetal2", 3159.64, 746.83],
-  ["TopMetal2", 5.48, 676.83],
-  ["TopMetal2", 3159.64, 676.83],
-  ["TopMetal2", 5.48, 606.83],
-  ["TopMetal2", 3159.64, 606.83],
-  ["TopMetal2", 5.48, 536.83],
-  ["TopMetal2", 3159.64, 536.83],
-  ["TopMetal2", 5.48, 466.83],
-  ["TopMetal2", 3159.64, 466.83],
-  ["TopMetal2", 5.48, 396.83],
-  ["TopMetal2", 3159.64, 396.83],
-  ["TopMetal2", 5.48, 326.83],
-  ["TopMetal2", 3159.64, 326.83],
-  ["TopMetal2", 5.48, 256.83],
-  ["TopMetal2", 3159.64, 256.83],
-  ["TopMetal2", 5.48, 186.83],
-  ["TopMetal2", 3159.64, 186.83],
-  ["TopMetal2", 5.48, 116.83],
-  ["TopMetal2", 3159.64, 116.83],
-  ["TopMetal2", 5.48, 46.83],
-  ["TopMetal2", 3159.64, 46.83],
+  ["TopMetal2", 1384.30, 1890.00],
+  ["TopMetal2", 1753.25, 1890.00],
+  ["TopMetal2", 5.48, 1870.61],
+  ["TopMetal2", 3159.64, 1870.61],
+  ["TopMetal2", 5.48, 1800.61],
+  ["TopMetal2", 3159.64, 1800.61],
+  ["TopMetal2", 5.48, 1730.61],
+  ["TopMetal2", 3159.64, 1730.61],
+  ["TopMetal2", 5.48, 1660.61],
+  ["TopMetal2", 3159.64, 1660.61],
+  ["TopMetal2", 5.48, 1590.61],
+  ["TopMetal2", 3159.64, 1590.61],
+  ["TopMetal2", 5.48, 1520.61],
+  ["TopMetal2", 3159.64, 1520.61],
+  ["TopMetal2", 5.48, 1450.61],
+  ["TopMetal2", 3159.64, 1450.61],
+  ["TopMetal2", 5.48, 1380.61],
+  ["TopMetal2", 3159.64, 1380.61],
+  ["TopMetal2", 5.48, 1310.61],
+  ["TopMetal2", 3159.64, 1310.61],
+  ["TopMetal2", 5.48, 1240.61],
+  ["TopMetal2", 3159.64, 1240.61],
+  ["TopMetal2", 5.48, 1170.61],
+  ["TopMetal2", 3159.64, 1170.61],
+  ["TopMetal2", 5.48, 1100.61],
+  ["TopMetal2", 3159.64, 1100.61],
+  ["TopMetal2", 5.48, 1030.61],
+  ["TopMetal2", 3159.64, 1030.61],
+  ["TopMetal2", 5.48, 960.61],
+  ["TopMetal2", 3159.64, 960.61],
+  ["TopMetal2", 5.48, 890.61],
+  ["TopMetal2", 3159.64, 890.61],
+  ["TopMetal2", 5.48, 820.61],
+  ["TopMetal2", 3159.64, 820.61],
+  ["TopMetal2", 5.48, 750.61],
+  ["TopMetal2", 3159.64, 750.61],
+  ["TopMetal2", 5.48, 680.61],
+  ["TopMetal2", 3159.64, 680.61],
+  ["TopMetal2", 5.48, 610.61],
+  ["TopMetal2", 3159.64, 610.61],
+  ["TopMetal2", 5.48, 540.61],
+  ["TopMetal2", 3159.64, 540.61],
+  ["TopMetal2", 5.48, 470.61],
+  ["TopMetal2", 3159.64, 470.61],
+  ["TopMetal2", 5.48, 400.61],
+  ["TopMetal2", 3159.64, 400.61],
+  ["TopMetal2", 5.48, 330.61],
+  ["TopMetal2", 3159.64, 330.61],
+  ["TopMetal2", 5.48, 260.61],
+  ["TopMetal2", 3159.64, 260.61],
+  ["TopMetal2", 5.48, 190.61],
+  ["TopMetal2", 3159.64, 190.61],
+  ["TopMetal2", 5.48, 120.61],
+  ["TopMetal2", 3159.64, 120.61],
+  ["TopMetal2", 5.48, 50.61],
+  ["TopMetal2", 3159.64, 50.61],
 ]
 sources.VSS = [
-  ["TopMetal2", 5.48, 1901.83],
-  ["TopMetal2", 3159.64, 1901.83],
-  ["TopMetal2", 5.48, 1831.83],
-  ["TopMetal2", 3159.64, 1831.83],
-  ["TopMetal2", 5.48, 1761.83],
-  ["TopMetal2", 3159.64, 1761.83],
-  ["TopMetal2", 5.48, 1691.83],
-  ["TopMetal2", 3159.64, 1691.83],
-  ["TopMetal2", 5.48, 1621.83],
-  ["TopMetal2", 3159.64, 1621.83],
-  ["TopMetal2", 5.48, 1551.83],
-  ["TopMetal2", 3159.64, 1551.83],
-  ["TopMetal2", 5.48, 1481.83],
-  ["TopMetal2", 3159.64, 1481.83],
-  ["TopMetal2", 5.48, 1411.83],
-  ["TopMetal2", 3159.64, 1411.83],
-  ["TopMetal2", 5.48, 1341.83],
-  ["TopMetal2", 3159.64, 1341.83],
-  ["TopMetal2", 5.48, 1271.83],
-  ["TopMetal2", 3159.64, 1271.83],
-  ["TopMetal2", 5.48, 1201.83],
-  ["TopMetal2", 3159.64, 1201.83],
-  ["TopMetal2", 5.48, 1131.83],
-  ["TopMetal2", 3159.64, 1131.83],
-  ["TopMetal2", 5.48, 1061.83],
-  ["TopMetal2", 3159.64, 1061.83],
-  ["TopMetal2", 5.48, 991.83],
-  ["TopMetal2", 3159.64, 991.83],
-  ["TopMetal2", 5.48, 921.83],
-  ["TopMetal2", 3159.64, 921.83],
-  ["TopMetal2", 5.48, 851.83],
-  ["TopMetal2", 3159.64, 851.83],
-  ["TopMetal2", 5.48, 781.83],
-  ["TopMetal2", 3159.64, 781.83],
-  ["TopMetal2", 5.48, 711.83],
-  ["TopMetal2", 3159.64, 711.83],
-  ["TopMetal2", 5.48, 641.83],
-  ["TopMetal2", 3159.64, 641.83],
-  ["TopMetal2", 5.48, 571.83],
-  ["TopMetal2", 3159.64, 571.83],
-  ["TopMetal2", 5.48, 501.83],
-  ["TopMetal2", 3159.64, 501.83],
-  ["TopMetal2", 5.48, 431.83],
-  ["TopMetal2", 3159.64, 431.83],
-  ["TopMetal2", 5.48, 361.83],
-  ["TopMetal2", 3159.64, 361.83],
-  ["TopMetal2", 5.48, 291.83],
-  ["TopMetal2", 3159.64, 291.83],
-  ["TopMetal2", 5.48, 221.83],
-  ["TopMetal2", 3159.64, 221.83],
-  ["TopMetal2", 5.48, 151.83],
-  ["TopMetal2", 3159.64, 151.83],
-  ["TopMetal2", 5.48, 81.83],
-  ["TopMetal2", 3159.64, 81.83],
-  ["TopMetal2", 5.48, 11.83],
-  ["TopMetal2", 3159.64, 11.83],
+  ["TopMetal2", 5.48, 1905.61],
+  ["TopMetal2", 3159.64, 1905.61],
+  ["TopMetal2", 5.48, 1835.61],
+  ["TopMetal2", 3159.64, 1835.61],
+  ["TopMetal2", 5.48, 1765.61],
+  ["TopMetal2", 3159.64, 1765.61],
+  ["TopMetal2", 5.48, 1695.61],
+  ["TopMetal2", 3159.64, 1695.61],
+  ["TopMetal2", 5.48, 1625.61],
+  ["TopMetal2", 3159.64, 1625.61],
+  ["TopMetal2", 5.48, 1555.61],
+  ["TopMetal2", 3159.64, 1555.61],
+  ["TopMetal2", 5.48, 1485.61],
+  ["TopMetal2", 3159.64, 1485.61],
+  ["TopMetal2", 5.48, 1415.61],
+  ["TopMetal2", 3159.64, 1415.61],
+  ["TopMetal2", 5.48, 1345.61],
+  ["TopMetal2", 3159.64, 1345.61],
+  ["TopMetal2", 5.48, 1275.61],
+  ["TopMetal2", 3159.64, 1275.61],
+  ["TopMetal2", 5.48, 1205.61],
+  ["TopMetal2", 3159.64, 1205.61],
+  ["TopMetal2", 5.48, 1135.61],
+  ["TopMetal2", 3159.64, 1135.61],
+  ["TopMetal2", 5.48, 1065.61],
+  ["TopMetal2", 3159.64, 1065.61],
+  ["TopMetal2", 5.48, 995.61],
+  ["TopMetal2", 3159.64, 995.61],
+  ["TopMetal2", 5.48, 925.61],
+  ["TopMetal2", 3159.64, 925.61],
+  ["TopMetal2", 5.48, 855.61],
+  ["TopMetal2", 3159.64, 855.61],
+  ["TopMetal2", 5.48, 785.61],
+  ["TopMetal2", 3159.64, 785.61],
+  ["TopMetal2", 5.48, 715.61],
+  ["TopMetal2", 3159.64, 715.61],
+  ["TopMetal2", 5.48, 645.61],
+  ["TopMetal2", 3159.64, 645.61],
+  ["TopMetal2", 5.48, 575.61],
+  ["TopMetal2", 3159.64, 575.61],
+  ["TopMetal2", 5.48, 505.61],
+  ["TopMetal2", 3159.64, 505.61],
+  ["TopMetal2", 5.48, 435.61],
+  ["TopMetal2", 3159.64, 435.61],
+  ["TopMetal2", 5.48, 365.61],
+  ["TopMetal2", 3159.64, 365.61],
+  ["TopMetal2", 5.48, 295.61],
+  ["TopMetal2", 3159.64, 295.61],
+  ["TopMetal2", 5.48, 225.61],
+  ["TopMetal2", 3159.64, 225.61],
+  ["TopMetal2", 5.48, 155.61],
+  ["TopMetal2", 3159.64, 155.61],
+  ["TopMetal2", 5.48, 85.61],
+  ["TopMetal2", 3159.64, 85.61],
+  ["TopMetal2", 5.48, 15.61],
+  ["TopMetal2", 3159.64, 15.61],
 ]
 
 # ----------------------------------------------------------------------------
@@ -276,36 +276,39 @@ except = [
   "u_registers.blank_set_q*",
   "u_edge_detector.blank_q*",
   # cells removed by the stage, written from its eco_removed.txt
-  "_06687_", "_06688_", "_08705_", "_08706_", "_08764_", "_08765_",
-  "_08766_", "_08772_", "_08781_", "_08784_", "_08792_", "_08793_",
-  "_08795_", "_08796_", "_08799_", "_08800_", "_08806_", "_08807_",
-  "_08860_", "_08862_", "_08877_", "_08878_", "_08881_", "_08882_",
-  "_08887_", "_08888_", "_08894_", "_08895_", "_08904_", "_08905_",
-  "_08908_", "_08909_", "_08913_", "_08914_", "_08923_", "_08925_",
-  "_08927_", "_08928_", "_08933_", "_08934_", "_08943_", "_08944_",
-  "_08947_", "_08948_", "_08963_", "_08964_", "_08981_", "_08982_",
-  "_08994_", "_08995_", "_09002_", "_09003_", "_09014_", "_09018_",
-  "_09019_", "_09020_", "_09023_", "_09024_", "_09025_", "_09026_",
-  "_09033_", "_09034_", "_09049_", "_09050_", "_09053_", "_09054_",
-  "_09073_", "_09074_", "_09078_", "_09079_", "_09080_", "_09081_",
-  "_09082_", "_09083_", "_09092_", "_09093_", "_09099_", "_09100_",
-  "_09101_", "_09102_", "_09103_", "_09104_", "_09107_", "_09108_",
-  "_09111_", "_09112_", "_09114_", "_09115_", "_09118_", "_09119_",
-  "_09120_", "_09121_", "_09122_", "_09123_", "_09124_", "_09125_",
-  "_09128_", "_09129_", "_09132_", "_09133_", "_09134_", "_09135_",
-  "_09138_", "_09139_", "_09140_", "_09141_", "_10810_", "_11107_",
-  "_11108_", "_11110_", "_11111_", "_11112_", "_11113_", "_11115_",
-  "_11117_", "_11121_", "_11125_", "_11126_", "_11127_", "_11129_",
-  "_11130_", "_11131_", "_11132_", "_11133_", "_11136_", "_11142_",
-  "_11151_", "_11152_", "_11153_", "_11154_", "_11155_", "_11158_",
-  "_11161_", "_11162_", "_11163_", "_11168_", "_11169_", "_11170_",
-  "_11171_", "_11173_", "_11174_", "_11175_", "_11176_", "_11178_",
-  "_11179_", "_11180_", "_11181_", "_13107_", "_13112_", "_13119_",
-  "_13120_", "_13123_", "_13124_", "_13125_", "_13128_", "_13131_",
-  "_13132_", "_13137_", "_13138_", "rebuffer1596", "rebuffer1598", "rebuffer1599",
-  "rebuffer1602", "rebuffer1603", "rebuffer1604", "rebuffer1607", "rebuffer1608", "rebuffer1610",
-  "rebuffer1611", "rebuffer1612", "rebuffer1613", "rebuffer1614", "rebuffer1615", "rebuffer1616",
-  "rebuffer4248", "rebuffer4252", "rebuffer4443", "rebuffer4444", "remap3642",
+  "_08632_", "_08633_", "_08636_", "_08637_", "_08690_", "_08691_",
+  "_08698_", "_08709_", "_08710_", "_08724_", "_08787_", "_08804_",
+  "_08805_", "_08810_", "_08811_", "_08812_", "_08813_", "_08820_",
+  "_08821_", "_08830_", "_08831_", "_08880_", "_08881_", "_08889_",
+  "_08890_", "_08891_", "_08892_", "_08893_", "_08894_", "_08895_",
+  "_08896_", "_08899_", "_08900_", "_08912_", "_08913_", "_08916_",
+  "_08917_", "_08922_", "_08926_", "_08927_", "_08937_", "_08938_",
+  "_08941_", "_08942_", "_08945_", "_08946_", "_08947_", "_08948_",
+  "_09038_", "_09039_", "_09056_", "_09057_", "_09058_", "_09059_",
+  "_09065_", "_09066_", "_09067_", "_09068_", "_09069_", "_09070_",
+  "_09071_", "_09072_", "_09077_", "_09078_", "_09086_", "_09087_",
+  "_09096_", "_09097_", "_09114_", "_09115_", "_09116_", "_09117_",
+  "_09119_", "_09120_", "_09123_", "_09124_", "_09125_", "_09126_",
+  "_09127_", "_09128_", "_09129_", "_09130_", "_09131_", "_09132_",
+  "_09133_", "_09134_", "_09135_", "_09137_", "_09138_", "_09139_",
+  "_09140_", "_09141_", "_09148_", "_09149_", "_09150_", "_09151_",
+  "_09154_", "_09156_", "_09163_", "_09164_", "_09169_", "_09170_",
+  "_09177_", "_09178_", "_09182_", "_09183_", "_09184_", "_10804_",
+  "_11114_", "_11116_", "_11117_", "_11118_", "_11120_", "_11121_",
+  "_11125_", "_11129_", "_11130_", "_11131_", "_11133_", "_11134_",
+  "_11135_", "_11136_", "_11137_", "_11140_", "_11141_", "_11142_",
+  "_11143_", "_11146_", "_11151_", "_11152_", "_11153_", "_11154_",
+  "_11155_", "_11156_", "_11157_", "_11158_", "_11161_", "_11162_",
+  "_11163_", "_11164_", "_11170_", "_11171_", "_11172_", "_11173_",
+  "_11174_", "_11175_", "_11176_", "_11177_", "_11178_", "_11179_",
+  "_11180_", "_11181_", "_11182_", "_11183_", "_11184_", "_13102_",
+  "_13105_", "_13108_", "_13113_", "_13118_", "_13123_", "_13126_",
+  "fanout3333", "fanout3334", "fanout4552", "rebuffer1275", "rebuffer1567", "rebuffer1608",
+  "rebuffer1612", "rebuffer1613", "rebuffer1614", "rebuffer1615", "rebuffer1616", "rebuffer1617",
+  "rebuffer1619", "rebuffer1620", "rebuffer1621", "rebuffer1622", "rebuffer1623", "rebuffer1624",
+  "rebuffer1625", "rebuffer1626", "rebuffer1627", "rebuffer1628", "rebuffer1629", "rebuffer1630",
+  "rebuffer1631", "rebuffer1632", "rebuffer1633", "rebuffer1634", "rebuffer1635", "rebuffer3504",
+  "remap4293", "remap4294", "remap4301", "remap4302", "remap4303", "remap4304",
   # end of cells removed by the stage
 ]
 
