@@ -18,9 +18,14 @@ for 2 lanes, with the rule for 1 lane in parentheses.
 
 Release 1.1 adds one register, BLANK, which sets the first gate that the
 edge search may report (sections 4.2, 4.4 and 6.5). It is added by an ECO on
-the routed top and leaves the partitions unchanged. Everything else in this
-document holds for releases 1.0, 1.0.1 and 1.1, and with BLANK at 0
-release 1.1 gives every result of release 1.0.1.
+the routed top and leaves the partitions unchanged, and with BLANK at 0
+release 1.1 gives every result of release 1.0.1. Releases 1.2 and 1.3 change
+no port or register. Release 1.4 adds one bit, CONTROL.single, which stops
+the sequencer after each dwell that it starts (sections 4.2 and 4.5). It is
+added by a metal-only change on the released top, made from its spare cells,
+and leaves the partitions unchanged. With CONTROL.single at 0 release 1.4
+gives every result of release 1.3. Everything else in this document holds
+for every release from 1.0.
 
 1. Framing
 ==========
@@ -134,7 +139,8 @@ so every write ignores bits 31 to 24 of ``reg_wdata``.
 Address          Name         Bits                                          Reset  Access
 ===============  ===========  ============================================  =====  ======
 0x0000           ID           [31:0] 0x52415001                             -      RO
-0x0001           CONTROL      [0] enable                                    0      RW
+0x0001           CONTROL      [0] enable, [1] single                        0      RW
+                              (release 1.4)
 0x0002           STATUS       [0] running, [1] bank, [2] dump busy,         0      RO,
                               [8] refused                                          W1C [8]
 0x0003           DWELL        [7:0] pulses per dwell minus 1                0      RW
@@ -150,7 +156,10 @@ Address          Name         Bits                                          Rese
 ===============  ===========  ============================================  =====  ======
 
 BLANK exists from release 1.1. In releases 1.0 and 1.0.1 address 0x000A is
-unlisted.
+unlisted. CONTROL.single exists from release 1.4. In earlier releases bit 1
+of CONTROL is unused, so it reads 0 and writes ignore it. A host that writes
+1 to bit 1 (for example 0xFFFFFFFF or 0x3 to set enable) now selects the
+single-dwell mode, and reads the bit back as 1.
 
 STATUS.running is high from the enable until the sequencer stops at the end
 of a dwell. STATUS.bank is the weight bank of the next vector to be sent.
@@ -173,6 +182,8 @@ at the end of the current dwell, after its last beat, so every dwell that
 starts is finished and mapped. Cleared between dwells, before the next
 dwell's first beat is accepted, it stops the sequencer at once. After a reset of the core the source must
 restart at element 0 of gate 0 before the host sets CONTROL.enable again.
+With CONTROL.single set, the sequencer also clears CONTROL.enable itself at
+the start of each dwell (section 4.5).
 
 4.4 When settings take effect
 -----------------------------
@@ -187,6 +198,79 @@ first dwell of each frequency step. A write whose ``reg_ack`` rose before the
 first beat was accepted applies to that dwell; a write whose ``reg_req`` rose
 after it applies to the next dwell; for a write in between, either outcome
 is correct.
+
+4.5 Single-dwell mode
+---------------------
+
+With CONTROL.single set, the sequencer runs one dwell each time the host
+sets CONTROL.enable. On the edge that accepts a dwell's first beat (element 0
+of gate 0 of the dwell's first pulse), CONTROL.enable is cleared if
+CONTROL.single was 1 before that edge. It is the same edge on which the
+dwell's settings are sampled (section 4.4). The dwell then runs to its end
+as after a host's disable (section 4.3): STATUS.running falls on the edge
+that accepts the dwell's last beat, ``sample_ready`` stays low after it, and
+the dwell is dumped and mapped in full. Setting CONTROL.enable again starts
+one more dwell.
+
+Whether the sequencer stops at a dwell's end is decided by CONTROL.enable
+as it is before the edge that accepts the dwell's last beat. At 0 the
+sequencer stops, and the next dwell that the host enables is the first of a
+new frequency step (section 4.3). At 1, because the host set enable again
+during the dwell, the sequencer goes on into the next dwell of the same
+step, as in release 1.3. With STEP at 0 every dwell ends its step, so the
+active bank toggles with every dwell. While the sequencer is stopped every
+weight write is accepted (section 7.2).
+
+A write to CONTROL loads both bits, so a host starts each single dwell by
+writing 0x3, and a write of 0x1 leaves the mode. The bits after an edge
+follow from what happens on that edge, as listed below. A CONTROL write is
+made on its access edge (section 4.1), and ``reg_ack`` rises on the next
+edge.
+
+=========================================================  ==============  ==============
+On one edge                                                enable after    single after
+=========================================================  ==============  ==============
+Reset asserted                                             0               0
+CONTROL write, with or without a first beat                bit 0 written   bit 1 written
+A dwell's first beat accepted, single 1, no CONTROL write  0               1
+A dwell's first beat accepted, single 0, no CONTROL write  unchanged       0
+Neither                                                    unchanged       unchanged
+=========================================================  ==============  ==============
+
+A host write to CONTROL therefore wins over the clear on the same edge, and
+has the outcome that the same write would have one edge later. A write of
+0x3 on that edge keeps enable set, so the dwell that starts is followed by
+one more, whose first beat clears enable, and the sequencer stops after two
+dwells. A write of 0x2 or 0x0 on that edge stops it at the end of the dwell
+that starts, and a write of 0x1 leaves the mode with the sequencer running.
+
+Because the clear is made only at a dwell's first beat, a write during a
+dwell acts as follows:
+
+* 0x0 or 0x2 clears enable and stops the sequencer at the end of the
+  current dwell;
+* 0x1 leaves the mode, and the sequencer runs on as in release 1.3;
+* 0x3 sets enable, so the sequencer runs the next dwell as well and stops at
+  its end, since that dwell's first beat clears enable. This holds both for
+  a dwell that was started in the mode and for one that was not.
+
+The registers read as listed below during a single dwell started by a write
+of 0x3. STATUS.bank and STATUS.refused are as in section 4.2.
+
+================================================  ========  ==============  =================
+Interval                                          CONTROL   STATUS.running  STATUS.dump busy
+================================================  ========  ==============  =================
+From the write to the first beat's acceptance     0x3       1 from the      as section 4.2
+                                                            next edge
+From the first beat to the last beat              0x2       1               as section 4.2
+From the last beat to the map's last beat         0x2       0               1
+After the map's last beat is taken                0x2       0               0
+================================================  ========  ==============  =================
+
+STATUS then reads running 0 and dump busy 0, so a host that polls for both
+knows that the dwell has been mapped. A reset of the core clears both bits.
+A reset during a dwell stops it as every reset does (section 8), the dwell
+is not mapped, and the mode stays off until the host writes CONTROL again.
 
 5. Map port
 ===========

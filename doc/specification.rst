@@ -109,6 +109,55 @@ and macro placement stay, so the top's floorplan and budgets stay as well.
 The change reopens the sign-off of both levels, because the top is rebuilt
 on the new partition.
 
+1.4 Release 1.4
+---------------
+
+Release 1.4 adds the single-dwell mode, bit 1 of CONTROL (ports, registers
+and formats document, sections 4.2 and 4.5). It is the second functional
+change after release 1.0 and is made as a metal-only change on the released
+top, from the spare cells beside the sequencer. The partitions are not
+touched. The RTL in ``rtl/`` stays as released, and the change is held in
+``eco/single/01_single_rtl.patch``, which make applies to the copy of the
+RTL after the BLANK patches.
+
+The mode needs one register and the logic that clears enable, both in
+``rap_registers``. The sequencer's ``dwell_start``, the acceptance of a
+dwell's first beat, already reaches the register block, where it loads the
+dwell sets. That signal now also clears ``enable_q`` when ``single_q`` is
+set, and a host write to CONTROL on the same edge takes precedence. No signal is added
+between units, and the sequencer's logic is unchanged: with enable clear it
+stops at the dwell's end, as after a host's disable.
+
+The added register is listed below. It is a spare scan flop of the
+sequencer's island, so it is already a sink of the clock tree and a member
+of one of the top's chains. Its RESET_B is moved from the island's tie cell
+to the core reset.
+
+==========================  =====  =======  ===================================
+Register                    Bits   Clock    Loaded
+==========================  =====  =======  ===================================
+``u_registers.single_q``    1      ``clk``  on a write to 0x0001, from bit 1
+==========================  =====  =======  ===================================
+
+The next-state logic of the existing registers below changes, and that of no
+other register:
+
+- ``u_registers.enable_q``, which the dwell start clears while ``single_q``
+  is set;
+- ``u_register_port.rdata_q[1]``, which reads ``single_q`` at 0x0001.
+
+Made from spare cells, the change needs about six gates beside the new
+flop: a multiplexer that loads ``single_q``, two gates that clear
+``enable_q`` and three that add ``single_q`` to the read data. This is an
+estimate from the cones of the patched register block, synthesized alone.
+One island's 2 flops and 11 gates hold them, with gates to spare for an
+input whose net the released netlist holds only as its complement.
+
+With ``single_q`` at 0 the clear is never made and bit 1 of CONTROL reads 0,
+so every output follows release 1.3 cycle for cycle. A CONTROL write with
+bit 1 set is the one access whose result differs from release 1.3, which
+ignored that bit.
+
 2. Data flow and rates
 ======================
 
