@@ -72,10 +72,18 @@ Run  Level      Stage reached         WNS (ns)   TNS (ns)   Hold      Overflow  
 24   rap_group  release 1.3, PASS     +0.371     0.000      +0.050    7         0      321,483
 24   rap_top    release 1.3, PASS     +1.232     0.000      +0.110    0         0      190,020
 24   rap_top    ECO, 1.3, PASS        +0.784     0.000      +0.043    -         0      193,330
+25   rap_group  packed, route FAIL    -          -          -         154       -      -
+25   rap_group  recorded 1.3.1, PASS  +0.409     0.000      +0.050    1         0      323,449
+25   rap_top    recorded 1.3.1, PASS  +1.703     0.000      +0.039    1         0      192,751
+25   rap_top    ECO, 1.3.1, PASS      +1.091     0.000      +0.041    -         0      196,133
+26   rap_group  release 1.3.1, PASS   +0.409     0.000      +0.050    1         0      323,449
+26   rap_top    release 1.3.1, PASS   +1.703     0.000      +0.039    1         0      192,751
+26   rap_top    ECO, 1.3.1, PASS      +1.091     0.000      +0.041    -         0      196,133
+26   both       flat, sign-off RC     +0.408     0.000      +0.061    -         -      -
 ===  =========  ====================  =========  =========  ========  ========  =====  ==============
 
 ``signoff.csv`` in this folder is generated: ``signoff run
 signoff/rap_group.toml --record``, ``signoff run signoff/rap_top.toml
 --record`` and ``signoff run signoff/rap_top_eco.toml --record`` wrote it,
-last in run 23, and each later whole run holds its main figures to within
+last in run 25, and each later whole run holds its main figures to within
 2% of it. It is rewritten only by another recorded run.
