@@ -130,7 +130,7 @@ ci-flow: place-rap_group equivalence-rap_group
 # partition's pins against release 1.1 with the slip that they must refuse,
 # and the unit benches with the mutant that the front-end bench must refuse.
 .PHONY: ci ci-function ci-early ci-floorplan ci-compare ci-unit
-.PHONY: $(foreach level,$(LEVELS),function-$(level) check-floorplan-$(level)) test-floorplan-check
+.PHONY: $(foreach level,$(LEVELS),function-$(level) check-floorplan-$(level)) test-floorplan-check test-chain-end-check
 
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants,faults
 
@@ -140,7 +140,7 @@ ci-function: $(foreach level,$(LEVELS),function-$(level))
 
 ci-early: $(foreach level,$(LEVELS),early-$(level))
 
-ci-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level)) test-floorplan-check check-feed-points
+ci-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level)) test-floorplan-check test-chain-end-check check-feed-points
 
 ci-compare: compare test-compare-slip
 
@@ -165,6 +165,11 @@ $(foreach level,$(LEVELS),$(eval $(call ci_targets,$(level))))
 
 test-floorplan-check: $(BUILD)/rap_group/3_place.odb
 	tests/floorplan_check_fails.sh
+
+# No top chain may end on a flop that drives a partition pin; a copy of the
+# placed top whose first chain ends so is refused.
+test-chain-end-check: $(BUILD)/rap_top/3_place.odb $(call block_lefs,rap_top)
+	CELL_LEFS="$(strip $(CELL_LEFS) $(call block_lefs,rap_top))" tests/chain_end_check_fails.sh
 
 # The top's sign-off configurations name the feed points that its power
 # grid stage writes; scripts/feed_points.py copies them in, and here fails
@@ -309,7 +314,7 @@ doc/images/%_routed.png: $(BUILD)/%/6_final.odb flow/common/picture.tcl
 .PHONY: signoff own-checks own-checks-signoff-rc $(foreach level,$(LEVELS),signoff-$(level))
 
 OWN_CHECKS := scan-shift four-state flat-timing clock-tree-report antenna-strict test-checks \
-              $(foreach level,$(LEVELS),check-floorplan-$(level)) test-floorplan-check check-feed-points compare test-compare-slip
+              $(foreach level,$(LEVELS),check-floorplan-$(level)) test-floorplan-check test-chain-end-check check-feed-points compare test-compare-slip
 OWN_RESULTS := $(BUILD)/own_checks.txt
 
 # Sign-off runs whose verdicts count; an ECO's configuration adds its own.

@@ -624,6 +624,16 @@ foreach bterm [$block getBTerms] {
         fault scan "chain $index ends on the synchronizer stage [[lindex $flops end] getName]"
       }
     }
+
+    # The hop to the scan output would load a partition pin's net and eat
+    # into that pin's budget.
+    set last [lindex $flops end]
+    foreach iterm [[[$last findITerm Q] getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+        fault scan "chain $index ends on [$last getName], which drives the partition pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        break
+      }
+    }
   }
   if {[llength $blocks] == 0} {
     incr own_chains
