@@ -132,120 +132,118 @@ reason = "flops are swapped for scan flops after the floorplan and stitched by l
 [power]
 workload = "test=workload"
 sources.VDD = [
-  ["TopMetal2", 1384.30, 1890.00],
-  ["TopMetal2", 1753.25, 1890.00],
-  ["TopMetal2", 5.48, 1870.61],
-  ["TopMetal2", 3159.64, 1870.61],
-  ["TopMetal2", 5.48, 1800.61],
-  ["TopMetal2", 3159.64, 1800.61],
-  ["TopMetal2", 5.48, 1730.61],
-  ["TopMetal2", 3159.64, 1730.61],
-  ["TopMetal2", 5.48, 1660.61],
-  ["TopMetal2", 3159.64, 1660.61],
-  ["TopMetal2", 5.48, 1590.61],
-  ["TopMetal2", 3159.64, 1590.61],
-  ["TopMetal2", 5.48, 1520.61],
-  ["TopMetal2", 3159.64, 1520.61],
-  ["TopMetal2", 5.48, 1450.61],
-  ["TopMetal2", 3159.64, 1450.61],
-  ["TopMetal2", 5.48, 1380.61],
-  ["TopMetal2", 3159.64, 1380.61],
-  ["TopMetal2", 5.48, 1310.61],
-  ["TopMetal2", 3159.64, 1310.61],
-  ["TopMetal2", 5.48, 1240.61],
-  ["TopMetal2", 3159.64, 1240.61],
-  ["TopMetal2", 5.48, 1170.61],
-  ["TopMetal2", 3159.64, 1170.61],
-  ["TopMetal2", 5.48, 1100.61],
-  ["TopMetal2", 3159.64, 1100.61],
-  ["TopMetal2", 5.48, 1030.61],
-  ["TopMetal2", 3159.64, 1030.61],
-  ["TopMetal2", 5.48, 960.61],
-  ["TopMetal2", 3159.64, 960.61],
-  ["TopMetal2", 5.48, 890.61],
-  ["TopMetal2", 3159.64, 890.61],
-  ["TopMetal2", 5.48, 820.61],
-  ["TopMetal2", 3159.64, 820.61],
-  ["TopMetal2", 5.48, 750.61],
-  ["TopMetal2", 3159.64, 750.61],
-  ["TopMetal2", 5.48, 680.61],
-  ["TopMetal2", 3159.64, 680.61],
-  ["TopMetal2", 5.48, 610.61],
-  ["TopMetal2", 3159.64, 610.61],
-  ["TopMetal2", 5.48, 540.61],
-  ["TopMetal2", 3159.64, 540.61],
-  ["TopMetal2", 5.48, 470.61],
-  ["TopMetal2", 3159.64, 470.61],
-  ["TopMetal2", 5.48, 400.61],
-  ["TopMetal2", 3159.64, 400.61],
-  ["TopMetal2", 5.48, 330.61],
-  ["TopMetal2", 3159.64, 330.61],
-  ["TopMetal2", 5.48, 260.61],
-  ["TopMetal2", 3159.64, 260.61],
-  ["TopMetal2", 5.48, 190.61],
-  ["TopMetal2", 3159.64, 190.61],
-  ["TopMetal2", 5.48, 120.61],
-  ["TopMetal2", 3159.64, 120.61],
-  ["TopMetal2", 5.48, 50.61],
-  ["TopMetal2", 3159.64, 50.61],
+  ["TopMetal2", 5.48, 1874.39],
+  ["TopMetal2", 3159.64, 1874.39],
+  ["TopMetal2", 5.48, 1804.39],
+  ["TopMetal2", 3159.64, 1804.39],
+  ["TopMetal2", 5.48, 1734.39],
+  ["TopMetal2", 3159.64, 1734.39],
+  ["TopMetal2", 5.48, 1664.39],
+  ["TopMetal2", 3159.64, 1664.39],
+  ["TopMetal2", 5.48, 1594.39],
+  ["TopMetal2", 3159.64, 1594.39],
+  ["TopMetal2", 5.48, 1524.39],
+  ["TopMetal2", 3159.64, 1524.39],
+  ["TopMetal2", 5.48, 1454.39],
+  ["TopMetal2", 3159.64, 1454.39],
+  ["TopMetal2", 5.48, 1384.39],
+  ["TopMetal2", 3159.64, 1384.39],
+  ["TopMetal2", 5.48, 1314.39],
+  ["TopMetal2", 3159.64, 1314.39],
+  ["TopMetal2", 5.48, 1244.39],
+  ["TopMetal2", 3159.64, 1244.39],
+  ["TopMetal2", 5.48, 1174.39],
+  ["TopMetal2", 3159.64, 1174.39],
+  ["TopMetal2", 5.48, 1104.39],
+  ["TopMetal2", 3159.64, 1104.39],
+  ["TopMetal2", 5.48, 1034.39],
+  ["TopMetal2", 3159.64, 1034.39],
+  ["TopMetal2", 5.48, 964.39],
+  ["TopMetal2", 3159.64, 964.39],
+  ["TopMetal2", 5.48, 894.39],
+  ["TopMetal2", 3159.64, 894.39],
+  ["TopMetal2", 5.48, 824.39],
+  ["TopMetal2", 3159.64, 824.39],
+  ["TopMetal2", 5.48, 754.39],
+  ["TopMetal2", 3159.64, 754.39],
+  ["TopMetal2", 5.48, 684.39],
+  ["TopMetal2", 3159.64, 684.39],
+  ["TopMetal2", 5.48, 614.39],
+  ["TopMetal2", 3159.64, 614.39],
+  ["TopMetal2", 5.48, 544.39],
+  ["TopMetal2", 3159.64, 544.39],
+  ["TopMetal2", 5.48, 474.39],
+  ["TopMetal2", 3159.64, 474.39],
+  ["TopMetal2", 5.48, 404.39],
+  ["TopMetal2", 3159.64, 404.39],
+  ["TopMetal2", 5.48, 334.39],
+  ["TopMetal2", 3159.64, 334.39],
+  ["TopMetal2", 5.48, 264.39],
+  ["TopMetal2", 3159.64, 264.39],
+  ["TopMetal2", 5.48, 194.39],
+  ["TopMetal2", 3159.64, 194.39],
+  ["TopMetal2", 5.48, 124.39],
+  ["TopMetal2", 3159.64, 124.39],
+  ["TopMetal2", 5.48, 54.39],
+  ["TopMetal2", 3159.64, 54.39],
 ]
 sources.VSS = [
-  ["TopMetal2", 5.48, 1905.61],
-  ["TopMetal2", 3159.64, 1905.61],
-  ["TopMetal2", 5.48, 1835.61],
-  ["TopMetal2", 3159.64, 1835.61],
-  ["TopMetal2", 5.48, 1765.61],
-  ["TopMetal2", 3159.64, 1765.61],
-  ["TopMetal2", 5.48, 1695.61],
-  ["TopMetal2", 3159.64, 1695.61],
-  ["TopMetal2", 5.48, 1625.61],
-  ["TopMetal2", 3159.64, 1625.61],
-  ["TopMetal2", 5.48, 1555.61],
-  ["TopMetal2", 3159.64, 1555.61],
-  ["TopMetal2", 5.48, 1485.61],
-  ["TopMetal2", 3159.64, 1485.61],
-  ["TopMetal2", 5.48, 1415.61],
-  ["TopMetal2", 3159.64, 1415.61],
-  ["TopMetal2", 5.48, 1345.61],
-  ["TopMetal2", 3159.64, 1345.61],
-  ["TopMetal2", 5.48, 1275.61],
-  ["TopMetal2", 3159.64, 1275.61],
-  ["TopMetal2", 5.48, 1205.61],
-  ["TopMetal2", 3159.64, 1205.61],
-  ["TopMetal2", 5.48, 1135.61],
-  ["TopMetal2", 3159.64, 1135.61],
-  ["TopMetal2", 5.48, 1065.61],
-  ["TopMetal2", 3159.64, 1065.61],
-  ["TopMetal2", 5.48, 995.61],
-  ["TopMetal2", 3159.64, 995.61],
-  ["TopMetal2", 5.48, 925.61],
-  ["TopMetal2", 3159.64, 925.61],
-  ["TopMetal2", 5.48, 855.61],
-  ["TopMetal2", 3159.64, 855.61],
-  ["TopMetal2", 5.48, 785.61],
-  ["TopMetal2", 3159.64, 785.61],
-  ["TopMetal2", 5.48, 715.61],
-  ["TopMetal2", 3159.64, 715.61],
-  ["TopMetal2", 5.48, 645.61],
-  ["TopMetal2", 3159.64, 645.61],
-  ["TopMetal2", 5.48, 575.61],
-  ["TopMetal2", 3159.64, 575.61],
-  ["TopMetal2", 5.48, 505.61],
-  ["TopMetal2", 3159.64, 505.61],
-  ["TopMetal2", 5.48, 435.61],
-  ["TopMetal2", 3159.64, 435.61],
-  ["TopMetal2", 5.48, 365.61],
-  ["TopMetal2", 3159.64, 365.61],
-  ["TopMetal2", 5.48, 295.61],
-  ["TopMetal2", 3159.64, 295.61],
-  ["TopMetal2", 5.48, 225.61],
-  ["TopMetal2", 3159.64, 225.61],
-  ["TopMetal2", 5.48, 155.61],
-  ["TopMetal2", 3159.64, 155.61],
-  ["TopMetal2", 5.48, 85.61],
-  ["TopMetal2", 3159.64, 85.61],
-  ["TopMetal2", 5.48, 15.61],
-  ["TopMetal2", 3159.64, 15.61],
+  ["TopMetal2", 5.48, 1909.39],
+  ["TopMetal2", 3159.64, 1909.39],
+  ["TopMetal2", 5.48, 1839.39],
+  ["TopMetal2", 3159.64, 1839.39],
+  ["TopMetal2", 5.48, 1769.39],
+  ["TopMetal2", 3159.64, 1769.39],
+  ["TopMetal2", 5.48, 1699.39],
+  ["TopMetal2", 3159.64, 1699.39],
+  ["TopMetal2", 5.48, 1629.39],
+  ["TopMetal2", 3159.64, 1629.39],
+  ["TopMetal2", 5.48, 1559.39],
+  ["TopMetal2", 3159.64, 1559.39],
+  ["TopMetal2", 5.48, 1489.39],
+  ["TopMetal2", 3159.64, 1489.39],
+  ["TopMetal2", 5.48, 1419.39],
+  ["TopMetal2", 3159.64, 1419.39],
+  ["TopMetal2", 5.48, 1349.39],
+  ["TopMetal2", 3159.64, 1349.39],
+  ["TopMetal2", 5.48, 1279.39],
+  ["TopMetal2", 3159.64, 1279.39],
+  ["TopMetal2", 5.48, 1209.39],
+  ["TopMetal2", 3159.64, 1209.39],
+  ["TopMetal2", 5.48, 1139.39],
+  ["TopMetal2", 3159.64, 1139.39],
+  ["TopMetal2", 5.48, 1069.39],
+  ["TopMetal2", 3159.64, 1069.39],
+  ["TopMetal2", 5.48, 999.39],
+  ["TopMetal2", 3159.64, 999.39],
+  ["TopMetal2", 5.48, 929.39],
+  ["TopMetal2", 3159.64, 929.39],
+  ["TopMetal2", 5.48, 859.39],
+  ["TopMetal2", 3159.64, 859.39],
+  ["TopMetal2", 5.48, 789.39],
+  ["TopMetal2", 3159.64, 789.39],
+  ["TopMetal2", 5.48, 719.39],
+  ["TopMetal2", 3159.64, 719.39],
+  ["TopMetal2", 5.48, 649.39],
+  ["TopMetal2", 3159.64, 649.39],
+  ["TopMetal2", 5.48, 579.39],
+  ["TopMetal2", 3159.64, 579.39],
+  ["TopMetal2", 5.48, 509.39],
+  ["TopMetal2", 3159.64, 509.39],
+  ["TopMetal2", 5.48, 439.39],
+  ["TopMetal2", 3159.64, 439.39],
+  ["TopMetal2", 5.48, 369.39],
+  ["TopMetal2", 3159.64, 369.39],
+  ["TopMetal2", 5.48, 299.39],
+  ["TopMetal2", 3159.64, 299.39],
+  ["TopMetal2", 5.48, 229.39],
+  ["TopMetal2", 3159.64, 229.39],
+  ["TopMetal2", 5.48, 159.39],
+  ["TopMetal2", 3159.64, 159.39],
+  ["TopMetal2", 5.48, 89.39],
+  ["TopMetal2", 3159.64, 89.39],
+  ["TopMetal2", 5.48, 19.39],
+  ["TopMetal2", 3159.64, 19.39],
 ]
 
 # ----------------------------------------------------------------------------
