@@ -176,7 +176,8 @@ test-chain-end-check: $(BUILD)/rap_top/3_place.odb $(call block_lefs,rap_top)
 # when the two differ.
 .PHONY: check-feed-points
 check-feed-points: $(BUILD)/rap_top/2_floorplan.odb
-	python3 scripts/feed_points.py --check $(BUILD)/rap_top/feed_points.toml signoff/rap_top.toml signoff/rap_top_eco.toml
+	python3 scripts/feed_points.py --check $(BUILD)/rap_top/feed_points.toml signoff/rap_top.toml signoff/rap_top_eco.toml \
+	  signoff/rap_top_single.toml
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
@@ -368,6 +369,7 @@ include scripts/unit.mk
 include scripts/budgets.mk
 include scripts/handoff.mk
 include flow/eco.mk
+include flow/metal_eco.mk
 include scripts/compare.mk
 
 # Placed utilization of the partition's two bands (BAND_DEF names another

@@ -54,3 +54,57 @@ $(BUILD)/%/equivalence.pass: $(BUILD)/%/equivalence.stamp
 	  [ $$status -eq 0 ] || exit 1; \
 	done
 	touch $@
+
+# ----------------------------------------------------------------------------
+# Equivalence of the metal-only change
+# ----------------------------------------------------------------------------
+
+# The changed top's final netlist is proved against the synthesized netlist
+# of the patched RTL, both without scan outputs, in both modes. The golden
+# netlist goes through the reference writer only to lose its scan outputs.
+# The partitions are compared at their pins, by their slow Liberty view.
+METAL_EQUIVALENCE_JOBS := netlist_func netlist_test_mode
+METAL_EQUIVALENCE_LIBS  = $(LIB_FILES) $(call block_libs,rap_top)
+
+# metal_equivalence(folder, candidate database, verdict line file)
+define metal_equivalence
+	rm -rf $(1) && mkdir -p $(1)/in
+	gatesyn ref --top rap_top $(addprefix --lib ,$(METAL_EQUIVALENCE_LIBS)) --remove-port scan_out \
+	  -o $(1)/in/golden.v --findings $(1)/in/golden.found $(BUILD)/rap_top_single/synth.v \
+	  > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
+	STRIP_DB=$(2) STRIP_PORTS=scan_out STRIP_NETLIST=$(1)/in/net.v $(RUN_LAYOUT) flow/common/strip_ports.tcl \
+	  > $(1)/strip.log 2>&1 || { tail -20 $(1)/strip.log; exit 1; }
+	cp $(METAL_EQUIVALENCE_LIBS) $(1)/in/
+	for job in $(METAL_EQUIVALENCE_JOBS); do \
+	  sed -e 's/@TOP@/rap_top/' -e 's/@THREADS@/$(THREADS)/' -e "s/@JOB@/$$job/" \
+	      -e "s|@LIBS@|$(subst $(space),$(comma) ,$(foreach lib,$(METAL_EQUIVALENCE_LIBS),'in/$(notdir $(lib))'))|" \
+	      tools/eqcheck/$$job.yaml > $(1)/$$job.yaml; \
+	done
+	cd $(1) && for job in $(METAL_EQUIVALENCE_JOBS); do \
+	  $(EQUIVALENCE) --config $$job.yaml > $$job.out 2>&1; echo $$? > $$job.status; \
+	  grep -h 'Verdict:' $$job.out | tail -1 | tee -a $(3); \
+	done
+endef
+
+.PHONY: metal-equivalence test-metal-equivalence
+metal-equivalence: $(BUILD)/rap_top_single/equivalence.pass
+
+$(BUILD)/rap_top_single/equivalence.pass: $(BUILD)/rap_top_single/6_final.odb $(BUILD)/rap_top_single/synth.v \
+                                         tools/eqcheck/netlist_func.yaml tools/eqcheck/netlist_test_mode.yaml
+	@rm -f $@ $@.new
+	$(call metal_equivalence,$(realpath $(BUILD))/rap_top_single/equivalence,$(BUILD)/rap_top_single/6_final.odb,$(abspath $@.new))
+	@for job in $(METAL_EQUIVALENCE_JOBS); do \
+	  [ "$$(cat $(BUILD)/rap_top_single/equivalence/$$job.status)" = 0 ] || exit 1; \
+	done
+	@mv $@.new $@
+
+# The released top without the change must differ from the patched RTL,
+# at read bit 1 of CONTROL, with single_q left without a partner.
+test-metal-equivalence: $(BUILD)/rap_top_single/synth.v $(BUILD)/rap_top_eco/6_final.odb
+	@rm -f $(BUILD)/rap_top_single/equivalence_release.txt
+	$(call metal_equivalence,$(realpath $(BUILD))/rap_top_single/equivalence_release,$(BUILD)/rap_top_eco/6_final.odb,$(abspath $(BUILD))/rap_top_single/equivalence_release.txt)
+	@cd $(BUILD)/rap_top_single/equivalence_release && [ "$$(cat netlist_func.status)" = 1 ] \
+	  && grep -q 'Found difference for PO: reg_rdata\[1\]' netlist_func.out \
+	  && grep -q 'registers without partner (constant): golden u_registers.single_q' netlist_func.out \
+	  || { echo "metal equivalence: the released top was not refused at reg_rdata[1]"; exit 1; }
+	@echo "metal equivalence: the released top refused, reg_rdata[1] differs and u_registers.single_q has no partner"
