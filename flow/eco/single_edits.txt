@@ -1,0 +1,57 @@
+# ============================================================================
+# single_edits.txt : single-dwell change on the register island's spares
+# ============================================================================
+
+# The patch to rap_registers gives enable_q and the new single_q one shared
+# always block:
+#
+#   control_write = register_write && access_addr == CONTROL
+#   single_clear  = single_q && dwell_start
+#   enable_q     <= control_write ? wdata[0] : enable_q && !single_clear
+#   single_q     <= control_write ? wdata[1] : single_q
+#   read bit 1    = access_addr == CONTROL ? single_q : 0
+#
+# In the released top, enable_q's D is an a22oi and an inverter,
+# D = !control_write & enable_q | control_write & wdata[0], with
+# !control_write on pin A1. Masking A1 with !single_clear adds the clear
+# and leaves the host write first. Read bit 1 is the nand4 of the other
+# registers' terms, captured by an a22oi; single_q joins it through an
+# a21oi and an inverter. Nothing in the release loses a load, so no gate
+# falls dead.
+#
+# Every spare comes from the register port's island, which stands beside
+# u_registers and u_register_port. Each net below runs within 150 um of it,
+# while the sequencer's island lies about 500 um further west.
+
+# ----------------------------------------------------------------------------
+# Signals of the released top
+# ----------------------------------------------------------------------------
+
+# name           net                           driven by
+signal control_write  _06641_                       _13173_/Y
+signal control_read   _04590_                       _11122_/Y
+signal dwell_start_n  net1337                       remap4125/Y
+signal wdata1         u_register_port.wdata_q[1]    u_register_port.wdata_q[1]$_DFFE_PP0P_/Q
+signal read_bit1      eco_196_Y                     eco_196/Y
+signal core_reset     net1849                       rebuffer1849/X
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# A pin names a signal above or a new net of the change. The flop's Q keeps
+# its scan link and takes the register's name.
+spare spare_register_flop0  D=single_next RESET_B=core_reset Q=u_registers.single_q Q_N=single_n
+spare spare_register_mux0   S=control_write A0=u_registers.single_q A1=wdata1 X=single_next
+spare spare_register_nor0   A=single_n B=dwell_start_n Y=u_registers.single_clear
+spare spare_register_nor1   A=control_write B=u_registers.single_clear Y=single_enable_hold
+spare spare_register_aoi0   A1=control_read A2=u_registers.single_q B1=read_bit1 Y=read_single_n
+spare spare_register_inv0   A=read_single_n Y=read_single
+
+# ----------------------------------------------------------------------------
+# Pins of released cells moved
+# ----------------------------------------------------------------------------
+
+# cell     pin  new net      old net
+move _13174_  A1   single_enable_hold  _06640_
+move eco_195  A1   read_single  eco_196_Y

@@ -1,0 +1,313 @@
+# ============================================================================
+# rap_top_single.toml : sign-off of the top after the metal-only change
+# ============================================================================
+
+include  = "signoff/rap_top.limits.toml"
+design   = "eco/single/rap_top.json"
+patience = 3
+
+[files]
+synth = "build/rap_top_single/synth.v"
+def   = "build/rap_top_single/6_final.def"
+gds   = "build/rap_top_single/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/rap_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rap_top/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "rap_group"
+lef  = "build/rap_group/rap_group.lef"
+gds  = "build/rap_group/rap_group.gds"
+lib  = { slow = "build/rap_group/rap_group_slow.lib", typical = "build/rap_group/rap_group_typ.lib", fast = "build/rap_group/rap_group_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Timing
+# ----------------------------------------------------------------------------
+
+# The register port and rst_n in functional mode
+[timing]
+max_delay_ns = 5.0
+
+# Scan ports carry nothing in functional mode and get a nominal budget.
+[[timing.port]]
+name     = ["scan_in"]
+modes    = ["func"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name      = ["scan_out"]
+modes     = ["func"]
+output_ns = [0.0, 2.0]
+
+# Shift keeps the functional budgets and adds the tester's.
+[[timing.port]]
+name      = ["sample_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+
+[[timing.port]]
+name      = ["map_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.3]
+output_ns = [0.0, 4.3]
+
+[[timing.port]]
+name     = ["rst_n", "scan_in"]
+modes    = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name      = ["scan_out"]
+modes     = ["shift"]
+output_ns = [0.0, 10.0]
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "test mode takes every reset from the rst_n pin, which the tester drives on the shift clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["reg_req"]
+reason = "the host's request is asynchronous and passes rap_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["reg_addr", "reg_wdata", "reg_write"]
+reason = "held stable by the host from before reg_req rises until reg_ack, and captured only on the synchronized request"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "asserted asynchronously and released through rap_reset_sync"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched by location after global placement"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The chip's grid lands on both ends of every full-width TopMetal2 strap of
+# VDD and VSS, so each strap end is a feed point. The floorplan writes the
+# list (feed_points.toml in the level's build folder); the sources lists
+# below are generated from it by scripts/feed_points.py, and make
+# check-feed-points fails when they differ.
+[power]
+workload = "test=workload"
+sources.VDD = [
+  ["TopMetal2", 5.48, 1874.39],
+  ["TopMetal2", 3159.64, 1874.39],
+  ["TopMetal2", 5.48, 1804.39],
+  ["TopMetal2", 3159.64, 1804.39],
+  ["TopMetal2", 5.48, 1734.39],
+  ["TopMetal2", 3159.64, 1734.39],
+  ["TopMetal2", 5.48, 1664.39],
+  ["TopMetal2", 3159.64, 1664.39],
+  ["TopMetal2", 5.48, 1594.39],
+  ["TopMetal2", 3159.64, 1594.39],
+  ["TopMetal2", 5.48, 1524.39],
+  ["TopMetal2", 3159.64, 1524.39],
+  ["TopMetal2", 5.48, 1454.39],
+  ["TopMetal2", 3159.64, 1454.39],
+  ["TopMetal2", 5.48, 1384.39],
+  ["TopMetal2", 3159.64, 1384.39],
+  ["TopMetal2", 5.48, 1314.39],
+  ["TopMetal2", 3159.64, 1314.39],
+  ["TopMetal2", 5.48, 1244.39],
+  ["TopMetal2", 3159.64, 1244.39],
+  ["TopMetal2", 5.48, 1174.39],
+  ["TopMetal2", 3159.64, 1174.39],
+  ["TopMetal2", 5.48, 1104.39],
+  ["TopMetal2", 3159.64, 1104.39],
+  ["TopMetal2", 5.48, 1034.39],
+  ["TopMetal2", 3159.64, 1034.39],
+  ["TopMetal2", 5.48, 964.39],
+  ["TopMetal2", 3159.64, 964.39],
+  ["TopMetal2", 5.48, 894.39],
+  ["TopMetal2", 3159.64, 894.39],
+  ["TopMetal2", 5.48, 824.39],
+  ["TopMetal2", 3159.64, 824.39],
+  ["TopMetal2", 5.48, 754.39],
+  ["TopMetal2", 3159.64, 754.39],
+  ["TopMetal2", 5.48, 684.39],
+  ["TopMetal2", 3159.64, 684.39],
+  ["TopMetal2", 5.48, 614.39],
+  ["TopMetal2", 3159.64, 614.39],
+  ["TopMetal2", 5.48, 544.39],
+  ["TopMetal2", 3159.64, 544.39],
+  ["TopMetal2", 5.48, 474.39],
+  ["TopMetal2", 3159.64, 474.39],
+  ["TopMetal2", 5.48, 404.39],
+  ["TopMetal2", 3159.64, 404.39],
+  ["TopMetal2", 5.48, 334.39],
+  ["TopMetal2", 3159.64, 334.39],
+  ["TopMetal2", 5.48, 264.39],
+  ["TopMetal2", 3159.64, 264.39],
+  ["TopMetal2", 5.48, 194.39],
+  ["TopMetal2", 3159.64, 194.39],
+  ["TopMetal2", 5.48, 124.39],
+  ["TopMetal2", 3159.64, 124.39],
+  ["TopMetal2", 5.48, 54.39],
+  ["TopMetal2", 3159.64, 54.39],
+]
+sources.VSS = [
+  ["TopMetal2", 5.48, 1909.39],
+  ["TopMetal2", 3159.64, 1909.39],
+  ["TopMetal2", 5.48, 1839.39],
+  ["TopMetal2", 3159.64, 1839.39],
+  ["TopMetal2", 5.48, 1769.39],
+  ["TopMetal2", 3159.64, 1769.39],
+  ["TopMetal2", 5.48, 1699.39],
+  ["TopMetal2", 3159.64, 1699.39],
+  ["TopMetal2", 5.48, 1629.39],
+  ["TopMetal2", 3159.64, 1629.39],
+  ["TopMetal2", 5.48, 1559.39],
+  ["TopMetal2", 3159.64, 1559.39],
+  ["TopMetal2", 5.48, 1489.39],
+  ["TopMetal2", 3159.64, 1489.39],
+  ["TopMetal2", 5.48, 1419.39],
+  ["TopMetal2", 3159.64, 1419.39],
+  ["TopMetal2", 5.48, 1349.39],
+  ["TopMetal2", 3159.64, 1349.39],
+  ["TopMetal2", 5.48, 1279.39],
+  ["TopMetal2", 3159.64, 1279.39],
+  ["TopMetal2", 5.48, 1209.39],
+  ["TopMetal2", 3159.64, 1209.39],
+  ["TopMetal2", 5.48, 1139.39],
+  ["TopMetal2", 3159.64, 1139.39],
+  ["TopMetal2", 5.48, 1069.39],
+  ["TopMetal2", 3159.64, 1069.39],
+  ["TopMetal2", 5.48, 999.39],
+  ["TopMetal2", 3159.64, 999.39],
+  ["TopMetal2", 5.48, 929.39],
+  ["TopMetal2", 3159.64, 929.39],
+  ["TopMetal2", 5.48, 859.39],
+  ["TopMetal2", 3159.64, 859.39],
+  ["TopMetal2", 5.48, 789.39],
+  ["TopMetal2", 3159.64, 789.39],
+  ["TopMetal2", 5.48, 719.39],
+  ["TopMetal2", 3159.64, 719.39],
+  ["TopMetal2", 5.48, 649.39],
+  ["TopMetal2", 3159.64, 649.39],
+  ["TopMetal2", 5.48, 579.39],
+  ["TopMetal2", 3159.64, 579.39],
+  ["TopMetal2", 5.48, 509.39],
+  ["TopMetal2", 3159.64, 509.39],
+  ["TopMetal2", 5.48, 439.39],
+  ["TopMetal2", 3159.64, 439.39],
+  ["TopMetal2", 5.48, 369.39],
+  ["TopMetal2", 3159.64, 369.39],
+  ["TopMetal2", 5.48, 299.39],
+  ["TopMetal2", 3159.64, 299.39],
+  ["TopMetal2", 5.48, 229.39],
+  ["TopMetal2", 3159.64, 229.39],
+  ["TopMetal2", 5.48, 159.39],
+  ["TopMetal2", 3159.64, 159.39],
+  ["TopMetal2", 5.48, 89.39],
+  ["TopMetal2", 3159.64, 89.39],
+  ["TopMetal2", 5.48, 19.39],
+  ["TopMetal2", 3159.64, 19.39],
+]
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the register port carries 32-bit words, but no register or weight holds more than 24 bits, and bits 31 to 24 of a write are ignored"
+
+# ----------------------------------------------------------------------------
+# Frozen layout
+# ----------------------------------------------------------------------------
+
+# The change is made on the routed top that the release hands off, the
+# BLANK ECO's. It only rewires spare cells, so the base layers hold every
+# cell in its place, fill included, and the clock tree, ports, pins, their
+# order and the outline stay. TopMetal2 carries power alone and is held
+# too. Only the touched nets' wiring on the lower metals may change.
+[frozen]
+start  = "build/rap_top_eco/6_final.def"
+keep   = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["TopMetal2"]
+
+# ----------------------------------------------------------------------------
+# Goals of the change
+# ----------------------------------------------------------------------------
+
+# The edit list touches 16 nets: the spare flop's Q, Q_N, D and reset,
+# the outputs of the five spare gates, the six released signals that they
+# read or that lose a pin (control write, its complement, control read,
+# dwell start, wdata[1] and read bit 1), and the island's two tie nets.
+# The flop's Q net takes the register's name, u_registers.single_q, so
+# the frozen check counts it under its old name and its new one: 17.
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 17
+
+# The released top's goal, 4 x 16.3 + 9.12 + 0.3 = 74.6 mW, holds for the
+# changed one.
+[[goal]]
+figure = "power_mw"
+max    = 74.6
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+
+# One unused spare moved by a site in the copy's final DEF: the frozen
+# check must refuse the base layers.
+[[fault]]
+name  = "metal_eco_moved_cell"
+build = "python3 tests/faults/move_cell.py build/rap_top_single/6_final.def spare_register_buf0"
+fails = "frozen"
