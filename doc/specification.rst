@@ -115,7 +115,7 @@ on the new partition.
 Release 1.4 adds the single-dwell mode, bit 1 of CONTROL (ports, registers
 and formats document, sections 4.2 and 4.5). It is the second functional
 change after release 1.0 and is made as a metal-only change on the released
-top, from the spare cells beside the sequencer. The partitions are not
+top, from the spare cells beside the register port. The partitions are not
 touched. The RTL in ``rtl/`` stays as released, and the change is held in
 ``eco/single/01_single_rtl.patch``, which make applies to the copy of the
 RTL after the BLANK patches.
@@ -128,10 +128,13 @@ set, and a host write to CONTROL on the same edge takes precedence. No signal is
 between units, and the sequencer's logic is unchanged: with enable clear it
 stops at the dwell's end, as after a host's disable.
 
-The added register is listed below. It is a spare scan flop of the
-sequencer's island, so it is already a sink of the clock tree and a member
-of one of the top's chains. Its RESET_B is moved from the island's tie cell
-to the core reset.
+The added register is listed below. It is a spare scan flop of the island
+beside the register port, so it is already a sink of the clock tree and a
+member of one of the top's chains. The plan put it in the sequencer's
+island, but every net that the change joins lies within about 150 um of the
+register port's island and some 500 um east of the sequencer's, and longer
+wires would need diodes that a metal-only change cannot add. Its RESET_B is
+moved from the island's tie cell to the core reset of the register block.
 
 ==========================  =====  =======  ===================================
 Register                    Bits   Clock    Loaded
