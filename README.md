@@ -13,49 +13,57 @@ with one clutter leading edge per beam. It is built in IHP SG13G2 at
 117.5 MHz as a top level `rap_top` and four copies of the hardened partition
 `rap_group`, with 20 SRAM macros. The RTL was frozen at commit 8bb51f9;
 release 1.1 adds the BLANK register as an ECO on the routed top,
-release 1.2 gates the partition's clocks to cut its workload power, and
-release 1.3 sizes the partition's outline again from its cells at 52%.
+release 1.2 gates the partition's clocks to cut its workload power,
+release 1.3 sizes the partition's outline again from its cells at 52%, and
+release 1.3.1 makes the partition's RTL check pair every register whatever
+the machine's load.
 
 <img src="doc/images/rap_top_routed.png" alt="rap_top after routing" width="450">
 
-*The routed top before the BLANK ECO, on release 1.3's partition, drawn by `make pictures` from run 23 (commit 903c4b3).*
+*The routed top before the BLANK ECO, on release 1.3.1's partition, drawn by `make pictures` from run 25's layouts (commit 876bb44), which run 26 rebuilt byte for byte.*
 
-**Status: signed off, release 1.3.** One `make signoff` from a clean
-checkout of commit fd1f352, with an empty build folder, rebuilt the partition
-in its derived outline and the top of release 1.0.1 around it, made the BLANK
-ECO on that routed top, gave `SIGNOFF PASS` for `rap_group`, `rap_top` and
-the changed top `rap_top_eco`, and passed every own check of both; `make
-handoff` then built the hand-off set from the changed top (run 24). Nothing
-is pending.
+**Status: signed off, release 1.3.1.** One `make signoff THREADS=8` from a
+clean checkout of commit 4e8b6b1, with an empty build folder, rebuilt the
+partition from its packed RTL and the top around it, made the BLANK ECO on
+that routed top, gave `SIGNOFF PASS` for `rap_group`, `rap_top` and the
+changed top `rap_top_eco`, and passed every own check of both; `make
+handoff` then built the hand-off set from the changed top (run 26). Nothing
+is pending. Before it, a clean build of commit 2575938 (release 1.3 with its
+record) had failed the partition's rtl check on a loaded machine, and both
+tops with it (runs/25).
+
+The commits after release 1.3.1 hold the first steps of release 1.4 (spare
+islands in both levels, and the single-dwell mode's specification and
+patches); they are not signed off as a release. Section "Release 1.4, in
+progress" says what they hold and what is open.
 
 ## Targets and results
 
 Every figure below is that of the design that `make signoff` and `make
-handoff` produce: release 1.3's partition and the BLANK ECO's top built on
-it, from run 23 on the layouts of commit 903c4b3; run 24 gave each again from
-a clean checkout (see `runs/`). Earlier releases' figures are in their
+handoff` produce at release 1.3.1: its partition and the BLANK ECO's top
+built on it, from run 26, a clean checkout of commit 4e8b6b1 (see `runs/`). Earlier releases' figures are in their
 release notes below. "Sign-off" figures come from the whole sign-off runs;
 "flat" figures from the project's flat timing and clock tree scripts, which
 read both levels' netlists with the parasitics that sign-off extracted.
 
 | Target | Specification | Measured |
 |---|---|---|
-| Core clock, slow corner (1.08 V, 125 C, 5% OCV) | 8.51 ns, setup slack >= 0 | rap_group +0.371 ns, top +0.784 ns (sign-off); flat +0.370 ns |
-| Hold, fast corner | >= 0 | rap_group +0.050 ns, top +0.043 ns (sign-off); flat +0.038 ns |
-| Scan shift, 25 MHz | setup and hold >= 0 | setup rap_group +20.066 ns, top +3.096 ns; hold as in function (sign-off, mode shift); shifted through every chain in simulation |
+| Core clock, slow corner (1.08 V, 125 C, 5% OCV) | 8.51 ns, setup slack >= 0 | rap_group +0.409 ns, top +1.091 ns (sign-off); flat +0.408 ns |
+| Hold, fast corner | >= 0 | rap_group +0.050 ns, top +0.041 ns (sign-off); flat +0.061 ns |
+| Scan shift, 25 MHz | setup and hold >= 0 | setup rap_group +20.279 ns, top +3.171 ns; hold as in function (sign-off, mode shift); shifted through every chain in simulation |
 | Throughput | one vector every 32 cycles | 32 cycles per vector in the workload and in the full-rate run at the limits (sign-off goal at most 32) |
 | Broadcast latency | at most 4 cycles, equal for the four partitions | 4 cycles to each beamformer's operand register; equality at the partition pins asserted in every run |
-| Clock insertion from clk | at most 5.1 ns | 3.241 ns slow, 1.435 ns fast, latest of 10,365 sinks (flat) |
-| Clock skew, both levels | at most 0.7 ns | 0.228 ns slow, 0.142 ns fast (flat) |
+| Clock insertion from clk | at most 5.1 ns | 3.292 ns slow, 1.417 ns fast, latest of 10,365 sinks (flat) |
+| Clock skew, both levels | at most 0.7 ns | 0.238 ns slow, 0.109 ns fast (flat) |
 | Sample / map port budgets | 3.4 ns / 4.3 ns from the mean arrival | met in both modes at every corner (sign-off) |
-| Partition port budgets | met by both sides | met by both sides at both corners; worst setup margin +0.166 ns on the top's side and +0.950 ns on the partition's, worst hold margin +0.134 ns and +0.114 ns (`make budgets`) |
-| Partition pin loads and slews | within what the partition is timed with | every one of 1,824 pin figures within; worst load 0.011 pF, least slew margin +0.007 ns (`make budgets`) |
-| Static IR drop per rail | 1.5% per level, 3% across both | rap_group 0.054%, top 0.189% with the partitions' power |
-| Power, workload, typical corner | goals 16.3 mW and 74.6 mW (release 1.2) | rap_group 15.83 mW, top 72.47 mW in all |
+| Partition port budgets | met by both sides | met by both sides at both corners; worst setup margin +0.200 ns on the top's side and +0.887 ns on the partition's, worst hold margin +0.127 ns and +0.050 ns (`make budgets`) |
+| Partition pin loads and slews | within what the partition is timed with | every one of 1,824 pin figures within; worst load 0.012 pF, least slew margin +0.007 ns (`make budgets`) |
+| Static IR drop per rail | 1.5% per level, 3% across both | rap_group 0.053%, top 0.191% with the partitions' power |
+| Power, workload, typical corner | goals 16.3 mW and 74.6 mW (release 1.2) | rap_group 15.93 mW, top 72.91 mW in all |
 | Partition start utilization | 52% | 51.9% at the start (pin-edge band 51.2%, middle band 52.5%), 62.8% placed (floorplan check) |
 | Channel between partitions | at most 40 um | 39.84 um |
 | Die area | goals 1,339,000 and 6,114,000 um2 | rap_group 1,539.84 x 861.84 um = 1,327,096 um2; top 3,165.12 x 1,916.46 um = 6,065,826 um2 |
-| Cells | 18,500 per partition, 12,000 top (estimates) | 17,190 and 7,810 logic cells at synthesis, without buffers and ties |
+| Cells | 18,500 per partition, 12,000 top (estimates) | 17,247 and 7,589 logic cells at synthesis, without buffers and ties (run 26; release 1.3's README gave the top 7,810 where run 24's count was 7,576) |
 | Coverage and mutants | sign-off's bars | rap_group 100% lines and branches, top 99.73% / 99.79%; mutants 29 of 30 at rap_group, 26 of 30 at rap_top and 27 of 30 at the released top, each survivor explained in the test plan; 2 of 2 planted faults caught at the released top, 8 of 8 at release 1.0.1's top |
 | DRC, LVS, antennas | clean | clean at both levels (kit deck); strict antenna deck on the merged GDS: no marker |
 
@@ -212,6 +220,32 @@ test-eco-port-input`), and a top scan chain had ended on a broadcast copy
 register, 0.113 ns over the `cfg_*` budget; no chain now ends on a flop that
 drives a partition pin.
 
+Release 1.3.1 is commit 4e8b6b1, at which a clean checkout passed `make
+signoff` and `make handoff` (run 26). A clean build of release 1.3's record
+had failed the partition's rtl check when the machine was loaded: the first
+comparison ran out of time, and the check's second reading of the RTL
+flattens unpacked arrays, which the netlist names by element, so 1,108 flops
+of each side found no partner. The partition's register arrays are now
+packed, so that every reading and the netlist name each flop alike, and
+synthesis leaves out the rewrites that are hardest to prove. The check's
+first comparison fell from 913 s to 188 s on an idle machine, with one round
+of the solver in place of three, and it paired all 2,173 registers at
+patience 1 and 0.2 and in two sign-off runs side by side at a load of 30
+(runs/25). `make signoff` now runs the sign-offs one at a time, each on the
+machine's cores, and the own checks after them. Its figures against release
+1.3's are below (runs/26).
+
+| Figure | Release 1.3 (run 24) | Release 1.3.1 (run 26) |
+|---|---|---|
+| Partition rtl check, alone on an idle machine | 913 s, 3 solver rounds | 188 s, 1 round |
+| Partition rtl check within its sign-off run | 1,097 s | 434 s |
+| Setup, slow (sign-off), rap_group / rap_top / released top | +0.371 / +1.232 / +0.784 ns | +0.409 / +1.703 / +1.091 ns |
+| Hold, fast (sign-off), rap_group / rap_top / released top | +0.050 / +0.110 / +0.043 ns | +0.050 / +0.039 / +0.041 ns |
+| Flat setup, slow / hold, fast | +0.370 / +0.038 ns | +0.408 / +0.061 ns |
+| Global-route overflow after repair, partition | 7 tracks | 1 track |
+| Power, rap_group / released top | 15.83 / 72.47 mW | 15.93 / 72.91 mW |
+| ECO cells added / removed / moved, nets rerouted | 353 / 183 / 0, 1,052 | 362 / 179 / 0, 1,145 |
+
 What stays open is listed in the documents and summarized here:
 
 - Surviving mutants: three in the partition's draws and six in the top's
@@ -230,22 +264,25 @@ What stays open is listed in the documents and summarized here:
   the chip, and no view is written for scan capture (integration notes,
   section 3). The shift views count the partitions' reset paths only as far
   as their `rst_n` pins.
-- The thinnest hold margin is +0.038 ns in flat timing at the fast corner,
-  and +0.043 ns in the released top's sign-off (+0.050 ns in the
-  partition's). The partition's worst setup, +0.371 ns, is now a beamformer
-  path in the denser pin-edge band (+0.425 ns in release 1.2).
-- The top's worst setup margin on the partition budgets fell from +0.336
-  to +0.166 ns (`bc_*`, shift mode, slow corner), and the least slew margin
-  at a partition pin is +0.007 ns (`clk` at the fast corner).
-- Sign-off's `rtl` check pairs the partition's unpacked arrays only on its
-  first RTL read. Should that read's proof run out of time again, the check
-  falls back to a second read that flattens them and reports 1,108
-  registers without a partner (runs/23, section 4); at patience 4 it took
-  755 s and 848 s in two runs beside other sign-offs.
+- The thinnest hold margins are +0.039 ns in the top's sign-off, on a scan
+  input path (`scan_in[17]`), +0.041 ns in the released top's and +0.050 ns
+  in the partition's (`cfg_data[15]`), which is also the partition's side of
+  the `cfg_*` hold budget. Flat hold is +0.061 ns.
+- The least slew margin at a partition pin is +0.007 ns (`clk` at the fast
+  corner), and the top's worst setup margin on the partition budgets is
+  +0.200 ns (`bc_*`).
+- The rtl check's second reading could not be forced: at patience 1 and 0.2
+  the check cut its solver step at about 150 s and passed on its first
+  reading, so that reading has not been run on the packed RTL (runs/25,
+  section 3).
+- The packed RTL with release 1.3's synthesis overflowed global route by
+  154 tracks, where the same RTL with the new setting overflows by 1: the
+  partition's routability moves far with small netlist changes (runs/25).
 - The ECO's new input-port guard (`make test-eco-port-input`) and the top's
   rule against chains ending on a flop that drives a partition pin were
-  added after sign-off and `make budgets` found the faults; the chain rule
-  has no bad-input case of its own, and `make budgets` is what holds it.
+  added after sign-off and `make budgets` found the faults. After release
+  1.3.1 the scan rules hold the chain rule too (17566d4), and `make
+  test-chain-end-check` shows them refusing a chain that ends so.
 - The partition's new gates also open while its reset is asserted, and its
   assertions are armed only after its first reset, in code that synthesis
   does not read. Both answer sign-off's gate-level runs, which start every
@@ -274,6 +311,35 @@ What stays open is listed in the documents and summarized here:
 - The ECO's frozen list of removed cells is generated from the stage and
   committed; `make eco` fails when the two differ, so a change to the
   release's netlist needs the list written again (`make eco-frozen-list`).
+
+## Release 1.4, in progress
+
+The commits after release 1.3.1 build release 1.4's parts, which `make
+signoff` now runs too, but no clean checkout of them has passed it, so they
+are not a release (runs/27):
+
+- Islands of 15 spare cells after global placement: 12 in the partition's
+  two bands (180 cells, 3,397 um2, 24 flops) and 8 beside the top's units
+  (120 cells, 2,264 um2, 16 flops), counted by the floorplan and scan rules.
+  The outline, derived at 52% with them, grew two rows: the partition is
+  1,539.84 x 869.40 um (1,338,737 um2) and the top 3,165.12 x 1,931.58 um
+  (6,113,667 um2), each within its goal by less than 340 um2.
+- The single-dwell mode (CONTROL bit 1) in the specification and the
+  interface datasheet, its RTL patch and its model and bench patch
+  (`eco/single/`), and the metal-only change on the BLANK ECO's routed top:
+  six spares of the register port's island rewired, 16 nets routed with
+  every other net held, no cell added, removed or moved, and Metal1 to
+  Metal5 and Via1 to Via4 changed (`signoff/rap_top_single.toml`, `make
+  metal-eco`, `make mask-report`).
+- In working builds the partition and the top with islands passed
+  sign-off (setup +0.142 and +1.327 ns, hold +0.063 and +0.035 ns, power
+  15.91 and 72.73 mW). The partition lost 0.267 ns of setup in the pin-edge
+  band. The results of the BLANK ECO's and the changed top's runs are in
+  runs/27.
+- Not yet done: a clean release run, the hand-off from the changed top,
+  `make budgets` and the own checks on sign-off's extraction of the changed
+  top, the budgets document's tables from a release run, and the spare
+  flops' clock power measured apart.
 
 The hand-off set is built by `make signoff` followed by `make handoff`,
 into `build/handoff/` with a manifest of every file's checksum and the
@@ -312,7 +378,9 @@ generated file.
 | `make compare` | Every bench run of both levels and of the ECO's top, with release 1.1's partition RTL beside each partition and compared at its pins on every clock edge (test plan, section 8); `make test-compare-slip` shows it refusing a one-cycle slip |
 | `make checks` | Scan shift, four-state, flat timing, clock tree and strict antenna checks (`make test-checks` feeds them bad inputs) |
 | `make checks-signoff-rc` | Flat timing and clock tree on the parasitics of the whole sign-off runs |
-| `make signoff` | Every level to GDS and the ECO's changed top (`make eco`), the sign-off of both levels and of the ECO (`signoff/rap_top_eco.toml`), and the own checks of each, with each step's wall time in `build/stage_times.txt` and the own checks' results in `build/own_checks.txt` (`make -j 2 signoff THREADS=6` took 43 minutes in run 24, on a machine shared with a CI run for 11 of them) |
+| `make signoff` | Every level to GDS, the ECO's changed top (`make eco`) and, after release 1.3.1, the metal-only change on it (`make metal-eco`), the sign-off of both levels and of the ECO (`signoff/rap_top_eco.toml`), and the own checks of each, with each step's wall time in `build/stage_times.txt` and the own checks' results in `build/own_checks.txt` (`make signoff THREADS=8` took 77 minutes in run 26; it runs one sign-off run or one own check at a time, each run on `SIGNOFF_CORES`, by default all cores) |
+| `make mask-report` | The masks of the metal-only change's GDS that differ from the BLANK ECO's, in `build/rap_top_single/mask_report.txt` |
+| `make test-chain-end-check` | Shows the scan rules refusing a top chain that ends on a flop driving a partition pin |
 | `make capture-paths-rap_group` | The worst setup into each SRAM's read capture registers and their distance from its pins, in `build/rap_group/capture_paths.txt` |
 | `make band-utilization` | The placed utilization of the partition's two bands (`BAND_DEF=` another placed DEF) |
 | `make check-feed-points` | Fails when the top's sign-off configurations name other feed points than its power grid stage writes (`scripts/feed_points.py` copies them in) |
