@@ -174,7 +174,10 @@ own-checks-single: own-checks-eco-signoff-rc metal-eco
 # ----------------------------------------------------------------------------
 
 # The same function checks as the BLANK ECO's, on the twice-patched copy,
-# whose design description names build/eco_single/src.
+# whose design description names build/eco_single/src. The planted fault
+# moves a cell of the routed change, which CI does not build, so it is left
+# to the change's whole sign-off run.
+SINGLE_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 .PHONY: function-$(ECO_LEVEL)_single
 
 ci-function: function-$(ECO_LEVEL)_single
@@ -182,7 +185,7 @@ ci-function: function-$(ECO_LEVEL)_single
 function-$(ECO_LEVEL)_single: single-source
 	@[ "$(abspath $(BUILD))" = "$(abspath build)" ] || { echo "function-$(ECO_LEVEL)_single: eco/single/rap_top.json reads build/eco_single/src, so BUILD must be build"; exit 1; }
 	@mkdir -p $(BUILD)/ci
-	signoff run $(SINGLE_CONFIG) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff_function_$(ECO_LEVEL)_single \
+	signoff run $(SINGLE_CONFIG) --only $(SINGLE_FUNCTION_CHECKS) --out $(BUILD)/signoff_function_$(ECO_LEVEL)_single \
 	  > $(BUILD)/ci/function_$(ECO_LEVEL)_single.log 2>&1 || { tail -40 $(BUILD)/ci/function_$(ECO_LEVEL)_single.log; exit 1; }
 	@tail -2 $(BUILD)/ci/function_$(ECO_LEVEL)_single.log
 
