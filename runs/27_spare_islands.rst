@@ -123,8 +123,19 @@ netlist, and refuses the released top (``reg_rdata[1]`` differs). The flow's
 figures of the changed top equal the released top's within 1 ps (setup
 +1.443 ns slow, hold +0.062 ns fast).
 
-The sign-off of the changed top (``signoff/rap_top_single.toml``) and the
-released top with the islands are in section 5.
+The BLANK ECO's top with the islands and the changed top then passed their
+sign-off runs, recorded with ``--record``. The changed top's first run had
+failed its function checks because the patched copy had not been written
+in that build folder; ``make single-synth`` wrote it.
+
+.. code-block:: text
+
+   SIGNOFF PASS rap_top: 31 passed; not applicable: frozen, rebuilt, record
+   SIGNOFF PASS rap_top_eco: 32 passed; not applicable: rebuilt, record
+   SIGNOFF PASS rap_top_single: 32 passed; not applicable: rebuilt, record
+
+The changed top reads setup +1.187 ns and hold +0.036 ns (the BLANK ECO's
+top +1.187 and +0.037 ns) and 72.90 mW.
 
 5. Open
 =======

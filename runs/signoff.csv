@@ -43,6 +43,8 @@ rap_top_eco,setup_slack_ns,1.18718
 rap_top_eco,synth_cells,8322
 rap_top_eco,timed_endpoints,10684
 rap_top_eco,wire_length_um,984124
+rap_top_single,bench_cycles,44647
+rap_top_single,bench_cycles_per_vector,32
 rap_top_single,cell_area_um2,200424
 rap_top_single,core_area_um2,6.08791e+06
 rap_top_single,die_area_um2,6.11368e+06
@@ -51,6 +53,8 @@ rap_top_single,exceptions,10
 rap_top_single,hold_slack_ns,0.036304
 rap_top_single,max_delays_ns,5
 rap_top_single,period_ns,8.51
+rap_top_single,power_mw,72.9004
 rap_top_single,setup_slack_ns,1.18701
+rap_top_single,synth_cells,8313
 rap_top_single,timed_endpoints,10688
 rap_top_single,wire_length_um,985272

@@ -334,8 +334,10 @@ are not a release (runs/27):
 - In working builds the partition and the top with islands passed
   sign-off (setup +0.142 and +1.327 ns, hold +0.063 and +0.035 ns, power
   15.91 and 72.73 mW). The partition lost 0.267 ns of setup in the pin-edge
-  band. The results of the BLANK ECO's and the changed top's runs are in
-  runs/27.
+  band. The BLANK ECO's top with islands and the metal-only change's top
+  passed too (`SIGNOFF PASS rap_top_single: 32 passed`, setup +1.187 ns,
+  hold +0.036 ns, 72.90 mW, frozen base layers, clock tree and TopMetal2
+  with 0 changes, 0 cells added, removed or moved).
 - Not yet done: a clean release run, the hand-off from the changed top,
   `make budgets` and the own checks on sign-off's extraction of the changed
   top, the budgets document's tables from a release run, and the spare
