@@ -224,7 +224,7 @@ $(BUILD)/%/place.stamp: $(BUILD)/%/2_floorplan.odb FORCE
 	@scripts/stamp.sh $@ "$(TOOL_VERSIONS) $(PLATFORM_RC)" $(BUILD)/$*/2_floorplan.odb $(call sdc_inputs,$*) \
 	  $(call block_views,$*) flow/common/setup.tcl flow/common/checks.tcl flow/common/place.tcl \
 	  flow/common/spare_islands.tcl flow/common/scan_stitch.tcl flow/common/partition_mouths.tcl flow/common/regions.tcl \
-	  flow/common/capture_banks.tcl \
+	  flow/common/capture_banks.tcl flow/common/feedthroughs.tcl \
 	  flow/common/timing_report.tcl flow/common/cell_counts.tcl flow/$*/settings.tcl
 
 $(BUILD)/%/3_place.odb: $(BUILD)/%/place.stamp

@@ -19,7 +19,8 @@ backend_env  = $(call level_env,$(1)) LIB_FILES= \
                RC_RULES=$(PLATFORM)/rcx_patterns.rules
 
 BACKEND_COMMON := flow/common/setup.tcl flow/common/corners.tcl flow/common/checks.tcl \
-                  flow/common/cell_counts.tcl flow/common/clock_report.tcl flow/common/stage_report.tcl
+                  flow/common/cell_counts.tcl flow/common/clock_report.tcl flow/common/stage_report.tcl \
+                  flow/common/feedthroughs.tcl
 
 # A level's own settings, its own clock structure if it has one, and the
 # views of its partitions at both corners

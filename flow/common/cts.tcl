@@ -116,6 +116,11 @@ foreach {port value} $free_test_controls {
 }
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 
+if {[info exists feedthrough_repeater]} {
+  source flow/common/feedthroughs.tcl
+  upsize_feedthroughs cts
+}
+
 detailed_placement
 check_placement -verbose
 

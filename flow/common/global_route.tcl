@@ -185,6 +185,11 @@ foreach {port value} $free_test_controls {
   set_case_analysis $value [get_ports $port]
 }
 repair_timing -setup -setup_margin $setup_margin
+
+if {[info exists feedthrough_repeater]} {
+  source flow/common/feedthroughs.tcl
+  upsize_feedthroughs {global route}
+}
 detailed_placement
 
 # Setup repair moves and resizes enough cells that a fresh route beats an

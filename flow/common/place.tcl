@@ -56,6 +56,11 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100
 
+if {[info exists feedthrough_repeater]} {
+  source flow/common/feedthroughs.tcl
+  upsize_feedthroughs place
+}
+
 # ----------------------------------------------------------------------------
 # Detailed placement
 # ----------------------------------------------------------------------------

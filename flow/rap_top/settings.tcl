@@ -38,6 +38,12 @@ set scan_enable_port   scan_en
 set scan_in_port       scan_in
 set scan_out_port      scan_out
 
+# Repeaters between the partitions' scan pins and the scan ports: the weak
+# ones are swapped after each repair (flow/common/feedthroughs.tcl).
+set feedthrough_ports    {scan_in in scan_out out}
+set feedthrough_weak     {sg13g2_buf_1 sg13g2_buf_2}
+set feedthrough_repeater sg13g2_buf_4
+
 # First stages of synchronizers, which must never drive a scan output.
 set synchronizer_first_stages {*stage1_q*}
 
