@@ -12,17 +12,23 @@ BUDGET_MODES   := func shift
 BUDGET_CORNERS := slow fast
 BUDGET_STAGE   := 6_final
 
+# The top's build folder and sign-off run measured: the release's top by
+# default, an ECO's changed top where its makefile names it. The top keeps
+# its level's name and constraints either way.
+BUDGET_TOP_BUILD ?= $(BUDGET_LEVEL)
+budget_build = $(if $(filter $(BUDGET_LEVEL),$(1)),$(BUDGET_TOP_BUILD),$(1))
+
 # Constraints of both levels, by level and mode
 BUDGET_CONSTRAINTS := constraints
 
 # The parasitics that sign-off extracted in each level's last whole run;
 # BUDGET_SPEF_<level>_<corner> names another file.
-budget_spef = $(or $(BUDGET_SPEF_$(1)_$(2)),$(BUILD)/signoff/$(1)/parasitics/$(SIGNOFF_SPEF_$(2)).spef)
+budget_spef = $(or $(BUDGET_SPEF_$(1)_$(2)),$(BUILD)/signoff/$(call budget_build,$(1))/parasitics/$(SIGNOFF_SPEF_$(2)).spef)
 
 budget_levels  = $(BUDGET_LEVEL) $(BUDGET_BLOCK)
 budget_sdcs    = $(foreach level,$(budget_levels),$(wildcard $(BUDGET_CONSTRAINTS)/$(level)/*.sdc))
-budget_inputs  = $(BUILD)/$(BUDGET_LEVEL)/$(BUDGET_STAGE).odb \
-                 $(foreach level,$(budget_levels),$(BUILD)/$(level)/$(BUDGET_STAGE).v) \
+budget_inputs  = $(BUILD)/$(BUDGET_TOP_BUILD)/$(BUDGET_STAGE).odb \
+                 $(foreach level,$(budget_levels),$(BUILD)/$(call budget_build,$(level))/$(BUDGET_STAGE).v) \
                  $(foreach level,$(budget_levels),$(foreach corner,$(BUDGET_CORNERS),$(call budget_spef,$(level),$(corner)))) \
                  $(foreach corner,$(BUDGET_CORNERS),$(call corner_libs,$(corner))) \
                  $(budget_sdcs) /opt/signoff/sdc.tcl scripts/budgets.tcl scripts/budgets.mk scripts/timing_design.tcl
@@ -31,7 +37,7 @@ budget_inputs  = $(BUILD)/$(BUDGET_LEVEL)/$(BUDGET_STAGE).odb \
 budget_env = TIMING_TOP=$(1) TIMING_BLOCK="$(BLOCKS_$(1))" \
   TIMING_INSTANCES="$(foreach block,$(BLOCKS_$(1)),$(INSTANCES_$(block)))" \
   TIMING_CORNER=$(2) LIB_FILES="$(call corner_libs,$(2))" \
-  TIMING_TOP_NETLIST=$(BUILD)/$(1)/$(BUDGET_STAGE).v TIMING_TOP_SPEF=$(call budget_spef,$(1),$(2)) \
+  TIMING_TOP_NETLIST=$(BUILD)/$(call budget_build,$(1))/$(BUDGET_STAGE).v TIMING_TOP_SPEF=$(call budget_spef,$(1),$(2)) \
   TIMING_BLOCK_NETLIST="$(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/$(BUDGET_STAGE).v)" \
   TIMING_BLOCK_SPEF="$(foreach block,$(BLOCKS_$(1)),$(call budget_spef,$(block),$(2)))" \
   TIMING_PROPAGATED=1 TIMING_SDC=$(BUDGET_CONSTRAINTS)/$(1)/$(3).sdc BUDGET_MODE=$(3)
@@ -52,15 +58,17 @@ BUDGET_TABLES := $(BUDGETS)/budgets.txt $(BUDGETS)/budgets.csv $(BUDGETS)/budget
 
 .PHONY: budgets test-budgets-check
 
-# Every call reads the verdict, and a load or slew beyond the partition's
-# fails it.
+# Every call reads the verdict, and a load or slew beyond the partition's,
+# or either side short of a budget, fails it.
 budgets: $(BUDGET_TABLES)
 	@sed -e 's/^/budgets: /' $(BUDGETS)/pins_verdict.txt
 	@grep -q '^PASS loads and slews' $(BUDGETS)/pins_verdict.txt && ! grep -qv '^PASS' $(BUDGETS)/pins_verdict.txt
 
-# A partition load below the top's must fail the check.
+# A partition load below the top's, and a budget shorter than the top's
+# side, must each fail the check.
 test-budgets-check:
 	tests/budgets_check_fails.sh
+	tests/budget_short_fails.sh
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -79,7 +87,7 @@ $(BUDGETS)/inputs.stamp: FORCE
 
 $(BUDGETS)/layout.txt: $(BUDGETS)/inputs.stamp
 	@rm -f $@
-	@$(call budget_run,layout,$(BUDGETS)/layout.log,BUDGET_TOP_DB=$(BUILD)/$(BUDGET_LEVEL)/$(BUDGET_STAGE).odb BUDGET_DATA=$@)
+	@$(call budget_run,layout,$(BUDGETS)/layout.log,BUDGET_TOP_DB=$(BUILD)/$(BUDGET_TOP_BUILD)/$(BUDGET_STAGE).odb BUDGET_DATA=$@)
 	@tail -1 $(BUDGETS)/layout.log
 
 $(BUDGETS)/top_%.txt: $(BUDGETS)/inputs.stamp
@@ -100,7 +108,7 @@ $(BUDGETS)/partition_%.txt: $(BUDGETS)/inputs.stamp
 # constraints differ from it or the constraints come from another folder.
 $(BUDGET_TABLES) &: $(BUDGET_DATA)
 	@rm -f $(BUDGET_TABLES)
-	@run="make budgets, commit $$(git rev-parse --short HEAD)"; \
+	@run="make budgets, commit $$(git rev-parse --short HEAD)$(if $(filter-out $(BUDGET_LEVEL),$(BUDGET_TOP_BUILD)),$(comma) top $(BUDGET_TOP_BUILD))"; \
 	  [ -z "$$(git status --porcelain -- scripts constraints)" ] || run="$$run with local changes to scripts or constraints"; \
 	  [ "$(BUDGET_CONSTRAINTS)" = constraints ] || run="$$run, constraints from $(BUDGET_CONSTRAINTS)"; \
 	  inputs="$$(tail -n +2 $(BUDGETS)/inputs.stamp | sed -e 's/^\([0-9a-f]\{12\}\)[0-9a-f]* */\1 /')"; \
@@ -109,3 +117,17 @@ $(BUDGET_TABLES) &: $(BUDGET_DATA)
 	    BUDGET_PINS_CSV=$(BUDGETS)/budgets_pins.csv BUDGET_VERDICT=$(BUDGETS)/pins_verdict.txt \
 	    BUDGET_RUN="$$run" BUDGET_INPUTS="$$inputs")
 	@tail -4 $(BUDGETS)/table.log
+
+# ----------------------------------------------------------------------------
+# Budgets document
+# ----------------------------------------------------------------------------
+
+# The document's measured tables and figures, written from a folder of make
+# budgets (by default this one) and named by the run record that made it.
+BUDGETS_DOC_FROM ?= $(BUDGETS)
+
+.PHONY: budgets-doc
+budgets-doc:
+	@test -n "$(BUDGETS_DOC_RUN)" || { echo "budgets-doc: name the run record, as BUDGETS_DOC_RUN='run N'"; exit 1; }
+	python3 scripts/budgets_doc.py $(BUDGETS_DOC_FROM) --template doc/budgets_template.rst \
+	  --run "$(BUDGETS_DOC_RUN)" --output doc/budgets.rst

@@ -1072,6 +1072,19 @@ foreach row $condition_rows {
     [dict get $counts within] [dict get $counts over] [dict get $counts tied] [dict get $counts constant] \
     [dict get $counts unloaded] {*}$figures]
 }
+# Each side must meet every budget, as the pins must their loads and slews.
+set budget_misses 0
+foreach row $rows {
+  foreach side {top partition} {
+    if {[dict get $row ${side}_slack] < 0} {
+      lappend verdicts "FAIL budget, $side side: [dict get $row group] [dict get $row mode] [dict get $row corner] [dict get $row delay]"
+      incr budget_misses
+    }
+  }
+}
+if {$budget_misses == 0} {
+  lappend verdicts "PASS budgets: every one of [llength $rows] rows met by both sides"
+}
 foreach verdict $verdicts {
   line "  $verdict"
 }
