@@ -273,12 +273,13 @@ layers = ["TopMetal2"]
 # Goals of the change
 # ----------------------------------------------------------------------------
 
-# The edit list touches 16 nets: the spare flop's Q, Q_N, D and reset,
-# the outputs of the five spare gates, the six released signals that they
-# read or that lose a pin (control write, its complement, control read,
-# dwell start, wdata[1] and read bit 1), and the island's two tie nets.
-# The flop's Q net takes the register's name, u_registers.single_q, so
-# the frozen check counts it under its old name and its new one: 17.
+# The edit list touches 18 nets: the spare flop's Q, Q_N, D and reset,
+# the outputs of the six spare gates besides the one that drives D, the six
+# released signals that they read or that lose a pin (control write, its
+# complement, control read, dwell start, wdata[1] and read bit 1), and the
+# island's two tie nets. The flop's Q net takes the register's name,
+# u_registers.single_q, so the frozen check counts it under its old name and
+# its new one: 19.
 [[goal]]
 figure = "cells_added"
 max    = 0
@@ -293,7 +294,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 17
+max    = 19
 
 # The released top's goal, 4 x 16.3 + 9.12 + 0.3 = 74.6 mW, holds for the
 # changed one.

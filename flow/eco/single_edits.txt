@@ -22,6 +22,11 @@
 # Every spare comes from the register port's island, which stands beside
 # u_registers and u_register_port. Each net below runs within 150 um of it,
 # while the sequencer's island lies about 500 um further west.
+#
+# single_q's load multiplexer is made of two NAND2 and an o21ai used as a
+# NAND2, not of the island's mux2: a clock leaf's Metal2 runs over the mux's
+# data pins, and the router found no access to them with that wire held
+# (two violations at x = 1,033.9 um, with either spare flop).
 
 # ----------------------------------------------------------------------------
 # Signals of the released top
@@ -29,8 +34,9 @@
 
 # name           net                           driven by
 signal control_write  _06641_                       _13173_/Y
+signal control_hold   _06640_                       _13172_/Y
 signal control_read   _04590_                       _11122_/Y
-signal dwell_start_n  net1337                       remap4125/Y
+signal dwell_start_n  net1337                       remap4108/Y
 signal wdata1         u_register_port.wdata_q[1]    u_register_port.wdata_q[1]$_DFFE_PP0P_/Q
 signal read_bit1      eco_196_Y                     eco_196/Y
 signal core_reset     net1849                       rebuffer1849/X
@@ -42,7 +48,9 @@ signal core_reset     net1849                       rebuffer1849/X
 # A pin names a signal above or a new net of the change. The flop's Q keeps
 # its scan link and takes the register's name.
 spare spare_register_flop0  D=single_next RESET_B=core_reset Q=u_registers.single_q Q_N=single_n
-spare spare_register_mux0   S=control_write A0=u_registers.single_q A1=wdata1 X=single_next
+spare spare_register_nand1  A=control_write B=wdata1 Y=single_load_n
+spare spare_register_oai0   A1=control_hold A2=control_hold B1=u_registers.single_q Y=single_keep_n
+spare spare_register_nand0  A=single_load_n B=single_keep_n Y=single_next
 spare spare_register_nor0   A=single_n B=dwell_start_n Y=u_registers.single_clear
 spare spare_register_nor1   A=control_write B=u_registers.single_clear Y=single_enable_hold
 spare spare_register_aoi0   A1=control_read A2=u_registers.single_q B1=read_bit1 Y=read_single_n
