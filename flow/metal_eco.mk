@@ -154,10 +154,11 @@ SINGLE_CONFIG := signoff/$(ECO_LEVEL)_single.toml
 SIGNOFF_RUNS  += $(ECO_LEVEL)_single
 
 SINGLE_OWN_CHECKS := metal-equivalence test-metal-equivalence single-flat-timing single-clock-tree single-scan-shift single-four-state
+SINGLE_OWN_CHECKS_SIGNOFF_RC := single-checks-signoff-rc single-budgets
 
-.PHONY: signoff-$(ECO_LEVEL)_single own-checks-single
+.PHONY: signoff-$(ECO_LEVEL)_single own-checks-single own-checks-single-signoff-rc
 
-signoff: signoff-$(ECO_LEVEL)_single own-checks-single mask-report
+signoff: signoff-$(ECO_LEVEL)_single own-checks-single own-checks-single-signoff-rc mask-report
 
 signoff-rap_group: metal-eco
 own-checks: signoff-$(ECO_LEVEL)_single
@@ -168,6 +169,23 @@ signoff-$(ECO_LEVEL)_single: signoff-$(ECO_LEVEL)_eco metal-eco $(foreach partit
 
 own-checks-single: own-checks-eco-signoff-rc metal-eco
 	$(call run_own_checks,$(SINGLE_OWN_CHECKS))
+
+own-checks-single-signoff-rc: signoff-$(ECO_LEVEL)_single own-checks-single
+	$(call run_own_checks,$(SINGLE_OWN_CHECKS_SIGNOFF_RC))
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+
+# make handoff takes the changed top by default (scripts/handoff.mk), with
+# the port budgets measured on it and the manifest naming the BLANK ECO's
+# routed top and the change's patches and edit list. HANDOFF_TOP_BUILD of
+# another top keeps that top's settings.
+handoff_single = $(filter $(notdir $(SINGLE_DIR)),$(HANDOFF_TOP_BUILD))
+HANDOFF_BUDGETS_TARGET = $(if $(handoff_single),single-budgets,budgets)
+HANDOFF_BUDGETS_CSV    = $(if $(handoff_single),$(BUILD)/budgets_single,$(BUILD)/budgets)/budgets.csv
+HANDOFF_CHANGE_START   = $(if $(handoff_single),$(METAL_START),$(ECO_START))
+HANDOFF_CHANGE_SOURCES = $(if $(handoff_single),$(SINGLE_PATCHES) $(METAL_EDITS),$(ECO_PATCHES))
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -197,11 +215,12 @@ function-$(ECO_LEVEL)_single: single-source
 # changed top with the stage's extraction. The BLANK flops must still be
 # sinks; the spare flop was one from the start.
 SINGLE_CHECKS := $(BUILD)/checks/$(ECO_LEVEL)_single
-single_top_view = TIMING_TOP_NETLIST=$(SINGLE_DIR)/6_final.v TIMING_TOP_SPEF=$(SINGLE_DIR)/6_final.spef
+# single_top_view(corner): SINGLE_SPEF_<corner> names other parasitics
+single_top_view = TIMING_TOP_NETLIST=$(SINGLE_DIR)/6_final.v TIMING_TOP_SPEF=$(or $(SINGLE_SPEF_$(1)),$(SINGLE_DIR)/6_final.spef)
 
 # single_timing(script, corner, folder, extra settings, pass line)
 define single_timing
-	@$(call timing_env,$(ECO_LEVEL),$(2),$(3)/$(2).txt) $(single_top_view) $(4) \
+	@$(call timing_env,$(ECO_LEVEL),$(2),$(3)/$(2).txt) $(call single_top_view,$(2)) $(4) \
 	  timeout $(CHECK_TIME_LIMIT) $(RUN_CHECK_LAYOUT) $(1) > $(3)/$(2).log 2>&1 \
 	  || { grep -E 'FAIL|ERROR' $(3)/$(2).log | tail -5; echo "see $(3)/$(2).txt and $(2).log"; exit 1; }
 	@grep '^$(5)' $(3)/$(2).log
@@ -245,3 +264,66 @@ single-four-state: $(SINGLE_DIR)/6_final.odb
 	@$(call four_state,$(BUILD)/rap_group/6_final.v $(SINGLE_DIR)/6_final.v,$(SINGLE_CHECKS)/four_state) \
 	  || { echo "single four-state: failed, see $(SINGLE_CHECKS)/four_state/simulation.log"; exit 1; }
 	@echo "single four-state: $$(grep -h '^FOUR-STATE PASS' $(SINGLE_CHECKS)/four_state/simulation.log)"
+
+# ----------------------------------------------------------------------------
+# Own checks on sign-off's extraction
+# ----------------------------------------------------------------------------
+
+# Flat timing and the clock tree again, and the partition's port budgets
+# with its pins' loads and slews, on the parasitics that the changed top's
+# whole sign-off run and the partition's extracted. Each fails if a run is
+# missing.
+SINGLE_SIGNOFF_RUN := $(BUILD)/signoff/$(ECO_LEVEL)_single
+single_signoff_spefs = $(foreach corner,$(TIMING_CORNERS),\
+  SINGLE_SPEF_$(corner)=$(SINGLE_SIGNOFF_RUN)/parasitics/$(SIGNOFF_SPEF_$(corner)).spef \
+  $(foreach block,$(BLOCKS_$(ECO_LEVEL)),SPEF_$(block)_$(corner)=$(BUILD)/signoff/$(block)/parasitics/$(SIGNOFF_SPEF_$(corner)).spef))
+
+.PHONY: single-checks-signoff-rc single-budgets
+single-checks-signoff-rc:
+	@for spef in $(foreach setting,$(single_signoff_spefs),$(lastword $(subst =, ,$(setting)))); do \
+	  [ -f $$spef ] || { echo "single checks on sign-off's extraction: $$spef is missing"; exit 1; }; \
+	done
+	$(MAKE) --no-print-directory single-flat-timing single-clock-tree SINGLE_CHECKS=$(BUILD)/checks_signoff_rc/$(ECO_LEVEL)_single \
+	  $(single_signoff_spefs)
+
+# make budgets on the changed top, in a folder of its own; the hand-off's
+# budgets.csv is this one's.
+single-budgets: $(SINGLE_DIR)/6_final.odb
+	$(MAKE) --no-print-directory budgets BUDGETS=$(BUILD)/budgets_single BUDGET_TOP_BUILD=$(ECO_LEVEL)_single
+
+# ----------------------------------------------------------------------------
+# Power of the spare islands
+# ----------------------------------------------------------------------------
+
+# Read from sign-off's instance tables of the partition (four copies) and of
+# the changed top; a measurement for the records, not a check.
+SPARE_POWER := $(BUILD)/spare_power.txt
+
+.PHONY: spare-power
+spare-power: signoff-$(ECO_LEVEL)_single
+	@rm -f $(SPARE_POWER)
+	python3 scripts/records/spare_power.py $(BUILD)/signoff/rap_group/power/instances.tsv \
+	  $(BUILD)/signoff/rap_group/layout/final.v --level rap_group --copies $(words $(INSTANCES_rap_group)) > $(SPARE_POWER).part
+	python3 scripts/records/spare_power.py $(BUILD)/signoff/$(ECO_LEVEL)_single/power/instances.tsv \
+	  $(BUILD)/signoff/$(ECO_LEVEL)_single/layout/final.v --level $(ECO_LEVEL)_single >> $(SPARE_POWER).part
+	@mv $(SPARE_POWER).part $(SPARE_POWER) && cat $(SPARE_POWER)
+
+signoff: spare-power
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+# The rewired spares in red and the routed nets in yellow, over the register
+# port's island and 250 um round it. The selection needs the viewer, so it
+# runs offscreen.
+pictures: doc/images/$(ECO_LEVEL)_single_change.png
+
+doc/images/$(ECO_LEVEL)_single_change.png: $(SINGLE_DIR)/6_final.odb $(METAL_EDITS) flow/eco/single_picture.tcl
+	@mkdir -p $(dir $@)
+	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(strip $(CELL_LEFS) $(call block_lefs,$(ECO_LEVEL)))" \
+	  PICTURE_DEF=$(SINGLE_DIR)/6_final.def PICTURE_EDITS=$(METAL_EDITS) PICTURE_NETS=$(SINGLE_DIR)/metal_nets.txt \
+	  PICTURE=$@ PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -gui flow/eco/single_picture.tcl > $(SINGLE_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(SINGLE_DIR)/picture.log; exit 1; }
+	@grep '^picture:' $(SINGLE_DIR)/picture.log

@@ -13,8 +13,11 @@ HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 # writes them, and the hand-off only reads them.
 HANDOFF_RUNS ?= $(BUILD)/signoff
 
-# The partition's port budgets as measured on the top, by make budgets
-HANDOFF_BUDGETS_CSV ?= $(or $(BUDGETS),$(BUILD)/budgets)/budgets.csv
+# The partition's port budgets as measured on the top handed off: by make
+# budgets on the release's top, by the changed top's own budgets target
+# (HANDOFF_BUDGETS_TARGET) where an ECO's makefile names one.
+HANDOFF_BUDGETS_TARGET ?= budgets
+HANDOFF_BUDGETS_CSV    ?= $(or $(BUDGETS),$(BUILD)/budgets)/budgets.csv
 
 HANDOFF_TOP   := rap_top
 HANDOFF_MODES := func shift
@@ -24,12 +27,19 @@ HANDOFF_MODES := func shift
 # ----------------------------------------------------------------------------
 
 # HANDOFF_TOP_BUILD names both the top's build folder and its sign-off run.
-# It defaults to the ECO'd top (rap_top_eco) where flow/eco.mk is included,
-# and to the release's rap_top elsewhere. The files keep the level's names,
-# because the chip sees the block as rap_top either way. flow/eco.mk is read
-# after this file, so every prerequisite that uses the name is expanded a
-# second time, once all makefiles are read.
-HANDOFF_TOP_BUILD ?= $(if $(ECO_DIR),$(notdir $(ECO_DIR)),$(HANDOFF_TOP))
+# It defaults to the last change made on the routed top: the metal-only
+# change (rap_top_single) where flow/metal_eco.mk is included, else the
+# BLANK ECO's top (rap_top_eco) where flow/eco.mk is, and the release's
+# rap_top elsewhere. The files keep the level's names, because the chip sees
+# the block as rap_top either way. Both makefiles are read after this file,
+# so every prerequisite that uses the name is expanded a second time, once
+# all makefiles are read.
+HANDOFF_TOP_BUILD ?= $(notdir $(or $(SINGLE_DIR),$(ECO_DIR),$(HANDOFF_TOP)))
+
+# The routed top that a changed top was made from, and the files that made
+# the change; the manifest names them.
+HANDOFF_CHANGE_START   ?= $(ECO_START)
+HANDOFF_CHANGE_SOURCES ?= $(ECO_PATCHES)
 
 handoff_build     = $(if $(filter $(HANDOFF_TOP),$(1)),$(HANDOFF_TOP_BUILD),$(1))
 handoff_build_dir = $(BUILD)/$(call handoff_build,$(1))
@@ -40,6 +50,8 @@ HANDOFF_FLAT_TARGET_rap_top     := checks-signoff-rc
 HANDOFF_FLAT_DIR_rap_top        := $(BUILD)/checks_signoff_rc
 HANDOFF_FLAT_TARGET_rap_top_eco := eco-checks-signoff-rc
 HANDOFF_FLAT_DIR_rap_top_eco    := $(BUILD)/checks_signoff_rc/rap_top_eco
+HANDOFF_FLAT_TARGET_rap_top_single := single-checks-signoff-rc
+HANDOFF_FLAT_DIR_rap_top_single    := $(BUILD)/checks_signoff_rc/rap_top_single
 
 # The functional views keep the plain names, such as rap_top_slow.lib, and
 # every other mode's views carry the mode, such as rap_top_shift_slow.lib.
@@ -99,7 +111,7 @@ handoff-flat: handoff-signoff
 	  || { echo "handoff: no flat timing target for $(HANDOFF_TOP_BUILD)"; exit 1; }
 	$(MAKE) $(HANDOFF_FLAT_TARGET_$(HANDOFF_TOP_BUILD))
 
-handoff: $(filter-out $(HANDOFF)/reports/readback.txt,$(HANDOFF_VIEWS)) budgets
+handoff: $(filter-out $(HANDOFF)/reports/readback.txt,$(HANDOFF_VIEWS)) $$(HANDOFF_BUDGETS_TARGET)
 	@rm -f $(HANDOFF)/manifest.txt $(HANDOFF)/reports/readback.txt
 	@$(foreach level,$(LEVELS),$(call handoff_layout_check,$(level)) &&) true
 	@$(foreach level,$(LEVELS),$(foreach corner,$(CORNERS),$(call handoff_liberty_check,$(level),$(corner),func) &&)) true
@@ -109,7 +121,7 @@ handoff: $(filter-out $(HANDOFF)/reports/readback.txt,$(HANDOFF_VIEWS)) budgets
 	@cut -c1-160 $(HANDOFF)/reports/readback.txt
 	@$(HANDOFF_PYTHON) scripts/handoff/manifest.py --folder $(HANDOFF) --views $(HANDOFF_VIEWS:$(HANDOFF)/%=%) \
 	  --top $(HANDOFF_TOP) --top-build $(call handoff_build_dir,$(HANDOFF_TOP)) \
-	  $(if $(filter-out $(HANDOFF_TOP),$(HANDOFF_TOP_BUILD)),--eco-start $(ECO_START) --eco-patches $(ECO_PATCHES)) \
+	  $(if $(filter-out $(HANDOFF_TOP),$(HANDOFF_TOP_BUILD)),--eco-start $(HANDOFF_CHANGE_START) --eco-patches $(HANDOFF_CHANGE_SOURCES)) \
 	  --runs $(foreach level,$(LEVELS),$(call handoff_run_dir,$(level)))
 
 # ----------------------------------------------------------------------------
@@ -177,7 +189,7 @@ $(HANDOFF)/$(1)/budgets.rst: doc/budgets.rst
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/budgets.csv: budgets
+$(HANDOFF)/$(1)/budgets.csv: $$$$(HANDOFF_BUDGETS_TARGET)
 	@mkdir -p $$(@D)
 	@test -s $(HANDOFF_BUDGETS_CSV) || { echo "handoff: budgets made no $(HANDOFF_BUDGETS_CSV)"; exit 1; }
 	cp $(HANDOFF_BUDGETS_CSV) $$@
