@@ -249,26 +249,27 @@ R1    When the rtl check's first comparison runs      high      The partition's 
                                                                 at a time
 ====  ==============================================  ========  ==============================================  ==========================================
 
-8. Spare cell review (release 1.4, in progress)
-===============================================
+8. Spare cell review (release 1.4)
+==================================
 
 Release 1.4 puts spare islands into both levels and makes the single-dwell
 mode as a metal-only change (Rakaposhi-RAP specification, section 1.4). The
-plan's review gave the cases below. Run 27 holds the working builds; no
-release run has been made yet.
+plan's review gave the cases below. Runs 27 and 28 hold the working builds
+and run 29 the release run.
 
 ====  ==============================================  ========  ==============================================  ==========================================
 Case  Failing case                                    Severity  Fix                                             Covered by
 ====  ==============================================  ========  ==============================================  ==========================================
 S1    The router moves neighbouring wires and the     high      The touched nets are routed in a scratch        The changed top's frozen check (base
-      clock trunk when it routes a change                       session with every other net special, and       layers, clock tree, TopMetal2) and its
-                                                                their wiring is spliced back                    nets-rerouted goal of 17 (run 27)
+      clock trunk when it routes a change                       session with every other net special, and       layers, clock tree, TopMetal2), its
+                                                                their wiring is spliced back                    nets-rerouted goal of 19, and the flat
+                                                                                                                clock report of both tops (runs 28, 29)
 S2    A dont_touch spare cannot be rewired, and a     medium    The stage clears dont_touch on each spare and   The stage's log, one line a spare
-      spare left free may be sized away                         its tie nets just before it rewires them        (``metal_eco.log``, run 27)
+      spare left free may be sized away                         its tie nets just before it rewires them        (``metal_eco.log``, runs 28, 29)
 S3    Islands that are short or mis-tied give the     medium    15 cells an island, 12 in the partition and 8   The spare report of each level and the
       ECO fewer gates than planned                              in the top, checked by the floorplan rules      floorplan rules, with a broken island
                                                                                                                 refused (``test-floorplan-check``)
 S4    A metal-only change that moves a cell or        high      The changed top's frozen table holds the base   The planted cell move, caught by the
       touches TopMetal2 needs more masks                        layers and TopMetal2; a mask report lists the   frozen check, and ``mask_report.txt``
-                                                                masks that differ                               (run 27)
+                                                                masks that differ                               (runs 28, 29)
 ====  ==============================================  ========  ==============================================  ==========================================

@@ -7,7 +7,7 @@ Rakaposhi-RAP integration notes
 ===============================
 
 Rakaposhi-RAP is handed to chip integration as one block, ``rap_top``
-(3,165.12 x 1,916.46 um), with four placed copies of the hardened partition
+(3,165.12 x 1,931.58 um since release 1.4), with four placed copies of the hardened partition
 ``rap_group`` inside it. The block is timed, routed and signed off with its
 partitions in place, so the chip sees only the top's pins, its views and its
 supply straps.
@@ -19,26 +19,31 @@ supply straps.
 checkout whose whole sign-off runs have passed (``make signoff`` first).
 Nothing in it is committed.
 
-In release 1.1 the top is taken from the ECO'd top, which the ECO stage
-builds on the release's routed top in ``build/rap_top_eco`` and which has a
-whole sign-off run of its own (``signoff/rap_top_eco.toml``). Its GDS, LEF,
-netlist, parasitics and timing views are those of the ECO'd top, and its
-flat timing and clock tree reports are measured on its sign-off extraction.
-The files keep the names of the level ``rap_top``, because the chip sees the
-same block with the same outline and pins. The partition's files are those
-of the release byte for byte, since the ECO never changes the partition, and
-its pin order and placement are read from the release's top. The make
-variable ``HANDOFF_TOP_BUILD`` names the top's build folder and its sign-off
-run. It is ``rap_top_eco`` by default, and ``make handoff
-HANDOFF_TOP_BUILD=rap_top`` takes the release's top instead.
+Since release 1.4 the top is taken from the metal-only change
+(``build/rap_top_single``), which adds the single-dwell mode to the BLANK
+ECO's routed top (``build/rap_top_eco``) by rewiring spare cells in Metal1
+to Metal5 and Via1 to Via4. Each of the three tops has a whole sign-off run
+of its own (``signoff/rap_top.toml``, ``rap_top_eco.toml``,
+``rap_top_single.toml``). The GDS, LEF, netlist, parasitics and timing views
+are those of the changed top, its flat timing and clock tree reports are
+measured on its sign-off extraction, and the partition's port budgets
+(``budgets.csv``) are measured on it too. The files keep the names of the
+level ``rap_top``, because the chip sees the same block with the same
+outline and pins. The partition's files are those of the release byte for
+byte, since neither change touches the partition, and its pin order and
+placement are read from the release's top. The make variable
+``HANDOFF_TOP_BUILD`` names the top's build folder and its sign-off run. It
+is ``rap_top_single`` by default, and ``make handoff
+HANDOFF_TOP_BUILD=rap_top_eco`` takes the BLANK ECO's top instead, as
+releases 1.1 to 1.3.1 did.
 
 The set is refused when the sign-off run of either level did not pass, is
 the run of another design than the one handed off, or no longer matches the
 layouts (a file that the run recorded has changed since). It also fails on a
 view that does not read back into KLayout (GDS, LEF) or the timer (Liberty,
 netlist, SPEF, SDC). The manifest names the top build that the set was taken
-from, the routed top and patches of the ECO, and the verdict of each sign-off
-run. The files of each level are listed below, with ``L`` standing for
+from, the routed top that the change was made on with its patches and
+edit list, and the verdict of each sign-off run. The files of each level are listed below, with ``L`` standing for
 ``rap_group`` or ``rap_top``.
 
 =================================  ===================================================
@@ -67,7 +72,7 @@ File                               Contents
 ``reports/clock_tree_slow.txt``,   Insertion delay and skew from ``clk`` over every
 ``_fast``                          flop and SRAM clock pin
 ``reports/signoff_L.txt``          The whole sign-off run that the set was taken from
-                                   (``rap_top_eco`` for the top)
+                                   (``rap_top_single`` for the top)
 ``reports/readback.txt``           Verdicts of the read-back checks
 ``manifest.txt``                   The top build and sign-off runs, and every file
                                    with its SHA-256 and size, at one commit
@@ -86,18 +91,20 @@ was built and timed with that drive. The chip must drive ``clk`` at least as
 strongly. The tree was timed with a slew of 0.054 ns at its first buffer at
 the slow corner (run 15); a slower edge delays the whole tree alike.
 The insertion delay from ``clk`` to the block's flops and SRAM clock pins is
-given below for the top that release 1.3 hands off, over all 10,365 sinks
-with the ECO's 32 flops, with the mean of each sink's early and late
-arrival, the latest late arrival and the spread of the means (flat clock
-report on sign-off's extraction, run 23). Release 1.2's top gave 3.163 and
-1.365 ns with 0.240 and 0.133 ns of skew (run 21), release 1.1's 3.062 and
-1.344 ns with 0.269 and 0.145 ns (run 20).
+given below for the top that release 1.4 hands off, over all 10,477 sinks
+with the ECO's 32 flops and the 112 spare flops, with the mean of each
+sink's early and late arrival, the latest late arrival and the spread of the
+means (flat clock report on sign-off's extraction, run 28). Release 1.3's
+top gave 3.241 and 1.435 ns with 0.228 and 0.142 ns of skew (run 23),
+release 1.2's 3.163 and 1.365 ns with 0.240 and 0.133 ns (run 21). The
+top's own flops now reach from 2.763 to 3.046 ns at the slow corner, the
+partitions' from 2.855 to 3.097 ns.
 
 =============  ===============  ===============  ===========
 Corner         Mean             Latest           Skew
 =============  ===============  ===============  ===========
-Slow           2.954 ns         3.241 ns         0.228 ns
-Fast           1.280 ns         1.435 ns         0.142 ns
+Slow           2.968 ns         3.252 ns         0.334 ns
+Fast           1.286 ns         1.411 ns         0.154 ns
 =============  ===============  ===============  ===========
 
 The port budgets of section 2.5 count from the mean clock arrival at the
@@ -136,7 +143,7 @@ The block's supply pins are its TopMetal2 straps. Straps of VDD and VSS,
 apart. The chip's grid must land on both ends of every full-width strap, at
 x = 5.48 and 3,159.64 um. Those 112 points are the sources of sign-off's
 static IR-drop analysis. The drop within the block, partitions included,
-is at most 0.189% per rail (run 23), against 3% for the block and the chip's grid
+is at most 0.189% per rail (run 28), against 3% for the block and the chip's grid
 together (Rakaposhi-RAP specification, section 8). The block has no other
 supply, and no I/O cells.
 
@@ -269,15 +276,15 @@ Every copy is placed with its pin edge facing the spine: the south row in
 R0, the north row mirrored about the x axis (MX). Mirroring keeps each pin's
 x, so the one pin set serves every placement. Other orientations are not
 supported, since the pin edge would then face a partition or the die edge.
-Since release 1.3 the partition is 1,539.84 x 861.84 um. The copies' lower
+Since release 1.4 the partition is 1,539.84 x 869.40 um. The copies' lower
 left corners stand at x = 40.32 and 1,620.00 um, at y = 7.56 um for the
-south row and y = 1,009.26 um for the north row, whose own origin falls at
-y = 1,871.10 um after mirroring. A 39.84 um channel
+south row and y = 1,016.82 um for the north row, whose own origin falls at
+y = 1,886.22 um after mirroring. A 39.84 um channel
 lies between the columns and a 139.86 um spine between the rows, all on the row
 grid of 0.48 x 3.78 um.
 
-The partition's pins all lie on its north edge (in R0), at y = 861.84 um
-since release 1.3 (876.96 um before), on Metal2 and Metal4 in alternation at
+The partition's pins all lie on its north edge (in R0), at y = 869.40 um
+since release 1.4 (861.84 um in release 1.3, 876.96 um before), on Metal2 and Metal4 in alternation at
 a 1.92 um pitch, in groups by interface. Each pin keeps its x and its place
 in the order, since the width did not change. ``clk`` stands at the middle
 of the edge, at x = 769.92 um. West of it lie the configuration,
@@ -391,3 +398,28 @@ The release 1.2 column is read from run 22's views in the same way, 1 ps
 off the table of section 5.1 at the slow corner. Each partition draws
 15.83 mW on the dwell workload at the typical corner, and the block with
 its four partitions 72.47 mW (sign-off's power check, run 23).
+
+5.3 Partition views of release 1.4
+----------------------------------
+
+Release 1.4 adds 12 islands of spare cells to the partition and derives its
+outline again at 52% with them, two rows taller, 1,539.84 x 869.40 um
+(Rakaposhi-RAP specification, sections 7.1 and 7.3). Every signal pin keeps
+its name, layer, x and order, and stands at y = 869.40 um. The top was
+rebuilt around it at 3,165.12 x 1,931.58 um with the origins of section 4,
+and its budgets and feed points were derived again (``make budgets`` and
+``make single-budgets``, run 28). The spare flops are sinks of the
+partition's clock tree, and the views give the latency listed below, read
+in the same way from the rising clock tree arcs at 0.097 ns (run 28).
+
+=========  ====================  ====================
+Corner     Release 1.3           Release 1.4
+=========  ====================  ====================
+Slow       1.119 to 1.301 ns     1.086 to 1.326 ns
+Typical    0.744 to 0.892 ns     0.709 to 0.872 ns
+Fast       0.521 to 0.641 ns     0.484 to 0.615 ns
+=========  ====================  ====================
+
+Each partition draws 15.91 mW on the dwell workload at the typical corner,
+and the block handed off, the metal-only change's top with its four
+partitions, 72.89 mW (sign-off's power check, run 28).

@@ -149,12 +149,13 @@ other register:
   is set;
 - ``u_register_port.rdata_q[1]``, which reads ``single_q`` at 0x0001.
 
-Made from spare cells, the change needs about six gates beside the new
-flop: a multiplexer that loads ``single_q``, two gates that clear
-``enable_q`` and three that add ``single_q`` to the read data. This is an
-estimate from the cones of the patched register block, synthesized alone.
-One island's 2 flops and 11 gates hold them, with gates to spare for an
-input whose net the released netlist holds only as its complement.
+Made from spare cells, the change needs seven gates beside the new flop:
+three that load ``single_q`` (two NAND2 and an OR-AND-invert used as a
+third), two that clear ``enable_q`` and two that add ``single_q`` to the
+read data. One island's 2 flops and 11 gates hold them. The island's
+multiplexer would have loaded ``single_q`` alone, but a clock leaf's Metal2
+runs over its data pins in the released top, and the router found no access
+to them with that wire held.
 
 With ``single_q`` at 0 the clear is never made and bit 1 of CONTROL reads 0,
 so every output follows release 1.3 cycle for cycle. A CONTROL write with
@@ -436,20 +437,26 @@ release 1.2's netlist, with the floorplan's own sizing: 256,248 um2 of
 synthesized cells need a placeable core of 494,064 um2, and the core is four
 rows (15.12 um) lower. A trial global route of the derived outline was
 within the flow's overflow limit in each band and beside both SRAM columns,
-so no keep-out beyond the halos was added (run 23). The values are listed
-below.
+so no keep-out beyond the halos was added (run 23).
+
+Release 1.4 counts the spare islands (section 7.3) with the synthesized
+cells. The 3,397 um2 of the partition's 12 islands and the netlist's 256,823
+um2 need a placeable core of 505,632 um2 at 52%, two rows (7.56 um) more than
+release 1.3's, where the plan had expected one. The die of 1,338,737 um2 is
+within the goal of 1,339,000 um2 by 263 um2, so a third row would break it.
+The values are listed below (run 27).
 
 =========================  =================================
 Quantity                   Value
 =========================  =================================
-Die                        1,539.84 x 861.84 um (1.79:1),
-                           1,327,097 um2
-Core                       1,530.24 x 854.28 um
-Placeable core             494,064 um2
-Start utilization          51.9% (pin-edge band 51.2%, middle
-                           band 52.5%)
+Die                        1,539.84 x 869.40 um (1.77:1),
+                           1,338,737 um2
+Core                       1,530.24 x 861.84 um
+Placeable core             505,632 um2
+Start utilization          51.5% (pin-edge band 51.0%, middle
+                           band 51.9%), islands counted
 Pins                       125, all on the north edge at
-                           y = 861.84 um, each at release
+                           y = 869.40 um, each at release
                            1.0's x
 =========================  =================================
 
@@ -473,23 +480,28 @@ SRAM's read takes 6.79 ns of the 8.51 ns period at the slow corner.
 -------
 
 The top's outline is sized from the partition's and is listed below. Its
-height follows the partition's: release 1.3's top is 30.24 um lower than
-release 1.2's (3,165.12 x 1,946.70 um), and the spine and the north row
-stand 15.12 um lower, so each partition's clock pin does too.
+height follows the partition's: release 1.3's top was 30.24 um lower than
+release 1.2's (3,165.12 x 1,946.70 um), and release 1.4's is 15.12 um
+higher than release 1.3's (3,165.12 x 1,916.46 um), two partition rows for
+each row of partitions. The spine, the north row and each partition's clock
+pin move with it. The die of 6,113,682 um2 is within the goal of 6,114,000
+um2 by 318 um2 (runs 27 and 28).
 
 =========================  =================================
 Quantity                   Value
 =========================  =================================
-Die                        3,165.12 x 1,916.46 um (1.65:1),
-                           6,065,826 um2
+Die                        3,165.12 x 1,931.58 um (1.64:1),
+                           6,113,682 um2
 West margin                40.32 um (clock trunk)
 Channel between columns    39.84 um
 Spine                      139.86 um
 North margin               45.36 um (map registers, pins)
 South, east margins        7.56 um, 5.28 um (no signals)
 Partition origins          (40.32, 7.56) and (1,620.00, 7.56) in R0;
-                           (40.32, 1,009.26) and (1,620.00, 1,009.26)
+                           (40.32, 1,016.82) and (1,620.00, 1,016.82)
                            in MX
+Top start utilization      26.7% of the top's rows, its 8 islands
+                           counted
 =========================  =================================
 
 The partitions stand in two rows of two. A spine of top logic runs east-west
@@ -506,6 +518,83 @@ is placed in that partition's pin mouth, and the sample register at the
 spine's west end. The channel holds no rows, so that its tracks serve the
 124 nets that cross it; the map output registers stand in a 300 um band of
 rows in the north margin at the channel's mouth.
+
+7.3 Spare islands
+-----------------
+
+Both levels hold islands of spare cells, so that a later functional change
+can be made in metal alone, without new base layers. An island holds the
+15 cells listed below, 283.05 um2 in a box of 25.44 x 11.34 um (three rows).
+Every gate input and flop D is tied to the island's tie-low cell, every
+RESET_B to its tie-high cell, and no output has a net. The gates and ties
+are dont_touch. The flops are left free, so that each is a sink of the clock
+tree and a member of a scan chain, and a change that uses one needs no new
+clock or scan wiring.
+
+===================  =====  ==============================
+Cell                 Count  Use
+===================  =====  ==============================
+``sg13g2_inv_2``     2      inverters
+``sg13g2_nand2_2``   2      gates
+``sg13g2_nor2_2``    2      gates
+``sg13g2_mux2_2``    1      register load or select
+``sg13g2_xor2_1``    1      compare
+``sg13g2_a21oi_2``   1      and-or-invert
+``sg13g2_o21ai_1``   1      or-and-invert
+``sg13g2_buf_4``     1      buffer for a long net
+``sg13g2_sdfrbp_1``  2      scan flops
+``sg13g2_tielo``     1      ties of inputs and D
+``sg13g2_tiehi``     1      ties of RESET_B
+===================  =====  ==============================
+
+The islands are placed after global placement and before the capture banks
+and the scan stitch, at grid points that the flow finds from the bands and
+units, and are legalized with the other cells. In the partition six stand
+in each logic band, 250 um apart along x at the band's mid-height and clear
+of the capture rows and halos. In the top one stands beside each top unit
+and one at the spine's centre, none inside a partition, the channel or a
+mouth region. The totals are listed below (the spare report of each level,
+run 27).
+
+==========  =======  =====  ========  =====  ==================================
+Level       Islands  Cells  Area      Flops  Places
+==========  =======  =====  ========  =====  ==================================
+rap_group   12       180    3,397     24     six in the pin-edge band at
+                            um2              y = 784 um, six in the middle
+                                             band at y = 301 and 338 um
+rap_top     8        120    2,264     16     beside the sample port, the
+                            um2              register port, the sequencer,
+                                             the profile collector, the
+                                             log-power converter, the noise
+                                             floor and edge search, the map
+                                             port, and at the spine's centre
+==========  =======  =====  ========  =====  ==================================
+
+In the partition the islands are held where they are placed through one
+more incremental global placement, because the placer otherwise packed
+cells around two pin-edge islands and global route overflowed there. The
+four copies hold 96 spare flops and the top 16. Their power on the dwell
+workload, read from sign-off's per-instance table with each clock leaf's
+power shared among its pins by count (``make spare-power``, run 28), is
+listed below. The gates and ties draw no measurable power, since their
+inputs are tied.
+
+==================================  ==========  ============  ==========
+Level                               Own flops   Clock leaves  Together
+==================================  ==========  ============  ==========
+rap_group, one copy (24 flops)      0.128 mW    0.052 mW      0.180 mW
+rap_group, four copies              0.512 mW    0.209 mW      0.721 mW
+rap_top (16 flops)                  0.081 mW    0.021 mW      0.102 mW
+==================================  ==========  ============  ==========
+
+The 0.82 mW in all is more than the 0.45 mW that was estimated before
+layout, and both power goals still hold (rap_group 15.91 mW against
+16.3 mW, the top with its partitions 72.89 mW against 74.6 mW).
+
+Release 1.4's single-dwell mode (section 1.4) uses eight cells of the
+register port's island at the top: the spare flop ``spare_register_flop0``
+as ``single_q``, both NAND2 gates, the OR-AND-invert, both NOR gates, the
+AND-OR-invert and an inverter.
 
 8. Power grid
 =============

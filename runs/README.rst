@@ -80,10 +80,19 @@ Run  Level      Stage reached         WNS (ns)   TNS (ns)   Hold      Overflow  
 26   rap_top    release 1.3.1, PASS   +1.703     0.000      +0.039    1         0      192,751
 26   rap_top    ECO, 1.3.1, PASS      +1.091     0.000      +0.041    -         0      196,133
 26   both       flat, sign-off RC     +0.408     0.000      +0.061    -         -      -
+27   rap_group  spare islands, PASS   +0.142     0.000      +0.063    1         0      325,698
+27   rap_top    spare islands, PASS   +1.327     0.000      +0.035    1         0      197,187
+27   rap_top    ECO, islands, PASS    +1.187     0.000      +0.037    -         0      200,424
+27   rap_top    metal change, PASS    +1.187     0.000      +0.036    -         0      200,424
+28   rap_top    budgets, scan FAIL    -          -          -         -         -      -
+28   rap_top    repeaters, PASS       +1.045     0.000      +0.106    -         0      199,256
+28   rap_top    ECO, repeaters, PASS  +0.854     0.000      +0.102    -         0      202,492
+28   rap_top    metal change, PASS    +0.854     0.000      +0.102    -         0      202,492
+28   both       flat, sign-off RC     +0.142     0.000      +0.064    -         -      -
 ===  =========  ====================  =========  =========  ========  ========  =====  ==============
 
 ``signoff.csv`` in this folder is generated: ``signoff run
-signoff/rap_group.toml --record``, ``signoff run signoff/rap_top.toml
---record`` and ``signoff run signoff/rap_top_eco.toml --record`` wrote it,
-last in run 25, and each later whole run holds its main figures to within
-2% of it. It is rewritten only by another recorded run.
+signoff/<configuration>.toml --record`` wrote it, for ``rap_group`` last in
+run 27 and for ``rap_top``, ``rap_top_eco`` and ``rap_top_single`` in run
+28, and each later whole run holds its main figures to within 2% of it
+(0.17 ns for slack). It is rewritten only by another recorded run.

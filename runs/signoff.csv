@@ -15,46 +15,46 @@ rap_group,timed_endpoints,14234
 rap_group,wire_length_um,1.19382e+06
 rap_top,bench_cycles,44647
 rap_top,bench_cycles_per_vector,32
-rap_top,cell_area_um2,197187
+rap_top,cell_area_um2,199256
 rap_top,core_area_um2,6.08791e+06
 rap_top,die_area_um2,6.11368e+06
 rap_top,excepted_endpoints,320
 rap_top,exceptions,10
-rap_top,hold_slack_ns,0.035319
+rap_top,hold_slack_ns,0.106482
 rap_top,max_delays_ns,5
 rap_top,period_ns,8.51
-rap_top,power_mw,72.7268
-rap_top,setup_slack_ns,1.32711
+rap_top,power_mw,72.7151
+rap_top,setup_slack_ns,1.04482
 rap_top,synth_cells,8150
 rap_top,timed_endpoints,10492
-rap_top,wire_length_um,953653
+rap_top,wire_length_um,949883
 rap_top_eco,bench_cycles,44647
 rap_top_eco,bench_cycles_per_vector,32
-rap_top_eco,cell_area_um2,200424
+rap_top_eco,cell_area_um2,202492
 rap_top_eco,core_area_um2,6.08791e+06
 rap_top_eco,die_area_um2,6.11368e+06
 rap_top_eco,excepted_endpoints,320
 rap_top_eco,exceptions,10
-rap_top_eco,hold_slack_ns,0.036866
+rap_top_eco,hold_slack_ns,0.102241
 rap_top_eco,max_delays_ns,5
 rap_top_eco,period_ns,8.51
-rap_top_eco,power_mw,72.8997
-rap_top_eco,setup_slack_ns,1.18718
+rap_top_eco,power_mw,72.8921
+rap_top_eco,setup_slack_ns,0.853808
 rap_top_eco,synth_cells,8322
 rap_top_eco,timed_endpoints,10684
-rap_top_eco,wire_length_um,984124
+rap_top_eco,wire_length_um,980772
 rap_top_single,bench_cycles,44647
 rap_top_single,bench_cycles_per_vector,32
-rap_top_single,cell_area_um2,200424
+rap_top_single,cell_area_um2,202492
 rap_top_single,core_area_um2,6.08791e+06
 rap_top_single,die_area_um2,6.11368e+06
 rap_top_single,excepted_endpoints,320
 rap_top_single,exceptions,10
-rap_top_single,hold_slack_ns,0.036304
+rap_top_single,hold_slack_ns,0.102361
 rap_top_single,max_delays_ns,5
 rap_top_single,period_ns,8.51
-rap_top_single,power_mw,72.9004
-rap_top_single,setup_slack_ns,1.18701
+rap_top_single,power_mw,72.8926
+rap_top_single,setup_slack_ns,0.853612
 rap_top_single,synth_cells,8313
 rap_top_single,timed_endpoints,10688
-rap_top_single,wire_length_um,985272
+rap_top_single,wire_length_um,981977

@@ -14,58 +14,52 @@ with one clutter leading edge per beam. It is built in IHP SG13G2 at
 `rap_group`, with 20 SRAM macros. The RTL was frozen at commit 8bb51f9;
 release 1.1 adds the BLANK register as an ECO on the routed top,
 release 1.2 gates the partition's clocks to cut its workload power,
-release 1.3 sizes the partition's outline again from its cells at 52%, and
+release 1.3 sizes the partition's outline again from its cells at 52%,
 release 1.3.1 makes the partition's RTL check pair every register whatever
-the machine's load.
+the machine's load, and release 1.4 puts islands of spare cells into both
+levels and adds a single-dwell mode as a metal-only change on the released
+top.
 
 <img src="doc/images/rap_top_routed.png" alt="rap_top after routing" width="450">
 
-*The routed top before the BLANK ECO, on release 1.3.1's partition, drawn by `make pictures` from run 25's layouts (commit 876bb44), which run 26 rebuilt byte for byte.*
+*The routed top before its two changes, with spare islands, drawn by `make pictures` from run 28's layouts (commit 3b12bab).*
 
-**Status: signed off, release 1.3.1.** One `make signoff THREADS=8` from a
-clean checkout of commit 4e8b6b1, with an empty build folder, rebuilt the
-partition from its packed RTL and the top around it, made the BLANK ECO on
-that routed top, gave `SIGNOFF PASS` for `rap_group`, `rap_top` and the
-changed top `rap_top_eco`, and passed every own check of both; `make
-handoff` then built the hand-off set from the changed top (run 26). Nothing
-is pending. Before it, a clean build of commit 2575938 (release 1.3 with its
-record) had failed the partition's rtl check on a loaded machine, and both
-tops with it (runs/25).
-
-The commits after release 1.3.1 hold the first steps of release 1.4 (spare
-islands in both levels, and the single-dwell mode's specification and
-patches); they are not signed off as a release. Section "Release 1.4, in
-progress" says what they hold and what is open.
+**Status: release 1.4 built and signed off in working builds (run 28); its
+clean release run follows.** Every level, the BLANK ECO's top and the
+metal-only change's top (`rap_top_single`) gave `SIGNOFF PASS`, each run
+recorded with `--record`, and the own checks of each passed. Release 1.3.1
+(commit 4e8b6b1, run 26) is the last release made from a clean checkout.
 
 ## Targets and results
 
 Every figure below is that of the design that `make signoff` and `make
-handoff` produce at release 1.3.1: its partition and the BLANK ECO's top
-built on it, from run 26, a clean checkout of commit 4e8b6b1 (see `runs/`). Earlier releases' figures are in their
-release notes below. "Sign-off" figures come from the whole sign-off runs;
+handoff` produce at release 1.4: its partition and the top handed off, the
+metal-only change's (`rap_top_single`), from run 28 (see `runs/`). Earlier
+releases' figures are in their release notes below. "Sign-off" figures come from the whole sign-off runs;
 "flat" figures from the project's flat timing and clock tree scripts, which
 read both levels' netlists with the parasitics that sign-off extracted.
 
 | Target | Specification | Measured |
 |---|---|---|
-| Core clock, slow corner (1.08 V, 125 C, 5% OCV) | 8.51 ns, setup slack >= 0 | rap_group +0.409 ns, top +1.091 ns (sign-off); flat +0.408 ns |
-| Hold, fast corner | >= 0 | rap_group +0.050 ns, top +0.041 ns (sign-off); flat +0.061 ns |
-| Scan shift, 25 MHz | setup and hold >= 0 | setup rap_group +20.279 ns, top +3.171 ns; hold as in function (sign-off, mode shift); shifted through every chain in simulation |
+| Core clock, slow corner (1.08 V, 125 C, 5% OCV) | 8.51 ns, setup slack >= 0 | rap_group +0.142 ns, top +0.854 ns (sign-off); flat +0.142 ns |
+| Hold, fast corner | >= 0 | rap_group +0.063 ns, top +0.102 ns (sign-off); flat +0.064 ns |
+| Scan shift, 25 MHz | setup and hold >= 0 | setup rap_group +18.815 ns, top +1.792 ns; hold as in function (sign-off, mode shift); shifted through every chain in simulation |
 | Throughput | one vector every 32 cycles | 32 cycles per vector in the workload and in the full-rate run at the limits (sign-off goal at most 32) |
 | Broadcast latency | at most 4 cycles, equal for the four partitions | 4 cycles to each beamformer's operand register; equality at the partition pins asserted in every run |
-| Clock insertion from clk | at most 5.1 ns | 3.292 ns slow, 1.417 ns fast, latest of 10,365 sinks (flat) |
-| Clock skew, both levels | at most 0.7 ns | 0.238 ns slow, 0.109 ns fast (flat) |
+| Clock insertion from clk | at most 5.1 ns | 3.252 ns slow, 1.411 ns fast, latest of 10,477 sinks (flat) |
+| Clock skew, both levels | at most 0.7 ns | 0.334 ns slow, 0.154 ns fast (flat) |
 | Sample / map port budgets | 3.4 ns / 4.3 ns from the mean arrival | met in both modes at every corner (sign-off) |
-| Partition port budgets | met by both sides | met by both sides at both corners; worst setup margin +0.200 ns on the top's side and +0.887 ns on the partition's, worst hold margin +0.127 ns and +0.050 ns (`make budgets`) |
-| Partition pin loads and slews | within what the partition is timed with | every one of 1,824 pin figures within; worst load 0.012 pF, least slew margin +0.007 ns (`make budgets`) |
-| Static IR drop per rail | 1.5% per level, 3% across both | rap_group 0.053%, top 0.191% with the partitions' power |
-| Power, workload, typical corner | goals 16.3 mW and 74.6 mW (release 1.2) | rap_group 15.93 mW, top 72.91 mW in all |
-| Partition start utilization | 52% | 51.9% at the start (pin-edge band 51.2%, middle band 52.5%), 62.8% placed (floorplan check) |
+| Partition port budgets | met by both sides | met by both sides at both corners; worst setup margin +0.244 ns on the top's side and +0.966 ns on the partition's, worst hold margin +0.100 ns and +0.109 ns (`make single-budgets`) |
+| Partition pin loads and slews | within what the partition is timed with | every one of 1,824 pin figures within; worst load 0.010 pF, least slew margin +0.007 ns (`make single-budgets`) |
+| Static IR drop per rail | 1.5% per level, 3% across both | rap_group 0.048%, top 0.189% with the partitions' power |
+| Power, workload, typical corner | goals 16.3 mW and 74.6 mW (release 1.2) | rap_group 15.91 mW, top 72.89 mW in all; the spare islands 0.82 mW of it (`make spare-power`) |
+| Partition start utilization | 52% | 51.5% at the start with the islands (pin-edge band 51.0%, middle band 51.9%), 62.3% placed (floorplan check) |
 | Channel between partitions | at most 40 um | 39.84 um |
-| Die area | goals 1,339,000 and 6,114,000 um2 | rap_group 1,539.84 x 861.84 um = 1,327,096 um2; top 3,165.12 x 1,916.46 um = 6,065,826 um2 |
-| Cells | 18,500 per partition, 12,000 top (estimates) | 17,247 and 7,589 logic cells at synthesis, without buffers and ties (run 26; release 1.3's README gave the top 7,810 where run 24's count was 7,576) |
-| Coverage and mutants | sign-off's bars | rap_group 100% lines and branches, top 99.73% / 99.79%; mutants 29 of 30 at rap_group, 26 of 30 at rap_top and 27 of 30 at the released top, each survivor explained in the test plan; 2 of 2 planted faults caught at the released top, 8 of 8 at release 1.0.1's top |
+| Die area | goals 1,339,000 and 6,114,000 um2 | rap_group 1,539.84 x 869.40 um = 1,338,737 um2; top 3,165.12 x 1,931.58 um = 6,113,682 um2 |
+| Cells | 18,500 per partition, 12,000 top (estimates) | 17,247 and 7,728 logic cells at synthesis, without buffers and ties (sign-off's count) |
+| Coverage and mutants | sign-off's bars | rap_group 100% lines and branches, top 99.74% / 99.79%; mutants 29 of 30 at rap_group, 26 of 30 at rap_top, 27 of 30 at the BLANK ECO's top and 26 of 30 at the changed top, each survivor explained in the test plan; the planted cell move caught at the changed top |
 | DRC, LVS, antennas | clean | clean at both levels (kit deck); strict antenna deck on the merged GDS: no marker |
+| Metal-only change | 0 cells added, removed or moved; only its own nets rerouted | 0 / 0 / 0; 19 nets rerouted (the 18 touched and the renamed Q net, goal 19); base layers, clock tree, ports, pins and TopMetal2 unchanged (sign-off's frozen check) |
 
 ## Releases
 
@@ -246,6 +240,57 @@ machine's cores, and the own checks after them. Its figures against release
 | Power, rap_group / released top | 15.83 / 72.47 mW | 15.93 / 72.91 mW |
 | ECO cells added / removed / moved, nets rerouted | 353 / 183 / 0, 1,052 | 362 / 179 / 0, 1,145 |
 
+Release 1.4 puts islands of spare cells into both levels, so that a later
+functional change can be made in metal alone, and makes one such change,
+the single-dwell mode, on the released top. An island is 15 cells (two
+scan flops, eleven gates and two ties, 283 um2) placed after global
+placement and counted by the floorplan and scan rules: 12 in the
+partition's two bands and 8 beside the top's units (specification,
+section 7.3). The outline, derived at 52% with them, is two rows taller:
+the partition is 1,539.84 x 869.40 um and the top 3,165.12 x 1,931.58 um,
+within their goals by 263 and 318 um2. With single set (CONTROL bit 1,
+interface datasheet, sections 4.2 and 4.5) the sequencer clears enable at
+the first beat of each dwell that it starts, so it maps that dwell and
+stops. The change is a patch of the RTL and of the bench in `eco/single/`
+and a scripted stage on the BLANK ECO's routed top (`make metal-eco`), which
+rewires eight spares of the register port's island from a written edit list
+(`flow/eco/single_edits.txt`), routes their 18 nets in a scratch session
+with every other net held, and splices that wiring back. The equivalence
+checker proves the changed netlist equal to the patched RTL's synthesized
+netlist, and the changed top has its own sign-off configuration
+(`signoff/rap_top_single.toml`) with a frozen table on the base layers,
+clock tree, pins and TopMetal2 and a planted cell move that it catches. The
+masks that differ from the BLANK ECO's top are Metal1 to Metal5 and Via1 to
+Via4 (`make mask-report`). The hand-off is now built from the changed top.
+
+Run 28 found the top's side of the `scan_in` budget 0.384 ns short on the
+top with islands: the placement's setup repair had left `sg13g2_buf_1`
+repeaters with 1 ns slews on the 2.6 mm from the west edge to the east
+partitions, since it timed the path through the partition's view. The top's
+flow now swaps such repeaters between scan ports and partition pins to
+`sg13g2_buf_4`, and `make budgets`, which had passed because it judged only
+pin loads and slews, now fails on any short budget (`make
+test-budgets-check`). The metal-only change was made again on the rebuilt
+top, where a held clock wire over the island's multiplexer made it load
+`single_q` through two NAND2 and an o21ai. The budgets document's tables
+are now generated from a `make budgets` folder (`make budgets-doc`). Its
+figures against release 1.3.1's are below (runs/28).
+
+| Figure | Release 1.3.1 (run 26) | Release 1.4 (run 28) |
+|---|---|---|
+| Partition die / top die | 1,539.84 x 861.84 / 3,165.12 x 1,916.46 um | 1,539.84 x 869.40 / 3,165.12 x 1,931.58 um |
+| Partition start / placed utilization | 51.9% / 62.8% | 51.5% / 62.3% |
+| Setup, slow (sign-off), rap_group / top handed off | +0.409 / +1.091 ns | +0.142 / +0.854 ns |
+| Hold, fast (sign-off), rap_group / top handed off | +0.050 / +0.041 ns | +0.063 / +0.102 ns |
+| Flat setup, slow / hold, fast | +0.408 / +0.061 ns | +0.142 / +0.064 ns |
+| Clock insertion / skew from clk, slow (flat) | 3.292 / 0.238 ns | 3.252 / 0.334 ns |
+| Power, rap_group / top handed off | 15.93 / 72.91 mW | 15.91 / 72.89 mW |
+| Spare islands' power (flops and their share of the clock leaves) | | 0.180 mW a partition, 0.102 mW top, 0.82 mW in all |
+| IR drop, rap_group / top handed off | 0.053% / 0.191% | 0.048% / 0.189% |
+| Budgets: top side's worst setup / hold margin | +0.200 / +0.127 ns | +0.244 / +0.100 ns |
+| BLANK ECO cells added / removed / moved | 362 / 179 / 0 | 365 / 197 / 0 |
+| Metal-only change: cells added / removed / moved, nets rerouted | | 0 / 0 / 0, 19 |
+
 What stays open is listed in the documents and summarized here:
 
 - Surviving mutants: three in the partition's draws and six in the top's
@@ -264,13 +309,22 @@ What stays open is listed in the documents and summarized here:
   the chip, and no view is written for scan capture (integration notes,
   section 3). The shift views count the partitions' reset paths only as far
   as their `rst_n` pins.
-- The thinnest hold margins are +0.039 ns in the top's sign-off, on a scan
-  input path (`scan_in[17]`), +0.041 ns in the released top's and +0.050 ns
-  in the partition's (`cfg_data[15]`), which is also the partition's side of
-  the `cfg_*` hold budget. Flat hold is +0.061 ns.
-- The least slew margin at a partition pin is +0.007 ns (`clk` at the fast
-  corner), and the top's worst setup margin on the partition budgets is
-  +0.200 ns (`bc_*`).
+- The partition's setup fell from +0.409 to +0.142 ns with the spare
+  islands, on a beamformer path in the pin-edge band where six islands
+  stand, and flat setup with it.
+- Both dies lie within their area goals by less than 320 um2, so one more
+  row of either outline would break a goal.
+- The spare islands draw 0.82 mW on the workload, against about 0.45 mW in
+  the plan; both power goals hold. The figure attributes each clock leaf's
+  power to its pins by count, which is an estimate.
+- The thinnest hold margins are +0.063 ns in the partition's sign-off and
+  +0.064 ns flat; the top's side of the `scan_in` hold budget keeps
+  +0.100 ns. The least slew margin at a partition pin is +0.007 ns (`clk` at
+  the fast corner), and the top's worst setup margin on the partition budgets
+  is +0.244 ns (`pw_ready`).
+- The metal-only change's edit list names nets and drivers of the released
+  top, so a rebuilt top needs it written again (run 28); its generator stops
+  on any name that no longer matches.
 - The rtl check's second reading could not be forced: at patience 1 and 0.2
   the check cut its solver step at about 150 s and passed on its first
   reading, so that reading has not been run on the packed RTL (runs/25,
@@ -282,7 +336,9 @@ What stays open is listed in the documents and summarized here:
   rule against chains ending on a flop that drives a partition pin were
   added after sign-off and `make budgets` found the faults. After release
   1.3.1 the scan rules hold the chain rule too (17566d4), and `make
-  test-chain-end-check` shows them refusing a chain that ends so.
+  test-chain-end-check` shows them refusing a chain that ends so. The
+  budget verdict of `make budgets` was likewise added after run 28 found a
+  short budget that the check had passed.
 - The partition's new gates also open while its reset is asserted, and its
   assertions are armed only after its first reset, in code that synthesis
   does not read. Both answer sign-off's gate-level runs, which start every
@@ -312,52 +368,26 @@ What stays open is listed in the documents and summarized here:
   committed; `make eco` fails when the two differ, so a change to the
   release's netlist needs the list written again (`make eco-frozen-list`).
 
-## Release 1.4, in progress
-
-The commits after release 1.3.1 build release 1.4's parts, which `make
-signoff` now runs too, but no clean checkout of them has passed it, so they
-are not a release (runs/27):
-
-- Islands of 15 spare cells after global placement: 12 in the partition's
-  two bands (180 cells, 3,397 um2, 24 flops) and 8 beside the top's units
-  (120 cells, 2,264 um2, 16 flops), counted by the floorplan and scan rules.
-  The outline, derived at 52% with them, grew two rows: the partition is
-  1,539.84 x 869.40 um (1,338,737 um2) and the top 3,165.12 x 1,931.58 um
-  (6,113,667 um2), each within its goal by less than 340 um2.
-- The single-dwell mode (CONTROL bit 1) in the specification and the
-  interface datasheet, its RTL patch and its model and bench patch
-  (`eco/single/`), and the metal-only change on the BLANK ECO's routed top:
-  six spares of the register port's island rewired, 16 nets routed with
-  every other net held, no cell added, removed or moved, and Metal1 to
-  Metal5 and Via1 to Via4 changed (`signoff/rap_top_single.toml`, `make
-  metal-eco`, `make mask-report`).
-- In working builds the partition and the top with islands passed
-  sign-off (setup +0.142 and +1.327 ns, hold +0.063 and +0.035 ns, power
-  15.91 and 72.73 mW). The partition lost 0.267 ns of setup in the pin-edge
-  band. The BLANK ECO's top with islands and the metal-only change's top
-  passed too (`SIGNOFF PASS rap_top_single: 32 passed`, setup +1.187 ns,
-  hold +0.036 ns, 72.90 mW, frozen base layers, clock tree and TopMetal2
-  with 0 changes, 0 cells added, removed or moved).
-- Not yet done: a clean release run, the hand-off from the changed top,
-  `make budgets` and the own checks on sign-off's extraction of the changed
-  top, the budgets document's tables from a release run, and the spare
-  flops' clock power measured apart.
-
 The hand-off set is built by `make signoff` followed by `make handoff`,
 into `build/handoff/` with a manifest of every file's checksum and the
-commit; the integration notes list its files.
+commit; the integration notes list its files. Since release 1.4 its top is
+the metal-only change's.
 
 ## Layout
 
-The partition (1,539.84 x 861.84 um) holds its SRAMs in two columns whose
+The partition (1,539.84 x 869.40 um) holds its SRAMs in two columns whose
 pin edges face the logic bands; its 126 pins lie on the north edge. The top
-(3,165.12 x 1,916.46 um) stands the partitions in two rows facing a 140 um
+(3,165.12 x 1,931.58 um) stands the partitions in two rows facing a 140 um
 spine, the north row mirrored, with a 40 um channel between west and east.
 The specification, with its floorplan, clocking and budgets, is in `doc/`.
 
 ![rap_group after routing](doc/images/rap_group_routed.png)
 
-*The routed partition of release 1.3, drawn by `make pictures` from run 23 (commit 903c4b3); the rows of read capture registers stand across the halo from each SRAM's pin edge.*
+*The routed partition of release 1.4, drawn by `make pictures` from run 28 (commit 3b12bab); the rows of read capture registers stand across the halo from each SRAM's pin edge, and the twelve spare islands along the two bands' mid-height.*
+
+![the metal-only change on the top](doc/images/rap_top_single_change.png)
+
+*The metal-only change's 18 nets (yellow) about the register port's island in the top's spine, drawn by `make pictures` from run 28.*
 
 The placed layouts of the same run are in `doc/images/rap_group_placed.png`
 and `doc/images/rap_top_placed.png`.
@@ -380,13 +410,17 @@ generated file.
 | `make compare` | Every bench run of both levels and of the ECO's top, with release 1.1's partition RTL beside each partition and compared at its pins on every clock edge (test plan, section 8); `make test-compare-slip` shows it refusing a one-cycle slip |
 | `make checks` | Scan shift, four-state, flat timing, clock tree and strict antenna checks (`make test-checks` feeds them bad inputs) |
 | `make checks-signoff-rc` | Flat timing and clock tree on the parasitics of the whole sign-off runs |
-| `make signoff` | Every level to GDS, the ECO's changed top (`make eco`) and, after release 1.3.1, the metal-only change on it (`make metal-eco`), the sign-off of both levels and of the ECO (`signoff/rap_top_eco.toml`), and the own checks of each, with each step's wall time in `build/stage_times.txt` and the own checks' results in `build/own_checks.txt` (`make signoff THREADS=8` took 77 minutes in run 26; it runs one sign-off run or one own check at a time, each run on `SIGNOFF_CORES`, by default all cores) |
+| `make signoff` | Every level to GDS, the ECO's changed top (`make eco`) and the metal-only change on it (`make metal-eco`), the sign-off of both levels, of the ECO (`signoff/rap_top_eco.toml`) and of the metal-only change (`signoff/rap_top_single.toml`), and the own checks of each, with each step's wall time in `build/stage_times.txt` and the own checks' results in `build/own_checks.txt` (`make signoff THREADS=8` took 77 minutes in run 26; it runs one sign-off run or one own check at a time, each run on `SIGNOFF_CORES`, by default all cores) |
+| `make metal-eco` | The metal-only change of release 1.4 on the BLANK ECO's routed top, into `build/rap_top_single/` |
 | `make mask-report` | The masks of the metal-only change's GDS that differ from the BLANK ECO's, in `build/rap_top_single/mask_report.txt` |
+| `make single-budgets` | `make budgets` on the metal-only change's top, into `build/budgets_single/`, whose `budgets.csv` the hand-off takes |
+| `make spare-power` | The spare islands' power from sign-off's instance tables, in `build/spare_power.txt` |
+| `make budgets-doc BUDGETS_DOC_FROM=build/budgets_single BUDGETS_DOC_RUN='run N'` | Writes `doc/budgets.rst` from a budgets folder and `doc/budgets_template.rst` |
 | `make test-chain-end-check` | Shows the scan rules refusing a top chain that ends on a flop driving a partition pin |
 | `make capture-paths-rap_group` | The worst setup into each SRAM's read capture registers and their distance from its pins, in `build/rap_group/capture_paths.txt` |
 | `make band-utilization` | The placed utilization of the partition's two bands (`BAND_DEF=` another placed DEF) |
 | `make check-feed-points` | Fails when the top's sign-off configurations name other feed points than its power grid stage writes (`scripts/feed_points.py` copies them in) |
-| `make budgets` | The partition's port budgets measured on the routed top, both sides' slack, and every partition pin's load and slew against the partition's own; fails on an excess |
+| `make budgets` | The partition's port budgets measured on the routed top, both sides' slack, and every partition pin's load and slew against the partition's own; fails on a short budget on either side or an excess |
 | `make handoff` | The hand-off set in `build/handoff/`, after `make signoff` |
 | `make pictures` | The placed and routed layout pictures in `doc/images/` |
 | `signoff run signoff/rap_group.toml` | The sign-off of a level (`rap_top.toml` for the top) |
