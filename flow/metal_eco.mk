@@ -162,7 +162,7 @@ signoff: signoff-$(ECO_LEVEL)_single own-checks-single own-checks-single-signoff
 
 signoff-rap_group: metal-eco
 own-checks: signoff-$(ECO_LEVEL)_single
-signoff-$(ECO_LEVEL)_single: signoff-$(ECO_LEVEL)_eco metal-eco $(foreach partition,$(PARTITIONS),views-$(partition))
+signoff-$(ECO_LEVEL)_single: signoff-$(ECO_LEVEL)_eco metal-eco single-source single-synth $(foreach partition,$(PARTITIONS),views-$(partition))
 	scripts/timed.sh $(STAGE_TIMES) $@ sh -c 'signoff run -j $(SIGNOFF_CORES) $(SINGLE_CONFIG) > $(BUILD)/signoff_$(ECO_LEVEL)_single.log 2>&1'; \
 	  echo $$? > $(BUILD)/signoff_$(ECO_LEVEL)_single.status
 	@tail -1 $(BUILD)/signoff_$(ECO_LEVEL)_single.log
