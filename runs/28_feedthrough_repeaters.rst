@@ -159,12 +159,24 @@ S1 asks. ``make single-budgets`` passed on the changed top (worst setup
 margin +0.244 ns on the top's side, ``pw_ready``, and every one of 1,824 pin
 figures within the partition's), and ``make spare-power`` gave the spare
 islands 0.180 mW in each partition and 0.102 mW in the top, 0.82 mW in all,
-against the plan's estimate of 0.45 mW. Of the own checks, the release's
-seventeen (scan shift, four-state, flat timing and clock tree, the strict
-antenna deck, the floorplan and scan rules with their bad inputs, the feed
-points and the comparison with release 1.1), the BLANK ECO's floorplan,
-scan shift, flat timing and clock tree, and the change's equivalence proof
-passed on this build; the remaining ones ran in the release run (run 29).
+against the plan's estimate of 0.45 mW. Every own check passed on this
+build, run one by one after the sign-off runs: the release's (scan shift,
+four-state, flat timing and clock tree, the strict antenna deck, the
+floorplan and scan rules with their bad inputs, the feed points and the
+comparison with release 1.1), the BLANK ECO's with its four guards, and the
+change's (equivalence with its refusal of the released top, flat timing,
+clock tree, scan shift, four-state, and ``make test-budgets-check`` with the
+new budget case). ``make handoff`` built the set from the changed top
+(``MANIFEST PASS build/handoff: 76 files``, top from
+``build/rap_top_single``). The mask report lists these masks as changed:
+
+.. code-block:: text
+
+   Metal1.drawing             8/0              13600      13601       10.848  differs
+   Metal5.drawing            67/0               7339       7384      142.363  differs
+   TopMetal2.drawing        134/0                112        112        0.000  same
+   top instances only in the released file: 62, only in the changed file: 242
+   masks that differ: Metal1, Metal2, Via1, Via2, Metal3, Via3, Metal4, Via4, Metal5
 
 5. Open
 =======
