@@ -89,6 +89,12 @@ Run  Level      Stage reached         WNS (ns)   TNS (ns)   Hold      Overflow  
 28   rap_top    ECO, repeaters, PASS  +0.854     0.000      +0.102    -         0      202,492
 28   rap_top    metal change, PASS    +0.854     0.000      +0.102    -         0      202,492
 28   both       flat, sign-off RC     +0.142     0.000      +0.064    -         -      -
+29   rap_top    single, clean, FAIL   -          -          -         -         0      -
+29   rap_group  release 1.4, PASS     +0.142     0.000      +0.063    1         0      325,698
+29   rap_top    release 1.4, PASS     +1.045     0.000      +0.106    -         0      199,256
+29   rap_top    ECO, 1.4, PASS        +0.854     0.000      +0.102    -         0      202,492
+29   rap_top    metal change, 1.4,    +0.854     0.000      +0.102    -         0      202,492
+                PASS
 ===  =========  ====================  =========  =========  ========  ========  =====  ==============
 
 ``signoff.csv`` in this folder is generated: ``signoff run

@@ -24,17 +24,22 @@ top.
 
 *The routed top before its two changes, with spare islands, drawn by `make pictures` from run 28's layouts (commit 3b12bab).*
 
-**Status: release 1.4 built and signed off in working builds (run 28); its
-clean release run follows.** Every level, the BLANK ECO's top and the
-metal-only change's top (`rap_top_single`) gave `SIGNOFF PASS`, each run
-recorded with `--record`, and the own checks of each passed. Release 1.3.1
-(commit 4e8b6b1, run 26) is the last release made from a clean checkout.
+**Status: signed off, release 1.4.** One `make signoff THREADS=8` from a
+clean checkout of commit 9518e0f, with an empty build folder, rebuilt both
+levels with their spare islands, made the BLANK ECO on the routed top and the
+metal-only change on the ECO's top, gave `SIGNOFF PASS` for `rap_group`,
+`rap_top`, `rap_top_eco` and the changed top `rap_top_single`, and passed all
+34 own checks; `make handoff` then built the hand-off set from the changed
+top (run 29). Nothing is pending. The first clean attempt, of commit
+dff9ac2, had failed the changed top's sign-off, whose patched sources that
+build had not written (runs/29).
 
 ## Targets and results
 
 Every figure below is that of the design that `make signoff` and `make
 handoff` produce at release 1.4: its partition and the top handed off, the
-metal-only change's (`rap_top_single`), from run 28 (see `runs/`). Earlier
+metal-only change's (`rap_top_single`), from run 28, whose layouts run 29
+rebuilt byte for byte from a clean checkout of commit 9518e0f (see `runs/`). Earlier
 releases' figures are in their release notes below. "Sign-off" figures come from the whole sign-off runs;
 "flat" figures from the project's flat timing and clock tree scripts, which
 read both levels' netlists with the parasitics that sign-off extracted.
@@ -240,7 +245,9 @@ machine's cores, and the own checks after them. Its figures against release
 | Power, rap_group / released top | 15.83 / 72.47 mW | 15.93 / 72.91 mW |
 | ECO cells added / removed / moved, nets rerouted | 353 / 183 / 0, 1,052 | 362 / 179 / 0, 1,145 |
 
-Release 1.4 puts islands of spare cells into both levels, so that a later
+Release 1.4 is commit 9518e0f, at which a clean checkout passed `make
+signoff` and `make handoff` (run 29); the commits since then change only
+documents and run records. It puts islands of spare cells into both levels, so that a later
 functional change can be made in metal alone, and makes one such change,
 the single-dwell mode, on the released top. An island is 15 cells (two
 scan flops, eleven gates and two ties, 283 um2) placed after global
@@ -410,7 +417,7 @@ generated file.
 | `make compare` | Every bench run of both levels and of the ECO's top, with release 1.1's partition RTL beside each partition and compared at its pins on every clock edge (test plan, section 8); `make test-compare-slip` shows it refusing a one-cycle slip |
 | `make checks` | Scan shift, four-state, flat timing, clock tree and strict antenna checks (`make test-checks` feeds them bad inputs) |
 | `make checks-signoff-rc` | Flat timing and clock tree on the parasitics of the whole sign-off runs |
-| `make signoff` | Every level to GDS, the ECO's changed top (`make eco`) and the metal-only change on it (`make metal-eco`), the sign-off of both levels, of the ECO (`signoff/rap_top_eco.toml`) and of the metal-only change (`signoff/rap_top_single.toml`), and the own checks of each, with each step's wall time in `build/stage_times.txt` and the own checks' results in `build/own_checks.txt` (`make signoff THREADS=8` took 77 minutes in run 26; it runs one sign-off run or one own check at a time, each run on `SIGNOFF_CORES`, by default all cores) |
+| `make signoff` | Every level to GDS, the ECO's changed top (`make eco`) and the metal-only change on it (`make metal-eco`), the sign-off of both levels, of the ECO (`signoff/rap_top_eco.toml`) and of the metal-only change (`signoff/rap_top_single.toml`), and the own checks of each, with each step's wall time in `build/stage_times.txt` and the own checks' results in `build/own_checks.txt` (`make signoff THREADS=8` took 76 minutes in run 29; it runs one sign-off run or one own check at a time, each run on `SIGNOFF_CORES`, by default all cores) |
 | `make metal-eco` | The metal-only change of release 1.4 on the BLANK ECO's routed top, into `build/rap_top_single/` |
 | `make mask-report` | The masks of the metal-only change's GDS that differ from the BLANK ECO's, in `build/rap_top_single/mask_report.txt` |
 | `make single-budgets` | `make budgets` on the metal-only change's top, into `build/budgets_single/`, whose `budgets.csv` the hand-off takes |
