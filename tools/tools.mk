@@ -98,13 +98,26 @@ $(BUILD)/rap_top_single/equivalence.pass: $(BUILD)/rap_top_single/6_final.odb $(
 	done
 	@mv $@.new $@
 
-# The released top without the change must differ from the patched RTL,
-# at read bit 1 of CONTROL, with single_q left without a partner.
-test-metal-equivalence: $(BUILD)/rap_top_single/synth.v $(BUILD)/rap_top_eco/6_final.odb
+# The released top without the change must differ from the patched RTL, at
+# outputs of the change's own cone only, with single_q left without a
+# partner. Which differing output eqcheck reports first is not fixed from
+# run to run (reg_rdata[1] in run 29, reg_rdata[0] later, since single set
+# also clears enable), so any bit in the sequential fan-out of single_q in
+# the patched netlist is taken. A run that does not finish fails.
+METAL_CHANGE_REGISTER := u_registers.single_q
+
+$(BUILD)/rap_top_single/change_cone.txt: $(BUILD)/rap_top_single/synth.v $(call block_libs,rap_top) scripts/change_cone.sh
+	scripts/change_cone.sh rap_top $(BUILD)/rap_top_single/synth.v $(METAL_CHANGE_REGISTER) $@ $(METAL_EQUIVALENCE_LIBS)
+
+test-metal-equivalence: $(BUILD)/rap_top_single/synth.v $(BUILD)/rap_top_eco/6_final.odb $(BUILD)/rap_top_single/change_cone.txt
 	@rm -f $(BUILD)/rap_top_single/equivalence_release.txt
 	$(call metal_equivalence,$(realpath $(BUILD))/rap_top_single/equivalence_release,$(BUILD)/rap_top_eco/6_final.odb,$(abspath $(BUILD))/rap_top_single/equivalence_release.txt)
-	@cd $(BUILD)/rap_top_single/equivalence_release && [ "$$(cat netlist_func.status)" = 1 ] \
-	  && grep -q 'Found difference for PO: reg_rdata\[1\]' netlist_func.out \
-	  && grep -q 'registers without partner (constant): golden u_registers.single_q' netlist_func.out \
-	  || { echo "metal equivalence: the released top was not refused at reg_rdata[1]"; exit 1; }
-	@echo "metal equivalence: the released top refused, reg_rdata[1] differs and u_registers.single_q has no partner"
+	@tools/eqcheck/refused_in_cone.sh $(BUILD)/rap_top_single/equivalence_release netlist_func \
+	  $(BUILD)/rap_top_single/change_cone.txt $(METAL_CHANGE_REGISTER)
+
+# The verdict above on planted eqcheck outputs: differences at either read
+# bit are taken, one outside the cone, an equivalent verdict, a run without
+# a verdict and a matched register are refused.
+.PHONY: test-metal-equivalence-verdict
+test-metal-equivalence-verdict:
+	tools/eqcheck/test_refused_in_cone.sh $(BUILD)/tests/metal_equivalence_verdict
