@@ -128,7 +128,8 @@ ci-flow: place-rap_group equivalence-rap_group
 # through placement with its proof, the early sign-off of both placed
 # levels, the floorplan rules with the case that they must refuse, the
 # partition's pins against release 1.1 with the slip that they must refuse,
-# and the unit benches with the mutant that the front-end bench must refuse.
+# the unit benches with the mutant that the front-end bench must refuse, and
+# the metal-only change's equivalence verdict on planted outputs.
 .PHONY: ci ci-function ci-early ci-floorplan ci-compare ci-unit
 .PHONY: $(foreach level,$(LEVELS),function-$(level) check-floorplan-$(level)) test-floorplan-check test-chain-end-check
 
@@ -144,7 +145,7 @@ ci-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level)) test-floorplan
 
 ci-compare: compare test-compare-slip
 
-ci-unit: unit-tests test-unit-pending-gate
+ci-unit: unit-tests test-unit-pending-gate test-metal-equivalence-verdict
 
 # Phony targets get no pattern rules, so each level's are written out.
 define ci_targets
