@@ -12,6 +12,18 @@ def   = "build/rap_group/6_final.def"
 gds   = "build/rap_group/final.gds"
 
 # ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+
+# Release 2.0's grade: 125 MHz in functional mode, tighter than the
+# specification's longest period of 8.51 ns, which a layout that meets it
+# also meets. The bench runs at the SDC's period.
+[[timing.clock]]
+name      = "clk"
+modes     = ["func"]
+period_ns = 8.0
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 
@@ -114,14 +126,16 @@ reason = "flops are swapped for scan flops after the floorplan and stitched by l
 [power]
 workload = "test=workload"
 
-# Release 1.1 drew 17.86 mW on this workload. Clock gates on the register
-# groups that hold for most cycles save at most about 1.9 mW with a stopped
-# flop at nothing, and 1.2 to 1.5 mW with the residual of a gated flop; the
-# leaf clock buffers behind the gates, the data held behind them and a tree
-# and repair set again for power give a few tenths more.
+# Power at a fixed workload grows with the clock, so the goal is held as
+# energy a cycle, power_mw * period_ns, which holds at any period. Release
+# 1.2's goal was 16.3 mW at 8.51 ns, 138.7 pJ, set from release 1.1's
+# 17.86 mW less what the clock gates on the register groups that hold for
+# most cycles save. The grade may spend 3% more on its pipeline registers
+# and faster cells: 142.9 pJ, 17.86 mW at 8.000 ns.
 [[goal]]
-figure = "power_mw"
-max    = 16.3
+figure = "energy_pj"
+value  = "power_mw * period_ns"
+max    = 142.9
 
 # ----------------------------------------------------------------------------
 # Structure

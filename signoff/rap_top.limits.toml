@@ -44,4 +44,4 @@ max = 32
 
 [[goal]]
 figure = "die_area_um2"
-max = 6114000
+max = 6297000

@@ -12,6 +12,18 @@ def   = "build/rap_top_single/6_final.def"
 gds   = "build/rap_top_single/final.gds"
 
 # ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+
+# Release 2.0's grade: 125 MHz in functional mode, tighter than the
+# specification's longest period of 8.51 ns, which a layout that meets it
+# also meets. The bench runs at the SDC's period.
+[[timing.clock]]
+name      = "clk"
+modes     = ["func"]
+period_ns = 8.0
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 
@@ -296,11 +308,14 @@ max    = 0
 figure = "nets_rerouted"
 max    = 19
 
-# The released top's goal, 4 x 16.3 + 9.12 + 0.3 = 74.6 mW, holds for the
-# changed one.
+# The top with its four partitions is held as energy a cycle,
+# power_mw * period_ns. Release 1.2's goal was 74.6 mW at 8.51 ns
+# (4 x 16.3 + 9.12 + 0.3), 634.8 pJ; the grade may spend 3% more on its
+# pipeline registers and faster cells: 653.9 pJ, 81.74 mW at 8.000 ns.
 [[goal]]
-figure = "power_mw"
-max    = 74.6
+figure = "energy_pj"
+value  = "power_mw * period_ns"
+max    = 653.9
 
 # ----------------------------------------------------------------------------
 # Faults

@@ -1,12 +1,12 @@
 # ============================================================================
-# func.sdc : rap_top functional mode at 117.5 MHz
+# func.sdc : rap_top functional mode at 125 MHz
 # ============================================================================
 
 # ----------------------------------------------------------------------------
 # Clock
 # ----------------------------------------------------------------------------
 
-create_clock -name clk -period 8.51 [get_ports clk]
+create_clock -name clk -period 8.0 [get_ports clk]
 set_clock_uncertainty -setup 0.25 [get_clocks clk]
 set_clock_uncertainty -hold  0.05 [get_clocks clk]
 

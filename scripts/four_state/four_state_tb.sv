@@ -10,7 +10,7 @@ module four_state_tb;
   // Settings
   // --------------------------------------------------------------------------
 
-  localparam real PERIOD = 8.51;
+  localparam real PERIOD = 8.0;
   localparam int  RESET_CYCLES = 8;
   localparam int  PULSE_BEATS = 16 * 256;
   localparam int  MAP_BEATS = 2048 + 8;
