@@ -44,7 +44,10 @@ set_routing_layers -signal $signal_layers
 # and 319 fF there), and its corners move the delays a little further, so an
 # end is repaired when it has less than these margins here, and a net when
 # it comes within 15% of a slew or capacitance limit.
-set eco_setup_limit 0.10
+# A level's cts.tcl may ask for more setup in hand (eco_setup_limit).
+if {![info exists eco_setup_limit]} {
+  set eco_setup_limit 0.10
+}
 set eco_hold_limit  0.03
 set eco_design_options {-slew_margin 15 -cap_margin 15}
 
