@@ -161,7 +161,9 @@ if {[info exists spare_keep_out_regions]} {
 # ----------------------------------------------------------------------------
 
 # Each band gets its islands spread along x about the band's centre, a
-# pitch apart, at the mid-height of the band's box at that x.
+# pitch apart, at the mid-height of the band's box at that x, or at the
+# fraction of its height that spare_band_heights names for the region (0 at
+# the box's bottom edge, 1 at its top).
 set wanted_points {}
 if {[info exists spare_bands]} {
   foreach {region prefix count} $spare_bands {
@@ -173,13 +175,17 @@ if {[info exists spare_bands]} {
     set x1 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
     set x2 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
     set middle [expr {($x1 + $x2) / 2.0}]
+    set height 0.5
+    if {[info exists spare_band_heights] && [dict exists $spare_band_heights $region]} {
+      set height [dict get $spare_band_heights $region]
+    }
     for {set n 0} {$n < $count} {incr n} {
       set x [expr {$middle + ($n - ($count - 1) / 2.0) * $spare_band_pitch}]
       set y {}
       foreach box $boxes {
         lassign $box bx1 by1 bx2 by2
         if {$x >= $bx1 && $x < $bx2} {
-          set y [expr {($by1 + $by2) / 2.0}]
+          set y [expr {$by1 + $height * ($by2 - $by1)}]
         }
       }
       if {$y eq ""} {

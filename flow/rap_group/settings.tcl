@@ -85,6 +85,15 @@ set spare_bands {
 }
 set spare_band_pitch     250.0
 
+# At the pin-edge band's mid-height three of the six islands stood inside
+# the boxes between the ends of 61 MAC lane and output paths with less than
+# 1 ns of setup slack, the worst at +0.224 ns, and in release 1.4 they cost
+# the beamformer's paths 0.267 ns. Those paths cross the band's upper half
+# from x = 500 to 1000 um, while a tenth of the band's height above its
+# floor fewer than 4 of them pass any point from x = 300 um east (run 30,
+# scripts/records/island_paths.py), so the islands stand there.
+set spare_band_heights {pin_edge_band 0.1}
+
 # Legalized into the placement as it stood, the islands left 89% and 92%
 # of the area about two of them in the pin-edge band filled, against 63% in
 # the band, and global routing 10 tracks over beside them. The placer
