@@ -286,39 +286,36 @@ except = [
   "u_registers.blank_set_q*",
   "u_edge_detector.blank_q*",
   # cells removed by the stage, written from its eco_removed.txt
-  "_08632_", "_08633_", "_08636_", "_08637_", "_08690_", "_08691_",
-  "_08698_", "_08709_", "_08710_", "_08722_", "_08724_", "_08786_",
-  "_08787_", "_08804_", "_08805_", "_08810_", "_08811_", "_08812_",
-  "_08813_", "_08820_", "_08821_", "_08830_", "_08831_", "_08880_",
-  "_08881_", "_08889_", "_08890_", "_08891_", "_08892_", "_08893_",
-  "_08894_", "_08895_", "_08896_", "_08899_", "_08900_", "_08912_",
-  "_08913_", "_08916_", "_08917_", "_08921_", "_08922_", "_08926_",
-  "_08927_", "_08937_", "_08938_", "_08941_", "_08942_", "_08945_",
-  "_08946_", "_08947_", "_08948_", "_09038_", "_09039_", "_09056_",
-  "_09057_", "_09058_", "_09059_", "_09065_", "_09066_", "_09067_",
-  "_09068_", "_09069_", "_09070_", "_09071_", "_09072_", "_09077_",
-  "_09078_", "_09086_", "_09087_", "_09096_", "_09097_", "_09114_",
-  "_09115_", "_09116_", "_09117_", "_09119_", "_09120_", "_09123_",
-  "_09124_", "_09125_", "_09126_", "_09127_", "_09128_", "_09129_",
-  "_09130_", "_09131_", "_09132_", "_09133_", "_09134_", "_09135_",
-  "_09137_", "_09138_", "_09139_", "_09140_", "_09141_", "_09148_",
-  "_09149_", "_09150_", "_09151_", "_09154_", "_09156_", "_09163_",
-  "_09164_", "_09169_", "_09170_", "_09177_", "_09178_", "_09182_",
-  "_09183_", "_09184_", "_11114_", "_11116_", "_11117_", "_11118_",
-  "_11120_", "_11121_", "_11125_", "_11129_", "_11130_", "_11131_",
-  "_11133_", "_11134_", "_11135_", "_11136_", "_11137_", "_11140_",
-  "_11141_", "_11142_", "_11143_", "_11146_", "_11151_", "_11152_",
-  "_11153_", "_11154_", "_11155_", "_11156_", "_11157_", "_11158_",
-  "_11161_", "_11162_", "_11163_", "_11164_", "_11170_", "_11171_",
-  "_11172_", "_11173_", "_11174_", "_11175_", "_11176_", "_11177_",
-  "_11178_", "_11179_", "_11180_", "_11181_", "_11182_", "_11183_",
-  "_11184_", "_13102_", "_13105_", "_13108_", "_13113_", "_13118_",
-  "_13123_", "_13126_", "fanout3333", "fanout3334", "fanout4447", "fanout4617",
-  "rebuffer1275", "rebuffer1567", "rebuffer1608", "rebuffer1612", "rebuffer1613", "rebuffer1614",
-  "rebuffer1615", "rebuffer1616", "rebuffer1617", "rebuffer1618", "rebuffer1619", "rebuffer1620",
-  "rebuffer1621", "rebuffer1622", "rebuffer1623", "rebuffer1624", "rebuffer1625", "rebuffer1626",
-  "rebuffer1627", "rebuffer1628", "rebuffer1629", "rebuffer1630", "rebuffer1631", "rebuffer1632",
-  "rebuffer1633", "rebuffer1634", "rebuffer1635", "rebuffer2523", "rebuffer3504",
+  "_07077_", "_07078_", "_08585_", "_08586_", "_08641_", "_08672_",
+  "_08673_", "_08675_", "_08676_", "_08683_", "_08684_", "_08735_",
+  "_08736_", "_08738_", "_08739_", "_08740_", "_08741_", "_08752_",
+  "_08753_", "_08754_", "_08755_", "_08763_", "_08764_", "_08771_",
+  "_08772_", "_08826_", "_08827_", "_08831_", "_08832_", "_08838_",
+  "_08839_", "_08846_", "_08847_", "_08858_", "_08859_", "_08860_",
+  "_08861_", "_08864_", "_08865_", "_08866_", "_08867_", "_08878_",
+  "_08879_", "_08880_", "_08881_", "_08884_", "_08885_", "_08886_",
+  "_08888_", "_08889_", "_08890_", "_08891_", "_08892_", "_08895_",
+  "_08896_", "_08903_", "_08904_", "_08914_", "_08915_", "_08919_",
+  "_08920_", "_08923_", "_08924_", "_08925_", "_08926_", "_08927_",
+  "_08928_", "_08931_", "_08932_", "_08933_", "_08935_", "_08949_",
+  "_08950_", "_08953_", "_08954_", "_08956_", "_08957_", "_08962_",
+  "_08963_", "_08964_", "_08965_", "_08966_", "_08967_", "_08972_",
+  "_08973_", "_08981_", "_08982_", "_08989_", "_08991_", "_08993_",
+  "_09001_", "_09002_", "_09009_", "_09010_", "_09011_", "_09012_",
+  "_09014_", "_09015_", "_09018_", "_09019_", "_09020_", "_09021_",
+  "_09030_", "_09031_", "_09035_", "_09036_", "_09037_", "_09038_",
+  "_09039_", "_09040_", "_09041_", "_09042_", "_09049_", "_09050_",
+  "_09051_", "_09055_", "_09056_", "_09062_", "_09063_", "_09064_",
+  "_09065_", "_11030_", "_11031_", "_11032_", "_11035_", "_11037_",
+  "_11115_", "_11116_", "_11118_", "_11119_", "_11120_", "_11126_",
+  "_11130_", "_11139_", "_11143_", "_11144_", "_11145_", "_11150_",
+  "_11151_", "_11152_", "_11153_", "_11157_", "_11162_", "_11163_",
+  "_11164_", "_11165_", "_13109_", "_13114_", "_13119_", "_13122_",
+  "_13123_", "_13128_", "_13131_", "fanout3113", "fanout3298", "fanout4567",
+  "rebuffer1611", "rebuffer1612", "rebuffer1613", "rebuffer1614", "rebuffer1615", "rebuffer1616",
+  "rebuffer1617", "rebuffer1618", "rebuffer1619", "rebuffer1620", "rebuffer1621", "rebuffer1622",
+  "rebuffer1623", "rebuffer1624", "rebuffer1625", "rebuffer1626", "rebuffer1628", "rebuffer1629",
+  "rebuffer1630", "rebuffer1631", "rebuffer2511", "remap3432", "remap4186",
   # end of cells removed by the stage
 ]
 

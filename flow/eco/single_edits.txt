@@ -20,8 +20,8 @@
 # falls dead.
 #
 # Every spare comes from the register port's island, which stands beside
-# u_registers and u_register_port. Each net below runs within 150 um of it,
-# while the sequencer's island lies about 500 um further west.
+# u_registers and u_register_port. Each driver below stands within 190 um
+# of it, while the sequencer's island lies about 500 um further west.
 #
 # single_q's load multiplexer is made of two NAND2 and an o21ai used as a
 # NAND2, not of the island's mux2: a clock leaf's Metal2 runs over the mux's
@@ -35,11 +35,11 @@
 # name           net                           driven by
 signal control_write  _06641_                       _13173_/Y
 signal control_hold   _06640_                       _13172_/Y
-signal control_read   _04590_                       _11122_/Y
-signal dwell_start_n  net1337                       remap4108/Y
+signal control_read   _04506_                       _11038_/Y
+signal dwell_start_n  _04867_                       _11399_/Y
 signal wdata1         u_register_port.wdata_q[1]    u_register_port.wdata_q[1]$_DFFE_PP0P_/Q
-signal read_bit1      eco_196_Y                     eco_196/Y
-signal core_reset     net1849                       rebuffer1849/X
+signal read_bit1      net1522                       remap3431/Y
+signal core_reset     net3176                       fanout3175/X
 
 # ----------------------------------------------------------------------------
 # Spare cells
@@ -62,4 +62,4 @@ spare spare_register_inv0   A=read_single_n Y=read_single
 
 # cell     pin  new net      old net
 move _13174_  A1   single_enable_hold  _06640_
-move eco_195  A1   read_single  eco_196_Y
+move _11124_  A1   read_single  net1522
