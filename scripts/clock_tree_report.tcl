@@ -186,6 +186,53 @@ foreach sink [select $sinks kind "SRAM pins"] {
     [expr {[dict get $sink middle] - $own}]]
 }
 
+# Capture banks: the registers that a macro's read data reaches, against the
+# clock pin of that side. The bank is clocked at the mean arrival of its
+# registers. A bank clocked before its macro takes the difference from the
+# read's wire and skew, and one clocked more than the 0.15 ns that the
+# partition's skew share allows after it gives that to the path after it.
+set bank_offset_limit 0.15
+set arrival_of [dict create]
+foreach sink $sinks {
+  dict set arrival_of [dict get $sink name] [dict get $sink middle]
+}
+set bank_faults {}
+set bank_rows 0
+puts $channel ""
+puts $channel [format "%-44s %9s %6s %9s %9s %9s" "SRAM read clock pin" "pin ns" "flops" "earliest" "offset" "latest"]
+foreach sink [select $sinks kind "SRAM pins"] {
+  set name [dict get $sink name]
+  set cell [get_cells -of_objects [get_pins $name]]
+  set side [string index [file tail $name] 0]
+  set outputs [get_pins -quiet [get_full_name $cell]/${side}_DOUT*]
+  if {[llength $outputs] == 0} {
+    continue
+  }
+  set bank {}
+  foreach pin [get_fanout -from $outputs -endpoints_only] {
+    set clock_pin "[get_full_name [get_cells -of_objects $pin]]/CLK"
+    if {![dict exists $arrival_of $clock_pin]} {
+      lappend bank_faults "read register $clock_pin of $name is not a sink"
+      continue
+    }
+    lappend bank [expr {[dict get $arrival_of $clock_pin] - [dict get $sink middle]}]
+  }
+  if {[llength $bank] == 0} {
+    continue
+  }
+  incr bank_rows
+  set offset [mean $bank]
+  puts $channel [format "%-44s %9.3f %6d %+9.3f %+9.3f %+9.3f" $name [dict get $sink middle] [llength $bank] \
+    [tcl::mathfunc::min {*}$bank] $offset [tcl::mathfunc::max {*}$bank]]
+  if {$offset < 0.0} {
+    lappend bank_faults [format "capture bank of %s clocked %.3f ns before its macro" $name [expr {-$offset}]]
+  }
+  if {$offset > $bank_offset_limit} {
+    lappend bank_faults [format "capture bank of %s clocked %.3f ns after its macro, over %.2f" $name $offset $bank_offset_limit]
+  }
+}
+puts $channel "capture bank arrivals less their macro's clock pin, ns; the offset is the bank's mean"
+
 set ordered [lsort -real -index 1 [lmap sink $sinks {list [dict get $sink name] [dict get $sink middle]}]]
 puts $channel ""
 puts $channel "Earliest sinks"
@@ -224,6 +271,10 @@ if {[llength $unannotated] > 0} {
 if {[llength $required_missing] > 0} {
   lappend faults "[llength $required_missing] listed cells not among the sinks"
 }
+if {[llength [select $sinks kind "SRAM pins"]] > 0 && $bank_rows == 0} {
+  lappend faults "no SRAM read clock pin reaches a capture register"
+}
+lappend faults {*}$bank_faults
 
 set figures [format "%d sinks, insertion delay %.3f ns, skew %.3f ns" [llength $sinks] $insertion $skew]
 if {[llength $required] > 0} {

@@ -99,6 +99,198 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
+# The read capture bank of an SRAM clock pin: the clock pins of the registers
+# that its side's data outputs reach. A write port's pin has none.
+proc sram_read_bank {clock_pin} {
+  set cell [get_full_name [get_cells -of_objects $clock_pin]]
+  set side [string index [get_property $clock_pin name] 0]
+  set outputs [get_pins -quiet $cell/${side}_DOUT*]
+  if {[llength $outputs] == 0} {
+    return {}
+  }
+  set registers [lsort -unique [lmap pin [get_fanout -from $outputs -endpoints_only] {
+    get_full_name [get_cells -of_objects $pin]
+  }]]
+  set clock_pins {}
+  foreach register $registers {
+    foreach pin [get_pins -of_objects [get_cells $register]] {
+      if {[get_property $pin is_register_clock]} {
+        lappend clock_pins $pin
+      }
+    }
+  }
+  return $clock_pins
+}
+
+# A read port's bank offset at a corner: the mean arrival of its capture
+# bank's registers less the pin's arrival. The bank is clocked late by that
+# much, or early where it is negative.
+proc sram_bank_offset {pin bank corner} {
+  return [expr {[mean [lmap register $bank {clock_arrival $register $corner}]] - [clock_arrival $pin $corner]}]
+}
+
+# Read ports whose bank offset, at any of the corners, is under margin or
+# over limit less margin
+proc read_pins_out_of_window {corners margin limit} {
+  set out {}
+  foreach pin [dict get [clock_sinks] srams] {
+    set bank [sram_read_bank $pin]
+    if {[llength $bank] == 0} {
+      continue
+    }
+    foreach corner $corners {
+      set offset [sram_bank_offset $pin $bank $corner]
+      if {$offset < $margin || $offset > $limit - $margin} {
+        lappend out $pin
+        break
+      }
+    }
+  }
+  return $out
+}
+
+# The source of a clock net through the tree's buffers: a port or the first
+# cell that is no buffer, such as a clock gate
+proc clock_net_root {net} {
+  while 1 {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] == 0} {
+      return [get_full_name [get_ports -of_objects $net]]
+    }
+    set cell [get_cells -of_objects $driver]
+    if {![string match sg13g2_buf_* [get_property $cell ref_name]]} {
+      return [get_full_name $cell]
+    }
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+  }
+}
+
+# Each read port out of its window is moved within reach to the clock net
+# of the same source that puts its bank offset furthest inside the window
+# at every corner: either the buffer that drives
+# its pin takes its input from another net, or the pin itself joins a leaf
+# net of registers, and its own buffer, left without a load, is removed.
+# Returns the nets whose loads changed.
+proc set_read_clock_parents {corners margin limit reach} {
+  set block [ord::get_db_block]
+  set reach_dbu [ord::microns_to_dbu $reach]
+  set changed {}
+  foreach pin [read_pins_out_of_window $corners $margin $limit] {
+    set bank [sram_read_bank $pin]
+    set own_net [get_nets -of_objects $pin]
+    set driver [get_cells -of_objects [get_pins -of_objects $own_net -filter "direction == output"]]
+    set input [get_pins -of_objects $driver -filter "direction == input"]
+    set parent [get_nets -of_objects $input]
+    set root [clock_net_root $parent]
+    set windows {}
+    foreach corner $corners {
+      lappend windows [list [clock_arrival $pin $corner] [clock_arrival $input $corner] \
+        [sram_bank_offset $pin $bank $corner]]
+    }
+    set driver_inst [$block findInst [get_full_name $driver]]
+    lassign [$driver_inst getLocation] x y
+    set best {}
+    set best_score [window_score [lmap window $windows {lindex $window 2}] $margin $limit]
+    set seen [dict create]
+    foreach inst [$block getInsts] {
+      if {![string match clkbuf_* [$inst getName]] || [$inst getName] eq [get_full_name $driver]} {
+        continue
+      }
+      lassign [$inst getLocation] ix iy
+      if {abs($ix - $x) + abs($iy - $y) > $reach_dbu} {
+        continue
+      }
+      set buffer_input [get_pins [$inst getName]/A]
+      set moves [list input [get_nets -of_objects $buffer_input] $buffer_input]
+      set leaf [get_nets -of_objects [get_pins [$inst getName]/X]]
+      set registers [lsearch -all -inline -not -exact [lmap load [get_pins -of_objects $leaf -filter "direction == input"] {
+        expr {[get_property $load is_register_clock] ? $load : ""}
+      }] {}]
+      if {[llength $registers] > 0} {
+        lappend moves leaf $leaf $registers
+      }
+      foreach {kind net loads} $moves {
+        set name [get_full_name $net]
+        if {[dict exists $seen $kind,$name] || $name eq [get_full_name $parent] || $name eq [get_full_name $own_net]} {
+          continue
+        }
+        dict set seen $kind,$name 1
+        if {[clock_net_root $net] ne $root} {
+          continue
+        }
+        set moved {}
+        foreach corner $corners window $windows {
+          lassign $window pin_time input_time offset
+          if {$kind eq "input"} {
+            set shift [expr {[clock_arrival $loads $corner] - $input_time}]
+          } else {
+            set shift [expr {[mean [lmap load $loads {clock_arrival $load $corner}]] - $pin_time}]
+          }
+          lappend moved [expr {$offset - $shift}]
+        }
+        set score [window_score $moved $margin $limit]
+        if {$score > $best_score} {
+          set best [list $kind $name]
+          set best_score $score
+        }
+      }
+    }
+    if {$best eq ""} {
+      puts [format "clock: no clock net within %.0f um sets %s better in its window" $reach [get_full_name $pin]]
+      continue
+    }
+    lassign $best kind name
+    if {$kind eq "input"} {
+      set iterm [$driver_inst findITerm [get_property $input lib_pin_name]]
+      $iterm disconnect
+      $iterm connect [$block findNet $name]
+      lappend changed [get_full_name $parent] $name
+      puts [format "clock: %s of %s takes its input from %s, %+.3f ns inside the window" \
+        [get_full_name $driver] [get_full_name $pin] $name $best_score]
+    } else {
+      set macro [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      set iterm [$macro findITerm [get_property $pin lib_pin_name]]
+      set own_name [get_full_name $own_net]
+      $iterm disconnect
+      $iterm connect [$block findNet $name]
+      lappend changed [get_full_name $parent] $name
+      set own [$block findNet $own_name]
+      if {[llength [$own getITerms]] == 1} {
+        odb::dbInst_destroy $driver_inst
+        odb::dbNet_destroy $own
+      }
+      puts [format "clock: %s joins %s, %+.3f ns inside the window" [get_full_name $pin] $name $best_score]
+    }
+  }
+  return [lsort -unique $changed]
+}
+
+# How far inside the window a bank offset stands at the worst corner, for
+# a list of offsets by corner
+proc window_score {offsets margin limit} {
+  set score {}
+  foreach offset $offsets {
+    lappend score [expr {$offset - $margin}] [expr {$limit - $margin - $offset}]
+  }
+  return [tcl::mathfunc::min {*}$score]
+}
+
+# Each SRAM read clock pin in one corner: its arrival, and the earliest, mean
+# and latest arrival of its capture bank less it
+proc sram_bank_windows {sram_pins corner} {
+  set rows {}
+  foreach pin $sram_pins {
+    set bank [sram_read_bank $pin]
+    if {[llength $bank] == 0} {
+      continue
+    }
+    set time [clock_arrival $pin $corner]
+    set times [lmap register $bank {expr {[clock_arrival $register $corner] - $time}}]
+    lappend rows [list $pin $time [tcl::mathfunc::min {*}$times] [mean $times] [tcl::mathfunc::max {*}$times] [llength $bank]]
+  }
+  return $rows
+}
+
 # ----------------------------------------------------------------------------
 # Partition latency from its timing view
 # ----------------------------------------------------------------------------
@@ -261,8 +453,13 @@ proc report_clock_arrivals {file} {
     }
     puts $report ""
 
+    # A read port's pin is held to its capture bank, a write port's pin to
+    # the mean of the registers that drive it.
     set worst_offset 0.0
+    set bank_offsets {}
     if {[llength [dict get $sinks srams]] > 0} {
+      set windows [sram_bank_windows [dict get $sinks srams] $corner]
+      set read_pins [lmap row $windows {get_full_name [lindex $row 0]}]
       puts $report [format "  %-34s %9s %9s %9s" "SRAM clock pin" "pin ns" "regs ns" "offset"]
       foreach row [sram_clock_offsets [dict get $sinks srams] $corner] {
         lassign $row pin time own offset count
@@ -270,15 +467,25 @@ proc report_clock_arrivals {file} {
           puts $report [format "  %-34s %9.3f %9s" [get_full_name $pin] $time "none"]
           continue
         }
-        if {abs($offset) > abs($worst_offset)} {
+        if {[get_full_name $pin] ni $read_pins && abs($offset) > abs($worst_offset)} {
           set worst_offset $offset
         }
         puts $report [format "  %-34s %9.3f %9.3f %+9.3f  (%d registers)" [get_full_name $pin] $time $own $offset $count]
       }
       puts $report ""
+      puts $report [format "  %-34s %9s %9s %9s %9s" "SRAM read clock pin" "pin ns" "earliest" "offset" "latest"]
+      foreach row $windows {
+        lassign $row pin time earliest offset latest count
+        lappend bank_offsets $offset
+        puts $report [format "  %-34s %9.3f %+9.3f %+9.3f %+9.3f  (%d registers)" [get_full_name $pin] $time $earliest $offset $latest $count]
+      }
+      puts $report "  capture bank arrivals less the pin's; the offset is the bank's mean"
+      puts $report ""
     }
+    set bank_lead [expr {[llength $bank_offsets] > 0 ? [tcl::mathfunc::min {*}$bank_offsets] : 0.0}]
+    set bank_lag  [expr {[llength $bank_offsets] > 0 ? [tcl::mathfunc::max {*}$bank_offsets] : 0.0}]
     dict set figures $corner [dict create skew $skew latency $latency sram_offset $worst_offset \
-      arm_spread $arm_spread partition_offset $partition_offset]
+      bank_lead $bank_lead bank_lag $bank_lag arm_spread $arm_spread partition_offset $partition_offset]
   }
   close $report
   return $figures
@@ -290,7 +497,8 @@ proc print_clock_figures {figures} {
     dict with figures $corner {
       set line [format "clock %s: skew %.3f ns, insertion %.3f ns" $corner $skew $latency]
       if {[llength [dict get [clock_sinks] srams]] > 0} {
-        append line [format ", SRAM offset %+.3f ns" $sram_offset]
+        append line [format ", SRAM offset %+.3f ns, capture bank offsets %+.3f to %+.3f ns" \
+          $sram_offset $bank_lead $bank_lag]
       }
       if {[llength [dict get [clock_sinks] partitions]] > 0} {
         append line [format ", partition pins spread %.3f ns, own registers %+.3f ns from partitions" $arm_spread $partition_offset]

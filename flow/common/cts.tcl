@@ -81,14 +81,18 @@ estimate_parasitics -placement
 # SRAM clock pins
 # ----------------------------------------------------------------------------
 
-# The tree clocks the SRAM pins up to 0.16 ns ahead of the registers that
-# they talk to, more than their 0.1 ns share of the skew, and an early SRAM
-# clock also eats into its input hold. A pin that is early by more than half
-# the delay of a small buffer at the slow corner gets such a buffer in front.
+# The tree clocks the write ports' SRAM pins up to 0.16 ns ahead of the
+# registers that drive them, more than their 0.1 ns share of the skew. A
+# write port's pin that is early by more than half the delay of a small
+# buffer at the slow corner gets such a buffer in front. A read port's pin
+# gets none, since its capture bank must not lead it: such a buffer put the
+# corner-turn macros behind their banks (run 30). Global routing sets the
+# read ports' pins against their banks (flow/common/global_route.tcl).
 set delayed 0
+set read_pins [lmap row [sram_bank_windows [dict get [clock_sinks] srams] slow] {get_full_name [lindex $row 0]}]
 foreach row [sram_clock_offsets [dict get [clock_sinks] srams] slow] {
   lassign $row pin time own offset count
-  if {$count > 0 && $offset < -$sram_early_limit} {
+  if {[get_full_name $pin] ni $read_pins && $count > 0 && $offset < -$sram_early_limit} {
     set buffer [insert_buffer -buffer_cell $sram_delay_cell -load_pins $pin \
       -buffer_name sram_clock_delay -net_name sram_clock_delay]
     set_dont_touch $buffer

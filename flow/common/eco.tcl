@@ -6,6 +6,7 @@ source flow/common/corners.tcl
 source flow/common/checks.tcl
 source flow/common/cell_counts.tcl
 source flow/common/stage_report.tcl
+source flow/common/clock_report.tcl
 source flow/$level/cts.tcl
 source flow/$level/route.tcl
 
@@ -76,6 +77,7 @@ proc eco_figures {} {
   dict set figures limits slew        [sta::max_slew_violation_count]
   dict set figures limits capacitance [sta::max_capacitance_violation_count]
   dict set figures limits fanout      [sta::max_fanout_violation_count]
+  dict set figures banks [llength [read_pins_out_of_window {slow fast} 0.0 $::sram_bank_lag_limit]]
   return $figures
 }
 
@@ -91,6 +93,7 @@ proc print_figures {label figures channel} {
   dict for {kind count} [dict get $figures limits] {
     puts $channel [format "  %-24s %6d" "$kind violations" $count]
   }
+  puts $channel [format "  %-24s %6d" "read ports out of window" [dict get $figures banks]]
 }
 
 # Setup is judged at the slow corner and hold at both, in both modes.
@@ -111,8 +114,18 @@ proc repairs_needed {figures} {
       lappend needed design
     }
   }
+  if {[dict get $figures banks] > 0} {
+    lappend needed banks
+  }
   return [lsort -unique $needed]
 }
+
+# Routing moves the clock arrivals a little from the global routes' estimate,
+# so a read port whose bank leads it or trails it too far on the extraction
+# is set against its bank again, once: a second move was seen to undo the
+# first rather than gain (run 30).
+set bank_rehung {}
+set bank_moves  0
 
 extract_layout 5_route
 set before [eco_figures]
@@ -185,6 +198,15 @@ proc repair_round {figures} {
   set needed [repairs_needed $figures]
   set old_cells [cell_record]
   global_route -start_incremental
+  set ::bank_rehung {}
+  if {"banks" in $needed && $::bank_moves == 0} {
+    set ::bank_rehung [set_read_clock_parents {slow fast} $::sram_bank_margin $::sram_bank_lag_limit $::sram_read_reach]
+    incr ::bank_moves
+  }
+  set needed [lsearch -all -inline -not -exact $needed banks]
+  if {[llength $::bank_rehung] > 0} {
+    lappend needed banks
+  }
   repair_design {*}$eco_design_options
   if {[change_count $old_cells [cell_record]] > 0 && "design" ni $needed} {
     lappend needed design
@@ -197,7 +219,7 @@ proc repair_round {figures} {
   }
   set touched [changed_cells $old_cells [cell_record]]
 
-  if {[change_count $old_cells [cell_record]] == 0} {
+  if {[change_count $old_cells [cell_record]] == 0 && [llength $::bank_rehung] == 0} {
     global_route -end_incremental
     return {}
   }
@@ -232,6 +254,7 @@ proc repair_round {figures} {
   foreach name [dict get $changes removed] {
     lappend nets {*}[lindex [dict get $old_cells $name] 3]
   }
+  lappend nets {*}$::bank_rehung
   set block [ord::get_db_block]
   foreach name [lsort -unique $nets] {
     set net [$block findNet $name]
@@ -341,6 +364,10 @@ puts [format "eco: %d cells added, %d resized, %d moved, %d removed, %d nets rer
 
 if {$markers > 0} {
   stage_failed "$markers router violations after the repair, see $drc_file"
+}
+# The flat clock report judges the banks on sign-off's extraction.
+foreach pin [read_pins_out_of_window {slow fast} 0.0 $sram_bank_lag_limit] {
+  puts "eco: the capture bank of [get_full_name $pin] is clocked before it or more than $sram_bank_lag_limit ns after it"
 }
 if {$antenna_nets > 0} {
   stage_failed "$antenna_nets antenna violations after the repair"

@@ -198,6 +198,27 @@ detailed_placement
 route_globally
 estimate_parasitics -global_routing
 
+# Each SRAM read port's capture bank is clocked at or after the pin, by at
+# most sram_bank_lag_limit, as the mean of its registers. The tree's own
+# balance left the corner-turn macros up to 0.06 ns behind their banks on
+# these routes and the integrator's banks 0.13 ns behind theirs, so the
+# pin's buffer takes another input, or the pin joins a leaf net, where that
+# sets the bank in its window.
+if {[info exists sram_bank_margin]} {
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    if {[llength [read_pins_out_of_window {slow fast} $sram_bank_margin $sram_bank_lag_limit]] == 0} {
+      break
+    }
+    global_route -start_incremental
+    set changed [set_read_clock_parents {slow fast} $sram_bank_margin $sram_bank_lag_limit $sram_read_reach]
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    if {[llength $changed] == 0} {
+      break
+    }
+  }
+}
+
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

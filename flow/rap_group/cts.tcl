@@ -32,6 +32,13 @@ set cts_max_slew         0.20
 set sram_early_limit     0.05
 set sram_delay_cell      sg13g2_buf_1
 
+# A read's capture bank may trail its SRAM by this much, the most that the
+# partition's 0.35 ns share of the skew gives to a read, and must trail it
+# by the margin at least, as the flow's wires estimate it.
+set sram_bank_lag_limit  0.15
+set sram_bank_margin     0.02
+set sram_read_reach      150.0
+
 # Arrival limits checked after the tree, at both corners
 set clock_skew_limit     0.35
 set clock_latency_limit  2.0

@@ -55,6 +55,9 @@ set cts_max_slew         0.20
 
 # No SRAMs at this level
 set sram_early_limit     0.05
+set sram_bank_lag_limit  0.15
+set sram_bank_margin     0.02
+set sram_read_reach      150.0
 set sram_delay_cell      sg13g2_buf_1
 
 # Arrival limits checked after the tree, at both corners, over every sink of
