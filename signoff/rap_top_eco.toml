@@ -286,36 +286,34 @@ except = [
   "u_registers.blank_set_q*",
   "u_edge_detector.blank_q*",
   # cells removed by the stage, written from its eco_removed.txt
-  "_07077_", "_07078_", "_08585_", "_08586_", "_08641_", "_08672_",
-  "_08673_", "_08675_", "_08676_", "_08683_", "_08684_", "_08735_",
-  "_08736_", "_08738_", "_08739_", "_08740_", "_08741_", "_08752_",
-  "_08753_", "_08754_", "_08755_", "_08763_", "_08764_", "_08771_",
-  "_08772_", "_08826_", "_08827_", "_08831_", "_08832_", "_08838_",
-  "_08839_", "_08846_", "_08847_", "_08858_", "_08859_", "_08860_",
-  "_08861_", "_08864_", "_08865_", "_08866_", "_08867_", "_08878_",
-  "_08879_", "_08880_", "_08881_", "_08884_", "_08885_", "_08886_",
-  "_08888_", "_08889_", "_08890_", "_08891_", "_08892_", "_08895_",
-  "_08896_", "_08903_", "_08904_", "_08914_", "_08915_", "_08919_",
-  "_08920_", "_08923_", "_08924_", "_08925_", "_08926_", "_08927_",
-  "_08928_", "_08931_", "_08932_", "_08933_", "_08935_", "_08949_",
-  "_08950_", "_08953_", "_08954_", "_08956_", "_08957_", "_08962_",
-  "_08963_", "_08964_", "_08965_", "_08966_", "_08967_", "_08972_",
-  "_08973_", "_08981_", "_08982_", "_08989_", "_08991_", "_08993_",
-  "_09001_", "_09002_", "_09009_", "_09010_", "_09011_", "_09012_",
-  "_09014_", "_09015_", "_09018_", "_09019_", "_09020_", "_09021_",
-  "_09030_", "_09031_", "_09035_", "_09036_", "_09037_", "_09038_",
-  "_09039_", "_09040_", "_09041_", "_09042_", "_09049_", "_09050_",
-  "_09051_", "_09055_", "_09056_", "_09062_", "_09063_", "_09064_",
-  "_09065_", "_11030_", "_11031_", "_11032_", "_11035_", "_11037_",
-  "_11115_", "_11116_", "_11118_", "_11119_", "_11120_", "_11126_",
-  "_11130_", "_11139_", "_11143_", "_11144_", "_11145_", "_11150_",
-  "_11151_", "_11152_", "_11153_", "_11157_", "_11162_", "_11163_",
-  "_11164_", "_11165_", "_13109_", "_13114_", "_13119_", "_13122_",
-  "_13123_", "_13128_", "_13131_", "fanout3113", "fanout3298", "fanout4567",
-  "rebuffer1611", "rebuffer1612", "rebuffer1613", "rebuffer1614", "rebuffer1615", "rebuffer1616",
-  "rebuffer1617", "rebuffer1618", "rebuffer1619", "rebuffer1620", "rebuffer1621", "rebuffer1622",
-  "rebuffer1623", "rebuffer1624", "rebuffer1625", "rebuffer1626", "rebuffer1628", "rebuffer1629",
-  "rebuffer1630", "rebuffer1631", "rebuffer2511", "remap3432", "remap4186",
+  "_08743_", "_08744_", "_08749_", "_08750_", "_08752_", "_08753_",
+  "_08756_", "_08757_", "_08761_", "_08762_", "_08765_", "_08766_",
+  "_08774_", "_08775_", "_08783_", "_08784_", "_08798_", "_08799_",
+  "_08803_", "_08804_", "_08852_", "_08853_", "_08867_", "_08868_",
+  "_08878_", "_08879_", "_08887_", "_08888_", "_08889_", "_08890_",
+  "_08891_", "_08892_", "_08957_", "_08958_", "_08967_", "_08968_",
+  "_08971_", "_08972_", "_08975_", "_08976_", "_08977_", "_08978_",
+  "_09053_", "_09054_", "_09064_", "_09065_", "_09071_", "_09072_",
+  "_09073_", "_09074_", "_09084_", "_09085_", "_09086_", "_09087_",
+  "_09088_", "_09089_", "_09105_", "_09106_", "_09119_", "_09120_",
+  "_09130_", "_09131_", "_09140_", "_09141_", "_09142_", "_09143_",
+  "_09144_", "_09145_", "_09146_", "_09147_", "_09150_", "_09151_",
+  "_09162_", "_09163_", "_09166_", "_09167_", "_09168_", "_09169_",
+  "_09170_", "_09171_", "_09178_", "_09179_", "_09180_", "_09181_",
+  "_09182_", "_09183_", "_09190_", "_09191_", "_09204_", "_09205_",
+  "_09206_", "_09207_", "_09208_", "_09209_", "_09210_", "_09211_",
+  "_09220_", "_09221_", "_09222_", "_09223_", "_09226_", "_09227_",
+  "_09228_", "_09229_", "_09230_", "_09231_", "_09250_", "_09251_",
+  "_09260_", "_09261_", "_09264_", "_09265_", "_09268_", "_09269_",
+  "_11275_", "_11277_", "_11278_", "_11279_", "_11281_", "_11282_",
+  "_11284_", "_11288_", "_11294_", "_11295_", "_11296_", "_11306_",
+  "_11309_", "_11318_", "_11325_", "_11326_", "_11327_", "_11328_",
+  "_11334_", "_11335_", "_11336_", "_11337_", "_11339_", "_11340_",
+  "_11341_", "_11342_", "_11346_", "_13434_", "_13437_", "_13444_",
+  "_13449_", "_13454_", "_13457_", "fanout4179", "rebuffer1630", "rebuffer1631",
+  "rebuffer1634", "rebuffer1635", "rebuffer1636", "rebuffer1637", "rebuffer1638", "rebuffer1639",
+  "rebuffer1640", "rebuffer1641", "rebuffer1642", "rebuffer1643", "rebuffer1645", "rebuffer1646",
+  "rebuffer1647", "rebuffer1648", "rebuffer1649", "rebuffer3673", "rebuffer3707", "rebuffer3725",
   # end of cells removed by the stage
 ]
 

@@ -20,7 +20,7 @@
 # falls dead.
 #
 # Every spare comes from the register port's island, which stands beside
-# u_registers and u_register_port. Each driver below stands within 190 um
+# u_registers and u_register_port. Each driver below stands within 150 um
 # of it, while the sequencer's island lies about 500 um further west.
 #
 # single_q's load multiplexer is made of two NAND2 and an o21ai used as a
@@ -33,13 +33,13 @@
 # ----------------------------------------------------------------------------
 
 # name           net                           driven by
-signal control_write  _06641_                       _13173_/Y
-signal control_hold   _06640_                       _13172_/Y
-signal control_read   _04506_                       _11038_/Y
-signal dwell_start_n  _04867_                       _11399_/Y
+signal control_write  _06807_                       _13509_/Y
+signal control_hold   _06806_                       _13508_/Y
+signal control_read   _04583_                       _11285_/Y
+signal dwell_start_n  net3623                       rebuffer3677/Y
 signal wdata1         u_register_port.wdata_q[1]    u_register_port.wdata_q[1]$_DFFE_PP0P_/Q
-signal read_bit1      net1522                       remap3431/Y
-signal core_reset     net3176                       fanout3175/X
+signal read_bit1      _04600_                       _11302_/Y
+signal core_reset     net1947                       rebuffer1947/X
 
 # ----------------------------------------------------------------------------
 # Spare cells
@@ -61,5 +61,5 @@ spare spare_register_inv0   A=read_single_n Y=read_single
 # ----------------------------------------------------------------------------
 
 # cell     pin  new net      old net
-move _13174_  A1   single_enable_hold  _06640_
-move _11124_  A1   read_single  net1522
+move _13510_  A1   single_enable_hold  _06806_
+move _11304_  A1   read_single  _04600_
