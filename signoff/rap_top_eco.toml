@@ -307,13 +307,15 @@ except = [
   "_09260_", "_09261_", "_09264_", "_09265_", "_09268_", "_09269_",
   "_11275_", "_11277_", "_11278_", "_11279_", "_11281_", "_11282_",
   "_11284_", "_11288_", "_11294_", "_11295_", "_11296_", "_11306_",
-  "_11309_", "_11318_", "_11325_", "_11326_", "_11327_", "_11328_",
-  "_11334_", "_11335_", "_11336_", "_11337_", "_11339_", "_11340_",
-  "_11341_", "_11342_", "_11346_", "_13434_", "_13437_", "_13444_",
-  "_13449_", "_13454_", "_13457_", "fanout4179", "rebuffer1630", "rebuffer1631",
-  "rebuffer1634", "rebuffer1635", "rebuffer1636", "rebuffer1637", "rebuffer1638", "rebuffer1639",
-  "rebuffer1640", "rebuffer1641", "rebuffer1642", "rebuffer1643", "rebuffer1645", "rebuffer1646",
-  "rebuffer1647", "rebuffer1648", "rebuffer1649", "rebuffer3673", "rebuffer3707", "rebuffer3725",
+  "_11309_", "_11318_", "_11325_", "_11326_", "_11327_", "_11334_",
+  "_11335_", "_11336_", "_11337_", "_11339_", "_11340_", "_11341_",
+  "_11342_", "_11346_", "_13434_", "_13437_", "_13444_", "_13449_",
+  "_13454_", "_13457_", "fanout5030", "rebuffer1618", "rebuffer1676", "rebuffer1677",
+  "rebuffer1679", "rebuffer1680", "rebuffer1681", "rebuffer1682", "rebuffer1684", "rebuffer1685",
+  "rebuffer1686", "rebuffer1687", "rebuffer1688", "rebuffer1689", "rebuffer1690", "rebuffer1691",
+  "rebuffer1692", "rebuffer1693", "rebuffer1694", "rebuffer1695", "rebuffer1696", "rebuffer1697",
+  "rebuffer1698", "rebuffer1699", "rebuffer1700", "rebuffer1701", "rebuffer2405", "rebuffer4490",
+  "remap3663",
   # end of cells removed by the stage
 ]
 

@@ -79,4 +79,7 @@ proc read_constraints {sdc} {
   if {[llength $::unmatched_queries] > 0} {
     stage_failed "[llength $::unmatched_queries] constraint queries match nothing in $sdc"
   }
+  if {[info exists ::repair_max_transition]} {
+    set_max_transition $::repair_max_transition [current_design]
+  }
 }

@@ -39,7 +39,9 @@ set_routing_layers -signal $signal_layers
 lassign [split $signal_layers -] bottom_layer top_layer
 
 # Same margins as the release's post-route repair
-set eco_setup_limit 0.10
+if {![info exists eco_setup_limit]} {
+  set eco_setup_limit 0.10
+}
 set eco_hold_limit  0.03
 set eco_design_options {-slew_margin 10 -cap_margin 10}
 

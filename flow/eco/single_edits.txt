@@ -20,8 +20,9 @@
 # falls dead.
 #
 # Every spare comes from the register port's island, which stands beside
-# u_registers and u_register_port. Each driver below stands within 150 um
-# of it, while the sequencer's island lies about 500 um further west.
+# u_registers and u_register_port. Each driver below stands within 160 um
+# of it but the inverted dwell start's, which the BLANK ECO's cone drives
+# 540 um away: the rebuilt top keeps no nearer copy of that signal.
 #
 # single_q's load multiplexer is made of two NAND2 and an o21ai used as a
 # NAND2, not of the island's mux2: a clock leaf's Metal2 runs over the mux's
@@ -36,10 +37,10 @@
 signal control_write  _06807_                       _13509_/Y
 signal control_hold   _06806_                       _13508_/Y
 signal control_read   _04583_                       _11285_/Y
-signal dwell_start_n  net3623                       rebuffer3677/Y
+signal dwell_start_n  eco_252_Y                     eco_252/Y
 signal wdata1         u_register_port.wdata_q[1]    u_register_port.wdata_q[1]$_DFFE_PP0P_/Q
 signal read_bit1      _04600_                       _11302_/Y
-signal core_reset     net1947                       rebuffer1947/X
+signal core_reset     net1709                       rebuffer1709/X
 
 # ----------------------------------------------------------------------------
 # Spare cells

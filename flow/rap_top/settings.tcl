@@ -26,6 +26,17 @@ set west_pin_layers  {Metal3 Metal5}
 set north_pin_layers {Metal2 Metal4}
 
 # ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# The kit's cells allow 2.5 ns of slew, and the spine's settings nets to the
+# edge detectors came out of repair with 1.1 to 1.5 ns on sg13g2_buf_1 and
+# nand2_1 stages. Sign-off's slow corner read that path 0.24 ns worse than
+# the flow's extraction and 0.023 ns short at 8.000 ns after the BLANK ECO
+# (run 30), so every stage repairs the top's data nets to 0.75 ns.
+set repair_max_transition 0.75
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 

@@ -52,7 +52,7 @@ def main():
     macros = sorted({k[0] for k in table})
     if not macros:
         sys.exit("sram reads: no read path from a macro's data output")
-    head = "".join(f"  {c[:14] + ' ' + s:>22s}" for c in names for s in ("setup", "hold"))
+    head = "".join(f"  {c.split('_')[0] + ' ' + s:>16s}" for c in names for s in ("setup", "hold"))
     print(f"{'macro':16s}{head}")
     for macro in macros:
         row = ""
@@ -61,7 +61,7 @@ def main():
                 if corner not in table[(macro, side)]:
                     sys.exit(f"sram reads: {macro} has no {side} row at {corner}")
                 worst, ends = table[(macro, side)][corner]
-                row += f"  {worst:+15.3f} ({ends:3d})"
+                row += f"  {worst:+10.3f} ({ends:3d})"
         print(f"{macro:16s}{row}")
 
 
