@@ -21,8 +21,11 @@
 #
 # Every spare comes from the register port's island, which stands beside
 # u_registers and u_register_port. Each driver below stands within 160 um
-# of it but the inverted dwell start's, which the BLANK ECO's cone drives
-# 540 um away: the rebuilt top keeps no nearer copy of that signal.
+# of it but the inverted dwell start's: the rebuilt top keeps no nearer copy
+# of that signal. Its copy in the BLANK ECO's cone, 540 um away, also leads
+# to the blank settings registers from sample_valid with 0.29 ns to spare,
+# and the new wire cost them 0.47 ns (run 30), so the change taps the copy
+# that reaches capture_parity_q, whose path keeps 2.0 ns.
 #
 # single_q's load multiplexer is made of two NAND2 and an o21ai used as a
 # NAND2, not of the island's mux2: a clock leaf's Metal2 runs over the mux's
@@ -37,7 +40,7 @@
 signal control_write  _06807_                       _13509_/Y
 signal control_hold   _06806_                       _13508_/Y
 signal control_read   _04583_                       _11285_/Y
-signal dwell_start_n  eco_252_Y                     eco_252/Y
+signal dwell_start_n  net4386                       rebuffer4532/X
 signal wdata1         u_register_port.wdata_q[1]    u_register_port.wdata_q[1]$_DFFE_PP0P_/Q
 signal read_bit1      _04600_                       _11302_/Y
 signal core_reset     net1709                       rebuffer1709/X
