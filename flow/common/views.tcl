@@ -24,8 +24,11 @@ set dbu   [$block getDbUnitsPerMicron]
 
 # The driving cells name the slow library, whose delay would then enter
 # every arc of every corner's view. The copies leave them out, so each view
-# starts at its pins.
-set view_sdc_dir $views_dir/sdc
+# starts at its pins. Each corner writes its own copies: the three views
+# are written side by side, and a CI run's slow view once read a func.sdc
+# that another corner's job was writing, and came out without a clock or
+# a single timing arc.
+set view_sdc_dir $views_dir/sdc/$corner
 file mkdir $view_sdc_dir
 foreach source [glob constraints/$level/*.sdc] {
   set channel [open $source]
