@@ -101,6 +101,20 @@ def main():
         if cell.name != top_name and released.cell(cell.name) is None:
             changed_cells[cell.name] = "only in the changed file"
 
+    # A changed cell touches the layers on which it, in either file, holds
+    # shapes, its subcells' included. A via cell new to the changed file
+    # had marked every layer (run 30).
+    changed_layers = set()
+    for name in changed_cells:
+        for layout in (released, changed):
+            cell = layout.cell(name)
+            if cell is None:
+                continue
+            for layer, datatype in infos:
+                index = layout.find_layer(layer, datatype)
+                if index is not None and not cell.begin_shapes_rec(index).at_end():
+                    changed_layers.add((layer, datatype))
+
     # The top: its own shapes and the instances that are not in both
     old_top, new_top = released.top_cell(), changed.top_cell()
     old_keys, new_keys = instance_keys(old_top), instance_keys(new_top)
@@ -119,7 +133,7 @@ def main():
         if new_only and new_index is not None:
             new.insert(instances_region(changed, new_top, new_only, new_index))
         difference = (old ^ new).merged()
-        differs = not difference.is_empty() or bool(changed_cells)
+        differs = not difference.is_empty() or (layer, datatype) in changed_layers
         name = names.get((layer, datatype), "")
         rows.append((layer, datatype, name, *counts, difference.area() * dbu * dbu, differs))
 
