@@ -16,7 +16,7 @@ on its side, and flat timing checks the two together. The budgets were set
 before the top was laid out. Two of them were widened after the first routed
 top was measured, and two more when the top placed a buffer at the mouth of
 every partition pin (section 4). They are checked here against the routed top
-of {{die}} um ({{cite}}).
+of {{die}} um with ``clk`` at {{period}} ns ({{cite}}).
 
 {{budget_verdict}} The worst setup margin is {{summary_setup_top}} on the
 top's side and {{summary_setup_partition}} on the partition's, and the worst

@@ -444,6 +444,13 @@ def read_layout(folder, report, values):
     if abs(die[0] - report["die"][0]) > 0.01 or abs(die[1] - report["die"][1]) > 0.01:
         fail("layout.txt and budgets.txt give different outlines")
     values["die"] = f"{grouped(die[0], 2)} x {grouped(die[1], 2)}"
+    periods = set()
+    for mode_corner in ("func_slow", "func_fast"):
+        text = read_text(folder, f"top_{mode_corner}.sdc")
+        periods |= set(re.findall(r"create_clock -name clk -period ([0-9.]+)", text))
+    if len(periods) != 1:
+        fail("the top's functional constraints give no single period for clk")
+    values["period"] = f"{float(periods.pop()):.3f}"
     cells = {}
     for _, name, x, y, master in layout["cell"]:
         cells[name] = (number(x, f"layout.txt cell {name}"), number(y, f"layout.txt cell {name}"), master)
