@@ -95,10 +95,23 @@ Run  Level      Stage reached         WNS (ns)   TNS (ns)   Hold      Overflow  
 29   rap_top    ECO, 1.4, PASS        +0.854     0.000      +0.102    -         0      202,492
 29   rap_top    metal change, 1.4,    +0.854     0.000      +0.102    -         0      202,492
                 PASS
+30   rap_group  8.000 ns, placement   +0.500     0.000      -         -         -      -
+30   rap_top    8.000 ns, placement   +1.060     0.000      -         -         -      -
+30   rap_group  route, timing FAIL    -0.076     -0.225     +0.051    5         0      -
+30   rap_group  margin, timing        +0.163     0.000      +0.033    6         0      -
+30   rap_group  islands, timing       +0.206     0.000      +0.065    6         0      -
+30   rap_group  banks, recorded,      +0.180     0.000      +0.026    1         0      325,841
+                PASS
+30   rap_top    recorded, PASS        +1.350     0.000      +0.114    0         0      202,244
+30   rap_top    ECO, recorded, PASS   +0.290     0.000      +0.113    -         0      205,691
+30   rap_top    metal change,         +0.290     0.000      +0.113    -         0      205,691
+                recorded, PASS
+30   both       flat, sign-off RC,    +0.179     0.000      +0.016    -         -      -
+                bank rule FAIL
 ===  =========  ====================  =========  =========  ========  ========  =====  ==============
 
 ``signoff.csv`` in this folder is generated: ``signoff run
-signoff/<configuration>.toml --record`` wrote it, for ``rap_group`` last in
-run 27 and for ``rap_top``, ``rap_top_eco`` and ``rap_top_single`` in run
-28, and each later whole run holds its main figures to within 2% of it
-(0.17 ns for slack). It is rewritten only by another recorded run.
+signoff/<configuration>.toml --record`` wrote it, for all four
+configurations last in run 30 at 8.000 ns, and each later whole run holds
+its main figures to within 2% of it (0.16 ns for slack). It is rewritten
+only by another recorded run.
