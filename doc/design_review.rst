@@ -273,3 +273,43 @@ S4    A metal-only change that moves a cell or        high      The changed top'
       touches TopMetal2 needs more masks                        layers and TopMetal2; a mask report lists the   frozen check, and ``mask_report.txt``
                                                                 masks that differ                               (runs 28, 29)
 ====  ==============================================  ========  ==============================================  ==========================================
+
+9. Speed grade review (release 2.0)
+===================================
+
+Release 2.0 closes the same design at 125 MHz (Rakaposhi-RAP specification,
+section 1.5). Its plan was reviewed before the trial, in a draft at 130 MHz
+(7.692 ns), by recomputing the SRAM read margins, the area and power goals,
+the skew shares and the broadcast over the spine. The cases that showed a
+fault are listed below. Run 30 holds the trial and the flow's closure. No
+clean release run of the grade has passed yet.
+
+====  ==============================================  ========  ==============================================  ==========================================
+Case  Failing case                                    Severity  Fix                                             Covered by
+====  ==============================================  ========  ==============================================  ==========================================
+G1    At a 0.19 ns clock slew, a 5 fF load and the    high      Margins recomputed at that slew, load and       Each macro's read slack at both corners in
+      capture register's 0.30 ns setup, an                      setup (Rakaposhi-RAP specification, section     the release run's record
+      integrator read keeps 0.19 ns at 7.692 ns, not            4); the grade set at 125 MHz, where an          (``scripts/records/sram_reads.py`` on
+      the 0.45 ns that the sharpest slew and a 0.1              integrator read keeps 0.50 ns and a             sign-off's timing); sign-off's timing
+      ns setup gave                                             corner-turn read 0.65 ns                        check
+G2    A grade missed after three attempts would be    high      Every configuration keeps 8.000 ns, a tighter   The release run's sign-off verdicts and
+      signed off at the period reached (7.9 ns),                ``[[timing.clock]]`` entry for ``clk`` in mode  the README
+      while the hand-off states the grade's period,             ``func`` after the locked limits, with the
+      which the layout fails                                    grade's energy and area goals; a miss stays in
+                                                                ``signoff/pending`` and release 1.4 stays the
+                                                                signed-off design
+G3    Release 1.4's partition die is 263 um2 under    high      Die-area goals at release 1.4's dies plus 3%    Sign-off's goals in every configuration
+      its goal, so the grade's first added row                  (1,378,000 and 6,297,000 um2) with the 52%      (``energy_pj = power_mw * period_ns``,
+      breaks it, and a power goal raised in mW                  start rule kept; power held as energy a cycle,  ``die_area_um2``) and the floorplan
+      leaves nothing checking release 1.2's goal                at most 142.9 and 653.9 pJ                      check's 52% rule
+G4    A register stage that moves ``pw_valid`` by a   high      Changes that do not show at the pins come       ``make compare`` in CI and in
+      cycle at the partition's pins makes                       first, and a stage there must be named in the   ``make signoff``, against release 1.1's
+      ``make compare`` against release 1.1's                    specification with the comparison aligned to    partition RTL
+      partition RTL fail in every run with a dump,              it; release 2.0 changes no RTL, so no stage
+      while the top's bench still passes                        was added
+G5    The skew shares (Rakaposhi-RAP specification,   medium    An offset of at most 0.15 ns from the           The flat clock report's skew over every
+      section 6) already add up to 0.7 ns, so a                 partition's 0.35 ns share and no bank earlier   sink and each bank's offset against its
+      capture bank clocked 0.5 ns late exceeds the              than its macro; read ports take no delay        macro (it refuses run 30's first layout);
+      limit and adds shift-mode hold on the scan                buffer, and the flow sets each bank 0.02 to     sign-off's shift-mode hold (run 30)
+      link into it                                              0.13 ns after its macro
+====  ==============================================  ========  ==============================================  ==========================================

@@ -6,11 +6,12 @@
 Rakaposhi-RAP integration notes
 ===============================
 
-Rakaposhi-RAP is handed to chip integration as one block, ``rap_top``
-(3,165.12 x 1,931.58 um since release 1.4), with four placed copies of the hardened partition
-``rap_group`` inside it. The block is timed, routed and signed off with its
-partitions in place, so the chip sees only the top's pins, its views and its
-supply straps.
+Rakaposhi-RAP is handed to chip integration as one block, ``rap_top``, with
+four placed copies of the hardened partition ``rap_group`` inside it. From
+release 2.0 it runs at 125 MHz (8.000 ns) in function. The block is timed,
+routed and signed off with its partitions in place, so the chip sees only
+the top's pins, its views and its supply straps. The block is
+3,165.12 x 1,931.58 um in release 1.4 and in the 125 MHz grade.
 
 1. Hand-off set
 ===============
@@ -36,6 +37,12 @@ placement are read from the release's top. The make variable
 is ``rap_top_single`` by default, and ``make handoff
 HANDOFF_TOP_BUILD=rap_top_eco`` takes the BLANK ECO's top instead, as
 releases 1.1 to 1.3.1 did.
+
+Release 2.0 builds the set in the same way at 8.000 ns. Both changes are
+made again on the grade's routed top, and the set is taken from the changed
+top (``rap_top_single``). Its timing views and resolved constraints of
+function, its flat timing and the partition's port budgets are those of the
+functional clock at 8.000 ns. The shift views stay at 40 ns.
 
 The set is refused when the sign-off run of either level did not pass, is
 the run of another design than the one handed off, or no longer matches the
@@ -84,6 +91,12 @@ File                               Contents
 2.1 Clock
 ---------
 
+From release 2.0 the chip runs ``clk`` at 125 MHz (8.000 ns) in function,
+with 0.25 ns of setup and 0.05 ns of hold uncertainty. The block's
+functional timing views and constraints are written at that period.
+Release 1.4's period of 8.51 ns is the longest that the specification
+allows.
+
 ``clk`` enters the west edge at its south end (x = 0.45, y = 17.64 um), and
 the first buffer of the top's trunk stands at the pin. The constraints
 drive every input, ``clk`` included, from an ``sg13g2_buf_4``, and the tree
@@ -96,9 +109,10 @@ with the ECO's 32 flops and the 112 spare flops, with the mean of each
 sink's early and late arrival, the latest late arrival and the spread of the
 means (flat clock report on sign-off's extraction, run 28). Release 1.3's
 top gave 3.241 and 1.435 ns with 0.228 and 0.142 ns of skew (run 23),
-release 1.2's 3.163 and 1.365 ns with 0.240 and 0.133 ns (run 21). The
-top's own flops now reach from 2.763 to 3.046 ns at the slow corner, the
-partitions' from 2.855 to 3.097 ns.
+release 1.2's 3.163 and 1.365 ns with 0.240 and 0.133 ns (run 21). In
+release 1.4 the top's own flops reached from 2.763 to 3.046 ns at the slow
+corner, the partitions' from 2.855 to 3.097 ns. The limits of 5.1 ns of
+insertion and 0.7 ns of skew hold for release 2.0 as well.
 
 =============  ===============  ===============  ===========
 Corner         Mean             Latest           Skew
@@ -123,7 +137,7 @@ the tester in shift.
 =========  ==============  ============  ============  =================================
 Mode       ``test_mode``   ``scan_en``   ``rst_n``     Clock
 =========  ==============  ============  ============  =================================
-Function   0               0             asynchronous  117.5 MHz (8.51 ns)
+Function   0               0             asynchronous  125 MHz (8.000 ns)
 Shift      1               1             high          25 MHz (40 ns), from the tester
 Capture    1               0             high          one or two pulses of the tester
 =========  ==============  ============  ============  =================================
@@ -143,9 +157,9 @@ The block's supply pins are its TopMetal2 straps. Straps of VDD and VSS,
 apart. The chip's grid must land on both ends of every full-width strap, at
 x = 5.48 and 3,159.64 um. Those 112 points are the sources of sign-off's
 static IR-drop analysis. The drop within the block, partitions included,
-is at most 0.189% per rail (run 28), against 3% for the block and the chip's grid
-together (Rakaposhi-RAP specification, section 8). The block has no other
-supply, and no I/O cells.
+was at most 0.189% per rail in release 1.4 (run 28), against 3% for the
+block and the chip's grid together (Rakaposhi-RAP specification,
+section 8). The block has no other supply, and no I/O cells.
 
 2.4 Keep-outs and neighbours
 ----------------------------
@@ -174,7 +188,9 @@ East   Analog front end                                           none
 
 The chip's side of each port is listed below. Each budget is the time
 outside the block, counted from the mean clock arrival at the block's
-registers, with 0.25 ns of setup and 0.05 ns of hold uncertainty.
+registers, with 0.25 ns of setup and 0.05 ns of hold uncertainty. The
+budgets are the same in release 2.0. What they leave inside the block at
+8.000 ns is given in the interface datasheet, section 10.
 
 =======================================  =====  ======================================
 Ports                                    Mode   Timing outside the block
@@ -218,7 +234,7 @@ library named after the file (``rap_top_shift_slow`` in
 =====  ===================================  ======================  ====================  =========================
 Mode   Views                                Constraints             Clock                 Held in the constraints
 =====  ===================================  ======================  ====================  =========================
-func   ``rap_top_slow.lib``, ``_typ``,      ``rap_top_func.sdc``    117.5 MHz (8.51 ns)   ``test_mode`` = 0,
+func   ``rap_top_slow.lib``, ``_typ``,      ``rap_top_func.sdc``    125 MHz (8.000 ns)    ``test_mode`` = 0,
        ``_fast``                                                                          ``scan_en`` = 0
 shift  ``rap_top_shift_slow.lib``,          ``rap_top_shift.sdc``   25 MHz (40 ns)        ``test_mode`` = 1,
        ``_typ``, ``_fast``                                                                ``scan_en`` = 1
@@ -276,19 +292,21 @@ Every copy is placed with its pin edge facing the spine: the south row in
 R0, the north row mirrored about the x axis (MX). Mirroring keeps each pin's
 x, so the one pin set serves every placement. Other orientations are not
 supported, since the pin edge would then face a partition or the die edge.
-Since release 1.4 the partition is 1,539.84 x 869.40 um. The copies' lower
-left corners stand at x = 40.32 and 1,620.00 um, at y = 7.56 um for the
-south row and y = 1,016.82 um for the north row, whose own origin falls at
-y = 1,886.22 um after mirroring. A 39.84 um channel
-lies between the columns and a 139.86 um spine between the rows, all on the row
-grid of 0.48 x 3.78 um.
+The partition's height follows its cells and is derived again for each
+release (Rakaposhi-RAP specification, section 7.1). In release 1.4 the
+partition is 1,539.84 x 869.40 um, and the copies' lower left corners stand
+at x = 40.32 and 1,620.00 um, at y = 7.56 um for the south row and
+y = 1,016.82 um for the north row, whose own origin falls at y = 1,886.22 um
+after mirroring. A 39.84 um channel lies between the columns and a
+139.86 um spine between the rows, all on the row grid of 0.48 x 3.78 um.
 
-The partition's pins all lie on its north edge (in R0), at y = 869.40 um
-since release 1.4 (861.84 um in release 1.3, 876.96 um before), on Metal2 and Metal4 in alternation at
-a 1.92 um pitch, in groups by interface. Each pin keeps its x and its place
-in the order, since the width did not change. ``clk`` stands at the middle
-of the edge, at x = 769.92 um. West of it lie the configuration,
-broadcast and reset pins; east of it the dump pins and then the test pins.
+The partition's pins all lie on its north edge (in R0), at y = 869.40 um in
+release 1.4 (861.84 um in release 1.3, 876.96 um before), on Metal2 and
+Metal4 in alternation at a 1.92 um pitch, in groups by interface. Each pin
+keeps its x and its place in the order, since the width did not change.
+``clk`` stands at the middle of the edge, at x = 769.92 um. West of it lie
+the configuration, broadcast and reset pins; east of it the dump pins and
+then the test pins.
 The abstract obstructs Metal1 to Metal5 over the whole outline except
 windows at the signal pins, and TopMetal1 except the partition's supply
 straps. Only power may cross a partition. The top joins the partition's
@@ -423,3 +441,23 @@ Fast       0.521 to 0.641 ns     0.484 to 0.615 ns
 Each partition draws 15.91 mW on the dwell workload at the typical corner,
 and the block handed off, the metal-only change's top with its four
 partitions, 72.89 mW (sign-off's power check, run 28).
+
+5.4 Partition views of release 2.0
+----------------------------------
+
+Release 2.0 rebuilds the partition from release 1.4's RTL with ``clk`` at
+8.000 ns, with 0.30 ns of setup kept in hand by its flow and the pin-edge
+band's spare islands a tenth of the band's height above its floor
+(Rakaposhi-RAP specification, section 1.5). No register stage is added, so
+every pin keeps its cycle behaviour, and the rules of section 4 stay. The
+partition's views and resolved constraints of function are written at
+8.000 ns. The budget values in the partition's constraints
+(``constraints/rap_group/ports.sdc`` and ``func.sdc``) are those of release
+1.4. The budgets are derived again from the grade's top at 8.000 ns with
+``make budgets`` in the release run, in the order of section 5, and the
+partition is timed with them.
+
+The views hold no power. The block's power at 8.000 ns is bounded by the
+goals of the Rakaposhi-RAP specification, section 8, at most 142.9 pJ a
+cycle for a partition and 653.9 pJ for the block with its partitions
+(17.86 and 81.74 mW at 8.000 ns).

@@ -12,9 +12,9 @@ pulse against a binary phase code, integrates power over a dwell and sends
 the host DMA a log-power map with one clutter leading edge per beam. This
 document gives what is seen at the ports and registers of the top level
 ``rap_top`` and of its partition ``rap_group``, fully enough to verify from.
-One clock ``clk`` runs at 117.5 MHz (8.51 ns) in function and at 25 MHz in
-scan shift. ``LANES`` is 2, so the figures below that depend on it are given
-for 2 lanes, with the rule for 1 lane in parentheses.
+One clock ``clk`` runs at 125 MHz (8.000 ns) in function from release 2.0
+and at 25 MHz in scan shift. ``LANES`` is 2, so the figures below that
+depend on it are given for 2 lanes, with the rule for 1 lane in parentheses.
 
 Release 1.1 adds one register, BLANK, which sets the first gate that the
 edge search may report (sections 4.2, 4.4 and 6.5). It is added by an ECO on
@@ -24,8 +24,10 @@ no port or register. Release 1.4 adds one bit, CONTROL.single, which stops
 the sequencer after each dwell that it starts (sections 4.2 and 4.5). It is
 added by a metal-only change on the released top, made from its spare cells,
 and leaves the partitions unchanged. With CONTROL.single at 0 release 1.4
-gives every result of release 1.3. Everything else in this document holds
-for every release from 1.0.
+gives every result of release 1.3. Release 2.0 runs ``clk`` at 125 MHz in
+place of 117.5 MHz and changes no port, register, result or cycle
+(section 10). Everything else in this document, apart from the clock period
+of section 10, holds for every release from 1.0.
 
 1. Framing
 ==========
@@ -49,7 +51,7 @@ The top level's ports are listed below. All are synchronous to ``clk`` except
 =============  =====  =====  ===================================================
 Port           Dir    Width  Function
 =============  =====  =====  ===================================================
-clk            in     1      Core clock, 117.5 MHz
+clk            in     1      Core clock, 125 MHz (section 10)
 rst_n          in     1      Asynchronous reset, active low
 sample_valid   in     1      Sample beat offered
 sample_ready   out    1      Sample beat accepted when both are high
@@ -488,3 +490,47 @@ The dump sends, for each local beam 0 to 3 in turn, the sums of the window
 gates and then of gates 0 to 255, one 32-bit sum per beat. ``pw_valid`` never
 waits for ``pw_ready``. The top takes a beat from all four partitions in the
 same cycle, at most once every 2 cycles.
+
+10. Clock and port timing
+=========================
+
+No cycle or latency of this document moves in release 2.0. No register
+stage is added, so the broadcast reaches every partition's beamformer
+4 cycles after the sample handshake, a vector takes 32 cycles at LANES = 2,
+the integrator still writes each sum on port B two cycles after its read on
+port A, and every port of both levels behaves as in release 1.4, cycle for
+cycle. Only the period of ``clk`` in function is shorter.
+
+The clock of each mode is listed below. The uncertainty is 0.25 ns for
+setup and 0.05 ns for hold in every mode. Release 1.4's period of 8.51 ns
+is the longest that the specification allows.
+
+=========================  ===========  ========
+Mode                       Frequency    Period
+=========================  ===========  ========
+Function, release 2.0      125 MHz      8.000 ns
+Function, release 1.4      117.5 MHz    8.51 ns
+Scan shift                 25 MHz       40 ns
+=========================  ===========  ========
+
+The budgets at the top's synchronous ports are set by the constraints as
+the time outside the block, counted from the mean clock arrival at the
+block's registers, with a minimum of 0 outside. They are the same in
+release 2.0 as before. The time that remains inside the top is the period
+less the setup uncertainty and the budget outside. Both are listed below
+for function.
+
+=================================  =====  =======  ==============  ==============
+Ports                              Dir    Outside  Inside at       Inside at
+                                                   8.000 ns        8.51 ns
+=================================  =====  =======  ==============  ==============
+sample_valid, sample_data          in     3.4 ns   4.35 ns         4.86 ns
+sample_ready                       out    3.4 ns   4.35 ns         4.86 ns
+map_valid, map_data, map_last      out    4.3 ns   3.45 ns         3.96 ns
+map_ready                          in     4.3 ns   3.45 ns         3.96 ns
+=================================  =====  =======  ==============  ==============
+
+The register port and ``rst_n`` are asynchronous. In function the
+constraints bound their paths inside the block to 5.0 ns in place of a
+budget. The partition's pin budgets are derived from the top's floorplan and
+are given in the Rakaposhi-RAP partition port budgets document.

@@ -16,10 +16,11 @@ phase code, integrates power over a dwell, and sends the host DMA a
 log-power map with one clutter leading edge per beam. It is built in IHP
 SG13G2 as a top level ``rap_top`` holding its own logic and four copies of one
 hardened partition ``rap_group``, each serving a beam group of 4 beams. One
-clock ``clk`` runs at 117.5 MHz (8.51 ns) in function and at 25 MHz in scan
-shift. The ports, registers and number formats are specified in the
-Rakaposhi-RAP ports, registers and formats document; this document gives the
-structure, the rates, the floorplan, the clocking and the budgets.
+clock ``clk`` runs at 125 MHz (8.000 ns) in function from release 2.0
+(section 1.5) and at 25 MHz in scan shift. The ports, registers and number
+formats are specified in the Rakaposhi-RAP ports, registers and formats
+document; this document gives the structure, the rates, the floorplan, the
+clocking and the budgets.
 
 The fixed names are listed below.
 
@@ -30,7 +31,7 @@ Top level, module and sign-off     ``rap_top``
 Partition, module and sign-off     ``rap_group``, instances ``u_group0`` to
                                    ``u_group3``, beams 4p to 4p+3
 Clock port and SDC clock           ``clk`` at both levels
-Timing modes                       ``func`` (117.5 MHz), ``shift`` (25 MHz,
+Timing modes                       ``func`` (125 MHz), ``shift`` (25 MHz,
                                    scan_en = 1, test_mode = 1)
 Sizing parameter                   ``LANES`` in ``rap_pkg``, 2
 =================================  ==============================================
@@ -162,6 +163,91 @@ so every output follows release 1.3 cycle for cycle. A CONTROL write with
 bit 1 set is the one access whose result differs from release 1.3, which
 ignored that bit.
 
+1.5 Release 2.0
+---------------
+
+Release 2.0 is a faster speed grade of the same design. ``clk`` runs at
+125.0 MHz (8.000 ns) in function, in place of 117.5 MHz (8.51 ns). Scan
+shift stays at 25 MHz (40 ns), and the uncertainty (0.25 ns for setup and
+0.05 ns for hold) and the 5% OCV derate are unchanged. The period of
+8.51 ns remains the longest that this specification allows, and a layout
+that meets 8.000 ns meets it as well. Release 1.4 remains the signed-off
+117.5 MHz design until release 2.0 is signed off.
+
+The grade changes no RTL and no ECO patch. It changes the constraints, the
+configurations and the flow, as listed below.
+
+=========================  ================================  ======================================
+Item                       Release 1.4                       Release 2.0
+=========================  ================================  ======================================
+Clock in the constraints   8.51 ns in ``func``               8.000 ns in ``func``, both levels
+Clock in sign-off          the locked 8.51 ns                a tighter ``[[timing.clock]]`` entry
+                                                             for ``clk`` in mode ``func`` at
+                                                             8.000 ns after the locked limits, in
+                                                             every configuration
+Power goals                16.3 and 74.6 mW (release 1.2)    142.9 and 653.9 pJ a cycle (section 8)
+Die-area goals             1,339,000 and 6,114,000 um2       1,378,000 and 6,297,000 um2
+                                                             (section 7)
+Flow's setup margin        0.15 ns at the clock tree and     0.30 ns at the clock tree, global
+                           global route, 0.10 ns after       route and post-route repair in the
+                           route                             partition
+Pin-edge band islands      at the band's mid-height          a tenth of the band's height above
+                                                             its floor (section 7.3)
+SRAM read ports' clock     a delay buffer where the pin      no delay buffer; a bank out of its
+                           arrived early                     window moves the pin's clock net
+                                                             (section 6)
+Top's repair               to the cells' 2.5 ns slew         to a 0.75 ns slew on data nets
+=========================  ================================  ======================================
+
+Both levels were synthesized and placed from release 1.4's RTL with ``clk``
+at 8.000 ns, with scan flops, clock gates, OCV and uncertainty in (run 30).
+No endpoint failed at placement at either level. Sign-off's timing of the
+first routed partition found one failing group, the MAC lanes. The figures
+are listed below.
+
+================================  ==========  ===================  ==========================
+Stage                             Level       Worst setup slack    Failing endpoints
+================================  ==========  ===================  ==========================
+Placement                         rap_group   +0.500 ns            none
+                                              (integrator SRAM
+                                              read)
+Placement                         rap_top     +1.060 ns            none
+First route, sign-off's timing    rap_group   -0.076 ns            6, MAC lanes
+                                                                   (``u_beamformer``)
+================================  ==========  ===================  ==========================
+
+The worst failing path runs from ``u_beamformer.sample_q[7]`` to
+``u_beamformer.dot_im_q[21]``. Its logic after the clock-to-output is about
+5.5 ns of gates, within the register-to-register budget of about 6.7 ns
+(section 9). The rest of its delay was a weak inverter and buffer chain on
+the sample register's fanout, in which an ``sg13g2_inv_1`` drove 97 fF. The
+path is therefore left to the flow and not cut in the RTL, and the
+partition's flow keeps 0.30 ns of setup in hand in its repair.
+
+No register stage is added anywhere, so every cycle and latency of the
+ports, registers and formats document stays. The broadcast latency is
+4 cycles, equal for the four partitions, a vector takes 32 cycles at
+LANES = 2, and the integrator reads on port A and writes on port B two
+cycles later. No stage shows at the partition's pins, so ``make compare``
+still compares the partition with release 1.1's partition RTL, whose pin
+behaviour release 1.4's partition RTL shares. Every capture bank stays at
+its macro's data-out edge and is clocked at or after its macro, by at most
+0.15 ns (section 6).
+
+The BLANK ECO and the metal-only change are made again on the grade's
+routed top, each with its own sign-off configuration, and the hand-off is
+built from the changed top at 8.000 ns. The testbench is release 1.4's
+locked bench, run at the constraints' period. Release 2.0 is signed off
+when one clean ``make signoff`` gives SIGNOFF PASS at every level and passes
+every own check. In run 30 all four sign-off runs passed at 8.000 ns, but
+the flat clock report on sign-off's extraction found the bank of each
+partition's second integrator macro 0.010 ns before its macro, so release
+2.0 is not signed off yet. A target
+of the grade that three different, well-founded attempts miss stands in
+``signoff/pending`` with its best figure and cause, the configurations keep
+8.000 ns and the grade's goals, and release 1.4 remains the signed-off
+design.
+
 2. Data flow and rates
 ======================
 
@@ -181,7 +267,7 @@ Quantity                               Value
 =====================================  ===========================================
 Beats accepted                         at most one every 2 cycles (4/LANES)
 Vector interval                        32 cycles (64 products on 2 lanes)
-Pulse repetition                       8,192 cycles (69.7 us)
+Pulse repetition                       8,192 cycles (65.5 us at 8.000 ns)
 Pass of a pulse                        4 beams x (256 + 15) samples, under 1,200
                                        cycles
 Dump after a dwell's last pulse        4 x (2^WLOG + 256) gate steps, one every
@@ -227,22 +313,36 @@ one address. The first pulse of a dwell writes without reading.
 4. Memories
 ===========
 
-Each partition holds five macros, 20 in all, listed below. The access times
-are the slow-corner values of the macros' Liberty views.
+Each partition holds five macros, 20 in all, listed below.
 
-=============  ================================  =====  ===========  ==========================
-Use            Macro                             Count  Access (ns)  Size (um)
-=============  ================================  =====  ===========  ==========================
-Weights        RM_IHPSG13_1P_64x64_c2_bm_bist    1      5.15         784.48 x 64.36
-Corner turn    RM_IHPSG13_1P_512x64_c2_bm_bist   2      6.42         784.48 x 191.34
-Integrator     RM_IHPSG13_2P_512x32_c2_bm_bist   2      6.56         685.49 x 219.77
-=============  ================================  =====  ===========  ==========================
+=============  ================================  =====  ==========================
+Use            Macro                             Count  Size (um)
+=============  ================================  =====  ==========================
+Weights        RM_IHPSG13_1P_64x64_c2_bm_bist    1      784.48 x 64.36
+Corner turn    RM_IHPSG13_1P_512x64_c2_bm_bist   2      784.48 x 191.34
+Integrator     RM_IHPSG13_2P_512x32_c2_bm_bist   2      685.49 x 219.77
+=============  ================================  =====  ==========================
 
-With 5% derate an access takes up to 6.9 ns of the 8.51 ns cycle. Less the
-250 ps uncertainty and the capture register's setup, about 1.2 ns remains for
-wire and skew, so every data output goes straight into a register with no
-logic in between. Each macro sits behind a wrapper that ties the BIST pins
-inactive and A_DLY and B_DLY to 1.
+Every data output goes straight into a capture register across the halo
+from the macro's data-out pins (section 7.1), with no logic in between. The
+access times below are those of the macros' slow Liberty views at a 0.19 ns
+clock slew and a 5 fF load, and the capture register's setup is 0.30 ns
+(``sg13g2_sdfrbpq_1`` at the slews in use). The time that a read leaves for
+wire and skew is the period less the 0.25 ns setup uncertainty, the access
+with 5% derate and that setup. It is listed below for release 2.0's period
+and for the longest period allowed.
+
+=============  ===========  ===========  ====================  ====================
+Read           Access (ns)  Derated      Wire and skew at      Wire and skew at
+                            (ns)         8.000 ns (ns)         8.51 ns (ns)
+=============  ===========  ===========  ====================  ====================
+Weights        5.23         5.49         1.96                  2.47
+Corner turn    6.48         6.80         0.65                  1.16
+Integrator     6.62         6.95         0.50                  1.01
+=============  ===========  ===========  ====================  ====================
+
+Each macro sits behind a wrapper that ties the BIST pins inactive and A_DLY
+and B_DLY to 1.
 
 The weights are packed: the eight 24-bit weights of an element pair fill
 three 64-bit words, a bank takes 24 words (bank 0 at words 0 to 23, bank 1 at
@@ -297,10 +397,21 @@ Between the top's registers and the partitions' mean  0.15 ns
 Between an SRAM clock pin and its flops               0.10 ns
 ====================================================  ========
 
-The SRAM clock pins are scheduled with their flops, since the read paths keep
-about 1.2 ns without an offset. Their input hold, up to about 1.2 ns at the
-slow corner, is met with delay cells. Each two-port macro has two clock pins,
-so each partition has 7 SRAM clock sinks.
+The SRAM write ports' clock pins are scheduled with the registers that
+drive them. A read port's capture bank is clocked at or after the macro, by
+at most 0.15 ns taken from the partition's 0.35 ns share, with the bank's
+mean arrival as its clock (its offset). Release 1.4's flow delayed an SRAM
+clock pin that arrived early against all its registers, and that left the
+corner-turn macros up to 0.064 ns behind their banks. From release 2.0 a
+read port takes no such delay. After global route, a read port whose offset
+lies outside 0.02 to 0.13 ns at either corner has its clock buffer's input,
+or its pin, moved to the nearby clock net of the same source that sets it
+inside, and the post-route repair may move it once more. The read slacks
+(section 4) and the path after each bank and the shift-mode hold of the
+scan link into it are timed with the offsets as built, and the flat clock
+report fails a bank outside 0 to 0.15 ns. The SRAMs' input hold, up to
+about 1.2 ns at the slow corner, is met with delay cells. Each two-port
+macro has two clock pins, so each partition has 7 SRAM clock sinks.
 
 Clock gates (``sg13g2_slgcp_1`` behind the wrapper ``rap_clock_gate``, test
 enable from ``scan_en``) stop registers in the cycles in which they hold. In
@@ -422,6 +533,20 @@ closed gate is still cleared by a reset.
 7. Floorplan
 ============
 
+Each level's outline follows from its synthesized cells and spare islands
+at the start utilization of 52%. The floorplan check holds the start to 52%
+within 1 point, so an outline cannot be padded to use a die-area goal.
+Sign-off's die-area goals are listed below. Release 2.0's are release 1.4's
+dies plus 3%, the most die area that the grade may cost.
+
+==========  ==================  =======================  =======================
+Level       Release 1.4's die   Goal, releases 1.3 and   Goal from release 2.0
+                                1.4
+==========  ==================  =======================  =======================
+rap_group   1,338,737 um2       1,339,000 um2            1,378,000 um2
+rap_top     6,113,682 um2       6,114,000 um2            6,297,000 um2
+==========  ==================  =======================  =======================
+
 7.1 Partition
 -------------
 
@@ -442,9 +567,9 @@ so no keep-out beyond the halos was added (run 23).
 Release 1.4 counts the spare islands (section 7.3) with the synthesized
 cells. The 3,397 um2 of the partition's 12 islands and the netlist's 256,823
 um2 need a placeable core of 505,632 um2 at 52%, two rows (7.56 um) more than
-release 1.3's, where the plan had expected one. The die of 1,338,737 um2 is
-within the goal of 1,339,000 um2 by 263 um2, so a third row would break it.
-The values are listed below (run 27).
+release 1.3's, where the plan had expected one. Its die was within the goal
+of that release by 263 um2, so a third row would have broken it. Release
+1.4's values are listed below (run 27).
 
 =========================  =================================
 Quantity                   Value
@@ -460,6 +585,14 @@ Pins                       125, all on the north edge at
                            1.0's x
 =========================  =================================
 
+Release 2.0 derives the outline again in the same way, from the cells that
+synthesis gives at 8.000 ns and the islands, against the goal of section 7.
+Synthesis at 8.000 ns gives 257,351 um2 of cells, 528 um2 more than at
+8.51 ns, which the same rows hold at a start of 51.6% (51.1% in the
+pin-edge band and 52.0% in the middle band), so the outline stays
+1,539.84 x 869.40 um (run 30). The pin-edge band's islands stand lower in
+their band (section 7.3).
+
 The SRAMs are strips with their pins on one long edge, blocking Metal1 to
 Metal4, so they stand in two columns whose pin edges face shared logic bands.
 The west column holds, from the south, corner-turn buffer 0 mirrored to face
@@ -474,18 +607,20 @@ macros only Metal5 is free for signals. Each SRAM's read capture registers
 (the corner turn's and the integrator's read data registers and the weight
 store's three slots) are placed across the halo from the SRAM's data-out
 pins, each at its pin's x, before scan stitching and legalization, since an
-SRAM's read takes 6.79 ns of the 8.51 ns period at the slow corner.
+SRAM's read takes up to 6.95 ns of the 8.000 ns period at the slow corner
+(section 4).
 
 7.2 Top
 -------
 
-The top's outline is sized from the partition's and is listed below. Its
-height follows the partition's: release 1.3's top was 30.24 um lower than
-release 1.2's (3,165.12 x 1,946.70 um), and release 1.4's is 15.12 um
-higher than release 1.3's (3,165.12 x 1,916.46 um), two partition rows for
-each row of partitions. The spine, the north row and each partition's clock
-pin move with it. The die of 6,113,682 um2 is within the goal of 6,114,000
-um2 by 318 um2 (runs 27 and 28).
+The top's outline is sized from the partition's. Its height follows the
+partition's: release 1.3's top was 30.24 um lower than release 1.2's
+(3,165.12 x 1,946.70 um), and release 1.4's is 15.12 um higher than release
+1.3's (3,165.12 x 1,916.46 um), two partition rows for each row of
+partitions. The spine, the north row and each partition's clock
+pin move with it. Release 1.4's die was within the goal of that release by
+318 um2 (runs 27 and 28), and its outline is listed below. Release 2.0's top
+is sized again around the grade's partition, against the goal of section 7.
 
 =========================  =================================
 Quantity                   Value
@@ -550,18 +685,22 @@ Cell                 Count  Use
 The islands are placed after global placement and before the capture banks
 and the scan stitch, at grid points that the flow finds from the bands and
 units, and are legalized with the other cells. In the partition six stand
-in each logic band, 250 um apart along x at the band's mid-height and clear
-of the capture rows and halos. In the top one stands beside each top unit
-and one at the spine's centre, none inside a partition, the channel or a
-mouth region. The totals are listed below (the spare report of each level,
-run 27).
+in each logic band, 250 um apart along x and clear of the capture rows and
+halos. In the middle band they stand at the band's mid-height. In the
+pin-edge band they stand a tenth of the band's height above its floor, clear
+of the MAC lane paths that cross the band's upper half, because release
+1.4's islands at mid-height cost the beamformer's paths 0.267 ns. In the top
+one stands beside each top unit and one at the spine's centre, none inside
+a partition, the channel or a mouth region. The totals are listed below,
+from release 1.4's spare report of each level (run 27).
 
 ==========  =======  =====  ========  =====  ==================================
 Level       Islands  Cells  Area      Flops  Places
 ==========  =======  =====  ========  =====  ==================================
-rap_group   12       180    3,397     24     six in the pin-edge band at
-                            um2              y = 784 um, six in the middle
-                                             band at y = 301 and 338 um
+rap_group   12       180    3,397     24     six in the pin-edge band, a
+                            um2              tenth of its height above its
+                                             floor, six in the middle band at
+                                             its mid-height
 rap_top     8        120    2,264     16     beside the sample port, the
                             um2              register port, the sequencer,
                                              the profile collector, the
@@ -570,14 +709,17 @@ rap_top     8        120    2,264     16     beside the sample port, the
                                              port, and at the spine's centre
 ==========  =======  =====  ========  =====  ==================================
 
+In release 1.4 the pin-edge band's islands stood at its mid-height, at
+y = 784 um, and the middle band's at y = 301 and 338 um (run 27).
+
 In the partition the islands are held where they are placed through one
 more incremental global placement, because the placer otherwise packed
 cells around two pin-edge islands and global route overflowed there. The
-four copies hold 96 spare flops and the top 16. Their power on the dwell
-workload, read from sign-off's per-instance table with each clock leaf's
-power shared among its pins by count (``make spare-power``, run 28), is
-listed below. The gates and ties draw no measurable power, since their
-inputs are tied.
+four copies hold 96 spare flops and the top 16. Their power in release
+1.4, at 8.51 ns on the dwell workload, read from sign-off's per-instance
+table with each clock leaf's power shared among its pins by count (``make
+spare-power``, run 28), is listed below. The gates and ties draw no
+measurable power, since their inputs are tied.
 
 ==================================  ==========  ============  ==========
 Level                               Own flops   Clock leaves  Together
@@ -587,17 +729,39 @@ rap_group, four copies              0.512 mW    0.209 mW      0.721 mW
 rap_top (16 flops)                  0.081 mW    0.021 mW      0.102 mW
 ==================================  ==========  ============  ==========
 
-The 0.82 mW in all is more than the 0.45 mW that was estimated before
-layout, and both power goals still hold (rap_group 15.91 mW against
-16.3 mW, the top with its partitions 72.89 mW against 74.6 mW).
+The 0.82 mW in all was more than the 0.45 mW that was estimated before
+layout, and release 1.2's power goals held in release 1.4 (rap_group
+15.91 mW against 16.3 mW, the top with its partitions 72.89 mW against
+74.6 mW).
 
 Release 1.4's single-dwell mode (section 1.4) uses eight cells of the
 register port's island at the top: the spare flop ``spare_register_flop0``
 as ``single_q``, both NAND2 gates, the OR-AND-invert, both NOR gates, the
 AND-OR-invert and an inverter.
 
-8. Power grid
-=============
+8. Power
+========
+
+Power on a fixed workload grows with the clock, so from release 2.0 the
+power goals are held as energy a cycle, ``power_mw * period_ns``, which
+holds at any period. Sign-off's power check measures it on the bench's
+dwell workload run at the constraints' period, at the typical corner. The
+grade may spend 3% more than release 1.2's goals, which were set in mW at
+8.51 ns. The goals are listed below.
+
+===================================  ===========================  =============================
+Level                                Release 1.2 to 1.4           From release 2.0
+===================================  ===========================  =============================
+rap_group                            16.3 mW (138.7 pJ)           142.9 pJ (17.86 mW at
+                                                                  8.000 ns)
+rap_top with its four partitions     74.6 mW (634.8 pJ)           653.9 pJ (81.74 mW at
+                                                                  8.000 ns)
+===================================  ===========================  =============================
+
+In run 30 at 8.000 ns the partition drew 16.95 mW (135.6 pJ a cycle) and the
+changed top with its partitions 77.75 mW (622.0 pJ), within both the grade's
+goals and release 1.2's. The static drop was 0.051% in the partition and
+0.193% in the top.
 
 In a partition the grid uses Metal1 rails, Metal5 straps across the SRAMs'
 Metal4 supply pins, and TopMetal1 straps, which are the partition's supply
@@ -605,30 +769,36 @@ pins. The top's grid uses TopMetal2 for power only, joined to the
 partitions' TopMetal1 pins, and TopMetal1 straps over the spine and margins.
 The static drop limit of 3% (36 mV at 1.2 V) per rail across both levels is
 shared as 1.5% for the partition and 1.5% for the top, because the drops of
-the two levels add.
+the two levels add. The shares are the same at 8.000 ns.
 
 9. Timing budgets
 =================
 
 The slow corner is 1.08 V and 125 C with 5% derate on cells and nets. Hold
-is checked at the fast corner too. The stage budgets are listed below.
+is checked at the fast corner too. The uncertainty is 0.25 ns for setup and
+0.05 ns for hold. The stage budgets are listed below at release 2.0's period
+and at the longest period allowed.
 
-===================================  ============================================
-Path                                 Budget
-===================================  ============================================
-Period                               8.51 ns, uncertainty 0.25 ns setup and
-                                     0.05 ns hold
-Register to register                 about 7.2 ns of logic and wire after derate,
-                                     clock-to-output and setup
-SRAM read to capture register        about 1.2 ns of wire and skew, no logic
-Sample port                          3.4 ns outside, registered at the spine's
-                                     west end
-Map port                             4.3 ns outside, registered near the north
-                                     end of the channel
-Broadcast                            4 cycles, equal for the four copies
-===================================  ============================================
+=============================  ===============================  ===============================
+Path                           8.000 ns (release 2.0)           8.51 ns
+=============================  ===============================  ===============================
+Register to register           about 6.7 ns of logic and wire   about 7.2 ns
+                               before derate, after
+                               clock-to-output and setup
+SRAM read to capture register  0.50 to 1.96 ns of wire and      1.01 to 2.47 ns
+                               skew, no logic (section 4)
+Sample port                    3.4 ns outside, 4.35 ns inside   3.4 ns outside, 4.86 ns inside
+                               the top, registered at the
+                               spine's west end
+Map port                       4.3 ns outside, 3.45 ns inside   4.3 ns outside, 3.96 ns inside
+                               the top, registered near the
+                               north end of the channel
+Broadcast                      4 cycles, equal for the four     4 cycles
+                               copies
+=============================  ===============================  ===============================
 
 The port budgets count from the mean clock arrival at the top's own
 registers, because the neighbours are clocked from the same tree; the port
 registers stay within 300 ps of that mean. The partition's port budgets are
-derived from the top floorplan in the partition budgets document.
+derived from the top floorplan, again for each release with ``make budgets``,
+and given in the partition budgets document.

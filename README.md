@@ -9,62 +9,69 @@ receiver. It takes one array element's 16-bit I/Q sample per beat from the
 downconverter, forms 16 azimuth beams over 256 range gates, compresses each
 pulse against a binary phase code of up to 16 chips, integrates power over
 dwells of up to 256 pulses and sends the host DMA a 16-bit log-power map
-with one clutter leading edge per beam. It is built in IHP SG13G2 at
-117.5 MHz as a top level `rap_top` and four copies of the hardened partition
-`rap_group`, with 20 SRAM macros. The RTL was frozen at commit 8bb51f9;
-release 1.1 adds the BLANK register as an ECO on the routed top,
+with one clutter leading edge per beam. It is built in IHP SG13G2 as a top
+level `rap_top` and four copies of the hardened partition `rap_group`, with
+20 SRAM macros. Release 2.0 closes the design at 125 MHz (8.000 ns) as a
+faster speed grade of the receiver; release 1.4, at 117.5 MHz (8.51 ns), is
+the signed-off design until release 2.0 is. The RTL was frozen at commit
+8bb51f9; release 1.1 adds the BLANK register as an ECO on the routed top,
 release 1.2 gates the partition's clocks to cut its workload power,
 release 1.3 sizes the partition's outline again from its cells at 52%,
 release 1.3.1 makes the partition's RTL check pair every register whatever
-the machine's load, and release 1.4 puts islands of spare cells into both
+the machine's load, release 1.4 puts islands of spare cells into both
 levels and adds a single-dwell mode as a metal-only change on the released
-top.
+top, and release 2.0 is the 125 MHz grade of the same RTL.
 
 <img src="doc/images/rap_top_routed.png" alt="rap_top after routing" width="450">
 
-*The routed top before its two changes, with spare islands, drawn by `make pictures` from run 28's layouts (commit 3b12bab).*
+*The routed top of the 125 MHz grade before its two changes, drawn by `make pictures` from run 30's layouts (commit eefeb57).*
 
-**Status: signed off, release 1.4.** One `make signoff THREADS=8` from a
-clean checkout of commit 9518e0f, with an empty build folder, rebuilt both
-levels with their spare islands, made the BLANK ECO on the routed top and the
-metal-only change on the ECO's top, gave `SIGNOFF PASS` for `rap_group`,
-`rap_top`, `rap_top_eco` and the changed top `rap_top_single`, and passed all
-34 own checks; `make handoff` then built the hand-off set from the changed
-top (run 29). Nothing is pending. The first clean attempt, of commit
-dff9ac2, had failed the changed top's sign-off, whose patched sources that
-build had not written (runs/29).
+**Status: release 2.0 is not signed off; release 1.4 (commit 9518e0f) remains
+the signed-off 117.5 MHz design.** In run 30, the working build of the
+grade at commit eefeb57, all four configurations gave `SIGNOFF PASS` at
+8.000 ns (`rap_group`, `rap_top`, `rap_top_eco` and the changed top
+`rap_top_single`, figures recorded in `runs/signoff.csv`). Every own check
+that ran passed but one: the flat clock report on sign-off's extraction
+finds the capture bank of each partition's `u_power_ram1` read port clocked
+0.010 ns before its macro at the slow corner, which the grade forbids
+(specification, section 6). No clean `make signoff` of the grade has run
+yet, so release 2.0 has no commit. The table below gives run 30's figures
+and the open items follow it.
 
 ## Targets and results
 
-Every figure below is that of the design that `make signoff` and `make
-handoff` produce at release 1.4: its partition and the top handed off, the
-metal-only change's (`rap_top_single`), from run 28, whose layouts run 29
-rebuilt byte for byte from a clean checkout of commit 9518e0f (see `runs/`). Earlier
-releases' figures are in their release notes below. "Sign-off" figures come from the whole sign-off runs;
-"flat" figures from the project's flat timing and clock tree scripts, which
-read both levels' netlists with the parasitics that sign-off extracted.
+Every figure below is run 30's, the working build of the 125 MHz grade at
+commit eefeb57: its partition and the changed top (`rap_top_single`) that
+the hand-off takes, at 8.000 ns. They are not yet those of a clean
+`make signoff`, and the first row that fails is marked. Release 1.4's
+figures at 8.51 ns are in its release notes below. "Sign-off" figures come
+from the whole sign-off runs, recorded in `runs/signoff.csv`; "flat" figures
+from the project's flat timing and clock tree scripts, which read both
+levels' netlists with the parasitics that sign-off extracted.
 
-| Target | Specification | Measured |
+| Target | Specification | Measured (run 30, commit eefeb57) |
 |---|---|---|
-| Core clock, slow corner (1.08 V, 125 C, 5% OCV) | 8.51 ns, setup slack >= 0 | rap_group +0.142 ns, top +0.854 ns (sign-off); flat +0.142 ns |
-| Hold, fast corner | >= 0 | rap_group +0.063 ns, top +0.102 ns (sign-off); flat +0.064 ns |
-| Scan shift, 25 MHz | setup and hold >= 0 | setup rap_group +18.815 ns, top +1.792 ns; hold as in function (sign-off, mode shift); shifted through every chain in simulation |
-| Throughput | one vector every 32 cycles | 32 cycles per vector in the workload and in the full-rate run at the limits (sign-off goal at most 32) |
-| Broadcast latency | at most 4 cycles, equal for the four partitions | 4 cycles to each beamformer's operand register; equality at the partition pins asserted in every run |
-| Clock insertion from clk | at most 5.1 ns | 3.252 ns slow, 1.411 ns fast, latest of 10,477 sinks (flat) |
-| Clock skew, both levels | at most 0.7 ns | 0.334 ns slow, 0.154 ns fast (flat) |
+| Core clock, slow corner (1.08 V, 125 C, 5% OCV) | 8.000 ns (125 MHz), setup slack >= 0 | rap_group +0.180 ns, top +0.290 ns (sign-off); flat +0.179 ns |
+| Hold, fast corner | >= 0 | rap_group +0.026 ns, top +0.113 ns (sign-off); flat +0.016 ns |
+| Scan shift, 25 MHz | setup and hold >= 0 | setup rap_group +18.595 ns, top +2.654 ns; hold as in function (sign-off, mode shift); shifted through every chain in simulation |
+| Throughput | one vector every 32 cycles | 32 cycles per vector (sign-off goal at most 32, bench at 8.000 ns) |
+| Broadcast latency | at most 4 cycles, equal for the four partitions | 4 cycles; no RTL change in release 2.0, and equality at the partition pins asserted in every run |
+| SRAM reads into their capture banks | setup and hold >= 0 at both corners | worst slow setup +0.378 ns (`u_power_ram1`), worst fast hold +1.717 ns (`u_weight_ram`) (runs/30, section 5) |
+| Capture bank against its macro | clocked at or after it, by at most 0.15 ns | **missed**: each partition's `u_power_ram1` bank 0.010 ns before its macro at the slow corner on sign-off's extraction; every other bank +0.009 to +0.064 ns (flat clock report) |
+| Clock insertion from clk | at most 5.1 ns | 3.315 ns slow, 1.422 ns fast, latest of 10,477 sinks (flat) |
+| Clock skew, both levels | at most 0.7 ns | 0.337 ns slow, 0.164 ns fast (flat) |
 | Sample / map port budgets | 3.4 ns / 4.3 ns from the mean arrival | met in both modes at every corner (sign-off) |
-| Partition port budgets | met by both sides | met by both sides at both corners; worst setup margin +0.244 ns on the top's side and +0.966 ns on the partition's, worst hold margin +0.100 ns and +0.109 ns (`make single-budgets`) |
-| Partition pin loads and slews | within what the partition is timed with | every one of 1,824 pin figures within; worst load 0.010 pF, least slew margin +0.007 ns (`make single-budgets`) |
-| Static IR drop per rail | 1.5% per level, 3% across both | rap_group 0.048%, top 0.189% with the partitions' power |
-| Power, workload, typical corner | goals 16.3 mW and 74.6 mW (release 1.2) | rap_group 15.91 mW, top 72.89 mW in all; the spare islands 0.82 mW of it (`make spare-power`) |
-| Partition start utilization | 52% | 51.5% at the start with the islands (pin-edge band 51.0%, middle band 51.9%), 62.3% placed (floorplan check) |
+| Partition port budgets | met by both sides | met by both sides at both corners; worst setup margin +0.340 ns on the top's side and +0.719 ns on the partition's, worst hold margin +0.083 ns and +0.080 ns (`make single-budgets`) |
+| Partition pin loads and slews | within what the partition is timed with | every one of 1,824 pin figures within; least slew margin +0.007 ns (`make single-budgets`) |
+| Static IR drop per rail | 1.5% per level, 3% across both | rap_group 0.051%, top 0.193% with the partitions' power |
+| Energy a cycle, workload, typical corner | grade's goals 142.9 pJ and 653.9 pJ; release 1.2's 138.7 pJ and 634.8 pJ | rap_group 135.6 pJ (16.95 mW), top 622.0 pJ (77.75 mW) in all, within both; the spare islands 0.93 mW of it (`make spare-power`) |
+| Partition start utilization | 52% | 51.6% at the start with the islands (pin-edge band 51.1%, middle band 52.0%); placed 60.6% and 66.3% by band |
 | Channel between partitions | at most 40 um | 39.84 um |
-| Die area | goals 1,339,000 and 6,114,000 um2 | rap_group 1,539.84 x 869.40 um = 1,338,737 um2; top 3,165.12 x 1,931.58 um = 6,113,682 um2 |
-| Cells | 18,500 per partition, 12,000 top (estimates) | 17,247 and 7,728 logic cells at synthesis, without buffers and ties (sign-off's count) |
-| Coverage and mutants | sign-off's bars | rap_group 100% lines and branches, top 99.74% / 99.79%; mutants 29 of 30 at rap_group, 26 of 30 at rap_top, 27 of 30 at the BLANK ECO's top and 26 of 30 at the changed top, each survivor explained in the test plan; the planted cell move caught at the changed top |
-| DRC, LVS, antennas | clean | clean at both levels (kit deck); strict antenna deck on the merged GDS: no marker |
-| Metal-only change | 0 cells added, removed or moved; only its own nets rerouted | 0 / 0 / 0; 19 nets rerouted (the 18 touched and the renamed Q net, goal 19); base layers, clock tree, ports, pins and TopMetal2 unchanged (sign-off's frozen check) |
+| Die area | goals 1,378,000 and 6,297,000 um2 | rap_group 1,539.84 x 869.40 um = 1,338,737 um2; top 3,165.12 x 1,931.58 um = 6,113,682 um2, the outlines of release 1.4 |
+| Cells | 18,500 per partition, 12,000 top (estimates) | 17,305 and 7,784 logic cells at synthesis, without buffers and ties |
+| Coverage and mutants | sign-off's bars | rap_group 100% lines and branches, top 99.73% / 99.78%; mutants 29 of 30 at rap_group, 26 of 30 at rap_top, 27 of 30 at the BLANK ECO's top and 26 of 30 at the changed top |
+| DRC, LVS, antennas | clean | clean at both levels and both changes (sign-off); strict antenna deck on the merged GDS: no marker |
+| Metal-only change | 0 cells added, removed or moved; only its own nets rerouted | 0 / 0 / 0; 19 nets rerouted (goal 19); the masks that differ are Metal1 to Metal5 and Via1 to Via4 |
 
 ## Releases
 
@@ -298,7 +305,76 @@ figures against release 1.3.1's are below (runs/28).
 | BLANK ECO cells added / removed / moved | 362 / 179 / 0 | 365 / 197 / 0 |
 | Metal-only change: cells added / removed / moved, nets rerouted | | 0 / 0 / 0, 19 |
 
+Release 1.4's targets table at 8.51 ns, from run 28, whose layouts run 29
+rebuilt byte for byte from a clean checkout of commit 9518e0f, was:
+
+| Target | Specification | Measured |
+|---|---|---|
+| Core clock, slow corner (1.08 V, 125 C, 5% OCV) | 8.51 ns, setup slack >= 0 | rap_group +0.142 ns, top +0.854 ns (sign-off); flat +0.142 ns |
+| Hold, fast corner | >= 0 | rap_group +0.063 ns, top +0.102 ns (sign-off); flat +0.064 ns |
+| Scan shift, 25 MHz | setup and hold >= 0 | setup rap_group +18.815 ns, top +1.792 ns; hold as in function (sign-off, mode shift); shifted through every chain in simulation |
+| Throughput | one vector every 32 cycles | 32 cycles per vector in the workload and in the full-rate run at the limits (sign-off goal at most 32) |
+| Broadcast latency | at most 4 cycles, equal for the four partitions | 4 cycles to each beamformer's operand register; equality at the partition pins asserted in every run |
+| Clock insertion from clk | at most 5.1 ns | 3.252 ns slow, 1.411 ns fast, latest of 10,477 sinks (flat) |
+| Clock skew, both levels | at most 0.7 ns | 0.334 ns slow, 0.154 ns fast (flat) |
+| Sample / map port budgets | 3.4 ns / 4.3 ns from the mean arrival | met in both modes at every corner (sign-off) |
+| Partition port budgets | met by both sides | met by both sides at both corners; worst setup margin +0.244 ns on the top's side and +0.966 ns on the partition's, worst hold margin +0.100 ns and +0.109 ns (`make single-budgets`) |
+| Partition pin loads and slews | within what the partition is timed with | every one of 1,824 pin figures within; worst load 0.010 pF, least slew margin +0.007 ns (`make single-budgets`) |
+| Static IR drop per rail | 1.5% per level, 3% across both | rap_group 0.048%, top 0.189% with the partitions' power |
+| Power, workload, typical corner | goals 16.3 mW and 74.6 mW (release 1.2) | rap_group 15.91 mW, top 72.89 mW in all; the spare islands 0.82 mW of it (`make spare-power`) |
+| Partition start utilization | 52% | 51.5% at the start with the islands (pin-edge band 51.0%, middle band 51.9%), 62.3% placed (floorplan check) |
+| Channel between partitions | at most 40 um | 39.84 um |
+| Die area | goals 1,339,000 and 6,114,000 um2 | rap_group 1,539.84 x 869.40 um = 1,338,737 um2; top 3,165.12 x 1,931.58 um = 6,113,682 um2 |
+| Cells | 18,500 per partition, 12,000 top (estimates) | 17,247 and 7,728 logic cells at synthesis, without buffers and ties (sign-off's count) |
+| Coverage and mutants | sign-off's bars | rap_group 100% lines and branches, top 99.74% / 99.79%; mutants 29 of 30 at rap_group, 26 of 30 at rap_top, 27 of 30 at the BLANK ECO's top and 26 of 30 at the changed top, each survivor explained in the test plan; the planted cell move caught at the changed top |
+| DRC, LVS, antennas | clean | clean at both levels (kit deck); strict antenna deck on the merged GDS: no marker |
+| Metal-only change | 0 cells added, removed or moved; only its own nets rerouted | 0 / 0 / 0; 19 nets rerouted (the 18 touched and the renamed Q net, goal 19); base layers, clock tree, ports, pins and TopMetal2 unchanged (sign-off's frozen check) |
+
+Release 1.4 is built from its own commit: `git checkout 9518e0f`, then
+`make signoff THREADS=8` and `make handoff THREADS=8` in a clean checkout
+(runs/29). One later clean run of that commit rebuilt every layout byte for
+byte and gave `SIGNOFF PASS` at all four levels, but `make signoff` exited
+with an error at the metal-only change's equivalence test: the checker
+refused the released top, as it should, at `reg_rdata[0]`, while the test
+looked only for `reg_rdata[1]`. Single set also clears the enable bit, and
+which differing output the checker reports first is not fixed from run to
+run. Release 1.4's recorded run passed; the later clean run failed on this
+test alone. The test now takes any output bit in the change's own cone and
+fails on a checker that does not finish (commits 65752db and 489cefd, in
+release 2.0's work); release 1.4's commit keeps the old form.
+
+Release 2.0, the 125 MHz grade, has no commit yet: no clean `make signoff`
+of it has passed. Its work so far (runs/30) changes no RTL and no patch.
+The constraints and designs run `clk` at 8.000 ns, and every sign-off
+configuration adds that period as a tighter clock entry for `clk` in mode
+`func` and holds power as energy a cycle, 142.9 pJ for `rap_group` and
+653.9 pJ for the top with its partitions, in place of release 1.2's mW
+goals. The locked limits carry the grade's die-area goals. The partition's
+flow keeps 0.30 ns of setup in hand, its pin-edge band's islands stand a
+tenth of the band's height above its floor, and its SRAM read ports no
+longer take a clock delay buffer; after global route a read port whose
+capture bank lies out of its window moves to another clock net. The top
+repairs its data nets to a 0.75 ns slew. The BLANK ECO and the metal-only
+change were made again on the rebuilt top. The timing views of each corner
+are written from their own copy of the constraints, which a CI run had
+shown sharing one. All four configurations pass sign-off at 8.000 ns on
+run 30's layouts, and 31 of 34 own checks pass; the three that fail are
+the capture-bank rule on sign-off's extraction at each top, listed below.
+Release 1.4 remains the signed-off 117.5 MHz design.
+
 What stays open is listed in the documents and summarized here:
+
+- Release 2.0's capture-bank rule: on sign-off's extraction at the slow
+  corner the capture bank of each partition's `u_power_ram1` read port is
+  clocked 0.010 ns before its macro (mean offset, earliest register
+  -0.034 ns), where the flow's own extraction put it at +0.011 ns. The flat
+  clock report fails it in `checks-signoff-rc`, `eco-checks-signoff-rc` and
+  `single-checks-signoff-rc`, so `make signoff` of the grade fails.
+  Release 1.4's flow had left the corner-turn banks up to 0.064 ns before
+  theirs. Four ways to set the banks were tried in run 30; the flow keeps
+  the one that reached every bank but this one, and a wider margin left two
+  banks out and the top overflowing global route (runs/30, sections 4
+  and 5).
 
 - Surviving mutants: three in the partition's draws and six in the top's
   (sign-off's mutant check, run 23, the same as run 21's). Each is explained in section 6 of the
@@ -316,22 +392,26 @@ What stays open is listed in the documents and summarized here:
   the chip, and no view is written for scan capture (integration notes,
   section 3). The shift views count the partitions' reset paths only as far
   as their `rst_n` pins.
-- The partition's setup fell from +0.409 to +0.142 ns with the spare
-  islands, on a beamformer path in the pin-edge band where six islands
-  stand, and flat setup with it.
-- Both dies lie within their area goals by less than 320 um2, so one more
-  row of either outline would break a goal.
-- The spare islands draw 0.82 mW on the workload, against about 0.45 mW in
-  the plan; both power goals hold. The figure attributes each clock leaf's
-  power to its pins by count, which is an estimate.
-- The thinnest hold margins are +0.063 ns in the partition's sign-off and
-  +0.064 ns flat; the top's side of the `scan_in` hold budget keeps
-  +0.100 ns. The least slew margin at a partition pin is +0.007 ns (`clk` at
-  the fast corner), and the top's worst setup margin on the partition budgets
-  is +0.244 ns (`pw_ready`).
+- The partition's setup at 8.000 ns is +0.180 ns, on a MAC lane path
+  whose sample and weight registers fan out to the partial products; the
+  margin comes from the flow's 0.30 ns in hand, not from the RTL.
+- The spare islands draw 0.93 mW on the workload at 8.000 ns (0.82 mW at
+  8.51 ns), against about 0.45 mW in the plan; both energy goals hold. The
+  figure attributes each clock leaf's power to its pins by count, which is
+  an estimate.
+- The thinnest hold margins at 8.000 ns are +0.016 ns flat (`map_out` at
+  the fast corner) and +0.026 ns in the partition's sign-off, into the
+  corner-turn macros' data inputs, which the read ports' clock moves clock
+  later; the top's side of the `scan_in` hold budget keeps +0.083 ns. The
+  least slew margin at a partition pin is +0.007 ns (`clk` at the fast
+  corner), and the top's worst setup margin on the partition budgets is
+  +0.340 ns (`rst_n`).
 - The metal-only change's edit list names nets and drivers of the released
-  top, so a rebuilt top needs it written again (run 28); its generator stops
-  on any name that no longer matches.
+  top, so a rebuilt top needs it written again; its generator stops on any
+  name that no longer matches. Run 30 wrote it three times, finding each
+  net by its function over the released registers. On run 30's top the
+  nearest copy of the inverted dwell start runs 540 um from the register
+  port's island, and the change taps it where its path keeps 2.0 ns.
 - The rtl check's second reading could not be forced: at patience 1 and 0.2
   the check cut its solver step at about 150 s and passed on its first
   reading, so that reading has not been run on the packed RTL (runs/25,
@@ -378,7 +458,8 @@ What stays open is listed in the documents and summarized here:
 The hand-off set is built by `make signoff` followed by `make handoff`,
 into `build/handoff/` with a manifest of every file's checksum and the
 commit; the integration notes list its files. Since release 1.4 its top is
-the metal-only change's.
+the metal-only change's. No hand-off set of the 125 MHz grade has been
+built yet, since `make signoff` of the grade does not pass.
 
 ## Layout
 
@@ -390,11 +471,11 @@ The specification, with its floorplan, clocking and budgets, is in `doc/`.
 
 ![rap_group after routing](doc/images/rap_group_routed.png)
 
-*The routed partition of release 1.4, drawn by `make pictures` from run 28 (commit 3b12bab); the rows of read capture registers stand across the halo from each SRAM's pin edge, and the twelve spare islands along the two bands' mid-height.*
+*The routed partition of the 125 MHz grade, drawn by `make pictures` from run 30 (commit eefeb57); the rows of read capture registers stand across the halo from each SRAM's pin edge, the middle band's spare islands at its mid-height and the pin-edge band's a tenth of its height above its floor.*
 
 ![the metal-only change on the top](doc/images/rap_top_single_change.png)
 
-*The metal-only change's 18 nets (yellow) about the register port's island in the top's spine, drawn by `make pictures` from run 28.*
+*The metal-only change's 18 nets (yellow) about the register port's island in the top's spine, drawn by `make pictures` from run 30; the inverted dwell start comes in along the spine from the west.*
 
 The placed layouts of the same run are in `doc/images/rap_group_placed.png`
 and `doc/images/rap_top_placed.png`.
@@ -409,7 +490,7 @@ generated file.
 
 | Command | What it does |
 |---|---|
-| `make -j 3 ci` | The test command: sign-off's lock, design, bench, coverage, mutant and fault checks at both levels and on the ECO's patched sources, the partition's flow through placement with its equivalence proof, the early sign-off of both placed levels, the floorplan and scan rules, the comparison of the partition's pins with release 1.1, and the unit benches |
+| `make -j 3 ci` | The test command: sign-off's lock, design, bench, coverage, mutant and fault checks at both levels and on the ECO's patched sources, the partition's flow through placement with its equivalence proof, the early sign-off of both placed levels, the floorplan and scan rules, the comparison of the partition's pins with release 1.1, the unit benches, and the metal-only change's equivalence verdict on planted outputs |
 | `make unit-tests` | Every unit bench in `tests/unit/` (test plan, section 9); `make test-unit-pending-gate` shows the front-end bench refusing the partition's surviving mutant 108 |
 | `make place-rap_group place-rap_top` | Synthesis, floorplan, power grid, scan and placement of each level |
 | `make final-rap_group final-rap_top` | Clock tree, routing, post-route repair, fill and GDS of each level; the repair stage (`make eco-<level>`) reports in `build/<level>/eco_report.txt` |
@@ -418,7 +499,7 @@ generated file.
 | `make checks` | Scan shift, four-state, flat timing, clock tree and strict antenna checks (`make test-checks` feeds them bad inputs) |
 | `make checks-signoff-rc` | Flat timing and clock tree on the parasitics of the whole sign-off runs |
 | `make signoff` | Every level to GDS, the ECO's changed top (`make eco`) and the metal-only change on it (`make metal-eco`), the sign-off of both levels, of the ECO (`signoff/rap_top_eco.toml`) and of the metal-only change (`signoff/rap_top_single.toml`), and the own checks of each, with each step's wall time in `build/stage_times.txt` and the own checks' results in `build/own_checks.txt` (`make signoff THREADS=8` took 76 minutes in run 29; it runs one sign-off run or one own check at a time, each run on `SIGNOFF_CORES`, by default all cores) |
-| `make metal-eco` | The metal-only change of release 1.4 on the BLANK ECO's routed top, into `build/rap_top_single/` |
+| `make metal-eco` | The metal-only change (release 1.4's single-dwell mode) on the BLANK ECO's routed top, into `build/rap_top_single/` |
 | `make mask-report` | The masks of the metal-only change's GDS that differ from the BLANK ECO's, in `build/rap_top_single/mask_report.txt` |
 | `make single-budgets` | `make budgets` on the metal-only change's top, into `build/budgets_single/`, whose `budgets.csv` the hand-off takes |
 | `make spare-power` | The spare islands' power from sign-off's instance tables, in `build/spare_power.txt` |
