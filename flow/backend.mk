@@ -113,7 +113,7 @@ $(BUILD)/%/finish.stamp: $(BUILD)/%/5_2_eco.odb FORCE
 	@scripts/stamp.sh $@ $(call backend_stamp,$*) $(BUILD)/$*/5_2_eco.odb $(call sdc_inputs,$*) \
 	  $(BACKEND_COMMON) flow/common/finish.tcl $(call backend_settings,$*) $(call backend_views,$*)
 
-$(BUILD)/%/6_final.odb $(BUILD)/%/6_final.def $(BUILD)/%/6_final.spef: $(BUILD)/%/finish.stamp
+$(BUILD)/%/6_final.odb $(BUILD)/%/6_final.def $(BUILD)/%/6_final.spef $(BUILD)/%/6_final_slow.spef $(BUILD)/%/6_final_fast.spef: $(BUILD)/%/finish.stamp
 	$(call run_logged,$*/finish,$(call backend_env,$*) $(RUN_LAYOUT) flow/common/finish.tcl)
 	@grep -h $(BACKEND_SUMMARY) $(BUILD)/$*/finish.log
 

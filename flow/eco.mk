@@ -95,7 +95,7 @@ $(ECO_DIR)/6_final.odb: $(ECO_DIR)/cone_patch.tcl
 	@grep -h $(BACKEND_SUMMARY) $(ECO_DIR)/eco.log
 
 # The stage writes the netlist, DEF and parasitics with the database.
-$(ECO_DIR)/6_final.v $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.spef: $(ECO_DIR)/6_final.odb ;
+$(ECO_DIR)/6_final.v $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.spef $(ECO_DIR)/6_final_slow.spef $(ECO_DIR)/6_final_fast.spef: $(ECO_DIR)/6_final.odb ;
 
 $(ECO_DIR)/final.gds: $(ECO_DIR)/6_final.odb flow/common/gds_merge.py $$(call block_gds,$(ECO_LEVEL))
 	$(call run_logged,$(ECO_LEVEL)_eco/gds_merge,klayout -zz -r flow/common/gds_merge.py \
@@ -143,9 +143,9 @@ test-eco-frozen-list: $(ECO_DIR)/6_final.odb
 # are read as released.
 ECO_CHECKS   := $(BUILD)/checks/$(ECO_LEVEL)_eco
 
-# The top's parasitics at a corner: the stage's extraction, or the file that
-# ECO_SPEF_<corner> names
-eco_top_view  = TIMING_TOP_NETLIST=$(ECO_DIR)/6_final.v TIMING_TOP_SPEF=$(or $(ECO_SPEF_$(1)),$(ECO_DIR)/6_final.spef)
+# The top's parasitics at a corner: the stage's extraction at the corner's
+# scale, or the file that ECO_SPEF_<corner> names
+eco_top_view  = TIMING_TOP_NETLIST=$(ECO_DIR)/6_final.v TIMING_TOP_SPEF=$(or $(ECO_SPEF_$(1)),$(ECO_DIR)/6_final_$(1).spef)
 
 # The stage's new flops, which the clock report must find among its sinks
 ECO_REGISTERS := $(ECO_DIR)/eco_registers.txt

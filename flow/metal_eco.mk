@@ -119,7 +119,7 @@ $(SINGLE_DIR)/6_final.odb: $(SINGLE_DIR)/6_3_spliced.def
 
 # The finishing session writes the netlist, DEF and parasitics with the
 # database.
-$(SINGLE_DIR)/6_final.v $(SINGLE_DIR)/6_final.def $(SINGLE_DIR)/6_final.spef: $(SINGLE_DIR)/6_final.odb ;
+$(SINGLE_DIR)/6_final.v $(SINGLE_DIR)/6_final.def $(SINGLE_DIR)/6_final.spef $(SINGLE_DIR)/6_final_slow.spef $(SINGLE_DIR)/6_final_fast.spef: $(SINGLE_DIR)/6_final.odb ;
 
 $(SINGLE_DIR)/final.gds: $(SINGLE_DIR)/6_final.odb flow/common/gds_merge.py $$(call block_gds,$(ECO_LEVEL))
 	$(call run_logged,$(ECO_LEVEL)_single/gds_merge,klayout -zz -r flow/common/gds_merge.py \
@@ -215,8 +215,9 @@ function-$(ECO_LEVEL)_single: single-source
 # changed top with the stage's extraction. The BLANK flops must still be
 # sinks; the spare flop was one from the start.
 SINGLE_CHECKS := $(BUILD)/checks/$(ECO_LEVEL)_single
-# single_top_view(corner): SINGLE_SPEF_<corner> names other parasitics
-single_top_view = TIMING_TOP_NETLIST=$(SINGLE_DIR)/6_final.v TIMING_TOP_SPEF=$(or $(SINGLE_SPEF_$(1)),$(SINGLE_DIR)/6_final.spef)
+# single_top_view(corner): the stage's extraction at the corner's scale;
+# SINGLE_SPEF_<corner> names other parasitics
+single_top_view = TIMING_TOP_NETLIST=$(SINGLE_DIR)/6_final.v TIMING_TOP_SPEF=$(or $(SINGLE_SPEF_$(1)),$(SINGLE_DIR)/6_final_$(1).spef)
 
 # single_timing(script, corner, folder, extra settings, pass line)
 define single_timing

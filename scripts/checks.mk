@@ -26,10 +26,10 @@ check_stage  = $(or $(CHECK_STAGE_$(1)),$(CHECK_STAGE))
 FLOW_NETLIST_STAGES := 3_place 6_final
 check_netlist = $(if $(filter $(call check_stage,$(1)),$(FLOW_NETLIST_STAGES)),$(BUILD)/$(1)/$(call check_stage,$(1)).v,$(CHECKS)/layout/$(1)/$(call check_stage,$(1)).v)
 
-# Parasitics of a level at a corner: extracted at the end, estimated from
-# placement before. SPEF_<level>_<corner> names another file, such as
-# sign-off's extraction at that corner.
-check_spef = $(or $(SPEF_$(1)_$(2)),$(if $(filter 6_final,$(call check_stage,$(1))),$(BUILD)/$(1)/6_final.spef,$(CHECKS)/layout/$(1)/$(call check_stage,$(1)).spef))
+# Parasitics of a level at a corner: extracted at the end and scaled to the
+# corner, estimated from placement before. SPEF_<level>_<corner> names
+# another file, such as sign-off's extraction at that corner.
+check_spef = $(or $(SPEF_$(1)_$(2)),$(if $(filter 6_final,$(call check_stage,$(1))),$(BUILD)/$(1)/6_final_$(2).spef,$(CHECKS)/layout/$(1)/$(call check_stage,$(1)).spef))
 
 # The checks read what the flow has left in the build folder and never run
 # the flow. Their stamps hash those files, so a check reruns when one changes

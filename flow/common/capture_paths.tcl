@@ -15,7 +15,7 @@ read_db $db_file
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
-read_spef [file rootname $db_file].spef
+read_corner_parasitics [file rootname $db_file].spef {slow slow fast fast}
 
 if {![info exists capture_macros]} {
   stage_failed "no capture_macros in flow/$level/settings.tcl"

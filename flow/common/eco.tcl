@@ -59,7 +59,8 @@ set eco_design_options {-slew_margin 15 -cap_margin 15}
 proc extract_layout {name} {
   extract_parasitics -ext_model_file $::env(RC_RULES)
   write_spef $::build_dir/$name.spef
-  read_spef $::build_dir/$name.spef
+  write_corner_parasitics $::build_dir/$name.spef
+  read_corner_parasitics $::build_dir/$name.spef {slow slow fast fast shift_slow slow shift_fast fast}
 }
 
 # Worst slack, total negative slack and ends under each limit, by scene,
@@ -77,7 +78,7 @@ proc eco_figures {} {
   dict set figures limits slew        [sta::max_slew_violation_count]
   dict set figures limits capacitance [sta::max_capacitance_violation_count]
   dict set figures limits fanout      [sta::max_fanout_violation_count]
-  dict set figures banks [llength [read_pins_out_of_window {slow fast} 0.0 $::sram_bank_lag_limit]]
+  dict set figures banks [llength [read_pins_out_of_window {slow fast} $::sram_bank_margin $::sram_bank_lag_limit]]
   return $figures
 }
 
@@ -121,9 +122,12 @@ proc repairs_needed {figures} {
 }
 
 # Routing moves the clock arrivals a little from the global routes' estimate,
-# so a read port whose bank leads it or trails it too far on the extraction
-# is set against its bank again, once: a second move was seen to undo the
-# first rather than gain (run 30).
+# so a read port whose bank stands less than sram_bank_margin inside its
+# window on the corners' extraction is set against its bank again, once: a
+# second move was seen to undo the first rather than gain (run 30). The
+# margin covers the partition's clock pin, whose slew differs a little in
+# the top (the flat report read u_power_ram1's bank 0.004 ns earlier than
+# the partition's own extraction, run 30).
 set bank_rehung {}
 set bank_moves  0
 

@@ -58,11 +58,13 @@ if {$antenna_nets > 0} {
 # Routed timing
 # ----------------------------------------------------------------------------
 
-# Nominal rules serve both corners here. Sign-off extracts the slow corner
-# with maximum RC, which reads about 0.2 ns less setup slack on this block.
+# Each corner is timed on its own scale of the extraction, as at sign-off.
+# The nominal SPEF stays the stage's product; the corners' copies beside it
+# serve the views, the capture report and the flat checks.
 extract_parasitics -ext_model_file $::env(RC_RULES)
 write_spef $build_dir/6_final.spef
-read_spef $build_dir/6_final.spef
+write_corner_parasitics $build_dir/6_final.spef
+read_corner_parasitics $build_dir/6_final.spef {slow slow fast fast}
 
 report_stage_timing 6_final $build_dir/final_timing.txt
 file delete $build_dir/final_trees.txt

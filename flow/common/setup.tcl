@@ -50,6 +50,69 @@ proc read_wire_values {} {
   }
 }
 
+# Sign-off extracts a layout once with the kit's rules and reads it at each
+# corner with the capacitance scaled: the slow corner at maximum RC, 12% over
+# nominal, the fast corner at minimum RC, 12% under (the *C_UNIT of its
+# parasitics files, 1.12 and 0.88 PF in run 30). The flow had read the
+# nominal values at both corners, and put the capture bank of u_power_ram1
+# 0.011 ns after its macro at the slow corner, where sign-off read 0.010 ns
+# before it. Each routed stage is now timed on the corners' own values.
+set corner_cap_scale {slow 1.12 typ 1.0 fast 0.88}
+
+# The copy of a nominal SPEF for a corner: the file itself at a scale of 1
+proc corner_spef {spef corner} {
+  if {[dict get $::corner_cap_scale $corner] == 1.0} {
+    return $spef
+  }
+  return [file rootname $spef]_$corner.spef
+}
+
+# Writes beside a nominal SPEF a copy for each corner whose scale is not 1,
+# with the scale in its capacitance unit. Only the stage that extracted the
+# SPEF writes them; later stages read them.
+proc write_corner_parasitics {spef} {
+  dict for {corner scale} $::corner_cap_scale {
+    if {$scale == 1.0} {
+      continue
+    }
+    set out [corner_spef $spef $corner]
+    set in [open $spef]
+    set channel [open $out w]
+    set found 0
+    for {set line_number 0} {$line_number < 50 && [gets $in line] >= 0} {incr line_number} {
+      if {[regexp {^\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)\s*$} $line -> value unit]} {
+        set line [format "*C_UNIT %g %s" [expr {$value * $scale}] $unit]
+        set found 1
+      }
+      puts $channel $line
+      if {$found} {
+        break
+      }
+    }
+    if {$found} {
+      fcopy $in $channel
+    }
+    close $in
+    close $channel
+    if {!$found} {
+      file delete $out
+      stage_failed "no *C_UNIT line in the header of $spef"
+    }
+  }
+}
+
+# Reads the corners' copies of a nominal SPEF into their scenes: scenes is a
+# list of scene and corner pairs. A missing copy fails the stage.
+proc read_corner_parasitics {spef scenes} {
+  foreach {scene corner} $scenes {
+    set file [corner_spef $spef $corner]
+    if {![file exists $file]} {
+      stage_failed "no $corner parasitics $file beside $spef"
+    }
+    read_spef -corner $scene $file
+  }
+}
+
 # Reads the constraints and fails on any query in them that matches nothing,
 # because a silently empty object list drops the constraint without an error.
 proc read_constraints {sdc} {

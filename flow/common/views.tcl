@@ -58,11 +58,15 @@ if {$clock_tree_stage} {
 }
 
 # A routed stage brings its extracted parasitics, so the clock tree and port
-# paths of the view are those of the wires.
+# paths of the view are those of the wires, at the corner's own scale.
 set spef $build_dir/$stage.spef
 if {[file exists $spef]} {
-  read_spef $spef
-  puts "views: parasitics from $spef"
+  set corner_file [corner_spef $spef $corner]
+  if {![file exists $corner_file]} {
+    stage_failed "no $corner parasitics $corner_file beside $spef"
+  }
+  read_spef $corner_file
+  puts "views: parasitics from $corner_file"
 } else {
   estimate_parasitics -placement
 }

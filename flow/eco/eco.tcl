@@ -49,7 +49,7 @@ set eco_design_options {-slew_margin 10 -cap_margin 10}
 # Start figures
 # ----------------------------------------------------------------------------
 
-read_spef $start_dir/6_final.spef
+read_corner_parasitics $start_dir/6_final.spef {slow slow fast fast shift_slow slow shift_fast fast}
 set before [eco_figures]
 
 set start_drc $build_dir/start_drc.rpt

@@ -69,7 +69,8 @@ if {$antenna_nets > 0} {
 
 extract_parasitics -ext_model_file $::env(RC_RULES)
 write_spef $build_dir/6_final.spef
-read_spef $build_dir/6_final.spef
+write_corner_parasitics $build_dir/6_final.spef
+read_corner_parasitics $build_dir/6_final.spef {slow slow fast fast}
 
 report_stage_timing 6_final $build_dir/final_timing.txt
 set clock_figures [report_clock_arrivals $build_dir/final_clock.txt]

@@ -9,7 +9,8 @@
 proc extract_layout {name} {
   extract_parasitics -ext_model_file $::env(RC_RULES)
   write_spef $::build_dir/$name.spef
-  read_spef $::build_dir/$name.spef
+  write_corner_parasitics $::build_dir/$name.spef
+  read_corner_parasitics $::build_dir/$name.spef {slow slow fast fast shift_slow slow shift_fast fast}
 }
 
 # Worst slack, total negative slack, failing ends and ends under each

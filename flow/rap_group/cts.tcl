@@ -58,11 +58,13 @@ set free_test_controls    {}
 
 # Hold into the SRAM inputs needs about 0.1 ns more than the tables show.
 # Sign-off times the slow corner with maximum RC, which reads about 0.2 ns
-# worse than the nominal extraction of the flow: at 8.000 ns the flow's
-# final layout showed +0.115 ns where sign-off found -0.076 ns, on a MAC
-# lane path whose sample register drove 97 fF through an inv_1 (run 30).
-# Setup therefore keeps 0.30 ns in hand at the clock tree, global route and
-# the post-route repair.
+# worse than a nominal extraction: at 8.000 ns the flow's final layout
+# showed +0.115 ns on nominal values where sign-off found -0.076 ns, on a
+# MAC lane path whose sample register drove 97 fF through an inv_1 (run 30).
+# The clock tree and global route still estimate nominal wires, so they keep
+# 0.30 ns of setup in hand. The post-route repair times the slow corner on
+# its own scale of the extraction (flow/common/setup.tcl), so its usual
+# 0.10 ns limit stands there for the same margin.
 set hold_margin          0.10
 set setup_margin         0.30
-set eco_setup_limit      0.30
+set eco_setup_limit      0.10
