@@ -286,36 +286,38 @@ except = [
   "u_registers.blank_set_q*",
   "u_edge_detector.blank_q*",
   # cells removed by the stage, written from its eco_removed.txt
-  "_08743_", "_08744_", "_08749_", "_08750_", "_08752_", "_08753_",
-  "_08756_", "_08757_", "_08761_", "_08762_", "_08765_", "_08766_",
-  "_08774_", "_08775_", "_08783_", "_08784_", "_08798_", "_08799_",
-  "_08803_", "_08804_", "_08852_", "_08853_", "_08867_", "_08868_",
-  "_08878_", "_08879_", "_08887_", "_08888_", "_08889_", "_08890_",
-  "_08891_", "_08892_", "_08957_", "_08958_", "_08967_", "_08968_",
-  "_08971_", "_08972_", "_08975_", "_08976_", "_08977_", "_08978_",
-  "_09053_", "_09054_", "_09064_", "_09065_", "_09071_", "_09072_",
-  "_09073_", "_09074_", "_09084_", "_09085_", "_09086_", "_09087_",
-  "_09088_", "_09089_", "_09105_", "_09106_", "_09119_", "_09120_",
-  "_09130_", "_09131_", "_09140_", "_09141_", "_09142_", "_09143_",
-  "_09144_", "_09145_", "_09146_", "_09147_", "_09150_", "_09151_",
-  "_09162_", "_09163_", "_09166_", "_09167_", "_09168_", "_09169_",
-  "_09170_", "_09171_", "_09178_", "_09179_", "_09180_", "_09181_",
-  "_09182_", "_09183_", "_09190_", "_09191_", "_09204_", "_09205_",
-  "_09206_", "_09207_", "_09208_", "_09209_", "_09210_", "_09211_",
-  "_09220_", "_09221_", "_09222_", "_09223_", "_09226_", "_09227_",
-  "_09228_", "_09229_", "_09230_", "_09231_", "_09250_", "_09251_",
-  "_09260_", "_09261_", "_09264_", "_09265_", "_09268_", "_09269_",
-  "_11275_", "_11277_", "_11278_", "_11279_", "_11281_", "_11282_",
-  "_11284_", "_11288_", "_11294_", "_11295_", "_11296_", "_11306_",
-  "_11309_", "_11318_", "_11325_", "_11326_", "_11327_", "_11334_",
-  "_11335_", "_11336_", "_11337_", "_11339_", "_11340_", "_11341_",
-  "_11342_", "_11346_", "_13434_", "_13437_", "_13444_", "_13449_",
-  "_13454_", "_13457_", "fanout5030", "rebuffer1618", "rebuffer1676", "rebuffer1677",
-  "rebuffer1679", "rebuffer1680", "rebuffer1681", "rebuffer1682", "rebuffer1684", "rebuffer1685",
-  "rebuffer1686", "rebuffer1687", "rebuffer1688", "rebuffer1689", "rebuffer1690", "rebuffer1691",
-  "rebuffer1692", "rebuffer1693", "rebuffer1694", "rebuffer1695", "rebuffer1696", "rebuffer1697",
-  "rebuffer1698", "rebuffer1699", "rebuffer1700", "rebuffer1701", "rebuffer2405", "rebuffer4490",
-  "remap3663",
+  "_07145_", "_07147_", "_07150_", "_07211_", "_07212_", "_07213_",
+  "_07610_", "_07611_", "_07612_", "_07672_", "_08786_", "_08787_",
+  "_08792_", "_08793_", "_08808_", "_08809_", "_08899_", "_08900_",
+  "_08901_", "_08906_", "_08907_", "_08916_", "_08917_", "_08925_",
+  "_08926_", "_08934_", "_08936_", "_08937_", "_08938_", "_08943_",
+  "_08944_", "_08950_", "_08951_", "_08970_", "_08971_", "_08972_",
+  "_08974_", "_08975_", "_08986_", "_08989_", "_08990_", "_08991_",
+  "_08995_", "_08996_", "_09001_", "_09002_", "_09005_", "_09006_",
+  "_09007_", "_09008_", "_09009_", "_09020_", "_09021_", "_09022_",
+  "_09023_", "_09024_", "_09025_", "_09028_", "_09031_", "_09032_",
+  "_09044_", "_09045_", "_09054_", "_09055_", "_09058_", "_09059_",
+  "_09072_", "_09073_", "_09074_", "_09075_", "_09094_", "_09095_",
+  "_09104_", "_09105_", "_09108_", "_09109_", "_09110_", "_09111_",
+  "_09121_", "_09122_", "_09123_", "_09124_", "_09125_", "_09140_",
+  "_09143_", "_09144_", "_09147_", "_09149_", "_09160_", "_09161_",
+  "_09162_", "_09163_", "_09164_", "_09165_", "_09166_", "_09167_",
+  "_09173_", "_09174_", "_09175_", "_09176_", "_09179_", "_09180_",
+  "_09181_", "_09182_", "_09183_", "_09184_", "_09185_", "_09186_",
+  "_09190_", "_09191_", "_09192_", "_09193_", "_09200_", "_09201_",
+  "_09202_", "_09203_", "_11137_", "_11139_", "_11140_", "_11141_",
+  "_11142_", "_11144_", "_11145_", "_11147_", "_11151_", "_11158_",
+  "_11159_", "_11160_", "_11167_", "_11172_", "_11183_", "_11187_",
+  "_11188_", "_11189_", "_11190_", "_11195_", "_11196_", "_11197_",
+  "_11198_", "_11199_", "_11200_", "_11201_", "_11202_", "_11203_",
+  "_11204_", "_11207_", "_13050_", "_13110_", "_13113_", "_13116_",
+  "_13117_", "_13126_", "_13127_", "_13130_", "fanout5507", "fanout5538",
+  "fanout5539", "fanout5540", "fanout5724", "rebuffer1646", "rebuffer1685", "rebuffer1686",
+  "rebuffer1690", "rebuffer1691", "rebuffer1695", "rebuffer1697", "rebuffer1698", "rebuffer1699",
+  "rebuffer1701", "rebuffer1703", "rebuffer4515", "rebuffer4516", "rebuffer4517", "rebuffer4526",
+  "rebuffer4549", "rebuffer4559", "rebuffer4560", "rebuffer4561", "rebuffer4562", "rebuffer4563",
+  "rebuffer4564", "rebuffer4565", "rebuffer4566", "rebuffer4589", "rebuffer4590", "rebuffer4597",
+  "rebuffer5175", "rebuffer5241", "rebuffer5242", "remap5096",
   # end of cells removed by the stage
 ]
 

@@ -285,13 +285,14 @@ layers = ["TopMetal2"]
 # Goals of the change
 # ----------------------------------------------------------------------------
 
-# The edit list touches 18 nets: the spare flop's Q, Q_N, D and reset,
-# the outputs of the six spare gates besides the one that drives D, the six
-# released signals that they read or that lose a pin (control write, its
-# complement, control read, dwell start, wdata[1] and read bit 1), and the
-# island's two tie nets. The flop's Q net takes the register's name,
-# u_registers.single_q, so the frozen check counts it under its old name and
-# its new one: 19.
+# The edit list of run 31 touches 17 nets: the spare flop's Q, Q_N, D and
+# reset, the outputs of the five spare gates besides the one that drives D,
+# the six released signals that they read or that lose a pin (control
+# write, its complement, control read, dwell start, wdata[1] and read bit
+# 1), and the island's two tie nets. The flop's Q net takes the register's
+# name, u_registers.single_q, so the frozen check counts it under its old
+# name and its new one: 18. The goal stays at release 1.4's 19, whose edit
+# list had one spare gate more.
 [[goal]]
 figure = "cells_added"
 max    = 0
