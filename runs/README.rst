@@ -108,10 +108,18 @@ Run  Level      Stage reached         WNS (ns)   TNS (ns)   Hold      Overflow  
                 recorded, PASS
 30   both       flat, sign-off RC,    +0.179     0.000      +0.016    -         -      -
                 bank rule FAIL
+31   rap_group  corner RC, recorded,  +0.180     0.000      +0.023    1         0      325,846
+                PASS
+31   rap_top    recorded, PASS        +0.981     0.000      +0.095    1         0      201,787
+31   rap_top    ECO, recorded, PASS   +0.500     0.000      +0.033    -         0      205,156
+31   rap_top    metal change,         +0.501     0.000      +0.033    -         0      205,156
+                recorded, PASS
+31   both       flat, sign-off RC,    +0.179     0.000      +0.023    -         -      -
+                bank rule PASS
 ===  =========  ====================  =========  =========  ========  ========  =====  ==============
 
 ``signoff.csv`` in this folder is generated: ``signoff run
 signoff/<configuration>.toml --record`` wrote it, for all four
-configurations last in run 30 at 8.000 ns, and each later whole run holds
+configurations last in run 31 at 8.000 ns, and each later whole run holds
 its main figures to within 2% of it (0.16 ns for slack). It is rewritten
 only by another recorded run.
