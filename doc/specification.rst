@@ -241,8 +241,11 @@ locked bench, run at the constraints' period. Release 2.0 is signed off
 when one clean ``make signoff`` gives SIGNOFF PASS at every level and passes
 every own check. In run 30 all four sign-off runs passed at 8.000 ns, but
 the flat clock report on sign-off's extraction found the bank of each
-partition's second integrator macro 0.010 ns before its macro, so release
-2.0 is not signed off yet. A target
+partition's second integrator macro 0.010 ns before its macro: the flow had
+timed the slow corner on nominal wires, where sign-off reads 12% more
+capacitance. Run 31 times each routed stage on its corner's own scale and
+sets every bank after its macro on sign-off's extraction; release 2.0 is
+signed off once a clean run of it passes. A target
 of the grade that three different, well-founded attempts miss stands in
 ``signoff/pending`` with its best figure and cause, the configurations keep
 8.000 ns and the grade's goals, and release 1.4 remains the signed-off
@@ -758,10 +761,11 @@ rap_top with its four partitions     74.6 mW (634.8 pJ)           653.9 pJ (81.7
                                                                   8.000 ns)
 ===================================  ===========================  =============================
 
-In run 30 at 8.000 ns the partition drew 16.95 mW (135.6 pJ a cycle) and the
-changed top with its partitions 77.75 mW (622.0 pJ), within both the grade's
-goals and release 1.2's. The static drop was 0.051% in the partition and
-0.193% in the top.
+In run 31 at 8.000 ns the partition drew 16.94 mW (135.5 pJ a cycle) and the
+changed top with its partitions 77.84 mW (622.8 pJ), within both the grade's
+goals and release 1.2's (run 30: 16.95 mW and 77.75 mW). The static drop
+was 0.051% in the partition and 0.195% in the changed top (0.203% in the
+top before its changes).
 
 In a partition the grid uses Metal1 rails, Metal5 straps across the SRAMs'
 Metal4 supply pins, and TopMetal1 straps, which are the partition's supply

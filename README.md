@@ -24,54 +24,54 @@ top, and release 2.0 is the 125 MHz grade of the same RTL.
 
 <img src="doc/images/rap_top_routed.png" alt="rap_top after routing" width="450">
 
-*The routed top of the 125 MHz grade before its two changes, drawn by `make pictures` from run 30's layouts (commit eefeb57).*
+*The routed top of the 125 MHz grade before its two changes, drawn by `make pictures` from run 31's layouts (commits efa3b58 and 5b376a2).*
 
 **Status: release 2.0 is not signed off; release 1.4 (commit 9518e0f) remains
-the signed-off 117.5 MHz design.** In run 30, the working build of the
-grade at commit eefeb57, all four configurations gave `SIGNOFF PASS` at
-8.000 ns (`rap_group`, `rap_top`, `rap_top_eco` and the changed top
-`rap_top_single`, figures recorded in `runs/signoff.csv`). Every own check
-that ran passed but one: the flat clock report on sign-off's extraction
-finds the capture bank of each partition's `u_power_ram1` read port clocked
-0.010 ns before its macro at the slow corner, which the grade forbids
-(specification, section 6). No clean `make signoff` of the grade has run
-yet, so release 2.0 has no commit. The table below gives run 30's figures
-and the open items follow it.
+the signed-off 117.5 MHz design.** Run 31, the working build of the grade
+at commits efa3b58 and 5b376a2, gave `SIGNOFF PASS` in all four
+configurations at 8.000 ns (`rap_group`, `rap_top`, `rap_top_eco` and the
+changed top `rap_top_single`, figures recorded in `runs/signoff.csv`), and
+every own check that `make signoff` runs passed on its layouts, the
+capture-bank rule that run 30 missed included (runs/31). No clean
+`make signoff` and `make handoff` of the grade has run yet, so release 2.0
+has no commit. The table below gives run 31's figures and the open items
+follow it.
 
 ## Targets and results
 
-Every figure below is run 30's, the working build of the 125 MHz grade at
-commit eefeb57: its partition and the changed top (`rap_top_single`) that
-the hand-off takes, at 8.000 ns. They are not yet those of a clean
-`make signoff`, and the first row that fails is marked. Release 1.4's
-figures at 8.51 ns are in its release notes below. "Sign-off" figures come
-from the whole sign-off runs, recorded in `runs/signoff.csv`; "flat" figures
-from the project's flat timing and clock tree scripts, which read both
-levels' netlists with the parasitics that sign-off extracted.
+Every figure below is run 31's, the working build of the 125 MHz grade at
+commits efa3b58 (flow) and 5b376a2 (the single-dwell edit list): its
+partition and the changed top (`rap_top_single`) that the hand-off takes,
+at 8.000 ns. They are not yet those of a clean `make signoff`. Release
+1.4's figures at 8.51 ns are in its release notes below. "Sign-off" figures
+come from the whole sign-off runs, recorded in `runs/signoff.csv` (commit
+0de938d); "flat" figures from the project's flat timing and clock tree
+scripts, which read both levels' netlists with the parasitics that
+sign-off extracted.
 
-| Target | Specification | Measured (run 30, commit eefeb57) |
+| Target | Specification | Measured (run 31) |
 |---|---|---|
-| Core clock, slow corner (1.08 V, 125 C, 5% OCV) | 8.000 ns (125 MHz), setup slack >= 0 | rap_group +0.180 ns, top +0.290 ns (sign-off); flat +0.179 ns |
-| Hold, fast corner | >= 0 | rap_group +0.026 ns, top +0.113 ns (sign-off); flat +0.016 ns |
-| Scan shift, 25 MHz | setup and hold >= 0 | setup rap_group +18.595 ns, top +2.654 ns; hold as in function (sign-off, mode shift); shifted through every chain in simulation |
+| Core clock, slow corner (1.08 V, 125 C, 5% OCV) | 8.000 ns (125 MHz), setup slack >= 0 | rap_group +0.180 ns, changed top +0.501 ns (sign-off); flat +0.179 ns |
+| Hold, fast corner | >= 0 | rap_group +0.023 ns, changed top +0.033 ns (sign-off); flat +0.023 ns |
+| Scan shift, 25 MHz | setup and hold >= 0 | setup rap_group +18.410 ns, changed top +2.328 ns; hold rap_group +0.023 ns, changed top +0.033 ns at the fast corner (sign-off, mode shift); shifted through every chain in simulation |
 | Throughput | one vector every 32 cycles | 32 cycles per vector (sign-off goal at most 32, bench at 8.000 ns) |
 | Broadcast latency | at most 4 cycles, equal for the four partitions | 4 cycles; no RTL change in release 2.0, and equality at the partition pins asserted in every run |
-| SRAM reads into their capture banks | setup and hold >= 0 at both corners | worst slow setup +0.378 ns (`u_power_ram1`), worst fast hold +1.717 ns (`u_weight_ram`) (runs/30, section 5) |
-| Capture bank against its macro | clocked at or after it, by at most 0.15 ns | **missed**: each partition's `u_power_ram1` bank 0.010 ns before its macro at the slow corner on sign-off's extraction; every other bank +0.009 to +0.064 ns (flat clock report) |
-| Clock insertion from clk | at most 5.1 ns | 3.315 ns slow, 1.422 ns fast, latest of 10,477 sinks (flat) |
-| Clock skew, both levels | at most 0.7 ns | 0.337 ns slow, 0.164 ns fast (flat) |
+| SRAM reads into their capture banks | setup and hold >= 0 at both corners | worst slow setup +0.424 ns (`u_power_ram1`), worst fast hold +1.717 ns (`u_weight_ram`) (runs/31, section 3) |
+| Capture bank against its macro | clocked at or after it, by at most 0.15 ns | every bank +0.010 to +0.055 ns after its macro at the slow corner and +0.025 to +0.044 ns at the fast, on sign-off's extraction (flat clock report) |
+| Clock insertion from clk | at most 5.1 ns | 3.459 ns slow, 1.456 ns fast, latest of 10,477 sinks of the changed top (flat, sign-off's extraction) |
+| Clock skew, both levels | at most 0.7 ns | 0.355 ns slow, 0.122 ns fast (flat, sign-off's extraction) |
 | Sample / map port budgets | 3.4 ns / 4.3 ns from the mean arrival | met in both modes at every corner (sign-off) |
-| Partition port budgets | met by both sides | met by both sides at both corners; worst setup margin +0.340 ns on the top's side and +0.719 ns on the partition's, worst hold margin +0.083 ns and +0.080 ns (`make single-budgets`) |
-| Partition pin loads and slews | within what the partition is timed with | every one of 1,824 pin figures within; least slew margin +0.007 ns (`make single-budgets`) |
-| Static IR drop per rail | 1.5% per level, 3% across both | rap_group 0.051%, top 0.193% with the partitions' power |
-| Energy a cycle, workload, typical corner | grade's goals 142.9 pJ and 653.9 pJ; release 1.2's 138.7 pJ and 634.8 pJ | rap_group 135.6 pJ (16.95 mW), top 622.0 pJ (77.75 mW) in all, within both; the spare islands 0.93 mW of it (`make spare-power`) |
-| Partition start utilization | 52% | 51.6% at the start with the islands (pin-edge band 51.1%, middle band 52.0%); placed 60.6% and 66.3% by band |
+| Partition port budgets | met by both sides | met by both sides at both corners; worst setup margin +0.213 ns on the top's side (`bc_*`) and +0.719 ns on the partition's (`pw_valid`), worst hold margin +0.095 ns (`scan_in`) and +0.080 ns (`rst_n`) (`make single-budgets`) |
+| Partition pin loads and slews | within what the partition is timed with | every one of 1,824 pin figures within; least slew margin +0.007 ns (`clk` at the fast corner) (`make single-budgets`) |
+| Static IR drop per rail | 1.5% per level, 3% across both | rap_group 0.051%, changed top 0.195% with the partitions' power |
+| Energy a cycle, workload, typical corner | grade's goals 142.9 pJ and 653.9 pJ; release 1.2's 138.7 pJ and 634.8 pJ | rap_group 135.5 pJ (16.94 mW), changed top 622.8 pJ (77.84 mW) in all, within both; the spare islands 0.94 mW of it (`make spare-power`) |
+| Partition start utilization | 52% | 51.6% at the start with the islands (pin-edge band 51.1%, middle band 52.0%) |
 | Channel between partitions | at most 40 um | 39.84 um |
 | Die area | goals 1,378,000 and 6,297,000 um2 | rap_group 1,539.84 x 869.40 um = 1,338,737 um2; top 3,165.12 x 1,931.58 um = 6,113,682 um2, the outlines of release 1.4 |
-| Cells | 18,500 per partition, 12,000 top (estimates) | 17,305 and 7,784 logic cells at synthesis, without buffers and ties |
-| Coverage and mutants | sign-off's bars | rap_group 100% lines and branches, top 99.73% / 99.78%; mutants 29 of 30 at rap_group, 26 of 30 at rap_top, 27 of 30 at the BLANK ECO's top and 26 of 30 at the changed top |
-| DRC, LVS, antennas | clean | clean at both levels and both changes (sign-off); strict antenna deck on the merged GDS: no marker |
-| Metal-only change | 0 cells added, removed or moved; only its own nets rerouted | 0 / 0 / 0; 19 nets rerouted (goal 19); the masks that differ are Metal1 to Metal5 and Via1 to Via4 |
+| Cells | 18,500 per partition, 12,000 top (estimates) | 17,305 and 7,628 logic cells at synthesis, without buffers and ties |
+| Coverage and mutants | sign-off's bars | rap_group 100% lines and branches, changed top 99.74% / 99.79%; mutants 29 of 30 at rap_group, 26 of 30 at rap_top, 27 of 30 at the BLANK ECO's top and 26 of 30 at the changed top |
+| DRC, LVS, antennas | clean | clean at both levels and both changes (sign-off); strict antenna deck on the merged GDS of the top and the BLANK ECO's top: no marker |
+| Metal-only change | 0 cells added, removed or moved; only its own nets rerouted | 0 / 0 / 0; 18 nets rerouted (goal at most 19); the masks that differ are Metal1 to Metal5 and Via1 to Via4 |
 
 ## Releases
 
@@ -344,7 +344,8 @@ fails on a checker that does not finish (commits 65752db and 489cefd, in
 release 2.0's work); release 1.4's commit keeps the old form.
 
 Release 2.0, the 125 MHz grade, has no commit yet: no clean `make signoff`
-of it has passed. Its work so far (runs/30) changes no RTL and no patch.
+of it has passed. Its work so far (runs/30 and 31) changes no RTL and no
+patch.
 The constraints and designs run `clk` at 8.000 ns, and every sign-off
 configuration adds that period as a tighter clock entry for `clk` in mode
 `func` and holds power as energy a cycle, 142.9 pJ for `rap_group` and
@@ -357,24 +358,23 @@ capture bank lies out of its window moves to another clock net. The top
 repairs its data nets to a 0.75 ns slew. The BLANK ECO and the metal-only
 change were made again on the rebuilt top. The timing views of each corner
 are written from their own copy of the constraints, which a CI run had
-shown sharing one. All four configurations pass sign-off at 8.000 ns on
-run 30's layouts, and 31 of 34 own checks pass; the three that fail are
-the capture-bank rule on sign-off's extraction at each top, listed below.
+shown sharing one. Run 30's layouts passed sign-off at 8.000 ns but missed
+the capture-bank rule on sign-off's extraction: the flow had timed the
+slow corner on nominal wires, where sign-off reads 12% more capacitance.
+From run 31 each routed stage is timed on its corner's own scale of the
+extraction, and the post-route repair sets a bank again when it stands
+less than 0.02 ns inside its window. On run 31's layouts all four
+configurations pass sign-off at 8.000 ns and every own check passes.
 Release 1.4 remains the signed-off 117.5 MHz design.
 
 What stays open is listed in the documents and summarized here:
 
-- Release 2.0's capture-bank rule: on sign-off's extraction at the slow
-  corner the capture bank of each partition's `u_power_ram1` read port is
-  clocked 0.010 ns before its macro (mean offset, earliest register
-  -0.034 ns), where the flow's own extraction put it at +0.011 ns. The flat
-  clock report fails it in `checks-signoff-rc`, `eco-checks-signoff-rc` and
-  `single-checks-signoff-rc`, so `make signoff` of the grade fails.
-  Release 1.4's flow had left the corner-turn banks up to 0.064 ns before
-  theirs. Four ways to set the banks were tried in run 30; the flow keeps
-  the one that reached every bank but this one, and a wider margin left two
-  banks out and the top overflowing global route (runs/30, sections 4
-  and 5).
+- Release 2.0 has no clean run: `make signoff` and `make handoff` from a
+  clean checkout of the grade have not run since run 31's change, so the
+  grade's figures are those of a working build (runs/31). The thinnest
+  capture banks stand +0.010 ns (`u_turn_ram0`'s mean) after their macros
+  on sign-off's extraction; run 30's layouts had left `u_power_ram1`'s
+  bank 0.010 ns before its macro.
 
 - Surviving mutants: three in the partition's draws and six in the top's
   (sign-off's mutant check, run 23, the same as run 21's). Each is explained in section 6 of the
@@ -394,24 +394,31 @@ What stays open is listed in the documents and summarized here:
   as their `rst_n` pins.
 - The partition's setup at 8.000 ns is +0.180 ns, on a MAC lane path
   whose sample and weight registers fan out to the partial products; the
-  margin comes from the flow's 0.30 ns in hand, not from the RTL.
-- The spare islands draw 0.93 mW on the workload at 8.000 ns (0.82 mW at
+  margin comes from the flow's 0.30 ns in hand before routing, not from
+  the RTL. Its worst end on the flow's extraction is a recovery check from
+  the reset synchronizer at +0.106 ns (runs/31).
+- The spare islands draw 0.94 mW on the workload at 8.000 ns (0.82 mW at
   8.51 ns), against about 0.45 mW in the plan; both energy goals hold. The
   figure attributes each clock leaf's power to its pins by count, which is
   an estimate.
-- The thinnest hold margins at 8.000 ns are +0.016 ns flat (`map_out` at
-  the fast corner) and +0.026 ns in the partition's sign-off, into the
-  corner-turn macros' data inputs, which the read ports' clock moves clock
-  later; the top's side of the `scan_in` hold budget keeps +0.083 ns. The
-  least slew margin at a partition pin is +0.007 ns (`clk` at the fast
-  corner), and the top's worst setup margin on the partition budgets is
-  +0.340 ns (`rst_n`).
+- The thinnest hold margins at 8.000 ns are +0.023 ns in the partition's
+  sign-off (`u_beamformer.bf_data[2]`, mode shift, fast corner) and in the
+  flat timing, and +0.033 ns in the changed top's sign-off
+  (`u_map_port.entry_q` into `u_edge_detector.blank_q`, mode shift). The
+  top's side of the `scan_in` hold budget keeps +0.095 ns and the
+  partition's side of the `rst_n` budget +0.080 ns. The least slew margin
+  at a partition pin is +0.007 ns (`clk` at the fast corner), and the top's
+  worst setup margin on the partition budgets is +0.213 ns (`bc_*`).
+
 - The metal-only change's edit list names nets and drivers of the released
   top, so a rebuilt top needs it written again; its generator stops on any
-  name that no longer matches. Run 30 wrote it three times, finding each
-  net by its function over the released registers. On run 30's top the
-  nearest copy of the inverted dwell start runs 540 um from the register
-  port's island, and the change taps it where its path keeps 2.0 ns.
+  name that no longer matches. Run 31 wrote it again by function over the
+  released registers; three of its four lists left router violations at
+  the register port's island (a Metal2 wire of `wdata_q[7]` over the
+  a21oi's A1, and a Metal1 spacing at a NOR2's inputs), so the change now
+  uses the island's mux2 and o21ai and leaves those two cells spare. The
+  inverted dwell start is tapped 451 um from the island.
+
 - The rtl check's second reading could not be forced: at patience 1 and 0.2
   the check cut its solver step at about 150 s and passed on its first
   reading, so that reading has not been run on the packed RTL (runs/25,
@@ -471,11 +478,11 @@ The specification, with its floorplan, clocking and budgets, is in `doc/`.
 
 ![rap_group after routing](doc/images/rap_group_routed.png)
 
-*The routed partition of the 125 MHz grade, drawn by `make pictures` from run 30 (commit eefeb57); the rows of read capture registers stand across the halo from each SRAM's pin edge, the middle band's spare islands at its mid-height and the pin-edge band's a tenth of its height above its floor.*
+*The routed partition of the 125 MHz grade, drawn by `make pictures` from run 31 (commit efa3b58); the rows of read capture registers stand across the halo from each SRAM's pin edge, the middle band's spare islands at its mid-height and the pin-edge band's a tenth of its height above its floor.*
 
 ![the metal-only change on the top](doc/images/rap_top_single_change.png)
 
-*The metal-only change's 18 nets (yellow) about the register port's island in the top's spine, drawn by `make pictures` from run 30; the inverted dwell start comes in along the spine from the west.*
+*The metal-only change's 17 nets (yellow) about the register port's island in the top's spine, drawn by `make pictures` from run 31 (commit 5b376a2); the inverted dwell start comes in along the spine from the west.*
 
 The placed layouts of the same run are in `doc/images/rap_group_placed.png`
 and `doc/images/rap_top_placed.png`.
