@@ -116,10 +116,17 @@ Run  Level      Stage reached         WNS (ns)   TNS (ns)   Hold      Overflow  
                 recorded, PASS
 31   both       flat, sign-off RC,    +0.179     0.000      +0.023    -         -      -
                 bank rule PASS
+32   rap_group  release 2.0, PASS     +0.180     0.000      +0.023    1         0      325,846
+32   rap_top    release 2.0, PASS     +0.981     0.000      +0.095    1         0      201,787
+32   rap_top    ECO, 2.0, PASS        +0.500     0.000      +0.033    -         0      205,156
+32   rap_top    metal change, 2.0,    +0.501     0.000      +0.033    -         0      205,156
+                PASS
+32   both       flat, sign-off RC     +0.179     0.000      +0.023    -         -      -
 ===  =========  ====================  =========  =========  ========  ========  =====  ==============
 
 ``signoff.csv`` in this folder is generated: ``signoff run
 signoff/<configuration>.toml --record`` wrote it, for all four
 configurations last in run 31 at 8.000 ns, and each later whole run holds
-its main figures to within 2% of it (0.16 ns for slack). It is rewritten
+its main figures to within 2% of it (0.16 ns for slack); run 32, the
+release run of 2.0, held them. It is rewritten
 only by another recorded run.
