@@ -171,8 +171,9 @@ Release 2.0 is a faster speed grade of the same design. ``clk`` runs at
 shift stays at 25 MHz (40 ns), and the uncertainty (0.25 ns for setup and
 0.05 ns for hold) and the 5% OCV derate are unchanged. The period of
 8.51 ns remains the longest that this specification allows, and a layout
-that meets 8.000 ns meets it as well. Release 1.4 remains the signed-off
-117.5 MHz design until release 2.0 is signed off.
+that meets 8.000 ns meets it as well. Release 2.0 is signed off at commit
+199ca4a (run 32); release 1.4 remains the signed-off 117.5 MHz design, built
+from its own commit.
 
 The grade changes no RTL and no ECO patch. It changes the constraints, the
 configurations and the flow, as listed below.
@@ -244,8 +245,11 @@ the flat clock report on sign-off's extraction found the bank of each
 partition's second integrator macro 0.010 ns before its macro: the flow had
 timed the slow corner on nominal wires, where sign-off reads 12% more
 capacitance. Run 31 times each routed stage on its corner's own scale and
-sets every bank after its macro on sign-off's extraction; release 2.0 is
-signed off once a clean run of it passes. A target
+sets every bank after its macro on sign-off's extraction, by the mean
+arrival of its registers (``u_turn_ram0``'s earliest register stands
+0.001 ns before its macro at the slow corner). Run 32, a clean ``make
+signoff`` and ``make handoff`` of commit 199ca4a, rebuilt those layouts
+byte for byte and passed, and release 2.0 is that commit. A target
 of the grade that three different, well-founded attempts miss stands in
 ``signoff/pending`` with its best figure and cause, the configurations keep
 8.000 ns and the grade's goals, and release 1.4 remains the signed-off

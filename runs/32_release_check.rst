@@ -72,7 +72,10 @@ Metal-only change: cells added, removed,   0, 0, 0, 19           0, 0, 0, 18
 moved, nets rerouted
 =========================================  ====================  ====================
 
-Release 1.4's energy a cycle is its power times 8.51 ns. Both energy
+Each macro's read slack at both corners is that of runs/31, section 3:
+the worst slow setup into a capture bank is +0.424 ns (``u_power_ram1``)
+and the worst fast hold +1.717 ns (``u_weight_ram``). Release 1.4's energy
+a cycle is its power times 8.51 ns. Both energy
 figures of release 2.0 lie within the grade's goals (142.9 and 653.9 pJ)
 and within release 1.2's (138.7 and 634.8 pJ).
 

@@ -11,9 +11,9 @@ pulse against a binary phase code of up to 16 chips, integrates power over
 dwells of up to 256 pulses and sends the host DMA a 16-bit log-power map
 with one clutter leading edge per beam. It is built in IHP SG13G2 as a top
 level `rap_top` and four copies of the hardened partition `rap_group`, with
-20 SRAM macros. Release 2.0 closes the design at 125 MHz (8.000 ns) as a
-faster speed grade of the receiver; release 1.4, at 117.5 MHz (8.51 ns), is
-the signed-off design until release 2.0 is. The RTL was frozen at commit
+20 SRAM macros. It runs at 125 MHz (8.000 ns) from release 2.0, a faster
+speed grade of the receiver; release 1.4 remains the signed-off design at
+117.5 MHz (8.51 ns), built from its own commit. The RTL was frozen at commit
 8bb51f9; release 1.1 adds the BLANK register as an ECO on the routed top,
 release 1.2 gates the partition's clocks to cut its workload power,
 release 1.3 sizes the partition's outline again from its cells at 52%,
@@ -26,30 +26,31 @@ top, and release 2.0 is the 125 MHz grade of the same RTL.
 
 *The routed top of the 125 MHz grade before its two changes, drawn by `make pictures` from run 31's layouts (commits efa3b58 and 5b376a2).*
 
-**Status: release 2.0 is not signed off; release 1.4 (commit 9518e0f) remains
-the signed-off 117.5 MHz design.** Run 31, the working build of the grade
-at commits efa3b58 and 5b376a2, gave `SIGNOFF PASS` in all four
-configurations at 8.000 ns (`rap_group`, `rap_top`, `rap_top_eco` and the
-changed top `rap_top_single`, figures recorded in `runs/signoff.csv`), and
-every own check that `make signoff` runs passed on its layouts, the
-capture-bank rule that run 30 missed included (runs/31). No clean
-`make signoff` and `make handoff` of the grade has run yet, so release 2.0
-has no commit. The table below gives run 31's figures and the open items
-follow it.
+**Status: release 2.0 (commit 199ca4a) is signed off at 125 MHz.** A clean
+checkout of that commit passed `make signoff THREADS=8` and then `make
+handoff THREADS=8` in run 32: `SIGNOFF PASS` in all four configurations at
+8.000 ns (`rap_group`, `rap_top`, `rap_top_eco` and the changed top
+`rap_top_single`, each with the lock check), all 34 own checks, and the
+hand-off set of 76 files from the changed top. Run 32 rebuilt run 31's
+layouts byte for byte, so the figures below, recorded by run 31, are
+release 2.0's. Release 1.4 (commit 9518e0f) remains the signed-off
+117.5 MHz design. The open items follow the table.
 
 ## Targets and results
 
-Every figure below is run 31's, the working build of the 125 MHz grade at
-commits efa3b58 (flow) and 5b376a2 (the single-dwell edit list): its
-partition and the changed top (`rap_top_single`) that the hand-off takes,
-at 8.000 ns. They are not yet those of a clean `make signoff`. Release
-1.4's figures at 8.51 ns are in its release notes below. "Sign-off" figures
+Every figure below is release 2.0's at 8.000 ns, for its partition and the
+changed top (`rap_top_single`) that the hand-off takes. Run 31 made them
+from commits efa3b58 (flow) and 5b376a2 (the single-dwell edit list), and
+run 32, the clean `make signoff` of release 2.0 (commit 199ca4a), rebuilt
+every GDS and the flat, clock, budget and spare-power reports byte for
+byte and held each sign-off figure to the record. Release 1.4's figures at
+8.51 ns are in its release notes below. "Sign-off" figures
 come from the whole sign-off runs, recorded in `runs/signoff.csv` (commit
 0de938d); "flat" figures from the project's flat timing and clock tree
 scripts, which read both levels' netlists with the parasitics that
 sign-off extracted.
 
-| Target | Specification | Measured (run 31) |
+| Target | Specification | Measured (runs 31 and 32, commit 199ca4a) |
 |---|---|---|
 | Core clock, slow corner (1.08 V, 125 C, 5% OCV) | 8.000 ns (125 MHz), setup slack >= 0 | rap_group +0.180 ns, changed top +0.501 ns (sign-off); flat +0.179 ns |
 | Hold, fast corner | >= 0 | rap_group +0.023 ns, changed top +0.033 ns (sign-off); flat +0.023 ns |
@@ -343,9 +344,10 @@ test alone. The test now takes any output bit in the change's own cone and
 fails on a checker that does not finish (commits 65752db and 489cefd, in
 release 2.0's work); release 1.4's commit keeps the old form.
 
-Release 2.0, the 125 MHz grade, has no commit yet: no clean `make signoff`
-of it has passed. Its work so far (runs/30 and 31) changes no RTL and no
-patch.
+Release 2.0, the 125 MHz grade, is commit 199ca4a, at which a clean
+checkout passed `make signoff` and `make handoff` (run 32, runs/32); the
+commits since then change only documents and run records. It changes no
+RTL and no patch (runs/30 and 31).
 The constraints and designs run `clk` at 8.000 ns, and every sign-off
 configuration adds that period as a tighter clock entry for `clk` in mode
 `func` and holds power as energy a cycle, 142.9 pJ for `rap_group` and
@@ -364,16 +366,19 @@ slow corner on nominal wires, where sign-off reads 12% more capacitance.
 From run 31 each routed stage is timed on its corner's own scale of the
 extraction, and the post-route repair sets a bank again when it stands
 less than 0.02 ns inside its window. On run 31's layouts all four
-configurations pass sign-off at 8.000 ns and every own check passes.
-Release 1.4 remains the signed-off 117.5 MHz design.
+configurations pass sign-off at 8.000 ns and every own check passes, and
+run 32 rebuilt those layouts from a clean checkout and passed again.
+Release 1.4 remains the signed-off 117.5 MHz design, built from its own
+commit as above.
 
 What stays open is listed in the documents and summarized here:
 
-- Release 2.0 has no clean run: `make signoff` and `make handoff` from a
-  clean checkout of the grade have not run since run 31's change, so the
-  grade's figures are those of a working build (runs/31). The thinnest
-  capture banks stand +0.010 ns (`u_turn_ram0`'s mean) after their macros
-  on sign-off's extraction; run 30's layouts had left `u_power_ram1`'s
+- The thinnest capture bank stands +0.010 ns after its macro at the slow
+  corner on sign-off's extraction (`u_turn_ram0`, the mean arrival of its
+  registers, which the own check holds); that bank's earliest register
+  stands 0.001 ns before the macro (runs/31, section 6). Read one register
+  at a time, the rule that no bank is clocked earlier than its macro
+  misses by 0.001 ns there. Run 30's layouts had left `u_power_ram1`'s
   bank 0.010 ns before its macro.
 
 - Surviving mutants: three in the partition's draws and six in the top's
@@ -465,8 +470,8 @@ What stays open is listed in the documents and summarized here:
 The hand-off set is built by `make signoff` followed by `make handoff`,
 into `build/handoff/` with a manifest of every file's checksum and the
 commit; the integration notes list its files. Since release 1.4 its top is
-the metal-only change's. No hand-off set of the 125 MHz grade has been
-built yet, since `make signoff` of the grade does not pass.
+the metal-only change's. Release 2.0's set was built in run 32 from commit
+199ca4a, with the views and budgets at 8.000 ns.
 
 ## Layout
 
@@ -505,7 +510,7 @@ generated file.
 | `make compare` | Every bench run of both levels and of the ECO's top, with release 1.1's partition RTL beside each partition and compared at its pins on every clock edge (test plan, section 8); `make test-compare-slip` shows it refusing a one-cycle slip |
 | `make checks` | Scan shift, four-state, flat timing, clock tree and strict antenna checks (`make test-checks` feeds them bad inputs) |
 | `make checks-signoff-rc` | Flat timing and clock tree on the parasitics of the whole sign-off runs |
-| `make signoff` | Every level to GDS, the ECO's changed top (`make eco`) and the metal-only change on it (`make metal-eco`), the sign-off of both levels, of the ECO (`signoff/rap_top_eco.toml`) and of the metal-only change (`signoff/rap_top_single.toml`), and the own checks of each, with each step's wall time in `build/stage_times.txt` and the own checks' results in `build/own_checks.txt` (`make signoff THREADS=8` took 76 minutes in run 29; it runs one sign-off run or one own check at a time, each run on `SIGNOFF_CORES`, by default all cores) |
+| `make signoff` | Every level to GDS, the ECO's changed top (`make eco`) and the metal-only change on it (`make metal-eco`), the sign-off of both levels, of the ECO (`signoff/rap_top_eco.toml`) and of the metal-only change (`signoff/rap_top_single.toml`), and the own checks of each, with each step's wall time in `build/stage_times.txt` and the own checks' results in `build/own_checks.txt` (`make signoff THREADS=8` took 80 minutes in run 32; it runs one sign-off run or one own check at a time, each run on `SIGNOFF_CORES`, by default all cores) |
 | `make metal-eco` | The metal-only change (release 1.4's single-dwell mode) on the BLANK ECO's routed top, into `build/rap_top_single/` |
 | `make mask-report` | The masks of the metal-only change's GDS that differ from the BLANK ECO's, in `build/rap_top_single/mask_report.txt` |
 | `make single-budgets` | `make budgets` on the metal-only change's top, into `build/budgets_single/`, whose `budgets.csv` the hand-off takes |
