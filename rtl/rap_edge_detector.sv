@@ -11,6 +11,7 @@ module rap_edge_detector
   // dump settings
   input  logic [2:0]                                     window_log,
   input  logic [15:0]                                    threshold,
+  input  logic [7:0]                                     blank,
 
   // converted gate step
   input  logic                                           step_valid,
@@ -41,6 +42,29 @@ module rap_edge_detector
   end
 
   assign busy = floor_pending_q;
+
+  // ---------------------------------------------------------------------------
+  // Blanked gates
+  // ---------------------------------------------------------------------------
+
+  // Taken with each beam's level, so that it stays with the dump until the
+  // last beam's edge is formed.
+  logic [7:0] blank_q;
+  logic [7:0] edge_candidate;
+  logic       start_allowed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      blank_q <= '0;
+    end else if (floor_pending_q) begin
+      blank_q <= blank;
+    end
+  end
+
+  // The run still counts gates below BLANK. Only an edge that would start
+  // below it is refused, which gives the same first gate as not counting them.
+  assign edge_candidate = step_count - 8'd2;
+  assign start_allowed = (edge_candidate >= blank_q);
 
   generate
     for (genvar p = 0; p < GROUPS; p++) begin : g_group
@@ -87,7 +111,7 @@ module rap_edge_detector
       // A stale run from the previous beam is harmless, because gate 0
       // clears the found flag before a run can reach 3.
       assign above = ({1'b0, step_log[p]} > level_q);
-      assign hit = above && run_q[1];
+      assign hit = above && run_q[1] && start_allowed;
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -33,6 +33,7 @@ module rap_registers
   input  logic                      dump_parity,
   output logic [2:0]                dump_window_log,
   output logic [15:0]               dump_threshold,
+  output logic [7:0]                dump_blank,
 
   // configuration stage
   output logic [GROUPS-1:0]         cfg_valid,
@@ -54,6 +55,7 @@ module rap_registers
   localparam logic [15:0] ADDR_SCALE       = 16'h0007;
   localparam logic [15:0] ADDR_WINDOW      = 16'h0008;
   localparam logic [15:0] ADDR_THRESHOLD   = 16'h0009;
+  localparam logic [15:0] ADDR_BLANK       = 16'h000A;
 
   localparam logic [31:0] ID_VALUE = 32'h5241_5001;
 
@@ -62,6 +64,7 @@ module rap_registers
   // ---------------------------------------------------------------------------
 
   logic        enable_q;
+  logic        single_q;
   logic [7:0]  dwell_q;
   logic [7:0]  step_q;
   logic [15:0] code_q;
@@ -70,6 +73,7 @@ module rap_registers
   logic [10:0] window_q;
   logic [15:0] threshold_q;
   logic        refused_q;
+  logic [7:0]  blank_q;
 
   logic register_write;
   logic weight_bank;
@@ -80,7 +84,6 @@ module rap_registers
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      enable_q <= 1'b0;
       dwell_q <= '0;
       step_q <= '0;
       code_q <= '0;
@@ -90,7 +93,6 @@ module rap_registers
       threshold_q <= '0;
     end else if (register_write) begin
       case (access_addr)
-        ADDR_CONTROL: enable_q <= access_wdata[0];
         ADDR_DWELL: dwell_q <= access_wdata[7:0];
         ADDR_STEP: step_q <= access_wdata[7:0];
         ADDR_CODE: code_q <= access_wdata[15:0];
@@ -101,6 +103,36 @@ module rap_registers
         default: begin
         end
       endcase
+    end
+  end
+
+  // Kept apart from the register file above, so that adding it leaves the
+  // release's register cones as they were.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      blank_q <= '0;
+    end else if (register_write && (access_addr == ADDR_BLANK)) begin
+      blank_q <= access_wdata[7:0];
+    end
+  end
+
+  // A dwell started in the single-dwell mode clears enable, so the sequencer
+  // stops at that dwell's end. A host write to CONTROL on the same edge wins.
+  logic control_write;
+  logic single_clear;
+
+  assign control_write = register_write && (access_addr == ADDR_CONTROL);
+  assign single_clear = single_q && dwell_start;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable_q <= 1'b0;
+      single_q <= 1'b0;
+    end else if (control_write) begin
+      enable_q <= access_wdata[0];
+      single_q <= access_wdata[1];
+    end else if (single_clear) begin
+      enable_q <= 1'b0;
     end
   end
 
@@ -123,7 +155,7 @@ module rap_registers
     access_rdata = '0;
     case (access_addr)
       ADDR_ID: access_rdata = ID_VALUE;
-      ADDR_CONTROL: access_rdata[0] = enable_q;
+      ADDR_CONTROL: access_rdata[1:0] = {single_q, enable_q};
       ADDR_STATUS: access_rdata = {23'd0, refused_q, 5'd0, dump_busy, active_bank, running};
       ADDR_DWELL: access_rdata[7:0] = dwell_q;
       ADDR_STEP: access_rdata[7:0] = step_q;
@@ -132,6 +164,7 @@ module rap_registers
       ADDR_SCALE: access_rdata[4:0] = scale_q;
       ADDR_WINDOW: access_rdata[10:0] = window_q;
       ADDR_THRESHOLD: access_rdata[15:0] = threshold_q;
+      ADDR_BLANK: access_rdata[7:0] = blank_q;
       default: access_rdata = '0;
     endcase
   end
@@ -180,6 +213,22 @@ module rap_registers
 
   assign dump_window_log = dump_window_log_q;
   assign dump_threshold = dump_threshold_q;
+
+  // blank of the last two dwells
+  logic [7:0] blank_set_q [2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      blank_set_q[0] <= '0;
+      blank_set_q[1] <= '0;
+    end else if (dwell_start) begin
+      blank_set_q[capture_parity_q] <= blank_q;
+    end
+  end
+
+  // The edge search holds its own copy from each beam's floor on, because
+  // the dump parity flips while the last gates are still in the converter.
+  assign dump_blank = blank_set_q[dump_parity];
 
   // ---------------------------------------------------------------------------
   // Configuration stage

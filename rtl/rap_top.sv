@@ -106,6 +106,7 @@ module rap_top
   logic                      dump_parity;
   logic [2:0]                dump_window_log;
   logic [15:0]               dump_threshold;
+  logic [7:0]                dump_blank;
   logic [GROUPS-1:0]         stage_cfg_valid;
   logic [CFG_ADDR_WIDTH-1:0] stage_cfg_addr;
   logic [23:0]               stage_cfg_data;
@@ -131,6 +132,7 @@ module rap_top
     .dump_parity     (dump_parity),
     .dump_window_log (dump_window_log),
     .dump_threshold  (dump_threshold),
+    .dump_blank      (dump_blank),
     .cfg_valid       (stage_cfg_valid),
     .cfg_addr        (stage_cfg_addr),
     .cfg_data        (stage_cfg_data)
@@ -415,6 +417,7 @@ module rap_top
     .rst_n            (core_rst_n),
     .window_log       (dump_window_log),
     .threshold        (dump_threshold),
+    .blank            (dump_blank),
     .step_valid       (log_valid),
     .step_window      (log_window),
     .step_window_last (log_window_last),
