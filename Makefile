@@ -149,7 +149,7 @@ ci-unit: unit-tests test-unit-pending-gate test-metal-equivalence-verdict
 
 # Phony targets get no pattern rules, so each level's are written out.
 define ci_targets
-function-$(1):
+function-$(1): bench-source
 	@mkdir -p $(BUILD)/ci
 	signoff run signoff/$(1).toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff_function_$(1) \
 	  > $(BUILD)/ci/function_$(1).log 2>&1 || { tail -40 $(BUILD)/ci/function_$(1).log; exit 1; }
@@ -343,8 +343,8 @@ signoff: $(foreach level,$(LEVELS),signoff-$(level)) own-checks own-checks-signo
 SIGNOFF_CORES ?= $(shell nproc)
 SIGNOFF_LAYOUTS := $(foreach level,$(LEVELS),final-$(level)) $(foreach partition,$(PARTITIONS),views-$(partition))
 
-signoff-rap_group: $(SIGNOFF_LAYOUTS)
-signoff-rap_top: signoff-rap_group $(SIGNOFF_LAYOUTS)
+signoff-rap_group: bench-source $(SIGNOFF_LAYOUTS)
+signoff-rap_top: signoff-rap_group bench-source $(SIGNOFF_LAYOUTS)
 
 $(foreach level,$(LEVELS),signoff-$(level)):
 	scripts/timed.sh $(STAGE_TIMES) $@ sh -c 'signoff run -j $(SIGNOFF_CORES) signoff/$(@:signoff-%=%).toml > $(BUILD)/signoff_$(@:signoff-%=%).log 2>&1'; \
@@ -365,6 +365,7 @@ own-checks-signoff-rc: $(foreach level,$(LEVELS),signoff-$(level)) own-checks
 	$(call run_own_checks,$(OWN_CHECKS_SIGNOFF_RC))
 
 include flow/backend.mk
+include scripts/bench.mk
 include scripts/checks.mk
 include scripts/unit.mk
 include scripts/budgets.mk

@@ -45,11 +45,11 @@
   "bench": {
     "top": "rap_tb",
     "files": [
-      "tb/rap_tb.sv"
+      "build/bench/src/tb/rap_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "build/bench/src/tests/cases"
     ],
     "plusargs": [
       "+test=workload",
@@ -67,7 +67,7 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "model/rap_model.py",
+  "model": "build/bench/src/model/rap_model.py",
   "macros": [
     "RM_IHPSG13_1P_64x64_c2_bm_bist",
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
