@@ -3,6 +3,7 @@
   "files": [
     "rtl/rap_pkg.sv",
     "rtl/rap_reset_sync.sv",
+    "rtl/rap_sync.sv",
     "rtl/rap_clock_gate.sv",
     "rtl/rap_sram_64x64.sv",
     "rtl/rap_sram_512x64.sv",
@@ -34,7 +35,6 @@
   "bench": {
     "top": "rap_tb",
     "files": [
-      "rtl/rap_sync.sv",
       "rtl/rap_register_port.sv",
       "rtl/rap_registers.sv",
       "rtl/rap_sequencer.sv",

@@ -37,6 +37,7 @@ module rap_group
   // ---------------------------------------------------------------------------
 
   logic        group_rst_n;
+  logic        store_rst_n;
   logic        in_valid;
   logic [31:0] in_data;
   logic        in_pulse_start;
@@ -53,6 +54,7 @@ module rap_group
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .group_rst_n    (group_rst_n),
+    .store_rst_n    (store_rst_n),
     .bc_valid       (bc_valid),
     .bc_data        (bc_data),
     .bc_pulse_start (bc_pulse_start),
@@ -91,6 +93,7 @@ module rap_group
   rap_weight_store u_weight_store (
     .clk            (clk),
     .rst_n          (group_rst_n),
+    .store_rst_n    (store_rst_n),
     .scan_en        (scan_en),
     .in_valid       (in_valid),
     .in_bank        (in_bank),

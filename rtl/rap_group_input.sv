@@ -8,6 +8,7 @@ module rap_group_input (
   input  logic        test_mode,
   input  logic        scan_en,
   output logic        group_rst_n,
+  output logic        store_rst_n,
 
   input  logic        bc_valid,
   input  logic [31:0] bc_data,
@@ -41,6 +42,18 @@ module rap_group_input (
     .rst_n_in  (rst_n),
     .test_mode (test_mode),
     .rst_n_out (group_rst_n)
+  );
+
+  // The weight macro's controls and the configuration payload take a reset
+  // that is asserted at a clock edge too. An asynchronous clear of them
+  // could meet the macro's setup or hold window and write a kept weight.
+  rap_sync #(
+    .WIDTH (1)
+  ) u_store_reset_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (group_rst_n),
+    .q     (store_rst_n)
   );
 
   // ==========================================================================
@@ -92,18 +105,21 @@ module rap_group_input (
 
   rap_clock_gate u_cfg_gate (
     .clk         (clk),
-    .enable      (cfg_valid || !group_rst_n),
+    .enable      (cfg_valid || !store_rst_n),
     .test_enable (scan_en),
     .gated_clk   (cfg_clk)
   );
 
-  always_ff @(posedge cfg_clk or negedge group_rst_n) begin
-    if (!group_rst_n) begin
-      in_cfg_addr <= '0;
-      in_cfg_data <= '0;
-    end else begin
+  // The gate also opens while the store's reset is asserted, which clears
+  // the payload at a clock edge. A write in the same cycle wins, so a
+  // setting sent just after the reset is kept.
+  always_ff @(posedge cfg_clk) begin
+    if (cfg_valid) begin
       in_cfg_addr <= cfg_addr;
       in_cfg_data <= cfg_data;
+    end else begin
+      in_cfg_addr <= '0;
+      in_cfg_data <= '0;
     end
   end
 

@@ -56,17 +56,30 @@ module rap_profile_collector
   // Handshake
   // ---------------------------------------------------------------------------
 
-  // pw_ready leaves from one register per partition, and rises at most every
-  // second cycle. It rises only when all four streams are valid, so every
-  // partition moves on the same edge.
+  // pw_ready leaves from one register per partition. It first rises when all
+  // four streams are valid. After a taken step it stays high, since every
+  // integrator offers its next sum on the following edge, so a step takes two
+  // cycles and every partition still moves on the same edge. While it waits
+  // for that offer, the room for a gate step's beats is checked again.
   logic [GROUPS-1:0] ready_q;
   logic              all_valid;
   logic              step_taken;
+  logic              step_room;
   logic              ready_next;
 
   assign all_valid = &pw_valid;
   assign step_taken = &(ready_q & pw_valid);
-  assign ready_next = all_valid && (ready_q == '0) && !drain_q && (window_q || map_room);
+  assign step_room = !drain_q && (window_q || map_room);
+
+  always_comb begin
+    if (step_taken) begin
+      ready_next = !dump_last;
+    end else if (ready_q != '0) begin
+      ready_next = step_room;
+    end else begin
+      ready_next = all_valid && step_room;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -129,7 +142,7 @@ module rap_profile_collector
   // Assertions
   // ---------------------------------------------------------------------------
 
-  lockstep_valid : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (ready_q != '0) |-> all_valid);
+  lockstep_valid : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (ready_q != '0) |-> (all_valid || (pw_valid == '0)));
   lockstep_ready : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (ready_q == '0) || (ready_q == '1));
 
 endmodule

@@ -23,8 +23,7 @@ module rap_register_port
   output logic [15:0] access_addr,
   output logic [23:0] access_wdata,
   input  logic [31:0] access_rdata,
-  input  logic        weight_refused,
-  output logic        weight_hold
+  input  logic        weight_refused
 );
 
   // ---------------------------------------------------------------------------
@@ -197,10 +196,6 @@ module rap_register_port
   assign access_weight = weight_q;
   assign access_addr = addr_q;
   assign access_wdata = wdata_q;
-
-  // Holds the step's last vector from the capture of a weight write on, so
-  // that no swap can be accepted on the edge that decides the write.
-  assign weight_hold = (weight_q && ((state_q == CHECK_FIRST) || (state_q == CHECK_SECOND) || (state_q == CHECK_THIRD))) || (state_q == STORE_WAIT);
 
   assign reg_ack = ack_q;
   assign reg_rdata = rdata_q;

@@ -15,7 +15,6 @@ module rap_sequencer
 
   // events
   input  logic       accept,
-  input  logic       weight_hold,
   input  logic       dump_done,
   input  logic       map_done,
 
@@ -71,7 +70,6 @@ module rap_sequencer
   assign pulses_minus_one = dwell_first ? dwell_setting : dwell_pulses_q;
   assign dwell_last_pulse = (pulse_q == pulses_minus_one);
 
-  // STEP may have been lowered below the count, so compare by magnitude.
   assign step_last_dwell = (dwell_q >= step_dwells_q);
   assign step_last_vector = step_last_dwell && dwell_last_pulse && (gate_q == GATE_BITS'(GATES - 1));
   assign bank_swap = step_last_vector && vector_first;
@@ -152,7 +150,9 @@ module rap_sequencer
       step_dwells_q <= '0;
     end else if (dwell_start) begin
       dwell_pulses_q <= dwell_setting;
-      step_dwells_q <= step_setting;
+      if (dwell_q == '0) begin
+        step_dwells_q <= step_setting;
+      end
     end
   end
 
@@ -253,7 +253,7 @@ module rap_sequencer
 
   // A pulse's first beat waits until the model has ended the pulse two before
   // it, so the corner-turn buffer that it writes is free.
-  assign beat_allowed = running_q && !(dwell_first && !control_enable) && !(pulse_first && (jobs_q == 2'd2)) && !(bank_swap && weight_hold);
+  assign beat_allowed = running_q && !(dwell_first && !control_enable) && !(pulse_first && (jobs_q == 2'd2));
 
   // ---------------------------------------------------------------------------
   // Maps in flight
@@ -289,6 +289,5 @@ module rap_sequencer
   job_queue_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pulse_received |-> ((jobs_q != 2'd2) || head_done));
   dump_count_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) dump_done |-> (dumps_seen_q != 2'd3));
   map_count_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) dwell_ended |-> ((maps_q != 2'd3) || map_done));
-  swap_without_write : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (accept && bank_swap) |-> !weight_hold);
 
 endmodule

@@ -74,7 +74,6 @@ module rap_top
   logic [23:0] access_wdata;
   logic [31:0] access_rdata;
   logic        weight_refused;
-  logic        weight_hold;
 
   rap_register_port u_register_port (
     .clk            (clk),
@@ -91,8 +90,7 @@ module rap_top
     .access_addr    (access_addr),
     .access_wdata   (access_wdata),
     .access_rdata   (access_rdata),
-    .weight_refused (weight_refused),
-    .weight_hold    (weight_hold)
+    .weight_refused (weight_refused)
   );
 
   logic                      running;
@@ -158,7 +156,6 @@ module rap_top
     .dwell_setting    (dwell_setting),
     .step_setting     (step_setting),
     .accept           (accept),
-    .weight_hold      (weight_hold),
     .dump_done        (dump_done),
     .map_done         (map_done),
     .beat_allowed     (beat_allowed),

@@ -7,6 +7,7 @@ module rap_weight_store
 (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            store_rst_n,
   input  logic                            scan_en,
 
   input  logic                            in_valid,
@@ -62,8 +63,11 @@ module rap_weight_store
   // Every beat of vector v carries the bank of vector v+1.
   logic bank_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Every register that forms the macro's inputs takes the reset at a clock
+  // edge (store_rst_n), so the reset never moves them inside the macro's
+  // setup or hold window.
+  always_ff @(posedge clk) begin
+    if (!store_rst_n) begin
       bank_q <= 1'b0;
     end else if (in_valid) begin
       bank_q <= in_bank;
@@ -123,8 +127,8 @@ module rap_weight_store
 
   // The words still to write also count down on macro writes, so they stay
   // on the free clock.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!store_rst_n) begin
       pending_words_q <= '0;
     end else if (write_request) begin
       pending_words_q <= words_of(request_index);
@@ -135,18 +139,17 @@ module rap_weight_store
 
   logic pending_clk;
 
-  // Each gate here also opens while the reset is asserted, so its registers
-  // take their reset values at a clock edge too. A two-state simulation
-  // that starts the reset low gives them no falling edge to act on.
+  // The gate also opens while the reset is asserted, so that the reset
+  // reaches the pending write at a clock edge.
   rap_clock_gate u_pending_gate (
     .clk         (clk),
-    .enable      (write_request || !rst_n),
+    .enable      (write_request || !store_rst_n),
     .test_enable (scan_en),
     .gated_clk   (pending_clk)
   );
 
-  always_ff @(posedge pending_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge pending_clk) begin
+    if (!store_rst_n) begin
       pending_bank_q  <= 1'b0;
       pending_pair_q  <= '0;
       pending_index_q <= '0;
@@ -212,8 +215,8 @@ module rap_weight_store
   // A slot moves to the next pair once its last weight is taken; after pair 7
   // it moves to pair 0 of the bank that the current vector names. A stored
   // write that hits a slot's word drops the slot, which is then read again.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!store_rst_n) begin
       read_q       <= 1'b0;
       read_slot_q  <= '0;
       slot_valid_q <= '0;
@@ -295,15 +298,15 @@ module rap_weight_store
     end
   end
 
-  a_write_single: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+  a_write_single: assert property (@(posedge clk) disable iff (!rst_n || !store_rst_n || !reset_seen)
     write_request |-> pending_words_q == '0)
     else $error("weight write arrived while one is pending");
 
-  a_take_ready: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+  a_take_ready: assert property (@(posedge clk) disable iff (!rst_n || !store_rst_n || !reset_seen)
     weight_take |-> take_ready)
     else $error("weight taken before its slot was filled");
 
-  a_capture_free: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+  a_capture_free: assert property (@(posedge clk) disable iff (!rst_n || !store_rst_n || !reset_seen)
     (capture & last_use) == '0)
     else $error("slot refilled while in use");
 `endif

@@ -54,7 +54,7 @@ unit-tests: $(foreach bench,$(UNIT_BENCHES),$(UNIT)/$(bench)/pass)
 # a configuration write overtook.
 UNIT_MUTANT        := $(UNIT)/pending_gate_open
 UNIT_MUTANT_FILE   := rtl/rap_weight_store.sv
-UNIT_MUTANT_CHANGE := s/(write_request || !rst_n)/(write_request || rst_n)/
+UNIT_MUTANT_CHANGE := s/(write_request || !store_rst_n)/(write_request || store_rst_n)/
 
 test-unit-pending-gate: $(UNIT)/rap_front/pass
 	@rm -rf $(UNIT_MUTANT) && mkdir -p $(UNIT_MUTANT)/rtl

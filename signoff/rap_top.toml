@@ -288,10 +288,6 @@ patch = "tests/faults/dropped_request_acts.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/swap_during_store.patch"
-fails = "bench"
-
-[[fault]]
 patch = "tests/faults/marker_not_leading.patch"
 fails = "bench"
 
@@ -305,6 +301,30 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/withdrawn_write_acked.patch"
+fails = "bench"
+
+# BLANK compared as the dump parity selects it, so the last gates of a dump
+# take the next dwell's value, and an edge accepted one gate below BLANK
+[[fault]]
+patch = "tests/faults/blank_next_dwell.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/blank_off_by_one.patch"
+fails = "bench"
+
+# The three port faults of release 2.0 that the bench sees: STEP taken at
+# every dwell, the input held by a weight write, and three cycles a dump step
+[[fault]]
+patch = "tests/faults/step_taken_every_dwell.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/weight_write_holds_input.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dump_step_three_cycles.patch"
 fails = "bench"
 
 # Two faults at the datapath's limits, which only +test=limits reaches: a

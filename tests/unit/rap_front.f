@@ -2,6 +2,7 @@
 rtl/rap_pkg.sv
 rtl/rap_clock_gate.sv
 rtl/rap_reset_sync.sv
+rtl/rap_sync.sv
 rtl/rap_sram_64x64.sv
 rtl/rap_group_input.sv
 rtl/rap_weight_store.sv

@@ -37,6 +37,7 @@ module rap_front_tb;
   // ==========================================================================
 
   logic        group_rst_n;
+  logic        store_rst_n;
   logic        in_valid;
   logic [31:0] in_data;
   logic        in_pulse_start;
@@ -73,6 +74,7 @@ module rap_front_tb;
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .group_rst_n    (group_rst_n),
+    .store_rst_n    (store_rst_n),
     .bc_valid       (bc_valid),
     .bc_data        (bc_data),
     .bc_pulse_start (bc_pulse_start),
@@ -96,6 +98,7 @@ module rap_front_tb;
   rap_weight_store u_weight_store (
     .clk            (clk),
     .rst_n          (group_rst_n),
+    .store_rst_n    (store_rst_n),
     .scan_en        (scan_en),
     .in_valid       (in_valid),
     .in_bank        (in_bank),

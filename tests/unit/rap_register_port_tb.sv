@@ -25,7 +25,6 @@ module rap_register_port_tb;
   logic [23:0] access_wdata;
   logic [31:0] access_rdata;
   logic        weight_refused;
-  logic        weight_hold;
 
   rap_register_port dut (
     .clk            (clk),
@@ -42,8 +41,7 @@ module rap_register_port_tb;
     .access_addr    (access_addr),
     .access_wdata   (access_wdata),
     .access_rdata   (access_rdata),
-    .weight_refused (weight_refused),
-    .weight_hold    (weight_hold)
+    .weight_refused (weight_refused)
   );
 
   initial clk = 1'b0;
@@ -223,7 +221,7 @@ module rap_register_port_tb;
     reg_wdata = 32'h0055_5555;
     host_wait(1.0);
     reg_req = 1'b1;
-    wait (weight_hold == 1'b1);
+    wait (dut.state_q == dut.CHECK_FIRST);
     wait (access_valid == 1'b1);
     @(negedge clk);
     reg_req = 1'b0;
@@ -284,8 +282,8 @@ module rap_register_port_tb;
     host_wait(4.0 * 2.0 * CLOCK_HALF);
     rst_n = 1'b0;
     host_wait(0.1);
-    if (reg_ack || weight_hold) begin
-      $display("FAIL: reset kept ack or hold");
+    if (reg_ack || dut.state_q != dut.IDLE) begin
+      $display("FAIL: reset kept ack or access state");
       errors++;
     end
     host_wait(3.0 * 2.0 * CLOCK_HALF);
