@@ -128,8 +128,7 @@ ci-flow: place-rap_group equivalence-rap_group
 # through placement with its proof, the early sign-off of both placed
 # levels, the floorplan rules with the case that they must refuse, the
 # partition's pins against release 1.1 with the slip that they must refuse,
-# the unit benches with the mutant that the front-end bench must refuse, and
-# the metal-only change's equivalence verdict on planted outputs.
+# and the unit benches with the mutant that the front-end bench must refuse.
 .PHONY: ci ci-function ci-early ci-floorplan ci-compare ci-unit
 .PHONY: $(foreach level,$(LEVELS),function-$(level) check-floorplan-$(level)) test-floorplan-check test-chain-end-check
 
@@ -145,7 +144,7 @@ ci-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level)) test-floorplan
 
 ci-compare: compare test-compare-slip
 
-ci-unit: unit-tests test-unit-pending-gate test-metal-equivalence-verdict
+ci-unit: unit-tests test-unit-pending-gate
 
 # Phony targets get no pattern rules, so each level's are written out.
 define ci_targets
@@ -177,8 +176,7 @@ test-chain-end-check: $(BUILD)/rap_top/3_place.odb $(call block_lefs,rap_top)
 # when the two differ.
 .PHONY: check-feed-points
 check-feed-points: $(BUILD)/rap_top/2_floorplan.odb
-	python3 scripts/feed_points.py --check $(BUILD)/rap_top/feed_points.toml signoff/rap_top.toml signoff/rap_top_eco.toml \
-	  signoff/rap_top_single.toml
+	python3 scripts/feed_points.py --check $(BUILD)/rap_top/feed_points.toml signoff/rap_top.toml
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
@@ -309,8 +307,7 @@ doc/images/%_routed.png: $(BUILD)/%/6_final.odb flow/common/picture.tcl
 
 # Every level from RTL to GDS, the sign-off of the partition and then of the
 # top (whose levels check reads the partition's run), and the project's own
-# checks. The ECO's include adds its changed top, sign-off and checks to
-# these. Each run's verdict and each check's result are kept, so that every
+# checks. Each run's verdict and each check's result are kept, so that every
 # one is judged even when another fails; the target fails if any did.
 # Every stage, run and check logs its wall time in stage_times.txt.
 .PHONY: signoff own-checks own-checks-signoff-rc $(foreach level,$(LEVELS),signoff-$(level))
@@ -319,7 +316,7 @@ OWN_CHECKS := scan-shift four-state flat-timing clock-tree-report antenna-strict
               $(foreach level,$(LEVELS),check-floorplan-$(level)) test-floorplan-check test-chain-end-check check-feed-points compare test-compare-slip
 OWN_RESULTS := $(BUILD)/own_checks.txt
 
-# Sign-off runs whose verdicts count; an ECO's configuration adds its own.
+# Sign-off runs whose verdicts count
 SIGNOFF_RUNS := $(LEVELS)
 
 # run_own_checks(checks): a PASS or FAIL line for each in OWN_RESULTS
@@ -370,8 +367,6 @@ include scripts/checks.mk
 include scripts/unit.mk
 include scripts/budgets.mk
 include scripts/handoff.mk
-include flow/eco.mk
-include flow/metal_eco.mk
 include scripts/compare.mk
 
 # Placed utilization of the partition's two bands (BAND_DEF names another

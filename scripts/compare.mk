@@ -3,7 +3,7 @@
 # ============================================================================
 
 # Included by the Makefile after scripts/checks.mk and flow/eco.mk, which
-# give bench_run, INSTANCES_rap_group and ECO_BUILD.
+# give bench_run and INSTANCES_rap_group, and after scripts/bench.mk.
 
 COMPARE            := $(BUILD)/compare
 COMPARE_PREFIX     := release_
@@ -33,24 +33,19 @@ $(COMPARE)/release/files.f: $(COMPARE)/release/source.stamp
 
 # Each level compares over the runs of its own design description. The
 # partition's runs and the top's run the same bench on the same sources, so
-# a run that both list is made once. The ECO's top reads the patched copy of
-# the sources, whose partition RTL is the current one.
-COMPARE_LEVELS := rap_group rap_top rap_top_eco
+# a run that both list is made once.
+COMPARE_LEVELS := rap_group rap_top
 
 COMPARE_DESIGN_rap_group   := designs/rap_group.json
 COMPARE_DESIGN_rap_top     := designs/rap_top.json
-COMPARE_DESIGN_rap_top_eco := eco/rap_top.json
 
 COMPARE_SET_rap_group   := rtl
 COMPARE_SET_rap_top     := rtl
-COMPARE_SET_rap_top_eco := eco
 
 # A set's bench sources, its levels' run lists, and what must exist first
 COMPARE_SOURCES_rtl := designs/rap_top.json
-COMPARE_SOURCES_eco := eco/rap_top.json
 COMPARE_RUNS_rtl    := designs/rap_group.json designs/rap_top.json
-COMPARE_RUNS_eco    := eco/rap_top.json
-COMPARE_BEFORE_eco  := compare-eco-build $(ECO_BUILD)/source.done
+COMPARE_BEFORE_rtl  := $(BENCH_BUILD)/source.done
 
 # The run folders are $(COMPARE)/SET/RUN.
 compare_set = $(firstword $(subst /, ,$(1)))
@@ -107,12 +102,6 @@ compare-$(1): $$$$(call compare_passes,$(1))
 	  echo "compare $(1): $$$$(echo $$$$runs | wc -w) runs of $(COMPARE_DESIGN_$(1)), every partition pin as in commit $(COMPARE_RELEASE)"
 endef
 $(foreach level,$(COMPARE_LEVELS),$(eval $(call compare_level,$(level))))
-
-# The ECO's description names its copy under build/, so the ECO's runs
-# refuse another build folder rather than compare a stale copy.
-.PHONY: compare-eco-build
-compare-eco-build:
-	@[ "$(abspath $(BUILD))" = "$(abspath build)" ] || { echo "compare-rap_top_eco: eco/rap_top.json reads build/eco/src, so BUILD must be build"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # One-cycle slip
