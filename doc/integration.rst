@@ -142,6 +142,13 @@ Shift      1               1             high          25 MHz (40 ns), from the 
 Capture    1               0             high          one or two pulses of the tester
 =========  ==============  ============  ============  =================================
 
+``test_mode`` may change while ``rst_n`` is high once the reset has been
+released at both levels, which takes 6 edges of ``clk`` with ``rst_n`` high
+and ``scan_en`` low. The change resets nothing. With ``test_mode`` high,
+function goes on with ``rst_n`` acting from the pin (interface datasheet,
+section 8). The functional constraints hold ``test_mode`` at 0, so a release
+of ``rst_n`` in that state is timed only in the shift mode.
+
 ``scan_in[4p+3:4p]`` and ``scan_out[4p+3:4p]`` are partition ``p``'s four
 chains and ``[19:16]`` the top's own. The SRAMs are not scanned. The chains
 are stitched by location after a first global placement and their order is
@@ -206,9 +213,9 @@ rst_n, scan_in, scan_out                 shift  10.0 ns each way, minimum 0
 =======================================  =====  ======================================
 
 The register port has no clock. Its address, data and direction must be
-stable from before ``reg_req`` rises until ``reg_ack`` does, and
-``reg_rdata`` is valid while ``reg_ack`` is high (interface datasheet,
-section 4.1).
+stable from before ``reg_req`` rises until ``reg_ack`` does, and over a
+reset until ``reg_req`` falls (interface datasheet, sections 4.1 and 7.3).
+``reg_rdata`` is valid while ``reg_ack`` is high.
 
 3. What the top's Liberty assumes
 =================================

@@ -92,8 +92,7 @@ A beat is accepted on a rising edge of ``clk`` at which ``sample_valid`` and
 ``sample_ready`` is low in each of the following cases:
 
 * while ``rst_n`` is low and until the sequencer is enabled after reset;
-* while the sequencer is not running (CONTROL.enable clear and the current
-  dwell finished);
+* while the sequencer is stopped (section 4.3);
 * at the first beat of a pulse, until the pass of the pulse two before it,
   and its dump if it ended a dwell, has finished (section 7.4);
 * at the first beat of a frequency step's last vector, while a weight write
@@ -120,10 +119,11 @@ and only if the synchronized request as loaded by the second edge after the
 capture edge is still high; otherwise it is dropped. A read loads
 ``reg_rdata`` on the edge that makes the access, at least one cycle before
 ``reg_ack`` rises, and ``reg_rdata`` then holds its value until the next read
-access is made. ``reg_rdata`` is valid while ``reg_ack`` is high: a read
-withdrawn after its access was made loads ``reg_rdata`` and is not
-acknowledged. ``reg_ack`` falls in the cycle after the synchronized request is
-seen low. No register clears on read.
+access is made. A read returns the register as it stood before its access
+edge. ``reg_rdata`` is valid while ``reg_ack`` is high: a read withdrawn
+after its access was made loads ``reg_rdata`` and is not acknowledged.
+``reg_ack`` falls in the cycle after the synchronized request is seen low.
+No register clears on read.
 
 A request withdrawn while its access is in progress (a weight write waits for
 its store, section 7.2) is finished without an acknowledge. A new request is
@@ -164,10 +164,11 @@ of CONTROL is unused, so it reads 0 and writes ignore it. A host that writes
 single-dwell mode, and reads the bit back as 1.
 
 STATUS.running is high from the enable until the sequencer stops at the end
-of a dwell. STATUS.bank is the weight bank of the next vector to be sent.
-STATUS.dump busy is high from the acceptance of a dwell's last beat until its
-map's last beat is taken. STATUS.refused is set by a refused weight write and
-cleared by writing 1 to bit 8.
+of a dwell. STATUS.bank is the bank that the marker of section 7.2 names.
+It toggles on the edge that accepts the first beat of a frequency step's
+last vector. STATUS.dump busy is high from the acceptance of a dwell's last
+beat until its map's last beat is taken. STATUS.refused is set by a refused
+weight write and cleared by writing 1 to bit 8.
 
 A weight address holds the bank in bit 8, the global beam in bits 7:4 and
 the element in bits 3:0. The weight is complex, 12-bit I and Q in two's
@@ -181,8 +182,10 @@ Setting CONTROL.enable starts the sequencer. The next accepted beat is
 element 0 of gate 0 of the first pulse of a new dwell and of a new frequency
 step, in the bank that STATUS.bank shows. Clearing CONTROL.enable takes effect
 at the end of the current dwell, after its last beat, so every dwell that
-starts is finished and mapped. Cleared between dwells, before the next
-dwell's first beat is accepted, it stops the sequencer at once. After a reset of the core the source must
+starts is finished and mapped. Cleared between dwells, it stops the
+sequencer at once, except that a first beat accepted on the write's access
+edge or on the next edge, on which ``reg_ack`` rises, still starts a dwell,
+which is finished and mapped. After a reset of the core the source must
 restart at element 0 of gate 0 before the host sets CONTROL.enable again.
 With CONTROL.single set, the sequencer also clears CONTROL.enable itself at
 the start of each dwell (section 4.5).
@@ -219,9 +222,12 @@ as it is before the edge that accepts the dwell's last beat. At 0 the
 sequencer stops, and the next dwell that the host enables is the first of a
 new frequency step (section 4.3). At 1, because the host set enable again
 during the dwell, the sequencer goes on into the next dwell of the same
-step, as in release 1.3. With STEP at 0 every dwell ends its step, so the
-active bank toggles with every dwell. While the sequencer is stopped every
-weight write is accepted (section 7.2).
+step, as in release 1.3. A CONTROL write on that edge acts as a write
+between dwells. A write of 0 then stops the sequencer at once (section 4.3),
+and a write of 1 when enable was 0 starts it again with a new frequency
+step. With STEP at 0 every dwell ends its step, so the active bank toggles
+with every dwell. While the sequencer is stopped every weight write is
+accepted (section 7.2).
 
 A write to CONTROL loads both bits, so a host starts each single dwell by
 writing 0x3, and a write of 0x1 leaves the mode. The bits after an edge
@@ -381,25 +387,33 @@ for a weight write rises only after the weight is stored.
 7.2 Bank swap against a weight write
 ------------------------------------
 
-The active bank toggles at every frequency step boundary. The marker of the
+The active bank toggles at every frequency step boundary. A stop also ends
+a frequency step, but without a swap unless the dwell before it was the
+step's last, so the next step then uses the same bank. The marker of the
 new bank travels with the step's last vector, one vector ahead of the data
 that uses it. While the sequencer runs, a weight write is refused and
 STATUS.refused is set when it names the active bank, or when it names either
 bank inside the swap window. The window opens when the first beat of a step's
 last vector is accepted and closes 16 cycles after that vector's last beat is
-accepted. A refused write is acknowledged like any other and changes no
-weight. While the sequencer is stopped every weight write is accepted. The
-swap never happens while a weight write is being stored: the first beat of
-the step's last vector waits for it.
+accepted. A write is judged by the state before its access edge. The window
+therefore refuses a write whose access edge falls from the edge after the
+one that accepts that first beat through the 16th edge after the one that
+accepts the last beat. A refused write is acknowledged as a register write
+is, on the edge after its access edge, and changes no weight. While the
+sequencer is stopped every weight write is accepted. The swap never happens
+while a weight write is being stored: the first beat of the step's last
+vector waits for it.
 
 7.3 Register access against a reset
 -----------------------------------
 
 A reset of the core drops ``reg_ack`` at once and forgets any access in
 progress. A request still high when the reset ends is served afresh, from its
-synchronized rising, in the cycles after the reset. The host side has no
-reset of its own in this design: a request that the host withdraws is handled
-as in section 4.1.
+synchronized rising, in the cycles after the reset. Its direction, address
+and data are captured again, so a host that keeps ``reg_req`` high over a
+reset must keep ``reg_write``, ``reg_addr`` and ``reg_wdata`` as they were
+until it drops ``reg_req``. The host side has no reset of its own in this
+design: a request that the host withdraws is handled as in section 4.1.
 
 7.4 Dump against the next dwell's first pass
 --------------------------------------------
@@ -428,10 +442,11 @@ through a two-flop synchronizer; each partition receives the synchronized
 reset through one more register. While the reset is asserted, and until it
 is released, ``sample_ready``, ``map_valid``, ``reg_ack`` and every
 partition's ``pw_valid`` are low, so no port accepts or offers a transfer.
-Reset clears every register to the values of section 4.2, stops the sequencer,
-empties the pipelines and the map, and leaves STATUS.bank at 0. The SRAM
-contents, the weights among them, are kept. There is a single clock domain;
-the host side of the register port has no reset in the design.
+Reset clears every register to the values of section 4.2 and ``reg_rdata``
+to 0, stops the sequencer, empties the pipelines and the map, and leaves
+STATUS.bank at 0. The SRAM contents, the weights among them, are kept. There
+is a single clock domain; the host side of the register port has no reset
+in the design.
 
 With ``test_mode`` high, the ``rst_n`` pin is the reset root of both levels:
 the top's synchronizer and its reset registers are bypassed and each
