@@ -287,6 +287,12 @@ reason = "the register port carries 32-bit words, but no register or weight hold
 patch = "tests/faults/dropped_request_acts.patch"
 fails = "bench"
 
+# Inside the swap window a weight write to the bank that the swap has just
+# made active is accepted, so a weight of the new step can tear (R4).
+[[fault]]
+patch = "tests/faults/write_into_new_bank.patch"
+fails = "bench"
+
 [[fault]]
 patch = "tests/faults/marker_not_leading.patch"
 fails = "bench"
