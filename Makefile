@@ -128,7 +128,9 @@ ci-flow: place-rap_group equivalence-rap_group
 # through placement with its proof, the early sign-off of both placed
 # levels, the floorplan rules with the case that they must refuse, the
 # partition's pins against release 1.1 with the slip that they must refuse,
-# and the unit benches with the mutant that the front-end bench must refuse.
+# the unit benches with the mutant that the front-end bench must refuse, and
+# the reset sources of the weight SRAM's input registers with the netlists
+# that they must refuse.
 .PHONY: ci ci-function ci-early ci-floorplan ci-compare ci-unit
 .PHONY: $(foreach level,$(LEVELS),function-$(level) check-floorplan-$(level)) test-floorplan-check test-chain-end-check
 
@@ -144,7 +146,7 @@ ci-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level)) test-floorplan
 
 ci-compare: compare test-compare-slip
 
-ci-unit: unit-tests test-unit-pending-gate
+ci-unit: unit-tests test-unit-pending-gate reset-check test-reset-check
 
 # Phony targets get no pattern rules, so each level's are written out.
 define ci_targets
@@ -313,7 +315,8 @@ doc/images/%_routed.png: $(BUILD)/%/6_final.odb flow/common/picture.tcl
 .PHONY: signoff own-checks own-checks-signoff-rc $(foreach level,$(LEVELS),signoff-$(level))
 
 OWN_CHECKS := scan-shift four-state flat-timing clock-tree-report antenna-strict test-checks \
-              $(foreach level,$(LEVELS),check-floorplan-$(level)) test-floorplan-check test-chain-end-check check-feed-points compare test-compare-slip
+              $(foreach level,$(LEVELS),check-floorplan-$(level)) test-floorplan-check test-chain-end-check check-feed-points compare test-compare-slip \
+              reset-check test-reset-check
 OWN_RESULTS := $(BUILD)/own_checks.txt
 
 # Sign-off runs whose verdicts count
@@ -368,6 +371,7 @@ include scripts/unit.mk
 include scripts/budgets.mk
 include scripts/handoff.mk
 include scripts/compare.mk
+include scripts/reset_check.mk
 
 # Placed utilization of the partition's two bands (BAND_DEF names another
 # placed DEF, such as an earlier release's)

@@ -68,15 +68,21 @@ module rap_group_input (
       in_first_pulse <= 1'b0;
       in_last_pulse  <= 1'b0;
       in_bank        <= 1'b0;
-      in_cfg_valid   <= 1'b0;
     end else begin
       in_valid       <= bc_valid;
       in_pulse_start <= bc_pulse_start;
       in_first_pulse <= bc_first_pulse;
       in_last_pulse  <= bc_last_pulse;
       in_bank        <= bc_bank;
-      in_cfg_valid   <= cfg_valid;
     end
+  end
+
+  // The weight store takes a write from this bit into registers that the
+  // reset reaches only at a clock edge. An asynchronous clear here could meet
+  // that edge and load a write in part, so the bit has no reset and follows
+  // the pin, which the top holds low in reset.
+  always_ff @(posedge clk) begin
+    in_cfg_valid <= cfg_valid;
   end
 
   // Every reader qualifies the payloads with their valid bits, so each payload
