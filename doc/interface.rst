@@ -94,12 +94,11 @@ A beat is accepted on a rising edge of ``clk`` at which ``sample_valid`` and
 * while ``rst_n`` is low and until the sequencer is enabled after reset;
 * while the sequencer is stopped (section 4.3);
 * at the first beat of a pulse, until the pass of the pulse two before it,
-  and its dump if it ended a dwell, has finished (section 7.4);
-* at the first beat of a frequency step's last vector, while a weight write
-  is still being stored (section 7.2).
+  and its dump if it ended a dwell, has finished (section 7.4).
 
-With ``map_ready`` held high none of the last two cases stalls the input, so
-the rate of section 3.1 is kept over any number of dwells.
+With ``map_ready`` held high the last case does not stall the input, so the
+rate of section 3.1 is kept over any number of dwells. Host writes never
+hold the input (section 7.1).
 
 4. Register port
 ================
@@ -126,7 +125,7 @@ after its access was made loads ``reg_rdata`` and is not acknowledged.
 No register clears on read.
 
 A request withdrawn while its access is in progress (a weight write waits for
-its store, section 7.2) is finished without an acknowledge. A new request is
+its store, section 7.1) is finished without an acknowledge. A new request is
 then served from its beginning once the withdrawn access has finished.
 
 4.2 Register map
@@ -193,16 +192,18 @@ the start of each dwell (section 4.5).
 4.4 When settings take effect
 -----------------------------
 
-DWELL, STEP, CODE, CODE_LENGTH, SCALE, WINDOW, THRESHOLD and BLANK are
+DWELL, CODE, CODE_LENGTH, SCALE, WINDOW, THRESHOLD and BLANK are
 sampled when a dwell's first beat is accepted. The sampled set stays with
 that dwell through compression, integration, dump and edge search, until its
 map's last edge is formed, so a write made while a dwell is in progress
 applies from the next dwell. This holds while the dwell's dump overlaps the
-next dwell, which has its own sampled set. STEP is used at the
-first dwell of each frequency step. A write whose ``reg_ack`` rose before the
-first beat was accepted applies to that dwell; a write whose ``reg_req`` rose
-after it applies to the next dwell; for a write in between, either outcome
-is correct.
+next dwell, which has its own sampled set. STEP is sampled only when the
+first beat of a frequency step's first dwell is accepted, and sets the number
+of dwells of that step, so a STEP write made during a step applies from the
+next step. A write whose ``reg_ack`` rose before the first beat was accepted
+applies to that dwell, or for STEP to that step; a write whose ``reg_req``
+rose after it applies to the next dwell or step; for a write in between,
+either outcome is correct.
 
 4.5 Single-dwell mode
 ---------------------
@@ -400,9 +401,12 @@ therefore refuses a write whose access edge falls from the edge after the
 one that accepts that first beat through the 16th edge after the one that
 accepts the last beat. A refused write is acknowledged as a register write
 is, on the edge after its access edge, and changes no weight. While the
-sequencer is stopped every weight write is accepted. The swap never happens
-while a weight write is being stored: the first beat of the step's last
-vector waits for it.
+sequencer is stopped every weight write is accepted. A write accepted on or
+before the edge that accepts the first beat of the step's last vector is
+stored within 17 cycles of its access edge, while the new bank is first read
+at least 28 cycles after that edge (56 at LANES = 1), once the last vector's
+element 14 has been taken. The swap therefore never tears a weight, and the
+input never waits for a store.
 
 7.3 Register access against a reset
 -----------------------------------
@@ -444,8 +448,13 @@ is released, ``sample_ready``, ``map_valid``, ``reg_ack`` and every
 partition's ``pw_valid`` are low, so no port accepts or offers a transfer.
 Reset clears every register to the values of section 4.2 and ``reg_rdata``
 to 0, stops the sequencer, empties the pipelines and the map, and leaves
-STATUS.bank at 0. The SRAM contents, the weights among them, are kept. There
-is a single clock domain; the host side of the register port has no reset
+STATUS.bank at 0. The SRAM contents, the weights among them, are kept. Each
+partition's weight store takes the reset at an edge of ``clk``, two edges
+after the partition's reset, so the reset never changes the weight SRAM's
+inputs between edges. A weight whose write has not been acknowledged when
+the reset is asserted may keep its old value or take the new one, and a
+weight that straddles two words may take the new value in one of them. Every
+other weight is kept. There is a single clock domain; the host side of the register port has no reset
 in the design.
 
 With ``test_mode`` high, the ``rst_n`` pin is the reset root of both levels:
@@ -503,8 +512,10 @@ that arrives in the same cycle applies to the next dwell, as in the top.
 
 The dump sends, for each local beam 0 to 3 in turn, the sums of the window
 gates and then of gates 0 to 255, one 32-bit sum per beat. ``pw_valid`` never
-waits for ``pw_ready``. The top takes a beat from all four partitions in the
-same cycle, at most once every 2 cycles.
+waits for ``pw_ready``, and each partition offers its next beat on the edge
+after a beat is taken. The top takes a beat from all four partitions in the
+same cycle, once every 2 cycles while the map has room, and holds
+``pw_ready`` high from a taken beat to the next one.
 
 10. Clock and port timing
 =========================

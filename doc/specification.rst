@@ -432,7 +432,13 @@ the cycles that load them.
 ``rst_n`` is synchronized in the top and sent to each partition through a
 register, after which a test-mode multiplexer selects the pin. Inside the
 partition a second synchronizer releases the reset 2 cycles after the port,
-and is bypassed in test mode. Scan uses muxed-D flops stitched by location
+and is bypassed in test mode. The weight store, whose registers form the
+weight SRAM's enable, write, address, mask and data, takes that reset
+through two more flops (``store_rst_n``), so it is asserted and released at
+a clock edge and the path to the SRAM's pins is timed. An asynchronous
+clear of those registers could change the SRAM's inputs inside its setup or
+hold window and write a kept weight. The configuration payload that feeds
+the store clears at a clock edge through its gate for the same reason. Scan uses muxed-D flops stitched by location
 after a first global placement, in chains of at most 600 flops, four per
 partition and four in the top. The SRAMs are not scanned.
 
@@ -535,7 +541,9 @@ The test enable of every gate is the partition's ``scan_en``. In shift every
 gate is open and every flop shifts, and in capture (``scan_en`` low) each
 gate follows its functional enable. The asynchronous resets reach every flop
 from the reset root directly, independent of the gates, so a flop behind a
-closed gate is still cleared by a reset.
+closed gate is still cleared by a reset. The weight store's registers and
+the configuration payload are the exception (section 6): they clear at a
+clock edge, and their gates open while ``store_rst_n`` is low.
 
 7. Floorplan
 ============
