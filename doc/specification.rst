@@ -54,10 +54,10 @@ the sign-off of every level that it touches.
 Release 1.1 adds the BLANK register, which sets the first gate that the edge
 search may report (ports, registers and formats document, sections 4.2, 4.4
 and 6.5). It is the first functional change after release 1.0 and is made as
-an ECO on the routed top. The RTL in ``rtl/`` stays as frozen, so that make
-still rebuilds release 1.0.1, whose RTL is that of 1.0. The change is held in ``eco/01_blank_rtl.patch``,
-which make applies to a copy of the RTL for the ECO. The partitions are not
-touched.
+an ECO on the routed top. The change is held in ``eco/01_blank_rtl.patch``,
+which make applied to a copy of the frozen RTL for the ECO up to release
+2.0. From release 2.1 the change is part of ``rtl/`` (section 1.6). The
+partitions are not touched.
 
 BLANK follows the path of THRESHOLD. A write to 0x000A loads it, the dwell's
 first accepted beat copies it into the dwell set of that dwell's parity, and
@@ -117,9 +117,9 @@ Release 1.4 adds the single-dwell mode, bit 1 of CONTROL (ports, registers
 and formats document, sections 4.2 and 4.5). It is the second functional
 change after release 1.0 and is made as a metal-only change on the released
 top, from the spare cells beside the register port. The partitions are not
-touched. The RTL in ``rtl/`` stays as released, and the change is held in
-``eco/single/01_single_rtl.patch``, which make applies to the copy of the
-RTL after the BLANK patches.
+touched. The change is held in ``eco/single/01_single_rtl.patch``, which
+make applied to the copy of the RTL after the BLANK patches up to release
+2.0. From release 2.1 it is part of ``rtl/`` (section 1.6).
 
 The mode needs one register and the logic that clears enable, both in
 ``rap_registers``. The sequencer's ``dwell_start``, the acceptance of a
@@ -254,6 +254,45 @@ of the grade that three different, well-founded attempts miss stands in
 ``signoff/pending`` with its best figure and cause, the configurations keep
 8.000 ns and the grade's goals, and release 1.4 remains the signed-off
 design.
+
+1.6 Release 2.1
+---------------
+
+Release 2.1 mends five faults of release 2.0 at the top's ports and lays out
+both levels again from one RTL at 8.000 ns. ``rtl/`` now holds the BLANK
+register (section 1.2) and the single-dwell mode (section 1.4) as well, so
+the ECO stage and the metal-only change are no longer made; their patches,
+edit list, scripts and sign-off configurations stay in the tree and run at
+commit 199ca4a. The testbench is the released bench with the BLANK,
+single-dwell and port-fix bench patches applied in that order.
+
+The five mends are listed below, with the rule that each restores.
+
+===  ====================================  ==============================================
+No.  Fault in release 2.0                  Mend
+===  ====================================  ==============================================
+1    STEP reloaded at every dwell, so a    STEP is taken when the first beat of a step's
+     write during a frequency step         first dwell is accepted (ports, registers and
+     changed that step's length            formats document, section 4.4)
+2    A weight write held the first beat    No hold. A write accepted up to the swap edge
+     of a step's last vector, up to 23     is stored within 17 cycles; the new bank is
+     edges, so the input lost its rate     first read at least 28 cycles after the swap
+                                           (section 7.2 of that document)
+3    The assertion that no swap meets a    Removed with the hold, whose race with the
+     write fired on legal input            capture edge it described
+4    A dump took 3 cycles per gate step    ``pw_ready`` stays high from a taken step to
+                                           the next, so a step takes 2 cycles (section 2)
+5    A reset during a weight write could   The weight store takes the reset at a clock
+     move the weight SRAM's inputs         edge through ``store_rst_n`` (section 6)
+     between edges
+===  ====================================  ==============================================
+
+Mend 4 is made in the top's profile collector. Each integrator already
+offers its next sum on the edge after a sum is taken, so the partition's
+pins change only in when ``pw_ready`` is high, and ``make compare`` still
+compares the partition with release 1.1's partition RTL. Mend 5 changes the
+partition's weight store and input registers. Their figures and runs are
+recorded in runs/33 and the README.
 
 2. Data flow and rates
 ======================

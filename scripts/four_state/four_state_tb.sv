@@ -195,8 +195,11 @@ module four_state_tb;
     repeat (4) @(negedge clk);
   endtask
 
+  // The reset falls 1 ns after a falling edge, so that the check at that
+  // edge does not race the asynchronous clear that it starts.
   task automatic apply_reset(input int cycles);
     @(negedge clk);
+    #1;
     rst_n = 1'b0;
     repeat (cycles) @(negedge clk);
     rst_n = 1'b1;
