@@ -32,8 +32,9 @@ R3    The access acts on a request that dropped, or   high      Address and data
                                                                 still high two edges later; a reset forgets     during a handshake, access in the first
                                                                 the access                                      cycle after it)
 R4    A straddling weight torn by a swap, or lost     medium    Whole write held in the partition; reg_ack      ``+test=weights`` (straddling and
-      when a second write follows                               after the store; no swap during a store;        back-to-back writes in a saturated stream,
-                                                                writes to the active bank refused               swap racing a write, active-bank write)
+      when a second write follows                               after the store; a store accepted up to the     back-to-back writes in a saturated stream,
+                                                                swap ends before the new bank is read;          swap racing a write, active-bank write),
+                                                                writes to the active bank refused               ``+test=swap`` (writes around the swap)
 R5    Gate 0 of a new step formed with the old        medium    The bank marker leads the data by one vector    ``+test=weights``: distinct banks, gate 0
       step's weights                                                                                            of the first pulse of every step checked
 R6    LANES = 1 overruns every partition              medium    LANES in the shared package; beat spacing,      Trial synthesis and a bench run at both
@@ -76,29 +77,38 @@ S5    Scan flops in the top drive the partitions'     high      A test_mode mult
 3. Planted faults
 =================
 
-The top's sign-off plants eight faults in a copy of the project and
-requires the testbench to fail on every one. Six undo a review fix, and two
-break the datapath at its limits, which only the run at the limits reaches.
+The top's sign-off plants thirteen faults in a copy of the project and
+requires the testbench to fail on every one. Six undo a review fix, two undo
+the BLANK change (section 4), three undo the port fixes of release 2.1
+(section 10), and two break the datapath at its limits, which only the run
+at the limits reaches.
 The faults and the runs that catch them are listed below.
 
-==========================  ====  ==============================================  ==========================
-Fault                       Case  Change                                          Caught by
-==========================  ====  ==============================================  ==========================
-``dropped_request_acts``    R3    The access is made after the request dropped    ``+test=regport``
-``swap_during_store``       R4    A swap is accepted while a weight write is      ``+test=weights``
-                                  checked or stored
-``marker_not_leading``      R5    The bank marker no longer leads the data by     ``+test=weights``,
-                                  one vector                                      ``+test=workload``
-``live_floor_window``       S1    The edge search takes the floor window as       ``+test=settings``,
-                                  written, not as sampled for its dwell           ``+test=edges``
-``swap_window_open``        S3    Old-bank writes are accepted inside the swap    ``+test=swap``
-                                  window
-``withdrawn_write_acked``   S4    A weight write withdrawn while it is stored is  ``+test=regport``
-                                  still acknowledged
-``long_step_cut_short``     none  Bit 7 of the dwell counter stuck at 0, so a     ``+test=limits``
-                                  step of more than 128 dwells never ends
-``sum_bit31_lost``          none  Bit 31 of the integrator's new sum stuck at 0   ``+test=limits``
-==========================  ====  ==============================================  ==========================
+==============================  ====  ==============================================  ==========================
+Fault                           Case  Change                                          Caught by
+==============================  ====  ==============================================  ==========================
+``dropped_request_acts``        R3    The access is made after the request dropped    ``+test=regport``
+``write_into_new_bank``         R4    Inside the swap window a write to the bank      ``+test=weights``,
+                                      that the swap made active is accepted and one   ``+test=swap``
+                                      to the old bank refused
+``marker_not_leading``          R5    The bank marker no longer leads the data by     ``+test=weights``,
+                                      one vector                                      ``+test=workload``
+``live_floor_window``           S1    The edge search takes the floor window as       ``+test=settings``,
+                                      written, not as sampled for its dwell           ``+test=edges``
+``swap_window_open``            S3    Old-bank writes are accepted inside the swap    ``+test=swap``
+                                      window
+``withdrawn_write_acked``       S4    A weight write withdrawn while it is stored is  ``+test=regport``
+                                      still acknowledged
+``long_step_cut_short``         none  Bit 7 of the dwell counter stuck at 0, so a     ``+test=limits``
+                                      step of more than 128 dwells never ends
+``sum_bit31_lost``              none  Bit 31 of the integrator's new sum stuck at 0   ``+test=limits``
+``blank_next_dwell``            E5    BLANK compared as the dump parity selects it    ``+test=edges``
+``blank_off_by_one``            E5    An edge accepted one gate below BLANK           ``+test=edges``
+``step_taken_every_dwell``      F1    STEP reloaded at every dwell's first beat       ``+test=settings``
+``weight_write_holds_input``    F2    The step's last vector held for a weight write  ``+test=swap``
+``dump_step_three_cycles``      F4    ``pw_ready`` rises only from low, 3 cycles a    ``+test=disable``
+                                      dump step
+==============================  ====  ==============================================  ==========================
 
 4. ECO review (release 1.1)
 ===========================
@@ -281,8 +291,8 @@ Release 2.0 closes the same design at 125 MHz (Rakaposhi-RAP specification,
 section 1.5). Its plan was reviewed before the trial, in a draft at 130 MHz
 (7.692 ns), by recomputing the SRAM read margins, the area and power goals,
 the skew shares and the broadcast over the spine. The cases that showed a
-fault are listed below. Run 30 holds the trial and the flow's closure. No
-clean release run of the grade has passed yet.
+fault are listed below. Run 30 holds the trial and the flow's closure, and
+run 32 is the release run of the grade.
 
 ====  ==============================================  ========  ==============================================  ==========================================
 Case  Failing case                                    Severity  Fix                                             Covered by
@@ -316,3 +326,46 @@ G5    The skew shares (Rakaposhi-RAP specification,   medium    An offset of at 
                                                                 extraction                                      0.001 ns early); sign-off's shift-mode
                                                                                                                 hold (runs 30 to 32)
 ====  ==============================================  ========  ==============================================  ==========================================
+
+10. Port faults (release 2.1)
+=============================
+
+Release 2.0's ports were checked against the ports, registers and formats
+document, the specification and the requirements on legal input at LANES = 2
+and 1. Five faults were found, all in the RTL, and release 2.1 mends them
+together (Rakaposhi-RAP specification, section 1.6). They are listed below.
+
+====  ==============================================  ========  ==============================================  ==========================================
+Case  Failing case                                    Severity  Fix                                             Covered by
+====  ==============================================  ========  ==============================================  ==========================================
+F1    STEP written in a frequency step's first        high      STEP is taken only at the first dwell of a      ``+test=settings``: STEP 3 written 1, 1
+      dwell changes that step's length, so the                  step                                            written 3 and 3 written 0, STATUS.bank
+      swap comes early and dwells are formed with                                                               read in every dwell and the maps checked;
+      the other bank's weights                                                                                  fault ``step_taken_every_dwell``
+F2    A weight write near a step's end holds the      high      The hold is removed: a store accepted up to     ``+test=swap``: writes to the inactive
+      first beat of its last vector for up to 23                the swap edge ends within 17 cycles, and the    bank from 20 edges before to 3 after the
+      edges, so a source at the required rate                   new bank is first read at least 28 cycles       swap at the full rate, each beat 2 edges
+      falls behind                                              after the swap                                  after the one before; the rate check with
+                                                                                                                no excuse after register traffic; fault
+                                                                                                                ``weight_write_holds_input``
+F3    The assertion ``swap_without_write`` fires      medium    Removed with the hold                           ``+test=weights``: request sampled on S,
+      when a first beat of a step's last vector is                                                              beat taken on S+3, write refused and no
+      taken on the edge after a weight write's                                                                  assertion
+      capture
+F4    A dump takes 3 cycles per gate step, up to      high      ``pw_ready`` stays high from a taken step to    ``+test=disable``: single dwells at WLOG 0
+      5,727 edges after the dwell's last beat                   the next, so a step takes 2 cycles              and 7, each beam's log beats within 512
+                                                                                                                cycles and the map's end within 1,200 +
+                                                                                                                8 x (2^WLOG + 256) cycles; fault
+                                                                                                                ``dump_step_three_cycles``
+F5    A reset asserted during a weight write moves    high      The weight store's registers take the reset     Unit bench ``rap_weight_reset`` (36 resets
+      the weight SRAM's inputs between clock edges              at a clock edge (``store_rst_n``), the          inside and around write cycles, inputs
+      and can write a kept weight                               configuration payload clears at an edge and     changing only at edges, every other weight
+                                                                ``in_cfg_valid`` has no reset                   kept); ``make reset-check`` on the
+                                                                                                                partition's netlist with its refusals
+====  ==============================================  ========  ==============================================  ==========================================
+
+Each test failed on release 2.0's RTL with BLANK and single-dwell folded in
+and passes on release 2.1's (runs/33). A write in flight on the partition's
+configuration pins when the reset falls can still be taken in part, where
+the top's configuration registers clear asynchronously on the same edge
+(README, open items).
