@@ -373,6 +373,25 @@ include scripts/handoff.mk
 include scripts/compare.mk
 include scripts/reset_check.mk
 
+# ----------------------------------------------------------------------------
+# Power of the spare islands
+# ----------------------------------------------------------------------------
+
+# Read from sign-off's instance tables of the partition (four copies) and of
+# the top; a measurement for the records, not a check.
+SPARE_POWER := $(BUILD)/spare_power.txt
+
+.PHONY: spare-power
+spare-power: signoff-rap_top
+	@rm -f $(SPARE_POWER)
+	python3 scripts/records/spare_power.py $(BUILD)/signoff/rap_group/power/instances.tsv \
+	  $(BUILD)/signoff/rap_group/layout/final.v --level rap_group --copies $(words $(INSTANCES_rap_group)) > $(SPARE_POWER).part
+	python3 scripts/records/spare_power.py $(BUILD)/signoff/rap_top/power/instances.tsv \
+	  $(BUILD)/signoff/rap_top/layout/final.v --level rap_top >> $(SPARE_POWER).part
+	@mv $(SPARE_POWER).part $(SPARE_POWER) && cat $(SPARE_POWER)
+
+signoff: spare-power
+
 # Placed utilization of the partition's two bands (BAND_DEF names another
 # placed DEF, such as an earlier release's)
 .PHONY: band-utilization

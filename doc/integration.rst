@@ -20,29 +20,16 @@ the top's pins, its views and its supply straps. The block is
 checkout whose whole sign-off runs have passed (``make signoff`` first).
 Nothing in it is committed.
 
-Since release 1.4 the top is taken from the metal-only change
-(``build/rap_top_single``), which adds the single-dwell mode to the BLANK
-ECO's routed top (``build/rap_top_eco``) by rewiring spare cells in Metal1
-to Metal5 and Via1 to Via4. Each of the three tops has a whole sign-off run
-of its own (``signoff/rap_top.toml``, ``rap_top_eco.toml``,
-``rap_top_single.toml``). The GDS, LEF, netlist, parasitics and timing views
-are those of the changed top, its flat timing and clock tree reports are
-measured on its sign-off extraction, and the partition's port budgets
-(``budgets.csv``) are measured on it too. The files keep the names of the
-level ``rap_top``, because the chip sees the same block with the same
-outline and pins. The partition's files are those of the release byte for
-byte, since neither change touches the partition, and its pin order and
-placement are read from the release's top. The make variable
-``HANDOFF_TOP_BUILD`` names the top's build folder and its sign-off run. It
-is ``rap_top_single`` by default, and ``make handoff
-HANDOFF_TOP_BUILD=rap_top_eco`` takes the BLANK ECO's top instead, as
-releases 1.1 to 1.3.1 did.
-
-Release 2.0 builds the set in the same way at 8.000 ns. Both changes are
-made again on the grade's routed top, and the set is taken from the changed
-top (``rap_top_single``). Its timing views and resolved constraints of
-function, its flat timing and the partition's port budgets are those of the
-functional clock at 8.000 ns. The shift views stay at 40 ns.
+The set is taken from the routed levels ``build/rap_group`` and
+``build/rap_top`` and their whole sign-off runs (``signoff/rap_group.toml``
+and ``signoff/rap_top.toml``). The top's RTL holds the BLANK register and
+the single-dwell mode, so the block has no ECO'd or metal-changed top. The
+top's GDS, LEF, netlist, parasitics and timing views, its flat timing and
+clock tree reports and the partition's port budgets (``budgets.csv``) are
+measured on that top. Timing views and resolved constraints of function are
+those of the functional clock at 8.000 ns, and the shift views stay at
+40 ns. Releases 1.1 to 2.0 took the top from their changed tops, built at
+their own commits.
 
 The set is refused when the sign-off run of either level did not pass, is
 the run of another design than the one handed off, or no longer matches the
@@ -349,26 +336,22 @@ partition, as margin for a top that buffers its pins differently.
 
 The top's synthesis and layout read the partition's abstract and its slow
 Liberty view, and the top's clock tree delays its own registers to the
-partition's internal latency as the views give it. The ECO'd top is made on
-the release's routed top database, so it follows every rebuild of that top.
-A change to the partition therefore rebuilds in this order, each step redone
-by ``make`` when its inputs' content changes:
+partition's internal latency as the views give it. A change to the
+partition therefore rebuilds in this order, each step redone by ``make``
+when its inputs' content changes:
 
 #. the partition's flow to GDS, and its views at each corner, one corner a
    session (``make final-rap_group views-rap_group``);
 #. the release's top from synthesis on, with the new views
    (``make final-rap_top``);
-#. the ECO stage on that routed top, with the patched copy of the RTL and
-   its synthesis, and the GDS merge with the new partition (``make eco``);
 #. the budgets, loads and slews measured on the new top (``make budgets``),
    and the partition's constraints changed only where the top's side
    misses;
-#. the whole sign-off of the partition, the release's top and the ECO'd top,
-   and the own checks of both tops (``make signoff``), then the hand-off set
-   (``make handoff``).
+#. the whole sign-off of the partition and of the top, and the own checks
+   (``make signoff``), then the hand-off set (``make handoff``).
 
-The ECO'd top's sign-off reads the partition's run, so the partition's run
-must be current first. A change of pin position or order changes the top's
+The top's sign-off reads the partition's run, so the partition's run must
+be current first. A change of pin position or order changes the top's
 routing and its diodes at the partition pins, so it needs the same sequence.
 
 5.1 Partition views of release 1.2
@@ -468,3 +451,17 @@ The views hold no power. The block's power at 8.000 ns is bounded by the
 goals of the Rakaposhi-RAP specification, section 8, at most 142.9 pJ a
 cycle for a partition and 653.9 pJ for the block with its partitions
 (17.86 and 81.74 mW at 8.000 ns).
+
+5.5 Partition views of release 2.1
+----------------------------------
+
+Release 2.1 changes the partition's weight store and input registers so
+that a reset reaches the weight SRAM's inputs only at a clock edge
+(Rakaposhi-RAP specification, section 1.6). The outline, pins, pin order,
+SRAM places and the rules of section 4 stay, and the budgets are derived
+again from release 2.1's top with ``make budgets`` (run 33). The top now
+holds ``pw_ready`` high from a taken dump beat to the next one, so
+``pw_ready`` can be high in a cycle in which ``pw_valid`` is low (interface
+datasheet, section 9). Each partition draws 16.84 mW on the dwell workload
+at the typical corner, and the block with its four partitions 77.10 mW
+(134.7 and 616.8 pJ a cycle, sign-off's power check, run 33).

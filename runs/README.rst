@@ -122,11 +122,16 @@ Run  Level      Stage reached         WNS (ns)   TNS (ns)   Hold      Overflow  
 32   rap_top    metal change, 2.0,    +0.501     0.000      +0.033    -         0      205,156
                 PASS
 32   both       flat, sign-off RC     +0.179     0.000      +0.023    -         -      -
+33   rap_group  port fixes,           +0.206     0.000      +0.052    5         0      326,570
+                recorded, PASS
+33   rap_top    port fixes,           +0.711     0.000      +0.109    0         0      205,030
+                recorded, PASS
+33   both       flat, sign-off RC     +0.205     0.000      +0.041    -         -      -
 ===  =========  ====================  =========  =========  ========  ========  =====  ==============
 
 ``signoff.csv`` in this folder is generated: ``signoff run
-signoff/<configuration>.toml --record`` wrote it, for all four
-configurations last in run 31 at 8.000 ns, and each later whole run holds
-its main figures to within 2% of it (0.16 ns for slack); run 32, the
-release run of 2.0, held them. It is rewritten
-only by another recorded run.
+signoff/<configuration>.toml --record`` wrote it, for ``rap_group`` and
+``rap_top`` last in run 33 and for release 2.0's ``rap_top_eco`` and
+``rap_top_single`` in run 31, at 8.000 ns. Each later whole run holds its
+main figures to within 2% of it (0.16 ns for slack). It is rewritten only
+by another recorded run.

@@ -1,35 +1,35 @@
 name,figure,value
-rap_group,bench_cycles,44647
+rap_group,bench_cycles,43496
 rap_group,bench_cycles_per_vector,32
-rap_group,cell_area_um2,325846
+rap_group,cell_area_um2,326570
 rap_group,core_area_um2,977548
 rap_group,die_area_um2,1.33874e+06
-rap_group,energy_pj,135.5
+rap_group,energy_pj,134.685
 rap_group,excepted_endpoints,0
 rap_group,exceptions,4
-rap_group,hold_slack_ns,0.023365
+rap_group,hold_slack_ns,0.051845
 rap_group,period_ns,8
-rap_group,power_mw,16.9375
-rap_group,setup_slack_ns,0.180217
-rap_group,synth_cells,17690
-rap_group,timed_endpoints,14234
-rap_group,wire_length_um,1.18121e+06
-rap_top,bench_cycles,44647
+rap_group,power_mw,16.8356
+rap_group,setup_slack_ns,0.205571
+rap_group,synth_cells,17804
+rap_group,timed_endpoints,14070
+rap_group,wire_length_um,1.19467e+06
+rap_top,bench_cycles,43496
 rap_top,bench_cycles_per_vector,32
-rap_top,cell_area_um2,201787
+rap_top,cell_area_um2,205033
 rap_top,core_area_um2,6.08791e+06
 rap_top,die_area_um2,6.11368e+06
-rap_top,energy_pj,621.296
+rap_top,energy_pj,616.777
 rap_top,excepted_endpoints,320
 rap_top,exceptions,10
-rap_top,hold_slack_ns,0.095241
+rap_top,hold_slack_ns,0.10899
 rap_top,max_delays_ns,5
 rap_top,period_ns,8
-rap_top,power_mw,77.662
-rap_top,setup_slack_ns,0.980739
-rap_top,synth_cells,8152
-rap_top,timed_endpoints,10492
-rap_top,wire_length_um,936615
+rap_top,power_mw,77.0971
+rap_top,setup_slack_ns,0.71101
+rap_top,synth_cells,8316
+rap_top,timed_endpoints,10690
+rap_top,wire_length_um,944178
 rap_top_eco,bench_cycles,44647
 rap_top_eco,bench_cycles_per_vector,32
 rap_top_eco,cell_area_um2,205156

@@ -20,63 +20,56 @@ release 1.3 sizes the partition's outline again from its cells at 52%,
 release 1.3.1 makes the partition's RTL check pair every register whatever
 the machine's load, release 1.4 puts islands of spare cells into both
 levels and adds a single-dwell mode as a metal-only change on the released
-top, and release 2.0 is the 125 MHz grade of the same RTL.
+top, release 2.0 is the 125 MHz grade of the same RTL, and release 2.1
+mends five faults at the top's ports and lays out both levels from one RTL
+that holds the BLANK and single-dwell changes.
 
 <img src="doc/images/rap_top_routed.png" alt="rap_top after routing" width="450">
 
-*The routed top of the 125 MHz grade before its two changes, drawn by `make pictures` from run 31's layouts (commits efa3b58 and 5b376a2).*
+*The routed top of release 2.1, drawn by `make pictures` from run 33's layouts.*
 
-**Status: release 2.0 (commit 199ca4a) is signed off at 125 MHz.** A clean
-checkout of that commit passed `make signoff THREADS=8` and then `make
-handoff THREADS=8` in run 32: `SIGNOFF PASS` in all four configurations at
-8.000 ns (`rap_group`, `rap_top`, `rap_top_eco` and the changed top
-`rap_top_single`, each with the lock check), all 34 own checks, and the
-hand-off set of 76 files from the changed top. Run 32 rebuilt run 31's
-layouts byte for byte, so the figures below, recorded by run 31, are
-release 2.0's. Release 1.4 (commit 9518e0f) remains the signed-off
-117.5 MHz design. The open items follow the table.
+**Status: release 2.1's layouts pass sign-off at 125 MHz (run 33), and its
+release run from a clean checkout is not yet recorded.** `SIGNOFF PASS`
+for `rap_group` and `rap_top` at 8.000 ns, and every own check passed, on
+run 33's layouts. Release 2.0 (commit 199ca4a) remains the signed-off
+design, with its BLANK ECO and metal-only change, built from its own
+commit. The open items follow the table.
 
 ## Targets and results
 
-Every figure below is release 2.0's at 8.000 ns, for its partition and the
-changed top (`rap_top_single`) that the hand-off takes. Run 31 made them
-from commits efa3b58 (flow) and 5b376a2 (the single-dwell edit list), and
-run 32, the clean `make signoff` of release 2.0 (commit 199ca4a), rebuilt
-every GDS and the flat, clock, budget and spare-power reports byte for
-byte and held each sign-off figure to the record. Release 1.4's figures at
-8.51 ns are in its release notes below. "Sign-off" figures
-come from the whole sign-off runs, recorded in `runs/signoff.csv` (commit
-0de938d); "flat" figures from the project's flat timing and clock tree
-scripts, which read both levels' netlists with the parasitics that
+Every figure below is release 2.1's at 8.000 ns, made by run 33. "Sign-off" figures come from the whole sign-off runs, recorded in
+`runs/signoff.csv`; "flat" figures from the project's flat timing and clock
+tree scripts, which read both levels' netlists with the parasitics that
 sign-off extracted.
 
-| Target | Specification | Measured (runs 31 and 32, commit 199ca4a) |
+| Target | Specification | Measured (run 33) |
 |---|---|---|
-| Core clock, slow corner (1.08 V, 125 C, 5% OCV) | 8.000 ns (125 MHz), setup slack >= 0 | rap_group +0.180 ns, changed top +0.501 ns (sign-off); flat +0.179 ns |
-| Hold, fast corner | >= 0 | rap_group +0.023 ns, changed top +0.033 ns (sign-off); flat +0.023 ns |
-| Scan shift, 25 MHz | setup and hold >= 0 | setup rap_group +18.410 ns, changed top +2.328 ns; hold rap_group +0.023 ns, changed top +0.033 ns at the fast corner (sign-off, mode shift); shifted through every chain in simulation |
-| Throughput | one vector every 32 cycles | 32 cycles per vector (sign-off goal at most 32, bench at 8.000 ns) |
-| Broadcast latency | at most 4 cycles, equal for the four partitions | 4 cycles; no RTL change in release 2.0, and equality at the partition pins asserted in every run |
-| SRAM reads into their capture banks | setup and hold >= 0 at both corners | worst slow setup +0.424 ns (`u_power_ram1`), worst fast hold +1.717 ns (`u_weight_ram`) (runs/31, section 3) |
-| Capture bank against its macro | clocked at or after it, by at most 0.15 ns | every bank +0.010 to +0.055 ns after its macro at the slow corner and +0.025 to +0.044 ns at the fast, on sign-off's extraction (flat clock report) |
-| Clock insertion from clk | at most 5.1 ns | 3.459 ns slow, 1.456 ns fast, latest of 10,477 sinks of the changed top (flat, sign-off's extraction) |
-| Clock skew, both levels | at most 0.7 ns | 0.355 ns slow, 0.122 ns fast (flat, sign-off's extraction) |
+| Core clock, slow corner (1.08 V, 125 C, 5% OCV) | 8.000 ns (125 MHz), setup slack >= 0 | rap_group +0.206 ns, rap_top +0.711 ns (sign-off); flat +0.205 ns |
+| Hold, fast corner | >= 0 | rap_group +0.052 ns, rap_top +0.109 ns (sign-off); flat +0.041 ns |
+| Scan shift, 25 MHz | setup and hold >= 0 | setup rap_group +18.565 ns, rap_top +2.846 ns; hold rap_group +0.052 ns, rap_top +0.109 ns at the fast corner (sign-off, mode shift); shifted through every chain in simulation |
+| Throughput | one vector every 32 cycles | 32 cycles per vector (sign-off goal at most 32); every beat that the source offers in time is taken 2 cycles after the one before it within a pulse, with or without register traffic |
+| Dump | 4 x (2^WLOG + 256) gate steps, one every 2 cycles | one step every 2 cycles; map ends 3,176 and 4,192 cycles after the dwell's last beat at WLOG 0 and 7 (limits 3,256 and 4,272) |
+| Broadcast latency | at most 4 cycles, equal for the four partitions | 4 cycles; equality at the partition pins asserted in every run |
+| Capture bank against its macro | clocked at or after it, by at most 0.15 ns | every bank +0.011 to +0.086 ns after its macro at the slow corner and at least +0.018 ns at the fast, by the mean of its registers, on sign-off's extraction (flat clock report); earliest single register 0.009 ns before its macro |
+| Clock insertion from clk | at most 5.1 ns | 3.241 ns slow, 1.444 ns fast, latest of 10,486 sinks (flat, sign-off's extraction) |
+| Clock skew, both levels | at most 0.7 ns | 0.263 ns slow, 0.151 ns fast (flat, sign-off's extraction) |
 | Sample / map port budgets | 3.4 ns / 4.3 ns from the mean arrival | met in both modes at every corner (sign-off) |
-| Partition port budgets | met by both sides | met by both sides at both corners; worst setup margin +0.213 ns on the top's side (`bc_*`) and +0.719 ns on the partition's (`pw_valid`), worst hold margin +0.095 ns (`scan_in`) and +0.080 ns (`rst_n`) (`make single-budgets`) |
-| Partition pin loads and slews | within what the partition is timed with | every one of 1,824 pin figures within; least slew margin +0.007 ns (`clk` at the fast corner) (`make single-budgets`) |
-| Static IR drop per rail | 1.5% per level, 3% across both | rap_group 0.051%, changed top 0.195% with the partitions' power |
-| Energy a cycle, workload, typical corner | grade's goals 142.9 pJ and 653.9 pJ; release 1.2's 138.7 pJ and 634.8 pJ | rap_group 135.5 pJ (16.94 mW), changed top 622.8 pJ (77.84 mW) in all, within both; the spare islands 0.94 mW of it (`make spare-power`) |
-| Partition start utilization | 52% | 51.6% at the start with the islands (pin-edge band 51.1%, middle band 52.0%) |
-| Channel between partitions | at most 40 um | 39.84 um |
-| Die area | goals 1,378,000 and 6,297,000 um2 | rap_group 1,539.84 x 869.40 um = 1,338,737 um2; top 3,165.12 x 1,931.58 um = 6,113,682 um2, the outlines of release 1.4 |
-| Cells | 18,500 per partition, 12,000 top (estimates) | 17,305 and 7,628 logic cells at synthesis, without buffers and ties |
-| Coverage and mutants | sign-off's bars | rap_group 100% lines and branches, changed top 99.74% / 99.79%; mutants 29 of 30 at rap_group, 26 of 30 at rap_top, 27 of 30 at the BLANK ECO's top and 26 of 30 at the changed top |
-| DRC, LVS, antennas | clean | clean at both levels and both changes (sign-off); strict antenna deck on the merged GDS of the top and the BLANK ECO's top: no marker |
-| Metal-only change | 0 cells added, removed or moved; only its own nets rerouted | 0 / 0 / 0; 18 nets rerouted (goal at most 19); the masks that differ are Metal1 to Metal5 and Via1 to Via4 |
+| Partition port budgets | met by both sides | 64 of 64 rows met by both sides; worst setup margin +0.167 ns on the top's side (`rst_n`) and +0.661 ns on the partition's (`pw_valid`), worst hold margin +0.096 ns (`scan_in`) and +0.104 ns (`cfg_*`) (`make budgets`) |
+| Partition pin loads and slews | within what the partition is timed with | every one of 1,824 pin figures within; least slew margin +0.007 ns (`clk` at the fast corner) |
+| Static IR drop per rail | 1.5% per level, 3% across both | rap_group 0.052% (VDD) and 0.065% (VSS), rap_top 0.196% and 0.198% with the partitions' power |
+| Energy a cycle, workload, typical corner | grade's goals 142.9 pJ and 653.9 pJ | rap_group 134.7 pJ (16.84 mW), rap_top 616.8 pJ (77.10 mW) in all; the spare islands 0.96 mW of it (`make spare-power`) |
+| Die area | goals 1,378,000 and 6,297,000 um2 | rap_group 1,539.84 x 869.40 um = 1,338,737 um2; top 3,165.12 x 1,931.58 um = 6,113,682 um2 |
+| Cells | 18,500 per partition, 12,000 top (estimates) | 17,410 and 7,800 logic cells at synthesis, without buffers and ties |
+| Coverage and mutants | sign-off's bars | rap_group 100% lines and branches, rap_top 99.74% / 99.79%; mutants 29 of 30 at rap_group and 26 of 30 at rap_top |
+| Planted faults | every one fails the bench | 13 of 13 at the top (sign-off's faults check) |
+| DRC, LVS, antennas | clean | clean at both levels (sign-off); strict antenna deck on the merged GDS of the top: no marker |
 
 ## Releases
 
-Releases are named by their commit. Release 1.0 is commit 36cf790, at which
+Releases are named by their commit, and each is built from its own commit.
+The ECO and metal-only targets that the notes of releases 1.1 to 2.0 name
+(`make eco`, `make metal-eco`, `make single-budgets`, `make mask-report`)
+exist at those commits; from release 2.1 the build has neither change. Release 1.0 is commit 36cf790, at which
 a clean checkout passed `make signoff` and `make handoff` (run 16).
 
 Release 1.0.1 is commit 50912b7, at which a clean checkout passed `make
@@ -371,107 +364,122 @@ run 32 rebuilt those layouts from a clean checkout and passed again.
 Release 1.4 remains the signed-off 117.5 MHz design, built from its own
 commit as above.
 
+Release 2.1 mends five faults of release 2.0 at
+the top's ports, each of which broke a rule of the interface datasheet, the
+specification or the requirements on legal input (specification, section
+1.6; design review, section 10):
+
+| Fault in release 2.0 | Mend | Test that failed before and passes now |
+|---|---|---|
+| STEP written during a frequency step changed that step's length | STEP is taken only at a step's first dwell | `+test=settings`: three STEP cases, STATUS.bank in every dwell |
+| A weight write held the first beat of a step's last vector for up to 23 edges | no hold; a store accepted up to the swap ends before the new bank is read | `+test=swap`: writes from 20 edges before to 3 after the swap, every beat on time; the rate check without its excuse after register traffic |
+| The assertion `swap_without_write` fired on legal input | removed with the hold | `+test=weights`: the race of the datasheet's case |
+| A dump took 3 cycles per gate step | `pw_ready` held from a taken step to the next | `+test=disable`: timed dumps at WLOG 0 and 7 |
+| A reset during a weight write could change the weight SRAM's inputs between edges | the weight store takes the reset at a clock edge | unit bench `rap_weight_reset`; `make reset-check` on the partition's netlist |
+
+`rtl/` now holds the BLANK and single-dwell changes as well, so both levels
+are laid out from one RTL and the design has no ECO stage and no metal-only
+change. Their patches, scripts, edit list and sign-off configurations
+(`eco/`, `flow/eco/`, `flow/eco.mk`, `flow/metal_eco.mk`,
+`signoff/rap_top_eco.toml` and `signoff/rap_top_single.toml`) stay in the
+tree outside the build and CI, and run at commit 199ca4a. The released
+bench, model and cases stay as they are; both levels' sign-off runs read a
+copy that takes the BLANK, single-dwell and port-fix bench patches
+(`tb/port_fixes.patch`, `make bench-source`). Sign-off allows a bench
+twelve runs, so the new cases run inside four of the existing runs. The
+top's planted faults are now thirteen: `write_into_new_bank` replaces the
+swap during a store, which the mended RTL cannot have, and five more undo
+the BLANK change and port fixes 1, 2 and 4. Its figures against release
+2.0's are listed below (runs/33).
+
+| Figure | Release 2.0 (runs 31, 32) | Release 2.1 (run 33) |
+|---|---|---|
+| Setup, slow (sign-off), rap_group / top handed off | +0.180 / +0.501 ns | +0.206 / +0.711 ns |
+| Hold, fast (sign-off), rap_group / top handed off | +0.023 / +0.033 ns | +0.052 / +0.109 ns |
+| Flat setup, slow / hold, fast, sign-off's extraction | +0.179 / +0.023 ns | +0.205 / +0.041 ns |
+| Clock insertion / skew, slow (flat) | 3.459 / 0.355 ns over 10,477 sinks | 3.241 / 0.263 ns over 10,486 sinks |
+| Energy a cycle, rap_group / top with partitions | 135.5 / 622.8 pJ | 134.7 / 616.8 pJ |
+| Dump, last map beat after the dwell's last beat, WLOG 0 / 7 | 4,203 / 5,727 cycles | 3,176 / 4,192 cycles |
+| Longest wait of a beat offered in time inside a pulse | 23 edges over its spacing | none |
+| Partition flip-flops | 2,173 | 2,175 (the store's reset synchronizer) |
+
 What stays open is listed in the documents and summarized here:
 
-- The thinnest capture bank stands +0.010 ns after its macro at the slow
-  corner on sign-off's extraction (`u_turn_ram0`, the mean arrival of its
-  registers, which the own check holds); that bank's earliest register
-  stands 0.001 ns before the macro (runs/31, section 6). Read one register
-  at a time, the rule that no bank is clocked earlier than its macro
-  misses by 0.001 ns there. Run 30's layouts had left `u_power_ram1`'s
-  bank 0.010 ns before its macro.
-
-- Surviving mutants: three in the partition's draws and six in the top's
-  (sign-off's mutant check, run 23, the same as run 21's). Each is explained in section 6 of the
-  test plan, as a change that no port shows or that only an excluded input
-  reaches. The partition's survivor 108 (its pending write's gate held
-  open) is killed by the front-end unit bench, which `make ci` runs, but
-  sign-off counts only the level's own bench, where configuration writes
-  never overtake a pending weight write.
+- A weight write in flight on a partition's configuration pins when
+  `rst_n` falls can still be taken in part. The top's configuration
+  registers clear asynchronously, so on the edge that the reset meets, the
+  partition's pin registers may see a cleared address or data beside a
+  valid bit that is still high. Every register that feeds the weight SRAM
+  inside the partition now takes its reset at a clock edge, and the netlist
+  check and unit bench cover that; the crossing at the pins is found by
+  reasoning and has no test.
+- The capture banks stand +0.011 to +0.086 ns after their macros at the
+  slow corner on sign-off's extraction, as the mean arrival of their
+  registers, which the own check holds. The earliest single registers of
+  `u_turn_ram1` and `u_power_ram1` stand 0.009 and 0.005 ns before their
+  macros, so read one register at a time the rule misses by up to
+  0.009 ns (release 2.0: 0.001 ns).
+- Surviving mutants: two in the partition's draws and six in the top's
+  (sign-off's mutant check, run 33). They are the ones that test plan
+  section 6 explains, renumbered by the new draw, and none of them is in
+  the changed code.
+- The top's twelve bench runs took 41 s in sign-off's own count, over the
+  40 s that sign-off asks for, so its gate-level and mutant checks run
+  slower. `+test=limits` takes about 30 s of that.
 - Runs that the bench does not make (test plan, section 5): sums above
   about 2^29.1 in the partition's own sign-off, the second backpressure seed
   in the top's bench, frequency steps of more than 129 dwells and STEP bits
   2 to 6 at the end of a step, LANES = 1 outside a separate copy, and a
-  test-mode reset shorter than a clock period.
+  test-mode reset shorter than a clock period. The port-fix cases were not
+  run at LANES = 1.
+- The margin between a store accepted at the swap (at most 17 cycles) and
+  the first read of the new bank (at least 28 cycles) comes from the
+  design's timing and is checked by the maps of `+test=swap`, not by an
+  assertion.
 - The top's Liberty views leave the register port's asynchronous bounds to
   the chip, and no view is written for scan capture (integration notes,
   section 3). The shift views count the partitions' reset paths only as far
   as their `rst_n` pins.
-- The partition's setup at 8.000 ns is +0.180 ns, on a MAC lane path
-  whose sample and weight registers fan out to the partial products; the
-  margin comes from the flow's 0.30 ns in hand before routing, not from
-  the RTL. Its worst end on the flow's extraction is a recovery check from
-  the reset synchronizer at +0.106 ns (runs/31).
-- The spare islands draw 0.94 mW on the workload at 8.000 ns (0.82 mW at
-  8.51 ns), against about 0.45 mW in the plan; both energy goals hold. The
-  figure attributes each clock leaf's power to its pins by count, which is
-  an estimate.
-- The thinnest hold margins at 8.000 ns are +0.023 ns in the partition's
-  sign-off (`u_beamformer.bf_data[2]`, mode shift, fast corner) and in the
-  flat timing, and +0.033 ns in the changed top's sign-off
-  (`u_map_port.entry_q` into `u_edge_detector.blank_q`, mode shift). The
-  top's side of the `scan_in` hold budget keeps +0.095 ns and the
-  partition's side of the `rst_n` budget +0.080 ns. The least slew margin
-  at a partition pin is +0.007 ns (`clk` at the fast corner), and the top's
-  worst setup margin on the partition budgets is +0.213 ns (`bc_*`).
-
-- The metal-only change's edit list names nets and drivers of the released
-  top, so a rebuilt top needs it written again; its generator stops on any
-  name that no longer matches. Run 31 wrote it again by function over the
-  released registers; three of its four lists left router violations at
-  the register port's island (a Metal2 wire of `wdata_q[7]` over the
-  a21oi's A1, and a Metal1 spacing at a NOR2's inputs), so the change now
-  uses the island's mux2 and o21ai and leaves those two cells spare. The
-  inverted dwell start is tapped 451 um from the island.
-
+- The partition's setup at 8.000 ns is +0.206 ns, on a MAC lane path whose
+  weight and sample registers fan out to the partial products; the margin
+  comes from the flow's 0.30 ns in hand before routing, not from the RTL.
+- The spare islands draw 0.96 mW on the workload at 8.000 ns, against about
+  0.45 mW in the plan; both energy goals hold. The figure attributes each
+  clock leaf's power to its pins by count, which is an estimate.
+- The thinnest hold margins at 8.000 ns are +0.052 ns in the partition's
+  sign-off (`u_integrator.read_index_q[9]` into `u_power_ram1`'s enable,
+  fast corner) and +0.041 ns in the flat timing. The top's side of the
+  `scan_in` hold budget keeps +0.096 ns and the partition's side of the
+  `cfg_*` budget +0.104 ns. The least slew margin at a partition pin is
+  +0.007 ns (`clk` at the fast corner), and the top's worst setup margin on
+  the partition budgets is +0.167 ns (`rst_n`).
 - The rtl check's second reading could not be forced: at patience 1 and 0.2
   the check cut its solver step at about 150 s and passed on its first
   reading, so that reading has not been run on the packed RTL (runs/25,
-  section 3).
+  section 3). Its first reading leaves 125 of 8,028 compare points of the
+  partition on 20,000 random cycles (run 33).
 - The packed RTL with release 1.3's synthesis overflowed global route by
   154 tracks, where the same RTL with the new setting overflows by 1: the
   partition's routability moves far with small netlist changes (runs/25).
-- The ECO's new input-port guard (`make test-eco-port-input`) and the top's
-  rule against chains ending on a flop that drives a partition pin were
-  added after sign-off and `make budgets` found the faults. After release
-  1.3.1 the scan rules hold the chain rule too (17566d4), and `make
-  test-chain-end-check` shows them refusing a chain that ends so. The
-  budget verdict of `make budgets` was likewise added after run 28 found a
-  short budget that the check had passed.
-- The partition's new gates also open while its reset is asserted, and its
-  assertions are armed only after its first reset, in code that synthesis
-  does not read. Both answer sign-off's gate-level runs, which start every
-  register at random and apply an asynchronous reset only on an edge.
+- The partition's clock gates also open while its reset is asserted, and
+  its assertions are armed only after its first reset, in code that
+  synthesis does not read. Both answer sign-off's gate-level runs, which
+  start every register at random and apply an asynchronous reset only on an
+  edge.
 - The comparison with release 1.1 covers the partitions' pins, not their
   internal state, and the released copy takes the current partitions'
   `pw_ready`, so a slip that the handshake absorbs shows only until the
   two copies line up (test plan, section 8).
 - The post-route repair margins (0.10 ns setup, 0.03 ns hold, 15% of a
   limit) come from comparing the flow's and sign-off's extraction on these
-  layouts, not from a model of the difference. The ECO stage reads its new
-  worst path 0.30 ns better than sign-off, mostly because sign-off's slow
-  corner scales the capacitance by 1.12 (run 19).
-- The top's twelve bench runs take 47.4 s on release 1.2's RTL (26.8 s in
-  release 1.1), over the 40 s that the test plan asks for, and the
-  partition's 13.0 s (7.9 s). The bench is unchanged, so the time comes from
-  the partition's new gated clock domains; sign-off passes with a note that
-  its gate-level and mutant checks run slower (test plan, section 2).
-- The ECO stage's locked-cell guard is shown refusing a bad input through a
-  switch that leaves the cells unlocked, since no input database can make
-  the locking placer move them.
+  layouts, not from a model of the difference.
 - The hand-off read-back checks that each timing arc exists, not that both
   edges of it do.
-- The release's eight planted faults patch `rtl/`, so the ECO's sign-off
-  plants only its own two on the patched copy.
-- The ECO's frozen list of removed cells is generated from the stage and
-  committed; `make eco` fails when the two differ, so a change to the
-  release's netlist needs the list written again (`make eco-frozen-list`).
 
 The hand-off set is built by `make signoff` followed by `make handoff`,
 into `build/handoff/` with a manifest of every file's checksum and the
-commit; the integration notes list its files. Since release 1.4 its top is
-the metal-only change's. Release 2.0's set was built in run 32 from commit
-199ca4a, with the views and budgets at 8.000 ns.
+commit; the integration notes list its files. Release 2.1's set is built
+with the views and budgets at 8.000 ns.
 
 ## Layout
 
@@ -483,11 +491,10 @@ The specification, with its floorplan, clocking and budgets, is in `doc/`.
 
 ![rap_group after routing](doc/images/rap_group_routed.png)
 
-*The routed partition of the 125 MHz grade, drawn by `make pictures` from run 31 (commit efa3b58); the rows of read capture registers stand across the halo from each SRAM's pin edge, the middle band's spare islands at its mid-height and the pin-edge band's a tenth of its height above its floor.*
+*The routed partition of release 2.1, drawn by `make pictures` from run 33; the rows of read capture registers stand across the halo from each SRAM's pin edge, the middle band's spare islands at its mid-height and the pin-edge band's a tenth of its height above its floor.*
 
-![the metal-only change on the top](doc/images/rap_top_single_change.png)
-
-*The metal-only change's 17 nets (yellow) about the register port's island in the top's spine, drawn by `make pictures` from run 31 (commit 5b376a2); the inverted dwell start comes in along the spine from the west.*
+Release 2.0's metal-only change on its top is drawn in
+`doc/images/rap_top_single_change.png` (run 31, commit 5b376a2).
 
 The placed layouts of the same run are in `doc/images/rap_group_placed.png`
 and `doc/images/rap_top_placed.png`.
@@ -502,20 +509,18 @@ generated file.
 
 | Command | What it does |
 |---|---|
-| `make -j 3 ci` | The test command: sign-off's lock, design, bench, coverage, mutant and fault checks at both levels and on the ECO's patched sources, the partition's flow through placement with its equivalence proof, the early sign-off of both placed levels, the floorplan and scan rules, the comparison of the partition's pins with release 1.1, the unit benches, and the metal-only change's equivalence verdict on planted outputs |
+| `make -j 3 ci` | The test command: sign-off's lock, design, bench, coverage, mutant and fault checks at both levels, the partition's flow through placement with its equivalence proof, the early sign-off of both placed levels, the floorplan and scan rules, the comparison of the partition's pins with release 1.1, the unit benches, and the reset check of the weight SRAM's input registers with the netlists that it must refuse |
 | `make unit-tests` | Every unit bench in `tests/unit/` (test plan, section 9); `make test-unit-pending-gate` shows the front-end bench refusing the partition's surviving mutant 108 |
+| `make bench-source` | The patched copy of the bench, model and cases in `build/bench/src`, which both levels' sign-off runs read |
+| `make reset-check` | Fails when a register that feeds the weight SRAM's inputs can be cleared by `rst_n` between clock edges, in the partition's synthesized netlist; `make test-reset-check` shows it refusing four bad inputs |
 | `make place-rap_group place-rap_top` | Synthesis, floorplan, power grid, scan and placement of each level |
 | `make final-rap_group final-rap_top` | Clock tree, routing, post-route repair, fill and GDS of each level; the repair stage (`make eco-<level>`) reports in `build/<level>/eco_report.txt` |
-| `make eco` | The ECO of release 1.1: the patched copy of the sources (`make eco-source`), its synthesis and the stage on the routed top, into `build/rap_top_eco/` with `eco_report.txt`; `make eco-checks` runs the own checks on it |
-| `make compare` | Every bench run of both levels and of the ECO's top, with release 1.1's partition RTL beside each partition and compared at its pins on every clock edge (test plan, section 8); `make test-compare-slip` shows it refusing a one-cycle slip |
+| `make compare` | Every bench run of both levels, with release 1.1's partition RTL beside each partition and compared at its pins on every clock edge (test plan, section 8); `make test-compare-slip` shows it refusing a one-cycle slip |
 | `make checks` | Scan shift, four-state, flat timing, clock tree and strict antenna checks (`make test-checks` feeds them bad inputs) |
 | `make checks-signoff-rc` | Flat timing and clock tree on the parasitics of the whole sign-off runs |
-| `make signoff` | Every level to GDS, the ECO's changed top (`make eco`) and the metal-only change on it (`make metal-eco`), the sign-off of both levels, of the ECO (`signoff/rap_top_eco.toml`) and of the metal-only change (`signoff/rap_top_single.toml`), and the own checks of each, with each step's wall time in `build/stage_times.txt` and the own checks' results in `build/own_checks.txt` (`make signoff THREADS=8` took 80 minutes in run 32; it runs one sign-off run or one own check at a time, each run on `SIGNOFF_CORES`, by default all cores) |
-| `make metal-eco` | The metal-only change (release 1.4's single-dwell mode) on the BLANK ECO's routed top, into `build/rap_top_single/` |
-| `make mask-report` | The masks of the metal-only change's GDS that differ from the BLANK ECO's, in `build/rap_top_single/mask_report.txt` |
-| `make single-budgets` | `make budgets` on the metal-only change's top, into `build/budgets_single/`, whose `budgets.csv` the hand-off takes |
+| `make signoff` | Every level to GDS, the sign-off of both levels and the own checks, with each step's wall time in `build/stage_times.txt` and the own checks' results in `build/own_checks.txt` (it runs one sign-off run or one own check at a time, each run on `SIGNOFF_CORES`, by default all cores) |
 | `make spare-power` | The spare islands' power from sign-off's instance tables, in `build/spare_power.txt` |
-| `make budgets-doc BUDGETS_DOC_FROM=build/budgets_single BUDGETS_DOC_RUN='run N'` | Writes `doc/budgets.rst` from a budgets folder and `doc/budgets_template.rst` |
+| `make budgets-doc BUDGETS_DOC_FROM=build/budgets BUDGETS_DOC_RUN='run N'` | Writes `doc/budgets.rst` from a budgets folder and `doc/budgets_template.rst` |
 | `make test-chain-end-check` | Shows the scan rules refusing a top chain that ends on a flop driving a partition pin |
 | `make capture-paths-rap_group` | The worst setup into each SRAM's read capture registers and their distance from its pins, in `build/rap_group/capture_paths.txt` |
 | `make band-utilization` | The placed utilization of the partition's two bands (`BAND_DEF=` another placed DEF) |
