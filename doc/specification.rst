@@ -291,8 +291,9 @@ Mend 4 is made in the top's profile collector. Each integrator already
 offers its next sum on the edge after a sum is taken, so the partition's
 pins change only in when ``pw_ready`` is high, and ``make compare`` still
 compares the partition with release 1.1's partition RTL. Mend 5 changes the
-partition's weight store and input registers. Their figures and runs are
-recorded in runs/33 and the README.
+partition's weight store and input registers. Release 2.1 is signed off at
+commit 72483c9 (run 34), and its figures are recorded in runs/33 and the
+README.
 
 2. Data flow and rates
 ======================

@@ -127,11 +127,14 @@ Run  Level      Stage reached         WNS (ns)   TNS (ns)   Hold      Overflow  
 33   rap_top    port fixes,           +0.711     0.000      +0.109    0         0      205,030
                 recorded, PASS
 33   both       flat, sign-off RC     +0.205     0.000      +0.041    -         -      -
+34   rap_group  release 2.1, PASS     +0.206     0.000      +0.052    5         0      326,570
+34   rap_top    release 2.1, PASS     +0.711     0.000      +0.109    0         0      205,030
+34   both       flat, sign-off RC     +0.205     0.000      +0.041    -         -      -
 ===  =========  ====================  =========  =========  ========  ========  =====  ==============
 
 ``signoff.csv`` in this folder is generated: ``signoff run
 signoff/<configuration>.toml --record`` wrote it, for ``rap_group`` and
 ``rap_top`` last in run 33 and for release 2.0's ``rap_top_eco`` and
 ``rap_top_single`` in run 31, at 8.000 ns. Each later whole run holds its
-main figures to within 2% of it (0.16 ns for slack). It is rewritten only
-by another recorded run.
+main figures to within 2% of it (0.16 ns for slack); run 34, the release
+run of 2.1, held them. It is rewritten only by another recorded run.

@@ -28,21 +28,24 @@ that holds the BLANK and single-dwell changes.
 
 *The routed top of release 2.1, drawn by `make pictures` from run 33's layouts.*
 
-**Status: release 2.1's layouts pass sign-off at 125 MHz (run 33), and its
-release run from a clean checkout is not yet recorded.** `SIGNOFF PASS`
-for `rap_group` and `rap_top` at 8.000 ns, and every own check passed, on
-run 33's layouts. Release 2.0 (commit 199ca4a) remains the signed-off
-design, with its BLANK ECO and metal-only change, built from its own
+**Status: release 2.1 (commit 72483c9) is signed off at 125 MHz.** A clean
+checkout of that commit passed `make signoff THREADS=8` and then `make
+handoff THREADS=8` in run 34: `SIGNOFF PASS` for `rap_group` and `rap_top`
+at 8.000 ns, each with the lock check, all 18 own checks, and the hand-off
+set of 76 files. Run 33 made the layouts and recorded the figures below,
+and run 34 rebuilt them byte for byte. Release 2.0 (commit 199ca4a) remains
+signed off with its BLANK ECO and metal-only change, built from its own
 commit. The open items follow the table.
 
 ## Targets and results
 
-Every figure below is release 2.1's at 8.000 ns, made by run 33. "Sign-off" figures come from the whole sign-off runs, recorded in
+Every figure below is release 2.1's at 8.000 ns, made by run 33 and rebuilt
+by run 34, the clean `make signoff` of commit 72483c9. "Sign-off" figures come from the whole sign-off runs, recorded in
 `runs/signoff.csv`; "flat" figures from the project's flat timing and clock
 tree scripts, which read both levels' netlists with the parasitics that
 sign-off extracted.
 
-| Target | Specification | Measured (run 33) |
+| Target | Specification | Measured (runs 33 and 34, commit 72483c9) |
 |---|---|---|
 | Core clock, slow corner (1.08 V, 125 C, 5% OCV) | 8.000 ns (125 MHz), setup slack >= 0 | rap_group +0.206 ns, rap_top +0.711 ns (sign-off); flat +0.205 ns |
 | Hold, fast corner | >= 0 | rap_group +0.052 ns, rap_top +0.109 ns (sign-off); flat +0.041 ns |
@@ -364,7 +367,9 @@ run 32 rebuilt those layouts from a clean checkout and passed again.
 Release 1.4 remains the signed-off 117.5 MHz design, built from its own
 commit as above.
 
-Release 2.1 mends five faults of release 2.0 at
+Release 2.1 is commit 72483c9, at which a clean checkout passed `make
+signoff` and `make handoff` (run 34); the commits since then change only
+documents and run records. It mends five faults of release 2.0 at
 the top's ports, each of which broke a rule of the interface datasheet, the
 specification or the requirements on legal input (specification, section
 1.6; design review, section 10):
@@ -392,7 +397,7 @@ swap during a store, which the mended RTL cannot have, and five more undo
 the BLANK change and port fixes 1, 2 and 4. Its figures against release
 2.0's are listed below (runs/33).
 
-| Figure | Release 2.0 (runs 31, 32) | Release 2.1 (run 33) |
+| Figure | Release 2.0 (runs 31, 32) | Release 2.1 (runs 33, 34) |
 |---|---|---|
 | Setup, slow (sign-off), rap_group / top handed off | +0.180 / +0.501 ns | +0.206 / +0.711 ns |
 | Hold, fast (sign-off), rap_group / top handed off | +0.023 / +0.033 ns | +0.052 / +0.109 ns |
@@ -435,7 +440,8 @@ What stays open is listed in the documents and summarized here:
 - The margin between a store accepted at the swap (at most 17 cycles) and
   the first read of the new bank (at least 28 cycles) comes from the
   design's timing and is checked by the maps of `+test=swap`, not by an
-  assertion.
+  assertion. A probe that is not kept measured 33 and 12 cycles on three
+  runs (runs/34, section 2).
 - The top's Liberty views leave the register port's asynchronous bounds to
   the chip, and no view is written for scan capture (integration notes,
   section 3). The shift views count the partitions' reset paths only as far
@@ -478,8 +484,8 @@ What stays open is listed in the documents and summarized here:
 
 The hand-off set is built by `make signoff` followed by `make handoff`,
 into `build/handoff/` with a manifest of every file's checksum and the
-commit; the integration notes list its files. Release 2.1's set is built
-with the views and budgets at 8.000 ns.
+commit; the integration notes list its files. Release 2.1's set was built
+in run 34 from commit 72483c9, with the views and budgets at 8.000 ns.
 
 ## Layout
 
@@ -518,7 +524,7 @@ generated file.
 | `make compare` | Every bench run of both levels, with release 1.1's partition RTL beside each partition and compared at its pins on every clock edge (test plan, section 8); `make test-compare-slip` shows it refusing a one-cycle slip |
 | `make checks` | Scan shift, four-state, flat timing, clock tree and strict antenna checks (`make test-checks` feeds them bad inputs) |
 | `make checks-signoff-rc` | Flat timing and clock tree on the parasitics of the whole sign-off runs |
-| `make signoff` | Every level to GDS, the sign-off of both levels and the own checks, with each step's wall time in `build/stage_times.txt` and the own checks' results in `build/own_checks.txt` (it runs one sign-off run or one own check at a time, each run on `SIGNOFF_CORES`, by default all cores) |
+| `make signoff` | Every level to GDS, the sign-off of both levels and the own checks, with each step's wall time in `build/stage_times.txt` and the own checks' results in `build/own_checks.txt` (`make signoff THREADS=8` took 42 minutes in run 34; it runs one sign-off run or one own check at a time, each run on `SIGNOFF_CORES`, by default all cores) |
 | `make spare-power` | The spare islands' power from sign-off's instance tables, in `build/spare_power.txt` |
 | `make budgets-doc BUDGETS_DOC_FROM=build/budgets BUDGETS_DOC_RUN='run N'` | Writes `doc/budgets.rst` from a budgets folder and `doc/budgets_template.rst` |
 | `make test-chain-end-check` | Shows the scan rules refusing a top chain that ends on a flop driving a partition pin |
