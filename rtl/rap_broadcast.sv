@@ -7,6 +7,7 @@ module rap_broadcast
 (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic                                  cfg_rst_n,
 
   // sample register
   input  logic                                  beat_valid,
@@ -73,17 +74,20 @@ module rap_broadcast
         end
       end
 
-      // configuration
-      always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+      // configuration: these registers drive the partition's configuration
+      // pins, which its pin registers sample on clk. They take cfg_rst_n,
+      // asserted and released at a clock edge, so the pins never move between
+      // edges and a partition takes a write whole or not at all.
+      always_ff @(posedge clk) begin
+        if (!cfg_rst_n) begin
           cfg_valid_q <= 1'b0;
         end else begin
           cfg_valid_q <= stage_cfg_valid[p];
         end
       end
 
-      always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+      always_ff @(posedge clk) begin
+        if (!cfg_rst_n) begin
           cfg_addr_q <= '0;
           cfg_data_q <= '0;
         end else if (stage_cfg_valid[p]) begin

@@ -7,6 +7,7 @@ module rap_register_port
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        cfg_rst_n,
 
   // host side
   input  logic        reg_req,
@@ -32,11 +33,13 @@ module rap_register_port
 
   logic request;
 
+  // The synchronizer has no reset, so that the request, which enables the
+  // access below, moves only at clock edges, also when rst_n falls.
   rap_sync #(
     .WIDTH (1)
   ) u_request_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (reg_req),
     .q     (request)
   );
@@ -77,78 +80,100 @@ module rap_register_port
   assign act = (state_q == CHECK_THIRD) && request;
   assign store_wait = act && weight_q && !weight_refused;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The state, the counters and the capture below form a weight write's
+  // access, so they take cfg_rst_n, which is asserted and released at a clock
+  // edge: the reset never moves the access between edges. The acknowledge
+  // clears asynchronously on rst_n, so reg_ack falls as soon as the reset is
+  // asserted.
+  port_state_t state_next;
+  logic [4:0]  store_count_next;
+  logic        withdrawn_next;
+
+  always_comb begin
+    state_next = state_q;
+    store_count_next = store_count_q;
+    withdrawn_next = withdrawn_q;
+    case (state_q)
+      IDLE: begin
+        if (request) begin
+          state_next = CHECK_FIRST;
+        end
+      end
+      CHECK_FIRST: begin
+        if (request) begin
+          state_next = CHECK_SECOND;
+        end else begin
+          state_next = IDLE;
+        end
+      end
+      CHECK_SECOND: begin
+        if (request) begin
+          state_next = CHECK_THIRD;
+        end else begin
+          state_next = IDLE;
+        end
+      end
+      CHECK_THIRD: begin
+        if (!request) begin
+          state_next = IDLE;
+        end else if (store_wait) begin
+          state_next = STORE_WAIT;
+          store_count_next = 5'(STORE_CYCLES);
+          withdrawn_next = 1'b0;
+        end else begin
+          state_next = RESPOND;
+        end
+      end
+      RESPOND: begin
+        if (request) begin
+          state_next = ACKNOWLEDGE;
+        end else begin
+          state_next = IDLE;
+        end
+      end
+      STORE_WAIT: begin
+        // A withdrawn weight write still completes, but is not acknowledged,
+        // so a new request raised meanwhile is served from the beginning.
+        if (!request) begin
+          withdrawn_next = 1'b1;
+        end
+        if (store_count_q != '0) begin
+          store_count_next = store_count_q - 5'd1;
+        end else if (request && !withdrawn_q) begin
+          state_next = ACKNOWLEDGE;
+        end else begin
+          state_next = IDLE;
+        end
+      end
+      ACKNOWLEDGE: begin
+        if (!request) begin
+          state_next = IDLE;
+        end
+      end
+      default: begin
+        state_next = IDLE;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!cfg_rst_n) begin
       state_q <= IDLE;
       store_count_q <= '0;
       withdrawn_q <= 1'b0;
+    end else begin
+      state_q <= state_next;
+      store_count_q <= store_count_next;
+      withdrawn_q <= withdrawn_next;
+    end
+  end
+
+  // reg_ack is high exactly in ACKNOWLEDGE.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       ack_q <= 1'b0;
     end else begin
-      case (state_q)
-        IDLE: begin
-          if (request) begin
-            state_q <= CHECK_FIRST;
-          end
-        end
-        CHECK_FIRST: begin
-          if (request) begin
-            state_q <= CHECK_SECOND;
-          end else begin
-            state_q <= IDLE;
-          end
-        end
-        CHECK_SECOND: begin
-          if (request) begin
-            state_q <= CHECK_THIRD;
-          end else begin
-            state_q <= IDLE;
-          end
-        end
-        CHECK_THIRD: begin
-          if (!request) begin
-            state_q <= IDLE;
-          end else if (store_wait) begin
-            state_q <= STORE_WAIT;
-            store_count_q <= 5'(STORE_CYCLES);
-            withdrawn_q <= 1'b0;
-          end else begin
-            state_q <= RESPOND;
-          end
-        end
-        RESPOND: begin
-          if (request) begin
-            state_q <= ACKNOWLEDGE;
-            ack_q <= 1'b1;
-          end else begin
-            state_q <= IDLE;
-          end
-        end
-        STORE_WAIT: begin
-          // A withdrawn weight write still completes, but is not acknowledged,
-          // so a new request raised meanwhile is served from the beginning.
-          if (!request) begin
-            withdrawn_q <= 1'b1;
-          end
-          if (store_count_q != '0) begin
-            store_count_q <= store_count_q - 5'd1;
-          end else if (request && !withdrawn_q) begin
-            state_q <= ACKNOWLEDGE;
-            ack_q <= 1'b1;
-          end else begin
-            state_q <= IDLE;
-          end
-        end
-        ACKNOWLEDGE: begin
-          if (!request) begin
-            state_q <= IDLE;
-            ack_q <= 1'b0;
-          end
-        end
-        default: begin
-          state_q <= IDLE;
-          ack_q <= 1'b0;
-        end
-      endcase
+      ack_q <= cfg_rst_n && (state_next == ACKNOWLEDGE);
     end
   end
 
@@ -161,8 +186,8 @@ module rap_register_port
   // stable (a qualified crossing). The access is made only if the request is
   // still seen high as loaded two edges after the capture, so a request that
   // fell around the capture edge, with the bus in transition, is dropped.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!cfg_rst_n) begin
       write_q <= 1'b0;
       weight_q <= 1'b0;
       addr_q <= '0;
@@ -205,6 +230,7 @@ module rap_register_port
   // ---------------------------------------------------------------------------
 
   ack_needs_request : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $rose(ack_q) |-> $past(request));
+  ack_in_acknowledge : assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || (cfg_rst_n !== 1'b1)) ack_q == (state_q == ACKNOWLEDGE));
   read_data_before_ack : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $rose(ack_q) |-> $stable(rdata_q));
 
 endmodule

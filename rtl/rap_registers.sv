@@ -7,6 +7,7 @@ module rap_registers
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      cfg_rst_n,
 
   // access from the register port
   input  logic                      access_valid,
@@ -257,8 +258,11 @@ module rap_registers
 
   assign issue_weight = access_valid && access_weight && !weight_refused;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The stage takes cfg_rst_n, asserted and released at a clock edge, and
+  // every input that it loads from moves only at clock edges, so a reset
+  // never issues a write in part.
+  always_ff @(posedge clk) begin
+    if (!cfg_rst_n) begin
       cfg_valid_q <= '0;
       cfg_addr_q <= '0;
       cfg_data_q <= '0;

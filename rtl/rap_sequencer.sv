@@ -114,7 +114,13 @@ module rap_sequencer
 
   assign stop_idle = running_q && dwell_first && !control_enable;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // running_q, bank_q and the swap window are the state with which the
+  // register file refuses weight writes, and it issues the rest to the
+  // partitions. They take the reset at a clock edge, so the reset never moves
+  // a refusal between edges and a write is issued whole or not at all. Every
+  // port that they reach leaves from a register that the reset clears
+  // asynchronously.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       running_q <= 1'b0;
     end else if (accept) begin
@@ -132,15 +138,21 @@ module rap_sequencer
       gate_q <= '0;
       pulse_q <= '0;
       dwell_q <= '0;
-      bank_q <= 1'b0;
     end else if (accept) begin
       element_q <= element_next;
       gate_q <= gate_next;
       pulse_q <= pulse_next;
       dwell_q <= dwell_next;
-      bank_q <= mark_bank;
     end else if (stop_idle) begin
       dwell_q <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_q <= 1'b0;
+    end else if (accept) begin
+      bank_q <= mark_bank;
     end
   end
 
@@ -171,7 +183,7 @@ module rap_sequencer
   logic       swap_q;
   logic [4:0] swap_tail_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       swap_q <= 1'b0;
       swap_tail_q <= '0;

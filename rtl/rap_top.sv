@@ -63,6 +63,22 @@ module rap_top
 
   assign group_rst_n = test_mode ? {GROUPS{rst_n}} : group_reset_q;
 
+  // The configuration path, from the register port's access through the
+  // configuration stage to the registers on the partitions' configuration
+  // pins, takes cfg_rst_n: core_rst_n through two more flops, so it is
+  // asserted and released at a clock edge and never moves a weight write
+  // between edges. In test mode it follows the pin two edges late.
+  logic cfg_rst_n;
+
+  rap_sync #(
+    .WIDTH (1)
+  ) u_cfg_reset_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (core_rst_n),
+    .q     (cfg_rst_n)
+  );
+
   // ===========================================================================
   // Register port and registers
   // ===========================================================================
@@ -78,6 +94,7 @@ module rap_top
   rap_register_port u_register_port (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .cfg_rst_n      (cfg_rst_n),
     .reg_req        (reg_req),
     .reg_write      (reg_write),
     .reg_addr       (reg_addr),
@@ -112,6 +129,7 @@ module rap_top
   rap_registers u_registers (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .cfg_rst_n       (cfg_rst_n),
     .access_valid    (access_valid),
     .access_write    (access_write),
     .access_weight   (access_weight),
@@ -210,6 +228,7 @@ module rap_top
   rap_broadcast u_broadcast (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .cfg_rst_n        (cfg_rst_n),
     .beat_valid       (beat_valid),
     .beat_data        (beat_data),
     .beat_pulse_start (beat_pulse_start),
