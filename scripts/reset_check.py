@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
 # ============================================================================
-# reset_check.py : reset sources of a macro's input registers
+# reset_check.py : reset sources of the registers in front of a macro's inputs
 # ============================================================================
 
 import argparse
 import re
 import sys
 from collections import defaultdict, deque
+from fnmatch import fnmatchcase
 from itertools import product
 
 
@@ -826,68 +827,56 @@ def describe(design, name):
     return f"{plain(name)} ({design.netlist.instances[name].cell})"
 
 
-def run_check(arguments):
-    cells = read_liberty(arguments.liberty)
-    netlist = parse_verilog(arguments.netlist)
-    design = Design(netlist, cells)
-    cases = {}
-    for case in arguments.case:
-        port, _, value = case.partition('=')
-        if value not in ('0', '1'):
-            raise CheckError(f"case {case!r} is not PORT=0 or PORT=1")
-        cases[port] = int(value)
-    design.set_cases(cases)
-    reset = arguments.reset
-    if netlist.ports.get(reset) != 'input':
-        raise CheckError(f"{arguments.netlist}: no input port {reset}")
-    if reset in cases:
-        raise CheckError(f"{reset} is held constant by the case analysis")
-    failures = []
+def stage_inputs(design, registers, gates):
+    """Data and enable inputs of registers and clock gates: every input but
+    their clock, clear and preset pins."""
+    bits = []
+    for name in sorted(registers) + sorted(gates):
+        cell = design.cell_of(name)
+        for pin, bit in design.inputs_of(name):
+            if pin in cell.async_pins or pin in cell.clock_pins:
+                continue
+            bits.append((name, pin, bit))
+    return bits
 
-    # Macro and its inputs
-    macros = [name for name, instance in netlist.instances.items()
-              if plain(name).startswith(arguments.macro + '.') and cells[instance.cell].kind == 'macro']
-    if len(macros) != 1:
-        raise CheckError(f"{len(macros)} macro instances under {arguments.macro}, not one")
-    macro = macros[0]
-    pins = netlist.instances[macro].pins
-    traced = [pin for pin in MACRO_INPUTS if pin in pins]
-    for pin in MACRO_INPUTS:
-        if pin not in pins and pin not in OPTIONAL_INPUTS:
-            raise CheckError(f"{plain(macro)} has no {pin} connection")
-        if pin in pins and not pins[pin]:
-            raise CheckError(f"{plain(macro)} leaves {pin} open")
-    start_bits = [bit for pin in traced for bit in pins[pin]]
-    case_text = ', '.join(f"{port}={value}" for port, value in cases.items()) or 'none'
-    print(f"netlist {arguments.netlist}: {len(netlist.instances)} instances, {len(design.constants)} nets "
-          f"constant (case analysis: {case_text})")
-    print(f"macro {describe(design, macro)}: {len(start_bits)} input bits traced ({', '.join(traced)})")
 
-    # What the reset moves between clock edges
-    reach = design.asynchronous_reach(reset)
-    for pin in traced:
-        moved = [bit for bit in pins[pin] if bit in reach]
-        if moved:
-            path = ' > '.join([reset] + design.reach_path(reach, moved[0]))
-            failures.append(f"{plain(macro)} {pin}: {len(moved)} bits move with {reset} between edges ({path})")
-
-    # Registers in the macro's input cone
-    registers, ports, others, logic = design.combinational_cone(start_bits)
-    print(f"cone: {len(registers)} registers, {len(logic)} logic cells, "
-          f"input ports {', '.join(sorted(ports)) or 'none'}, other cells {len(others)}")
-    if not registers:
-        failures.append("no register in the macro's input cone")
-    if reset in ports:
-        failures.append(f"{reset} reaches the macro's inputs through logic alone")
-    for name in sorted(others):
-        print(f"note: cone stops at {describe(design, name)}")
+def clock_gates_of(design, registers, failures):
+    """Clock gates in front of registers, and the clock ports behind them."""
+    netlist = design.netlist
+    gates = set()
+    clock_ports = set()
     for name in sorted(registers):
-        if design.cell_of(name).latch:
-            failures.append(f"latch {describe(design, name)} moves the macro's inputs between edges")
+        cell = design.cell_of(name)
+        for pin in sorted(cell.clock_pins):
+            bit = (netlist.instances[name].pins.get(pin) or [None])[0]
+            if bit is None:
+                failures.append(f"{plain(name)}: clock {pin} left open")
+            for _ in range(len(netlist.instances)):
+                if bit is None:
+                    break
+                source, _, _ = design.through_buffers(bit)
+                if source[0] == 'port':
+                    clock_ports.add(source[1])
+                    break
+                if source[0] == 'constant':
+                    failures.append(f"{plain(name)}: clock {pin} tied {source[1]}")
+                    break
+                driver = source[1]
+                driver_cell = design.cell_of(driver)
+                if driver_cell.kind != 'clock_gate':
+                    failures.append(f"{plain(name)}: clock {pin} from {describe(design, driver)}")
+                    break
+                gates.add(driver)
+                bit = next((bit for gate_pin, bit in design.inputs_of(driver)
+                            if gate_pin in driver_cell.clock_pins), None)
+    return gates, clock_ports
 
-    # Clear and preset pins of those registers
+
+def check_clears(design, registers, reach, reset, failures, bad_registers, prefix):
+    """The clear and preset pins of registers: none may move with the reset
+    between clock edges or come through logic, a port or a latch."""
+    netlist = design.netlist
     sources = defaultdict(list)
-    bad_registers = set()
     for name in sorted(registers):
         cell = design.cell_of(name)
         instance = netlist.instances[name]
@@ -923,7 +912,7 @@ def run_check(arguments):
                 problems.insert(0, f"{pin} moves with {reset} between edges ({moved})")
             sources[(pin, label)].append(name)
             if problems:
-                failures.append(f"{plain(name)}: {'; '.join(problems)}")
+                failures.append(f"{prefix}{plain(name)}: {'; '.join(problems)}")
                 bad_registers.add(name)
     print(f"reset sources of the {len(registers)} registers:")
     for (pin, label), names in sorted(sources.items(), key=lambda item: -len(item[1])):
@@ -931,76 +920,147 @@ def run_check(arguments):
         groups = ', '.join(sorted({group_name(name) for name in names}))
         print(f"  {len(names):5d}  {pin} from {label} [{groups}], {moved} refused")
 
-    # Clock gates in front of those registers
-    gates = set()
-    clock_ports = set()
-    for name in sorted(registers):
-        cell = design.cell_of(name)
-        for pin in sorted(cell.clock_pins):
-            bit = (netlist.instances[name].pins.get(pin) or [None])[0]
-            if bit is None:
-                failures.append(f"{plain(name)}: clock {pin} left open")
-            for _ in range(len(netlist.instances)):
-                if bit is None:
-                    break
-                source, _, _ = design.through_buffers(bit)
-                if source[0] == 'port':
-                    clock_ports.add(source[1])
-                    break
-                if source[0] == 'constant':
-                    failures.append(f"{plain(name)}: clock {pin} tied {source[1]}")
-                    break
-                driver = source[1]
-                driver_cell = design.cell_of(driver)
-                if driver_cell.kind != 'clock_gate':
-                    failures.append(f"{plain(name)}: clock {pin} from {describe(design, driver)}")
-                    break
-                gates.add(driver)
-                bit = next((bit for gate_pin, bit in design.inputs_of(driver)
-                            if gate_pin in driver_cell.clock_pins), None)
-    # Clock pins are covered by the reach of the macro's inputs. Data and
-    # gate enables one stage back are reported, and refused with --inputs.
-    print(f"clocks: {len(gates)} clock gates in front of the cone's registers, "
-          f"clock ports {', '.join(sorted(clock_ports)) or 'none'}")
-    moving_inputs = defaultdict(list)
-    for name in sorted(registers) + sorted(gates):
-        cell = design.cell_of(name)
-        for pin, bit in design.inputs_of(name):
-            if pin in cell.async_pins or pin in cell.clock_pins or bit not in reach:
+
+def run_check(arguments):
+    cells = read_liberty(arguments.liberty)
+    netlist = parse_verilog(arguments.netlist)
+    design = Design(netlist, cells)
+    cases = {}
+    for case in arguments.case:
+        port, _, value = case.partition('=')
+        if value not in ('0', '1'):
+            raise CheckError(f"case {case!r} is not PORT=0 or PORT=1")
+        cases[port] = int(value)
+    design.set_cases(cases)
+    reset = arguments.reset
+    if netlist.ports.get(reset) != 'input':
+        raise CheckError(f"{arguments.netlist}: no input port {reset}")
+    if reset in cases:
+        raise CheckError(f"{reset} is held constant by the case analysis")
+    if arguments.stages < 1:
+        raise CheckError(f"--stages {arguments.stages}: at least one stage")
+    failures = []
+
+    # Macros and their inputs: instances under the name given, or whose name
+    # matches it as a pattern
+    macros = sorted(name for name, instance in netlist.instances.items()
+                    if cells[instance.cell].kind == 'macro'
+                    and (plain(name).startswith(arguments.macro + '.') or fnmatchcase(plain(name), arguments.macro)))
+    if len(macros) != arguments.count:
+        raise CheckError(f"{len(macros)} macro instances match {arguments.macro}, not {arguments.count}")
+    names = arguments.pins or MACRO_INPUTS
+    optional = set() if arguments.pins else OPTIONAL_INPUTS
+    start_bits = []
+    for macro in macros:
+        pins = netlist.instances[macro].pins
+        traced = [pin for pin in names if pin in pins]
+        for pin in names:
+            if pin not in pins and pin not in optional:
+                raise CheckError(f"{plain(macro)} has no {pin} connection")
+            if pin in pins and not pins[pin]:
+                raise CheckError(f"{plain(macro)} leaves {pin} open")
+        start_bits += [(macro, pin, bit) for pin in traced for bit in pins[pin]]
+    case_text = ', '.join(f"{port}={value}" for port, value in cases.items()) or 'none'
+    print(f"netlist {arguments.netlist}: {len(netlist.instances)} instances, {len(design.constants)} nets "
+          f"constant (case analysis: {case_text})")
+    cell_names = ', '.join(sorted({netlist.instances[macro].cell for macro in macros}))
+    macro_text = describe(design, macros[0]) if len(macros) == 1 else \
+        f"{len(macros)} macros {', '.join(plain(macro) for macro in macros)} ({cell_names})"
+    print(f"macro {macro_text}: {len(start_bits)} input bits traced ({', '.join(names)})")
+
+    # What the reset moves between clock edges
+    reach = design.asynchronous_reach(reset)
+    for macro in macros:
+        pins = netlist.instances[macro].pins
+        for pin in names:
+            moved = [bit for bit in pins.get(pin, []) if bit in reach]
+            if moved:
+                path = ' > '.join([reset] + design.reach_path(reach, moved[0]))
+                failures.append(f"{plain(macro)} {pin}: {len(moved)} bits move with {reset} between edges ({path})")
+
+    # Stage by stage: the registers in the combinational cone of the macros'
+    # inputs, then those in the cone of that stage's data and enable inputs.
+    seen = set()
+    bad_registers = set()
+    total_registers = 0
+    total_gates = 0
+    count = 0
+    stage_bits = start_bits
+    all_registers = []
+    for stage in range(1, arguments.stages + 1):
+        last = stage == arguments.stages
+        registers, ports, others, logic = design.combinational_cone([bit for _, _, bit in stage_bits])
+        registers -= seen
+        seen |= registers
+        all_registers += sorted(registers)
+        prefix = f"stage {stage}: " if arguments.stages > 1 else ""
+        if arguments.stages > 1:
+            print(f"stage {stage}:")
+        print(f"cone: {len(registers)} registers, {len(logic)} logic cells, "
+              f"input ports {', '.join(sorted(ports)) or 'none'}, other cells {len(others)}")
+        if stage == 1 and not registers:
+            failures.append("no register in the macro's input cone")
+        if stage == 1 and reset in ports:
+            failures.append(f"{reset} reaches the macro's inputs through logic alone")
+        for name in sorted(others):
+            print(f"note: cone stops at {describe(design, name)}")
+        for name in sorted(registers):
+            if design.cell_of(name).latch:
+                failures.append(f"{prefix}latch {describe(design, name)} moves the macro's inputs between edges")
+        check_clears(design, registers, reach, reset, failures, bad_registers, prefix)
+        gates, clock_ports = clock_gates_of(design, registers, failures)
+        # Clock pins are covered by the reach of the macro's inputs. Data and
+        # gate enables of the last stage are reported, and refused with
+        # --inputs; those of every earlier stage are refused.
+        print(f"clocks: {len(gates)} clock gates in front of the cone's registers, "
+              f"clock ports {', '.join(sorted(clock_ports)) or 'none'}")
+        inputs = stage_inputs(design, registers, gates)
+        moving_inputs = defaultdict(list)
+        for name, pin, bit in inputs:
+            if bit not in reach:
                 continue
             steps = design.reach_path(reach, bit)
             origin = next((step.split()[0] for step in reversed(steps) if ' ' in step), reset)
             moving_inputs[origin].append(f"{plain(name)} {pin}")
-    count = sum(len(inputs) for inputs in moving_inputs.values())
-    print(f"note: {count} data and gate enable inputs of the cone's registers and clock gates move with {reset} "
-          f"between edges, from {len(moving_inputs)} registers or ports")
-    by_group = defaultdict(list)
-    for origin, inputs in sorted(moving_inputs.items()):
-        by_group[group_name(origin)].append((origin, inputs))
-    for group, origins in sorted(by_group.items()):
-        origin, inputs = origins[0]
-        print(f"note:   {sum(len(inputs) for _, inputs in origins):4d} from {len(origins)} in {group}, "
-              f"such as {inputs[0]} from {plain(origin)}")
-        if arguments.inputs:
-            failures.append(f"{sum(len(inputs) for _, inputs in origins)} register and gate inputs move with "
-                            f"{len(origins)} registers in {group}, such as {inputs[0]} with {plain(origin)}")
+        moving = sum(len(items) for items in moving_inputs.values())
+        refuse = not last or arguments.inputs
+        word = "FAIL" if refuse else "note"
+        print(f"{'' if refuse else 'note: '}{moving} data and gate enable inputs of the cone's registers and clock "
+              f"gates move with {reset} between edges, from {len(moving_inputs)} registers or ports")
+        by_group = defaultdict(list)
+        for origin, items in sorted(moving_inputs.items()):
+            by_group[group_name(origin)].append((origin, items))
+        for group, origins in sorted(by_group.items()):
+            origin, items = origins[0]
+            print(f"{'  ' if refuse else 'note:   '}{sum(len(items) for _, items in origins):4d} from "
+                  f"{len(origins)} in {group}, such as {items[0]} from {plain(origin)}")
+            if refuse:
+                failures.append(f"{prefix}{sum(len(items) for _, items in origins)} register and gate inputs move "
+                                f"with {len(origins)} registers in {group}, such as {items[0]} with {plain(origin)}")
+        total_registers += len(registers)
+        total_gates += len(gates)
+        count = moving
+        stage_bits = inputs
 
     if arguments.list:
-        for name in sorted(registers):
+        for name in all_registers:
             for pin in sorted(design.cell_of(name).async_pins):
                 print(f"register {plain(name)} {netlist.instances[name].cell} {pin}")
 
+    target = plain(macros[0]) if len(macros) == 1 else f"{len(macros)} macros"
+    stages = f" over {arguments.stages} stages" if arguments.stages > 1 else ""
     for failure in failures[:arguments.show]:
         print(f"FAIL: {failure}")
     if len(failures) > arguments.show:
         print(f"FAIL: ... {len(failures) - arguments.show} more")
     if failures:
-        print(f"RESET CHECK FAIL: {len(failures)} faults, {len(bad_registers)} of {len(registers)} registers "
-              f"in the cone of {plain(macro)} reset by {reset} between edges or through logic, "
-              f"{count} register and gate inputs moving")
+        print(f"RESET CHECK FAIL: {len(failures)} faults, {len(bad_registers)} of {total_registers} registers "
+              f"in the cone of {target}{stages} reset by {reset} between edges or through logic, "
+              f"{count} register and gate inputs of the last stage moving")
         return 1
-    print(f"RESET CHECK PASS: {len(registers)} registers in the cone of {plain(macro)}, none reset by {reset} "
-          f"between edges or through logic, {len(gates)} clock gates, {count} register and gate inputs moving")
+    print(f"RESET CHECK PASS: {total_registers} registers in the cone of {target}{stages}, none reset by {reset} "
+          f"between edges or through logic, {total_gates} clock gates, {count} register and gate inputs "
+          f"of the last stage moving")
     return 0
 
 
@@ -1008,7 +1068,13 @@ def main():
     parser = argparse.ArgumentParser(description='Reset sources of the registers in front of a macro.')
     parser.add_argument('--netlist', required=True)
     parser.add_argument('--liberty', required=True, nargs='+')
-    parser.add_argument('--macro', required=True, help='hierarchical name above the macro instance')
+    parser.add_argument('--macro', required=True,
+                        help='hierarchical name above the macro instance, or a pattern of macro instance names')
+    parser.add_argument('--count', type=int, default=1, help='macro instances that --macro must match')
+    parser.add_argument('--pins', nargs='+', help='macro input pins traced (default: the SRAM port)')
+    parser.add_argument('--stages', type=int, default=1,
+                        help='register stages traced back from the macro; the data and enable inputs of every '
+                             'stage but the last are refused when they move with the reset')
     parser.add_argument('--reset', default='rst_n')
     parser.add_argument('--case', action='append', default=[], metavar='PORT=VALUE',
                         help='input port held constant in functional mode')
