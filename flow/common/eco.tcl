@@ -51,6 +51,7 @@ if {![info exists eco_setup_limit]} {
 }
 set eco_hold_limit  0.03
 set eco_design_options {-slew_margin 15 -cap_margin 15}
+set eco_limit_share    0.15
 
 # ----------------------------------------------------------------------------
 # Timing on extracted parasitics
@@ -78,6 +79,10 @@ proc eco_figures {} {
   dict set figures limits slew        [sta::max_slew_violation_count]
   dict set figures limits capacitance [sta::max_capacitance_violation_count]
   dict set figures limits fanout      [sta::max_fanout_violation_count]
+  # The least slack of a slew and of a capacitance check, each as a share of
+  # its limit: under the repair's margin, a net needs repair.
+  dict set figures margins slew        [sta::max_slew_check_slack_limit]
+  dict set figures margins capacitance [sta::max_capacitance_check_slack_limit]
   dict set figures banks [llength [read_pins_out_of_window {slow fast} $::sram_bank_margin $::sram_bank_lag_limit]]
   return $figures
 }
@@ -93,6 +98,9 @@ proc print_figures {label figures channel} {
   }
   dict for {kind count} [dict get $figures limits] {
     puts $channel [format "  %-24s %6d" "$kind violations" $count]
+  }
+  dict for {kind share} [dict get $figures margins] {
+    puts $channel [format "  %-24s %6.3f" "least $kind share" $share]
   }
   puts $channel [format "  %-24s %6d" "read ports out of window" [dict get $figures banks]]
 }
@@ -112,6 +120,11 @@ proc repairs_needed {figures} {
   }
   dict for {kind count} [dict get $figures limits] {
     if {$count > 0} {
+      lappend needed design
+    }
+  }
+  dict for {kind share} [dict get $figures margins] {
+    if {$share < $::eco_limit_share} {
       lappend needed design
     }
   }
@@ -186,8 +199,14 @@ proc changed_cells {old new} {
 # Repair
 # ----------------------------------------------------------------------------
 
-# The limits' margin is checked by the repair itself, which changes
-# nothing where every net keeps it.
+# The design repair runs in every round, and a round that it changes counts
+# as one that repaired. Run on a layout that keeps every margin, it still
+# buffers nets ahead of reset pins and into blocks against coupling, which no
+# limit asks for. A level may run it only in a round that needs it, a limit
+# broken or a net inside the margin (eco_design_every_round 0).
+if {![info exists eco_design_every_round]} {
+  set eco_design_every_round 1
+}
 proc change_count {old new} {
   return [llength [concat {*}[dict values [changed_cells $old $new]]]]
 }
@@ -211,7 +230,9 @@ proc repair_round {figures} {
   if {[llength $::bank_rehung] > 0} {
     lappend needed banks
   }
-  repair_design {*}$eco_design_options
+  if {$::eco_design_every_round || "design" in $needed} {
+    repair_design {*}$eco_design_options
+  }
   if {[change_count $old_cells [cell_record]] > 0 && "design" ni $needed} {
     lappend needed design
   }

@@ -39,6 +39,19 @@ set antenna_margin    10
 set partition_diode_offset 6.0
 
 # ----------------------------------------------------------------------------
+# Post-route repair
+# ----------------------------------------------------------------------------
+
+# The design repair runs only in a round that needs it. On release 2.2's
+# routed top every net kept the repair's margins (least slew share 0.298 of
+# the limit, capacitance 0.726), yet the repair buffered the north branch of
+# the reset tree against coupling in every round, and each new buffer's net
+# was flagged again in the next, over ten rounds without end. The reset
+# nets' coupling is an estimate of the router's that no sign-off limit
+# covers.
+set eco_design_every_round 0
+
+# ----------------------------------------------------------------------------
 # Finishing
 # ----------------------------------------------------------------------------
 
