@@ -44,13 +44,29 @@ def read_netlist(path, module):
     # One instance per statement: master, name, then its pin list.
     instances = re.findall(r"^\s*(sg13g2_\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.M | re.S)
 
-    # A reset on a tiehi's net (a spare flop's) is never asserted, like 1'b1.
+    # A reset on a tiehi's net (a spare flop's, or a flop with a synchronous
+    # reset) is never asserted, like 1'b1, nor is one behind buffers of such
+    # a net, which the layout's repair adds where a tie holds many pins.
     tied_high = set()
     for master, name, pins in instances:
         if master == "sg13g2_tiehi":
             tie = re.search(r"\.L_HI\((.*?)\)", pins, re.S)
             if tie:
                 tied_high.add(tie.group(1).strip())
+    buffers = []
+    for master, name, pins in instances:
+        if re.fullmatch(r"sg13g2_buf_\d+", master):
+            source = re.search(r"\.A\((.*?)\)", pins, re.S)
+            target = re.search(r"\.X\((.*?)\)", pins, re.S)
+            if source and target:
+                buffers.append((source.group(1).strip(), target.group(1).strip()))
+    grown = True
+    while grown:
+        grown = False
+        for source, target in buffers:
+            if source in tied_high and target not in tied_high:
+                tied_high.add(target)
+                grown = True
 
     scan_flops = []
     reset_nets = {}
