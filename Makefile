@@ -129,7 +129,7 @@ ci-flow: place-rap_group equivalence-rap_group
 # levels, the floorplan rules with the case that they must refuse, the
 # partition's pins against release 1.1 with the slip that they must refuse,
 # the unit benches with the mutant that the front-end bench must refuse, and
-# the reset sources of the weight SRAM's input registers with the netlists
+# the reset sources of the weight write's path at both levels with the netlists
 # that they must refuse.
 .PHONY: ci ci-function ci-early ci-floorplan ci-compare ci-unit
 .PHONY: $(foreach level,$(LEVELS),function-$(level) check-floorplan-$(level)) test-floorplan-check test-chain-end-check

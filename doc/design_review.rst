@@ -365,7 +365,30 @@ F5    A reset asserted during a weight write moves    high      The weight store
 ====  ==============================================  ========  ==============================================  ==========================================
 
 Each test failed on release 2.0's RTL with BLANK and single-dwell folded in
-and passes on release 2.1's (runs/33). A write in flight on the partition's
-configuration pins when the reset falls can still be taken in part, where
-the top's configuration registers clear asynchronously on the same edge
-(README, open items).
+and passes on release 2.1's (runs/33). F5's cause one stage earlier, at the
+partition's configuration pins, is F6 of section 11.
+
+11. Reset of the configuration path (release 2.2)
+=================================================
+
+Release 2.1's partition takes a weight write whole or not at all from its
+pins to the weight SRAM, but the top drove those pins from registers that
+the synchronized reset cleared asynchronously. Release 2.2 mends it in the
+top alone (Rakaposhi-RAP specification, section 1.7).
+
+====  ==============================================  ========  ==============================================  ==========================================
+Case  Failing case                                    Severity  Fix                                             Covered by
+====  ==============================================  ========  ==============================================  ==========================================
+F6    ``rst_n`` falls while a weight write crosses    high      The register port's access, the configuration   ``make reset-check`` on the top's
+      the partition's configuration pins: the                   stage and the registers on the configuration    netlist, three register stages back from
+      top's registers clear between edges, the                  pins take ``cfg_rst_n``, asserted and           the pins (clears never moved by the
+      partition's pin registers take the write in               released at a clock edge; the request           reset, inputs of the first two stages
+      part and the weight store writes it to a                  synchronizer has no reset; the sequencer's      never moving); ``make
+      weight that the host did not write                        running, bank and swap-window registers take    test-reset-check`` shows it refusing
+                                                                the reset at the first clock edge               release 2.1's synthesized top
+====  ==============================================  ========  ==============================================  ==========================================
+
+The check refuses release 2.1's top, synthesized from commit 72483c9, on
+every register of the three stages, and passes release 2.2's. No simulation
+covers F6: without delays a clear lands either before an edge or after it,
+so the partial write cannot arise in the bench.

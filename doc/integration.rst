@@ -465,3 +465,18 @@ holds ``pw_ready`` high from a taken dump beat to the next one, so
 datasheet, section 9). Each partition draws 16.84 mW on the dwell workload
 at the typical corner, and the block with its four partitions 77.10 mW
 (134.7 and 616.8 pJ a cycle, sign-off's power check, run 33).
+
+5.6 Release 2.2
+---------------
+
+Release 2.2 changes only the top: its configuration path, from the register
+port's access to the partitions' configuration pins, takes the reset at a
+clock edge (Rakaposhi-RAP specification, section 1.7). The partition's
+views, outline and pins are release 2.1's, byte for byte, and the budgets
+are derived again from release 2.2's top with ``make budgets`` (run 35), in
+the partition budgets document. At the block's ports nothing changes: the
+reset is still asserted asynchronously, and ``reg_ack``, ``reg_rdata``,
+``sample_ready``, ``map_valid`` and every ``pw_valid`` still fall as soon as
+it is. The block with its four partitions draws 77.08 mW on the dwell
+workload at the typical corner (616.7 pJ a cycle, sign-off's power check,
+run 35).

@@ -295,6 +295,30 @@ partition's weight store and input registers. Release 2.1 is signed off at
 commit 72483c9 (run 34), and its figures are recorded in runs/33 and the
 README.
 
+1.7 Release 2.2
+---------------
+
+Release 2.2 mends one fault of release 2.1. The top cleared the registers
+on the partitions' configuration pins, its configuration stage and the
+register port's access asynchronously with the synchronized reset, so a
+reset asserted while a weight write crossed a partition's pins could reach
+the partition's pin registers inside their setup or hold window, and the
+weight store could then write a weight that the host did not write. The
+top's configuration path now takes the reset at a clock edge (section 6),
+so a partition takes a write whole or not at all on every edge, as the
+ports, registers and formats document requires in section 8.
+
+The change is in the top's RTL alone: ``rap_top``, the register port, the
+register file, the broadcast and the sequencer. The partition's RTL, layout
+and views are release 2.1's, byte for byte, and only the top is laid out
+again. The top gains two flops (the configuration path's reset
+synchronizer), and 231 of its flops now have RESET_B tied high: 227 reset
+in their data path, and the four flops of the request and reset
+synchronizers have no reset. The top's post-route repair runs its design repair only
+in a round that a broken limit or a net inside the margin needs, since on
+the new top it buffered the reset tree against coupling in every round
+without end.
+
 2. Data flow and rates
 ======================
 
@@ -418,7 +442,8 @@ Log converter      32-bit sum to 16-bit log2, pipelined
 Floor and edge     per beam floor over the window and leading-edge search
 Map port           map beats and edge beats, valid/ready
 Reset              synchronizer with test-mode bypass, one register per
-                   partition, test-mode multiplexer after it
+                   partition, test-mode multiplexer after it; two more flops
+                   give the configuration path its reset at a clock edge
 =================  ==============================================================
 
 6. Clocking, reset and test
@@ -470,7 +495,17 @@ the weight store, the pass read order and the beamformer's registers outside
 the cycles that load them.
 
 ``rst_n`` is synchronized in the top and sent to each partition through a
-register, after which a test-mode multiplexer selects the pin. Inside the
+register, after which a test-mode multiplexer selects the pin. In the top,
+the configuration path takes the synchronized reset through two more flops
+(``cfg_rst_n``), so that it is asserted and released at a clock edge: the
+register port's access state and capture, the register file's
+configuration stage and the registers on the partitions' configuration
+pins. The sequencer's running, bank and swap-window registers, with which
+the register file refuses weight writes, take the synchronized reset at the
+first clock edge of a reset, and the register port's request synchronizer
+has no reset. Every input that the path loads from therefore moves only at
+clock edges, so a reset never passes a write to a partition in part.
+``reg_ack`` and ``reg_rdata`` still clear asynchronously. Inside the
 partition a second synchronizer releases the reset 2 cycles after the port,
 and is bypassed in test mode. The weight store, whose registers form the
 weight SRAM's enable, write, address, mask and data, takes that reset

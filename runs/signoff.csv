@@ -16,20 +16,20 @@ rap_group,timed_endpoints,14070
 rap_group,wire_length_um,1.19467e+06
 rap_top,bench_cycles,43496
 rap_top,bench_cycles_per_vector,32
-rap_top,cell_area_um2,205033
+rap_top,cell_area_um2,208061
 rap_top,core_area_um2,6.08791e+06
 rap_top,die_area_um2,6.11368e+06
-rap_top,energy_pj,616.777
-rap_top,excepted_endpoints,320
+rap_top,energy_pj,616.657
+rap_top,excepted_endpoints,318
 rap_top,exceptions,10
-rap_top,hold_slack_ns,0.10899
+rap_top,hold_slack_ns,0.074181
 rap_top,max_delays_ns,5
 rap_top,period_ns,8
-rap_top,power_mw,77.0971
-rap_top,setup_slack_ns,0.71101
-rap_top,synth_cells,8316
-rap_top,timed_endpoints,10690
-rap_top,wire_length_um,944178
+rap_top,power_mw,77.0821
+rap_top,setup_slack_ns,0.893166
+rap_top,synth_cells,8350
+rap_top,timed_endpoints,10239
+rap_top,wire_length_um,981250
 rap_top_eco,bench_cycles,44647
 rap_top_eco,bench_cycles_per_vector,32
 rap_top_eco,cell_area_um2,205156

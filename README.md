@@ -20,50 +20,51 @@ release 1.3 sizes the partition's outline again from its cells at 52%,
 release 1.3.1 makes the partition's RTL check pair every register whatever
 the machine's load, release 1.4 puts islands of spare cells into both
 levels and adds a single-dwell mode as a metal-only change on the released
-top, release 2.0 is the 125 MHz grade of the same RTL, and release 2.1
+top, release 2.0 is the 125 MHz grade of the same RTL, release 2.1
 mends five faults at the top's ports and lays out both levels from one RTL
-that holds the BLANK and single-dwell changes.
+that holds the BLANK and single-dwell changes, and release 2.2 lets a reset
+reach a weight write on its way to a partition only at a clock edge.
 
 <img src="doc/images/rap_top_routed.png" alt="rap_top after routing" width="450">
 
-*The routed top of release 2.1, drawn by `make pictures` from run 33's layouts.*
+*The routed top of release 2.2, drawn by `make pictures` from run 35's layouts.*
 
-**Status: release 2.1 (commit 72483c9) is signed off at 125 MHz.** A clean
-checkout of that commit passed `make signoff THREADS=8` and then `make
-handoff THREADS=8` in run 34: `SIGNOFF PASS` for `rap_group` and `rap_top`
-at 8.000 ns, each with the lock check, all 18 own checks, and the hand-off
-set of 76 files. Run 33 made the layouts and recorded the figures below,
-and run 34 rebuilt them byte for byte. Release 2.0 (commit 199ca4a) remains
-signed off with its BLANK ECO and metal-only change, built from its own
-commit. The open items follow the table.
+**Status: release 2.2 is signed off at 125 MHz by run 35.** Its layouts
+passed `SIGNOFF PASS` for `rap_group` and `rap_top` at 8.000 ns, each run
+recorded into `runs/signoff.csv`, and all 18 own checks passed. The
+partition is release 2.1's, byte for byte; only the top is laid out again.
+Release 2.1 (commit 72483c9, run 34) and release 2.0 (commit 199ca4a)
+remain signed off, each built from its own commit. The open items follow
+the table.
 
 ## Targets and results
 
-Every figure below is release 2.1's at 8.000 ns, made by run 33 and rebuilt
-by run 34, the clean `make signoff` of commit 72483c9. "Sign-off" figures come from the whole sign-off runs, recorded in
+Every figure below is release 2.2's at 8.000 ns, made by run 35. The
+partition's figures are release 2.1's (runs 33 and 34), which run 35's
+sign-off of the same layout repeated. "Sign-off" figures come from the whole sign-off runs, recorded in
 `runs/signoff.csv`; "flat" figures from the project's flat timing and clock
 tree scripts, which read both levels' netlists with the parasitics that
 sign-off extracted.
 
-| Target | Specification | Measured (runs 33 and 34, commit 72483c9) |
+| Target | Specification | Measured (run 35) |
 |---|---|---|
-| Core clock, slow corner (1.08 V, 125 C, 5% OCV) | 8.000 ns (125 MHz), setup slack >= 0 | rap_group +0.206 ns, rap_top +0.711 ns (sign-off); flat +0.205 ns |
-| Hold, fast corner | >= 0 | rap_group +0.052 ns, rap_top +0.109 ns (sign-off); flat +0.041 ns |
-| Scan shift, 25 MHz | setup and hold >= 0 | setup rap_group +18.565 ns, rap_top +2.846 ns; hold rap_group +0.052 ns, rap_top +0.109 ns at the fast corner (sign-off, mode shift); shifted through every chain in simulation |
+| Core clock, slow corner (1.08 V, 125 C, 5% OCV) | 8.000 ns (125 MHz), setup slack >= 0 | rap_group +0.206 ns, rap_top +0.893 ns (sign-off); flat +0.205 ns |
+| Hold, fast corner | >= 0 | rap_group +0.052 ns, rap_top +0.074 ns (sign-off; the removal of `rst_n` at the reset synchronizer in shift mode, +0.121 ns in function); flat +0.052 ns |
+| Scan shift, 25 MHz | setup and hold >= 0 | setup rap_group +18.565 ns, rap_top +2.593 ns; hold rap_group +0.052 ns, rap_top +0.074 ns at the fast corner (sign-off, mode shift); shifted through every chain in simulation |
 | Throughput | one vector every 32 cycles | 32 cycles per vector (sign-off goal at most 32); every beat that the source offers in time is taken 2 cycles after the one before it within a pulse, with or without register traffic |
 | Dump | 4 x (2^WLOG + 256) gate steps, one every 2 cycles | one step every 2 cycles; map ends 3,176 and 4,192 cycles after the dwell's last beat at WLOG 0 and 7 (limits 3,256 and 4,272) |
 | Broadcast latency | at most 4 cycles, equal for the four partitions | 4 cycles; equality at the partition pins asserted in every run |
 | Capture bank against its macro | clocked at or after it, by at most 0.15 ns | every bank +0.011 to +0.086 ns after its macro at the slow corner and at least +0.018 ns at the fast, by the mean of its registers, on sign-off's extraction (flat clock report); earliest single register 0.009 ns before its macro |
-| Clock insertion from clk | at most 5.1 ns | 3.241 ns slow, 1.444 ns fast, latest of 10,486 sinks (flat, sign-off's extraction) |
-| Clock skew, both levels | at most 0.7 ns | 0.263 ns slow, 0.151 ns fast (flat, sign-off's extraction) |
+| Clock insertion from clk | at most 5.1 ns | 3.243 ns slow, 1.445 ns fast, latest of 10,488 sinks (flat, sign-off's extraction) |
+| Clock skew, both levels | at most 0.7 ns | 0.258 ns slow, 0.158 ns fast (flat, sign-off's extraction) |
 | Sample / map port budgets | 3.4 ns / 4.3 ns from the mean arrival | met in both modes at every corner (sign-off) |
-| Partition port budgets | met by both sides | 64 of 64 rows met by both sides; worst setup margin +0.167 ns on the top's side (`rst_n`) and +0.661 ns on the partition's (`pw_valid`), worst hold margin +0.096 ns (`scan_in`) and +0.104 ns (`cfg_*`) (`make budgets`) |
+| Partition port budgets | met by both sides | 64 of 64 rows met by both sides; worst setup margin +0.202 ns on the top's side (`rst_n`) and +0.661 ns on the partition's (`pw_valid`), worst hold margin +0.092 ns (`scan_in`) and +0.104 ns (`cfg_*`) (`make budgets`) |
 | Partition pin loads and slews | within what the partition is timed with | every one of 1,824 pin figures within; least slew margin +0.007 ns (`clk` at the fast corner) |
-| Static IR drop per rail | 1.5% per level, 3% across both | rap_group 0.052% (VDD) and 0.065% (VSS), rap_top 0.196% and 0.198% with the partitions' power |
-| Energy a cycle, workload, typical corner | grade's goals 142.9 pJ and 653.9 pJ | rap_group 134.7 pJ (16.84 mW), rap_top 616.8 pJ (77.10 mW) in all; the spare islands 0.96 mW of it (`make spare-power`) |
+| Static IR drop per rail | 1.5% per level, 3% across both | rap_group 0.052% (VDD) and 0.065% (VSS), rap_top 0.193% and 0.195% with the partitions' power |
+| Energy a cycle, workload, typical corner | grade's goals 142.9 pJ and 653.9 pJ | rap_group 134.7 pJ (16.84 mW), rap_top 616.7 pJ (77.08 mW) in all; the spare islands 0.96 mW of it (`make spare-power`) |
 | Die area | goals 1,378,000 and 6,297,000 um2 | rap_group 1,539.84 x 869.40 um = 1,338,737 um2; top 3,165.12 x 1,931.58 um = 6,113,682 um2 |
-| Cells | 18,500 per partition, 12,000 top (estimates) | 17,410 and 7,800 logic cells at synthesis, without buffers and ties |
-| Coverage and mutants | sign-off's bars | rap_group 100% lines and branches, rap_top 99.74% / 99.79%; mutants 29 of 30 at rap_group and 26 of 30 at rap_top |
+| Cells | 18,500 per partition, 12,000 top (estimates) | 17,410 and 7,824 logic cells at synthesis, without buffers and ties |
+| Coverage and mutants | sign-off's bars | rap_group 100% lines and branches, rap_top 99.83% / 99.79%; mutants 29 of 30 at rap_group and 26 of 30 at rap_top |
 | Planted faults | every one fails the bench | 13 of 13 at the top (sign-off's faults check) |
 | DRC, LVS, antennas | clean | clean at both levels (sign-off); strict antenna deck on the merged GDS of the top: no marker |
 
@@ -408,16 +409,43 @@ the BLANK change and port fixes 1, 2 and 4. Its figures against release
 | Longest wait of a beat offered in time inside a pulse | 23 edges over its spacing | none |
 | Partition flip-flops | 2,173 | 2,175 (the store's reset synchronizer) |
 
+Release 2.2 mends one fault of release 2.1: a reset asserted while a
+weight write crossed a partition's configuration pins could be taken in
+part, because the top cleared the registers on those pins, its
+configuration stage and the register port's access between clock edges
+(specification, sections 1.7 and 6; design review, section 11). The top's
+configuration path now takes `cfg_rst_n`, the synchronized reset through
+two more flops, asserted and released at a clock edge; the register port's
+request synchronizer has no reset, and the sequencer's running, bank and
+swap-window registers, which decide whether a weight write is refused, take
+the reset at the first clock edge. `reg_ack` and `reg_rdata` still clear
+asynchronously. The partition's RTL, layout and views are release 2.1's,
+byte for byte (GDS SHA-256 `94fd2b9d`), and only the top is laid out again.
+
+`make reset-check` now checks the top as well, three register stages back
+from the partitions' configuration pins: no register of the path may be
+cleared by `rst_n` between edges, and no data or enable input of the first
+two stages may move with it. It passes release 2.2's top (219 registers)
+and refuses release 2.1's, which `make test-reset-check` synthesizes from
+commit 72483c9 (233 faults, 217 of 217 registers). No simulation covers
+the fault, since without delays a clear lands either before an edge or
+after it. The top's post-route repair now calls the design repair only in
+a round that a broken limit or a net inside the margin needs: on the new
+top it buffered the reset tree against coupling in every round without end
+(runs/35). Its figures against release 2.1's are listed below.
+
+| Figure | Release 2.1 (runs 33, 34) | Release 2.2 (run 35) |
+|---|---|---|
+| Setup, slow (sign-off), rap_group / top | +0.206 / +0.711 ns | +0.206 / +0.893 ns |
+| Hold, fast (sign-off), rap_group / top | +0.052 / +0.109 ns | +0.052 / +0.074 ns |
+| Flat setup, slow / hold, fast, sign-off's extraction | +0.205 / +0.041 ns | +0.205 / +0.052 ns |
+| Clock insertion / skew, slow (flat) | 3.241 / 0.263 ns over 10,486 sinks | 3.243 / 0.258 ns over 10,488 sinks |
+| Energy a cycle, top with partitions | 616.8 pJ | 616.7 pJ |
+| Top flip-flops / logic cells at synthesis | 1,646 / 7,800 | 1,648 / 7,824 |
+| Top flops with RESET_B tied high (beside the spares) | 0 | 231 |
+
 What stays open is listed in the documents and summarized here:
 
-- A weight write in flight on a partition's configuration pins when
-  `rst_n` falls can still be taken in part. The top's configuration
-  registers clear asynchronously, so on the edge that the reset meets, the
-  partition's pin registers may see a cleared address or data beside a
-  valid bit that is still high. Every register that feeds the weight SRAM
-  inside the partition now takes its reset at a clock edge, and the netlist
-  check and unit bench cover that; the crossing at the pins is found by
-  reasoning and has no test.
 - The capture banks stand +0.011 to +0.086 ns after their macros at the
   slow corner on sign-off's extraction, as the mean arrival of their
   registers, which the own check holds. The earliest single registers of
@@ -425,12 +453,27 @@ What stays open is listed in the documents and summarized here:
   macros, so read one register at a time the rule misses by up to
   0.009 ns (release 2.0: 0.001 ns).
 - Surviving mutants: two in the partition's draws and six in the top's
-  (sign-off's mutant check, run 33). They are the ones that test plan
-  section 6 explains, renumbered by the new draw, and none of them is in
-  the changed code.
-- The top's twelve bench runs took 41 s in sign-off's own count, over the
+  (sign-off's mutant check, run 35). They are the ones that test plan
+  section 6 explains, and none of them is in the changed code. A first
+  trial of the mend, which gave the register file copies of the sequencer's
+  running, bank and swap-window registers instead, left a survivor in the
+  original running register's stop logic that the copies hid from STATUS;
+  that trial was not kept (runs/35, section 2).
+- The top's twelve bench runs took 40 s in sign-off's own count in run 35's
+  function checks and 52 s in its whole run beside other work, against the
   40 s that sign-off asks for, so its gate-level and mutant checks run
-  slower. `+test=limits` takes about 30 s of that.
+  slower. `+test=limits` takes about
+  30 s of that.
+- The router's repair estimates that coupling could move a few of the
+  top's reset nets by up to 0.8 of the supply (0.70 to 0.80 on the north
+  branch of the reset tree in run 35; 0.71 to 0.81 on release 2.1's top).
+  No sign-off check measures crosstalk, and the post-route repair no longer
+  buffers against it at the top, so these nets are neither checked nor
+  mended.
+- The top's least hold margin is now the removal of `rst_n` at the first
+  stage of its reset synchronizer in shift mode at the fast corner,
+  +0.074 ns (release 2.1: +0.338 ns), since the pin's net lost most of its
+  asynchronous loads.
 - Runs that the bench does not make (test plan, section 5): sums above
   about 2^29.1 in the partition's own sign-off, the second backpressure seed
   in the top's bench, frequency steps of more than 129 dwells and STEP bits
@@ -454,16 +497,16 @@ What stays open is listed in the documents and summarized here:
   clock leaf's power to its pins by count, which is an estimate.
 - The thinnest hold margins at 8.000 ns are +0.052 ns in the partition's
   sign-off (`u_integrator.read_index_q[9]` into `u_power_ram1`'s enable,
-  fast corner) and +0.041 ns in the flat timing. The top's side of the
-  `scan_in` hold budget keeps +0.096 ns and the partition's side of the
+  fast corner) and +0.052 ns in the flat timing. The top's side of the
+  `scan_in` hold budget keeps +0.092 ns and the partition's side of the
   `cfg_*` budget +0.104 ns. The least slew margin at a partition pin is
   +0.007 ns (`clk` at the fast corner), and the top's worst setup margin on
-  the partition budgets is +0.167 ns (`rst_n`).
+  the partition budgets is +0.202 ns (`rst_n`).
 - The rtl check's second reading could not be forced: at patience 1 and 0.2
   the check cut its solver step at about 150 s and passed on its first
   reading, so that reading has not been run on the packed RTL (runs/25,
   section 3). Its first reading leaves 125 of 8,028 compare points of the
-  partition on 20,000 random cycles (run 33).
+  partition on 20,000 random cycles (runs 33 and 35).
 - The packed RTL with release 1.3's synthesis overflowed global route by
   154 tracks, where the same RTL with the new setting overflows by 1: the
   partition's routability moves far with small netlist changes (runs/25).
@@ -515,10 +558,10 @@ generated file.
 
 | Command | What it does |
 |---|---|
-| `make -j 3 ci` | The test command: sign-off's lock, design, bench, coverage, mutant and fault checks at both levels, the partition's flow through placement with its equivalence proof, the early sign-off of both placed levels, the floorplan and scan rules, the comparison of the partition's pins with release 1.1, the unit benches, and the reset check of the weight SRAM's input registers with the netlists that it must refuse |
+| `make -j 3 ci` | The test command: sign-off's lock, design, bench, coverage, mutant and fault checks at both levels, the partition's flow through placement with its equivalence proof, the early sign-off of both placed levels, the floorplan and scan rules, the comparison of the partition's pins with release 1.1, the unit benches, and the reset check of the weight write's path at both levels with the netlists that it must refuse |
 | `make unit-tests` | Every unit bench in `tests/unit/` (test plan, section 9); `make test-unit-pending-gate` shows the front-end bench refusing the partition's surviving mutant 108 |
 | `make bench-source` | The patched copy of the bench, model and cases in `build/bench/src`, which both levels' sign-off runs read |
-| `make reset-check` | Fails when a register that feeds the weight SRAM's inputs can be cleared by `rst_n` between clock edges, in the partition's synthesized netlist; `make test-reset-check` shows it refusing four bad inputs |
+| `make reset-check` | Fails when a register on a weight write's path can be cleared by `rst_n` between clock edges, or an input of one that loads the write moves with it: in front of the partition's weight SRAM, and three register stages back from the partitions' configuration pins in the top, in each level's synthesized netlist; `make test-reset-check` shows it refusing four bad inputs at each level and release 2.1's top, synthesized from commit 72483c9 |
 | `make place-rap_group place-rap_top` | Synthesis, floorplan, power grid, scan and placement of each level |
 | `make final-rap_group final-rap_top` | Clock tree, routing, post-route repair, fill and GDS of each level; the repair stage (`make eco-<level>`) reports in `build/<level>/eco_report.txt` |
 | `make compare` | Every bench run of both levels, with release 1.1's partition RTL beside each partition and compared at its pins on every clock edge (test plan, section 8); `make test-compare-slip` shows it refusing a one-cycle slip |
