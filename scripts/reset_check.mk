@@ -112,7 +112,7 @@ $(foreach level,$(RESET_CHECK_LEVELS),$(eval $(call reset_check_level,$(level)))
 
 # The top's RTL at RESET_RELEASE, synthesized with today's script and views.
 # The partition's RTL is the same at both commits.
-$(RESET_RELEASE_BUILD)/source.stamp: FORCE
+$(RESET_RELEASE_BUILD)/source.stamp: $(call block_views,rap_top) FORCE
 	@mkdir -p $(@D)
 	@scripts/stamp.sh $@ "$(RESET_RELEASE) $(TOOL_VERSIONS) $(LIB_FILES) $(DONT_USE_CELLS)" \
 	  tools/synth.tcl $(call sdc_inputs,rap_top) $(call block_views,rap_top) scripts/reset_check.mk
