@@ -26,9 +26,24 @@ module rap_register_port_tb;
   logic [31:0] access_rdata;
   logic        weight_refused;
 
+  // The top gives the port's access the synchronized reset through two more
+  // flops (cfg_rst_n), asserted and released at a clock edge, and rst_n here
+  // stands for the synchronized reset.
+  logic        cfg_rst_n;
+
+  rap_sync #(
+    .WIDTH (1)
+  ) u_cfg_reset_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (rst_n),
+    .q     (cfg_rst_n)
+  );
+
   rap_register_port dut (
     .clk            (clk),
     .rst_n          (rst_n),
+    .cfg_rst_n      (cfg_rst_n),
     .reg_req        (reg_req),
     .reg_write      (reg_write),
     .reg_addr       (reg_addr),
@@ -282,8 +297,15 @@ module rap_register_port_tb;
     host_wait(4.0 * 2.0 * CLOCK_HALF);
     rst_n = 1'b0;
     host_wait(0.1);
-    if (reg_ack || dut.state_q != dut.IDLE) begin
-      $display("FAIL: reset kept ack or access state");
+    if (reg_ack) begin
+      $display("FAIL: reset kept ack");
+      errors++;
+    end
+    // The access state takes the reset at the third clock edge after it.
+    repeat (3) @(posedge clk);
+    host_wait(0.1);
+    if (dut.state_q != dut.IDLE || reg_ack) begin
+      $display("FAIL: reset kept the access state or ack three edges on");
       errors++;
     end
     host_wait(3.0 * 2.0 * CLOCK_HALF);
