@@ -167,6 +167,17 @@ Dump end after the last beat,      3,176 / 4,192           3,176 / 4,192
 WLOG 0 / 7                         cycles                  cycles
 =================================  ======================  =====================
 
+The CI replica of commit c07bd3a stopped first on the stamp of release 2.1's
+synthesis, which hashed the partition's views before a clean build had made
+them (mended in commit 04184db), and on 04184db failed in the register
+port's unit bench (``FAIL: watchdog``), which left the new ``cfg_rst_n``
+port open, and whose reset case checked the access state 0.1 ns after the
+reset. The bench now makes ``cfg_rst_n`` as the top does and checks
+``reg_ack`` at once and the access state by the third clock edge (commit
+44722b2); with ``cfg_rst_n`` held high it fails (``reset kept the access
+state or ack three edges on``, ``request after reset not served once``), and
+on the mended port it passes.
+
 7. Not done
 ===========
 
