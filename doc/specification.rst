@@ -317,7 +317,8 @@ in their data path, and the four flops of the request and reset
 synchronizers have no reset. The top's post-route repair runs its design repair only
 in a round that a broken limit or a net inside the margin needs, since on
 the new top it buffered the reset tree against coupling in every round
-without end.
+without end. Release 2.2 is signed off at commit 26179fc (run 36), and its
+figures are recorded in runs/35 and the README.
 
 2. Data flow and rates
 ======================

@@ -135,6 +135,9 @@ Run  Level      Stage reached         WNS (ns)   TNS (ns)   Hold      Overflow  
 35   rap_top    config reset,         +0.893     0.000      +0.074    0         0      208,061
                 recorded, PASS
 35   both       flat, sign-off RC     +0.205     0.000      +0.052    -         -      -
+36   rap_group  release 2.2, PASS     +0.206     0.000      +0.052    5         0      326,570
+36   rap_top    release 2.2, PASS     +0.893     0.000      +0.074    0         0      208,061
+36   both       flat, sign-off RC     +0.205     0.000      +0.052    -         -      -
 ===  =========  ====================  =========  =========  ========  ========  =====  ==============
 
 ``signoff.csv`` in this folder is generated: ``signoff run
@@ -142,5 +145,6 @@ signoff/<configuration>.toml --record`` wrote it, for ``rap_group`` and
 ``rap_top`` last in run 35 (the partition's rows unchanged from run 33) and
 for release 2.0's ``rap_top_eco`` and ``rap_top_single`` in run 31, at
 8.000 ns. Each later whole run holds its main figures to within 2% of it
-(0.16 ns for slack); run 34, the release run of 2.1, held run 33's. It is
+(0.16 ns for slack); run 34, the release run of 2.1, held run 33's, and
+run 36, the release run of 2.2, held run 35's. It is
 rewritten only by another recorded run.

@@ -29,24 +29,27 @@ reach a weight write on its way to a partition only at a clock edge.
 
 *The routed top of release 2.2, drawn by `make pictures` from run 35's layouts.*
 
-**Status: release 2.2 is signed off at 125 MHz by run 35.** Its layouts
-passed `SIGNOFF PASS` for `rap_group` and `rap_top` at 8.000 ns, each run
-recorded into `runs/signoff.csv`, and all 18 own checks passed. The
-partition is release 2.1's, byte for byte; only the top is laid out again.
-Release 2.1 (commit 72483c9, run 34) and release 2.0 (commit 199ca4a)
-remain signed off, each built from its own commit. The open items follow
-the table.
+**Status: release 2.2 (commit 26179fc) is signed off at 125 MHz.** A clean
+checkout of that commit passed `make signoff THREADS=8` and then `make
+handoff THREADS=8` in run 36: `SIGNOFF PASS` for `rap_group` and `rap_top`
+at 8.000 ns, each with the lock check, all 18 own checks, and the hand-off
+set of 76 files. Run 35 made the layouts and recorded the figures below,
+and run 36 rebuilt them byte for byte. The partition is release 2.1's,
+byte for byte; only the top is laid out again. Release 2.1 (commit
+72483c9, run 34) and release 2.0 (commit 199ca4a) remain signed off, each
+built from its own commit. The open items follow the table.
 
 ## Targets and results
 
-Every figure below is release 2.2's at 8.000 ns, made by run 35. The
+Every figure below is release 2.2's at 8.000 ns, made by run 35 and rebuilt
+by run 36, the clean `make signoff` of commit 26179fc. The
 partition's figures are release 2.1's (runs 33 and 34), which run 35's
 sign-off of the same layout repeated. "Sign-off" figures come from the whole sign-off runs, recorded in
 `runs/signoff.csv`; "flat" figures from the project's flat timing and clock
 tree scripts, which read both levels' netlists with the parasitics that
 sign-off extracted.
 
-| Target | Specification | Measured (run 35) |
+| Target | Specification | Measured (runs 35 and 36, commit 26179fc) |
 |---|---|---|
 | Core clock, slow corner (1.08 V, 125 C, 5% OCV) | 8.000 ns (125 MHz), setup slack >= 0 | rap_group +0.206 ns, rap_top +0.893 ns (sign-off); flat +0.205 ns |
 | Hold, fast corner | >= 0 | rap_group +0.052 ns, rap_top +0.074 ns (sign-off; the removal of `rst_n` at the reset synchronizer in shift mode, +0.121 ns in function); flat +0.052 ns |
@@ -409,7 +412,9 @@ the BLANK change and port fixes 1, 2 and 4. Its figures against release
 | Longest wait of a beat offered in time inside a pulse | 23 edges over its spacing | none |
 | Partition flip-flops | 2,173 | 2,175 (the store's reset synchronizer) |
 
-Release 2.2 mends one fault of release 2.1: a reset asserted while a
+Release 2.2 is commit 26179fc, at which a clean checkout passed `make
+signoff` and `make handoff` (run 36); the commits since then change only
+documents and run records. It mends one fault of release 2.1: a reset asserted while a
 weight write crossed a partition's configuration pins could be taken in
 part, because the top cleared the registers on those pins, its
 configuration stage and the register port's access between clock edges
@@ -434,7 +439,7 @@ a round that a broken limit or a net inside the margin needs: on the new
 top it buffered the reset tree against coupling in every round without end
 (runs/35). Its figures against release 2.1's are listed below.
 
-| Figure | Release 2.1 (runs 33, 34) | Release 2.2 (run 35) |
+| Figure | Release 2.1 (runs 33, 34) | Release 2.2 (runs 35, 36) |
 |---|---|---|
 | Setup, slow (sign-off), rap_group / top | +0.206 / +0.711 ns | +0.206 / +0.893 ns |
 | Hold, fast (sign-off), rap_group / top | +0.052 / +0.109 ns | +0.052 / +0.074 ns |
@@ -527,8 +532,8 @@ What stays open is listed in the documents and summarized here:
 
 The hand-off set is built by `make signoff` followed by `make handoff`,
 into `build/handoff/` with a manifest of every file's checksum and the
-commit; the integration notes list its files. Release 2.1's set was built
-in run 34 from commit 72483c9, with the views and budgets at 8.000 ns.
+commit; the integration notes list its files. Release 2.2's set was built
+in run 36 from commit 26179fc, with the views and budgets at 8.000 ns.
 
 ## Layout
 
@@ -567,7 +572,7 @@ generated file.
 | `make compare` | Every bench run of both levels, with release 1.1's partition RTL beside each partition and compared at its pins on every clock edge (test plan, section 8); `make test-compare-slip` shows it refusing a one-cycle slip |
 | `make checks` | Scan shift, four-state, flat timing, clock tree and strict antenna checks (`make test-checks` feeds them bad inputs) |
 | `make checks-signoff-rc` | Flat timing and clock tree on the parasitics of the whole sign-off runs |
-| `make signoff` | Every level to GDS, the sign-off of both levels and the own checks, with each step's wall time in `build/stage_times.txt` and the own checks' results in `build/own_checks.txt` (`make signoff THREADS=8` took 42 minutes in run 34; it runs one sign-off run or one own check at a time, each run on `SIGNOFF_CORES`, by default all cores) |
+| `make signoff` | Every level to GDS, the sign-off of both levels and the own checks, with each step's wall time in `build/stage_times.txt` and the own checks' results in `build/own_checks.txt` (`make signoff THREADS=8` took 36 minutes in run 36; it runs one sign-off run or one own check at a time, each run on `SIGNOFF_CORES`, by default all cores) |
 | `make spare-power` | The spare islands' power from sign-off's instance tables, in `build/spare_power.txt` |
 | `make budgets-doc BUDGETS_DOC_FROM=build/budgets BUDGETS_DOC_RUN='run N'` | Writes `doc/budgets.rst` from a budgets folder and `doc/budgets_template.rst` |
 | `make test-chain-end-check` | Shows the scan rules refusing a top chain that ends on a flop driving a partition pin |
