@@ -37,22 +37,26 @@ module rap_group_input (
 
   // The top already releases rst_n on clk, but the port is still timed as an
   // asynchronous input here, so the release is synchronized once more.
+  logic held_rst_n;
+
   rap_reset_sync u_reset_sync (
-    .clk       (clk),
-    .rst_n_in  (rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (group_rst_n)
+    .clk        (clk),
+    .rst_n_in   (rst_n),
+    .test_mode  (test_mode),
+    .rst_n_out  (group_rst_n),
+    .rst_n_held (held_rst_n)
   );
 
   // The weight macro's controls and the configuration payload take a reset
   // that is asserted at a clock edge too. An asynchronous clear of them
   // could meet the macro's setup or hold window and write a kept weight.
+  // The held reset keeps a pin reset shorter than a period in test mode.
   rap_sync #(
     .WIDTH (1)
   ) u_store_reset_sync (
     .clk   (clk),
     .rst_n (1'b1),
-    .d     (group_rst_n),
+    .d     (held_rst_n),
     .q     (store_rst_n)
   );
 
@@ -80,9 +84,12 @@ module rap_group_input (
   // The weight store takes a write from this bit into registers that the
   // reset reaches only at a clock edge. An asynchronous clear here could meet
   // that edge and load a write in part, so the bit has no reset and follows
-  // the pin, which the top holds low in reset.
+  // the pin, which the top holds low in reset. With test_mode high a pin
+  // reset shorter than a period can end an access whose write the top still
+  // sends two edges later, so in that mode the bit also takes store_rst_n,
+  // and the write is dropped.
   always_ff @(posedge clk) begin
-    in_cfg_valid <= cfg_valid;
+    in_cfg_valid <= cfg_valid && (store_rst_n || !test_mode);
   end
 
   // Every reader qualifies the payloads with their valid bits, so each payload
@@ -117,8 +124,7 @@ module rap_group_input (
   );
 
   // The gate also opens while the store's reset is asserted, which clears
-  // the payload at a clock edge. A write in the same cycle wins, so a
-  // setting sent just after the reset is kept.
+  // the payload at a clock edge.
   always_ff @(posedge cfg_clk) begin
     if (cfg_valid) begin
       in_cfg_addr <= cfg_addr;

@@ -7,6 +7,7 @@ module rap_register_port
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        held_rst_n,
   input  logic        cfg_rst_n,
 
   // host side
@@ -81,10 +82,16 @@ module rap_register_port
   assign store_wait = act && weight_q && !weight_refused;
 
   // The state, the counters and the capture below form a weight write's
-  // access, so they take cfg_rst_n, which is asserted and released at a clock
-  // edge: the reset never moves the access between edges. The acknowledge
-  // clears asynchronously on rst_n, so reg_ack falls as soon as the reset is
-  // asserted.
+  // access, so they take the reset at a clock edge, where it never moves the
+  // access between edges. The held reset clears them on the first edge of
+  // any reset, and cfg_rst_n keeps them clear until the configuration stage
+  // is out of reset. The acknowledge and the read data clear asynchronously
+  // on rst_n, so reg_ack falls as soon as the reset is asserted, and neither
+  // loads from an access that a reset has ended.
+  logic port_rst_n;
+
+  assign port_rst_n = held_rst_n && cfg_rst_n;
+
   port_state_t state_next;
   logic [4:0]  store_count_next;
   logic        withdrawn_next;
@@ -157,7 +164,7 @@ module rap_register_port
   end
 
   always_ff @(posedge clk) begin
-    if (!cfg_rst_n) begin
+    if (!port_rst_n) begin
       state_q <= IDLE;
       store_count_q <= '0;
       withdrawn_q <= 1'b0;
@@ -173,7 +180,7 @@ module rap_register_port
     if (!rst_n) begin
       ack_q <= 1'b0;
     end else begin
-      ack_q <= cfg_rst_n && (state_next == ACKNOWLEDGE);
+      ack_q <= port_rst_n && (state_next == ACKNOWLEDGE);
     end
   end
 
@@ -187,7 +194,7 @@ module rap_register_port
   // still seen high as loaded two edges after the capture, so a request that
   // fell around the capture edge, with the bus in transition, is dropped.
   always_ff @(posedge clk) begin
-    if (!cfg_rst_n) begin
+    if (!port_rst_n) begin
       write_q <= 1'b0;
       weight_q <= 1'b0;
       addr_q <= '0;
@@ -207,7 +214,7 @@ module rap_register_port
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rdata_q <= '0;
-    end else if (act && !write_q) begin
+    end else if (act && !write_q && port_rst_n) begin
       rdata_q <= access_rdata;
     end
   end
@@ -230,7 +237,7 @@ module rap_register_port
   // ---------------------------------------------------------------------------
 
   ack_needs_request : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $rose(ack_q) |-> $past(request));
-  ack_in_acknowledge : assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || (cfg_rst_n !== 1'b1)) ack_q == (state_q == ACKNOWLEDGE));
+  ack_in_acknowledge : assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || (port_rst_n !== 1'b1)) ack_q == (state_q == ACKNOWLEDGE));
   read_data_before_ack : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $rose(ack_q) |-> $stable(rdata_q));
 
 endmodule

@@ -7,6 +7,7 @@ module rap_registers
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      held_rst_n,
   input  logic                      cfg_rst_n,
 
   // access from the register port
@@ -77,9 +78,17 @@ module rap_registers
   logic [7:0]  blank_q;
 
   logic register_write;
+  logic file_access;
+  logic file_write;
   logic weight_bank;
 
   assign register_write = access_valid && access_write && !access_weight;
+
+  // With test_mode high a pin reset shorter than a period has left the
+  // register file by the next edge, while the access that it ended may still
+  // be made on that edge. The held reset keeps the file from taking it.
+  assign file_access = access_valid && held_rst_n;
+  assign file_write = register_write && held_rst_n;
   assign weight_bank = access_addr[8];
   assign weight_refused = access_weight && running && ((weight_bank == active_bank) || swap_window);
 
@@ -92,7 +101,7 @@ module rap_registers
       scale_q <= '0;
       window_q <= '0;
       threshold_q <= '0;
-    end else if (register_write) begin
+    end else if (file_write) begin
       case (access_addr)
         ADDR_DWELL: dwell_q <= access_wdata[7:0];
         ADDR_STEP: step_q <= access_wdata[7:0];
@@ -112,7 +121,7 @@ module rap_registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       blank_q <= '0;
-    end else if (register_write && (access_addr == ADDR_BLANK)) begin
+    end else if (file_write && (access_addr == ADDR_BLANK)) begin
       blank_q <= access_wdata[7:0];
     end
   end
@@ -122,7 +131,7 @@ module rap_registers
   logic control_write;
   logic single_clear;
 
-  assign control_write = register_write && (access_addr == ADDR_CONTROL);
+  assign control_write = file_write && (access_addr == ADDR_CONTROL);
   assign single_clear = single_q && dwell_start;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -141,9 +150,9 @@ module rap_registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       refused_q <= 1'b0;
-    end else if (access_valid && weight_refused) begin
+    end else if (file_access && weight_refused) begin
       refused_q <= 1'b1;
-    end else if (register_write && (access_addr == ADDR_STATUS) && access_wdata[8]) begin
+    end else if (file_write && (access_addr == ADDR_STATUS) && access_wdata[8]) begin
       refused_q <= 1'b0;
     end
   end

@@ -7,6 +7,7 @@ module rap_sequencer
 (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       held_rst_n,
 
   // settings
   input  logic       control_enable,
@@ -116,12 +117,13 @@ module rap_sequencer
 
   // running_q, bank_q and the swap window are the state with which the
   // register file refuses weight writes, and it issues the rest to the
-  // partitions. They take the reset at a clock edge, so the reset never moves
-  // a refusal between edges and a write is issued whole or not at all. Every
-  // port that they reach leaves from a register that the reset clears
+  // partitions. They take the held reset at a clock edge, so the reset never
+  // moves a refusal between edges and a write is issued whole or not at all,
+  // and a pin reset shorter than a period in test mode still clears them.
+  // Every port that they reach leaves from a register that the reset clears
   // asynchronously.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!held_rst_n) begin
       running_q <= 1'b0;
     end else if (accept) begin
       running_q <= running_next;
@@ -149,7 +151,7 @@ module rap_sequencer
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!held_rst_n) begin
       bank_q <= 1'b0;
     end else if (accept) begin
       bank_q <= mark_bank;
@@ -184,7 +186,7 @@ module rap_sequencer
   logic [4:0] swap_tail_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!held_rst_n) begin
       swap_q <= 1'b0;
       swap_tail_q <= '0;
     end else if (accept && bank_swap) begin

@@ -39,12 +39,14 @@ module rap_top
   // ===========================================================================
 
   logic core_rst_n;
+  logic held_rst_n;
 
   rap_reset_sync u_reset_sync (
-    .clk       (clk),
-    .rst_n_in  (rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_rst_n)
+    .clk        (clk),
+    .rst_n_in   (rst_n),
+    .test_mode  (test_mode),
+    .rst_n_out  (core_rst_n),
+    .rst_n_held (held_rst_n)
   );
 
   // One register per partition carries the reset to its pin mouth. In test
@@ -63,11 +65,11 @@ module rap_top
 
   assign group_rst_n = test_mode ? {GROUPS{rst_n}} : group_reset_q;
 
-  // The configuration path, from the register port's access through the
-  // configuration stage to the registers on the partitions' configuration
-  // pins, takes cfg_rst_n: core_rst_n through two more flops, so it is
-  // asserted and released at a clock edge and never moves a weight write
-  // between edges. In test mode it follows the pin two edges late.
+  // The configuration stage and the registers on the partitions'
+  // configuration pins take cfg_rst_n: the held reset through two more
+  // flops, so it is asserted and released at a clock edge and never moves a
+  // write between edges. The held reset keeps a pin reset shorter than a
+  // period in test mode too.
   logic cfg_rst_n;
 
   rap_sync #(
@@ -75,7 +77,7 @@ module rap_top
   ) u_cfg_reset_sync (
     .clk   (clk),
     .rst_n (1'b1),
-    .d     (core_rst_n),
+    .d     (held_rst_n),
     .q     (cfg_rst_n)
   );
 
@@ -94,6 +96,7 @@ module rap_top
   rap_register_port u_register_port (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .held_rst_n     (held_rst_n),
     .cfg_rst_n      (cfg_rst_n),
     .reg_req        (reg_req),
     .reg_write      (reg_write),
@@ -129,6 +132,7 @@ module rap_top
   rap_registers u_registers (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .held_rst_n      (held_rst_n),
     .cfg_rst_n       (cfg_rst_n),
     .access_valid    (access_valid),
     .access_write    (access_write),
@@ -170,6 +174,7 @@ module rap_top
   rap_sequencer u_sequencer (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .held_rst_n       (held_rst_n),
     .control_enable   (control_enable),
     .dwell_setting    (dwell_setting),
     .step_setting     (step_setting),
@@ -470,11 +475,12 @@ module rap_top
   // ===========================================================================
 
   // Every partition receives each accepted beat and each setting on the same
-  // edge. Each check spans one edge from the cycle it starts in, so a reset
-  // anywhere inside that edge's cycle, even a pulse shorter than a period
-  // with test_mode high, disables it.
+  // edge, and a write that cfg_rst_n drops is dropped for all of them. Each
+  // check spans one edge from the cycle it starts in, so a reset anywhere
+  // inside that edge's cycle, even a pulse shorter than a period with
+  // test_mode high, disables it.
   beat_follows_accept : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1) 1'b1 |=> (beat_valid == $past(accept)));
-  broadcast_equal : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1) 1'b1 |=> ((bc_valid == {GROUPS{$past(beat_valid)}}) && (cfg_valid == $past(stage_cfg_valid))));
+  broadcast_equal : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1) 1'b1 |=> ((bc_valid == {GROUPS{$past(beat_valid)}}) && (cfg_valid == ($past(cfg_rst_n) ? $past(stage_cfg_valid) : '0))));
   // Judged from the second edge of a reset: a simulation that starts with the
   // reset already low gives the asynchronous clear no edge, and the registers
   // then clear on the first clock edge instead.

@@ -26,9 +26,10 @@ module rap_register_port_tb;
   logic [31:0] access_rdata;
   logic        weight_refused;
 
-  // The top gives the port's access the synchronized reset through two more
-  // flops (cfg_rst_n), asserted and released at a clock edge, and rst_n here
-  // stands for the synchronized reset.
+  // rst_n here stands for the synchronized reset, which is also the held
+  // reset in function mode. The top gives the port the held reset through
+  // two more flops as well (cfg_rst_n), asserted and released at a clock
+  // edge.
   logic        cfg_rst_n;
 
   rap_sync #(
@@ -43,6 +44,7 @@ module rap_register_port_tb;
   rap_register_port dut (
     .clk            (clk),
     .rst_n          (rst_n),
+    .held_rst_n     (rst_n),
     .cfg_rst_n      (cfg_rst_n),
     .reg_req        (reg_req),
     .reg_write      (reg_write),
@@ -301,11 +303,11 @@ module rap_register_port_tb;
       $display("FAIL: reset kept ack");
       errors++;
     end
-    // The access state takes the reset at the third clock edge after it.
-    repeat (3) @(posedge clk);
+    // The access state takes the reset at the first clock edge after it.
+    @(posedge clk);
     host_wait(0.1);
     if (dut.state_q != dut.IDLE || reg_ack) begin
-      $display("FAIL: reset kept the access state or ack three edges on");
+      $display("FAIL: reset kept the access state or ack one edge on");
       errors++;
     end
     host_wait(3.0 * 2.0 * CLOCK_HALF);
