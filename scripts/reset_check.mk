@@ -111,7 +111,9 @@ $(foreach level,$(RESET_CHECK_LEVELS),$(eval $(call reset_check_level,$(level)))
 # ----------------------------------------------------------------------------
 
 # The top's RTL at RESET_RELEASE, synthesized with today's script and views.
-# The partition's RTL is the same at both commits.
+# The top reads the partition as its views, whose ports are the same at both
+# commits. Every other file but the reset synchronizer and the partition's
+# input stage, which the release's own copies replace, must be the same.
 $(RESET_RELEASE_BUILD)/source.stamp: $(call block_views,rap_top) FORCE
 	@mkdir -p $(@D)
 	@scripts/stamp.sh $@ "$(RESET_RELEASE) $(TOOL_VERSIONS) $(LIB_FILES) $(DONT_USE_CELLS)" \
@@ -121,8 +123,9 @@ $(RESET_RELEASE_BUILD)/synth.v: $(RESET_RELEASE_BUILD)/source.stamp
 	@rm -rf $(@D)/rtl && mkdir -p $(@D)/rtl
 	@git archive $(RESET_RELEASE) rtl | tar -x -C $(@D)
 	@[ "$$(git diff --stat $(RESET_RELEASE) HEAD -- $(filter-out rtl/rap_top.sv rtl/rap_register_port.sv \
-	   rtl/rap_registers.sv rtl/rap_broadcast.sv rtl/rap_sequencer.sv,$(RTL_FILES)) | wc -l)" = 0 ] \
-	  || { echo "reset check: the partition's RTL differs from release 2.1's"; exit 1; }
+	   rtl/rap_registers.sv rtl/rap_broadcast.sv rtl/rap_sequencer.sv rtl/rap_reset_sync.sv \
+	   rtl/rap_group_input.sv,$(RTL_FILES)) | wc -l)" = 0 ] \
+	  || { echo "reset check: the RTL outside the top and the partition's input stage differs from release 2.1's"; exit 1; }
 	@echo "reset check: synthesis of release 2.1's top, see $(@D)/synth.log"
 	@$(call level_env,rap_top) LEVEL_BUILD=$(@D) SYNTH_NETLIST=$@ \
 	  RTL_FILES="$(addprefix $(@D)/,$(RTL_FILES))" $(SYNTHESIZE) > $(@D)/synth.log 2>&1 \

@@ -52,6 +52,11 @@ save_stage 3_global
 # Repair
 # ----------------------------------------------------------------------------
 
+# Global placement leaves some cells over the macros. Repair on those places
+# would time a cluster as it never stands, since legalization can split it
+# between the rows on two sides of a macro, so the cells are legalized first.
+detailed_placement
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100
