@@ -84,12 +84,14 @@ module rap_group_input (
   // The weight store takes a write from this bit into registers that the
   // reset reaches only at a clock edge. An asynchronous clear here could meet
   // that edge and load a write in part, so the bit has no reset and follows
-  // the pin, which the top holds low in reset. With test_mode high a pin
-  // reset shorter than a period can end an access whose write the top still
-  // sends two edges later, so in that mode the bit also takes store_rst_n,
-  // and the write is dropped.
+  // the pin, which the top holds low in reset. With test_mode high the pin
+  // clears the settings at once, while the top clears its configuration
+  // path two edges later and can still send a write from before the reset
+  // or from an access that the reset ended. In that mode the bit therefore
+  // drops every write that arrives while the held reset or store_rst_n is
+  // asserted.
   always_ff @(posedge clk) begin
-    in_cfg_valid <= cfg_valid && (store_rst_n || !test_mode);
+    in_cfg_valid <= cfg_valid && (!test_mode || (held_rst_n && store_rst_n));
   end
 
   // Every reader qualifies the payloads with their valid bits, so each payload
