@@ -21,6 +21,9 @@ bench_run = $(SIMULATE) $(1) --top $(2) $(3) > $(4) 2>&1
 UNIT_SIMULATE = poppy sim --timescale 1ns/1ps --threads 1 --build-threads $(CHECK_THREADS)
 unit_run = $(UNIT_SIMULATE) -f $(1) --top $(2) > $(3) 2>&1
 
+# A failed assertion or $error is reported on a line that starts so.
+SIMULATOR_ERROR := ^ERROR:
+
 # ----------------------------------------------------------------------------
 # Timer
 # ----------------------------------------------------------------------------
