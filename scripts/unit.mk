@@ -10,10 +10,10 @@ UNIT_LISTS      := $(sort $(wildcard tests/unit/*.f))
 UNIT_BENCHES    := $(basename $(notdir $(UNIT_LISTS)))
 UNIT_TIME_LIMIT := 300
 
-# unit_verdict(log): no failure printed and the bench's own pass line last.
-# The edge detector, log converter and register port benches print
-# "PASS: " and a count, the others "UNIT PASS".
-unit_verdict = ! grep -q 'FAIL' $(1) && tail -1 $(1) | grep -Eq '^(UNIT PASS|PASS: )'
+# unit_verdict(log): no failure or failed assertion printed and the bench's
+# own pass line last. The edge detector, log converter and register port
+# benches print "PASS: " and a count, the others "UNIT PASS".
+unit_verdict = ! grep -q 'FAIL' $(1) && ! grep -q '$(SIMULATOR_ERROR)' $(1) && tail -1 $(1) | grep -Eq '^(UNIT PASS|PASS: )'
 
 # The inputs are the list and every file that it names, with the kit's root
 # written out.
