@@ -235,8 +235,8 @@ proc set_read_clock_parents {corners margin limit reach} {
         }
       }
     }
-    if {$best eq ""} {
-      puts [format "clock: no clock net within %.0f um sets %s better in its window" $reach [get_full_name $pin]]
+    if {$best eq "" || $best_score < 0.0} {
+      puts [format "clock: no clock net within %.0f um sets %s inside its window" $reach [get_full_name $pin]]
       continue
     }
     lassign $best kind name

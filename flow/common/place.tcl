@@ -53,9 +53,12 @@ save_stage 3_global
 # ----------------------------------------------------------------------------
 
 # Global placement leaves some cells over the macros. Repair on those places
-# would time a cluster as it never stands, since legalization can split it
-# between the rows on two sides of a macro, so the cells are legalized first.
-detailed_placement
+# times a cluster as it never stands where legalization splits it between
+# the rows on two sides of a macro, so a level can have its cells legalized
+# first (legalize_before_repair 1).
+if {[info exists legalize_before_repair] && $legalize_before_repair} {
+  detailed_placement
+}
 
 estimate_parasitics -placement
 repair_design

@@ -83,6 +83,11 @@ set partition_mouth_offset 5.0
 
 set placement_density 0.60
 
+# The map queue's counter was left over a partition by global placement and
+# split between the spine and the north mouth by legalization (section 4 of
+# runs/37), so the top legalizes ahead of the placed repair.
+set legalize_before_repair 1
+
 # ----------------------------------------------------------------------------
 # Spare islands
 # ----------------------------------------------------------------------------
