@@ -475,12 +475,12 @@ module rap_top
   // ===========================================================================
 
   // Every partition receives each accepted beat and each setting on the same
-  // edge, and a write that cfg_rst_n drops is dropped for all of them. Each
-  // check spans one edge from the cycle it starts in, so a reset anywhere
-  // inside that edge's cycle, even a pulse shorter than a period with
-  // test_mode high, disables it.
-  beat_follows_accept : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1) 1'b1 |=> (beat_valid == $past(accept)));
-  broadcast_equal : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1) 1'b1 |=> ((bc_valid == {GROUPS{$past(beat_valid)}}) && (cfg_valid == ($past(cfg_rst_n) ? $past(stage_cfg_valid) : '0))));
+  // edge, and a write that cfg_rst_n drops is dropped for all of them. The
+  // held reset disables each check on the edges after any reset, also after
+  // a pulse shorter than a period, which a simulator that samples the
+  // disable at the clock alone would not see on core_rst_n.
+  beat_follows_accept : assert property (@(posedge clk) disable iff (held_rst_n !== 1'b1) 1'b1 |=> (beat_valid == $past(accept)));
+  broadcast_equal : assert property (@(posedge clk) disable iff (held_rst_n !== 1'b1) 1'b1 |=> ((bc_valid == {GROUPS{$past(beat_valid)}}) && (cfg_valid == ($past(cfg_rst_n) ? $past(stage_cfg_valid) : '0))));
   // Judged from the second edge of a reset: a simulation that starts with the
   // reset already low gives the asynchronous clear no edge, and the registers
   // then clear on the first clock edge instead.
