@@ -9,14 +9,17 @@
 # ----------------------------------------------------------------------------
 
 # tb/rap_tb.sv, model/ and tests/cases stay as released. A copy of them takes
-# the BLANK, single-dwell and port-fix bench patches in this order, and the
-# cases are written again there by the patched model. Both levels' sign-off
-# runs read that copy. A patch that needs fuzz or leaves a reject stops the
-# build.
+# the BLANK, single-dwell, port-fix and reset-pulse bench patches in this
+# order, and the cases are written again there by the patched model. The
+# reset-pulse patch adds a reset shorter than a clock period, placed while the
+# broadcast holds a beat, to the reset run in test mode. Both levels'
+# sign-off runs read that copy. A patch that needs fuzz or leaves a reject
+# stops the build.
 BENCH_BUILD   := $(BUILD)/bench
 BENCH_SOURCE  := $(BENCH_BUILD)/src
 BENCH_TREES   := model tb tests
-BENCH_PATCHES := eco/02_blank_bench.patch eco/single/02_single_bench.patch tb/port_fixes.patch
+BENCH_PATCHES := eco/02_blank_bench.patch eco/single/02_single_bench.patch tb/port_fixes.patch \
+                 tb/reset_pulse.patch
 
 .PHONY: bench-source
 
