@@ -392,3 +392,43 @@ The check refuses release 2.1's top, synthesized from commit 72483c9, on
 every register of the three stages, and passes release 2.2's. No simulation
 covers F6: without delays a clear lands either before an edge or after it,
 so the partial write cannot arise in the bench.
+
+12. Short resets (release 2.3)
+==============================
+
+Releases 2.1 and 2.2 moved the weight store and the top's configuration
+path onto resets taken at a clock edge, through synchronizers behind the
+reset that the rest of the block takes at once. A reset shorter than a
+period then ended before those registers saw it, or, in test mode, never
+reached them. Release 2.3 mends it at both levels (Rakaposhi-RAP
+specification, section 1.8).
+
+====  ==============================================  ========  ==============================================  ==========================================
+Case  Failing case                                    Severity  Fix                                             Covered by
+====  ==============================================  ========  ==============================================  ==========================================
+F7    A reset shorter than a period during a          high      The access state clears on the first edge of    Unit bench ``rap_reset_pulse``, rules 1
+      register access: the access is made after the             any reset from the held reset and stays clear   and 2c (a reset before every edge of an
+      register file has left reset, ID reads                    until ``cfg_rst_n`` is released; the register   ID read and of a CONTROL write, in
+      0x52415001 without ``reg_ack``, CONTROL sets              file, ``reg_ack`` and ``reg_rdata`` load        function and test mode)
+      enable while the partitions are in reset;                 nothing while the held reset is asserted
+      in test mode ``reg_ack`` rises with
+      ``reg_rdata`` 0
+F8    In test mode a pin reset shorter than a         high      The sequencer's running, bank and swap-window   Unit bench ``rap_reset_pulse``, rules 2a
+      period leaves STATUS.bank at 1, keeps the                 registers and each weight store take the held   and 2b
+      swap window open so weight writes are                     reset, which covers an edge for a reset of
+      refused, and leaves each weight store's slots             any width
+      behind the beamformer
+F9    ``broadcast_equal`` fires when ``cfg_rst_n``    medium    The assertion expects every partition's pin     Unit bench ``rap_reset_pulse``, rule 3
+      drops a setting write in the configuration                registers cleared after an edge at which
+      stage                                                     ``cfg_rst_n`` was low
+F10   In test mode a setting written just before a    high      The partition drops a configuration write that  Unit bench ``rap_reset_pulse``, rule 3
+      short pin reset, or issued by an access that              reaches its pins while its held reset or        with the request withdrawn during the
+      the reset ended, reaches all four partitions,             ``store_rst_n`` is asserted, in test mode       reset
+      which keep it while the top reads 0
+====  ==============================================  ========  ==============================================  ==========================================
+
+F10 was found by the new bench on the first version of the mend, which left
+the partition's configuration bit on the pin. ``make reset-check`` still
+passes at both levels: the held reset drives data inputs of the third
+register stage of the top's configuration path only, and ``make
+test-reset-check`` still refuses release 2.1's top.

@@ -266,9 +266,11 @@ Ports                                          Functional view          Shift vi
 ``reg_wdata[31:24]``
 =============================================  =======================  =======================
 
-In test mode ``rst_n`` resets the top's flops directly, so the setup and
-hold of ``rst_n`` in the shift view hold the recovery and removal of those
-flops. Both modes' views are built over the partition's functional views,
+In test mode ``rst_n`` clears every top flop with an asynchronous reset
+directly, the reset synchronizer's flops among them, and the flops that
+take the reset at a clock edge load it from the synchronizer's flops. The
+setup and hold of ``rst_n`` in the shift view therefore hold the recovery
+and removal of the flops that the pin clears. Both modes' views are built over the partition's functional views,
 so the reset paths inside the partitions count in the shift view only as
 far as the partition's functional arcs at its ``rst_n`` pin. Those paths
 are timed by the partition's own shift-mode sign-off, against its budget
@@ -480,3 +482,21 @@ reset is still asserted asynchronously, and ``reg_ack``, ``reg_rdata``,
 it is. The block with its four partitions draws 77.08 mW on the dwell
 workload at the typical corner (616.7 pJ a cycle, sign-off's power check,
 run 35).
+
+5.7 Release 2.3
+---------------
+
+Release 2.3 changes both levels so that the registers that take the reset
+at a clock edge take every reset, also one shorter than a period
+(Rakaposhi-RAP specification, section 1.8). The partition's weight store
+takes its reset from the partition's own reset synchronizer flops, and in
+test mode the partition drops a configuration write that arrives while its
+reset is held. Its outline, pins, pin order, SRAM places and the rules of
+section 4 stay, and its abstract's pins are release 2.2's, shape for shape.
+The partition and the top are laid out again, and the budgets are derived
+again from release 2.3's top with ``make budgets`` (run 37), in the
+partition budgets document. At the block's ports every transfer keeps its
+timing, and a reset shorter than a period now has every effect that the
+interface datasheet gives in section 8. Each partition draws 17.10 mW on the dwell workload at the
+typical corner, and the block with its four partitions 78.15 mW (136.8 and
+625.2 pJ a cycle, sign-off's power check, run 37).

@@ -450,11 +450,10 @@ Reset clears every register to the values of section 4.2 and ``reg_rdata``
 to 0, stops the sequencer, empties the pipelines and the map, and leaves
 STATUS.bank at 0. The SRAM contents, the weights among them, are kept. The
 top's path of a weight write, from the register port's access to the
-partitions' configuration pins, takes the reset at an edge of ``clk``, two
-edges after the synchronized reset, and each partition's weight store two
-edges after the partition's reset, so the reset never changes a write on
-its way or the weight SRAM's inputs between edges, and a partition takes a
-write whole or not at all. A weight whose write has not been acknowledged when
+partitions' configuration pins, takes the reset at an edge of ``clk``, and
+so does each partition's weight store, so the reset never changes a write
+on its way or the weight SRAM's inputs between edges, and a partition takes
+a write whole or not at all. A weight whose write has not been acknowledged when
 the reset is asserted may keep its old value or take the new one, and a
 weight that straddles two words may take the new value in one of them. Every
 other weight is kept. There is a single clock domain; the host side of the register port has no reset
@@ -462,7 +461,9 @@ in the design.
 
 With ``test_mode`` high, the ``rst_n`` pin is the reset root of both levels:
 the top's synchronizer and its reset registers are bypassed and each
-partition's ``rst_n`` port follows the pin.
+partition's ``rst_n`` port follows the pin. In both modes a reset shorter
+than a clock period, if it is as wide as the kit's flops need at their
+clear, has every effect that this section and section 7.3 give.
 
 9. Partition ports
 ==================

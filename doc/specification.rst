@@ -320,6 +320,45 @@ the new top it buffered the reset tree against coupling in every round
 without end. Release 2.2 is signed off at commit 26179fc (run 36), and its
 figures are recorded in runs/35 and the README.
 
+1.8 Release 2.3
+---------------
+
+Release 2.3 mends three faults of release 2.2, which came from registers
+that take the reset at a clock edge (releases 2.1 and 2.2) lagging or
+missing a reset that the rest of the block takes at once. Each is listed
+below with the rule that its mend restores.
+
+===  ====================================  ==============================================
+No.  Fault in release 2.2                  Mend
+===  ====================================  ==============================================
+1    A reset shorter than a period ended   The access state clears on the first edge of
+     the register file's reset before the  any reset, from the held reset, and the
+     access state's, so the access was     register file, ``reg_ack`` and ``reg_rdata``
+     made and acknowledged afterwards      load nothing while it is asserted (ports,
+                                           registers and formats document, section 7.3)
+2    In test mode a pin reset shorter      The sequencer's registers and each weight
+     than a period missed the sequencer's  store take the held reset, which covers an
+     bank and swap window and each weight  edge for a reset of any width (section 8 of
+     store                                 that document)
+3    ``broadcast_equal`` fired when        The assertion expects every pin register
+     ``cfg_rst_n`` dropped a write in the  cleared after an edge at which ``cfg_rst_n``
+     configuration stage                   was low
+===  ====================================  ==============================================
+
+In test mode the pin clears the partition's settings at once, while the
+top's configuration path clears two edges later. A setting written just
+before a short pin reset, or issued by an access that the reset ended, then
+still reached all four partitions, so the partition now drops a
+configuration write that reaches its pins while its held reset or
+``store_rst_n`` is asserted, in test mode alone (section 6). Mends 1 and 3
+are made in the top, and mend 2 in the top's sequencer and the partition's
+input stage, so both levels are laid out again. The top's placement now
+legalizes its cells before the placed repair, since global placement had
+left the map queue's counter over a partition and legalization split its
+logic 880 um apart, and a read port's clock is moved only where that sets
+its bank inside the window (section 6). Release 2.3's figures are recorded
+in runs/37 and the README.
+
 2. Data flow and rates
 ======================
 
@@ -478,8 +517,9 @@ clock pin that arrived early against all its registers, and that left the
 corner-turn macros up to 0.064 ns behind their banks. From release 2.0 a
 read port takes no such delay. After global route, a read port whose offset
 lies outside 0.02 to 0.13 ns at either corner has its clock buffer's input,
-or its pin, moved to the nearby clock net of the same source that sets it
-inside, and the post-route repair may move it once more. The read slacks
+or its pin, moved to a clock net of the same source within 150 um that sets
+it inside, and the post-route repair may move it once more. Where no such
+net lies within reach, the port stays as built. The read slacks
 (section 4) and the path after each bank and the shift-mode hold of the
 scan link into it are timed with the offsets as built, and the flat clock
 report fails a bank outside 0 to 0.15 ns. The SRAMs' input hold, up to
@@ -496,27 +536,44 @@ the weight store, the pass read order and the beamformer's registers outside
 the cycles that load them.
 
 ``rst_n`` is synchronized in the top and sent to each partition through a
-register, after which a test-mode multiplexer selects the pin. In the top,
-the configuration path takes the synchronized reset through two more flops
-(``cfg_rst_n``), so that it is asserted and released at a clock edge: the
-register port's access state and capture, the register file's
-configuration stage and the registers on the partitions' configuration
-pins. The sequencer's running, bank and swap-window registers, with which
-the register file refuses weight writes, take the synchronized reset at the
-first clock edge of a reset, and the register port's request synchronizer
-has no reset. Every input that the path loads from therefore moves only at
-clock edges, so a reset never passes a write to a partition in part.
-``reg_ack`` and ``reg_rdata`` still clear asynchronously. Inside the
-partition a second synchronizer releases the reset 2 cycles after the port,
-and is bypassed in test mode. The weight store, whose registers form the
-weight SRAM's enable, write, address, mask and data, takes that reset
-through two more flops (``store_rst_n``), so it is asserted and released at
-a clock edge and the path to the SRAM's pins is timed. An asynchronous
-clear of those registers could change the SRAM's inputs inside its setup or
-hold window and write a kept weight. The configuration payload that feeds
-the store clears at a clock edge through its gate for the same reason. Scan uses muxed-D flops stitched by location
-after a first global placement, in chains of at most 600 flops, four per
-partition and four in the top. The SRAMs are not scanned.
+register, after which a test-mode multiplexer selects the pin. Each reset
+synchronizer also gives the output of its own flops, the held reset, in
+both modes. The pin clears those flops directly and they release two edges
+after the pin, so the held reset covers at least one clock edge for a reset
+of any width, also a pin reset shorter than a period with ``test_mode``
+high. Every register that takes the reset at a clock edge takes it from the
+held reset, which drives data inputs only and never a clear.
+
+In the top, the configuration stage and the registers on the partitions'
+configuration pins take the held reset through two more flops
+(``cfg_rst_n``), so that it is asserted and released at a clock edge. The
+register port's access state and capture clear on the first edge of any
+reset and stay clear until ``cfg_rst_n`` is released. The sequencer's
+running, bank and swap-window registers, with which the register file
+refuses weight writes, clear on the first edge of any reset, and the
+register port's request synchronizer has no reset. Every input that the
+path loads from therefore moves only at clock edges, so a reset never
+passes a write to a partition in part. ``reg_ack``, ``reg_rdata`` and the
+register file still clear asynchronously, and none of them loads from an
+access while the held reset is asserted, so an access that a reset ends is
+forgotten even when the reset is shorter than a period.
+
+Inside the partition a second synchronizer releases the reset 2 cycles
+after the port, and is bypassed in test mode. The weight store, whose
+registers form the weight SRAM's enable, write, address, mask and data,
+takes the partition's held reset through two more flops (``store_rst_n``),
+so it is asserted and released at a clock edge and the path to the SRAM's
+pins is timed. An asynchronous clear of those registers could change the
+SRAM's inputs inside its setup or hold window and write a kept weight. The
+configuration payload that feeds the store clears at a clock edge through
+its gate for the same reason. With ``test_mode`` high the partition drops a
+configuration write that reaches its pins while ``store_rst_n`` is asserted,
+since the top can still send one from an access that a short pin reset
+ended.
+
+Scan uses muxed-D flops stitched by location after a first global
+placement, in chains of at most 600 flops, four per partition and four in
+the top. The SRAMs are not scanned.
 
 6.1 Clock gating in the partition
 ---------------------------------

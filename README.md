@@ -22,51 +22,47 @@ the machine's load, release 1.4 puts islands of spare cells into both
 levels and adds a single-dwell mode as a metal-only change on the released
 top, release 2.0 is the 125 MHz grade of the same RTL, release 2.1
 mends five faults at the top's ports and lays out both levels from one RTL
-that holds the BLANK and single-dwell changes, and release 2.2 lets a reset
-reach a weight write on its way to a partition only at a clock edge.
+that holds the BLANK and single-dwell changes, release 2.2 lets a reset
+reach a weight write on its way to a partition only at a clock edge, and
+release 2.3 makes those registers take every reset, however short, in
+function and in test mode.
 
 <img src="doc/images/rap_top_routed.png" alt="rap_top after routing" width="450">
 
-*The routed top of release 2.2, drawn by `make pictures` from run 35's layouts.*
+*The routed top of release 2.3, drawn by `make pictures` from run 37's layouts.*
 
-**Status: release 2.2 (commit 26179fc) is signed off at 125 MHz.** A clean
-checkout of that commit passed `make signoff THREADS=8` and then `make
-handoff THREADS=8` in run 36: `SIGNOFF PASS` for `rap_group` and `rap_top`
-at 8.000 ns, each with the lock check, all 18 own checks, and the hand-off
-set of 76 files. Run 35 made the layouts and recorded the figures below,
-and run 36 rebuilt them byte for byte. The partition is release 2.1's,
-byte for byte; only the top is laid out again. Release 2.1 (commit
-72483c9, run 34) and release 2.0 (commit 199ca4a) remain signed off, each
-built from its own commit. The open items follow the table.
+**Status: release 2.3 passes sign-off at 125 MHz.** Run 37 laid out both
+levels again and recorded `SIGNOFF PASS` for `rap_group` and `rap_top` at
+8.000 ns, with the figures below. Release 2.2 (commit 26179fc, run 36),
+release 2.1 (commit 72483c9, run 34) and release 2.0 (commit 199ca4a)
+remain signed off, each built from its own commit. The open items follow
+the table.
 
 ## Targets and results
 
-Every figure below is release 2.2's at 8.000 ns, made by run 35 and rebuilt
-by run 36, the clean `make signoff` of commit 26179fc. The
-partition's figures are release 2.1's (runs 33 and 34), which run 35's
-sign-off of the same layout repeated. "Sign-off" figures come from the whole sign-off runs, recorded in
+Every figure below is release 2.3's at 8.000 ns, made by run 37. "Sign-off" figures come from the whole sign-off runs, recorded in
 `runs/signoff.csv`; "flat" figures from the project's flat timing and clock
 tree scripts, which read both levels' netlists with the parasitics that
 sign-off extracted.
 
-| Target | Specification | Measured (runs 35 and 36, commit 26179fc) |
+| Target | Specification | Measured (run 37) |
 |---|---|---|
-| Core clock, slow corner (1.08 V, 125 C, 5% OCV) | 8.000 ns (125 MHz), setup slack >= 0 | rap_group +0.206 ns, rap_top +0.893 ns (sign-off); flat +0.205 ns |
-| Hold, fast corner | >= 0 | rap_group +0.052 ns, rap_top +0.074 ns (sign-off; the removal of `rst_n` at the reset synchronizer in shift mode, +0.121 ns in function); flat +0.052 ns |
-| Scan shift, 25 MHz | setup and hold >= 0 | setup rap_group +18.565 ns, rap_top +2.593 ns; hold rap_group +0.052 ns, rap_top +0.074 ns at the fast corner (sign-off, mode shift); shifted through every chain in simulation |
+| Core clock, slow corner (1.08 V, 125 C, 5% OCV) | 8.000 ns (125 MHz), setup slack >= 0 | rap_group +0.229 ns, rap_top +0.979 ns (sign-off); flat +0.228 ns |
+| Hold, fast corner | >= 0 | rap_group +0.071 ns, rap_top +0.062 ns (sign-off; `scan_in[17]` into the first flop of its chain, in both modes); flat +0.071 ns |
+| Scan shift, 25 MHz | setup and hold >= 0 | setup rap_group +18.217 ns, rap_top +2.460 ns; hold rap_group +0.071 ns, rap_top +0.062 ns at the fast corner (sign-off, mode shift); shifted through every chain in simulation |
 | Throughput | one vector every 32 cycles | 32 cycles per vector (sign-off goal at most 32); every beat that the source offers in time is taken 2 cycles after the one before it within a pulse, with or without register traffic |
 | Dump | 4 x (2^WLOG + 256) gate steps, one every 2 cycles | one step every 2 cycles; map ends 3,176 and 4,192 cycles after the dwell's last beat at WLOG 0 and 7 (limits 3,256 and 4,272) |
 | Broadcast latency | at most 4 cycles, equal for the four partitions | 4 cycles; equality at the partition pins asserted in every run |
-| Capture bank against its macro | clocked at or after it, by at most 0.15 ns | every bank +0.011 to +0.086 ns after its macro at the slow corner and at least +0.018 ns at the fast, by the mean of its registers, on sign-off's extraction (flat clock report); earliest single register 0.009 ns before its macro |
-| Clock insertion from clk | at most 5.1 ns | 3.243 ns slow, 1.445 ns fast, latest of 10,488 sinks (flat, sign-off's extraction) |
-| Clock skew, both levels | at most 0.7 ns | 0.258 ns slow, 0.158 ns fast (flat, sign-off's extraction) |
+| Capture bank against its macro | clocked at or after it, by at most 0.15 ns | every bank +0.037 to +0.117 ns after its macro at the slow corner and at least +0.011 ns at the fast, by the mean of its registers, on sign-off's extraction (flat clock report); every single register after its macro (earliest +0.003 ns, fast) |
+| Clock insertion from clk | at most 5.1 ns | 3.128 ns slow, 1.375 ns fast, latest of 10,488 sinks (flat, sign-off's extraction) |
+| Clock skew, both levels | at most 0.7 ns | 0.270 ns slow, 0.136 ns fast (flat, sign-off's extraction) |
 | Sample / map port budgets | 3.4 ns / 4.3 ns from the mean arrival | met in both modes at every corner (sign-off) |
-| Partition port budgets | met by both sides | 64 of 64 rows met by both sides; worst setup margin +0.202 ns on the top's side (`rst_n`) and +0.661 ns on the partition's (`pw_valid`), worst hold margin +0.092 ns (`scan_in`) and +0.104 ns (`cfg_*`) (`make budgets`) |
-| Partition pin loads and slews | within what the partition is timed with | every one of 1,824 pin figures within; least slew margin +0.007 ns (`clk` at the fast corner) |
-| Static IR drop per rail | 1.5% per level, 3% across both | rap_group 0.052% (VDD) and 0.065% (VSS), rap_top 0.193% and 0.195% with the partitions' power |
-| Energy a cycle, workload, typical corner | grade's goals 142.9 pJ and 653.9 pJ | rap_group 134.7 pJ (16.84 mW), rap_top 616.7 pJ (77.08 mW) in all; the spare islands 0.96 mW of it (`make spare-power`) |
+| Partition port budgets | met by both sides | 64 of 64 rows met by both sides; worst setup margin +0.318 ns on the top's side (`bc_*`) and +0.748 ns on the partition's (`scan_out`), worst hold margin +0.096 ns (`scan_in`) and +0.136 ns (`scan_in`) (`make budgets`) |
+| Partition pin loads and slews | within what the partition is timed with | every one of 1,824 pin figures within; least slew margin +0.004 ns (`clk` at the fast corner) |
+| Static IR drop per rail | 1.5% per level, 3% across both | rap_group 0.055% (VDD) and 0.064% (VSS), rap_top 0.187% and 0.185% with the partitions' power |
+| Energy a cycle, workload, typical corner | grade's goals 142.9 pJ and 653.9 pJ | rap_group 136.8 pJ (17.10 mW), rap_top 625.2 pJ (78.15 mW) in all; the spare islands 0.87 mW of it (`make spare-power`) |
 | Die area | goals 1,378,000 and 6,297,000 um2 | rap_group 1,539.84 x 869.40 um = 1,338,737 um2; top 3,165.12 x 1,931.58 um = 6,113,682 um2 |
-| Cells | 18,500 per partition, 12,000 top (estimates) | 17,410 and 7,824 logic cells at synthesis, without buffers and ties |
+| Cells | 18,500 per partition, 12,000 top (estimates) | 17,382 and 7,826 logic cells at synthesis, without buffers and ties |
 | Coverage and mutants | sign-off's bars | rap_group 100% lines and branches, rap_top 99.83% / 99.79%; mutants 29 of 30 at rap_group and 26 of 30 at rap_top |
 | Planted faults | every one fails the bench | 13 of 13 at the top (sign-off's faults check) |
 | DRC, LVS, antennas | clean | clean at both levels (sign-off); strict antenna deck on the merged GDS of the top: no marker |
@@ -449,42 +445,78 @@ top it buffered the reset tree against coupling in every round without end
 | Top flip-flops / logic cells at synthesis | 1,646 / 7,800 | 1,648 / 7,824 |
 | Top flops with RESET_B tied high (beside the spares) | 0 | 231 |
 
+Release 2.3 mends three faults of release 2.2, in which the registers that
+take the reset at a clock edge lagged or missed a reset that the rest of
+the block took at once (specification, sections 1.8 and 6; design review,
+section 12). A reset shorter than a period ended the register file's reset
+before the access state's, so a read of ID loaded `reg_rdata` without
+`reg_ack` and a CONTROL write set enable while the partitions were still in
+reset; in test mode a pin reset shorter than a period left STATUS.bank, the
+swap window and each weight store's slots as they were; and
+`broadcast_equal` fired when `cfg_rst_n` dropped a setting write. Each
+reset synchronizer now also gives its own flops' output, the held reset,
+which covers a clock edge for a reset of any width in both modes. The
+sequencer's running, bank and swap-window registers and each weight store
+take it, the register port's access state clears on its first edge and
+stays clear until `cfg_rst_n` is released, and the register file,
+`reg_ack` and `reg_rdata` load nothing while it is asserted. In test mode
+the partition drops a configuration write that reaches its pins while its
+held reset or `store_rst_n` is asserted, since the top can still send a
+setting that the pin reset has already cleared in the partition. Both
+levels are laid out again. The top's placement legalizes its cells before
+the placed repair, since global placement had left the map queue's counter
+over a partition and legalization split its logic 880 um apart (placed
+setup -7.9 ns), and a read port's clock is moved only to a net that sets
+its bank inside the window (runs/37).
+
+The unit bench `rap_reset_pulse` (test plan, section 12) gives 155 short
+and one-edge resets against register accesses, the bank, the swap window
+and setting writes in both modes. It fails on release 2.2 (182 checks) and
+on the first version of the mend (16 checks, in which the partitions kept a
+setting that the top read as 0), and passes on release 2.3, also with
+`LANES` set to 1 in a copy of the package. Its figures against release
+2.2's are listed below.
+
+| Figure | Release 2.2 (runs 35, 36) | Release 2.3 (run 37) |
+|---|---|---|
+| Setup, slow (sign-off), rap_group / top | +0.206 / +0.893 ns | +0.229 / +0.979 ns |
+| Hold, fast (sign-off), rap_group / top | +0.052 / +0.074 ns | +0.071 / +0.062 ns |
+| Energy a cycle, rap_group / top with partitions | 134.7 / 616.7 pJ | 136.8 / 625.2 pJ |
+| Cell area, rap_group / top | 326,570 / 208,061 um2 | 328,991 / 205,475 um2 |
+| IR drop on VDD, rap_group / top | 0.052% / 0.193% | 0.055% / 0.187% |
+| Register port unit bench, reset case | access state idle by the third edge | idle on the first edge |
+
 What stays open is listed in the documents and summarized here:
 
-- The capture banks stand +0.011 to +0.086 ns after their macros at the
-  slow corner on sign-off's extraction, as the mean arrival of their
-  registers, which the own check holds. The earliest single registers of
-  `u_turn_ram1` and `u_power_ram1` stand 0.009 and 0.005 ns before their
-  macros, so read one register at a time the rule misses by up to
-  0.009 ns (release 2.0: 0.001 ns).
-- Surviving mutants: two in the partition's draws and six in the top's
-  (sign-off's mutant check, run 35). They are the ones that test plan
-  section 6 explains, and none of them is in the changed code. A first
-  trial of the mend, which gave the register file copies of the sequencer's
-  running, bank and swap-window registers instead, left a survivor in the
-  original running register's stop logic that the copies hid from STATUS;
-  that trial was not kept (runs/35, section 2).
-- The top's twelve bench runs took 40 s in sign-off's own count in run 35's
-  function checks and 52 s in its whole run beside other work, against the
-  40 s that sign-off asks for, so its gate-level and mutant checks run
-  slower. `+test=limits` takes about
-  30 s of that.
+- Surviving mutants: two in the partition's draws and five in the top's
+  (sign-off's mutant check, run 37). Survivor 19 of the top is new: the
+  first stage of `cfg_rst_n`'s synchronizer stuck at 1, which only moves the
+  first access after a reset two edges earlier, a latency that the
+  datasheet leaves free. Survivor 15, the partition's reset synchronizer
+  stuck at 1, is killed by the unit bench `rap_reset_pulse`, which
+  sign-off's count does not read (test plan, section 6.1). The broadcast's
+  valid bit without reset, a survivor of release 2.2's draw, is now killed
+  by the bench's test-mode reset pulse.
+- The top's twelve bench runs took 41 s in sign-off's own count in run 37,
+  against the 40 s that sign-off asks for, so its gate-level and mutant
+  checks run slower. `+test=limits` takes 24 to 26 s of that.
 - The router's repair estimates that coupling could move a few of the
   top's reset nets by up to 0.8 of the supply (0.70 to 0.80 on the north
   branch of the reset tree in run 35; 0.71 to 0.81 on release 2.1's top).
   No sign-off check measures crosstalk, and the post-route repair no longer
   buffers against it at the top, so these nets are neither checked nor
   mended.
-- The top's least hold margin is now the removal of `rst_n` at the first
-  stage of its reset synchronizer in shift mode at the fast corner,
-  +0.074 ns (release 2.1: +0.338 ns), since the pin's net lost most of its
-  asynchronous loads.
+- Short resets that no test gives: one during a weight write that the
+  top's register port issues, or during a dump or map output, with
+  `scan_en` high, narrower than 1 ns or within 0.5 ns of an edge, and a
+  short reset in function mode in the sign-off bench (test plan, sections 5
+  and 12).
 - Runs that the bench does not make (test plan, section 5): sums above
   about 2^29.1 in the partition's own sign-off, the second backpressure seed
   in the top's bench, frequency steps of more than 129 dwells and STEP bits
-  2 to 6 at the end of a step, LANES = 1 outside a separate copy, and a
-  test-mode reset shorter than a clock period. The port-fix cases were not
-  run at LANES = 1.
+  2 to 6 at the end of a step, and LANES = 1 outside a separate copy. The
+  port-fix cases were not run at LANES = 1; the unit bench
+  `rap_reset_pulse` was, in a copy of the package (run 37).
 - The margin between a store accepted at the swap (at most 17 cycles) and
   the first read of the new bank (at least 28 cycles) comes from the
   design's timing and is checked by the maps of `+test=swap`, not by an
@@ -494,19 +526,22 @@ What stays open is listed in the documents and summarized here:
   the chip, and no view is written for scan capture (integration notes,
   section 3). The shift views count the partitions' reset paths only as far
   as their `rst_n` pins.
-- The partition's setup at 8.000 ns is +0.206 ns, on a MAC lane path whose
+- The partition's setup at 8.000 ns is +0.229 ns, on a MAC lane path whose
   weight and sample registers fan out to the partial products; the margin
   comes from the flow's 0.30 ns in hand before routing, not from the RTL.
-- The spare islands draw 0.96 mW on the workload at 8.000 ns, against about
+- The spare islands draw 0.87 mW on the workload at 8.000 ns, against about
   0.45 mW in the plan; both energy goals hold. The figure attributes each
   clock leaf's power to its pins by count, which is an estimate.
-- The thinnest hold margins at 8.000 ns are +0.052 ns in the partition's
-  sign-off (`u_integrator.read_index_q[9]` into `u_power_ram1`'s enable,
-  fast corner) and +0.052 ns in the flat timing. The top's side of the
-  `scan_in` hold budget keeps +0.092 ns and the partition's side of the
-  `cfg_*` budget +0.104 ns. The least slew margin at a partition pin is
-  +0.007 ns (`clk` at the fast corner), and the top's worst setup margin on
-  the partition budgets is +0.202 ns (`rst_n`).
+- The thinnest hold margins at 8.000 ns are +0.062 ns in the top's
+  sign-off (`scan_in[17]` into `u_register_port.addr_q[1]`, the first flop
+  of its chain, fast corner), +0.071 ns in the partition's
+  (`u_integrator.read_index_q[9]` into `u_power_ram0`) and +0.071 ns in the
+  flat timing. The top's side of the `scan_in` hold budget keeps +0.096 ns.
+  The least slew margin at a partition pin is +0.004 ns (`clk` at the fast
+  corner).
+- The partition's post-route repair added 345 cells, most for hold, where
+  release 2.1's added 30; its routed layout keeps +0.122 ns of setup and
+  +0.074 ns of hold on the flow's extraction (runs/37).
 - The rtl check's second reading could not be forced: at patience 1 and 0.2
   the check cut its solver step at about 150 s and passed on its first
   reading, so that reading has not been run on the packed RTL (runs/25,
@@ -545,7 +580,7 @@ The specification, with its floorplan, clocking and budgets, is in `doc/`.
 
 ![rap_group after routing](doc/images/rap_group_routed.png)
 
-*The routed partition of release 2.1, drawn by `make pictures` from run 33; the rows of read capture registers stand across the halo from each SRAM's pin edge, the middle band's spare islands at its mid-height and the pin-edge band's a tenth of its height above its floor.*
+*The routed partition of release 2.3, drawn by `make pictures` from run 37; the rows of read capture registers stand across the halo from each SRAM's pin edge, the middle band's spare islands at its mid-height and the pin-edge band's a tenth of its height above its floor.*
 
 Release 2.0's metal-only change on its top is drawn in
 `doc/images/rap_top_single_change.png` (run 31, commit 5b376a2).
