@@ -138,11 +138,17 @@ Run  Level      Stage reached         WNS (ns)   TNS (ns)   Hold      Overflow  
 36   rap_group  release 2.2, PASS     +0.206     0.000      +0.052    5         0      326,570
 36   rap_top    release 2.2, PASS     +0.893     0.000      +0.074    0         0      208,061
 36   both       flat, sign-off RC     +0.205     0.000      +0.052    -         -      -
+37   rap_top    placement, first      -7.912     -40.592    -         17,668    -      -
+37   rap_top    short resets,         +0.979     0.000      +0.062    0         0      205,475
+                recorded, PASS
+37   rap_group  short resets,         +0.229     0.000      +0.071    5         0      328,991
+                recorded, PASS
+37   both       flat, sign-off RC     +0.228     0.000      +0.071    -         -      -
 ===  =========  ====================  =========  =========  ========  ========  =====  ==============
 
 ``signoff.csv`` in this folder is generated: ``signoff run
 signoff/<configuration>.toml --record`` wrote it, for ``rap_group`` and
-``rap_top`` last in run 35 (the partition's rows unchanged from run 33) and
+``rap_top`` last in run 37 and
 for release 2.0's ``rap_top_eco`` and ``rap_top_single`` in run 31, at
 8.000 ns. Each later whole run holds its main figures to within 2% of it
 (0.16 ns for slack); run 34, the release run of 2.1, held run 33's, and

@@ -1,35 +1,35 @@
 name,figure,value
 rap_group,bench_cycles,43496
 rap_group,bench_cycles_per_vector,32
-rap_group,cell_area_um2,326570
+rap_group,cell_area_um2,328991
 rap_group,core_area_um2,977548
 rap_group,die_area_um2,1.33874e+06
-rap_group,energy_pj,134.685
+rap_group,energy_pj,136.838
 rap_group,excepted_endpoints,0
 rap_group,exceptions,4
-rap_group,hold_slack_ns,0.051845
+rap_group,hold_slack_ns,0.071018
 rap_group,period_ns,8
-rap_group,power_mw,16.8356
-rap_group,setup_slack_ns,0.205571
-rap_group,synth_cells,17804
+rap_group,power_mw,17.1047
+rap_group,setup_slack_ns,0.228844
+rap_group,synth_cells,17769
 rap_group,timed_endpoints,14070
-rap_group,wire_length_um,1.19467e+06
+rap_group,wire_length_um,1.23199e+06
 rap_top,bench_cycles,43496
 rap_top,bench_cycles_per_vector,32
-rap_top,cell_area_um2,208061
+rap_top,cell_area_um2,205475
 rap_top,core_area_um2,6.08791e+06
 rap_top,die_area_um2,6.11368e+06
-rap_top,energy_pj,616.657
-rap_top,excepted_endpoints,318
+rap_top,energy_pj,625.24
+rap_top,excepted_endpoints,320
 rap_top,exceptions,10
-rap_top,hold_slack_ns,0.074181
+rap_top,hold_slack_ns,0.062056
 rap_top,max_delays_ns,5
 rap_top,period_ns,8
-rap_top,power_mw,77.0821
-rap_top,setup_slack_ns,0.893166
-rap_top,synth_cells,8350
-rap_top,timed_endpoints,10239
-rap_top,wire_length_um,981250
+rap_top,power_mw,78.1549
+rap_top,setup_slack_ns,0.979383
+rap_top,synth_cells,8353
+rap_top,timed_endpoints,10240
+rap_top,wire_length_um,954284
 rap_top_eco,bench_cycles,44647
 rap_top_eco,bench_cycles_per_vector,32
 rap_top_eco,cell_area_um2,205156
