@@ -482,8 +482,9 @@ Log converter      32-bit sum to 16-bit log2, pipelined
 Floor and edge     per beam floor over the window and leading-edge search
 Map port           map beats and edge beats, valid/ready
 Reset              synchronizer with test-mode bypass, one register per
-                   partition, test-mode multiplexer after it; two more flops
-                   give the configuration path its reset at a clock edge
+                   partition, test-mode multiplexer after it; the held reset
+                   through two more flops gives the configuration path its
+                   reset at a clock edge
 =================  ==============================================================
 
 6. Clocking, reset and test
@@ -567,8 +568,10 @@ pins is timed. An asynchronous clear of those registers could change the
 SRAM's inputs inside its setup or hold window and write a kept weight. The
 configuration payload that feeds the store clears at a clock edge through
 its gate for the same reason. With ``test_mode`` high the partition drops a
-configuration write that reaches its pins while ``store_rst_n`` is asserted,
-since the top can still send one from an access that a short pin reset
+configuration write that reaches its pins while its held reset or
+``store_rst_n`` is asserted. The pin clears the partition's settings at
+once, while the top's configuration path clears two edges later and can
+still send a write from before the reset or from an access that the reset
 ended.
 
 Scan uses muxed-D flops stitched by location after a first global
