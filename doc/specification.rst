@@ -356,8 +356,9 @@ input stage, so both levels are laid out again. The top's placement now
 legalizes its cells before the placed repair, since global placement had
 left the map queue's counter over a partition and legalization split its
 logic 880 um apart, and a read port's clock is moved only where that sets
-its bank inside the window (section 6). Release 2.3's figures are recorded
-in runs/37 and the README.
+its bank inside the window (section 6). Release 2.3 is signed off at
+commit 29c78e4 (run 38), and its figures are recorded in runs/37 and the
+README.
 
 2. Data flow and rates
 ======================

@@ -144,6 +144,9 @@ Run  Level      Stage reached         WNS (ns)   TNS (ns)   Hold      Overflow  
 37   rap_group  short resets,         +0.229     0.000      +0.071    5         0      328,991
                 recorded, PASS
 37   both       flat, sign-off RC     +0.228     0.000      +0.071    -         -      -
+38   rap_group  release 2.3, PASS     +0.229     0.000      +0.071    5         0      328,991
+38   rap_top    release 2.3, PASS     +0.979     0.000      +0.062    0         0      205,475
+38   both       flat, sign-off RC     +0.228     0.000      +0.071    -         -      -
 ===  =========  ====================  =========  =========  ========  ========  =====  ==============
 
 ``signoff.csv`` in this folder is generated: ``signoff run
@@ -152,5 +155,6 @@ signoff/<configuration>.toml --record`` wrote it, for ``rap_group`` and
 for release 2.0's ``rap_top_eco`` and ``rap_top_single`` in run 31, at
 8.000 ns. Each later whole run holds its main figures to within 2% of it
 (0.16 ns for slack); run 34, the release run of 2.1, held run 33's, and
-run 36, the release run of 2.2, held run 35's. It is
+run 36, the release run of 2.2, held run 35's, and run 38, the release run
+of 2.3, held run 37's. It is
 rewritten only by another recorded run.

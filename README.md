@@ -31,21 +31,25 @@ function and in test mode.
 
 *The routed top of release 2.3, drawn by `make pictures` from run 37's layouts.*
 
-**Status: release 2.3 passes sign-off at 125 MHz.** Run 37 laid out both
-levels again and recorded `SIGNOFF PASS` for `rap_group` and `rap_top` at
-8.000 ns, with the figures below. Release 2.2 (commit 26179fc, run 36),
-release 2.1 (commit 72483c9, run 34) and release 2.0 (commit 199ca4a)
-remain signed off, each built from its own commit. The open items follow
-the table.
+**Status: release 2.3 (commit 29c78e4) is signed off at 125 MHz.** A clean
+checkout of that commit passed `make signoff THREADS=8` and then `make
+handoff THREADS=8` in run 38: `SIGNOFF PASS` for `rap_group` and `rap_top`
+at 8.000 ns, each with the lock check, all 18 own checks, and the hand-off
+set of 76 files. Run 37 laid out both levels again and recorded the figures
+below, and run 38 rebuilt them byte for byte. Release 2.2 (commit 26179fc,
+run 36), release 2.1 (commit 72483c9, run 34) and release 2.0 (commit
+199ca4a) remain signed off, each built from its own commit. The open items
+follow the table.
 
 ## Targets and results
 
-Every figure below is release 2.3's at 8.000 ns, made by run 37. "Sign-off" figures come from the whole sign-off runs, recorded in
+Every figure below is release 2.3's at 8.000 ns, made by run 37 and rebuilt
+by run 38, the clean `make signoff` of commit 29c78e4. "Sign-off" figures come from the whole sign-off runs, recorded in
 `runs/signoff.csv`; "flat" figures from the project's flat timing and clock
 tree scripts, which read both levels' netlists with the parasitics that
 sign-off extracted.
 
-| Target | Specification | Measured (run 37) |
+| Target | Specification | Measured (runs 37 and 38, commit 29c78e4) |
 |---|---|---|
 | Core clock, slow corner (1.08 V, 125 C, 5% OCV) | 8.000 ns (125 MHz), setup slack >= 0 | rap_group +0.229 ns, rap_top +0.979 ns (sign-off); flat +0.228 ns |
 | Hold, fast corner | >= 0 | rap_group +0.071 ns, rap_top +0.062 ns (sign-off; `scan_in[17]` into the first flop of its chain, in both modes); flat +0.071 ns |
@@ -445,7 +449,9 @@ top it buffered the reset tree against coupling in every round without end
 | Top flip-flops / logic cells at synthesis | 1,646 / 7,800 | 1,648 / 7,824 |
 | Top flops with RESET_B tied high (beside the spares) | 0 | 231 |
 
-Release 2.3 mends three faults of release 2.2, in which the registers that
+Release 2.3 is commit 29c78e4, at which a clean checkout passed `make
+signoff` and `make handoff` (run 38); the commits since then change only
+documents and run records. It mends three faults of release 2.2, in which the registers that
 take the reset at a clock edge lagged or missed a reset that the rest of
 the block took at once (specification, sections 1.8 and 6; design review,
 section 12). A reset shorter than a period ended the register file's reset
@@ -567,8 +573,8 @@ What stays open is listed in the documents and summarized here:
 
 The hand-off set is built by `make signoff` followed by `make handoff`,
 into `build/handoff/` with a manifest of every file's checksum and the
-commit; the integration notes list its files. Release 2.2's set was built
-in run 36 from commit 26179fc, with the views and budgets at 8.000 ns.
+commit; the integration notes list its files. Release 2.3's set was built
+in run 38 from commit 29c78e4, with the views and budgets at 8.000 ns.
 
 ## Layout
 
@@ -607,7 +613,7 @@ generated file.
 | `make compare` | Every bench run of both levels, with release 1.1's partition RTL beside each partition and compared at its pins on every clock edge (test plan, section 8); `make test-compare-slip` shows it refusing a one-cycle slip |
 | `make checks` | Scan shift, four-state, flat timing, clock tree and strict antenna checks (`make test-checks` feeds them bad inputs) |
 | `make checks-signoff-rc` | Flat timing and clock tree on the parasitics of the whole sign-off runs |
-| `make signoff` | Every level to GDS, the sign-off of both levels and the own checks, with each step's wall time in `build/stage_times.txt` and the own checks' results in `build/own_checks.txt` (`make signoff THREADS=8` took 36 minutes in run 36; it runs one sign-off run or one own check at a time, each run on `SIGNOFF_CORES`, by default all cores) |
+| `make signoff` | Every level to GDS, the sign-off of both levels and the own checks, with each step's wall time in `build/stage_times.txt` and the own checks' results in `build/own_checks.txt` (`make signoff THREADS=8` took 42 minutes in run 38; it runs one sign-off run or one own check at a time, each run on `SIGNOFF_CORES`, by default all cores) |
 | `make spare-power` | The spare islands' power from sign-off's instance tables, in `build/spare_power.txt` |
 | `make budgets-doc BUDGETS_DOC_FROM=build/budgets BUDGETS_DOC_RUN='run N'` | Writes `doc/budgets.rst` from a budgets folder and `doc/budgets_template.rst` |
 | `make test-chain-end-check` | Shows the scan rules refusing a top chain that ends on a flop driving a partition pin |
